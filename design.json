@@ -1,0 +1,31 @@
+{
+  "top": "vallenar_lsu",
+  "files": [
+    "rtl/lsu_sram_64x256.sv",
+    "rtl/lsu_clock_gate.sv",
+    "rtl/lsu_sync.sv",
+    "rtl/vallenar_lsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "vallenar_lsu_tb",
+    "files": ["model/lsu_ref_pkg.sv", "tb/vallenar_lsu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lsu_ref_pkg.sv",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vallenar_lsu/setup.tcl", "sdc": ["constraints/vallenar_lsu_func.sdc"]},
+  "goal": {"figure": "bench_hit_accesses_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
