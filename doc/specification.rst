@@ -1,0 +1,733 @@
+===========================
+Vallenar-LSU Specification
+===========================
+
+1 Design
+========
+
+Vallenar-LSU is the bounds-checking load/store unit of a memory-safe
+application processor core. Two load pipes and one store pipe arrive from
+address generation, each with a virtual and a physical address. For every
+access the block forms the shadow address of the granule, reads its metadata
+byte, and checks offset plus length against it beside the data access. Loads
+return data with a fault code. Stores and shadow writes are kept in program
+order and forwarded to younger loads.
+
+The block is one flat level, ``vallenar_lsu``, in ASAP7 at 1.2 GHz. It holds
+about 85,000 synthesized cells and 30 ``fakeram7_64x256`` macros (64 rows of
+256 bits, no write mask). It is hardened once and placed eight times on the
+chip, with no per-instance parameter or strap. The behaviour at the ports and
+registers is given in the Vallenar-LSU Interface Specification. This document
+gives the organization, the pipeline, the floorplan and the clocking, and
+derives their sizes and margins.
+
+2 Targets
+=========
+
+The block is designed to the targets below.
+
+==================================  =========================================
+Target                              Value
+==================================  =========================================
+Core clock ``clk``                  0.8333 ns (1.2 GHz), half the DDR5-4800
+                                    DRAM clock
+Ring clock ``ring_clk``             10 ns, asynchronous
+Scan shift                          10 ns on both clocks
+Setup corner                        SS, 0.63 V, 100 C
+Hold corners                        SS and FF
+Derates                             5% on cells and nets, 10% on macros
+Clock uncertainty                   25 ps setup, 8 ps hold
+Pipe ports (abutted neighbor)       330 ps input, 300 ps output delay
+L2 link ports (across the tile)     450 ps input and output delay
+Ring ports                          4 ns input and output delay
+Load hit latency                    at most 7 cycles, pin to pin, every bank
+Hit throughput                      2 loads and 1 store a cycle
+Starting utilization                62%
+SLVT share                          at most 28% of cells
+Signal layers                       M1 to M7
+Power layers                        M8 and M9
+Static IR drop                      at most 3% a rail
+Cells                               about 85,000
+==================================  =========================================
+
+3 Organization
+==============
+
+3.1 Addresses
+-------------
+
+Virtual addresses (``va``) have 48 bits and physical addresses (``pa``) 40.
+Lines are 64 bytes and granules 16 bytes. The shadow address of a granule is
+
+   ``sa = (va[47:4] + shadow_base) mod 2^40``
+
+a physical byte address. The ring keeps ``shadow_base`` 4 KB aligned, so
+``sa[11:0] = va[15:4]``. The metadata bank and set therefore come from ``va``
+with no carry, and the shadow add is needed only for miss requests and
+write-backs. The shadow map covers ``va[43:0]``, since ``va[47:44]`` drops
+out of the sum modulo 2^40.
+
+The fields used to index the arrays are listed below.
+
+=================  =========================  ==================================
+Field              Bits                       Use
+=================  =========================  ==================================
+Data bank          ``pa[5:3]``                word of the line, one bank each
+Data set           ``pa[11:6]``               row of the data and data-tag
+                                              macros
+Data tag           ``pa[39:12]``              28 bits
+Metadata bank      ``va[9:7]``                ``sa[5:3]``, metadata word of the
+                                              line
+Metadata byte      ``va[6:4]``                ``sa[2:0]``, byte of the word
+Metadata set       ``va[15:10]``              ``sa[11:6]``
+Metadata tag       ``asid``, ``va[43:16]``    44 bits
+=================  =========================  ==================================
+
+3.2 Memories
+------------
+
+The 30 macros are organized as below. Valid, dirty, fill-pending and
+replacement bits are flip-flops, so a reset clears them at once.
+
+====================  ======  ==========================  ===================================
+Array                 Macros  Instances                   256-bit row
+====================  ======  ==========================  ===================================
+Data bank 0 to 7      16      ``u_dbank<b>/u_lo``,        word ``b`` of ways 0 to 3
+                              ``u_dbank<b>/u_hi``         (``u_lo``) or 4 to 7 (``u_hi``),
+                                                          64 bits a way
+Data tag              3       ``u_tag_<pipe>/u_dtag``     8 ways of 32 bits, 28 used
+Metadata bank 0 to 7  8       ``u_mbank<b>/u_ram``        metadata word ``b`` of 4 ways
+Metadata tag          3       ``u_tag_<pipe>/u_mtag``     4 ways of 64 bits, 44 used
+====================  ======  ==========================  ===================================
+
+The data cache is 32 KB, 8-way, with 64 sets (64 sets x 8 ways x 64 bytes).
+Its set comes from the page offset, so a 4 KB page needs no alias handling.
+The metadata cache is 16 KB, 4-way, with 64 sets, tagged by ``asid`` and
+``va[43:16]``. Leaving ``va[47:44]`` out of the tag keeps one shadow line
+from being cached under two tags. Each pipe has its own copy of both tag
+arrays, and the three copies are written together.
+
+The macros have no write mask. Every store, shadow write, fill and tag update
+is therefore a read-modify-write of one row: the row is read, merged in the
+bank's logic, and written in the next cycle, so the macro is busy for two
+cycles. The ``u_lo`` and ``u_hi`` macros of a data bank are granted
+separately, and writes to different macros overlap. Requests in one cycle to
+the same bank and the same row share one read, and the bank returns a
+separate word and byte select for each requester. Only requests to one bank
+and different rows conflict.
+
+3.3 Units
+---------
+
+The RTL has one module a file. Each unit below is written and tested as its
+own module.
+
+==============================  ========================  ==========================================
+Unit                            Module                    Contents
+==============================  ========================  ==========================================
+Pipe front ends (3)             ``lsu_pipe_front``        input registers, shadow adder, bank decode
+                                                          and request
+Bank arbitration                ``lsu_bank_arbiter``      one row a macro a cycle among 5 requesters,
+                                                          shared by every request to that row
+Tag lookup (3)                  ``lsu_tag_lookup``        the pipe's two tag macros, 8-way and 4-way
+                                                          compare, hit way
+Request and return crossbars    ``lsu_request_xbar``,     registered paths between 5 requesters and
+                                ``lsu_return_xbar``       16 banks
+Data banks (8)                  ``lsu_data_bank``         two macro wrappers, merge, way and byte
+                                                          select
+Metadata banks (8)              ``lsu_meta_bank``         macro wrapper, merge, byte select
+Check and alignment (3)         ``lsu_check_align``       bounds check, fault priority, shift, sign
+                                                          extension, forward merge
+Store and metadata-update       ``lsu_store_queue``       ``SQ_DEPTH`` entries in program order,
+queue                                                     forwarding match, in-order drain
+Miss buffers                    ``lsu_miss_buffers``      8 line entries, 16 waiting slots, 2 fill
+                                                          lines, 2 write-back lines,
+                                                          back-invalidates
+Register ring node              ``lsu_ring_node``         ring registers on ``ring_clk``
+Configuration crossing          ``lsu_config_sync``       staged and active values, commit, fault
+                                                          counters, crossing to ``clk``
+Reset synchronizers             ``lsu_reset_sync``        both resets into one domain
+Wrappers                        ``lsu_sram_64x256``,      macro, clock gate (``ICGx1_ASAP7_75t_L``,
+                                ``lsu_clock_gate``,       test enable on ``scan_en``) and
+                                ``lsu_sync``              synchronizer
+==============================  ========================  ==========================================
+
+The five bank requesters are the three pipes, the store drain and the miss
+buffers. Among the pipes the order is load pipe 0, load pipe 1, store pipe. A
+store drain that has waited 16 cycles wins over the loads, so alternating
+loads cannot starve it.
+
+3.4 Cell budget
+---------------
+
+The cell counts below are estimates, to be replaced by the figures of the
+first synthesis.
+
+==========================================================  ================
+Unit                                                        Cells (estimate)
+==========================================================  ================
+Pipe front ends, arbitration, tag lookup, state flip-flops            15,500
+Crossbars                                                             14,600
+Banks (16)                                                            16,000
+Check and alignment (3)                                                2,400
+Store queue, 32 entries                                               22,000
+Miss buffers and link                                                  9,000
+Ring node and crossings                                                2,000
+Total                                                                 81,500
+==========================================================  ================
+
+4 Pipeline
+==========
+
+A load hit takes six cycles from its input pins to its output pins. Cycle 0
+ends at the edge that accepts the load, and cycle 6 is the cycle in which its
+response is on the output pins. The stages are these.
+
+=====  =================================================  ================================
+Cycle  Work                                               Critical content
+=====  =================================================  ================================
+0      pins to request register                           330 ps input delay
+1      bank decode and arbitration, tag macro address,    arbitration among 5 requesters
+       store-queue match starts, queue entry allocated
+2      request crossbar to the bank macro pins, tag       farthest bank about 530 um, tag
+       compare to hit way                                 macro 240 ps then compare
+3      bank macro read, hit way to the bank, way and      macro 240 ps then 8:1 select
+       byte select
+4      return crossbar to the pipe (64 data and 8         farthest bank again
+       metadata bits)
+5      check, alignment, forward merge, fault priority    result register
+6      result on the pins                                 300 ps output delay
+=====  =================================================  ================================
+
+The seventh cycle allowed by the latency bound is held in reserve. It can
+absorb one extra crossing stage, on the request side or on the return side,
+and is spent only if placed timing shows that the farthest bank cannot close
+in one cycle. It is then spent for every bank, so all banks keep one latency.
+It does not cover more than one of the three long crossings (request
+crossbar, hit way to the bank, return crossbar).
+
+The store pipe runs the same front end, tag lookup and metadata read. Its
+check decides whether the entry drains or is dropped. A load that cannot
+finish in its pass (a miss, a lost bank, a full miss buffer entry, or an
+older entry still being checked) moves to a waiting slot and is replayed
+later through its own pipe.
+
+5 Stage budgets
+===============
+
+5.1 Register stages
+-------------------
+
+A register-to-register stage has 635 ps for logic and wire. The budget is
+derived at SS from the period, with the launch path derated late by 5%.
+
+============================================================  =========
+Item                                                          ps
+============================================================  =========
+Clock period                                                      833.3
+Setup uncertainty                                                 -25.0
+Scan flip-flop setup (``SDFH``, estimate)                         -26.0
+Clock OCV on unshared branches (5% of about 210 ps each way)      -21.0
+Left for the derated launch path                                  761.3
+Divided by 1.05 for the 5% late derate                            725.0
+Scan flip-flop clock-to-output (estimate)                         -90.0
+Logic and wire                                                    635.0
+============================================================  =========
+
+5.2 Stages into a macro
+-----------------------
+
+A stage that ends at a macro pin has 560 ps. The macro clock leads the
+launching registers by 50 ps (section 10.2), and the macro's 50 ps setup,
+from its typical-only view, is derated by 10% to 55 ps.
+
+============================================================  =========
+Item                                                          ps
+============================================================  =========
+Clock period                                                      833.3
+Setup uncertainty                                                 -25.0
+Macro clock lead                                                  -50.0
+Macro setup, 50 ps x 1.10                                         -55.0
+Clock OCV on unshared branches                                    -21.0
+Left for the derated launch path                                  682.3
+Divided by 1.05                                                   649.8
+Scan flip-flop clock-to-output (estimate)                         -90.0
+Logic and wire                                                    559.8
+============================================================  =========
+
+5.3 Stage checks
+----------------
+
+The long stages fit these budgets as follows. Repeated M6 and M7 wire is
+taken at 0.5 to 0.6 ps/um, and the macro access at its typical 218 ps
+derated by 10%, which is 240 ps. All figures are planned estimates until
+placed timing replaces them.
+
+* Request crossbar (cycle 2, into a macro). About 530 um to the farthest
+  bank costs 265 to 318 ps of wire, which leaves at least 240 ps of the
+  560 ps for the request multiplexer and drivers.
+* Tag compare (cycle 2). The tag macro is clocked 50 ps early, so its data is
+  valid 190 ps after the nominal edge. Of the 761 ps left after uncertainty,
+  setup and clock OCV, 571 ps remain, which is 544 ps of logic after the
+  derate, for eight 28-bit compares and the hit-way encode.
+* Way select (cycle 3). The hit way crosses the block beside the macro
+  access, about 290 ps of wire against 190 ps of macro data, and the 8:1
+  select follows within 635 ps.
+* Return crossbar (cycle 4). The same 265 to 318 ps of wire and a 16:1
+  select fit in 635 ps.
+* Pipe ports. With 330 ps of input delay, 833.3 - 330 - 25 - 26 = 452 ps
+  remain for the input buffer and wire to the request register. With 300 ps
+  of output delay, 833.3 - 300 - 25 - 90 = 418 ps remain from the result
+  register to the pin.
+* L2 ports. With 450 ps each way, 332 ps remain on inputs and 268 ps on
+  outputs, so the link registers are placed under the L2 pins.
+
+Placed timing at SS, with scan flip-flops, clock gates, OCV and uncertainty,
+must come within 5% of the period before the first full pass.
+
+6 Store and metadata-update queue
+=================================
+
+6.1 Behaviour
+-------------
+
+The queue holds stores and shadow writes in program order. An entry is
+allocated in cycle 1, so a load one cycle younger already sees it. The
+entry's check result (cycle 5) decides whether it drains or is dropped.
+Forwarding is per byte, from the youngest older store. Older shadow writes
+override the metadata byte of a younger access, for the store pipe's own
+check as for loads. A load that overlaps an older entry whose check has not
+finished waits for it.
+
+The drain is in order. It combines the head with the following checked
+entries to the same row into one read-modify-write, bytes applied in program
+order, so one store a cycle drains even when consecutive stores hit one word.
+An entry retires only after its bank write completes. Each entry records the
+way of its line. When that line is picked as a victim or back-invalidated,
+the entry is told to fetch it again, and the line may leave only after that.
+The entry then drains after a new fill.
+
+A younger entry that overlaps the bytes or granule of a waiting load does not
+drain until that load has completed (section 7.3).
+
+6.2 Depth
+---------
+
+At one store a cycle, the number of live entries equals the lifetime of an
+entry in cycles. The lifetime follows from the pipeline.
+
+=====  ====================================================
+Cycle  Entry
+=====  ====================================================
+1      allocated
+2-4    tag and metadata read, return
+5      check result, entry marked to drain or drop
+6      drain arbitration
+7      request crossbar to the bank
+8      macro read of the row
+9      macro write, entry retires
+=====  ====================================================
+
+An entry lives 9 cycles, so 9 entries are live at one store a cycle.
+``sp_req_ready`` is registered and falls one entry early, which costs one
+more entry. ``SQ_DEPTH`` must therefore be at least 9 + 1 = 10. Below that
+depth the store pipe stalls one cycle in every nine, and hits give about 2.89
+accesses a cycle instead of 3.
+
+6.3 Sizing
+----------
+
+``SQ_DEPTH`` is the sizing parameter of the block. Its default is 32 and its
+range 10 to 40. After the trial synthesis it is set to the depth whose cell
+count is nearest 85,000. From the budget of section 3.4 an entry costs about
+22,000 / 32 = 690 cells, so the estimate points at a depth near
+32 + (85,000 - 81,500) / 690 = 37. That figure is an estimate and the trial
+synthesis decides. Every depth in the range sustains one store a cycle.
+
+7 Miss buffers
+==============
+
+7.1 Misses
+----------
+
+The miss buffers have 8 line entries, each one L2 request ``id``. A miss
+allocates an entry or merges into the entry for its line. One entry is kept
+for the store queue's head, so waiting loads cannot block the store that they
+wait for.
+
+In the cycle a miss picks its victim, the victim's valid bits are cleared for
+all three pipes, queued stores to it are told to fetch it again, and the way
+is marked fill-pending so that no other miss picks it. A miss to a set whose
+ways are all fill-pending waits. The entry then takes the following steps:
+
+#. It probes the other cache for the same physical line (section 8.4).
+#. If the victim is dirty, it copies the victim into a write-back line once
+   the last store to it has drained.
+#. It requests the line. A fill therefore never waits for a write-back
+   credit.
+#. It writes the two fill beats into the banks and updates the three tag
+   copies together.
+#. It sets the valid bits after both beats are written, then returns the
+   credit of the last beat.
+#. It replays its waiting requests.
+
+A new miss to a line that is still in a write-back line, or in a pending
+back-invalidate answer, waits until the credit of that line's last beat has
+returned. Every fill grants the line exclusively. Clean lines are dropped on
+eviction without a write-back.
+
+7.2 Fill and write-back lines
+-----------------------------
+
+The block has 2 fill lines of 2 beats, which is 4 beat buffers and gives the
+L2 its 4 fill credits. It has 2 write-back lines, and the L2 has 4 beat
+buffers for them, which gives the block its 4 write-back credits. The link
+assumes that the L2 sinks write-back beats and returns their credits without
+waiting for any request or fill. The write-back channel therefore always
+drains, and nothing in the block that waits for a write-back credit can hold
+up a fill.
+
+7.3 Waiting slots
+-----------------
+
+There are 16 waiting slots. A slot records the store queue's tail at the
+load's acceptance. On replay the load forwards only from entries older than
+that mark, and a younger overlapping entry does not drain until the load has
+completed, so the load sees exactly the stores and shadow writes that precede
+it. A slot also captures its data word and metadata byte from the fill beats
+when its line arrives (section 8.5).
+
+7.4 Load-ready rule
+-------------------
+
+A load pipe's ready is high only if the free waiting slots cover every load
+in flight that could still need one, plus the loads that both pipes can still
+accept before a lowered ready takes effect:
+
+   ``free_slots >= in_flight + 2 * lookahead``
+
+With the counts taken from registers and ready itself registered, two edges
+of acceptances lie beyond every decision, so ``lookahead`` is 2 and the
+margin is 4 loads. If the need for a slot is known at the end of cycle 3,
+``in_flight`` is at most 6 (cycles 1 to 3 of two pipes), and
+6 + 4 = 10 of the 16 slots are held in reserve. A stream of hits then never
+lowers ready, and 6 loads can wait before ready falls. A later decision point
+lowers that number by 2 for each cycle, which is a performance cost and not a
+correctness one.
+
+7.5 Back-invalidates
+--------------------
+
+A back-invalidate probes the data cache and the metadata cache at set
+``addr[11:6]``. In the metadata cache the physical address of each line is
+recomputed from its tag and the current ``shadow_base``, and lines of other
+``asid`` values in the set are dropped too, since their base is unknown. Those
+lines are always clean, because a commit writes back every dirty metadata
+line before it changes ``asid``. The answer goes out on the write-back
+channel, with the line if it was dirty.
+
+8 Rules for cases S1 to S6
+==========================
+
+The second review of the plan (Vallenar-LSU Design Review, section 3) found
+six cases, S1 to S6, that changed the link and the replay rules. Each is
+listed below with the rule adopted.
+
+8.1 S1, commit deadlock
+-----------------------
+
+*Case.* A commit that lowered ``l2_binv_ready`` while draining could deadlock
+two cores whose drains each wait for a miss that needs a back-invalidate from
+the other.
+
+*Rule.* A commit lowers only the three pipe readies. It keeps accepting and
+answering back-invalidates through the drain and the metadata write-back,
+and holds them off only in the one cycle that switches ``asid``,
+``shadow_base`` and ``check_enable``. The same holds for a flush and for the
+apply that follows a ring reset.
+
+8.2 S2, back-invalidate during a pending miss
+---------------------------------------------
+
+*Case.* A back-invalidate for a line with an outstanding miss is ambiguous.
+Either the L2 served another core first, or the grant has already been sent
+and the back-invalidate overtook it on another channel.
+
+*Rule.* The link requires that the L2 back-invalidates a granted line only
+after it has received the credit of that grant's last fill beat. The block
+returns that credit only once the line is valid. A back-invalidate for a line
+with an outstanding miss and no beat received is therefore answered at once
+with kind 2, and the fill that follows is installed.
+
+8.3 S3, load-ready overcommit
+-----------------------------
+
+*Case.* Ready lowered only when free slots fell below the loads in flight
+accepted more loads than there were slots, because a registered ready lets
+two more cycles of loads in after the decision.
+
+*Rule.* Ready is high only if
+``free_slots >= in_flight + 2 * lookahead`` (section 7.4).
+
+8.4 S4, one line in both caches
+-------------------------------
+
+*Case.* The data cache and the metadata cache could hold different copies of
+one physical line, for example when software clears a shadow page with
+ordinary stores while checking is disabled. One copy is then lost when both
+are written back.
+
+*Rule.* Before requesting a line, a miss probes the other cache for the same
+physical line, writes back or drops that copy, and waits for the credit of
+its last beat. A data miss looks for a metadata line with that physical
+address under the current ``asid`` and, like a back-invalidate, drops the
+clean lines of other ``asid`` values in that set, whose physical address is
+unknown. A metadata miss looks for the data line. Misses from both caches to
+one physical line are serialized.
+
+8.5 S5, livelock of two readers
+-------------------------------
+
+*Case.* Two cores reading one object could take its data line and its
+metadata line from each other for ever, because a replayed load kept nothing
+and found one of the two lines gone each time.
+
+*Rule.* A waiting slot captures its data word and metadata byte from the fill
+beats when its line arrives. On replay they are merged with older queue
+entries, and the load completes once it holds both, whether or not the lines
+are still cached.
+
+8.6 S6, ring reset under a live ``asid``
+----------------------------------------
+
+*Case.* A ring reset alone returns ``shadow_base`` to its reset value while
+the ``clk`` domain keeps the same ``asid``. Clean metadata lines fetched under
+the old base would stay valid and be taken as the new base's.
+
+*Rule.* The apply that follows a ring reset writes back the dirty metadata
+lines under the old ``shadow_base``, then invalidates the whole metadata
+cache, and only then lets the reset values take effect.
+
+9 Configuration and resets
+==========================
+
+9.1 Configuration
+-----------------
+
+The ring node holds the register map of the Vallenar-LSU Interface
+Specification, section 6.2, in the ``ring_clk`` domain. Configuration
+(``check_enable``, ``shadow_base``, ``asid``) is written to staged registers
+and applied by a commit, because a metadata line's physical address depends
+on both ``asid`` and ``shadow_base`` and the pair must change at a quiet
+point. The commit sequence is given in the Vallenar-LSU Interface
+Specification, section 6.3. The fault counters count in ``clk``, because up
+to 12 store-pipe drops can arrive in one ``ring_clk`` period, and are
+mirrored to the ring.
+
+9.2 Reset length
+----------------
+
+``rst_n`` and ``ring_rst_n`` are each synchronized into both domains by
+3-stage synchronizers, and every flip-flop resets synchronously, since the
+ASAP7 scan flip-flops have no asynchronous reset. Either reset clears both
+halves of every crossing. The slowest clock that a reset must reach is
+``ring_clk``, so the minimum length is counted in its 10 ns periods.
+
+==============================================================  ======
+Step                                                            ns
+==============================================================  ======
+First ``ring_clk`` edge after the asynchronous assertion              10
+Two more synchronizer stages                                          20
+One edge for every synchronous reset flip-flop of the domain          10
+One edge with both halves of every crossing held in reset             10
+Margin for a late-resolving first synchronizer stage                  10
+Minimum reset length                                                  60
+==============================================================  ======
+
+The ``clk`` domain needs four of its edges, 3.3 ns, and is covered many times
+over. The same 60 ns (72 ``clk`` periods) applies to each reset alone and to
+both together, and both clocks must run throughout.
+
+10 Clocking
+===========
+
+10.1 Clocks
+-----------
+
+The block has two clocks in two modes.
+
+============  ===============  ================  ======================================
+Clock         Mode ``func``    Mode ``shift``    Contents
+============  ===============  ================  ======================================
+``clk``       0.8333 ns        10 ns             everything except the ring node
+``ring_clk``  10 ns, async     10 ns             ring node, ring half of the crossings
+============  ===============  ================  ======================================
+
+Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1. Clock
+gates are instantiated through ``lsu_clock_gate`` and synchronizers through
+``lsu_sync``.
+
+10.2 Clock tree
+---------------
+
+The ``clk`` tree is built from its north-edge pin, between the store pipe and
+the L2 request pins. The macros are clocked about 50 ps ahead of the
+registers that launch into them at SS, so that their read data, 240 ps after
+their clock, leaves more of cycles 2 and 3 for the compare and the select.
+The lead costs the 50 ps of section 5.2 on the stages into the macros.
+
+At FF the lead shrinks to about 28 ps, while the macro's 50 ps hold time
+(55 ps derated) does not. The hold margin at a macro input is the launch
+register's clock-to-output plus the path delay plus the lead, less the
+derated hold and the 8 ps hold uncertainty. Delay cells on the macro inputs
+make up what is missing at every corner, and the hold cells are counted in
+every run. Flip-flops and clock buffers are LVT. SLVT is used only where
+timing needs it and stays at most 28% of cells.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a 2:1 rectangle with its long side north. Its area is
+
+   ``area = (cell area + macro area) / 0.62``
+
+at the starting utilization of 62%, with a macro area of
+30 x 33.25 um x 46.8 um = 46,683 um2, rounded to 46,700 um2. The width is
+``sqrt(2 * area)`` and the height half of it.
+
+For planning, 85,000 cells at about 0.2 um2 each (an estimate from the unit
+mix) give 17,000 um2, and
+
+   ``area = (17,000 + 46,700) / 0.62 = 102,700 um2``
+
+which is about 455 um by 227 um. This figure is an estimate. The outline is
+recomputed with the same formula from the cell area of the trial netlist and
+frozen at RTL freeze.
+
+11.2 Macros
+-----------
+
+The macro's pins are M4 shapes on one 46.8 um edge, and M4 runs
+horizontally. Every macro therefore stands in R0 or MY with its pins on a
+vertical edge. Turned by 90 degrees, its pins would lie along a horizontal
+edge where M4 cannot leave sideways and V4 cuts cannot be spaced.
+
+Macros stand in mirrored pairs facing a vertical channel of 20 um that holds
+their logic. A pair is 2 x 33.25 + 20 = 86.5 um wide and 46.8 um tall. Each
+data bank is one pair (``u_lo`` in MY, ``u_hi`` in R0) with its bank logic
+between them. The eight metadata banks form four pairs, and each pipe's two
+tag macros form one pair. The arrangement is the following.
+
+* Ten bank pairs lie in two rows of five along the south edge,
+  5 x 86.5 = 432.5 um of the 455 um width.
+* The remaining two bank pairs stand above the rows at the west and east
+  ends, so the bank macros take 3 x 46.8 = 140.4 um of the 227 um height.
+* Data banks are placed nearest the load pipes (west) and metadata banks
+  toward the east.
+* The three tag pairs sit in the north band under their pipes' pins.
+* The store queue sits under the store pipe, and the miss buffers with the
+  fill and write-back lines under the L2 pins.
+* The crossbars run as a spine between the north band and the bank rows.
+
+Each macro's origin lies on the M4 track grid so that its pins meet the
+tracks. Macros that touch the core edge sit flush with it, and halos keep
+short rows out of the gaps.
+
+11.3 Pins
+---------
+
+Every wide interface sits on the north edge in the neighbor's order, west to
+east. North pins use M5, whose tracks cross that edge, and west pins use M4,
+both at a 48 nm pitch. The table gives the pins of each interface and the
+edge length they need at one pin a track.
+
+=====================  ====  ======  =====  ===========
+Interface              In    Out     Pins   Length (um)
+=====================  ====  ======  =====  ===========
+Load pipe 0            100   77      177          8.50
+Load pipe 1            100   77      177          8.50
+Store pipe             165   1       166          7.97
+``clk``, ``rst_n``     2     0       2            0.10
+L2 request             1     38      39           1.87
+Back-invalidate        35    1       36           1.73
+Fill                   262   1       263         12.62
+Write-back             1     294     295         14.16
+North edge             666   489     1,155       55.44
+=====================  ====  ======  =====  ===========
+
+The 1,155 north pins need 55.4 um of the 455 um edge, so the edge has room to
+spread each interface over the section above its logic. The west edge carries
+the ring (92 pins), ``ring_clk`` and ``ring_rst_n`` (2) and scan (33:
+``scan_en`` and 16 chains in and out), 127 pins in 6.1 um of its 227 um,
+with the ring at the north end.
+
+11.4 Routing layers
+-------------------
+
+Signals route on M1 to M7, and the crossbars on M5 to M7. Power uses the M1
+and M2 rails and a mesh on M8 and M9.
+
+12 Power grid
+=============
+
+The M8 and M9 mesh is joined to the rails and to the macros' M4 supply pins by
+via stacks, with at least two M9 crossings over each macro's supply stripes.
+M3 to M7 carry power only where the first IR run shows that it is needed.
+
+The static drop of at most 3% a rail counts the whole path from the package.
+It is measured from feed points at the parent's bumps, taken as one bump a
+rail every 50 um, each fed onto the M9 strap under it. Measuring from the
+whole length of the M9 straps would leave out the parent's own drop from the
+bumps to those straps, which would then add to the block's 3%. This feed
+model is an integration assumption (Vallenar-LSU Integration Notes,
+section 5). On the planned outline the 50 um grid gives about 9 x 5 = 45 feed
+points a rail.
+
+Every macro is taken at its accessed power of 4 mW, not at its 0.4 mW idle
+power, so the 30 macros draw 120 mW. At the typical 0.7 V that is about
+171 mA, or under 4 mA a feed point before the logic's share, which comes from
+the testbench's sustained workload. These figures are estimates until the
+first IR run.
+
+13 Scan
+=======
+
+Full scan replaces every flip-flop with an ``SDFH`` cell after synthesis.
+There are 16 chains: chains 0 to 14 hold ``clk`` flip-flops and chain 15 the
+``ring_clk`` flip-flops. No chain mixes the clock domains or ends on the
+first stage of a synchronizer. ``scan_en`` also drives the test enable of
+every clock gate.
+
+14 Protocol models
+==================
+
+The link and the pipeline's replay rules are model-checked (``make model``)
+at the smallest size at which requests collide. The message model covers the
+link with one message a step, and a message that a state does not expect is
+an error. The pipeline model covers the tables that the miss buffers and the
+store queue read and write, cycle by cycle, with only the stalls and bypasses
+of this document. Both check ownership, data, order and deadlock.
+
+They must cover these cases, and each counterexample becomes a test of the
+testbench:
+
+#. a back-invalidate for a line whose fill is still arriving,
+#. a back-invalidate for a line in a write-back line,
+#. a back-invalidate or eviction of a line that a queued store or shadow
+   write still needs,
+#. two misses to one line, two misses to one set that both want a victim, and
+   a miss to a set whose victim is dirty with write-back credits at zero,
+#. a load and an older store or shadow write to the same bytes in
+   consecutive cycles, including a store that later fails its check,
+#. a flush or commit while misses and queued stores are pending,
+#. a miss to a line whose write-back or back-invalidate answer has not yet
+   been credited,
+#. a load that misses and waits while a younger store or shadow write to its
+   bytes or granule is queued,
+#. the cases S1 to S6 of section 8.
+
+The models have not yet been run. Their results, the decisions that their
+writing required, and what each leaves out are to be recorded here.
