@@ -391,12 +391,14 @@ physical address is computed from its tag and the current ``shadow_base``.
 ---------
 
 Each request is answered by exactly two fill beats with its ``id``, beat 0
-and beat 1, in either order. Beats of different fills may come between them.
-The L2 holds ``FILL_CREDITS`` credits after each ``rst_n``, spends one for
-every beat it sends, and sends a beat only while it holds a credit. The block
-returns one credit per ``l2_fill_credit`` pulse once the beat's buffer is
-free. The credit of a line's last beat is returned only once the line is
-valid in the cache, with both beats written and its tags updated.
+first and then beat 1. Beats of other fills may come between them. The L2
+holds ``FILL_CREDITS`` credits after each ``rst_n``, spends one for every
+beat it sends, and sends a beat only while it holds a credit. The block
+returns one credit per ``l2_fill_credit`` pulse once the beat is written, and
+returns credits in the order in which the beats arrived. The L2 can therefore
+tell from the count of credits when the last beat of a grant is in the block.
+The credit of a line's last beat is returned only once the line is valid in
+the cache, with both beats written and its tags updated.
 
 A fill with ``l2_fill_error`` on either beat is not installed. Every load
 waiting for it returns code 4, and every store-pipe operation waiting for it
@@ -420,9 +422,10 @@ Kind  Meaning                                  Beats  Data
 ====  =======================================  =====  ========================
 
 Kind 2 means that the block did not hold the line, or held it clean and has
-dropped it. The two beats of a line are sent beat 0 first. Beats of the two
-write-back lines may be interleaved. Clean lines are dropped on eviction
-without a write-back.
+dropped it. Write-back lines, evictions and answers alike, are sent one at a
+time in the order in which they were formed, beat 0 first, and the beats of
+two lines are not interleaved. Clean lines are dropped on eviction without a
+write-back.
 
 5.4 Back-invalidates
 --------------------
@@ -433,8 +436,8 @@ cache it drops the line at that address. In the metadata cache it drops the
 line whose physical address, from its tag and the current ``shadow_base``,
 equals the address, and every line of another ``asid`` in the same set. It is
 answered once on the write-back channel, with kind 1 if a dropped line was
-dirty and kind 2 otherwise. Answers to different back-invalidates may be sent
-in any order.
+dirty and kind 2 otherwise. Answers leave in the order in which their
+back-invalidates were accepted.
 
 ``l2_binv_ready`` is 0 while the ``clk`` domain is in reset, until its first
 configuration has landed after ``rst_n`` (section 7), and in the one cycle of
@@ -451,7 +454,7 @@ and checks the block's side.
 #. The L2 starts each ``rst_n`` with ``FILL_CREDITS`` fill credits and sends
    fill beats only for an outstanding request, two per request.
 #. The L2 sinks write-back beats and returns their credits without waiting
-   for any request or fill.
+   for any request or fill, in the order in which the beats arrived.
 #. A returned write-back credit orders its beat ahead of every request that
    the L2 accepts later.
 #. The L2 back-invalidates a line that it granted to the block only after it
