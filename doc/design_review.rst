@@ -1,0 +1,275 @@
+=============================
+Vallenar-LSU Design Review
+=============================
+
+1 Scope
+=======
+
+The plan of the block was reviewed against its requirements before any
+design work, by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. A first round gave twelve serious
+findings (R1 to R12) and eight minor ones (M1 to M8). A second round of the
+changed plan gave six more (S1 to S6). Each finding was fixed in the plan, and
+the fixes are stated in the Vallenar-LSU Specification and the Vallenar-LSU
+Interface Specification. No requirement was eased.
+
+The last column names the testbench run (``+test=<name>``), the protocol
+model run by ``make model``, or the flow run that covers each case. These runs
+and models are planned. None of them had run when this table was last
+changed, so no case is yet shown covered.
+
+2 First review
+==============
+
+2.1 Serious findings
+--------------------
+
+The serious findings of the first round are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - Three pipes access consecutive words within one 128-byte region. They
+       all need one metadata bank on one row, and one grant a bank a cycle
+       serves only one of them, so any two accesses within 128 bytes collide.
+     - serious
+     - Requests in one cycle to the same bank and row share one read, with a
+       select for each pipe. Only different rows of one bank conflict.
+     - ``+test=conflicts``, ``+test=workload``
+   * - R2
+     - A miss picks a way that holds another line. A store to that line still
+       hits the way and is lost when the fill overwrites it. A second miss to
+       the set can pick the same way, and a fifth metadata miss to a set finds
+       no way.
+     - serious
+     - The victim is invalidated when picked, queued stores to it refetch, and
+       the way is fill-pending until both beats are written. A miss to a set
+       with every way pending waits.
+     - pipeline model; ``+test=miss_order``
+   * - R3
+     - A load misses and waits. A younger shadow write to its granule drains
+       first, and the replayed load faults against program order. A younger
+       store to its bytes races the same way.
+     - serious
+     - The waiting slot records the queue tail. The replay forwards only from
+       older entries, and younger overlapping entries wait for the load.
+     - pipeline model; ``+test=miss_order``
+   * - R4
+     - Byte stores to one word each need a two-cycle read-modify-write of one
+       macro, so the drain runs at half a store a cycle and the queue fills.
+     - serious
+     - The drain merges the head with following checked entries to one row,
+       and the two macros of a data bank are granted separately.
+     - ``+test=full_queues``
+   * - R5
+     - A store follows a shadow write to its granule by one cycle. Its check
+       reads the bank before the shadow write has drained, and the store is
+       dropped with code 1.
+     - serious
+     - The store's check takes older shadow writes from the queue, as a
+       load's does.
+     - ``+test=faults``
+   * - R6
+     - A context switch took two ring writes. Between them loads fetched
+       metadata under a mixed base and ``asid``, and a late shadow write or
+       metadata fill could be written back to the wrong region.
+     - serious
+     - Staged registers and a commit that drains the block, writes back dirty
+       metadata and switches both values in one cycle. A ring reset takes the
+       same path.
+     - message model; ``+test=commit``
+   * - R7
+     - ``rst_n`` alone reset the ``clk`` copies of the configuration while the
+       ring kept its values, so checking was off after the reset. A handshake
+       reset on one side only could make or lose a transfer.
+     - serious
+     - Each reset reaches both domains and clears both halves of every
+       crossing. After either reset the configuration is copied again before
+       the pipes become ready. Minimum length 60 ns.
+     - ``+test=resets``, ``+test=reset_cross``
+   * - R8
+     - With write-back credits at zero, a dirty victim waits in a write-back
+       line and a new miss to it overtakes its data, so the L2 returns a stale
+       copy.
+     - serious
+     - A miss to a line in a write-back or a pending answer waits for the
+       credit of its last beat. A returned credit orders its beat ahead of
+       later requests.
+     - message model; ``+test=credits_zero``
+   * - R9
+     - A ninth miss in a few cycles finds every entry busy. The pipe cannot
+       stall and no code means retry, so the load is lost. Waiting loads can
+       also take every entry that the store they wait for needs.
+     - serious
+     - Waiting slots act as credits for the load readies. One miss entry is
+       kept for the queue head, and the store ready falls one entry early.
+     - ``+test=full_queues``
+   * - R10
+     - Facing bank rows needed macros turned by 90 degrees. Their M4 pins then
+       lie along a horizontal edge, about half of them cannot be reached, and
+       routing fails.
+     - serious
+     - Macros stand only in R0 or MY, in mirrored pairs facing a vertical
+       channel, with origins on the M4 track grid.
+     - floorplan check in CI (macro orientation); first detailed route with
+       no pin-access or router DRC error
+   * - R11
+     - The 3% drop was measured from the block's M9 straps. The parent's own
+       drop from the bumps to them, an estimated 1.3% to 2.7% at this power
+       density, would come on top.
+     - serious
+     - The drop is measured from one bump a rail every 50 um, fed onto the M9
+       straps, so the 3% covers the whole path. Each macro gets two or more M9
+       crossings.
+     - sign-off IR check with those feed points; the flow's power grid report
+   * - R12
+     - At one store a cycle about nine entries are live. A depth of 8, which
+       the sizing rule allowed, stalls the store pipe one cycle in nine and
+       gives 2.89 accesses a cycle.
+     - serious
+     - ``SQ_DEPTH`` is at least the lifetime plus one, 10, and the sizing rule
+       chooses among depths that sustain one store a cycle.
+     - trial synthesis record; ``+test=workload`` at the chosen depth
+
+2.2 Minor findings
+------------------
+
+The minor findings of the first round are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - M1
+     - Fault counters on ``ring_clk`` miss counts, since up to 12 failing
+       store-pipe operations can arrive in one ring period.
+     - minor
+     - The counters count in ``clk``, saturate, and are mirrored to the ring.
+     - ``+test=faults``, ``+test=ring_traffic``
+   * - M2
+     - The shadow address drops ``va[47:44]``, so two tags could hold one
+       shadow line and one copy would go stale.
+     - minor
+     - The metadata tag is ``asid`` with ``va[43:16]``, and the shadow map
+       covers ``va[43:0]``.
+     - no test yet (``+test=random`` should vary ``va[47:44]``)
+   * - M3
+     - A store whose line fill returns an error had no defined outcome, and
+       the queue head would refetch for ever.
+     - minor
+     - The store is dropped and counted as a bus error.
+     - ``+test=faults``
+   * - M4
+     - An 8-byte shadow write starting at metadata byte 4 spans two metadata
+       words, but the drain writes one row.
+     - minor
+     - A shadow write that crosses a metadata word is misaligned.
+     - ``+test=faults``
+   * - M5
+     - Loads that always win can starve a drain to their banks.
+     - minor
+     - A drain that has waited 16 cycles wins over loads.
+     - ``+test=conflicts``
+   * - M6
+     - A stage budget of 690 ps left out the scan flip-flop, clock OCV and the
+       early macro clock.
+     - minor
+     - 635 ps a register stage and 560 ps into a macro, derived in the
+       Vallenar-LSU Specification, section 5.
+     - placed timing at SS in the flow; sign-off setup
+   * - M7
+     - The early macro clock shrinks from about 50 ps at SS to about 28 ps at
+       FF, while the macro hold time does not.
+     - minor
+     - Delay cells on the macro inputs at every corner, counted in every run.
+     - sign-off hold at FF and SS; hold cell count in each run record
+   * - M8
+     - The reserve cycle was said to absorb the crossings, but it covers only
+       one extra stage.
+     - minor
+     - The specification states that it covers one stage, on the request or
+       the return side.
+     - none needed, a wording fix; placed timing decides whether it is spent
+
+3 Second review
+===============
+
+The second round of the changed plan found the cases below. Each changed the
+link or the replay rules, and the rules adopted are given in the
+Vallenar-LSU Specification, section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - S1
+     - Two cores commit at once. Each drain waits for a miss that needs a
+       back-invalidate answered by the other, and both hold back-invalidates
+       off, so neither finishes.
+     - serious (deadlock)
+     - A commit lowers only the three pipe readies. Back-invalidates are
+       accepted and answered through the drain and write-back and held off
+       only in the switch cycle.
+     - message model; ``+test=commit``
+   * - S2
+     - A back-invalidate arrives for a line whose miss is outstanding. The
+       block cannot tell whether the L2 served another core first or the
+       grant is already on its way.
+     - serious (lost or stale line)
+     - Link rule: the L2 back-invalidates a granted line only after the
+       credit of its last fill beat, which the block returns once the line is
+       valid. With no beat received the answer is kind 2 at once.
+     - message model; ``+test=binv``
+   * - S3
+     - With a registered ready, loads keep arriving for two cycles after the
+       decision, so the planned rule accepts more loads than there are
+       waiting slots.
+     - serious (lost load)
+     - Ready is high only if free slots cover the loads in flight plus two
+       for each cycle of lookahead.
+     - ``+test=full_queues``
+   * - S4
+     - Software clears a shadow page with ordinary stores while checking is
+       off. The data and metadata caches then hold different copies of one
+       physical line, and one is lost on write-back.
+     - serious (lost data)
+     - A miss first probes the other cache for the same physical line,
+       writes back or drops that copy and waits for its credit. Misses from
+       both caches to one line are serialized.
+     - message model; no test yet
+   * - S5
+     - Two cores read the same object. Their misses take its data and
+       metadata lines from each other in turn, and a replayed load, which kept
+       nothing, never holds both.
+     - serious (livelock)
+     - A waiting slot keeps its data word and metadata byte from the fill
+       beats, merges older queue entries on replay, and completes once it
+       has both.
+     - ``+test=binv``
+   * - S6
+     - A ring reset alone returns ``shadow_base`` to its reset value under a
+       live ``asid``. Clean metadata lines of the old base stay valid and are
+       read as the new base's.
+     - serious (wrong check)
+     - The apply after a ring reset writes back the dirty metadata lines,
+       invalidates the metadata cache, and then lets the reset values take
+       effect.
+     - ``+test=resets``
