@@ -400,7 +400,8 @@ tell from the count of credits when the last beat of a grant is in the block.
 The credit of a line's last beat is returned only once the line is valid in
 the cache, with both beats written and its tags updated.
 
-A fill with ``l2_fill_error`` on either beat is not installed. Every load
+A fill with ``l2_fill_error`` on either beat is not installed, and its
+credits return once both beats have been taken. Every load
 waiting for it returns code 4, and every store-pipe operation waiting for it
 is dropped and counted as code 4. A later access to the line misses again.
 
