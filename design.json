@@ -1,9 +1,24 @@
 {
   "top": "vallenar_lsu",
   "files": [
+    "rtl/lsu_pkg.sv",
     "rtl/lsu_sram_64x256.sv",
     "rtl/lsu_clock_gate.sv",
     "rtl/lsu_sync.sv",
+    "rtl/lsu_reset_sync.sv",
+    "rtl/lsu_ring_node.sv",
+    "rtl/lsu_config_sync.sv",
+    "rtl/lsu_pipe_front.sv",
+    "rtl/lsu_bank_arbiter.sv",
+    "rtl/lsu_tag_lookup.sv",
+    "rtl/lsu_request_xbar.sv",
+    "rtl/lsu_return_xbar.sv",
+    "rtl/lsu_data_bank.sv",
+    "rtl/lsu_meta_bank.sv",
+    "rtl/lsu_check_align.sv",
+    "rtl/lsu_quiesce.sv",
+    "rtl/lsu_store_queue.sv",
+    "rtl/lsu_miss_buffers.sv",
     "rtl/vallenar_lsu.sv"
   ],
   "inc": [],
