@@ -1,0 +1,85 @@
+# ============================================================================
+# Makefile  --  synthesis and layout of vallenar_lsu
+# ============================================================================
+BLOCK     := vallenar_lsu
+BUILD_DIR ?= build/$(BLOCK)
+SQ_DEPTH  ?= 32
+B         := $(BUILD_DIR)
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_LIB  := flow/stage.tcl $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl
+
+.PHONY: all synth units floorplan pdn place cts route finish picture clean FORCE
+all: finish
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs changes. Each stamp
+# holds the inputs' sums and is rewritten only when they differ, so dates
+# alone never start a stage.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(B)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,SQ_DEPTH=$(SQ_DEPTH))
+
+$(B)/synth/$(BLOCK).v: $(B)/synth/inputs.sha
+	$(call synthesize,$(B)/synth,$(SQ_DEPTH),0,$(RTL_FILES))
+
+synth: $(B)/synth/$(BLOCK).v
+
+# Cell counts by unit, from a second synthesis that keeps the units apart.
+$(B)/units/units_stat.txt: $(B)/synth/inputs.sha
+	@mkdir -p $(B)/units
+	$(call synthesize,$(B)/units,$(SQ_DEPTH),1,$(RTL_FILES))
+
+units: $(B)/units/units_stat.txt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# $(call stage,NAME,PREVIOUS_OUTPUT,SCRIPTS)
+define stage
+$(B)/$(1)/inputs.sha: FORCE
+	$$(call stamp,$(2) $(FLOW_LIB) $(SDC_FILES) tools/tools.mk tools/layout_hooks.tcl $(3))
+
+$(B)/$(1)/$(BLOCK).odb: $(B)/$(1)/inputs.sha $(2)
+	@mkdir -p $(B)/$(1)
+	FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(B) FLOW_STAGE=$(1) $$(call layout,$(1),$(B)/$(1)/$(1).log)
+
+$(1): $(B)/$(1)/$(BLOCK).odb
+endef
+
+SCAN_SCRIPT := $(wildcard flow/$(BLOCK)/scan.tcl)
+
+$(eval $(call stage,floorplan,$(B)/synth/$(BLOCK).v,flow/$(BLOCK)/floorplan.tcl))
+$(eval $(call stage,pdn,$(B)/floorplan/$(BLOCK).odb,flow/$(BLOCK)/pdn.tcl))
+$(eval $(call stage,place,$(B)/pdn/$(BLOCK).odb,flow/$(BLOCK)/place.tcl $(SCAN_SCRIPT)))
+$(eval $(call stage,cts,$(B)/place/$(BLOCK).odb,flow/$(BLOCK)/cts.tcl))
+$(eval $(call stage,route,$(B)/cts/$(BLOCK).odb,flow/$(BLOCK)/route.tcl))
+$(eval $(call stage,finish,$(B)/route/$(BLOCK).odb,flow/$(BLOCK)/finish.tcl))
+
+# ----------------------------------------------------------------------------
+# Sign-off and pictures
+# ----------------------------------------------------------------------------
+early: place
+	signoff run signoff/$(BLOCK).toml -D build=$(B) --early $(B)/place/$(BLOCK).def \
+	  --out $(B)/signoff-early
+
+# The layout picture comes from OpenROAD, which reads the DEF of a stage.
+picture: $(B)/finish/$(BLOCK).odb
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(B) \
+	  openroad -no_splash -exit flow/picture.tcl
+
+clean:
+	rm -rf $(B)

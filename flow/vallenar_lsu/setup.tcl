@@ -1,0 +1,79 @@
+# ============================================================================
+# setup.tcl  --  views and settings of vallenar_lsu
+# ============================================================================
+set flow(platform) $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $flow(platform)/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Setup is judged at SS and hold at FF. The SRAM has one typical view, which
+# both corners read.
+proc corner_liberty {corner} {
+  set files {}
+  foreach flavour {LVT RVT SLVT} {
+    foreach {group release} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      lappend files [glob $::lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${release}.lib*]
+    }
+  }
+  lappend files $::lib_dir/fakeram7_64x256.lib
+  return $files
+}
+set flow(liberty) [dict create slow [corner_liberty SS] fast [corner_liberty FF]]
+
+set flow(lef) [list \
+  $flow(platform)/lef/asap7_tech_1x_201209.lef \
+  $flow(platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $flow(platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $flow(platform)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $flow(platform)/lef/fakeram7_64x256.lef]
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+set flow(sdc)               constraints/vallenar_lsu_func.sdc
+set flow(scan_enable)       scan_en
+set flow(scan_enable_delay) 100.0
+
+# The platform leaves M8 and M9 without resistance, which stops the flow's
+# own drop analysis. Values are those of the extraction rules.
+set flow(upper_layer_rc) {M8 8.4e-3 1.6e-1 M9 8.9e-3 1.6e-1}
+
+# Clock wires are estimated on M5, whose resistance is far below the
+# platform's generic clock value.
+set flow(clock_wire_layer) M5
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+set flow(site)          asap7sc7p5t
+set flow(tap_cell)      TAPCELL_ASAP7_75t_L
+set flow(tie_high)      {TIEHIx1_ASAP7_75t_L H}
+set flow(tie_low)       {TIELOx1_ASAP7_75t_L L}
+set flow(buffer_cell)   BUFx4_ASAP7_75t_L
+set flow(hold_cell)     BUFx2_ASAP7_75t_L
+set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set flow(fill_cells)    {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                         DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+                         DECAPx10_ASAP7_75t_L}
+
+# Small and double-height cells crowd the pins, and flops without a scan
+# twin must not come back through repair.
+set flow(dont_use) {
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG*
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set flow(signal_layers) M2-M7
+set flow(clock_layers)  M4-M7
+set flow(pin_layers)    {M5 M7}
+set flow(side_pin_layers) {M4 M6}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set flow(utilization)   0.62
+set flow(place_density) 0.70
