@@ -10,8 +10,34 @@ module lsu_reset_sync (
   output logic any_reset
 );
 
-  assign core_reset = ~rst_n;
-  assign ring_reset = ~ring_rst_n;
+  logic core_run;
+  logic ring_run;
+
+  // The raw resets enter as data, not as the flops' reset, because the scan
+  // flip-flops have no asynchronous reset. Assertion therefore needs clock
+  // edges too, which sets the minimum reset length.
+  lsu_sync #(
+    .STAGES      (3),
+    .RESET_VALUE (1'b0)
+  ) u_core_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (rst_n),
+    .data_out (core_run)
+  );
+
+  lsu_sync #(
+    .STAGES      (3),
+    .RESET_VALUE (1'b0)
+  ) u_ring_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (ring_rst_n),
+    .data_out (ring_run)
+  );
+
+  assign core_reset = ~core_run;
+  assign ring_reset = ~ring_run;
   assign any_reset  = core_reset | ring_reset;
 
 endmodule
