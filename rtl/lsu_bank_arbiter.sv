@@ -21,7 +21,7 @@ module lsu_bank_arbiter
   input  logic                             drain_meta,
   input  logic [2:0]                       drain_bank,
   input  logic [5:0]                       drain_row,
-  input  logic [2:0]                       drain_way,
+  input  logic                             drain_high,
   output logic                             drain_grant,
 
   // Miss buffer bank port
@@ -30,7 +30,7 @@ module lsu_bank_arbiter
   input  logic                             mb_write,
   input  logic [BANKS-1:0]                 mb_mask,
   input  logic [5:0]                       mb_row,
-  input  logic [2:0]                       mb_way,
+  input  logic                             mb_high,
   output logic                             mb_grant,
 
   // Macro commands, cycle 1
@@ -58,5 +58,246 @@ module lsu_bank_arbiter
   output logic                             tag_write,
   output logic                             tag_done
 );
+
+  // ==========================================================================
+  // Drain age
+  // ==========================================================================
+  logic [4:0] drain_age;
+  logic       drain_urgent;
+
+  assign drain_urgent = drain_age >= 5'(DRAIN_AGE);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_age <= '0;
+    end else if (!drain_valid || drain_grant) begin
+      drain_age <= '0;
+    end else if (!drain_urgent) begin
+      drain_age <= drain_age + 5'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Macros in the write half of a read-modify-write
+  // ==========================================================================
+  logic [DATA_MACROS-1:0] data_busy;
+  logic [BANKS-1:0]       meta_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_busy <= '0;
+      meta_busy <= '0;
+    end else begin
+      data_busy <= data_enable & data_write;
+      meta_busy <= meta_enable & meta_write;
+    end
+  end
+
+  // ==========================================================================
+  // Miss buffer port
+  // ==========================================================================
+  // The miss buffers take all of their macros or none, ahead of pipes and
+  // drain, and wait only for a macro that is writing.
+  logic [DATA_MACROS-1:0] mb_data_wants;
+  logic [BANKS-1:0]       mb_meta_wants;
+
+  always_comb begin
+    for (int macro = 0; macro < DATA_MACROS; macro++) begin
+      mb_data_wants[macro] = mb_valid & ~mb_meta & mb_mask[macro / 2] & (mb_high == 1'(macro % 2));
+    end
+  end
+
+  assign mb_meta_wants = {BANKS{mb_valid & mb_meta}} & mb_mask;
+  assign mb_grant      = mb_valid & ~|(mb_data_wants & data_busy) & ~|(mb_meta_wants & meta_busy);
+
+  // ==========================================================================
+  // Data macros
+  // ==========================================================================
+  logic [DATA_MACROS-1:0][2:0] data_pipe_wants;
+  logic [DATA_MACROS-1:0][2:0] data_pipe_won;
+  logic [DATA_MACROS-1:0]      data_drain_wants;
+  logic [DATA_MACROS-1:0]      data_drain_won;
+
+  always_comb begin
+    for (int macro = 0; macro < DATA_MACROS; macro++) begin
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        data_pipe_wants[macro][pipe] = pipe_data_request[pipe] & (pipe_data_bank[pipe] == 3'(macro / 2));
+      end
+      data_drain_wants[macro] = drain_valid & ~drain_meta & (drain_bank == 3'(macro / 2)) & (drain_high == 1'(macro % 2));
+    end
+  end
+
+  always_comb begin
+    for (int macro = 0; macro < DATA_MACROS; macro++) begin
+      data_enable[macro]   = 1'b0;
+      data_write[macro]    = 1'b0;
+      data_from_mb[macro]  = 1'b0;
+      data_row[macro]      = '0;
+      data_pipe_won[macro] = '0;
+      data_drain_won[macro] = 1'b0;
+      if (data_busy[macro]) begin
+        data_enable[macro] = 1'b0;
+      end else if (mb_grant && mb_data_wants[macro]) begin
+        data_enable[macro]  = 1'b1;
+        data_write[macro]   = mb_write;
+        data_from_mb[macro] = 1'b1;
+        data_row[macro]     = mb_row;
+      end else begin
+        // Row of the winner, which the other requesters may share.
+        if (drain_urgent && data_drain_wants[macro]) begin
+          data_row[macro] = drain_row;
+        end else if (data_pipe_wants[macro][0]) begin
+          data_row[macro] = pipe_data_row[0];
+        end else if (data_pipe_wants[macro][1]) begin
+          data_row[macro] = pipe_data_row[1];
+        end else if (data_pipe_wants[macro][2]) begin
+          data_row[macro] = pipe_data_row[2];
+        end else begin
+          data_row[macro] = drain_row;
+        end
+        for (int pipe = 0; pipe < 3; pipe++) begin
+          data_pipe_won[macro][pipe] = data_pipe_wants[macro][pipe] & (pipe_data_row[pipe] == data_row[macro]);
+        end
+        data_drain_won[macro] = data_drain_wants[macro] & (drain_row == data_row[macro]);
+        data_enable[macro]    = |data_pipe_wants[macro] | data_drain_wants[macro];
+        data_write[macro]     = data_drain_won[macro];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Metadata macros
+  // ==========================================================================
+  logic [BANKS-1:0][2:0] meta_pipe_wants;
+  logic [BANKS-1:0][2:0] meta_pipe_won;
+  logic [BANKS-1:0]      meta_drain_wants;
+  logic [BANKS-1:0]      meta_drain_won;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        meta_pipe_wants[bank][pipe] = pipe_meta_request[pipe] & (pipe_meta_bank[pipe] == 3'(bank));
+      end
+      meta_drain_wants[bank] = drain_valid & drain_meta & (drain_bank == 3'(bank));
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      meta_enable[bank]    = 1'b0;
+      meta_write[bank]     = 1'b0;
+      meta_from_mb[bank]   = 1'b0;
+      meta_row[bank]       = '0;
+      meta_pipe_won[bank]  = '0;
+      meta_drain_won[bank] = 1'b0;
+      if (meta_busy[bank]) begin
+        meta_enable[bank] = 1'b0;
+      end else if (mb_grant && mb_meta_wants[bank]) begin
+        meta_enable[bank]  = 1'b1;
+        meta_write[bank]   = mb_write;
+        meta_from_mb[bank] = 1'b1;
+        meta_row[bank]     = mb_row;
+      end else begin
+        if (drain_urgent && meta_drain_wants[bank]) begin
+          meta_row[bank] = drain_row;
+        end else if (meta_pipe_wants[bank][0]) begin
+          meta_row[bank] = pipe_meta_row[0];
+        end else if (meta_pipe_wants[bank][1]) begin
+          meta_row[bank] = pipe_meta_row[1];
+        end else if (meta_pipe_wants[bank][2]) begin
+          meta_row[bank] = pipe_meta_row[2];
+        end else begin
+          meta_row[bank] = drain_row;
+        end
+        for (int pipe = 0; pipe < 3; pipe++) begin
+          meta_pipe_won[bank][pipe] = meta_pipe_wants[bank][pipe] & (pipe_meta_row[pipe] == meta_row[bank]);
+        end
+        meta_drain_won[bank] = meta_drain_wants[bank] & (drain_row == meta_row[bank]);
+        meta_enable[bank]    = |meta_pipe_wants[bank] | meta_drain_wants[bank];
+        meta_write[bank]     = meta_drain_won[bank];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Grants
+  // ==========================================================================
+  logic [2:0] data_granted;
+  logic [2:0] meta_granted;
+
+  always_comb begin
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      data_granted[pipe] = 1'b1;
+      meta_granted[pipe] = 1'b1;
+      for (int macro = 0; macro < DATA_MACROS; macro++) begin
+        if (data_pipe_wants[macro][pipe] && !data_pipe_won[macro][pipe]) begin
+          data_granted[pipe] = 1'b0;
+        end
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (meta_pipe_wants[bank][pipe] && !meta_pipe_won[bank][pipe]) begin
+          meta_granted[pipe] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign pipe_granted = data_granted & meta_granted;
+  assign drain_grant  = |data_drain_won | |meta_drain_won;
+
+  // Word selects are registered only for requesters that got every macro.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      data_read_lp0[bank] = pipe_granted[0] & data_pipe_wants[2 * bank][0];
+      data_read_lp1[bank] = pipe_granted[1] & data_pipe_wants[2 * bank][1];
+      data_read_mb[bank]  = mb_grant & ~mb_write & ~mb_meta & mb_mask[bank];
+      meta_read_lp0[bank] = pipe_granted[0] & meta_pipe_wants[bank][0];
+      meta_read_lp1[bank] = pipe_granted[1] & meta_pipe_wants[bank][1];
+      meta_read_sp[bank]  = pipe_granted[2] & meta_pipe_wants[bank][2];
+      meta_read_mb[bank]  = mb_grant & ~mb_write & mb_meta & mb_mask[bank];
+    end
+  end
+
+  // ==========================================================================
+  // Tag maintenance window
+  // ==========================================================================
+  // The pipes stop taking requests and replays while tag_hold is high, so
+  // the input registers are empty in the read and write cycles of the window.
+  typedef enum logic [1:0] {
+    TAG_IDLE,
+    TAG_HOLD,
+    TAG_READ,
+    TAG_WRITE
+  } tag_state_t;
+
+  tag_state_t tag_state;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_state <= TAG_IDLE;
+    end else begin
+      case (tag_state)
+        TAG_IDLE: begin
+          if (tag_request) begin
+            tag_state <= TAG_HOLD;
+          end
+        end
+        TAG_HOLD: begin
+          tag_state <= TAG_READ;
+        end
+        TAG_READ: begin
+          tag_state <= TAG_WRITE;
+        end
+        default: begin
+          tag_state <= TAG_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign tag_hold  = (tag_state == TAG_IDLE) ? tag_request : (tag_state != TAG_WRITE);
+  assign tag_read  = tag_state == TAG_READ;
+  assign tag_write = (tag_state == TAG_WRITE) & tag_request_write;
+  assign tag_done  = tag_state == TAG_WRITE;
 
 endmodule

@@ -94,4 +94,194 @@ module lsu_check_align
   output logic                  busy
 );
 
+  // ==========================================================================
+  // Access shape
+  // ==========================================================================
+  logic [3:0] bytes;
+  logic [7:0] lanes;
+  logic       misaligned;
+
+  assign bytes = 4'd1 << c5_size;
+  assign lanes = 8'((16'd1 << bytes) - 16'd1) << c5_va[2:0];
+
+  always_comb begin
+    if (IS_STORE && c5_shadow) begin
+      misaligned = ({1'b0, c5_va[6:4]} + bytes) > 4'd8;
+    end else begin
+      misaligned = ({1'b0, c5_va[2:0]} + bytes) > 4'd8;
+    end
+  end
+
+  // ==========================================================================
+  // Forward merge
+  // ==========================================================================
+  logic [63:0] stored_word;
+  logic [63:0] merged_word;
+  logic [7:0]  merged_meta;
+  logic        bank_data_usable;
+  logic        bank_meta_usable;
+  logic        data_forwarded;
+  logic        data_available;
+  logic        meta_captured;
+  logic        meta_available;
+  logic        checked;
+  logic        blocked;
+
+  assign stored_word = c5_replay_data_valid ? c5_replay_data : c5_bank_data;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      merged_word[8 * lane +: 8] = forward_mask[lane] ? forward_data[8 * lane +: 8] : stored_word[8 * lane +: 8];
+    end
+  end
+
+  always_comb begin
+    if (forward_meta_valid) begin
+      merged_meta = forward_meta;
+    end else if (c5_replay_meta_valid) begin
+      merged_meta = c5_replay_meta;
+    end else begin
+      merged_meta = c5_bank_meta;
+    end
+  end
+
+  assign bank_data_usable = c5_need_data & c5_granted & c5_data_hit;
+  assign bank_meta_usable = c5_need_meta & c5_granted & c5_meta_hit;
+  assign data_forwarded   = (forward_mask & lanes) == lanes;
+  assign data_available   = IS_STORE | c5_replay_data_valid | bank_data_usable | data_forwarded;
+  assign meta_captured    = forward_meta_valid | c5_replay_meta_valid | bank_meta_usable;
+  assign meta_available   = ~checked | meta_captured;
+
+  // Shadow writes are never checked against metadata, so they neither wait
+  // for a metadata byte nor for older shadow writes.
+  assign checked = cfg_check_enable & ~(IS_STORE & c5_shadow);
+  assign blocked = forward_wait & (~IS_STORE | checked);
+
+  // ==========================================================================
+  // Check
+  // ==========================================================================
+  logic       meta_valid_bit;
+  logic       out_of_bounds;
+  logic [2:0] fault;
+  logic       decided;
+
+  assign meta_valid_bit = merged_meta[7];
+  assign out_of_bounds  = ({1'b0, c5_va[3:0]} + {1'b0, bytes}) > merged_meta[4:0];
+
+  always_comb begin
+    if (misaligned) begin
+      fault = FAULT_MISALIGNED;
+    end else if (c5_replay_error) begin
+      fault = FAULT_BUS;
+    end else if (checked && !meta_valid_bit) begin
+      fault = FAULT_UNADDRESSABLE;
+    end else if (checked && out_of_bounds) begin
+      fault = FAULT_BOUNDS;
+    end else begin
+      fault = FAULT_NONE;
+    end
+  end
+
+  // An op with a known fault needs nothing more; otherwise it needs its
+  // data, its metadata byte and no unchecked older store in the way.
+  assign decided = misaligned | c5_replay_error | (~blocked & data_available & meta_available);
+
+  // ==========================================================================
+  // Outcome
+  // ==========================================================================
+  logic        load_valid;
+  logic        store_valid;
+  logic [63:0] shifted;
+  logic [63:0] aligned;
+  logic        sign;
+
+  assign load_valid  = ~IS_STORE & c5_valid;
+  assign store_valid = IS_STORE & c5_valid & ~c5_illegal & ~misaligned;
+
+  always_comb begin
+    shifted = merged_word >> (8 * c5_va[2:0]);
+    sign    = c5_signed & shifted[8 * bytes - 1];
+    aligned = shifted;
+    for (int lane = 1; lane < 8; lane++) begin
+      if (lane >= bytes) begin
+        aligned[8 * lane +: 8] = {8{sign}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resp_valid      <= 1'b0;
+      res_done        <= 1'b0;
+      res_wait        <= 1'b0;
+      res_check       <= 1'b0;
+      res_pass        <= 1'b0;
+      res_drop        <= 1'b0;
+      res_fault_count <= '0;
+      res_first_pass  <= 1'b0;
+    end else begin
+      resp_valid                          <= load_valid & decided;
+      res_done                            <= load_valid & decided;
+      res_wait                            <= load_valid & ~decided;
+      res_check                           <= store_valid;
+      res_pass                            <= store_valid & decided & (fault == FAULT_NONE);
+      res_drop                            <= store_valid & decided & (fault != FAULT_NONE);
+      res_fault_count                     <= '0;
+      res_fault_count[COUNT_UNADDRESSABLE] <= store_valid & decided & (fault == FAULT_UNADDRESSABLE);
+      res_fault_count[COUNT_BOUNDS]        <= store_valid & decided & (fault == FAULT_BOUNDS);
+      res_fault_count[COUNT_MISALIGNED]    <= IS_STORE & c5_valid & ~c5_illegal & misaligned;
+      res_fault_count[COUNT_ILLEGAL_OP]    <= IS_STORE & c5_valid & c5_illegal;
+      res_first_pass                      <= c5_valid & ~c5_replay;
+    end
+  end
+
+  // ==========================================================================
+  // Result registers
+  // ==========================================================================
+  logic result_clk;
+
+  lsu_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (c5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    resp_id        <= c5_id;
+    resp_data      <= (fault == FAULT_NONE) ? aligned : 64'd0;
+    resp_fault     <= fault;
+    res_replay     <= c5_replay;
+    res_index      <= c5_index;
+    res_data_miss  <= c5_need_data & ~c5_data_hit & ~data_forwarded;
+    res_meta_miss  <= c5_need_meta & ~c5_meta_hit & ~forward_meta_valid;
+    res_id         <= c5_id;
+    res_va         <= c5_va;
+    res_pa         <= c5_pa;
+    res_sa_line    <= c5_sa_line;
+    res_size       <= c5_size;
+    res_signed     <= c5_signed;
+    res_mark       <= c5_mark;
+    res_data_valid <= c5_replay_data_valid | (~forward_wait & (bank_data_usable | data_forwarded));
+    res_data       <= forward_wait ? stored_word : merged_word;
+    res_meta_valid <= c5_replay_meta_valid | (~forward_wait & meta_captured);
+    res_meta       <= forward_wait ? c5_replay_meta : merged_meta;
+  end
+
+  // A line dropped in the result cycle is taken off by the store queue.
+  logic data_kept;
+  logic meta_kept;
+
+  assign data_kept = ~(evict_valid & ~evict_meta & (evict_set == c5_pa[11:6]) & (evict_way == c5_data_way));
+  assign meta_kept = ~(evict_valid & evict_meta & (evict_set == c5_va[15:10]) & (evict_way == {1'b0, c5_meta_way}));
+
+  always_ff @(posedge result_clk) begin
+    res_data_hit <= c5_data_hit & data_kept;
+    res_data_way <= c5_data_way;
+    res_meta_hit <= c5_meta_hit & meta_kept;
+    res_meta_way <= c5_meta_way;
+  end
+
+  assign busy = res_done | res_wait | res_check;
+
 endmodule

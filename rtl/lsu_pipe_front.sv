@@ -15,7 +15,7 @@ module lsu_pipe_front
   // Pins
   input  logic                  pin_valid,
   input  logic [7:0]            pin_id,
-  input  logic [47:0]           pin_va,
+  input  logic [43:0]           pin_va,
   input  logic [39:0]           pin_pa,
   input  logic [1:0]            pin_size,
   input  logic                  pin_signed,
@@ -120,5 +120,351 @@ module lsu_pipe_front
   output logic [4:0]            first_pass,
   output logic                  busy
 );
+
+  // ==========================================================================
+  // Acceptance
+  // ==========================================================================
+  // A waiting replay lowers ready for the next cycle, so it is taken within
+  // two cycles unless a tag maintenance window holds the pipe.
+  logic pin_accept;
+
+  assign pin_accept    = pin_valid & pin_ready;
+  assign replay_accept = replay_valid & ~pin_accept & ~tag_hold;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_ready <= 1'b0;
+    end else begin
+      pin_ready <= accept_enable & ~tag_hold & ~replay_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 1 input register
+  // ==========================================================================
+  logic                  c1_valid;
+  logic                  c1_replay;
+  logic [INDEX_BITS-1:0] c1_index;
+  logic [7:0]            c1_id;
+  logic                  c1_signed;
+  logic                  c1_illegal;
+  logic [MARK_BITS-1:0]  c1_replay_mark;
+  logic                  c1_replay_data_valid;
+  logic [63:0]           c1_replay_data;
+  logic                  c1_replay_meta_valid;
+  logic [7:0]            c1_replay_meta;
+  logic                  c1_replay_error;
+  logic                  c1_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c1_valid  <= 1'b0;
+      c1_replay <= 1'b0;
+    end else begin
+      c1_valid  <= pin_accept | replay_accept;
+      c1_replay <= replay_accept;
+    end
+  end
+
+  lsu_clock_gate u_c1_gate (
+    .clk         (clk),
+    .enable      (pin_accept | replay_accept),
+    .test_enable (scan_en),
+    .gated_clk   (c1_clk)
+  );
+
+  always_ff @(posedge c1_clk) begin
+    c1_index             <= replay_index;
+    c1_id                <= replay_accept ? replay_id : pin_id;
+    c1_va                <= replay_accept ? replay_va : pin_va;
+    c1_pa                <= replay_accept ? replay_pa : pin_pa;
+    c1_size              <= replay_accept ? replay_size : pin_size;
+    c1_signed            <= replay_accept ? replay_signed : pin_signed;
+    c1_shadow            <= replay_accept ? replay_shadow : (pin_op == OP_SHADOW_WRITE);
+    c1_illegal           <= ~replay_accept & pin_op[1];
+    c1_data              <= pin_data;
+    c1_replay_mark       <= replay_mark;
+    c1_replay_data_valid <= replay_accept & replay_data_valid;
+    c1_replay_data       <= replay_data;
+    c1_replay_meta_valid <= replay_accept & replay_meta_valid;
+    c1_replay_meta       <= replay_meta;
+    c1_replay_error      <= replay_accept & replay_error;
+  end
+
+  // ==========================================================================
+  // Cycle 1 decode
+  // ==========================================================================
+  logic [3:0]           c1_bytes;
+  logic                 c1_misaligned;
+  logic                 c1_store;
+  logic                 c1_need_data;
+  logic                 c1_need_meta;
+  logic [27:0]          c1_sa_page;
+  logic [INDEX_BITS-1:0] c1_entry;
+
+  assign c1_bytes = 4'd1 << c1_size;
+
+  // Stores and loads may not cross an 8-byte word; shadow writes may not
+  // cross a 64-bit metadata word.
+  always_comb begin
+    if (IS_STORE && c1_shadow) begin
+      c1_misaligned = ({1'b0, c1_va[6:4]} + c1_bytes) > 4'd8;
+    end else begin
+      c1_misaligned = ({1'b0, c1_va[2:0]} + c1_bytes) > 4'd8;
+    end
+  end
+
+  assign c1_store     = IS_STORE & ~c1_shadow & ~c1_illegal;
+  assign c1_need_data = ~IS_STORE & ~c1_misaligned & ~c1_replay_data_valid;
+  assign c1_need_meta = cfg_check_enable & ~c1_misaligned & ~c1_replay_meta_valid & (~IS_STORE | c1_store);
+
+  assign c1_data_request = c1_valid & c1_need_data;
+  assign c1_data_bank    = c1_pa[5:3];
+  assign c1_data_row     = c1_pa[11:6];
+  assign c1_meta_request = c1_valid & c1_need_meta;
+  assign c1_meta_bank    = c1_va[9:7];
+  assign c1_meta_row     = c1_va[15:10];
+
+  // Stores look up their data line even with checking disabled, and shadow
+  // writes their metadata line, because the drain needs the way.
+  assign c1_data_lookup = c1_valid & (c1_need_data | (c1_store & ~c1_misaligned));
+  assign c1_data_tag    = c1_pa[39:12];
+  assign c1_meta_lookup = c1_valid & (c1_need_meta | (IS_STORE & c1_shadow & ~c1_illegal & ~c1_misaligned));
+  assign c1_meta_tag    = {cfg_asid, c1_va[43:16]};
+
+  // Store queue query and allocation
+  assign c1_mark        = c1_replay ? c1_replay_mark : sq_tail;
+  assign c1_entry       = c1_replay ? c1_index : INDEX_BITS'(sq_tail);
+  assign c1_query_valid = c1_valid & ~c1_misaligned & ~c1_illegal & (~IS_STORE | (c1_store & cfg_check_enable));
+  assign c1_alloc_valid = IS_STORE & c1_valid & ~c1_replay & ~c1_misaligned & ~c1_illegal;
+
+  // Shadow address of the granule's metadata line
+  assign c1_sa_page = c1_va[43:16] + cfg_shadow_base;
+  assign c1_sa_line = {c1_sa_page, c1_va[15:10]};
+
+  // ==========================================================================
+  // Stage registers, cycles 2 to 5
+  // ==========================================================================
+  logic [5:2]            stage_valid;
+  logic [5:2]            stage_replay;
+  logic [5:2]            stage_clk;
+  logic [INDEX_BITS-1:0] c2_index;
+  logic [INDEX_BITS-1:0] c3_index;
+  logic [INDEX_BITS-1:0] c4_index;
+  logic [7:0]            c2_id;
+  logic [7:0]            c3_id;
+  logic [7:0]            c4_id;
+  logic [43:0]           c2_va;
+  logic [43:0]           c3_va;
+  logic [43:0]           c4_va;
+  logic [39:0]           c2_pa;
+  logic [39:0]           c3_pa;
+  logic [39:0]           c4_pa;
+  logic [39:6]           c2_sa_line;
+  logic [39:6]           c3_sa_line;
+  logic [39:6]           c4_sa_line;
+  logic [1:0]            c2_size;
+  logic [1:0]            c3_size;
+  logic [1:0]            c4_size;
+  logic                  c2_signed;
+  logic                  c3_signed;
+  logic                  c4_signed;
+  logic                  c2_shadow;
+  logic                  c3_shadow;
+  logic                  c4_shadow;
+  logic                  c2_illegal;
+  logic                  c3_illegal;
+  logic                  c4_illegal;
+  logic [MARK_BITS-1:0]  c2_mark;
+  logic [MARK_BITS-1:0]  c3_mark;
+  logic [MARK_BITS-1:0]  c4_mark;
+  logic                  c2_need_data;
+  logic                  c3_need_data;
+  logic                  c4_need_data;
+  logic                  c2_need_meta;
+  logic                  c3_need_meta;
+  logic                  c4_need_meta;
+  logic                  c2_granted;
+  logic                  c3_granted;
+  logic                  c4_granted;
+  logic                  c2_replay_data_valid;
+  logic                  c3_replay_data_valid;
+  logic                  c4_replay_data_valid;
+  logic [63:0]           c2_replay_data;
+  logic [63:0]           c3_replay_data;
+  logic [63:0]           c4_replay_data;
+  logic                  c2_replay_meta_valid;
+  logic                  c3_replay_meta_valid;
+  logic                  c4_replay_meta_valid;
+  logic [7:0]            c2_replay_meta;
+  logic [7:0]            c3_replay_meta;
+  logic [7:0]            c4_replay_meta;
+  logic                  c2_replay_error;
+  logic                  c3_replay_error;
+  logic                  c4_replay_error;
+  logic                  c4_data_hit;
+  logic [2:0]            c4_data_way;
+  logic                  c4_meta_hit;
+  logic [1:0]            c4_meta_way;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid  <= '0;
+      stage_replay <= '0;
+    end else begin
+      stage_valid  <= {stage_valid[4:2], c1_valid};
+      stage_replay <= {stage_replay[4:2], c1_replay};
+    end
+  end
+
+  lsu_clock_gate u_c2_gate (
+    .clk         (clk),
+    .enable      (c1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[2])
+  );
+
+  for (genvar stage = 3; stage <= 5; stage++) begin : g_stage_gate
+    lsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage - 1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    c2_index             <= c1_entry;
+    c2_id                <= c1_id;
+    c2_va                <= c1_va;
+    c2_pa                <= c1_pa;
+    c2_sa_line           <= c1_sa_line;
+    c2_size              <= c1_size;
+    c2_signed            <= c1_signed;
+    c2_shadow            <= c1_shadow;
+    c2_illegal           <= c1_illegal;
+    c2_mark              <= c1_mark;
+    c2_need_data         <= c1_need_data;
+    c2_need_meta         <= c1_need_meta;
+    c2_granted           <= c1_granted;
+    c2_replay_data_valid <= c1_replay_data_valid;
+    c2_replay_data       <= c1_replay_data;
+    c2_replay_meta_valid <= c1_replay_meta_valid;
+    c2_replay_meta       <= c1_replay_meta;
+    c2_replay_error      <= c1_replay_error;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    c3_index             <= c2_index;
+    c3_id                <= c2_id;
+    c3_va                <= c2_va;
+    c3_pa                <= c2_pa;
+    c3_sa_line           <= c2_sa_line;
+    c3_size              <= c2_size;
+    c3_signed            <= c2_signed;
+    c3_shadow            <= c2_shadow;
+    c3_illegal           <= c2_illegal;
+    c3_mark              <= c2_mark;
+    c3_need_data         <= c2_need_data;
+    c3_need_meta         <= c2_need_meta;
+    c3_granted           <= c2_granted;
+    c3_replay_data_valid <= c2_replay_data_valid;
+    c3_replay_data       <= c2_replay_data;
+    c3_replay_meta_valid <= c2_replay_meta_valid;
+    c3_replay_meta       <= c2_replay_meta;
+    c3_replay_error      <= c2_replay_error;
+  end
+
+  // A store keeps its hit only while its line stays; a dropped line's way
+  // must not reach the drain.
+  logic c3_data_kept;
+  logic c3_meta_kept;
+  logic c4_data_kept;
+  logic c4_meta_kept;
+
+  if (IS_STORE) begin : g_drop_check
+    assign c3_data_kept = ~(evict_valid & ~evict_meta & (evict_set == c3_pa[11:6]) & (evict_way == c3_data_way));
+    assign c3_meta_kept = ~(evict_valid & evict_meta & (evict_set == c3_va[15:10]) & (evict_way == {1'b0, c3_meta_way}));
+    assign c4_data_kept = ~(evict_valid & ~evict_meta & (evict_set == c4_pa[11:6]) & (evict_way == c4_data_way));
+    assign c4_meta_kept = ~(evict_valid & evict_meta & (evict_set == c4_va[15:10]) & (evict_way == {1'b0, c4_meta_way}));
+  end else begin : g_no_drop_check
+    assign c3_data_kept = 1'b1;
+    assign c3_meta_kept = 1'b1;
+    assign c4_data_kept = 1'b1;
+    assign c4_meta_kept = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c4_data_hit <= 1'b0;
+      c4_meta_hit <= 1'b0;
+      c5_data_hit <= 1'b0;
+      c5_meta_hit <= 1'b0;
+    end else begin
+      c4_data_hit <= c3_data_hit & c3_data_kept;
+      c4_meta_hit <= c3_meta_hit & c3_meta_kept;
+      c5_data_hit <= c4_data_hit & c4_data_kept;
+      c5_meta_hit <= c4_meta_hit & c4_meta_kept;
+    end
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    c4_index             <= c3_index;
+    c4_id                <= c3_id;
+    c4_va                <= c3_va;
+    c4_pa                <= c3_pa;
+    c4_sa_line           <= c3_sa_line;
+    c4_size              <= c3_size;
+    c4_signed            <= c3_signed;
+    c4_shadow            <= c3_shadow;
+    c4_illegal           <= c3_illegal;
+    c4_mark              <= c3_mark;
+    c4_need_data         <= c3_need_data;
+    c4_need_meta         <= c3_need_meta;
+    c4_granted           <= c3_granted;
+    c4_data_way          <= c3_data_way;
+    c4_meta_way          <= c3_meta_way;
+    c4_replay_data_valid <= c3_replay_data_valid;
+    c4_replay_data       <= c3_replay_data;
+    c4_replay_meta_valid <= c3_replay_meta_valid;
+    c4_replay_meta       <= c3_replay_meta;
+    c4_replay_error      <= c3_replay_error;
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    c5_index             <= c4_index;
+    c5_id                <= c4_id;
+    c5_va                <= c4_va;
+    c5_pa                <= c4_pa;
+    c5_sa_line           <= c4_sa_line;
+    c5_size              <= c4_size;
+    c5_signed            <= c4_signed;
+    c5_shadow            <= c4_shadow;
+    c5_illegal           <= c4_illegal;
+    c5_mark              <= c4_mark;
+    c5_need_data         <= c4_need_data;
+    c5_need_meta         <= c4_need_meta;
+    c5_granted           <= c4_granted;
+    c5_data_way          <= c4_data_way;
+    c5_meta_way          <= c4_meta_way;
+    c5_replay_data_valid <= c4_replay_data_valid;
+    c5_replay_data       <= c4_replay_data;
+    c5_replay_meta_valid <= c4_replay_meta_valid;
+    c5_replay_meta       <= c4_replay_meta;
+    c5_replay_error      <= c4_replay_error;
+  end
+
+  assign c3_meta_byte = c3_va[6:4];
+  assign c4_active    = stage_valid[4];
+  assign c4_data_bank = c4_pa[5:3];
+  assign c4_meta_bank = c4_va[9:7];
+  assign c5_valid     = stage_valid[5];
+  assign c5_replay    = stage_replay[5];
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+  assign first_pass = {stage_valid & ~stage_replay, c1_valid & ~c1_replay};
+  assign busy       = c1_valid | |stage_valid;
 
 endmodule

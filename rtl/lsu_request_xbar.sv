@@ -26,7 +26,7 @@ module lsu_request_xbar
   input  logic [BANKS-1:0]                 meta_read_mb,
 
   // Write payloads, cycle 1
-  input  logic [2:0]                       drain_way,
+  input  logic [1:0]                       drain_slot,
   input  logic [63:0]                      drain_data,
   input  logic [7:0]                       drain_mask,
   input  logic [2:0]                       mb_way,
@@ -60,5 +60,100 @@ module lsu_request_xbar
   output logic                             mb_read_issued,
   output logic                             mb_read_meta
 );
+
+  // ==========================================================================
+  // Commands
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_data_enable   <= '0;
+      bank_data_write    <= '0;
+      bank_meta_enable   <= '0;
+      bank_meta_write    <= '0;
+      bank_data_read_lp0 <= '0;
+      bank_data_read_lp1 <= '0;
+      bank_data_read_mb  <= '0;
+      bank_meta_read_lp0 <= '0;
+      bank_meta_read_lp1 <= '0;
+      bank_meta_read_sp  <= '0;
+      bank_meta_read_mb  <= '0;
+      mb_read_issued     <= 1'b0;
+      mb_read_meta       <= 1'b0;
+      bank_mb_way        <= '0;
+    end else begin
+      bank_data_enable   <= data_enable;
+      bank_data_write    <= data_write;
+      bank_meta_enable   <= meta_enable;
+      bank_meta_write    <= meta_write;
+      bank_data_read_lp0 <= data_read_lp0;
+      bank_data_read_lp1 <= data_read_lp1;
+      bank_data_read_mb  <= data_read_mb;
+      bank_meta_read_lp0 <= meta_read_lp0;
+      bank_meta_read_lp1 <= meta_read_lp1;
+      bank_meta_read_sp  <= meta_read_sp;
+      bank_meta_read_mb  <= meta_read_mb;
+      mb_read_issued     <= |data_read_mb | |meta_read_mb;
+      mb_read_meta       <= |meta_read_mb;
+      bank_mb_way        <= mb_way;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_data_row <= data_row;
+    bank_meta_row <= meta_row;
+  end
+
+  // ==========================================================================
+  // Write payloads
+  // ==========================================================================
+  // Fills write whole words; drains write the lanes of their mask.
+  logic [DATA_MACROS-1:0] data_payload_clk;
+  logic [BANKS-1:0]       meta_payload_clk;
+
+  for (genvar macro = 0; macro < DATA_MACROS; macro++) begin : g_data_payload
+    lsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_enable[macro] & data_write[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (data_payload_clk[macro])
+    );
+
+    logic [1:0]  slot;
+    logic [63:0] word;
+    logic [7:0]  mask;
+
+    always_ff @(posedge data_payload_clk[macro]) begin
+      slot <= data_from_mb[macro] ? mb_way[1:0] : drain_slot;
+      word <= data_from_mb[macro] ? mb_data[macro / 2] : drain_data;
+      mask <= data_from_mb[macro] ? 8'hff : drain_mask;
+    end
+
+    assign bank_data_slot[macro] = slot;
+    assign bank_data_word[macro] = word;
+    assign bank_data_mask[macro] = mask;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_meta_payload
+    lsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (meta_enable[bank] & meta_write[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (meta_payload_clk[bank])
+    );
+
+    logic [1:0]  slot;
+    logic [63:0] word;
+    logic [7:0]  mask;
+
+    always_ff @(posedge meta_payload_clk[bank]) begin
+      slot <= meta_from_mb[bank] ? mb_way[1:0] : drain_slot;
+      word <= meta_from_mb[bank] ? mb_data[bank] : drain_data;
+      mask <= meta_from_mb[bank] ? 8'hff : drain_mask;
+    end
+
+    assign bank_meta_slot[bank] = slot;
+    assign bank_meta_word[bank] = word;
+    assign bank_meta_mask[bank] = mask;
+  end
 
 endmodule

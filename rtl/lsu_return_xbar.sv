@@ -41,4 +41,68 @@ module lsu_return_xbar
   output logic [BANKS-1:0][63:0] mb_read_data
 );
 
+  // ==========================================================================
+  // Pipe data
+  // ==========================================================================
+  logic [2:0] pipe_clk;
+
+  for (genvar pipe = 0; pipe < 3; pipe++) begin : g_pipe_gate
+    lsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pipe_active[pipe]),
+      .test_enable (scan_en),
+      .gated_clk   (pipe_clk[pipe])
+    );
+  end
+
+  always_ff @(posedge pipe_clk[0]) begin
+    lp0_data <= data_lp0_word[lp0_data_bank];
+    lp0_meta <= meta_lp0_byte[lp0_meta_bank];
+  end
+
+  always_ff @(posedge pipe_clk[1]) begin
+    lp1_data <= data_lp1_word[lp1_data_bank];
+    lp1_meta <= meta_lp1_byte[lp1_meta_bank];
+  end
+
+  always_ff @(posedge pipe_clk[2]) begin
+    sp_meta <= meta_sp_byte[sp_meta_bank];
+  end
+
+  // ==========================================================================
+  // Miss buffer line read
+  // ==========================================================================
+  logic mb_read_c3;
+  logic mb_read_c4;
+  logic mb_meta_c3;
+  logic mb_meta_c4;
+  logic mb_read_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mb_read_c3    <= 1'b0;
+      mb_read_c4    <= 1'b0;
+      mb_read_valid <= 1'b0;
+      mb_meta_c3    <= 1'b0;
+      mb_meta_c4    <= 1'b0;
+    end else begin
+      mb_read_c3    <= mb_read_issued;
+      mb_read_c4    <= mb_read_c3;
+      mb_read_valid <= mb_read_c4;
+      mb_meta_c3    <= mb_read_meta;
+      mb_meta_c4    <= mb_meta_c3;
+    end
+  end
+
+  lsu_clock_gate u_mb_gate (
+    .clk         (clk),
+    .enable      (mb_read_c4),
+    .test_enable (scan_en),
+    .gated_clk   (mb_read_clk)
+  );
+
+  always_ff @(posedge mb_read_clk) begin
+    mb_read_data <= mb_meta_c4 ? meta_mb_word : data_mb_word;
+  end
+
 endmodule
