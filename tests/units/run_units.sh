@@ -1,0 +1,55 @@
+#!/bin/bash
+# ============================================================================
+# run_units.sh  --  build and run the unit testbenches in the simulator
+# ============================================================================
+# Usage: tests/units/run_units.sh [TEST ...]   (from the repository root)
+# LSU_CELL_MODELS must name a Verilog file with a model of the kit's clock
+# gate cell, since the kit's own model of that cell is not installed.
+set -u
+
+if [ -z "${LSU_CELL_MODELS:-}" ] || [ ! -f "$LSU_CELL_MODELS" ]; then
+  echo "FAIL: LSU_CELL_MODELS does not name a clock gate model"
+  exit 1
+fi
+
+BUILD=${BUILD:-build/units}
+COMMON="rtl/lsu_pkg.sv rtl/lsu_clock_gate.sv rtl/lsu_sram_64x256.sv tb/fakeram7_64x256.sv $LSU_CELL_MODELS"
+
+declare -A SOURCES=(
+  [lsu_data_bank_tb]="rtl/lsu_data_bank.sv"
+  [lsu_meta_bank_tb]="rtl/lsu_meta_bank.sv"
+  [lsu_bank_arbiter_tb]="rtl/lsu_bank_arbiter.sv"
+  [lsu_tag_lookup_tb]="rtl/lsu_tag_lookup.sv"
+  [lsu_pipe_front_tb]="rtl/lsu_pipe_front.sv"
+  [lsu_check_align_tb]="rtl/lsu_check_align.sv"
+  [lsu_quiesce_tb]="rtl/lsu_quiesce.sv"
+)
+
+TESTS=("$@")
+if [ ${#TESTS[@]} -eq 0 ]; then
+  TESTS=(lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb lsu_quiesce_tb)
+fi
+
+failed=0
+for test in "${TESTS[@]}"; do
+  if [ -z "${SOURCES[$test]:-}" ]; then
+    echo "FAIL $test: unknown test"
+    failed=1
+    continue
+  fi
+  out=$BUILD/$test
+  mkdir -p "$out"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$test" \
+       --Mdir "$out" -o sim $COMMON ${SOURCES[$test]} "tests/units/$test.sv" > "$out/build.log" 2>&1; then
+    echo "FAIL $test: build, see $out/build.log"
+    failed=1
+    continue
+  fi
+  if "$out/sim" +verilator+seed+1 > "$out/run.log" 2>&1 && grep -q "^PASS $test" "$out/run.log"; then
+    echo "PASS $test"
+  else
+    echo "FAIL $test: see $out/run.log"
+    failed=1
+  fi
+done
+exit $failed
