@@ -13,21 +13,28 @@ if [ -z "${LSU_CELL_MODELS:-}" ] || [ ! -f "$LSU_CELL_MODELS" ]; then
 fi
 
 BUILD=${BUILD:-build/units}
-COMMON="rtl/lsu_pkg.sv rtl/lsu_clock_gate.sv rtl/lsu_sram_64x256.sv tb/fakeram7_64x256.sv $LSU_CELL_MODELS"
+COMMON="tb/fakeram7_64x256.sv $LSU_CELL_MODELS"
+
+UNIT_COMMON="rtl/lsu_pkg.sv rtl/lsu_clock_gate.sv rtl/lsu_sram_64x256.sv"
 
 declare -A SOURCES=(
-  [lsu_data_bank_tb]="rtl/lsu_data_bank.sv"
-  [lsu_meta_bank_tb]="rtl/lsu_meta_bank.sv"
-  [lsu_bank_arbiter_tb]="rtl/lsu_bank_arbiter.sv"
-  [lsu_tag_lookup_tb]="rtl/lsu_tag_lookup.sv"
-  [lsu_pipe_front_tb]="rtl/lsu_pipe_front.sv"
-  [lsu_check_align_tb]="rtl/lsu_check_align.sv"
-  [lsu_quiesce_tb]="rtl/lsu_quiesce.sv"
+  [lsu_data_bank_tb]="$UNIT_COMMON rtl/lsu_data_bank.sv"
+  [lsu_meta_bank_tb]="$UNIT_COMMON rtl/lsu_meta_bank.sv"
+  [lsu_bank_arbiter_tb]="$UNIT_COMMON rtl/lsu_bank_arbiter.sv"
+  [lsu_tag_lookup_tb]="$UNIT_COMMON rtl/lsu_tag_lookup.sv"
+  [lsu_pipe_front_tb]="$UNIT_COMMON rtl/lsu_pipe_front.sv"
+  [lsu_check_align_tb]="$UNIT_COMMON rtl/lsu_check_align.sv"
+  [lsu_quiesce_tb]="$UNIT_COMMON rtl/lsu_quiesce.sv"
 )
+
+# The hit-path bench runs the whole block with doubles of the store queue
+# and the miss buffers.
+BLOCK_FILES=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith(("lsu_store_queue.sv", "lsu_miss_buffers.sv"))))')
+SOURCES[lsu_hit_path_tb]="$BLOCK_FILES tests/units/doubles/lsu_store_queue.sv tests/units/doubles/lsu_miss_buffers.sv"
 
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
-  TESTS=(lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb lsu_quiesce_tb)
+  TESTS=(lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb lsu_quiesce_tb lsu_hit_path_tb)
 fi
 
 failed=0
