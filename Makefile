@@ -12,8 +12,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_LIB  := flow/stage.tcl $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl
 
-.PHONY: all synth units floorplan pdn place cts route finish picture clean FORCE
-all: finish
+.PHONY: all synth units floorplan pdn place cts route finish gds power-sources early picture clean FORCE
+all: gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -69,12 +69,37 @@ $(eval $(call stage,cts,$(B)/place/$(BLOCK).odb,flow/$(BLOCK)/cts.tcl))
 $(eval $(call stage,route,$(B)/cts/$(BLOCK).odb,flow/$(BLOCK)/route.tcl))
 $(eval $(call stage,finish,$(B)/route/$(BLOCK).odb,flow/$(BLOCK)/finish.tcl))
 
+# The bump feed points of the drop check follow the outline and the M9
+# straps; the generated file is committed with its generator.
+power-sources: $(B)/pdn/$(BLOCK).odb flow/$(BLOCK)/power_sources.tcl
+	FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(B) FLOW_STAGE=power_sources \
+	  $(call layout,power_sources,$(B)/pdn/power_sources.log)
+	cp $(B)/pdn/power_sources.toml signoff/$(BLOCK)_power.toml
+
 # ----------------------------------------------------------------------------
 # Sign-off and pictures
 # ----------------------------------------------------------------------------
 early: place
 	signoff run signoff/$(BLOCK).toml -D build=$(B) --early $(B)/place/$(BLOCK).def \
 	  --out $(B)/signoff-early
+
+# The GDS is merged by KLayout from the final DEF and the cells' layouts.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+comma        := ,
+empty        :=
+space        := $(empty) $(empty)
+
+$(B)/finish/$(BLOCK).gds: $(B)/finish/$(BLOCK).odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def=$(B)/finish/$(BLOCK).def -rd out=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(GDS_LEFS))) \
+	  -rd gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS)))
+
+gds: $(B)/finish/$(BLOCK).gds
 
 # The layout picture comes from OpenROAD, which reads the DEF of a stage.
 picture: $(B)/finish/$(BLOCK).odb

@@ -10,8 +10,8 @@ build = "build/vallenar_lsu"           # the flow's output folder (make BUILD_DI
 
 [files]
 synth = "$build/synth/vallenar_lsu.v"
-def   = "$build/final/vallenar_lsu.def"
-gds   = "$build/final/vallenar_lsu.gds"
+def   = "$build/finish/vallenar_lsu.def"
+gds   = "$build/finish/vallenar_lsu.gds"
 
 [[macro]]
 name  = "fakeram7_64x256"

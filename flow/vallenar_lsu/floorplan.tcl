@@ -74,6 +74,11 @@ proc find_macro {pattern} {
   error "floorplan: no macro matches $pattern"
 }
 
+# Stacked pairs keep 0.96 um apart (20 M4 tracks): the lowest pin of one
+# SRAM lies 0.048 um above its edge, too close to the supply stripes of the
+# one below for the router's access wires.
+set stack_gap 0.96
+
 # Column counts from the west, row from the south; the north band is the
 # row just under the pins. Origins are kept on the 0.048 um M4 grid, so the
 # macro pins meet the tracks.
@@ -82,7 +87,7 @@ proc place_pair {west east column row} {
   if {$row eq "north"} {
     set y [expr {$::height - $::macro_height}]
   } else {
-    set y [expr {$row * $::macro_height}]
+    set y [expr {$row * ($::macro_height + $::stack_gap)}]
   }
   set y [expr {floor($y / 0.048 + 1e-9) * 0.048}]
   set east_x [expr {$x + $::pair_pitch - $::macro_width}]
@@ -175,17 +180,51 @@ proc ordered_pins {names} {
   return $pins
 }
 
-# Pins across the whole north edge at an even pitch, each on a track of its
-# layer. The first and last 2 um stay free for the corners.
-set north_pins [ordered_pins $north_order]
+# Pins take the least legal width of their layer and 0.1 um of length.
+proc pin_size {layer direction} {
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($::dbu)}]
+  return [expr {$direction eq "north" ? [list $width 0.1] : [list 0.1 $width]}]
+}
+
+# Pins stand at an even pitch along the north edge, each on a track of its
+# layer, in the stretches between the M9 straps: the straps' via stacks
+# block M5 and M7 under them down to every rail. The first and last 2 um
+# stay free for the corners.
+set north_pins   [ordered_pins $north_order]
 set north_margin 2.0
-set north_pitch [expr {($width - 2 * $north_margin) / [llength $north_pins]}]
+set clearance    0.4
+set free {}
+set x $north_margin
+set half_pitch [expr {$flow(strap_pitch) / 2}]
+for {set strap $flow(strap_offset)} {$strap < $width} {set strap [expr {$strap + $half_pitch}]} {
+  set blocked_from [expr {$strap - $clearance}]
+  if {$blocked_from > $x} {
+    lappend free [list $x [expr {min($blocked_from, $width - $north_margin)}]]
+  }
+  set x [expr {$strap + $flow(m9_width) + $clearance}]
+}
+if {$x < $width - $north_margin} {
+  lappend free [list $x [expr {$width - $north_margin}]]
+}
+set free_length 0.0
+foreach stretch $free {
+  set free_length [expr {$free_length + [lindex $stretch 1] - [lindex $stretch 0]}]
+}
+set north_pitch [expr {$free_length / [llength $north_pins]}]
+
 set index 0
+set stretch 0
+set passed 0.0
 foreach bterm $north_pins {
+  set along [expr {($index + 0.5) * $north_pitch}]
+  while {$along > $passed + [lindex $free $stretch 1] - [lindex $free $stretch 0]} {
+    set passed [expr {$passed + [lindex $free $stretch 1] - [lindex $free $stretch 0]}]
+    incr stretch
+  }
+  set x [expr {[lindex $free $stretch 0] + $along - $passed}]
   set layer [lindex $flow(pin_layers) [expr {$index % 2}]]
-  set x [expr {$north_margin + ($index + 0.5) * $north_pitch}]
   place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $height] \
-    -pin_size {0.048 0.4} -force_to_die_boundary -placed_status
+    -pin_size [pin_size $layer north] -force_to_die_boundary -placed_status
   incr index
 }
 puts [format "floorplan: %d north pins at %.3f um" [llength $north_pins] $north_pitch]
@@ -195,14 +234,14 @@ puts [format "floorplan: %d north pins at %.3f um" [llength $north_pins] $north_
 # gap and scan the south end.
 set west_pins [ordered_pins $west_order]
 set west_top    [expr {$height - $macro_height - 1.0}]
-set west_bottom [expr {3 * $macro_height + 1.0}]
+set west_bottom [expr {3 * $macro_height + 2 * $stack_gap + 1.0}]
 set west_pitch  [expr {($west_top - $west_bottom) / [llength $west_pins]}]
 set index 0
 foreach bterm $west_pins {
   set layer [lindex $flow(side_pin_layers) [expr {$index % 2}]]
   set y [expr {$west_top - ($index + 0.5) * $west_pitch}]
   place_pin -pin_name [$bterm getName] -layer $layer -location [list 0 $y] \
-    -pin_size {0.4 0.048} -force_to_die_boundary -placed_status
+    -pin_size [pin_size $layer west] -force_to_die_boundary -placed_status
   incr index
 }
 puts [format "floorplan: %d west pins at %.3f um" [llength $west_pins] $west_pitch]

@@ -21,9 +21,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 16 um bump of the parent. M9 meets the M2 rails and the SRAM's M4 supply
 # stripes through via stacks, and M3 to M7 carry no straps. Cuts stand
 # 0.114 um apart at every level, which keeps V6 and V8 spacing.
-set strap_pitch  12.96
-set strap_offset 3.24
-set m9_width     1.0
+set strap_pitch  $flow(strap_pitch)
+set strap_offset $flow(strap_offset)
+set m9_width     $flow(m9_width)
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -44,11 +44,13 @@ pdngen
 # pdngen takes M8 for the layer that must meet the rails between macros and
 # stops, since M8 runs parallel to them. The M8 straps are therefore drawn
 # here, one pair every 12.96 um. Each strap breaks around the M9 straps of
-# the other net, whose stacks go down to the rails there, and joins every
-# M9 strap of its own net.
-set m8_width 1.6
-set m8_gap   0.2
-set die      [$block getDieArea]
+# the other net, whose stacks go down to the rails there. Where it crosses
+# an M9 strap of its own net it rests on the M8 landings of the stacks below,
+# whose V8 cuts join the two, so it needs no via of its own. Both edges lie
+# on rails of the other net, which have no landings under this net's M9.
+set m8_width  1.62
+set m8_gap    0.2
+set die       [$block getDieArea]
 
 proc strap_boxes {net layer} {
   set boxes {}
@@ -70,47 +72,38 @@ proc via_layers {box} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-set via [odb::dbVia_create $block via_m8_m9_mesh]
-set params [$via getViaParams]
-$params setBottomLayer [$tech findLayer M8]
-$params setCutLayer    [$tech findLayer V8]
-$params setTopLayer    [$tech findLayer M9]
-$params setXCutSize    40
-$params setYCutSize    40
-$params setXCutSpacing 74
-$params setYCutSpacing 74
-$params setNumCutCols  [expr {int(($m9_width - 0.08) / 0.114)}]
-$params setNumCutRows  [expr {int(($m8_width - 0.08) / 0.114)}]
-$params setYTopEnclosure 20
-$via setViaGenerateRule [$tech findViaGenerateRule M9_M8]
-$via setViaParams $params
-
 set m8 [$tech findLayer M8]
 set gap [expr {round($m8_gap * $dbu)}]
 set segments 0
-foreach {net other shift} {VDD VSS 0 VSS VDD 0.5} {
+foreach {net other offset} {VDD VSS 3.24 VSS VDD 9.99} {
   set swire [lindex [[$block findNet $net] getSWires] 0]
-  set own_columns   [strap_boxes $net M9]
   set other_columns [strap_boxes $other M9]
-  for {set y [expr {$strap_offset + $shift * $strap_pitch}]} \
+  set landings {}
+  foreach box [[lindex [[$block findNet $net] getSWires] 0] getWires] {
+    if {[$box isVia] && [lindex [via_layers $box] 0] eq "M8"} {
+      lappend landings [list [$box xCenter] [$box yCenter]]
+    }
+  }
+  for {set y $offset} \
       {$y + $m8_width < [$die yMax] / double($dbu)} {set y [expr {$y + $strap_pitch}]} {
     set y_min [expr {round($y * $dbu)}]
     set y_max [expr {round(($y + $m8_width) * $dbu)}]
     set x_start [$die xMin]
     foreach column [concat $other_columns [list [list [expr {[$die xMax] + $gap}] 0 0 0]]] {
       set x_end [expr {[lindex $column 0] - $gap}]
-      set joined [lsearch -exact -inline -all [lmap own $own_columns {
-        expr {[lindex $own 0] > $x_start && [lindex $own 2] < $x_end}
-      }] 1]
-      if {[llength $joined]} {
+      set joined 0
+      foreach landing $landings {
+        lassign $landing x y_landing
+        if {$x > $x_start && $x < $x_end && $y_landing > $y_min && $y_landing < $y_max} {
+          set joined 1
+          break
+        }
+      }
+      if {$joined} {
         odb::dbSBox_create $swire $m8 $x_start $y_min $x_end $y_max STRIPE
         incr segments
       }
       set x_start [expr {[lindex $column 2] + $gap}]
-    }
-    foreach column $own_columns {
-      lassign $column x_min - x_max -
-      odb::dbSBox_create $swire $via [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}] STRIPE
     }
   }
 }

@@ -77,3 +77,17 @@ set flow(side_pin_layers) {M4 M6}
 # ----------------------------------------------------------------------------
 set flow(utilization)   0.62
 set flow(place_density) 0.70
+set flow(hold_margin)   6.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M9 straps, VDD then VSS, every half pitch. Pins keep clear of them.
+set flow(strap_pitch)  12.96
+set flow(strap_offset) 3.24
+set flow(m9_width)     1.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set flow(route_adjustment) {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}

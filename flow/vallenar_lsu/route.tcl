@@ -1,0 +1,41 @@
+# ============================================================================
+# route.tcl  --  global route, repair and detailed route
+# ============================================================================
+flow_load_stage cts
+flow_read_constraints 1
+set_dont_use $flow(dont_use)
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set folder [file join $flow(build) route]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The lower layers lose part of their tracks to cell pins and the rails;
+# the crossbars run on M5 to M7.
+foreach {layer adjustment} $flow(route_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [file join $folder congestion.rpt] \
+  -critical_nets_percentage 20
+estimate_parasitics -global_routing
+flow_save route global
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $folder congestion_repair.rpt]
+estimate_parasitics -global_routing
+flow_save route repair
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+check_antennas -report_file [file join $folder antenna.rpt]
+detailed_route -output_drc [file join $folder drc.rpt] -droute_end_iter 64
+check_antennas -report_file [file join $folder antenna_routed.rpt]
+flow_save route
