@@ -187,7 +187,7 @@ module lsu_check_align
   assign decided = misaligned | c5_replay_error | (~blocked & data_available & meta_available);
 
   // ==========================================================================
-  // Outcome
+  // Load alignment
   // ==========================================================================
   logic        load_valid;
   logic        store_valid;
@@ -209,35 +209,6 @@ module lsu_check_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      resp_valid      <= 1'b0;
-      res_done        <= 1'b0;
-      res_wait        <= 1'b0;
-      res_check       <= 1'b0;
-      res_pass        <= 1'b0;
-      res_drop        <= 1'b0;
-      res_fault_count <= '0;
-      res_first_pass  <= 1'b0;
-    end else begin
-      resp_valid                          <= load_valid & decided;
-      res_done                            <= load_valid & decided;
-      res_wait                            <= load_valid & ~decided;
-      res_check                           <= store_valid;
-      res_pass                            <= store_valid & decided & (fault == FAULT_NONE);
-      res_drop                            <= store_valid & decided & (fault != FAULT_NONE);
-      res_fault_count                     <= '0;
-      res_fault_count[COUNT_UNADDRESSABLE] <= store_valid & decided & (fault == FAULT_UNADDRESSABLE);
-      res_fault_count[COUNT_BOUNDS]        <= store_valid & decided & (fault == FAULT_BOUNDS);
-      res_fault_count[COUNT_MISALIGNED]    <= IS_STORE & c5_valid & ~c5_illegal & misaligned;
-      res_fault_count[COUNT_ILLEGAL_OP]    <= IS_STORE & c5_valid & c5_illegal;
-      res_first_pass                      <= c5_valid & ~c5_replay;
-    end
-  end
-
-  // ==========================================================================
-  // Result registers
-  // ==========================================================================
   logic result_clk;
 
   lsu_clock_gate u_result_gate (
@@ -247,41 +218,114 @@ module lsu_check_align
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk) begin
-    resp_id        <= c5_id;
-    resp_data      <= (fault == FAULT_NONE) ? aligned : 64'd0;
-    resp_fault     <= fault;
-    res_replay     <= c5_replay;
-    res_index      <= c5_index;
-    res_data_miss  <= c5_need_data & ~c5_data_hit & ~data_forwarded;
-    res_meta_miss  <= c5_need_meta & ~c5_meta_hit & ~forward_meta_valid;
-    res_id         <= c5_id;
-    res_va         <= c5_va;
-    res_pa         <= c5_pa;
-    res_sa_line    <= c5_sa_line;
-    res_size       <= c5_size;
-    res_signed     <= c5_signed;
-    res_mark       <= c5_mark;
-    res_data_valid <= c5_replay_data_valid | (~forward_wait & (bank_data_usable | data_forwarded));
-    res_data       <= forward_wait ? stored_word : merged_word;
-    res_meta_valid <= c5_replay_meta_valid | (~forward_wait & meta_captured);
-    res_meta       <= forward_wait ? c5_replay_meta : merged_meta;
-  end
+  // ==========================================================================
+  // Load result
+  // ==========================================================================
+  if (!IS_STORE) begin : g_load_result
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        resp_valid     <= 1'b0;
+        res_done       <= 1'b0;
+        res_wait       <= 1'b0;
+        res_first_pass <= 1'b0;
+      end else begin
+        resp_valid     <= load_valid & decided;
+        res_done       <= load_valid & decided;
+        res_wait       <= load_valid & ~decided;
+        res_first_pass <= load_valid & ~c5_replay;
+      end
+    end
 
+    always_ff @(posedge result_clk) begin
+      resp_id        <= c5_id;
+      resp_data      <= (fault == FAULT_NONE) ? aligned : 64'd0;
+      resp_fault     <= fault;
+      res_replay     <= c5_replay;
+      res_index      <= c5_index;
+      res_data_miss  <= c5_need_data & ~c5_data_hit & ~data_forwarded;
+      res_meta_miss  <= c5_need_meta & ~c5_meta_hit & ~forward_meta_valid;
+      res_va         <= c5_va;
+      res_pa         <= c5_pa;
+      res_sa_line    <= c5_sa_line;
+      res_size       <= c5_size;
+      res_signed     <= c5_signed;
+      res_mark       <= c5_mark;
+      res_data_valid <= c5_replay_data_valid | (~forward_wait & (bank_data_usable | data_forwarded));
+      res_data       <= forward_wait ? stored_word : merged_word;
+      res_meta_valid <= c5_replay_meta_valid | (~forward_wait & meta_captured);
+      res_meta       <= forward_wait ? c5_replay_meta : merged_meta;
+    end
+
+    assign res_id          = resp_id;
+    assign res_check       = 1'b0;
+    assign res_pass        = 1'b0;
+    assign res_drop        = 1'b0;
+    assign res_data_hit    = 1'b0;
+    assign res_data_way    = '0;
+    assign res_meta_hit    = 1'b0;
+    assign res_meta_way    = '0;
+    assign res_fault_count = '0;
+    assign busy            = res_done | res_wait;
+
+  // ==========================================================================
+  // Store check result
+  // ==========================================================================
   // A line dropped in the result cycle is taken off by the store queue.
-  logic data_kept;
-  logic meta_kept;
+  end else begin : g_store_result
+    logic data_kept;
+    logic meta_kept;
 
-  assign data_kept = ~(evict_valid & ~evict_meta & (evict_set == c5_pa[11:6]) & (evict_way == c5_data_way));
-  assign meta_kept = ~(evict_valid & evict_meta & (evict_set == c5_va[15:10]) & (evict_way == {1'b0, c5_meta_way}));
+    assign data_kept = ~(evict_valid & ~evict_meta & (evict_set == c5_pa[11:6]) & (evict_way == c5_data_way));
+    assign meta_kept = ~(evict_valid & evict_meta & (evict_set == c5_va[15:10]) & (evict_way == {1'b0, c5_meta_way}));
 
-  always_ff @(posedge result_clk) begin
-    res_data_hit <= c5_data_hit & data_kept;
-    res_data_way <= c5_data_way;
-    res_meta_hit <= c5_meta_hit & meta_kept;
-    res_meta_way <= c5_meta_way;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        res_check       <= 1'b0;
+        res_pass        <= 1'b0;
+        res_drop        <= 1'b0;
+        res_fault_count <= '0;
+      end else begin
+        res_check                            <= store_valid;
+        res_pass                             <= store_valid & decided & (fault == FAULT_NONE);
+        res_drop                             <= store_valid & decided & (fault != FAULT_NONE);
+        res_fault_count                      <= '0;
+        res_fault_count[COUNT_UNADDRESSABLE] <= store_valid & decided & (fault == FAULT_UNADDRESSABLE);
+        res_fault_count[COUNT_BOUNDS]        <= store_valid & decided & (fault == FAULT_BOUNDS);
+        res_fault_count[COUNT_MISALIGNED]    <= c5_valid & ~c5_illegal & misaligned;
+        res_fault_count[COUNT_ILLEGAL_OP]    <= c5_valid & c5_illegal;
+      end
+    end
+
+    always_ff @(posedge result_clk) begin
+      res_index     <= c5_index;
+      res_meta_miss <= c5_need_meta & ~c5_meta_hit & ~forward_meta_valid;
+      res_data_hit  <= c5_data_hit & data_kept;
+      res_data_way  <= c5_data_way;
+      res_meta_hit  <= c5_meta_hit & meta_kept;
+      res_meta_way  <= c5_meta_way;
+    end
+
+    assign resp_valid     = 1'b0;
+    assign resp_id        = '0;
+    assign resp_data      = '0;
+    assign resp_fault     = '0;
+    assign res_done       = 1'b0;
+    assign res_wait       = 1'b0;
+    assign res_replay     = 1'b0;
+    assign res_data_miss  = 1'b0;
+    assign res_id         = '0;
+    assign res_va         = '0;
+    assign res_pa         = '0;
+    assign res_sa_line    = '0;
+    assign res_size       = '0;
+    assign res_signed     = 1'b0;
+    assign res_mark       = '0;
+    assign res_data_valid = 1'b0;
+    assign res_data       = '0;
+    assign res_meta_valid = 1'b0;
+    assign res_meta       = '0;
+    assign res_first_pass = 1'b0;
+    assign busy           = res_check;
   end
-
-  assign busy = res_done | res_wait | res_check;
 
 endmodule

@@ -142,19 +142,9 @@ module lsu_pipe_front
   // ==========================================================================
   // Cycle 1 input register
   // ==========================================================================
-  logic                  c1_valid;
-  logic                  c1_replay;
-  logic [INDEX_BITS-1:0] c1_index;
-  logic [7:0]            c1_id;
-  logic                  c1_signed;
-  logic                  c1_illegal;
-  logic [MARK_BITS-1:0]  c1_replay_mark;
-  logic                  c1_replay_data_valid;
-  logic [63:0]           c1_replay_data;
-  logic                  c1_replay_meta_valid;
-  logic [7:0]            c1_replay_meta;
-  logic                  c1_replay_error;
-  logic                  c1_clk;
+  logic c1_valid;
+  logic c1_replay;
+  logic c1_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -173,33 +163,67 @@ module lsu_pipe_front
     .gated_clk   (c1_clk)
   );
 
+  logic [INDEX_BITS-1:0] c1_index;
+
   always_ff @(posedge c1_clk) begin
-    c1_index             <= replay_index;
-    c1_id                <= replay_accept ? replay_id : pin_id;
-    c1_va                <= replay_accept ? replay_va : pin_va;
-    c1_pa                <= replay_accept ? replay_pa : pin_pa;
-    c1_size              <= replay_accept ? replay_size : pin_size;
-    c1_signed            <= replay_accept ? replay_signed : pin_signed;
-    c1_shadow            <= replay_accept ? replay_shadow : (pin_op == OP_SHADOW_WRITE);
-    c1_illegal           <= ~replay_accept & pin_op[1];
-    c1_data              <= pin_data;
-    c1_replay_mark       <= replay_mark;
-    c1_replay_data_valid <= replay_accept & replay_data_valid;
-    c1_replay_data       <= replay_data;
-    c1_replay_meta_valid <= replay_accept & replay_meta_valid;
-    c1_replay_meta       <= replay_meta;
-    c1_replay_error      <= replay_accept & replay_error;
+    c1_index <= replay_index;
+    c1_va    <= replay_accept ? replay_va : pin_va;
+    c1_pa    <= replay_accept ? replay_pa : pin_pa;
+    c1_size  <= replay_accept ? replay_size : pin_size;
+  end
+
+  // Fields of one kind of pipe only
+  logic [7:0]           c1_id;
+  logic                 c1_signed;
+  logic                 c1_illegal;
+  logic [MARK_BITS-1:0] c1_replay_mark;
+  logic                 c1_replay_data_valid;
+  logic [63:0]          c1_replay_data;
+  logic                 c1_replay_meta_valid;
+  logic [7:0]           c1_replay_meta;
+  logic                 c1_replay_error;
+
+  if (IS_STORE) begin : g_store_input
+    always_ff @(posedge c1_clk) begin
+      c1_shadow  <= replay_accept ? replay_shadow : (pin_op == OP_SHADOW_WRITE);
+      c1_illegal <= ~replay_accept & pin_op[1];
+      c1_data    <= pin_data;
+    end
+
+    assign c1_id                = '0;
+    assign c1_signed            = 1'b0;
+    assign c1_replay_mark       = '0;
+    assign c1_replay_data_valid = 1'b0;
+    assign c1_replay_data       = '0;
+    assign c1_replay_meta_valid = 1'b0;
+    assign c1_replay_meta       = '0;
+    assign c1_replay_error      = 1'b0;
+  end else begin : g_load_input
+    always_ff @(posedge c1_clk) begin
+      c1_id                <= replay_accept ? replay_id : pin_id;
+      c1_signed            <= replay_accept ? replay_signed : pin_signed;
+      c1_replay_mark       <= replay_mark;
+      c1_replay_data_valid <= replay_accept & replay_data_valid;
+      c1_replay_data       <= replay_data;
+      c1_replay_meta_valid <= replay_accept & replay_meta_valid;
+      c1_replay_meta       <= replay_meta;
+      c1_replay_error      <= replay_accept & replay_error;
+    end
+
+    assign c1_shadow  = 1'b0;
+    assign c1_illegal = 1'b0;
+    assign c1_data    = '0;
   end
 
   // ==========================================================================
   // Cycle 1 decode
   // ==========================================================================
-  logic [3:0]           c1_bytes;
-  logic                 c1_misaligned;
-  logic                 c1_store;
-  logic                 c1_need_data;
-  logic                 c1_need_meta;
-  logic [27:0]          c1_sa_page;
+  logic [3:0]            c1_bytes;
+  logic                  c1_misaligned;
+  logic                  c1_store;
+  logic                  c1_need_data;
+  logic                  c1_need_meta;
+  logic [27:0]           c1_sa_page;
   logic [INDEX_BITS-1:0] c1_entry;
 
   assign c1_bytes = 4'd1 << c1_size;
@@ -251,61 +275,29 @@ module lsu_pipe_front
   logic [INDEX_BITS-1:0] c2_index;
   logic [INDEX_BITS-1:0] c3_index;
   logic [INDEX_BITS-1:0] c4_index;
-  logic [7:0]            c2_id;
-  logic [7:0]            c3_id;
-  logic [7:0]            c4_id;
-  logic [43:0]           c2_va;
-  logic [43:0]           c3_va;
-  logic [43:0]           c4_va;
-  logic [39:0]           c2_pa;
-  logic [39:0]           c3_pa;
-  logic [39:0]           c4_pa;
-  logic [39:6]           c2_sa_line;
-  logic [39:6]           c3_sa_line;
-  logic [39:6]           c4_sa_line;
+  logic [15:0]           c2_va_low;
+  logic [15:0]           c3_va_low;
+  logic [15:0]           c4_va_low;
+  logic [15:0]           c5_va_low;
+  logic [11:6]           c2_pa_set;
+  logic [11:6]           c3_pa_set;
+  logic [11:6]           c4_pa_set;
+  logic [11:6]           c5_pa_set;
   logic [1:0]            c2_size;
   logic [1:0]            c3_size;
   logic [1:0]            c4_size;
-  logic                  c2_signed;
-  logic                  c3_signed;
-  logic                  c4_signed;
-  logic                  c2_shadow;
-  logic                  c3_shadow;
-  logic                  c4_shadow;
-  logic                  c2_illegal;
-  logic                  c3_illegal;
-  logic                  c4_illegal;
-  logic [MARK_BITS-1:0]  c2_mark;
-  logic [MARK_BITS-1:0]  c3_mark;
-  logic [MARK_BITS-1:0]  c4_mark;
-  logic                  c2_need_data;
-  logic                  c3_need_data;
-  logic                  c4_need_data;
   logic                  c2_need_meta;
   logic                  c3_need_meta;
   logic                  c4_need_meta;
   logic                  c2_granted;
   logic                  c3_granted;
   logic                  c4_granted;
-  logic                  c2_replay_data_valid;
-  logic                  c3_replay_data_valid;
-  logic                  c4_replay_data_valid;
-  logic [63:0]           c2_replay_data;
-  logic [63:0]           c3_replay_data;
-  logic [63:0]           c4_replay_data;
-  logic                  c2_replay_meta_valid;
-  logic                  c3_replay_meta_valid;
-  logic                  c4_replay_meta_valid;
-  logic [7:0]            c2_replay_meta;
-  logic [7:0]            c3_replay_meta;
-  logic [7:0]            c4_replay_meta;
-  logic                  c2_replay_error;
-  logic                  c3_replay_error;
-  logic                  c4_replay_error;
   logic                  c4_data_hit;
-  logic [2:0]            c4_data_way;
   logic                  c4_meta_hit;
-  logic [1:0]            c4_meta_way;
+  logic                  c3_data_kept;
+  logic                  c3_meta_kept;
+  logic                  c4_data_kept;
+  logic                  c4_meta_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -334,64 +326,39 @@ module lsu_pipe_front
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    c2_index             <= c1_entry;
-    c2_id                <= c1_id;
-    c2_va                <= c1_va;
-    c2_pa                <= c1_pa;
-    c2_sa_line           <= c1_sa_line;
-    c2_size              <= c1_size;
-    c2_signed            <= c1_signed;
-    c2_shadow            <= c1_shadow;
-    c2_illegal           <= c1_illegal;
-    c2_mark              <= c1_mark;
-    c2_need_data         <= c1_need_data;
-    c2_need_meta         <= c1_need_meta;
-    c2_granted           <= c1_granted;
-    c2_replay_data_valid <= c1_replay_data_valid;
-    c2_replay_data       <= c1_replay_data;
-    c2_replay_meta_valid <= c1_replay_meta_valid;
-    c2_replay_meta       <= c1_replay_meta;
-    c2_replay_error      <= c1_replay_error;
+    c2_index     <= c1_entry;
+    c2_va_low    <= c1_va[15:0];
+    c2_pa_set    <= c1_pa[11:6];
+    c2_size      <= c1_size;
+    c2_need_meta <= c1_need_meta;
+    c2_granted   <= c1_granted;
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    c3_index             <= c2_index;
-    c3_id                <= c2_id;
-    c3_va                <= c2_va;
-    c3_pa                <= c2_pa;
-    c3_sa_line           <= c2_sa_line;
-    c3_size              <= c2_size;
-    c3_signed            <= c2_signed;
-    c3_shadow            <= c2_shadow;
-    c3_illegal           <= c2_illegal;
-    c3_mark              <= c2_mark;
-    c3_need_data         <= c2_need_data;
-    c3_need_meta         <= c2_need_meta;
-    c3_granted           <= c2_granted;
-    c3_replay_data_valid <= c2_replay_data_valid;
-    c3_replay_data       <= c2_replay_data;
-    c3_replay_meta_valid <= c2_replay_meta_valid;
-    c3_replay_meta       <= c2_replay_meta;
-    c3_replay_error      <= c2_replay_error;
+    c3_index     <= c2_index;
+    c3_va_low    <= c2_va_low;
+    c3_pa_set    <= c2_pa_set;
+    c3_size      <= c2_size;
+    c3_need_meta <= c2_need_meta;
+    c3_granted   <= c2_granted;
   end
 
-  // A store keeps its hit only while its line stays; a dropped line's way
-  // must not reach the drain.
-  logic c3_data_kept;
-  logic c3_meta_kept;
-  logic c4_data_kept;
-  logic c4_meta_kept;
+  always_ff @(posedge stage_clk[4]) begin
+    c4_index     <= c3_index;
+    c4_va_low    <= c3_va_low;
+    c4_pa_set    <= c3_pa_set;
+    c4_size      <= c3_size;
+    c4_need_meta <= c3_need_meta;
+    c4_granted   <= c3_granted;
+  end
 
-  if (IS_STORE) begin : g_drop_check
-    assign c3_data_kept = ~(evict_valid & ~evict_meta & (evict_set == c3_pa[11:6]) & (evict_way == c3_data_way));
-    assign c3_meta_kept = ~(evict_valid & evict_meta & (evict_set == c3_va[15:10]) & (evict_way == {1'b0, c3_meta_way}));
-    assign c4_data_kept = ~(evict_valid & ~evict_meta & (evict_set == c4_pa[11:6]) & (evict_way == c4_data_way));
-    assign c4_meta_kept = ~(evict_valid & evict_meta & (evict_set == c4_va[15:10]) & (evict_way == {1'b0, c4_meta_way}));
-  end else begin : g_no_drop_check
-    assign c3_data_kept = 1'b1;
-    assign c3_meta_kept = 1'b1;
-    assign c4_data_kept = 1'b1;
-    assign c4_meta_kept = 1'b1;
+  always_ff @(posedge stage_clk[5]) begin
+    c5_index     <= c4_index;
+    c5_va_low    <= c4_va_low;
+    c5_pa_set    <= c4_pa_set;
+    c5_size      <= c4_size;
+    c5_need_meta <= c4_need_meta;
+    c5_granted   <= c4_granted;
   end
 
   always_ff @(posedge clk) begin
@@ -408,56 +375,194 @@ module lsu_pipe_front
     end
   end
 
-  always_ff @(posedge stage_clk[4]) begin
-    c4_index             <= c3_index;
-    c4_id                <= c3_id;
-    c4_va                <= c3_va;
-    c4_pa                <= c3_pa;
-    c4_sa_line           <= c3_sa_line;
-    c4_size              <= c3_size;
-    c4_signed            <= c3_signed;
-    c4_shadow            <= c3_shadow;
-    c4_illegal           <= c3_illegal;
-    c4_mark              <= c3_mark;
-    c4_need_data         <= c3_need_data;
-    c4_need_meta         <= c3_need_meta;
-    c4_granted           <= c3_granted;
-    c4_data_way          <= c3_data_way;
-    c4_meta_way          <= c3_meta_way;
-    c4_replay_data_valid <= c3_replay_data_valid;
-    c4_replay_data       <= c3_replay_data;
-    c4_replay_meta_valid <= c3_replay_meta_valid;
-    c4_replay_meta       <= c3_replay_meta;
-    c4_replay_error      <= c3_replay_error;
+  // ==========================================================================
+  // Store pipe stages
+  // ==========================================================================
+  // A store keeps its hit only while its line stays, so that a dropped
+  // line's way never reaches the drain. Loads read their words in cycle 2
+  // and need no such check.
+  if (IS_STORE) begin : g_store_stages
+    logic       c2_shadow;
+    logic       c3_shadow;
+    logic       c4_shadow;
+    logic       c2_illegal;
+    logic       c3_illegal;
+    logic       c4_illegal;
+    logic [2:0] c4_data_way;
+    logic [1:0] c4_meta_way;
+
+    always_ff @(posedge stage_clk[2]) begin
+      c2_shadow  <= c1_shadow;
+      c2_illegal <= c1_illegal;
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+      c3_shadow  <= c2_shadow;
+      c3_illegal <= c2_illegal;
+    end
+
+    always_ff @(posedge stage_clk[4]) begin
+      c4_shadow   <= c3_shadow;
+      c4_illegal  <= c3_illegal;
+      c4_data_way <= c3_data_way;
+      c4_meta_way <= c3_meta_way;
+    end
+
+    always_ff @(posedge stage_clk[5]) begin
+      c5_shadow   <= c4_shadow;
+      c5_illegal  <= c4_illegal;
+      c5_data_way <= c4_data_way;
+      c5_meta_way <= c4_meta_way;
+    end
+
+    assign c3_data_kept = ~(evict_valid & ~evict_meta & (evict_set == c3_pa_set) & (evict_way == c3_data_way));
+    assign c3_meta_kept = ~(evict_valid & evict_meta & (evict_set == c3_va_low[15:10]) & (evict_way == {1'b0, c3_meta_way}));
+    assign c4_data_kept = ~(evict_valid & ~evict_meta & (evict_set == c4_pa_set) & (evict_way == c4_data_way));
+    assign c4_meta_kept = ~(evict_valid & evict_meta & (evict_set == c4_va_low[15:10]) & (evict_way == {1'b0, c4_meta_way}));
+
+    assign c5_id                = '0;
+    assign c5_va                = {28'd0, c5_va_low};
+    assign c5_pa                = {28'd0, c5_pa_set, 6'd0};
+    assign c4_data_bank         = '0;
+    assign c5_sa_line           = '0;
+    assign c5_signed            = 1'b0;
+    assign c5_mark              = MARK_BITS'(c5_index);
+    assign c5_need_data         = 1'b0;
+    assign c5_replay_data_valid = 1'b0;
+    assign c5_replay_data       = '0;
+    assign c5_replay_meta_valid = 1'b0;
+    assign c5_replay_meta       = '0;
+    assign c5_replay_error      = 1'b0;
+
+  // ==========================================================================
+  // Load pipe stages
+  // ==========================================================================
+  // The whole request travels on, since a load that waits hands it to its
+  // waiting slot.
+  end else begin : g_load_stages
+    logic [7:0]           c2_id;
+    logic [7:0]           c3_id;
+    logic [7:0]           c4_id;
+    logic [43:16]         c2_va_high;
+    logic [43:16]         c3_va_high;
+    logic [43:16]         c4_va_high;
+    logic [43:16]         c5_va_high;
+    logic [39:12]         c2_pa_high;
+    logic [39:12]         c3_pa_high;
+    logic [39:12]         c4_pa_high;
+    logic [39:12]         c5_pa_high;
+    logic [5:0]           c2_pa_offset;
+    logic [5:0]           c3_pa_offset;
+    logic [5:0]           c4_pa_offset;
+    logic [5:0]           c5_pa_offset;
+    logic [39:6]          c2_sa_line;
+    logic [39:6]          c3_sa_line;
+    logic [39:6]          c4_sa_line;
+    logic                 c2_signed;
+    logic                 c3_signed;
+    logic                 c4_signed;
+    logic [MARK_BITS-1:0] c2_mark;
+    logic [MARK_BITS-1:0] c3_mark;
+    logic [MARK_BITS-1:0] c4_mark;
+    logic                 c2_need_data;
+    logic                 c3_need_data;
+    logic                 c4_need_data;
+    logic                 c2_replay_data_valid;
+    logic                 c3_replay_data_valid;
+    logic                 c4_replay_data_valid;
+    logic [63:0]          c2_replay_data;
+    logic [63:0]          c3_replay_data;
+    logic [63:0]          c4_replay_data;
+    logic                 c2_replay_meta_valid;
+    logic                 c3_replay_meta_valid;
+    logic                 c4_replay_meta_valid;
+    logic [7:0]           c2_replay_meta;
+    logic [7:0]           c3_replay_meta;
+    logic [7:0]           c4_replay_meta;
+    logic                 c2_replay_error;
+    logic                 c3_replay_error;
+    logic                 c4_replay_error;
+
+    always_ff @(posedge stage_clk[2]) begin
+      c2_id                <= c1_id;
+      c2_va_high           <= c1_va[43:16];
+      c2_pa_high           <= c1_pa[39:12];
+      c2_pa_offset         <= c1_pa[5:0];
+      c2_sa_line           <= c1_sa_line;
+      c2_signed            <= c1_signed;
+      c2_mark              <= c1_mark;
+      c2_need_data         <= c1_need_data;
+      c2_replay_data_valid <= c1_replay_data_valid;
+      c2_replay_data       <= c1_replay_data;
+      c2_replay_meta_valid <= c1_replay_meta_valid;
+      c2_replay_meta       <= c1_replay_meta;
+      c2_replay_error      <= c1_replay_error;
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+      c3_id                <= c2_id;
+      c3_va_high           <= c2_va_high;
+      c3_pa_high           <= c2_pa_high;
+      c3_pa_offset         <= c2_pa_offset;
+      c3_sa_line           <= c2_sa_line;
+      c3_signed            <= c2_signed;
+      c3_mark              <= c2_mark;
+      c3_need_data         <= c2_need_data;
+      c3_replay_data_valid <= c2_replay_data_valid;
+      c3_replay_data       <= c2_replay_data;
+      c3_replay_meta_valid <= c2_replay_meta_valid;
+      c3_replay_meta       <= c2_replay_meta;
+      c3_replay_error      <= c2_replay_error;
+    end
+
+    always_ff @(posedge stage_clk[4]) begin
+      c4_id                <= c3_id;
+      c4_va_high           <= c3_va_high;
+      c4_pa_high           <= c3_pa_high;
+      c4_pa_offset         <= c3_pa_offset;
+      c4_sa_line           <= c3_sa_line;
+      c4_signed            <= c3_signed;
+      c4_mark              <= c3_mark;
+      c4_need_data         <= c3_need_data;
+      c4_replay_data_valid <= c3_replay_data_valid;
+      c4_replay_data       <= c3_replay_data;
+      c4_replay_meta_valid <= c3_replay_meta_valid;
+      c4_replay_meta       <= c3_replay_meta;
+      c4_replay_error      <= c3_replay_error;
+    end
+
+    always_ff @(posedge stage_clk[5]) begin
+      c5_id                <= c4_id;
+      c5_va_high           <= c4_va_high;
+      c5_pa_high           <= c4_pa_high;
+      c5_pa_offset         <= c4_pa_offset;
+      c5_sa_line           <= c4_sa_line;
+      c5_signed            <= c4_signed;
+      c5_mark              <= c4_mark;
+      c5_need_data         <= c4_need_data;
+      c5_replay_data_valid <= c4_replay_data_valid;
+      c5_replay_data       <= c4_replay_data;
+      c5_replay_meta_valid <= c4_replay_meta_valid;
+      c5_replay_meta       <= c4_replay_meta;
+      c5_replay_error      <= c4_replay_error;
+    end
+
+    assign c3_data_kept = 1'b1;
+    assign c3_meta_kept = 1'b1;
+    assign c4_data_kept = 1'b1;
+    assign c4_meta_kept = 1'b1;
+    assign c5_va        = {c5_va_high, c5_va_low};
+    assign c5_pa        = {c5_pa_high, c5_pa_set, c5_pa_offset};
+    assign c4_data_bank = c4_pa_offset[5:3];
+    assign c5_shadow    = 1'b0;
+    assign c5_illegal   = 1'b0;
+    assign c5_data_way  = '0;
+    assign c5_meta_way  = '0;
   end
 
-  always_ff @(posedge stage_clk[5]) begin
-    c5_index             <= c4_index;
-    c5_id                <= c4_id;
-    c5_va                <= c4_va;
-    c5_pa                <= c4_pa;
-    c5_sa_line           <= c4_sa_line;
-    c5_size              <= c4_size;
-    c5_signed            <= c4_signed;
-    c5_shadow            <= c4_shadow;
-    c5_illegal           <= c4_illegal;
-    c5_mark              <= c4_mark;
-    c5_need_data         <= c4_need_data;
-    c5_need_meta         <= c4_need_meta;
-    c5_granted           <= c4_granted;
-    c5_data_way          <= c4_data_way;
-    c5_meta_way          <= c4_meta_way;
-    c5_replay_data_valid <= c4_replay_data_valid;
-    c5_replay_data       <= c4_replay_data;
-    c5_replay_meta_valid <= c4_replay_meta_valid;
-    c5_replay_meta       <= c4_replay_meta;
-    c5_replay_error      <= c4_replay_error;
-  end
-
-  assign c3_meta_byte = c3_va[6:4];
+  assign c3_meta_byte = c3_va_low[6:4];
   assign c4_active    = stage_valid[4];
-  assign c4_data_bank = c4_pa[5:3];
-  assign c4_meta_bank = c4_va[9:7];
+  assign c4_meta_bank = c4_va_low[9:7];
   assign c5_valid     = stage_valid[5];
   assign c5_replay    = stage_replay[5];
 
