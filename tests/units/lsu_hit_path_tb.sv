@@ -106,7 +106,8 @@ module lsu_hit_path_tb;
   // Sixteen data lines in four sets and their metadata lines. A page keeps
   // va[11:0] equal to pa[11:0], and va[15:12] numbers the line so that every
   // metadata line has a set of its own.
-  localparam int LINES = 16;
+  localparam int LINES      = 16;
+  localparam int HIT_CYCLES = 6;
 
   logic [39:6]  line_pa   [LINES];
   logic [511:0] line_data [LINES];
@@ -185,7 +186,6 @@ module lsu_hit_path_tb;
     end
   end
 
-  localparam int HIT_CYCLES = 6;
 
   // ==========================================================================
   // Traffic
