@@ -62,3 +62,41 @@ name      = ["ring_in_*", "ring_out_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_core.u_core_sync.stage", "u_reset_ring.u_core_sync.stage"]
+reason = "rst_n is asynchronous and enters only as the data of a three-stage synchronizer in each clock domain, since the scan flip-flops have no asynchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_reset_core.u_ring_sync.stage", "u_reset_ring.u_ring_sync.stage"]
+reason = "ring_rst_n is asynchronous and enters only as the data of a three-stage synchronizer in each clock domain, since the scan flip-flops have no asynchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.send_toggle", "u_cfg.apply_toggle", "u_cfg.snapshot_toggle", "u_cfg.snapshot_acknowledge"]
+reason = "toggle request and acknowledge of the configuration and fault counter handshakes, each through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.send_check_enable", "u_cfg.send_shadow_base", "u_cfg.send_asid", "u_cfg.send_flush", "u_cfg.send_flush_data"]
+to     = ["u_cfg.held_check_enable", "u_cfg.held_shadow_base", "u_cfg.held_asid", "u_cfg.held_flush", "u_cfg.held_flush_data"]
+reason = "configuration held on ring_clk from the request toggle until the acknowledge returns, captured on clk when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.snapshot"]
+to     = ["u_cfg.fault_count"]
+reason = "fault counter snapshot held on clk until the acknowledge returns, taken on ring_clk when the synchronized snapshot toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.clear_sent"]
+to     = ["u_cfg.clear_taken"]
+reason = "counter clear mask held on ring_clk with the snapshot acknowledge, captured on clk when the synchronized acknowledge arrives"
