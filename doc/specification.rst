@@ -530,23 +530,35 @@ mirrored to the ring.
 ``rst_n`` and ``ring_rst_n`` are each synchronized into both domains by
 3-stage synchronizers, and every flip-flop resets synchronously, since the
 ASAP7 scan flip-flops have no asynchronous reset. Either reset clears both
-halves of every crossing. The slowest clock that a reset must reach is
-``ring_clk``, so the minimum length is counted in its 10 ns periods.
+halves of every crossing.
 
-==============================================================  ======
-Step                                                            ns
-==============================================================  ======
-First ``ring_clk`` edge after the asynchronous assertion              10
-Two more synchronizer stages                                          20
-One edge for every synchronous reset flip-flop of the domain          10
-One edge with both halves of every crossing held in reset             10
-Margin for a late-resolving first synchronizer stage                  10
-Minimum reset length                                                  60
-==============================================================  ======
+The length that binds is the one that resets the ``ring_clk`` half of each
+handshake before the ``clk`` half samples it again after its own release.
+Otherwise a stale toggle on the ``ring_clk`` side starts a transfer that was
+never requested. The ``ring_clk`` half is in reset at the latest four of its
+periods after the assertion, plus a setup time. The ``clk`` half samples
+first three of its periods after the release. The reset must therefore last
+longer than the following sum.
 
-The ``clk`` domain needs four of its edges, 3.3 ns, and is covered many times
-over. The same 60 ns (72 ``clk`` periods) applies to each reset alone and to
-both together, and both clocks must run throughout.
+===============================================================  =========
+Term                                                             ns
+===============================================================  =========
+Four ``ring_clk`` periods to reset the ``ring_clk`` half            40.00
+Less three ``clk`` periods before the ``clk`` half samples          -2.50
+Setup of the synchronizer's first stage                              0.05
+Clock-to-output of the synchronizer's last stage                     0.09
+Setup of the handshake register                                      0.05
+Reset gate in front of the handshake register                        0.10
+Least reset length                                                  37.79
+===============================================================  =========
+
+A simulation of the configuration crossing, in which a reset is asserted in
+each ``clk`` cycle of a transfer, passes at 38 ns and fails at 35 ns with a
+phantom transfer, so it agrees with the sum. The specified minimum is 60 ns
+(72 ``clk`` periods), which leaves 22 ns for the synchronizer's metastable
+settling and holds for ``ring_clk`` periods up to about 15.5 ns. The same
+60 ns applies to each reset alone and to both together, and both clocks
+must run throughout.
 
 10 Clocking
 ===========
