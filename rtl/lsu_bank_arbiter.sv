@@ -111,12 +111,45 @@ module lsu_bank_arbiter
   assign mb_grant      = mb_valid & ~|(mb_data_wants & data_busy) & ~|(mb_meta_wants & meta_busy);
 
   // ==========================================================================
+  // Rows that can share a read
+  // ==========================================================================
+  // Rows are compared pairwise once, so that each macro only picks among
+  // ready-made equalities.
+  logic data_row_01;
+  logic data_row_02;
+  logic data_row_12;
+  logic meta_row_01;
+  logic meta_row_02;
+  logic meta_row_12;
+  logic [2:0] data_row_drain;
+  logic [2:0] meta_row_drain;
+
+  assign data_row_01 = pipe_data_row[0] == pipe_data_row[1];
+  assign data_row_02 = pipe_data_row[0] == pipe_data_row[2];
+  assign data_row_12 = pipe_data_row[1] == pipe_data_row[2];
+  assign meta_row_01 = pipe_meta_row[0] == pipe_meta_row[1];
+  assign meta_row_02 = pipe_meta_row[0] == pipe_meta_row[2];
+  assign meta_row_12 = pipe_meta_row[1] == pipe_meta_row[2];
+
+  always_comb begin
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      data_row_drain[pipe] = pipe_data_row[pipe] == drain_row;
+      meta_row_drain[pipe] = pipe_meta_row[pipe] == drain_row;
+    end
+  end
+
+  // ==========================================================================
   // Data macros
   // ==========================================================================
+  // A macro that is writing, or that the miss buffers take, serves nobody
+  // else. Otherwise an aged drain, then lp0, lp1 and the store pipe pick the
+  // row in that order, and every requester of the same row shares the read.
   logic [DATA_MACROS-1:0][2:0] data_pipe_wants;
   logic [DATA_MACROS-1:0][2:0] data_pipe_won;
   logic [DATA_MACROS-1:0]      data_drain_wants;
   logic [DATA_MACROS-1:0]      data_drain_won;
+  logic [DATA_MACROS-1:0]      data_blocked;
+  logic [DATA_MACROS-1:0]      data_urgent;
 
   always_comb begin
     for (int macro = 0; macro < DATA_MACROS; macro++) begin
@@ -124,43 +157,46 @@ module lsu_bank_arbiter
         data_pipe_wants[macro][pipe] = pipe_data_request[pipe] & (pipe_data_bank[pipe] == 3'(macro / 2));
       end
       data_drain_wants[macro] = drain_valid & ~drain_meta & (drain_bank == 3'(macro / 2)) & (drain_high == 1'(macro % 2));
+      data_blocked[macro]     = data_busy[macro] | (mb_grant & mb_data_wants[macro]);
+      data_urgent[macro]      = drain_urgent & data_drain_wants[macro];
     end
   end
 
   always_comb begin
     for (int macro = 0; macro < DATA_MACROS; macro++) begin
-      data_enable[macro]   = 1'b0;
-      data_write[macro]    = 1'b0;
-      data_from_mb[macro]  = 1'b0;
-      data_row[macro]      = '0;
-      data_pipe_won[macro] = '0;
-      data_drain_won[macro] = 1'b0;
-      if (data_busy[macro]) begin
-        data_enable[macro] = 1'b0;
-      end else if (mb_grant && mb_data_wants[macro]) begin
-        data_enable[macro]  = 1'b1;
-        data_write[macro]   = mb_write;
-        data_from_mb[macro] = 1'b1;
-        data_row[macro]     = mb_row;
+      data_pipe_won[macro][0] = data_pipe_wants[macro][0] & ~data_blocked[macro]
+                              & (~data_urgent[macro] | data_row_drain[0]);
+      data_pipe_won[macro][1] = data_pipe_wants[macro][1] & ~data_blocked[macro]
+                              & (data_urgent[macro] ? data_row_drain[1] : (~data_pipe_wants[macro][0] | data_row_01));
+      data_pipe_won[macro][2] = data_pipe_wants[macro][2] & ~data_blocked[macro]
+                              & (data_urgent[macro] ? data_row_drain[2]
+                                 : data_pipe_wants[macro][0] ? data_row_02
+                                 : (~data_pipe_wants[macro][1] | data_row_12));
+      data_drain_won[macro]   = data_drain_wants[macro] & ~data_blocked[macro]
+                              & (data_urgent[macro]
+                                 | (data_pipe_wants[macro][0] ? data_row_drain[0]
+                                    : data_pipe_wants[macro][1] ? data_row_drain[1]
+                                    : (~data_pipe_wants[macro][2] | data_row_drain[2])));
+    end
+  end
+
+  always_comb begin
+    for (int macro = 0; macro < DATA_MACROS; macro++) begin
+      data_from_mb[macro] = mb_grant & mb_data_wants[macro] & ~data_busy[macro];
+      data_enable[macro]  = data_from_mb[macro] | (~data_blocked[macro] & (|data_pipe_wants[macro] | data_drain_wants[macro]));
+      data_write[macro]   = data_from_mb[macro] ? mb_write : data_drain_won[macro];
+      if (data_from_mb[macro]) begin
+        data_row[macro] = mb_row;
+      end else if (data_urgent[macro]) begin
+        data_row[macro] = drain_row;
+      end else if (data_pipe_wants[macro][0]) begin
+        data_row[macro] = pipe_data_row[0];
+      end else if (data_pipe_wants[macro][1]) begin
+        data_row[macro] = pipe_data_row[1];
+      end else if (data_pipe_wants[macro][2]) begin
+        data_row[macro] = pipe_data_row[2];
       end else begin
-        // Row of the winner, which the other requesters may share.
-        if (drain_urgent && data_drain_wants[macro]) begin
-          data_row[macro] = drain_row;
-        end else if (data_pipe_wants[macro][0]) begin
-          data_row[macro] = pipe_data_row[0];
-        end else if (data_pipe_wants[macro][1]) begin
-          data_row[macro] = pipe_data_row[1];
-        end else if (data_pipe_wants[macro][2]) begin
-          data_row[macro] = pipe_data_row[2];
-        end else begin
-          data_row[macro] = drain_row;
-        end
-        for (int pipe = 0; pipe < 3; pipe++) begin
-          data_pipe_won[macro][pipe] = data_pipe_wants[macro][pipe] & (pipe_data_row[pipe] == data_row[macro]);
-        end
-        data_drain_won[macro] = data_drain_wants[macro] & (drain_row == data_row[macro]);
-        data_enable[macro]    = |data_pipe_wants[macro] | data_drain_wants[macro];
-        data_write[macro]     = data_drain_won[macro];
+        data_row[macro] = drain_row;
       end
     end
   end
@@ -172,6 +208,8 @@ module lsu_bank_arbiter
   logic [BANKS-1:0][2:0] meta_pipe_won;
   logic [BANKS-1:0]      meta_drain_wants;
   logic [BANKS-1:0]      meta_drain_won;
+  logic [BANKS-1:0]      meta_blocked;
+  logic [BANKS-1:0]      meta_urgent;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -179,42 +217,46 @@ module lsu_bank_arbiter
         meta_pipe_wants[bank][pipe] = pipe_meta_request[pipe] & (pipe_meta_bank[pipe] == 3'(bank));
       end
       meta_drain_wants[bank] = drain_valid & drain_meta & (drain_bank == 3'(bank));
+      meta_blocked[bank]     = meta_busy[bank] | (mb_grant & mb_meta_wants[bank]);
+      meta_urgent[bank]      = drain_urgent & meta_drain_wants[bank];
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      meta_enable[bank]    = 1'b0;
-      meta_write[bank]     = 1'b0;
-      meta_from_mb[bank]   = 1'b0;
-      meta_row[bank]       = '0;
-      meta_pipe_won[bank]  = '0;
-      meta_drain_won[bank] = 1'b0;
-      if (meta_busy[bank]) begin
-        meta_enable[bank] = 1'b0;
-      end else if (mb_grant && mb_meta_wants[bank]) begin
-        meta_enable[bank]  = 1'b1;
-        meta_write[bank]   = mb_write;
-        meta_from_mb[bank] = 1'b1;
-        meta_row[bank]     = mb_row;
+      meta_pipe_won[bank][0] = meta_pipe_wants[bank][0] & ~meta_blocked[bank]
+                             & (~meta_urgent[bank] | meta_row_drain[0]);
+      meta_pipe_won[bank][1] = meta_pipe_wants[bank][1] & ~meta_blocked[bank]
+                             & (meta_urgent[bank] ? meta_row_drain[1] : (~meta_pipe_wants[bank][0] | meta_row_01));
+      meta_pipe_won[bank][2] = meta_pipe_wants[bank][2] & ~meta_blocked[bank]
+                             & (meta_urgent[bank] ? meta_row_drain[2]
+                                : meta_pipe_wants[bank][0] ? meta_row_02
+                                : (~meta_pipe_wants[bank][1] | meta_row_12));
+      meta_drain_won[bank]   = meta_drain_wants[bank] & ~meta_blocked[bank]
+                             & (meta_urgent[bank]
+                                | (meta_pipe_wants[bank][0] ? meta_row_drain[0]
+                                   : meta_pipe_wants[bank][1] ? meta_row_drain[1]
+                                   : (~meta_pipe_wants[bank][2] | meta_row_drain[2])));
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      meta_from_mb[bank] = mb_grant & mb_meta_wants[bank] & ~meta_busy[bank];
+      meta_enable[bank]  = meta_from_mb[bank] | (~meta_blocked[bank] & (|meta_pipe_wants[bank] | meta_drain_wants[bank]));
+      meta_write[bank]   = meta_from_mb[bank] ? mb_write : meta_drain_won[bank];
+      if (meta_from_mb[bank]) begin
+        meta_row[bank] = mb_row;
+      end else if (meta_urgent[bank]) begin
+        meta_row[bank] = drain_row;
+      end else if (meta_pipe_wants[bank][0]) begin
+        meta_row[bank] = pipe_meta_row[0];
+      end else if (meta_pipe_wants[bank][1]) begin
+        meta_row[bank] = pipe_meta_row[1];
+      end else if (meta_pipe_wants[bank][2]) begin
+        meta_row[bank] = pipe_meta_row[2];
       end else begin
-        if (drain_urgent && meta_drain_wants[bank]) begin
-          meta_row[bank] = drain_row;
-        end else if (meta_pipe_wants[bank][0]) begin
-          meta_row[bank] = pipe_meta_row[0];
-        end else if (meta_pipe_wants[bank][1]) begin
-          meta_row[bank] = pipe_meta_row[1];
-        end else if (meta_pipe_wants[bank][2]) begin
-          meta_row[bank] = pipe_meta_row[2];
-        end else begin
-          meta_row[bank] = drain_row;
-        end
-        for (int pipe = 0; pipe < 3; pipe++) begin
-          meta_pipe_won[bank][pipe] = meta_pipe_wants[bank][pipe] & (pipe_meta_row[pipe] == meta_row[bank]);
-        end
-        meta_drain_won[bank] = meta_drain_wants[bank] & (drain_row == meta_row[bank]);
-        meta_enable[bank]    = |meta_pipe_wants[bank] | meta_drain_wants[bank];
-        meta_write[bank]     = meta_drain_won[bank];
+        meta_row[bank] = drain_row;
       end
     end
   end

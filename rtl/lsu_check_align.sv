@@ -28,20 +28,23 @@ module lsu_check_align
   input  logic [MARK_BITS-1:0]  c5_mark,
   input  logic                  c5_need_data,
   input  logic                  c5_need_meta,
+  input  logic                  c5_misaligned,
+  input  logic [4:0]            c5_span_end,
+  input  logic [7:0]            c5_lanes,
+  input  logic [7:0]            c5_shift,
+  input  logic [7:0]            c5_sign_select,
   input  logic                  c5_granted,
   input  logic                  c5_data_hit,
   input  logic [2:0]            c5_data_way,
   input  logic                  c5_meta_hit,
   input  logic [1:0]            c5_meta_way,
   input  logic                  c5_replay_data_valid,
-  input  logic [63:0]           c5_replay_data,
   input  logic                  c5_replay_meta_valid,
-  input  logic [7:0]            c5_replay_meta,
   input  logic                  c5_replay_error,
 
-  // Cycle 5 bank data and forwarding
-  input  logic [63:0]           c5_bank_data,
-  input  logic [7:0]            c5_bank_meta,
+  // Cycle 5 stored word, metadata byte and forwarding
+  input  logic [63:0]           c5_stored_data,
+  input  logic [7:0]            c5_stored_meta,
   input  logic [63:0]           forward_data,
   input  logic [7:0]            forward_mask,
   input  logic                  forward_meta_valid,
@@ -97,25 +100,17 @@ module lsu_check_align
   // ==========================================================================
   // Access shape
   // ==========================================================================
+  // Alignment, the end of the access in its granule and the load's lanes
+  // come registered from the front end, to keep this stage short.
   logic [3:0] bytes;
-  logic [7:0] lanes;
   logic       misaligned;
 
-  assign bytes = 4'd1 << c5_size;
-  assign lanes = 8'((16'd1 << bytes) - 16'd1) << c5_va[2:0];
-
-  always_comb begin
-    if (IS_STORE && c5_shadow) begin
-      misaligned = ({1'b0, c5_va[6:4]} + bytes) > 4'd8;
-    end else begin
-      misaligned = ({1'b0, c5_va[2:0]} + bytes) > 4'd8;
-    end
-  end
+  assign bytes      = 4'd1 << c5_size;
+  assign misaligned = c5_misaligned;
 
   // ==========================================================================
   // Forward merge
   // ==========================================================================
-  logic [63:0] stored_word;
   logic [63:0] merged_word;
   logic [7:0]  merged_meta;
   logic        bank_data_usable;
@@ -127,27 +122,17 @@ module lsu_check_align
   logic        checked;
   logic        blocked;
 
-  assign stored_word = c5_replay_data_valid ? c5_replay_data : c5_bank_data;
-
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      merged_word[8 * lane +: 8] = forward_mask[lane] ? forward_data[8 * lane +: 8] : stored_word[8 * lane +: 8];
+      merged_word[8 * lane +: 8] = forward_mask[lane] ? forward_data[8 * lane +: 8] : c5_stored_data[8 * lane +: 8];
     end
   end
 
-  always_comb begin
-    if (forward_meta_valid) begin
-      merged_meta = forward_meta;
-    end else if (c5_replay_meta_valid) begin
-      merged_meta = c5_replay_meta;
-    end else begin
-      merged_meta = c5_bank_meta;
-    end
-  end
+  assign merged_meta = forward_meta_valid ? forward_meta : c5_stored_meta;
 
   assign bank_data_usable = c5_need_data & c5_granted & c5_data_hit;
   assign bank_meta_usable = c5_need_meta & c5_granted & c5_meta_hit;
-  assign data_forwarded   = (forward_mask & lanes) == lanes;
+  assign data_forwarded   = (forward_mask & c5_lanes) == c5_lanes;
   assign data_available   = IS_STORE | c5_replay_data_valid | bank_data_usable | data_forwarded;
   assign meta_captured    = forward_meta_valid | c5_replay_meta_valid | bank_meta_usable;
   assign meta_available   = ~checked | meta_captured;
@@ -166,7 +151,7 @@ module lsu_check_align
   logic       decided;
 
   assign meta_valid_bit = merged_meta[7];
-  assign out_of_bounds  = ({1'b0, c5_va[3:0]} + {1'b0, bytes}) > merged_meta[4:0];
+  assign out_of_bounds  = c5_span_end > merged_meta[4:0];
 
   always_comb begin
     if (misaligned) begin
@@ -186,6 +171,18 @@ module lsu_check_align
   // data, its metadata byte and no unchecked older store in the way.
   assign decided = misaligned | c5_replay_error | (~blocked & data_available & meta_available);
 
+  // The same pass test is made on each source of the metadata byte at once,
+  // so that the 64 data bits are gated by one late select, not a chain.
+  logic forward_passes;
+  logic stored_passes;
+  logic meta_passes;
+  logic access_passes;
+
+  assign forward_passes = forward_meta[7] & (c5_span_end <= forward_meta[4:0]);
+  assign stored_passes  = c5_stored_meta[7] & (c5_span_end <= c5_stored_meta[4:0]);
+  assign meta_passes    = forward_meta_valid ? forward_passes : stored_passes;
+  assign access_passes  = ~misaligned & ~c5_replay_error & (~checked | meta_passes);
+
   // ==========================================================================
   // Load alignment
   // ==========================================================================
@@ -198,14 +195,19 @@ module lsu_check_align
   assign load_valid  = ~IS_STORE & c5_valid;
   assign store_valid = IS_STORE & c5_valid & ~c5_illegal & ~misaligned;
 
+  // The shift and the lane of the sign bit come one-hot, so each result
+  // byte is one AND-OR over the lanes of the merged word.
   always_comb begin
-    shifted = merged_word >> (8 * c5_va[2:0]);
-    sign    = c5_signed & shifted[8 * bytes - 1];
-    aligned = shifted;
-    for (int lane = 1; lane < 8; lane++) begin
-      if (lane >= bytes) begin
-        aligned[8 * lane +: 8] = {8{sign}};
+    sign = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      sign = sign | (c5_sign_select[lane] & merged_word[8 * lane + 7]);
+    end
+    for (int result_byte = 0; result_byte < 8; result_byte++) begin
+      shifted[8 * result_byte +: 8] = '0;
+      for (int lane = result_byte; lane < 8; lane++) begin
+        shifted[8 * result_byte +: 8] = shifted[8 * result_byte +: 8] | ({8{c5_shift[lane - result_byte]}} & merged_word[8 * lane +: 8]);
       end
+      aligned[8 * result_byte +: 8] = (result_byte < bytes) ? shifted[8 * result_byte +: 8] : {8{sign}};
     end
   end
 
@@ -238,7 +240,7 @@ module lsu_check_align
 
     always_ff @(posedge result_clk) begin
       resp_id        <= c5_id;
-      resp_data      <= (fault == FAULT_NONE) ? aligned : 64'd0;
+      resp_data      <= access_passes ? aligned : 64'd0;
       resp_fault     <= fault;
       res_replay     <= c5_replay;
       res_index      <= c5_index;
@@ -251,9 +253,9 @@ module lsu_check_align
       res_signed     <= c5_signed;
       res_mark       <= c5_mark;
       res_data_valid <= c5_replay_data_valid | (~forward_wait & (bank_data_usable | data_forwarded));
-      res_data       <= forward_wait ? stored_word : merged_word;
+      res_data       <= forward_wait ? c5_stored_data : merged_word;
       res_meta_valid <= c5_replay_meta_valid | (~forward_wait & meta_captured);
-      res_meta       <= forward_wait ? c5_replay_meta : merged_meta;
+      res_meta       <= forward_wait ? c5_stored_meta : merged_meta;
     end
 
     assign res_id          = resp_id;

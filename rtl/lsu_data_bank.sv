@@ -24,9 +24,9 @@ module lsu_data_bank (
   input  logic        read_mb,
   input  logic [2:0]  mb_way,
 
-  // Hit ways, cycle 3
-  input  logic [2:0]  lp0_way,
-  input  logic [2:0]  lp1_way,
+  // Hit ways, one-hot, cycle 3
+  input  logic [7:0]  lp0_select,
+  input  logic [7:0]  lp1_select,
 
   // Selected words, cycle 4
   output logic [63:0] lp0_word,
@@ -134,9 +134,9 @@ module lsu_data_bank (
   logic        c3_read_lp1;
   logic        c3_read_mb;
   logic [2:0]  c3_mb_way;
-  logic [63:0] lp0_select;
-  logic [63:0] lp1_select;
-  logic [63:0] mb_select;
+  logic [63:0] lp0_word_next;
+  logic [63:0] lp1_word_next;
+  logic [63:0] mb_word_next;
   logic        lp0_out_clk;
   logic        lp1_out_clk;
   logic        mb_out_clk;
@@ -155,9 +155,16 @@ module lsu_data_bank (
     end
   end
 
-  assign lp0_select = lp0_way[2] ? hi_read_data[64 * lp0_way[1:0] +: 64] : lo_read_data[64 * lp0_way[1:0] +: 64];
-  assign lp1_select = lp1_way[2] ? hi_read_data[64 * lp1_way[1:0] +: 64] : lo_read_data[64 * lp1_way[1:0] +: 64];
-  assign mb_select  = c3_mb_way[2] ? hi_read_data[64 * c3_mb_way[1:0] +: 64] : lo_read_data[64 * c3_mb_way[1:0] +: 64];
+  always_comb begin
+    lp0_word_next = '0;
+    lp1_word_next = '0;
+    for (int way = 0; way < 4; way++) begin
+      lp0_word_next = lp0_word_next | ({64{lp0_select[way]}} & lo_read_data[64 * way +: 64]) | ({64{lp0_select[way + 4]}} & hi_read_data[64 * way +: 64]);
+      lp1_word_next = lp1_word_next | ({64{lp1_select[way]}} & lo_read_data[64 * way +: 64]) | ({64{lp1_select[way + 4]}} & hi_read_data[64 * way +: 64]);
+    end
+  end
+
+  assign mb_word_next = c3_mb_way[2] ? hi_read_data[64 * c3_mb_way[1:0] +: 64] : lo_read_data[64 * c3_mb_way[1:0] +: 64];
 
   lsu_clock_gate u_lp0_out_gate (
     .clk         (clk),
@@ -181,15 +188,15 @@ module lsu_data_bank (
   );
 
   always_ff @(posedge lp0_out_clk) begin
-    lp0_word <= lp0_select;
+    lp0_word <= lp0_word_next;
   end
 
   always_ff @(posedge lp1_out_clk) begin
-    lp1_word <= lp1_select;
+    lp1_word <= lp1_word_next;
   end
 
   always_ff @(posedge mb_out_clk) begin
-    mb_word <= mb_select;
+    mb_word <= mb_word_next;
   end
 
 endmodule

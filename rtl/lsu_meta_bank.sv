@@ -19,12 +19,12 @@ module lsu_meta_bank (
   input  logic        read_mb,
   input  logic [1:0]  mb_way,
 
-  // Hit ways and byte index, cycle 3
-  input  logic [1:0]  lp0_way,
+  // Hit ways, one-hot, and byte index, cycle 3
+  input  logic [3:0]  lp0_select,
   input  logic [2:0]  lp0_byte,
-  input  logic [1:0]  lp1_way,
+  input  logic [3:0]  lp1_select,
   input  logic [2:0]  lp1_byte,
-  input  logic [1:0]  sp_way,
+  input  logic [3:0]  sp_select,
   input  logic [2:0]  sp_byte,
 
   // Selected bytes, cycle 4
@@ -119,9 +119,16 @@ module lsu_meta_bank (
     end
   end
 
-  assign lp0_word = read_data[64 * lp0_way +: 64];
-  assign lp1_word = read_data[64 * lp1_way +: 64];
-  assign sp_word  = read_data[64 * sp_way +: 64];
+  always_comb begin
+    lp0_word = '0;
+    lp1_word = '0;
+    sp_word  = '0;
+    for (int way = 0; way < 4; way++) begin
+      lp0_word = lp0_word | ({64{lp0_select[way]}} & read_data[64 * way +: 64]);
+      lp1_word = lp1_word | ({64{lp1_select[way]}} & read_data[64 * way +: 64]);
+      sp_word  = sp_word | ({64{sp_select[way]}} & read_data[64 * way +: 64]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

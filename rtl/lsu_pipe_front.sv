@@ -89,6 +89,10 @@ module lsu_pipe_front
   output logic                  c4_active,
   output logic [2:0]            c4_data_bank,
   output logic [2:0]            c4_meta_bank,
+  output logic                  c4_replay_data_valid,
+  output logic [63:0]           c4_replay_data,
+  output logic                  c4_replay_meta_valid,
+  output logic [7:0]            c4_replay_meta,
 
   // Cycle 5
   output logic                  c5_valid,
@@ -105,15 +109,18 @@ module lsu_pipe_front
   output logic [MARK_BITS-1:0]  c5_mark,
   output logic                  c5_need_data,
   output logic                  c5_need_meta,
+  output logic                  c5_misaligned,
+  output logic [4:0]            c5_span_end,
+  output logic [7:0]            c5_lanes,
+  output logic [7:0]            c5_shift,
+  output logic [7:0]            c5_sign_select,
   output logic                  c5_granted,
   output logic                  c5_data_hit,
   output logic [2:0]            c5_data_way,
   output logic                  c5_meta_hit,
   output logic [1:0]            c5_meta_way,
   output logic                  c5_replay_data_valid,
-  output logic [63:0]           c5_replay_data,
   output logic                  c5_replay_meta_valid,
-  output logic [7:0]            c5_replay_meta,
   output logic                  c5_replay_error,
 
   // Status
@@ -140,6 +147,54 @@ module lsu_pipe_front
   end
 
   // ==========================================================================
+  // Cycle 0 decode
+  // ==========================================================================
+  // Alignment and the resources a request needs are decided before the input
+  // register, so that arbitration in cycle 1 starts from flip-flops.
+  logic [43:0] next_va;
+  logic [1:0]  next_size;
+  logic        next_shadow;
+  logic        next_illegal;
+  logic        next_data_captured;
+  logic        next_meta_captured;
+  logic [3:0]  next_bytes;
+  logic        next_misaligned;
+  logic        next_store;
+  logic        next_need_data;
+  logic        next_need_meta;
+
+  assign next_va   = replay_accept ? replay_va : pin_va;
+  assign next_size = replay_accept ? replay_size : pin_size;
+
+  if (IS_STORE) begin : g_store_kind
+    assign next_shadow        = replay_accept ? replay_shadow : (pin_op == OP_SHADOW_WRITE);
+    assign next_illegal       = ~replay_accept & pin_op[1];
+    assign next_data_captured = 1'b0;
+    assign next_meta_captured = 1'b0;
+  end else begin : g_load_kind
+    assign next_shadow        = 1'b0;
+    assign next_illegal       = 1'b0;
+    assign next_data_captured = replay_accept & replay_data_valid;
+    assign next_meta_captured = replay_accept & replay_meta_valid;
+  end
+
+  assign next_bytes = 4'd1 << next_size;
+
+  // Stores and loads may not cross an 8-byte word; shadow writes may not
+  // cross a 64-bit metadata word.
+  always_comb begin
+    if (IS_STORE && next_shadow) begin
+      next_misaligned = ({1'b0, next_va[6:4]} + next_bytes) > 4'd8;
+    end else begin
+      next_misaligned = ({1'b0, next_va[2:0]} + next_bytes) > 4'd8;
+    end
+  end
+
+  assign next_store     = IS_STORE & ~next_shadow & ~next_illegal;
+  assign next_need_data = ~IS_STORE & ~next_misaligned & ~next_data_captured;
+  assign next_need_meta = cfg_check_enable & ~next_misaligned & ~next_meta_captured & (~IS_STORE | next_store);
+
+  // ==========================================================================
   // Cycle 1 input register
   // ==========================================================================
   logic c1_valid;
@@ -164,18 +219,32 @@ module lsu_pipe_front
   );
 
   logic [INDEX_BITS-1:0] c1_index;
+  logic                  c1_misaligned;
+  logic                  c1_need_data;
+  logic                  c1_need_meta;
+  logic                  c1_data_line;
+  logic                  c1_meta_line;
+  logic                  c1_query;
+  logic                  c1_illegal;
 
+  // Stores look up their data line even with checking disabled, and shadow
+  // writes their metadata line, because the drain needs the way.
   always_ff @(posedge c1_clk) begin
-    c1_index <= replay_index;
-    c1_va    <= replay_accept ? replay_va : pin_va;
-    c1_pa    <= replay_accept ? replay_pa : pin_pa;
-    c1_size  <= replay_accept ? replay_size : pin_size;
+    c1_index      <= replay_index;
+    c1_va         <= next_va;
+    c1_pa         <= replay_accept ? replay_pa : pin_pa;
+    c1_size       <= next_size;
+    c1_misaligned <= next_misaligned;
+    c1_need_data  <= next_need_data;
+    c1_need_meta  <= next_need_meta;
+    c1_data_line  <= next_need_data | (next_store & ~next_misaligned);
+    c1_meta_line  <= next_need_meta | (IS_STORE & next_shadow & ~next_illegal & ~next_misaligned);
+    c1_query      <= ~next_misaligned & ~next_illegal & (~IS_STORE | (next_store & cfg_check_enable));
   end
 
   // Fields of one kind of pipe only
   logic [7:0]           c1_id;
   logic                 c1_signed;
-  logic                 c1_illegal;
   logic [MARK_BITS-1:0] c1_replay_mark;
   logic                 c1_replay_data_valid;
   logic [63:0]          c1_replay_data;
@@ -185,8 +254,8 @@ module lsu_pipe_front
 
   if (IS_STORE) begin : g_store_input
     always_ff @(posedge c1_clk) begin
-      c1_shadow  <= replay_accept ? replay_shadow : (pin_op == OP_SHADOW_WRITE);
-      c1_illegal <= ~replay_accept & pin_op[1];
+      c1_shadow  <= next_shadow;
+      c1_illegal <= next_illegal;
       c1_data    <= pin_data;
     end
 
@@ -203,9 +272,9 @@ module lsu_pipe_front
       c1_id                <= replay_accept ? replay_id : pin_id;
       c1_signed            <= replay_accept ? replay_signed : pin_signed;
       c1_replay_mark       <= replay_mark;
-      c1_replay_data_valid <= replay_accept & replay_data_valid;
+      c1_replay_data_valid <= next_data_captured;
       c1_replay_data       <= replay_data;
-      c1_replay_meta_valid <= replay_accept & replay_meta_valid;
+      c1_replay_meta_valid <= next_meta_captured;
       c1_replay_meta       <= replay_meta;
       c1_replay_error      <= replay_accept & replay_error;
     end
@@ -216,31 +285,10 @@ module lsu_pipe_front
   end
 
   // ==========================================================================
-  // Cycle 1 decode
+  // Cycle 1 requests
   // ==========================================================================
-  logic [3:0]            c1_bytes;
-  logic                  c1_misaligned;
-  logic                  c1_store;
-  logic                  c1_need_data;
-  logic                  c1_need_meta;
   logic [27:0]           c1_sa_page;
   logic [INDEX_BITS-1:0] c1_entry;
-
-  assign c1_bytes = 4'd1 << c1_size;
-
-  // Stores and loads may not cross an 8-byte word; shadow writes may not
-  // cross a 64-bit metadata word.
-  always_comb begin
-    if (IS_STORE && c1_shadow) begin
-      c1_misaligned = ({1'b0, c1_va[6:4]} + c1_bytes) > 4'd8;
-    end else begin
-      c1_misaligned = ({1'b0, c1_va[2:0]} + c1_bytes) > 4'd8;
-    end
-  end
-
-  assign c1_store     = IS_STORE & ~c1_shadow & ~c1_illegal;
-  assign c1_need_data = ~IS_STORE & ~c1_misaligned & ~c1_replay_data_valid;
-  assign c1_need_meta = cfg_check_enable & ~c1_misaligned & ~c1_replay_meta_valid & (~IS_STORE | c1_store);
 
   assign c1_data_request = c1_valid & c1_need_data;
   assign c1_data_bank    = c1_pa[5:3];
@@ -248,18 +296,15 @@ module lsu_pipe_front
   assign c1_meta_request = c1_valid & c1_need_meta;
   assign c1_meta_bank    = c1_va[9:7];
   assign c1_meta_row     = c1_va[15:10];
-
-  // Stores look up their data line even with checking disabled, and shadow
-  // writes their metadata line, because the drain needs the way.
-  assign c1_data_lookup = c1_valid & (c1_need_data | (c1_store & ~c1_misaligned));
-  assign c1_data_tag    = c1_pa[39:12];
-  assign c1_meta_lookup = c1_valid & (c1_need_meta | (IS_STORE & c1_shadow & ~c1_illegal & ~c1_misaligned));
-  assign c1_meta_tag    = {cfg_asid, c1_va[43:16]};
+  assign c1_data_lookup  = c1_valid & c1_data_line;
+  assign c1_data_tag     = c1_pa[39:12];
+  assign c1_meta_lookup  = c1_valid & c1_meta_line;
+  assign c1_meta_tag     = {cfg_asid, c1_va[43:16]};
 
   // Store queue query and allocation
   assign c1_mark        = c1_replay ? c1_replay_mark : sq_tail;
   assign c1_entry       = c1_replay ? c1_index : INDEX_BITS'(sq_tail);
-  assign c1_query_valid = c1_valid & ~c1_misaligned & ~c1_illegal & (~IS_STORE | (c1_store & cfg_check_enable));
+  assign c1_query_valid = c1_valid & c1_query;
   assign c1_alloc_valid = IS_STORE & c1_valid & ~c1_replay & ~c1_misaligned & ~c1_illegal;
 
   // Shadow address of the granule's metadata line
@@ -289,6 +334,9 @@ module lsu_pipe_front
   logic                  c2_need_meta;
   logic                  c3_need_meta;
   logic                  c4_need_meta;
+  logic                  c2_misaligned;
+  logic                  c3_misaligned;
+  logic                  c4_misaligned;
   logic                  c2_granted;
   logic                  c3_granted;
   logic                  c4_granted;
@@ -326,39 +374,44 @@ module lsu_pipe_front
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    c2_index     <= c1_entry;
-    c2_va_low    <= c1_va[15:0];
-    c2_pa_set    <= c1_pa[11:6];
-    c2_size      <= c1_size;
-    c2_need_meta <= c1_need_meta;
-    c2_granted   <= c1_granted;
+    c2_index      <= c1_entry;
+    c2_va_low     <= c1_va[15:0];
+    c2_pa_set     <= c1_pa[11:6];
+    c2_size       <= c1_size;
+    c2_need_meta  <= c1_need_meta;
+    c2_misaligned <= c1_misaligned;
+    c2_granted    <= c1_granted;
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    c3_index     <= c2_index;
-    c3_va_low    <= c2_va_low;
-    c3_pa_set    <= c2_pa_set;
-    c3_size      <= c2_size;
-    c3_need_meta <= c2_need_meta;
-    c3_granted   <= c2_granted;
+    c3_index      <= c2_index;
+    c3_va_low     <= c2_va_low;
+    c3_pa_set     <= c2_pa_set;
+    c3_size       <= c2_size;
+    c3_need_meta  <= c2_need_meta;
+    c3_misaligned <= c2_misaligned;
+    c3_granted    <= c2_granted;
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    c4_index     <= c3_index;
-    c4_va_low    <= c3_va_low;
-    c4_pa_set    <= c3_pa_set;
-    c4_size      <= c3_size;
-    c4_need_meta <= c3_need_meta;
-    c4_granted   <= c3_granted;
+    c4_index      <= c3_index;
+    c4_va_low     <= c3_va_low;
+    c4_pa_set     <= c3_pa_set;
+    c4_size       <= c3_size;
+    c4_need_meta  <= c3_need_meta;
+    c4_misaligned <= c3_misaligned;
+    c4_granted    <= c3_granted;
   end
 
   always_ff @(posedge stage_clk[5]) begin
-    c5_index     <= c4_index;
-    c5_va_low    <= c4_va_low;
-    c5_pa_set    <= c4_pa_set;
-    c5_size      <= c4_size;
-    c5_need_meta <= c4_need_meta;
-    c5_granted   <= c4_granted;
+    c5_index      <= c4_index;
+    c5_va_low     <= c4_va_low;
+    c5_pa_set     <= c4_pa_set;
+    c5_size       <= c4_size;
+    c5_need_meta  <= c4_need_meta;
+    c5_misaligned <= c4_misaligned;
+    c5_span_end   <= {1'b0, c4_va_low[3:0]} + (5'd1 << c4_size);
+    c5_granted    <= c4_granted;
   end
 
   always_ff @(posedge clk) begin
@@ -420,6 +473,9 @@ module lsu_pipe_front
     assign c4_data_kept = ~(evict_valid & ~evict_meta & (evict_set == c4_pa_set) & (evict_way == c4_data_way));
     assign c4_meta_kept = ~(evict_valid & evict_meta & (evict_set == c4_va_low[15:10]) & (evict_way == {1'b0, c4_meta_way}));
 
+    assign c5_lanes             = '0;
+    assign c5_shift             = '0;
+    assign c5_sign_select       = '0;
     assign c5_id                = '0;
     assign c5_va                = {28'd0, c5_va_low};
     assign c5_pa                = {28'd0, c5_pa_set, 6'd0};
@@ -429,9 +485,11 @@ module lsu_pipe_front
     assign c5_mark              = MARK_BITS'(c5_index);
     assign c5_need_data         = 1'b0;
     assign c5_replay_data_valid = 1'b0;
-    assign c5_replay_data       = '0;
+    assign c4_replay_data_valid = 1'b0;
+    assign c4_replay_data       = '0;
+    assign c4_replay_meta_valid = 1'b0;
+    assign c4_replay_meta       = '0;
     assign c5_replay_meta_valid = 1'b0;
-    assign c5_replay_meta       = '0;
     assign c5_replay_error      = 1'b0;
 
   // ==========================================================================
@@ -469,16 +527,12 @@ module lsu_pipe_front
     logic                 c4_need_data;
     logic                 c2_replay_data_valid;
     logic                 c3_replay_data_valid;
-    logic                 c4_replay_data_valid;
     logic [63:0]          c2_replay_data;
     logic [63:0]          c3_replay_data;
-    logic [63:0]          c4_replay_data;
     logic                 c2_replay_meta_valid;
     logic                 c3_replay_meta_valid;
-    logic                 c4_replay_meta_valid;
     logic [7:0]           c2_replay_meta;
     logic [7:0]           c3_replay_meta;
-    logic [7:0]           c4_replay_meta;
     logic                 c2_replay_error;
     logic                 c3_replay_error;
     logic                 c4_replay_error;
@@ -541,10 +595,11 @@ module lsu_pipe_front
       c5_mark              <= c4_mark;
       c5_need_data         <= c4_need_data;
       c5_replay_data_valid <= c4_replay_data_valid;
-      c5_replay_data       <= c4_replay_data;
       c5_replay_meta_valid <= c4_replay_meta_valid;
-      c5_replay_meta       <= c4_replay_meta;
       c5_replay_error      <= c4_replay_error;
+      c5_lanes             <= 8'((16'd1 << (4'd1 << c4_size)) - 16'd1) << c4_va_low[2:0];
+      c5_shift             <= 8'd1 << c4_va_low[2:0];
+      c5_sign_select       <= c4_signed ? 8'd1 << 3'(c4_va_low[2:0] + (3'd1 << c4_size) - 3'd1) : 8'd0;
     end
 
     assign c3_data_kept = 1'b1;

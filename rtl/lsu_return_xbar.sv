@@ -25,6 +25,12 @@ module lsu_return_xbar
   input  logic [2:0]             lp1_meta_bank,
   input  logic [2:0]             sp_meta_bank,
 
+  // Words and bytes that waiting loads captured, cycle 4
+  input  logic [1:0]             replay_data_valid,
+  input  logic [1:0][63:0]       replay_data,
+  input  logic [1:0]             replay_meta_valid,
+  input  logic [1:0][7:0]        replay_meta,
+
   // Miss buffer read, cycle 2
   input  logic                   mb_read_issued,
   input  logic                   mb_read_meta,
@@ -55,14 +61,16 @@ module lsu_return_xbar
     );
   end
 
+  // A replayed load brings its captured word and byte, which take the place
+  // of the bank's here so that the check stage has one source.
   always_ff @(posedge pipe_clk[0]) begin
-    lp0_data <= data_lp0_word[lp0_data_bank];
-    lp0_meta <= meta_lp0_byte[lp0_meta_bank];
+    lp0_data <= replay_data_valid[0] ? replay_data[0] : data_lp0_word[lp0_data_bank];
+    lp0_meta <= replay_meta_valid[0] ? replay_meta[0] : meta_lp0_byte[lp0_meta_bank];
   end
 
   always_ff @(posedge pipe_clk[1]) begin
-    lp1_data <= data_lp1_word[lp1_data_bank];
-    lp1_meta <= meta_lp1_byte[lp1_meta_bank];
+    lp1_data <= replay_data_valid[1] ? replay_data[1] : data_lp1_word[lp1_data_bank];
+    lp1_meta <= replay_meta_valid[1] ? replay_meta[1] : meta_lp1_byte[lp1_meta_bank];
   end
 
   always_ff @(posedge pipe_clk[2]) begin

@@ -3,7 +3,9 @@
 // ============================================================================
 module lsu_tag_lookup
   import lsu_pkg::*;
-(
+#(
+  parameter bit STORE_PIPE = 1'b0
+) (
   input  logic                           clk,
   input  logic                           reset,
 
@@ -39,8 +41,10 @@ module lsu_tag_lookup
   // Cycle 3 result
   output logic                           c3_data_hit,
   output logic [2:0]                     c3_data_way,
+  output logic [DATA_WAYS-1:0]           c3_data_select,
   output logic                           c3_meta_hit,
-  output logic [1:0]                     c3_meta_way
+  output logic [1:0]                     c3_meta_way,
+  output logic [META_WAYS-1:0]           c3_meta_select
 );
 
   // ==========================================================================
@@ -162,18 +166,44 @@ module lsu_tag_lookup
     end
   end
 
+  // The banks take the hit way one-hot, which shortens their select in the
+  // cycle that also carries the way across the block. The store pipe reads
+  // no data bank, and its ways go on to the store queue in binary.
   always_ff @(posedge clk) begin
     if (reset) begin
-      c3_data_hit <= 1'b0;
-      c3_data_way <= '0;
-      c3_meta_hit <= 1'b0;
-      c3_meta_way <= '0;
+      c3_data_hit    <= 1'b0;
+      c3_meta_hit    <= 1'b0;
+      c3_meta_select <= '0;
     end else begin
-      c3_data_hit <= c2_lookup_data & |data_match;
-      c3_data_way <= data_hit_way;
-      c3_meta_hit <= c2_lookup_meta & |meta_match;
-      c3_meta_way <= meta_hit_way;
+      c3_data_hit    <= c2_lookup_data & |data_match;
+      c3_meta_hit    <= c2_lookup_meta & |meta_match;
+      c3_meta_select <= META_WAYS'(1) << meta_hit_way;
     end
+  end
+
+  if (STORE_PIPE) begin : g_store_ways
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        c3_data_way <= '0;
+        c3_meta_way <= '0;
+      end else begin
+        c3_data_way <= data_hit_way;
+        c3_meta_way <= meta_hit_way;
+      end
+    end
+
+    assign c3_data_select = '0;
+  end else begin : g_load_ways
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        c3_data_select <= '0;
+      end else begin
+        c3_data_select <= DATA_WAYS'(1) << data_hit_way;
+      end
+    end
+
+    assign c3_data_way = '0;
+    assign c3_meta_way = '0;
   end
 
 endmodule
