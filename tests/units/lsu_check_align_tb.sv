@@ -42,6 +42,27 @@ module lsu_check_align_tb;
   logic [7:0]  forward_meta;
   logic        forward_wait;
 
+  // Registered by the front end and the return crossbar in cycle 4
+  logic [63:0] stored_data;
+  logic [7:0]  stored_meta;
+
+  assign stored_data = c5_replay_data_valid ? c5_replay_data : c5_bank_data;
+  assign stored_meta = c5_replay_meta_valid ? c5_replay_meta : c5_bank_meta;
+
+  logic [4:0]  span_end;
+  logic [7:0]  lanes;
+  logic        load_misaligned;
+  logic        shadow_misaligned;
+  logic [7:0]  shift;
+  logic [7:0]  sign_select;
+
+  assign span_end          = {1'b0, c5_va[3:0]} + (5'd1 << c5_size);
+  assign lanes             = 8'((16'd1 << (1 << c5_size)) - 1) << c5_va[2:0];
+  assign load_misaligned   = ({1'b0, c5_va[2:0]} + (4'd1 << c5_size)) > 4'd8;
+  assign shadow_misaligned = ({1'b0, c5_va[6:4]} + (4'd1 << c5_size)) > 4'd8;
+  assign shift             = 8'd1 << c5_va[2:0];
+  assign sign_select       = c5_signed ? 8'd1 << 3'(c5_va[2:0] + (3'd1 << c5_size) - 3'd1) : 8'd0;
+
   logic        resp_valid;
   logic [7:0]  resp_id;
   logic [63:0] resp_data;
@@ -82,18 +103,21 @@ module lsu_check_align_tb;
     .c5_mark              (6'd0),
     .c5_need_data         (c5_need_data),
     .c5_need_meta         (c5_need_meta),
+    .c5_misaligned        (load_misaligned),
+    .c5_span_end          (span_end),
+    .c5_lanes             (lanes),
+    .c5_shift             (shift),
+    .c5_sign_select       (sign_select),
     .c5_granted           (c5_granted),
     .c5_data_hit          (c5_data_hit),
     .c5_data_way          (3'd0),
     .c5_meta_hit          (c5_meta_hit),
     .c5_meta_way          (2'd0),
     .c5_replay_data_valid (c5_replay_data_valid),
-    .c5_replay_data       (c5_replay_data),
     .c5_replay_meta_valid (c5_replay_meta_valid),
-    .c5_replay_meta       (c5_replay_meta),
     .c5_replay_error      (c5_replay_error),
-    .c5_bank_data         (c5_bank_data),
-    .c5_bank_meta         (c5_bank_meta),
+    .c5_stored_data       (stored_data),
+    .c5_stored_meta       (stored_meta),
     .forward_data         (forward_data),
     .forward_mask         (forward_mask),
     .forward_meta_valid   (forward_meta_valid),
@@ -159,18 +183,21 @@ module lsu_check_align_tb;
     .c5_mark              (6'd0),
     .c5_need_data         (1'b0),
     .c5_need_meta         (c5_need_meta & ~c5_shadow),
+    .c5_misaligned        (c5_shadow ? shadow_misaligned : load_misaligned),
+    .c5_span_end          (span_end),
+    .c5_lanes             (8'd0),
+    .c5_shift             (8'd0),
+    .c5_sign_select       (8'd0),
     .c5_granted           (c5_granted),
     .c5_data_hit          (c5_data_hit),
     .c5_data_way          (3'd0),
     .c5_meta_hit          (c5_meta_hit),
     .c5_meta_way          (2'd0),
     .c5_replay_data_valid (1'b0),
-    .c5_replay_data       (64'd0),
     .c5_replay_meta_valid (1'b0),
-    .c5_replay_meta       (8'd0),
     .c5_replay_error      (1'b0),
-    .c5_bank_data         (64'd0),
-    .c5_bank_meta         (c5_bank_meta),
+    .c5_stored_data       (64'd0),
+    .c5_stored_meta       (c5_bank_meta),
     .forward_data         (64'd0),
     .forward_mask         (8'd0),
     .forward_meta_valid   (forward_meta_valid),

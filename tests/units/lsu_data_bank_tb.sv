@@ -21,8 +21,8 @@ module lsu_data_bank_tb;
   logic        read_lp1;
   logic        read_mb;
   logic [2:0]  mb_way;
-  logic [2:0]  lp0_way;
-  logic [2:0]  lp1_way;
+  logic [7:0]  lp0_select;
+  logic [7:0]  lp1_select;
   logic [63:0] lp0_word;
   logic [63:0] lp1_word;
   logic [63:0] mb_word;
@@ -53,8 +53,8 @@ module lsu_data_bank_tb;
     .read_lp1  (read_lp1),
     .read_mb   (read_mb),
     .mb_way    (mb_way),
-    .lp0_way   (lp0_way),
-    .lp1_way   (lp1_way),
+    .lp0_select (lp0_select),
+    .lp1_select (lp1_select),
     .lp0_word  (lp0_word),
     .lp1_word  (lp1_word),
     .mb_word   (mb_word)
@@ -118,8 +118,8 @@ module lsu_data_bank_tb;
     mb_way    = 3'(way_mb);
     @(negedge clk);
     idle();
-    lp0_way = 3'(way0);
-    lp1_way = 3'(way1);
+    lp0_select = 8'd1 << way0;
+    lp1_select = 8'd1 << way1;
     @(negedge clk);
     if (lp0_word !== expected[row][way0] || lp1_word !== expected[row][way1] || mb_word !== expected[row][way_mb]) begin
       $error("row %0d ways %0d %0d %0d: got %h %h %h, expected %h %h %h", row, way0, way1, way_mb,
@@ -131,8 +131,8 @@ module lsu_data_bank_tb;
   initial begin
     reset = 1'b1;
     idle();
-    lp0_way = '0;
-    lp1_way = '0;
+    lp0_select = '0;
+    lp1_select = '0;
     mb_way  = '0;
     repeat (3) @(negedge clk);
     reset = 1'b0;

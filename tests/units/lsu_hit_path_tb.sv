@@ -103,10 +103,13 @@ module lsu_hit_path_tb;
   // ==========================================================================
   // Installed lines
   // ==========================================================================
-  // Sixteen data lines in four sets and their metadata lines. A page keeps
-  // va[11:0] equal to pa[11:0], and va[15:12] numbers the line so that every
-  // metadata line has a set of its own.
-  localparam int LINES      = 16;
+  // Sixteen data lines in four sets and their metadata lines, and two more
+  // data lines whose metadata lines arrive late, so that their loads wait
+  // with a captured word. A page keeps va[11:0] equal to pa[11:0], and
+  // va[15:12] numbers the line so that the first sixteen metadata lines have
+  // sets of their own.
+  localparam int LINES      = 18;
+  localparam int EARLY      = 16;
   localparam int HIT_CYCLES = 6;
 
   logic [39:6]  line_pa   [LINES];
@@ -205,7 +208,7 @@ module lsu_hit_path_tb;
       logic signed_load;
       req_valid[pipe] = 1'b0;
       if (!req_ready[pipe] || expected[pipe][next_id[pipe]].live) continue;
-      line        = $urandom_range(LINES - 1);
+      line        = $urandom_range(conflict_free ? EARLY - 1 : LINES - 1);
       size        = $urandom_range(3);
       offset      = ($urandom_range(5) == 0) ? $urandom_range(63) : ($urandom_range(63) & ~((1 << size) - 1));
       signed_load = 1'($urandom);
@@ -279,9 +282,13 @@ module lsu_hit_path_tb;
     for (int line = 0; line < LINES; line++) begin
       int set;
       set = int'(line_pa[line][11:6]);
-      dut.u_mb.install_data_line(line_pa[line], 2 * used_way[set] + 1, line_data[line]);
-      dut.u_mb.install_meta_line(meta_line[line], line % META_WAYS, line_meta[line]);
-      used_way[set]++;
+      if (line < EARLY) begin
+        dut.u_mb.install_data_line(line_pa[line], 2 * used_way[set] + 1, line_data[line]);
+        dut.u_mb.install_meta_line(meta_line[line], line % META_WAYS, line_meta[line]);
+        used_way[set]++;
+      end else begin
+        dut.u_mb.install_data_line(line_pa[line], 0, line_data[line]);
+      end
     end
 
     // Line read back through the banks and the return crossbar
@@ -296,11 +303,25 @@ module lsu_hit_path_tb;
       errors++;
     end
 
-    // Random traffic with conflicts and replays
-    for (int step = 0; step < 3000; step++) drive_loads(1'b0);
+    // Random traffic with conflicts and replays; the late metadata lines
+    // are installed while loads wait for them.
+    for (int step = 0; step < 3000; step++) begin
+      drive_loads(1'b0);
+      if (step == 1000) begin
+        @(negedge clk);
+        req_valid = '0;
+        for (int line = EARLY; line < LINES; line++) begin
+          dut.u_mb.install_meta_line(meta_line[line], META_WAYS - 1, line_meta[line]);
+        end
+      end
+    end
     @(negedge clk);
     req_valid = '0;
     repeat (40) @(negedge clk);
+    if (dut.u_mb.captured_replays == 0) begin
+      $error("no load was replayed with a captured word");
+      errors++;
+    end
 
     // Conflict-free traffic: every load completes in exactly six cycles
     measure = 1'b1;
@@ -330,7 +351,8 @@ module lsu_hit_path_tb;
         end
       end
     end
-    $display("accepted %0d responses %0d replayed %0d waits %0d", accepted, responses, late, dut.u_mb.waits);
+    $display("accepted %0d responses %0d replayed %0d waits %0d captured replays %0d", accepted, responses, late, dut.u_mb.waits,
+             dut.u_mb.captured_replays);
     repeat (10) @(negedge clk);
     if (dut.u_sq.allocations != stores || dut.u_sq.checks != stores || dut.u_sq.retries != 0) begin
       $error("stores %0d: allocated %0d checked %0d retried %0d", stores, dut.u_sq.allocations, dut.u_sq.checks, dut.u_sq.retries);

@@ -40,7 +40,29 @@ module lsu_tag_lookup_tb;
 
   always #5 clk = ~clk;
 
-  lsu_tag_lookup dut (.*);
+  logic [DATA_WAYS-1:0]           c3_data_select;
+  logic [META_WAYS-1:0]           c3_meta_select;
+  logic [DATA_WAYS-1:0]           load_data_select;
+  logic [META_WAYS-1:0]           load_meta_select;
+
+  // The store kind gives binary ways, the load kind one-hot selects.
+  lsu_tag_lookup #(
+    .STORE_PIPE (1'b1)
+  ) dut (.*);
+
+  lsu_tag_lookup #(
+    .STORE_PIPE (1'b0)
+  ) dut_load (
+    .c3_data_hit    (),
+    .c3_data_way    (),
+    .c3_data_select (load_data_select),
+    .c3_meta_hit    (),
+    .c3_meta_way    (),
+    .c3_meta_select (load_meta_select),
+    .maint_data_row (),
+    .maint_meta_row (),
+    .*
+  );
 
   task automatic idle();
     lookup_data = 1'b0;
@@ -132,7 +154,9 @@ module lsu_tag_lookup_tb;
       else data_valid[set][drop_way] = 1'b0;
     end
     if (c3_data_hit !== want_data_hit || (want_data_hit && c3_data_way !== want_data_way)
-        || c3_meta_hit !== want_meta_hit || (want_meta_hit && c3_meta_way !== want_meta_way)) begin
+        || c3_meta_hit !== want_meta_hit || (want_meta_hit && c3_meta_way !== want_meta_way)
+        || (want_data_hit && load_data_select !== (DATA_WAYS'(1) << want_data_way))
+        || (want_meta_hit && (load_meta_select !== (META_WAYS'(1) << want_meta_way) || c3_meta_select !== load_meta_select))) begin
       $error("set %0d drop %0d: got %b/%0d %b/%0d, expected %b/%0d %b/%0d", set, drop_cycle,
              c3_data_hit, c3_data_way, c3_meta_hit, c3_meta_way, want_data_hit, want_data_way, want_meta_hit, want_meta_way);
       errors++;

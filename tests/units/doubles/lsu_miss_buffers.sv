@@ -266,6 +266,7 @@ module lsu_miss_buffers
   int    waits       = 0;
   int    misses      = 0;
   int    completions = 0;
+  int    captured_replays = 0;
   int    chosen [2]  = '{-1, -1};
 
   initial begin
@@ -280,6 +281,7 @@ module lsu_miss_buffers
     for (int pipe = 0; pipe < 2; pipe++) begin
       if (replay_accept[pipe] && chosen[pipe] >= 0) begin
         slots[chosen[pipe]].in_flight = 1'b1;
+        if (slots[chosen[pipe]].data_valid) captured_replays++;
       end
       if (load_done_valid[pipe] && load_replay[pipe]) begin
         slots[load_slot[pipe]].used      = 1'b0;
