@@ -227,12 +227,10 @@ module lsu_check_align
     always_ff @(posedge clk) begin
       if (reset) begin
         resp_valid     <= 1'b0;
-        res_done       <= 1'b0;
         res_wait       <= 1'b0;
         res_first_pass <= 1'b0;
       end else begin
         resp_valid     <= load_valid & decided;
-        res_done       <= load_valid & decided;
         res_wait       <= load_valid & ~decided;
         res_first_pass <= load_valid & ~c5_replay;
       end
@@ -258,6 +256,7 @@ module lsu_check_align
       res_meta       <= forward_wait ? c5_stored_meta : merged_meta;
     end
 
+    assign res_done        = resp_valid;
     assign res_id          = resp_id;
     assign res_check       = 1'b0;
     assign res_pass        = 1'b0;

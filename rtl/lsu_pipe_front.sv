@@ -220,26 +220,16 @@ module lsu_pipe_front
 
   logic [INDEX_BITS-1:0] c1_index;
   logic                  c1_misaligned;
-  logic                  c1_need_data;
   logic                  c1_need_meta;
-  logic                  c1_data_line;
-  logic                  c1_meta_line;
-  logic                  c1_query;
   logic                  c1_illegal;
 
-  // Stores look up their data line even with checking disabled, and shadow
-  // writes their metadata line, because the drain needs the way.
   always_ff @(posedge c1_clk) begin
     c1_index      <= replay_index;
     c1_va         <= next_va;
     c1_pa         <= replay_accept ? replay_pa : pin_pa;
     c1_size       <= next_size;
     c1_misaligned <= next_misaligned;
-    c1_need_data  <= next_need_data;
     c1_need_meta  <= next_need_meta;
-    c1_data_line  <= next_need_data | (next_store & ~next_misaligned);
-    c1_meta_line  <= next_need_meta | (IS_STORE & next_shadow & ~next_illegal & ~next_misaligned);
-    c1_query      <= ~next_misaligned & ~next_illegal & (~IS_STORE | (next_store & cfg_check_enable));
   end
 
   // Fields of one kind of pipe only
@@ -252,12 +242,24 @@ module lsu_pipe_front
   logic [7:0]           c1_replay_meta;
   logic                 c1_replay_error;
 
+  logic c1_need_data;
+  logic c1_data_line;
+  logic c1_meta_line;
+  logic c1_query;
+
+  // Stores look up their data line even with checking disabled, and shadow
+  // writes their metadata line, because the drain needs the way.
   if (IS_STORE) begin : g_store_input
     always_ff @(posedge c1_clk) begin
-      c1_shadow  <= next_shadow;
-      c1_illegal <= next_illegal;
-      c1_data    <= pin_data;
+      c1_shadow    <= next_shadow;
+      c1_illegal   <= next_illegal;
+      c1_data      <= pin_data;
+      c1_data_line <= next_store & ~next_misaligned;
+      c1_meta_line <= next_need_meta | (next_shadow & ~next_illegal & ~next_misaligned);
+      c1_query     <= next_store & ~next_misaligned & cfg_check_enable;
     end
+
+    assign c1_need_data = 1'b0;
 
     assign c1_id                = '0;
     assign c1_signed            = 1'b0;
@@ -277,11 +279,15 @@ module lsu_pipe_front
       c1_replay_meta_valid <= next_meta_captured;
       c1_replay_meta       <= replay_meta;
       c1_replay_error      <= replay_accept & replay_error;
+      c1_need_data         <= next_need_data;
     end
 
-    assign c1_shadow  = 1'b0;
-    assign c1_illegal = 1'b0;
-    assign c1_data    = '0;
+    assign c1_shadow    = 1'b0;
+    assign c1_illegal   = 1'b0;
+    assign c1_data      = '0;
+    assign c1_data_line = c1_need_data;
+    assign c1_meta_line = c1_need_meta;
+    assign c1_query     = ~c1_misaligned;
   end
 
   // ==========================================================================
@@ -349,11 +355,22 @@ module lsu_pipe_front
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid  <= '0;
-      stage_replay <= '0;
+      stage_valid <= '0;
     end else begin
-      stage_valid  <= {stage_valid[4:2], c1_valid};
-      stage_replay <= {stage_replay[4:2], c1_replay};
+      stage_valid <= {stage_valid[4:2], c1_valid};
+    end
+  end
+
+  // Only loads answer differently when replayed.
+  if (IS_STORE) begin : g_store_replay
+    assign stage_replay = '0;
+  end else begin : g_load_replay
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stage_replay <= '0;
+      end else begin
+        stage_replay <= {stage_replay[4:2], c1_replay};
+      end
     end
   end
 
