@@ -30,11 +30,14 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "vallenar_lsu_tb",
-    "files": ["model/lsu_ref_pkg.sv", "tb/vallenar_lsu_tb.sv"],
-    "inc": [],
+    "files": ["model/lsu_ref_pkg.sv", "tb/lsu_tb_pkg.sv", "tb/vallenar_lsu_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random", "+test=resets",
+                 "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+5", "+test=credits_zero",
+                 "+test=full_queues", "+test=faults", "+test=ring_traffic", "+test=conflicts",
+                 "+test=miss_order", "+test=binv", "+test=commit"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsu_ref_pkg.sv",
