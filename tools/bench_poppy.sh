@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# ============================================================================
+# bench_poppy.sh  --  top-level testbench runs in Poppy
+# ============================================================================
+# bench_poppy.sh OUT_DIR [TEST...]
+# Without TEST names every run of design.json is made. Each run passes when
+# its last line is BENCH PASS.
+set -euo pipefail
+out=$1
+shift
+mkdir -p "$out"
+
+command -v poppy >/dev/null || { echo "bench_poppy.sh: poppy not found"; exit 1; }
+
+# Clock gate cell of the kit, which Poppy has no model of. The enable is
+# latched while CLK is low, as in the cell.
+cat > "$out/clock_gate_cell.sv" <<'MODEL'
+`timescale 1ns/1ps
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+MODEL
+
+# File list, run list and clock period from design.json
+python3 - "$out" "$@" <<'PY'
+import json, sys
+out, wanted = sys.argv[1], sys.argv[2:]
+design = json.load(open("design.json"))
+bench = design["bench"]
+files = design["files"] + ["tb/fakeram7_64x256.sv", out + "/clock_gate_cell.sv"] + bench["files"]
+with open(out + "/files.f", "w") as handle:
+    for include in design["inc"] + bench["inc"]:
+        handle.write("-I " + include + "\n")
+    handle.write("\n".join(files) + "\n")
+period = design["clocks"][0]["period_ns"]
+with open(out + "/runs.txt", "w") as handle:
+    for plusargs in bench["plusargs"]:
+        words = plusargs.split()
+        name = ",".join(word.lstrip("+") for word in words)
+        test = next((word.split("=", 1)[1] for word in words if word.startswith("+test=")), name)
+        if wanted and test not in wanted:
+            continue
+        handle.write(f"{name}\t{plusargs} +period_ns={period}\n")
+PY
+
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+passed=0
+failed=0
+while IFS=$'\t' read -r name plusargs; do
+  log="$out/run.$name.log"
+  # shellcheck disable=SC2086
+  if poppy sim -f "$out/files.f" --top "$top" --threads 4 --build-threads 4 --cache "$out/cache" \
+       $plusargs > "$log" 2>&1 && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name: $(grep -m 1 -E 'BENCH FAIL|error' "$log" || tail -n 1 "$log")"
+  fi
+done < "$out/runs.txt"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
