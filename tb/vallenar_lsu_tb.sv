@@ -1355,16 +1355,17 @@ module vallenar_lsu_tb;
       end
     end
 
-    // Pattern 2: the eight lines of one set, loads on pages 0 and 1, stores
-    // on pages 2 and 3, all pipes in the same page group in a cycle.
+    // Pattern 2: the eight lines of one set, loads on pages 1 and 2, stores
+    // on pages 0 and 3, all pipes in the same page group in a cycle. No load
+    // reads a word stored by pattern 1.
     for (int c = 0; c < 600; c++) begin
       int g;
       g = c % 2;
-      aligned_access(va_at(0, g, set, 8 * ((c / 2) % 8)), va, size);
+      aligned_access(va_at(1, g, set, 8 * ((c / 2) % 8)), va, size);
       push_load(0, va, size, rng.chance(50));
-      aligned_access(va_at(1, g, set, 8 * ((c / 2 + 4) % 8)), va, size);
+      aligned_access(va_at(2, g, set, 8 * ((c / 2 + 4) % 8)), va, size);
       push_load(1, va, size, rng.chance(50));
-      push_store(va_at(2 + (c / 2) % 2, g, set, 8 * ((c / 4) % 8)), 2'd3, random_word());
+      push_store(va_at(3 * ((c / 2) % 2), g, set, 8 * ((c / 4) % 8)), 2'd3, random_word());
     end
 
     exact_latency = 1'b1;
