@@ -230,6 +230,8 @@ module vallenar_lsu_tb;
   int            binv_low_allowance;
   bit            binv_configured;
   bit            exact_latency;
+  int            latency_misses;
+  string         latency_message;
   bit            request_waiting;
   logic [2:0]    request_waiting_id;
   logic [39:6]   request_waiting_addr;
@@ -509,8 +511,11 @@ module vallenar_lsu_tb;
       measured_latency_max = latency;
     end
     if (entry.measured && exact_latency && latency != HIT_LATENCY) begin
-      fail($sformatf("conflict-free hit on load pipe %0d (va 0x%0h) took %0d cycles, not %0d (%0d L2 requests in the window)",
-                     pipe, entry.va, latency, HIT_LATENCY, window_requests));
+      if (latency_misses == 0) begin
+        latency_message = $sformatf("conflict-free hit on load pipe %0d (va 0x%0h) took %0d cycles, not %0d",
+                                    pipe, entry.va, latency, HIT_LATENCY);
+      end
+      latency_misses++;
     end
     inflight[pipe].delete(id);
     loads_returned++;
@@ -1384,6 +1389,10 @@ module vallenar_lsu_tb;
     end
     $display("FIGURE hit_accesses_per_cycle %0.3f", rate);
     $display("FIGURE load_hit_latency_cycles %0d", measured_latency_max);
+    if (latency_misses != 0) begin
+      fail($sformatf("%s (%0d such loads, %0d L2 requests in the window)", latency_message, latency_misses,
+                     window_requests));
+    end
     finish_test();
   endtask
 
@@ -1438,6 +1447,8 @@ module vallenar_lsu_tb;
     binv_low_allowance   = 1;
     binv_configured      = 1'b0;
     exact_latency        = 1'b0;
+    latency_misses       = 0;
+    latency_message      = "";
     request_waiting      = 1'b0;
     request_waiting_id   = '0;
     request_waiting_addr = '0;

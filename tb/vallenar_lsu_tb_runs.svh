@@ -700,6 +700,9 @@
     exact_latency = 1'b0;
     rate = real'(loads + stores) / real'(window);
     $display("FIGURE shared_row_accesses_per_cycle %0.3f", rate);
+    if (latency_misses != 0) begin
+      fail($sformatf("%s (%0d such loads)", latency_message, latency_misses));
+    end
     if (rate < 2.9) begin
       fail($sformatf("requests to one bank and row gave %0.3f accesses a cycle, not 3", rate));
     end
