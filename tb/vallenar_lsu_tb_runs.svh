@@ -612,6 +612,35 @@
     commit(config_b);
     cycles(300);
 
+    // A second COMMIT while the first is busy is ignored: the values staged
+    // in between wait for the next commit. Slow fills keep the first one
+    // draining while the second arrives.
+    traffic_hold = 1'b1;
+    wait_until_quiet(20000);
+    link.fill_delay_min = 300;
+    link.fill_delay_max = 320;
+    push_load(0, va_at(5, 1, 57, 0), 2'd3, 1'b0);
+    push_load(1, va_at(6, 1, 57, 0), 2'd3, 1'b0);
+    while (!pipes_idle()) begin
+      cycles(1);
+    end
+    stage_config(config_a);
+    open_change(config_a);
+    binv_low_allowance = 2;
+    ring_write(REG_COMMIT, 32'd1);
+    ring_write(REG_ASID_STAGE, 32'h0000_0033);
+    ring_write(REG_COMMIT, 32'd1);
+    poll_clear(REG_COMMIT, 32'd1, 400, "commit");
+    wait_configured(50);
+    close_change();
+    check_active_registers();
+    ring_expect(REG_ASID_STAGE, 32'h0000_0033, "ASID_STAGE after an ignored commit");
+    stage_config(model.active);
+    link.fill_delay_min = 2;
+    link.fill_delay_max = 24;
+    traffic_hold = 1'b0;
+    cycles(200);
+
     // Commit with queued shadow writes and a pending metadata miss. The
     // shadow writes go to a metadata line not yet cached, and the fills
     // are slowed so that they are still queued when the commit arrives.
