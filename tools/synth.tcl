@@ -52,6 +52,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Every SRAM stays even while no logic reads it, so the floorplan always
+# finds all 30; an unread one is then seen in the layout, not lost here.
+set_design_rules -keep_macros
+
 if {$units} {
   set_keep_hierarchy -all
 }
@@ -69,6 +73,7 @@ if {$units} {
   synthesize
   report_cell_usage > $out_dir/units_stat.txt
   report_results    > $out_dir/units_results.txt
+  write_netlist -flat -paths $out_dir/units.v
   exit 0
 }
 
