@@ -39,18 +39,21 @@ $(B)/synth/$(BLOCK).v: $(B)/synth/inputs.sha
 synth: $(B)/synth/$(BLOCK).v
 
 # Cell counts by unit, from a second synthesis that keeps the units apart.
-$(B)/units/units_stat.txt: $(B)/synth/inputs.sha
+$(B)/units/units.v: $(B)/synth/inputs.sha
 	@mkdir -p $(B)/units
 	$(call synthesize,$(B)/units,$(SQ_DEPTH),1,$(RTL_FILES))
 
-units: $(B)/units/units_stat.txt
+$(B)/units/units.csv: $(B)/units/units.v flow/unit_counts.py
+	python3 flow/unit_counts.py $< $@
+
+units: $(B)/units/units.csv
 
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
 # $(call stage,NAME,PREVIOUS_OUTPUT,SCRIPTS)
 define stage
-$(B)/$(1)/inputs.sha: FORCE
+$(B)/$(1)/inputs.sha: FORCE $(2)
 	$$(call stamp,$(2) $(FLOW_LIB) $(SDC_FILES) tools/tools.mk tools/layout_hooks.tcl $(3))
 
 $(B)/$(1)/$(BLOCK).odb: $(B)/$(1)/inputs.sha $(2)

@@ -256,12 +256,12 @@ if {[llength $unplaced]} {
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
-# Rows keep 1 um from every macro, and rows shorter than 14 um are removed,
-# since they would get no tap.
+# Rows keep 1 um from every macro. Rows shorter than 10 um are removed: the
+# pair channels are wider, and shorter pieces would only hold their end taps.
 set halo 1.0
 tapcell -distance 25 \
   -tapcell_master $flow(tap_cell) -endcap_master $flow(tap_cell) \
-  -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 10
 
 foreach inst $macros {
   $inst setPlacementStatus FIRM

@@ -47,6 +47,11 @@ flow_save place timing
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
+# Legalizing moves cells off the estimate that repair worked on, so a second
+# round of repair follows on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
