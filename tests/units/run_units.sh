@@ -3,12 +3,12 @@
 # run_units.sh  --  build and run the unit testbenches in the simulator
 # ============================================================================
 # Usage: tests/units/run_units.sh [TEST ...]   (from the repository root)
-# LSU_CELL_MODELS must name a Verilog file with a model of the kit's clock
-# gate cell, since the kit's own model of that cell is not installed.
+# LSU_CELL_MODELS may name another model of the kit's clock gate cell.
 set -u
 
-if [ -z "${LSU_CELL_MODELS:-}" ] || [ ! -f "$LSU_CELL_MODELS" ]; then
-  echo "FAIL: LSU_CELL_MODELS does not name a clock gate model"
+LSU_CELL_MODELS=${LSU_CELL_MODELS:-scripts/xcheck/clock_gate_cell.sv}
+if [ ! -f "$LSU_CELL_MODELS" ]; then
+  echo "FAIL: no clock gate model at $LSU_CELL_MODELS"
   exit 1
 fi
 
@@ -46,7 +46,7 @@ for test in "${TESTS[@]}"; do
   fi
   out=$BUILD/$test
   mkdir -p "$out"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$test" \
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$test" \
        --Mdir "$out" -o sim $COMMON ${SOURCES[$test]} "tests/units/$test.sv" > "$out/build.log" 2>&1; then
     echo "FAIL $test: build, see $out/build.log"
     failed=1
