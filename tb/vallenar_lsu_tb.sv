@@ -1426,8 +1426,10 @@ module vallenar_lsu_tb;
   initial begin
     test_name = "workload";
     seed      = 1;
+    period_ns = 0.8333;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
 
     rng         = new(longint'(seed) * 7919 + 17);
     link_random = new(longint'(seed) * 104729 + 3);
@@ -1477,6 +1479,7 @@ module vallenar_lsu_tb;
     ring_done            = 1'b0;
     ring_dropped         = 1'b0;
     ring_expect_drop     = 1'b0;
+    traffic_hold         = 1'b0;
     clear_pipes();
 
     rst_n          = 1'b0;
