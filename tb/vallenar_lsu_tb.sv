@@ -574,6 +574,20 @@ module vallenar_lsu_tb;
     bit           binv_valid;
     line_addr_t   binv_line;
 
+    // l2_binv_ready may be low only before the first configuration lands,
+    // in the switch cycle of a configuration change, or while answers wait
+    // for write-back credits. The ready sampled now was set a cycle ago, so
+    // it is judged before this edge's beats are taken.
+    if (l2_binv_ready) begin
+      binv_configured = 1'b1;
+    end else if (binv_configured && link.binv_owed.size() == 0 && link.wb_credits >= 2 && !link.wb_open) begin
+      if (binv_low_allowance > 0) begin
+        binv_low_allowance--;
+      end else begin
+        fail("l2_binv_ready is low with no answer waiting and outside the switch cycle of a change");
+      end
+    end
+
     if (request_waiting && (!l2_req_valid || l2_req_id != request_waiting_id
                             || l2_req_addr != request_waiting_addr)) begin
       fail("an L2 request changed or was withdrawn before it was accepted");
@@ -600,19 +614,6 @@ module vallenar_lsu_tb;
         fail("write-back beat carries unknown bits");
       end
       link.wb_beat(l2_wb_kind, l2_wb_addr, l2_wb_beat, l2_wb_data, cycle);
-    end
-
-    // l2_binv_ready may be low only before the first configuration lands,
-    // in the switch cycle of a configuration change, or while answers wait
-    // for write-back credits.
-    if (l2_binv_ready) begin
-      binv_configured = 1'b1;
-    end else if (binv_configured && link.binv_owed.size() == 0 && link.wb_credits >= 2 && !link.wb_open) begin
-      if (binv_low_allowance > 0) begin
-        binv_low_allowance--;
-      end else begin
-        fail("l2_binv_ready is low with no answer waiting and outside the switch cycle of a change");
-      end
     end
 
     if (l2_binv_valid && l2_binv_ready) begin
