@@ -178,10 +178,15 @@ close $handle
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# A pin behind a clock gate whose enable is constant 0 gets no arrival at
+# all, and then the empty string is returned.
 proc arrival {pin scene} {
   sta::redirect_string_begin
   report_arrival -scene $scene $pin
   set text [sta::redirect_string_end]
+  if {[string trim $text] eq ""} {
+    return ""
+  }
   if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
     error "no rising clk arrival at [get_full_name $pin] in scene $scene"
   }
@@ -246,7 +251,22 @@ if {$part eq "func"} {
         row targets_clock_sinks "clk $kind" $corner 0 "> 0" MISS
         continue
       }
-      set values [lmap pin $sinks($kind) {arrival $pin $corner}]
+      set values {}
+      set unclocked 0
+      foreach pin $sinks($kind) {
+        set value [arrival $pin $corner]
+        if {$value eq ""} {
+          incr unclocked
+        } else {
+          lappend values $value
+        }
+      }
+      if {$unclocked} {
+        row targets_clock_sinks "clk $kind never clocked" $corner $unclocked 0 MISS
+      }
+      if {![llength $values]} {
+        continue
+      }
       set low  [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
       set mean($kind) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
