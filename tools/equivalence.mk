@@ -25,11 +25,13 @@ equivalence_space   := $(equivalence_empty) $(equivalence_empty)
 # Inputs
 # ----------------------------------------------------------------------------
 # The reference has no scan outputs, since the RTL ties them off and the
-# layout stitches them.
+# layout stitches them. --hierarchical sweeps cells and macros that nothing
+# reads, as synthesis does; a macro left only in the reference stops the
+# proof with no answer.
 $(EQUIVALENCE_INPUTS)/ref.v: $(EQUIVALENCE_RTL) design.json tools/equivalence.mk
 	@mkdir -p $(EQUIVALENCE_INPUTS)
 	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(equivalence_liberty)) -G SQ_DEPTH=$(SQ_DEPTH) \
-	  --remove-port scan_out --findings $(EQUIVALENCE_INPUTS)/findings.txt \
+	  --hierarchical --remove-port scan_out --findings $(EQUIVALENCE_INPUTS)/findings.txt \
 	  -o $@ $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
 
 # EQUIVALENCE_STAGE=synth proves the synthesized netlist instead.
