@@ -25,9 +25,9 @@ equivalence_space   := $(equivalence_empty) $(equivalence_empty)
 # Inputs
 # ----------------------------------------------------------------------------
 # The reference has no scan outputs, since the RTL ties them off and the
-# layout stitches them. --hierarchical sweeps cells and macros that nothing
-# reads, as synthesis does; a macro left only in the reference stops the
-# proof with no answer.
+# layout stitches them. --hierarchical sweeps logic that nothing reads, as
+# synthesis does. Without it a macro whose outputs synthesis left unread
+# finds no partner, and the proof ends with no answer.
 $(EQUIVALENCE_INPUTS)/ref.v: $(EQUIVALENCE_RTL) design.json tools/equivalence.mk
 	@mkdir -p $(EQUIVALENCE_INPUTS)
 	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(equivalence_liberty)) -G SQ_DEPTH=$(SQ_DEPTH) \
