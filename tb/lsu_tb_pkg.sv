@@ -89,6 +89,7 @@ package lsu_tb_pkg;
     int            wb_credit_delay_max;
     bit            wb_credits_held;
     int            binv_answer_limit;
+    int            fill_credit_delay;
 
     // Fill credits
     int            fill_credits;
@@ -96,6 +97,7 @@ package lsu_tb_pkg;
     longint        fill_beats_delivered;
     longint        fill_credits_returned;
     bit            fill_beat_in_flight;
+    longint        credit_arrivals[$];
 
     // Write-back credits, as the block holds them
     int            wb_credits;
@@ -141,6 +143,7 @@ package lsu_tb_pkg;
       wb_credit_delay_max   = 12;
       wb_credits_held       = 1'b0;
       binv_answer_limit     = 3000;
+      fill_credit_delay     = 0;
       error                 = "";
       requests_seen         = 0;
       fill_lines            = 0;
@@ -185,6 +188,7 @@ package lsu_tb_pkg;
       fill_beats_delivered  = 0;
       fill_credits_returned = 0;
       fill_beat_in_flight   = 1'b0;
+      credit_arrivals.delete();
       wb_credits            = WB_CREDITS;
       wb_credit_in_flight   = 1'b0;
     endfunction
@@ -214,6 +218,7 @@ package lsu_tb_pkg;
 
     function bit idle();
       return (requests.size() == 0) && (wb_pending.size() == 0) && (binv_owed.size() == 0)
+          && (credit_arrivals.size() == 0)
           && (binv_wanted.size() == 0) && !binv_presenting && (assembly.size() == 0) && !wb_open
           && !wb_credit_in_flight && !fill_beat_in_flight;
     endfunction
@@ -251,6 +256,12 @@ package lsu_tb_pkg;
 
     function void request(logic [2:0] id, line_addr_t line, longint now);
       fill_request_t entry;
+      foreach (wb_pending[i]) begin
+        if (wb_pending[i].line == line) begin
+          fail($sformatf("L2 request for line 0x%0h before the credit of its write-back beat returned",
+                         {line, 6'h0}));
+        end
+      end
       foreach (requests[i]) begin
         if (requests[i].id == id) begin
           fail($sformatf("L2 request id %0d reused while its fill is outstanding", id));
@@ -275,16 +286,22 @@ package lsu_tb_pkg;
     // sampled at an earlier edge.
     function void fill_credit(bit credit, longint now);
       if (credit) begin
-        if (fill_credits_returned >= fill_beats_delivered) begin
+        if (fill_credits_returned + credit_arrivals.size() >= fill_beats_delivered) begin
           fail("fill credit returned without a beat to answer");
         end
-        fill_credits_returned++;
-        fill_credits++;
+        credit_arrivals.push_back(now + fill_credit_delay);
       end
       if (fill_beat_in_flight) begin
         fill_beats_delivered++;
       end
       fill_beat_in_flight = 1'b0;
+
+      // The L2 may count a credit some cycles after it arrives.
+      while (credit_arrivals.size() != 0 && credit_arrivals[0] <= now) begin
+        void'(credit_arrivals.pop_front());
+        fill_credits_returned++;
+        fill_credits++;
+      end
     endfunction
 
     function void next_fill(input  longint       now,
@@ -463,19 +480,17 @@ package lsu_tb_pkg;
       end
     endfunction
 
-    // Credit pulse for the next cycle. A beat's data reaches the image when
-    // its credit goes back, so a request accepted before that sees the old
-    // line, which is the latest order the link allows.
+    // Credit pulse for the next cycle. A beat's data reaches the image, and
+    // its line may be requested again, once the block has sampled the credit
+    // pulse, so a request made before that sees the old line, which is the
+    // latest order the link allows.
     function bit next_wb_credit(longint now);
       if (wb_credit_in_flight) begin
         wb_credits++;
-      end
-      wb_credit_in_flight = 1'b0;
-      if (wb_pending.size() != 0 && wb_pending[0].due <= now) begin
         apply_beat(wb_pending[0]);
-        wb_pending.pop_front();
-        wb_credit_in_flight = 1'b1;
+        void'(wb_pending.pop_front());
       end
+      wb_credit_in_flight = (wb_pending.size() != 0 && wb_pending[0].due <= now);
       return wb_credit_in_flight;
     endfunction
 

@@ -1410,6 +1410,7 @@ module vallenar_lsu_tb;
     random_traffic(2500, 70, 60, 15, 4, 3);
     link.request_ready_percent = 40;
     link.wb_credit_delay_max   = 40;
+    link.fill_credit_delay     = 10;
     random_traffic(1500, 80, 70, 20, 4, 5);
     finish_test();
   endtask

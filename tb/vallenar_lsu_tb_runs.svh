@@ -926,6 +926,100 @@
     push_load(1, z + 48'd48, 2'd3, 1'b0);
     wait_until_quiet(5000);
 
+    // The L2 counts fill credits ten cycles late while it takes write-backs
+    // at once: a dirty line is evicted before the L2 has counted the credit
+    // of its last fill beat.
+    link.fill_credit_delay = 10;
+    link.fill_delay_min    = 2;
+    link.fill_delay_max    = 10;
+    x = va_at(0, 0, 62, 0);
+    push_load(0, x, 2'd3, 1'b0);
+    push_store(x + 48'd8, 2'd3, random_word());
+    push_load_gap(1, 4);
+    for (int k = 1; k < 9; k++) begin
+      push_load(1, va_at(k, 0, 62, 0), 2'd3, 1'b0);
+    end
+    wait_until_quiet(5000);
+    push_load(0, x + 48'd8, 2'd3, 1'b0);
+    wait_until_quiet(5000);
+    link.fill_credit_delay = 0;
+
+    // A metadata line that is its own data line: a load misses both caches
+    // on one physical line.
+    begin
+      logic [47:0] self_va;
+      logic [39:0] self_pa;
+      logic [27:0] self_base;
+      self_va   = {4'h0, 8'h00, 4'h0, 16'h0120, 4'hF, 6'h3F, 6'h08};
+      self_pa   = pa_of(self_va);
+      self_base = self_pa[39:12] - self_va[43:16];
+      if (shadow_address(self_va, self_base) >> 6 != self_pa >> 6) begin
+        fail("bench chose a base that does not put the metadata line on the data line");
+      end
+      commit('{check_enable: 1'b1, base: self_base, asid: 16'h0044});
+      push_load(0, self_va, 2'd3, 1'b0);
+      push_load(1, self_va + 48'd16, 2'd2, 1'b1);
+      push_load(0, self_va + 48'd40, 2'd1, 1'b0);
+      wait_until_quiet(5000);
+      push_load(1, self_va + 48'd8, 2'd3, 1'b0);
+      wait_until_quiet(5000);
+      commit(config_a);
+    end
+
+    // A victim picked while a store drains into its way: every way of a full
+    // set gets a store, and misses to new lines of the set follow at each
+    // offset from 0 to 9 cycles.
+    lines.delete();
+    for (int k = 0; k < 8; k++) begin
+      lines.push_back(va_at(k, 0, 63, 0));
+    end
+    warm_lines(lines);
+    for (int offset = 0; offset < 10; offset++) begin
+      int old_group;
+      old_group = offset % 2;
+      for (int k = 0; k < 8; k++) begin
+        push_store(va_at(k, old_group, 63, 8 * ((k + offset) % 8)), 2'd3, random_word());
+      end
+      push_load_gap(0, offset + 1);
+      push_load_gap(1, offset + 1);
+      for (int k = 0; k < 8; k++) begin
+        push_load(k % 2, va_at(k, 1 - old_group, 63, 8 * k), 2'd3, 1'b0);
+      end
+      wait_until_quiet(5000);
+    end
+    for (int k = 0; k < 8; k++) begin
+      push_load(k % 2, va_at(k, 0, 63, 8 * ((k + 8) % 8)), 2'd3, 1'b0);
+    end
+    wait_until_quiet(5000);
+
+    // A byte store and then an 8-byte load of its word, both missing: the
+    // load's slot takes the word from the fill and the store may drain
+    // before the replay.
+    for (int gap = 0; gap < 4; gap++) begin
+      x = va_at(gap, 1, 59, 24);
+      push_store(x, 2'd0, random_word());
+      push_load_gap(0, gap + 1);
+      push_load(0, x, 2'd3, 1'b1);
+      wait_until_quiet(5000);
+    end
+
+    // A store whose metadata line misses, and a load of its bytes one cycle
+    // later; then the same with the granule unaddressable.
+    x = va_at(1, 0, 58, 0);
+    push_load(0, x, 2'd3, 1'b0);
+    push_shadow(x + 48'd16, 2'd0, 64'h00);
+    wait_until_quiet(5000);
+    flush_and_forget(1'b0);
+    push_store(x + 48'd8, 2'd3, random_word());
+    push_load_gap(1, 1);
+    push_load(1, x + 48'd8, 2'd3, 1'b0);
+    wait_until_quiet(5000);
+    flush_and_forget(1'b0);
+    push_store(x + 48'd16, 2'd3, random_word());
+    push_load_gap(1, 1);
+    push_load(1, x + 48'd16, 2'd3, 1'b0);
+    wait_until_quiet(5000);
+
     random_traffic(600, 70, 70, 20, 4, 2);
     finish_test();
   endtask
