@@ -721,11 +721,14 @@ module vallenar_lsu_tb;
         present_pipes();
 
         for (int p = 0; p < 2; p++) begin
-          foreach (inflight[p][id]) begin
-            if (cycle - inflight[p][id].accepted > LOAD_LIMIT) begin
-              fail($sformatf("load pipe %0d id %0d (va 0x%0h) not returned after %0d cycles", p, id,
-                             inflight[p][id].va, LOAD_LIMIT));
-            end
+          int id;
+          if (inflight[p].first(id)) begin
+            do begin
+              if (cycle - inflight[p][id].accepted > LOAD_LIMIT) begin
+                fail($sformatf("load pipe %0d id %0d (va 0x%0h) not returned after %0d cycles", p, id,
+                               inflight[p][id].va, LOAD_LIMIT));
+              end
+            end while (inflight[p].next(id));
           end
         end
       end
