@@ -1,0 +1,58 @@
+# ============================================================================
+# model.mk  --  protocol model checks
+# ============================================================================
+# Every model runs at its checked sizes and must pass. Each design rule that a
+# model states as a constant is also turned off in a copy, which must fail with
+# the error named here, so that the checks are seen to catch a broken rule.
+
+MODEL_DIR     ?= build/protocol
+MODEL_CHECK   := protocol/check_model.sh
+MODEL_THREADS ?= 4
+export MODEL_THREADS
+
+.PHONY: model model-link model-pipeline
+
+model: model-link model-pipeline
+
+# ----------------------------------------------------------------------------
+# L2 link messages
+# ----------------------------------------------------------------------------
+model-link:
+	$(MODEL_CHECK) protocol/link.m link_one_line $(MODEL_DIR) pass LINES=1
+	$(MODEL_CHECK) protocol/link.m link_two_lines $(MODEL_DIR) pass META_LINES=0
+	$(MODEL_CHECK) protocol/link.m link_no_wb_wait $(MODEL_DIR) \
+	  "victim write-back of a line the block does not own" \
+	  LINES=1 MISS_WAITS_FOR_WB_CREDIT=false
+	$(MODEL_CHECK) protocol/link.m link_no_probe $(MODEL_DIR) \
+	  "line valid in both caches" \
+	  LINES=1 MISS_PROBES_OTHER_CACHE=false
+	$(MODEL_CHECK) protocol/link.m link_early_binv $(MODEL_DIR) \
+	  "back-invalidate for a line whose fill is still arriving" \
+	  LINES=1 BINV_AFTER_LAST_CREDIT=false
+	$(MODEL_CHECK) protocol/link.m link_wb_reordered $(MODEL_DIR) \
+	  "other core granted a stale line" \
+	  LINES=1 WB_SENT_IN_ORDER=false
+	$(MODEL_CHECK) protocol/link.m link_credit_per_line $(MODEL_DIR) \
+	  "fill credit does not match the oldest beat the L2 sent" \
+	  META_LINES=0 FILL_CREDITS_IN_ORDER=false
+
+# ----------------------------------------------------------------------------
+# Store queue, waiting slot and miss entries by cycle
+# ----------------------------------------------------------------------------
+model-pipeline:
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_two_ways $(MODEL_DIR) pass
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_one_way $(MODEL_DIR) pass WAYS=1
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_no_check_wait $(MODEL_DIR) \
+	  "load returned" LOAD_WAITS_FOR_CHECK=false
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_no_tail_mark $(MODEL_DIR) \
+	  "load returned" TAIL_MARK=false
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_no_drain_block $(MODEL_DIR) \
+	  "load returned" DRAIN_BLOCK=false
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_no_refetch $(MODEL_DIR) \
+	  'invariant "' VICTIM_REFETCH=false
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_victim_in_drain $(MODEL_DIR) \
+	  'invariant "' VICTIM_WAITS_FOR_DRAIN=false
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_lookup_misses_pick $(MODEL_DIR) \
+	  'invariant "' STORE_LOOKUP_SEES_PICK=false
+	$(MODEL_CHECK) protocol/pipeline.m pipeline_no_wb_wait $(MODEL_DIR) \
+	  'invariant "' MISS_WAITS_FOR_WB_CREDIT=false
