@@ -7,6 +7,7 @@ SQ_DEPTH  ?= 32
 B         := $(BUILD_DIR)
 
 include tools/tools.mk
+-include tools/equivalence.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)

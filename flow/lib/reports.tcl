@@ -70,3 +70,90 @@ proc flow_summary {stage} {
   }
   return $summary
 }
+
+# Setup slack of the request path into each SRAM and of the return path out
+# of it, with the SRAM's distance from a reference point, farthest first.
+proc flow_report_macros {file reference_x reference_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set bbox [$inst getBBox]
+    set distance [expr {(abs([$bbox xCenter] / double($dbu) - $reference_x)
+                        + abs([$bbox yCenter] / double($dbu) - $reference_y))}]
+    set inputs  [get_pins -quiet $name/* -filter "direction == input"]
+    set outputs [get_pins -quiet $name/rd_out*]
+    set request [flow_worst_slack [find_timing_paths -to $inputs -path_delay max -group_path_count 1]]
+    set return  [flow_worst_slack [find_timing_paths -through $outputs -path_delay max -group_path_count 1]]
+    lappend rows [list $distance $name $request $return]
+  }
+  set out [open $file w]
+  puts $out [format "%-28s %10s %12s %12s" macro distance_um request_ps return_ps]
+  foreach row [lsort -real -decreasing -index 0 $rows] {
+    lassign $row distance name request return
+    puts $out [format "%-28s %10.1f %12s %12s" $name $distance $request $return]
+  }
+  close $out
+  return [lindex [lsort -real -decreasing -index 0 $rows] 0 1]
+}
+
+proc flow_worst_slack {paths} {
+  if {![llength $paths]} {
+    return "untimed"
+  }
+  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+# SRAM path slacks against the centre of the load pipe 0 pins, and the full
+# request and return paths of the SRAM farthest from them.
+proc flow_report_banks {stage} {
+  set folder [file join $::flow(build) $stage]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match lp0_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend xs [expr {[$box xCenter] / double($dbu)}]
+      lappend ys [expr {[$box yCenter] / double($dbu)}]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set farthest [flow_report_macros [file join $folder macro_paths.rpt] $x $y]
+  set report [file join $folder farthest_bank.rpt]
+  report_checks -path_delay max -to [get_pins $farthest/* -filter "direction == input"] \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay max -through [get_pins $farthest/rd_out*] \
+    -fields {slew cap fanout} -digits 1 >> $report
+}
+
+# Clock arrival at each SRAM against the registers of its own bank, at the
+# late corner.
+proc flow_report_sram_clocks {file} {
+  set out [open $file w]
+  puts $out [format "%-28s %12s %14s %10s" macro sram_ps registers_ps lead_ps]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set sram [get_property [get_pins $name/clk] arrival_max_rise]
+    set bank [lindex [split $name .] 0]
+    set arrivals {}
+    foreach pin [get_pins -quiet $bank.*/CLK] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals]} {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $out [format "%-28s %12.1f %14.1f %10.1f" $name $sram $mean [expr {$mean - $sram}]]
+    } else {
+      puts $out [format "%-28s %12.1f %14s %10s" $name $sram none none]
+    }
+  }
+  close $out
+}

@@ -41,12 +41,12 @@ proc flow_read_constraints {{tree_built 0}} {
   }
   set_wire_rc -clock -layer $::flow(clock_wire_layer)
 
-  # Scan enable is left free here, so that the shift paths get their hold
-  # repair in the same session; sign-off holds it constant in each mode and
-  # never times its setup, so neither does the flow.
+  # Scan enable is left free here, so that the shift paths into the scan
+  # inputs get their hold repair in the same session. Sign-off holds scan
+  # enable constant in each mode and never times paths from it, so neither
+  # does the flow: timed, they drew thousands of hold buffers into its tree.
   unset_case_analysis [get_ports $::flow(scan_enable)]
-  set_input_delay -clock clk $::flow(scan_enable_delay) [get_ports $::flow(scan_enable)]
-  set_false_path -setup -from [get_ports $::flow(scan_enable)]
+  set_false_path -from [get_ports $::flow(scan_enable)]
   flow_hook constraints
 }
 

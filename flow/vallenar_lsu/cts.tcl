@@ -25,22 +25,33 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# Skew is bounded: skew spent on setup cost thousands of hold buffers on the
+# scan links, and sign-off holds the port registers near the mean arrival.
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
-  -no_inverters -apply_ndr half
+  -no_inverters -apply_ndr half -max_skew $flow(clock_max_skew)
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the input
-# net of the nearest last-level buffer behind its clock. It is then clocked
-# a little ahead of the registers that launch into it, and no tree net takes
-# the load of several SRAM clock pins.
+# Each SRAM is clocked about 50 ps at SS ahead of the registers near it, so
+# that the SRAM's 50 ps hold time needs few delay cells on its inputs. It gets
+# a buffer of its own beside its clock pin, fed from the nearest tree net
+# whose arrival leaves that lead after the buffer's own delay.
+flow_read_constraints 1
+estimate_parasitics -placement
+
 proc is_clock_buffer {inst} {
   return [expr {[lsearch -exact $::flow(clock_buffers) [[$inst getMaster] getName]] >= 0}]
 }
 
-proc last_level_buffers {net} {
-  set leaves {}
+proc late_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+
+# Buffers of the tree behind a net, clock gates excluded, each as
+# {buffer arrival last_level}.
+proc tree_buffers {net} {
+  set found {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue current]
@@ -50,43 +61,53 @@ proc last_level_buffers {net} {
         continue
       }
       set out [[$inst findITerm Y] getNet]
-      set below 0
+      set last 1
       foreach load [$out getITerms] {
         if {[$load isInputSignal] && [is_clock_buffer [$load getInst]]} {
-          set below 1
+          set last 0
         }
       }
-      if {$below} {
-        lappend queue $out
-      } else {
-        lappend leaves $inst
-      }
+      lappend found [list $inst [late_arrival $inst] $last]
+      lappend queue $out
     }
   }
-  return $leaves
+  return $found
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set buffer_delay 35.0
 set index 0
 foreach {iterm net} $sram_clocks {
   lassign [$iterm getAvgXY] found x y
-  set best ""
+  set buffers [tree_buffers $net]
+  set nearest_leaf ""
   set best_distance 1e30
-  foreach leaf [last_level_buffers $net] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
+  foreach entry $buffers {
+    lassign $entry inst arrival last
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$last && $distance < $best_distance} {
+      set nearest_leaf $entry
       set best_distance $distance
     }
   }
-  if {$best ne ""} {
-    set net [[$best findITerm A] getNet]
+  if {$nearest_leaf ne ""} {
+    set target [expr {[lindex $nearest_leaf 1] - $flow(sram_clock_lead) - $buffer_delay}]
+    set best_distance 1e30
+    foreach entry $buffers {
+      lassign $entry inst arrival last
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$arrival <= $target && $distance < $best_distance} {
+        set net [[$inst findITerm Y] getNet]
+        set best_distance $distance
+      }
+    }
   }
   $iterm connect $net
   set pin [get_pins [[$iterm getInst] getName]/clk]
   set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.5 : -2.0}]
-  insert_buffer -buffer_cell [lindex $flow(clock_buffers) 0] -load_pins $pin \
+  insert_buffer -buffer_cell $flow(sram_clock_buffer) -load_pins $pin \
     -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   incr index
@@ -99,12 +120,17 @@ foreach {iterm net} $sram_clocks {
 detailed_placement
 flow_read_constraints 1
 estimate_parasitics -placement
+flow_report_sram_clocks [file join $flow(build) cts sram_clocks.rpt]
 flow_save cts tree
 
 repair_timing -setup -repair_tns 100
+unset_dont_use $flow(hold_cells)
 repair_timing -hold -hold_margin $flow(hold_margin)
+set_dont_use $flow(hold_cells)
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > [file join $flow(build) cts skew.rpt]
+flow_report_banks cts
 flow_save cts

@@ -35,3 +35,4 @@ puts $out [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $out [format "hold_wns_ps  %.1f" [sta::worst_slack -min]]
 close $out
+flow_report_banks finish

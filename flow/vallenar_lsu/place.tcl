@@ -56,4 +56,5 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+flow_report_banks place
 flow_save place

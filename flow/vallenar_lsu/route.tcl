@@ -26,7 +26,10 @@ flow_save route global
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+unset_dont_use $flow(hold_cells)
 repair_timing -hold -hold_margin $flow(hold_margin)
+set_dont_use $flow(hold_cells)
+repair_timing -setup -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $folder congestion_repair.rpt]
 estimate_parasitics -global_routing
@@ -38,4 +41,5 @@ flow_save route repair
 check_antennas -report_file [file join $folder antenna.rpt]
 detailed_route -output_drc [file join $folder drc.rpt] -droute_end_iter 64
 check_antennas -report_file [file join $folder antenna_routed.rpt]
+flow_report_banks route
 flow_save route

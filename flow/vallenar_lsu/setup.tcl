@@ -33,7 +33,6 @@ set flow(lef) [list \
 # ----------------------------------------------------------------------------
 set flow(sdc)               constraints/vallenar_lsu_func.sdc
 set flow(scan_enable)       scan_en
-set flow(scan_enable_delay) 100.0
 
 # The platform leaves M8 and M9 without resistance, which stops the flow's
 # own drop analysis. Values are those of the extraction rules.
@@ -51,14 +50,18 @@ set flow(tap_cell)      TAPCELL_ASAP7_75t_L
 set flow(tie_high)      {TIEHIx1_ASAP7_75t_L H}
 set flow(tie_low)       {TIELOx1_ASAP7_75t_L L}
 set flow(buffer_cell)   BUFx4_ASAP7_75t_L
-set flow(hold_cell)     BUFx2_ASAP7_75t_L
 set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set flow(sram_clock_buffer) BUFx8_ASAP7_75t_L
+set flow(sram_clock_lead)   50.0
+set flow(clock_max_skew)    30.0
+set flow(hold_cells)    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set flow(fill_cells)    {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                          DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
                          DECAPx10_ASAP7_75t_L}
 
-# Small and double-height cells crowd the pins, and flops without a scan
-# twin must not come back through repair.
+# Small cells crowd the pins, and flops without a scan twin must not come
+# back through repair. The HB delay cells, which the first pattern bars, are
+# freed for hold repair alone.
 set flow(dont_use) {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG*
@@ -77,7 +80,7 @@ set flow(side_pin_layers) {M4 M6}
 # ----------------------------------------------------------------------------
 set flow(utilization)   0.62
 set flow(place_density) 0.70
-set flow(hold_margin)   6.0
+set flow(hold_margin)   0.0
 
 # ----------------------------------------------------------------------------
 # Power grid
