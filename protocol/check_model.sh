@@ -63,7 +63,7 @@ if [ "$expect" = "pass" ]; then
   exit 1
 fi
 
-if [ $status -ne 0 ] && grep -a -q -F "$expect" "$log"; then
+if [ $status -ne 0 ] && grep -a -q -E "$expect" "$log"; then
   echo "MODEL PASS $name: fails as expected ($expect) after $seconds s"
   exit 0
 fi

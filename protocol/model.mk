@@ -4,6 +4,8 @@
 # Every model runs at its checked sizes and must pass. Each design rule that a
 # model states as a constant is also turned off in a copy, which must fail with
 # the error named here, so that the checks are seen to catch a broken rule.
+# The search runs on several threads, so where a broken rule leads to more
+# than one error, each of them is named, since either may be found first.
 
 MODEL_DIR     ?= build/protocol
 MODEL_CHECK   := protocol/check_model.sh
@@ -24,7 +26,7 @@ model-link:
 	  "victim write-back of a line the block does not own" \
 	  LINES=1 MISS_WAITS_FOR_WB_CREDIT=false
 	$(MODEL_CHECK) protocol/link.m link_no_probe $(MODEL_DIR) \
-	  "line valid in both caches" \
+	  "line valid in both caches|victim write-back of a line the block does not own" \
 	  LINES=1 MISS_PROBES_OTHER_CACHE=false
 	$(MODEL_CHECK) protocol/link.m link_early_binv $(MODEL_DIR) \
 	  "back-invalidate for a line whose fill is still arriving" \
