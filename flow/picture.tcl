@@ -11,7 +11,7 @@ foreach file $flow(lef) {
 }
 read_def [file join $flow(build) $stage $flow(top).def]
 
-gui::set_display_controls "Nets/Power"  visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width 1600 [file join $flow(build) $stage $flow(top).png]
+# Supply nets hide the cells and signal wires, so they are left out.
+save_image -width 1600 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file join $flow(build) $stage $flow(top).png]

@@ -197,11 +197,11 @@ set free {}
 set x $north_margin
 set half_pitch [expr {$flow(strap_pitch) / 2}]
 for {set strap $flow(strap_offset)} {$strap < $width} {set strap [expr {$strap + $half_pitch}]} {
-  set blocked_from [expr {$strap - $clearance}]
+  set blocked_from [expr {$strap - $flow(m9_width) / 2 - $clearance}]
   if {$blocked_from > $x} {
     lappend free [list $x [expr {min($blocked_from, $width - $north_margin)}]]
   }
-  set x [expr {$strap + $flow(m9_width) + $clearance}]
+  set x [expr {$strap + $flow(m9_width) / 2 + $clearance}]
 }
 if {$x < $width - $north_margin} {
   lappend free [list $x [expr {$width - $north_margin}]]

@@ -109,6 +109,57 @@ foreach {net other offset} {VDD VSS 3.24 VSS VDD 9.99} {
 }
 puts "pdn: $segments M8 strap segments"
 
+# Over the SRAMs the stacks follow the SRAM's supply stripes, not the rails,
+# so some land on M8 at or just beside a strap edge, a notch the rules
+# forbid. Those stacks, with the fill pads that pdngen drew on them, are
+# removed; every SRAM keeps many others.
+set margin [expr {round(0.15 * $dbu)}]
+set removed 0
+foreach net {VDD VSS} {
+  set edges {}
+  foreach box [strap_boxes $net M8] {
+    lassign $box x_min y_min x_max y_max
+    if {$y_max - $y_min >= round($m8_width * $dbu)} {
+      lappend edges [list $x_min $x_max $y_min] [list $x_min $x_max $y_max]
+    }
+  }
+  set doomed {}
+  set stacks {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set place "[$box xCenter],[$box yCenter]"
+      if {![$box isVia]} {
+        if {[$box getWireShapeType] eq "DRCFILL"} {
+          lappend stacks $place $box
+        }
+        continue
+      }
+      lassign [via_layers $box] bottom top
+      if {$bottom eq "M1"} {
+        continue
+      }
+      lappend stacks $place $box
+      if {$bottom ne "M8" && $top ne "M8"} {
+        continue
+      }
+      foreach edge $edges {
+        lassign $edge x_min x_max y
+        if {[$box xCenter] > $x_min && [$box xCenter] < $x_max
+            && [$box yMin] < $y + $margin && [$box yMax] > $y - $margin} {
+          dict set doomed $place 1
+        }
+      }
+    }
+  }
+  foreach {place box} $stacks {
+    if {[dict exists $doomed $place]} {
+      odb::dbSBox_destroy $box
+    }
+  }
+  incr removed [dict size $doomed]
+}
+puts "pdn: $removed stacks removed at M8 strap edges"
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

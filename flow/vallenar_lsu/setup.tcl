@@ -55,9 +55,15 @@ set flow(sram_clock_buffer) BUFx8_ASAP7_75t_L
 set flow(sram_clock_lead)   50.0
 set flow(clock_max_skew)    30.0
 set flow(hold_cells)    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set flow(fill_cells)    {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-                         DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
-                         DECAPx10_ASAP7_75t_L}
+
+# Fill comes in every flavour, since filler must match the implant of the
+# cells beside it.
+set flow(fill_cells) {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend flow(fill_cells) ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # Small cells crowd the pins, and flops without a scan twin must not come
 # back through repair. The HB delay cells, which the first pattern bars, are
