@@ -112,3 +112,9 @@ picture: $(B)/finish/$(BLOCK).odb
 
 clean:
 	rm -rf $(B)
+
+# ----------------------------------------------------------------------------
+# Checks, protocol models and integration
+# ----------------------------------------------------------------------------
+include ci.mk
+include protocol/model.mk
