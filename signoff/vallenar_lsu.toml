@@ -1,7 +1,7 @@
 # ============================================================================
 # vallenar_lsu.toml  --  sign-off configuration of the block
 # ============================================================================
-include = "signoff/vallenar_lsu.limits.toml"
+include = ["signoff/vallenar_lsu.limits.toml", "signoff/vallenar_lsu_power.toml"]
 design  = "design.json"
 patience = 3
 

@@ -49,8 +49,10 @@ proc flow_summary {stage} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE" || [string match DECAP* [$master getName]]} {
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
       set physical_area [expr {$physical_area + $area}]
+    } elseif {[$master getType] ne "CORE" || [string match DECAP* [$master getName]]} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]

@@ -1,0 +1,13 @@
+run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_violations,cell_area_um2,cells,utilization_pct,slvt_pct,record
+01,trial netlist with the block's ports and 30 SRAMs,detailed route,-442.4,-134059.3,-4.7,,49341,2139.1,18037,63.3,34.1,01_trial_grid.rst
+01b,same,detailed route,-491.2,-136519.4,-121.4,,277,2121.1,17439,63.2,38.2,01_trial_grid.rst
+02,units without store queue and miss buffers (33284 cells),placement,-107.6,-902.5,-35.9,0.0997,,6198.9,42465,62.9,7.7,02_partial_placement.rst
+02b,same,placement,-49.3,-8827.4,-33.6,0.0988,,5934.9,39972,62.9,6.2,02_partial_placement.rst
+02c,same,placement,75.7,0.0,-29.5,0.0980,,5857.5,38517,62.8,8.9,02_partial_placement.rst
+03,units without store queue and miss buffers (33284 cells),clock tree,-47.9,-312.2,-32.2,,,6810.2,49237,63.9,7.9,03_partial_clock_tree.rst
+03b,same,clock tree,-76.3,-516.2,-56.3,,,6780.2,49418,63.9,6.0,03_partial_clock_tree.rst
+03c,same,clock tree,-105.0,-1560.0,1.3,,,6651.4,47648,63.7,6.6,03_partial_clock_tree.rst
+03d,same,clock tree,-87.1,-2216.2,-0.1,,,6652.2,47758,63.7,7.4,03_partial_clock_tree.rst
+04,units without store queue and miss buffers (33284 cells),detailed route,-70.9,-2492.9,-7.1,,186,6947.2,51163,64.1,11.2,04_partial_route.rst
+04a,same,detailed route,-20.9,-114.5,2.1,,0,6818.3,49396,63.9,8.3,04_partial_route.rst
+04b,same,finished (extracted),2.1,0.0,4.0,,0,6818.3,49396,63.8,8.3,04_partial_route.rst
