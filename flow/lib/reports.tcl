@@ -159,3 +159,55 @@ proc flow_report_sram_clocks {file} {
   }
   close $out
 }
+
+# Clock arrival of the registers on port paths against the mean arrival of
+# all clk registers, at the late corner. Sign-off holds them within 5% of
+# the period.
+proc flow_report_port_registers {file} {
+  set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set rows {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] eq $::flow(scan_enable)} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set clock_pin [get_full_name [get_property $pin instance]]/CLK
+      if {[dict exists $arrivals $clock_pin]} {
+        lappend rows [list [get_full_name $port] $clock_pin [dict get $arrivals $clock_pin]]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set clock_pin [get_full_name [get_property $pin instance]]/CLK
+      if {[dict exists $arrivals $clock_pin]} {
+        lappend rows [list [get_full_name $port] $clock_pin [dict get $arrivals $clock_pin]]
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out [format "mean clk arrival %.1f ps, limit %.1f ps" $mean $limit]
+  set outside 0
+  set shown 0
+  foreach row [lsort -real -decreasing -index 3 [lmap row $rows {
+      set offset [expr {[lindex $row 2] - $mean}]
+      list {*}[lrange $row 0 1] $offset [expr {abs($offset)}]}]] {
+    lassign $row port clock_pin offset
+    if {abs($offset) > $limit} {
+      incr outside
+    }
+    if {abs($offset) > $limit || [incr shown] <= 5} {
+      puts $out [format "%-24s %-56s %8.1f" $port $clock_pin $offset]
+    }
+  }
+  puts $out "$outside of [llength $rows] port registers outside the limit"
+  close $out
+  return $outside
+}

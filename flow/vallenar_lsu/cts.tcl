@@ -133,4 +133,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > [file join $flow(build) cts skew.rpt]
 flow_report_banks cts
+flow_report_port_registers [file join $flow(build) cts port_registers.rpt]
 flow_save cts

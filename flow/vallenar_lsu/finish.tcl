@@ -30,3 +30,4 @@ extract_parasitics -for_timing -ext_model_file $flow(platform)/rcx_patterns.rule
 write_spef [file join $folder $flow(top).spef]
 flow_report finish $flow(top)
 flow_report_banks finish
+flow_report_port_registers [file join $folder port_registers.rpt]

@@ -42,4 +42,5 @@ check_antennas -report_file [file join $folder antenna.rpt]
 detailed_route -output_drc [file join $folder drc.rpt] -droute_end_iter 64
 check_antennas -report_file [file join $folder antenna_routed.rpt]
 flow_report_banks route
+flow_report_port_registers [file join $flow(build) route port_registers.rpt]
 flow_save route
