@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_LIB  := flow/stage.tcl $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl
 
-.PHONY: all synth units floorplan pdn place cts route finish gds power-sources early picture clean FORCE
+.PHONY: all synth units floorplan pdn place cts route finish gds views power-sources early picture clean FORCE
 all: gds
 
 # ----------------------------------------------------------------------------
@@ -86,6 +86,16 @@ power-sources: $(B)/pdn/$(BLOCK).odb flow/$(BLOCK)/power_sources.tcl
 early: place
 	signoff run signoff/$(BLOCK).toml -D build=$(B) --early $(B)/place/$(BLOCK).def \
 	  --out $(B)/signoff-early
+
+# Hand-off abstract and timing models, one session a corner.
+$(B)/views/$(BLOCK)_slow.lib: $(B)/finish/$(BLOCK).odb flow/$(BLOCK)/views.tcl
+	@mkdir -p $(B)/views
+	for corner in slow typical fast; do \
+	  FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(B) FLOW_STAGE=views FLOW_CORNER=$$corner \
+	    $(call layout,views,$(B)/views/views_$$corner.log) || exit 1; \
+	done
+
+views: $(B)/views/$(BLOCK)_slow.lib
 
 # The GDS is merged by KLayout from the final DEF and the cells' layouts.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
