@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_LIB  := flow/stage.tcl $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl
 
-.PHONY: all synth units floorplan pdn place cts route finish gds views power-sources early picture clean FORCE
+.PHONY: all synth units sizing floorplan pdn place cts route finish gds views power-sources early picture clean FORCE
 all: gds
 
 # ----------------------------------------------------------------------------
@@ -48,6 +48,19 @@ $(B)/units/units.csv: $(B)/units/units.v flow/unit_counts.py
 	python3 flow/unit_counts.py $< $@
 
 units: $(B)/units/units.csv
+
+# Cell counts at several store-queue depths, for the sizing rule.
+SIZING_DEPTHS ?= 10 16 24 32 40
+sizing:
+	@mkdir -p $(B)/sizing
+	@echo "sq_depth,cells" > $(B)/sizing/sizing.csv
+	@for depth in $(SIZING_DEPTHS); do \
+	  mkdir -p $(B)/sizing/d$$depth; \
+	  $(call synthesize,$(B)/sizing/d$$depth,$$depth,0,$(RTL_FILES)) || exit 1; \
+	  python3 flow/unit_counts.py $(B)/sizing/d$$depth/$(BLOCK).v $(B)/sizing/d$$depth/units.csv > /dev/null; \
+	  echo "$$depth,$$(grep '^total,' $(B)/sizing/d$$depth/units.csv | cut -d, -f2)" >> $(B)/sizing/sizing.csv; \
+	done
+	@cat $(B)/sizing/sizing.csv
 
 # ----------------------------------------------------------------------------
 # Layout stages
