@@ -33,6 +33,14 @@ module lsu_bank_arbiter
   input  logic                             mb_high,
   output logic                             mb_grant,
 
+  // Commands issued last cycle, as registered by the request crossbar
+  input  logic [DATA_MACROS-1:0]           issued_data_enable,
+  input  logic [DATA_MACROS-1:0]           issued_data_write,
+  input  logic [DATA_MACROS-1:0][5:0]      issued_data_row,
+  input  logic [BANKS-1:0]                 issued_meta_enable,
+  input  logic [BANKS-1:0]                 issued_meta_write,
+  input  logic [BANKS-1:0][5:0]            issued_meta_row,
+
   // Macro commands, cycle 1
   output logic [DATA_MACROS-1:0]           data_enable,
   output logic [DATA_MACROS-1:0]           data_write,
@@ -80,16 +88,24 @@ module lsu_bank_arbiter
   // ==========================================================================
   // Macros in the write half of a read-modify-write
   // ==========================================================================
+  // A macro returns the old row in its write cycle, so pipe loads of that
+  // same row still read it. Their words are older than the write, and the
+  // store queue keeps forwarding the drained bytes until the write is done.
+  // Drains and the miss buffers never share a write cycle.
   logic [DATA_MACROS-1:0] data_busy;
   logic [BANKS-1:0]       meta_busy;
+  logic [2:0]             data_busy_lo_row;
+  logic [2:0]             data_busy_hi_row;
+  logic [2:0]             meta_busy_row;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      data_busy <= '0;
-      meta_busy <= '0;
-    end else begin
-      data_busy <= data_enable & data_write;
-      meta_busy <= meta_enable & meta_write;
+  assign data_busy = issued_data_enable & issued_data_write;
+  assign meta_busy = issued_meta_enable & issued_meta_write;
+
+  always_comb begin
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      data_busy_lo_row[pipe] = pipe_data_row[pipe] == issued_data_row[2 * pipe_data_bank[pipe]];
+      data_busy_hi_row[pipe] = pipe_data_row[pipe] == issued_data_row[2 * pipe_data_bank[pipe] + 1];
+      meta_busy_row[pipe]    = pipe_meta_row[pipe] == issued_meta_row[pipe_meta_bank[pipe]];
     end
   end
 
@@ -162,16 +178,30 @@ module lsu_bank_arbiter
     end
   end
 
+  logic [DATA_MACROS-1:0][2:0] data_pipe_shares;
+
   always_comb begin
     for (int macro = 0; macro < DATA_MACROS; macro++) begin
-      data_pipe_won[macro][0] = data_pipe_wants[macro][0] & ~data_blocked[macro]
-                              & (~data_urgent[macro] | data_row_drain[0]);
-      data_pipe_won[macro][1] = data_pipe_wants[macro][1] & ~data_blocked[macro]
-                              & (data_urgent[macro] ? data_row_drain[1] : (~data_pipe_wants[macro][0] | data_row_01));
-      data_pipe_won[macro][2] = data_pipe_wants[macro][2] & ~data_blocked[macro]
-                              & (data_urgent[macro] ? data_row_drain[2]
-                                 : data_pipe_wants[macro][0] ? data_row_02
-                                 : (~data_pipe_wants[macro][1] | data_row_12));
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        data_pipe_shares[macro][pipe] = data_pipe_wants[macro][pipe] & data_busy[macro]
+                                      & ((macro % 2 == 1) ? data_busy_hi_row[pipe] : data_busy_lo_row[pipe]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int macro = 0; macro < DATA_MACROS; macro++) begin
+      data_pipe_won[macro][0] = data_pipe_shares[macro][0]
+                              | (data_pipe_wants[macro][0] & ~data_blocked[macro]
+                                 & (~data_urgent[macro] | data_row_drain[0]));
+      data_pipe_won[macro][1] = data_pipe_shares[macro][1]
+                              | (data_pipe_wants[macro][1] & ~data_blocked[macro]
+                                 & (data_urgent[macro] ? data_row_drain[1] : (~data_pipe_wants[macro][0] | data_row_01)));
+      data_pipe_won[macro][2] = data_pipe_shares[macro][2]
+                              | (data_pipe_wants[macro][2] & ~data_blocked[macro]
+                                 & (data_urgent[macro] ? data_row_drain[2]
+                                    : data_pipe_wants[macro][0] ? data_row_02
+                                    : (~data_pipe_wants[macro][1] | data_row_12)));
       data_drain_won[macro]   = data_drain_wants[macro] & ~data_blocked[macro]
                               & (data_urgent[macro]
                                  | (data_pipe_wants[macro][0] ? data_row_drain[0]
@@ -183,10 +213,13 @@ module lsu_bank_arbiter
   always_comb begin
     for (int macro = 0; macro < DATA_MACROS; macro++) begin
       data_from_mb[macro] = mb_grant & mb_data_wants[macro] & ~data_busy[macro];
-      data_enable[macro]  = data_from_mb[macro] | (~data_blocked[macro] & (|data_pipe_wants[macro] | data_drain_wants[macro]));
+      data_enable[macro]  = data_from_mb[macro] | |data_pipe_shares[macro]
+                          | (~data_blocked[macro] & (|data_pipe_wants[macro] | data_drain_wants[macro]));
       data_write[macro]   = data_from_mb[macro] ? mb_write : data_drain_won[macro];
       if (data_from_mb[macro]) begin
         data_row[macro] = mb_row;
+      end else if (data_busy[macro]) begin
+        data_row[macro] = issued_data_row[macro];
       end else if (data_urgent[macro]) begin
         data_row[macro] = drain_row;
       end else if (data_pipe_wants[macro][0]) begin
@@ -222,16 +255,29 @@ module lsu_bank_arbiter
     end
   end
 
+  logic [BANKS-1:0][2:0] meta_pipe_shares;
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      meta_pipe_won[bank][0] = meta_pipe_wants[bank][0] & ~meta_blocked[bank]
-                             & (~meta_urgent[bank] | meta_row_drain[0]);
-      meta_pipe_won[bank][1] = meta_pipe_wants[bank][1] & ~meta_blocked[bank]
-                             & (meta_urgent[bank] ? meta_row_drain[1] : (~meta_pipe_wants[bank][0] | meta_row_01));
-      meta_pipe_won[bank][2] = meta_pipe_wants[bank][2] & ~meta_blocked[bank]
-                             & (meta_urgent[bank] ? meta_row_drain[2]
-                                : meta_pipe_wants[bank][0] ? meta_row_02
-                                : (~meta_pipe_wants[bank][1] | meta_row_12));
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        meta_pipe_shares[bank][pipe] = meta_pipe_wants[bank][pipe] & meta_busy[bank] & meta_busy_row[pipe];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      meta_pipe_won[bank][0] = meta_pipe_shares[bank][0]
+                             | (meta_pipe_wants[bank][0] & ~meta_blocked[bank]
+                                & (~meta_urgent[bank] | meta_row_drain[0]));
+      meta_pipe_won[bank][1] = meta_pipe_shares[bank][1]
+                             | (meta_pipe_wants[bank][1] & ~meta_blocked[bank]
+                                & (meta_urgent[bank] ? meta_row_drain[1] : (~meta_pipe_wants[bank][0] | meta_row_01)));
+      meta_pipe_won[bank][2] = meta_pipe_shares[bank][2]
+                             | (meta_pipe_wants[bank][2] & ~meta_blocked[bank]
+                                & (meta_urgent[bank] ? meta_row_drain[2]
+                                   : meta_pipe_wants[bank][0] ? meta_row_02
+                                   : (~meta_pipe_wants[bank][1] | meta_row_12)));
       meta_drain_won[bank]   = meta_drain_wants[bank] & ~meta_blocked[bank]
                              & (meta_urgent[bank]
                                 | (meta_pipe_wants[bank][0] ? meta_row_drain[0]
@@ -243,10 +289,13 @@ module lsu_bank_arbiter
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       meta_from_mb[bank] = mb_grant & mb_meta_wants[bank] & ~meta_busy[bank];
-      meta_enable[bank]  = meta_from_mb[bank] | (~meta_blocked[bank] & (|meta_pipe_wants[bank] | meta_drain_wants[bank]));
+      meta_enable[bank]  = meta_from_mb[bank] | |meta_pipe_shares[bank]
+                         | (~meta_blocked[bank] & (|meta_pipe_wants[bank] | meta_drain_wants[bank]));
       meta_write[bank]   = meta_from_mb[bank] ? mb_write : meta_drain_won[bank];
       if (meta_from_mb[bank]) begin
         meta_row[bank] = mb_row;
+      end else if (meta_busy[bank]) begin
+        meta_row[bank] = issued_meta_row[bank];
       end else if (meta_urgent[bank]) begin
         meta_row[bank] = drain_row;
       end else if (meta_pipe_wants[bank][0]) begin

@@ -85,9 +85,21 @@ module lsu_quiesce (
   assign flush_data            = cfg_change_invalidate_data;
   assign cfg_change_apply      = state == QUIESCE_APPLY;
 
-  // The back-invalidate ready is registered in the miss buffers, so it is
-  // lowered one cycle ahead to be 0 in the apply cycle.
-  assign binv_enable = cfg_ready & (state != QUIESCE_PREPARE);
+  // Back-invalidates are served from the first apply after the core reset
+  // on, also while a ring reset has taken the configuration away. Their
+  // ready is registered in the miss buffers, so it is lowered one cycle
+  // ahead to be 0 in the apply cycle.
+  logic configured;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      configured <= 1'b0;
+    end else if (cfg_change_apply) begin
+      configured <= 1'b1;
+    end
+  end
+
+  assign binv_enable = configured & (state != QUIESCE_PREPARE);
 
   // ==========================================================================
   // Pipe acceptance

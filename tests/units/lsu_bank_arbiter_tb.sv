@@ -51,6 +51,30 @@ module lsu_bank_arbiter_tb;
 
   always #5 clk = ~clk;
 
+  // The request crossbar's registers, which tell the arbiter what was issued
+  logic [DATA_MACROS-1:0]        issued_data_enable;
+  logic [DATA_MACROS-1:0]        issued_data_write;
+  logic [DATA_MACROS-1:0][5:0]   issued_data_row;
+  logic [BANKS-1:0]              issued_meta_enable;
+  logic [BANKS-1:0]              issued_meta_write;
+  logic [BANKS-1:0][5:0]         issued_meta_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued_data_enable <= '0;
+      issued_data_write  <= '0;
+      issued_meta_enable <= '0;
+      issued_meta_write  <= '0;
+    end else begin
+      issued_data_enable <= data_enable;
+      issued_data_write  <= data_write;
+      issued_meta_enable <= meta_enable;
+      issued_meta_write  <= meta_write;
+    end
+    issued_data_row <= data_row;
+    issued_meta_row <= meta_row;
+  end
+
   lsu_bank_arbiter dut (.*);
 
   task automatic quiet();
@@ -154,14 +178,20 @@ module lsu_bank_arbiter_tb;
     expect_bit("drain writes hi", data_write[9], 1'b1);
     expect_bit("drain leaves lo", data_write[8], 1'b0);
 
-    // The written macro is busy for one cycle
+    // The written macro serves only reads of its row in the write cycle
     @(negedge clk);
     quiet();
-    load(1, 4, 8, 0, 0);
+    load(0, 4, 8, 0, 0);
+    load(1, 4, 9, 1, 0);
+    drain(1'b0, 4, 8, 1'b1);
     #1;
-    expect_bit("busy macro", pipe_granted[1], 1'b0);
-    expect_bit("busy not enabled", data_enable[9], 1'b0);
+    expect_bit("same row shares the write cycle", pipe_granted[0], 1'b1);
+    expect_bit("other row waits for the write", pipe_granted[1], 1'b0);
+    expect_bit("no drain in a write cycle", drain_grant, 1'b0);
+    expect_bit("shared write cycle reads", data_enable[9] && !data_write[9] && data_row[9] == 6'd8, 1'b1);
     @(negedge clk);
+    quiet();
+    load(1, 4, 9, 1, 0);
     #1;
     expect_bit("free again", pipe_granted[1], 1'b1);
 

@@ -153,6 +153,41 @@ module lsu_data_bank_tb;
       end
     end
 
+    // A read of the same row in the write cycle returns the old row
+    begin
+      logic [63:0] old_word;
+      logic [63:0] other_word;
+      old_word   = expected[2][6];
+      other_word = expected[2][1];
+      @(negedge clk);
+      idle();
+      hi_enable = 1'b1;
+      hi_write  = 1'b1;
+      hi_row    = 6'd2;
+      hi_slot   = 2'd2;
+      hi_word   = 64'h5555_aaaa_5555_aaaa;
+      hi_mask   = 8'hff;
+      expected[2][6] = hi_word;
+      @(negedge clk);
+      idle();
+      lo_enable = 1'b1;
+      hi_enable = 1'b1;
+      lo_row    = 6'd2;
+      hi_row    = 6'd2;
+      read_lp0  = 1'b1;
+      read_lp1  = 1'b1;
+      @(negedge clk);
+      idle();
+      lp0_select = 8'd1 << 6;
+      lp1_select = 8'd1 << 1;
+      @(negedge clk);
+      if (lp0_word !== old_word || lp1_word !== other_word) begin
+        $error("read in the write cycle: got %h %h, expected %h %h", lp0_word, lp1_word, old_word, other_word);
+        errors++;
+      end
+      read_row(2, 6, 1, 6);
+    end
+
     // Writes to both macros of the bank in one cycle
     @(negedge clk);
     idle();

@@ -112,11 +112,13 @@ module lsu_quiesce_tb;
     @(negedge clk);
     check("flush once quiet", flush_request);
 
-    // The request goes away mid-flush: finish without apply
+    // The request goes away mid-flush, as after a ring reset: finish
+    // without apply, and keep serving back-invalidates
     cfg_change_request = 1'b0;
     cfg_ready          = 1'b0;
     @(negedge clk);
     check("flush held until done", flush_request);
+    check("back-invalidates served without configuration", binv_enable);
     flush_done = 1'b1;
     @(negedge clk);
     flush_done = 1'b0;
