@@ -200,6 +200,7 @@ module vallenar_lsu_tb;
 
   string         test_name;
   int            seed;
+  longint        trace_from;
   real           period_ns;
   longint        cycle;
   longint        ring_cycle;
@@ -287,6 +288,13 @@ module vallenar_lsu_tb;
     end
   endfunction
 
+  // +trace_from=N prints every port event from cycle N on.
+  function automatic void trace(string message);
+    if (trace_from >= 0 && cycle >= trace_from) begin
+      $display("trace %0d: %s", cycle, message);
+    end
+  endfunction
+
   function automatic void note(string message);
     $display("[%0t] cycle %0d: %s", $time, cycle, message);
   endfunction
@@ -302,6 +310,8 @@ module vallenar_lsu_tb;
 
     period_ns = 0.8333;
     void'($value$plusargs("period_ns=%f", period_ns));
+    trace_from = -1;
+    void'($value$plusargs("trace_from=%d", trace_from));
     period_ps = $floor(period_ns * 1000.0 + 0.5);
     high_ns   = $floor(period_ps / 2.0) / 1000.0;
     low_ns    = (period_ps / 1000.0) - high_ns;
@@ -444,6 +454,8 @@ module vallenar_lsu_tb;
     end
     inflight[pipe][id] = entry;
     load_busy[pipe]    = 1'b0;
+    trace($sformatf("lp%0d accept id %0d va 0x%0h size %0d expect 0x%016h fault %0d%s", pipe, id, entry.va,
+                    entry.size, entry.data, entry.fault, entry.dual ? " (dual)" : ""));
     loads_accepted++;
     if (measuring) begin
       measured_loads++;
@@ -457,6 +469,8 @@ module vallenar_lsu_tb;
     end
     outcome    = model.store_accept(store_current.op, store_current.va, store_current.pa, store_current.size,
                                     store_current.data, model.active);
+    trace($sformatf("sp accept op %0d va 0x%0h size %0d data 0x%016h outcome %0d", store_current.op,
+                    store_current.va, store_current.size, store_current.data, outcome));
     store_busy = 1'b0;
     stores_accepted++;
     if (measuring) begin
@@ -476,6 +490,8 @@ module vallenar_lsu_tb;
       return;
     end
     id = int'(lp_resp_id[pipe]);
+    trace($sformatf("lp%0d response id %0d data 0x%016h fault %0d", pipe, id, lp_resp_data[pipe],
+                    lp_resp_fault[pipe]));
     if (!inflight[pipe].exists(id)) begin
       fail($sformatf("load pipe %0d response id %0d without an accepted load", pipe, id));
       return;
@@ -578,6 +594,11 @@ module vallenar_lsu_tb;
     // in the switch cycle of a configuration change, or while answers wait
     // for write-back credits. The ready sampled now was set a cycle ago, so
     // it is judged before this edge's beats are taken.
+    if (trace_from >= 0 && cycle >= trace_from) begin
+      trace($sformatf("ready lp0 %0d lp1 %0d sp %0d binv %0d, credits fill %0d wb %0d, change %0d",
+                      lp_req_ready[0], lp_req_ready[1], sp_req_ready, l2_binv_ready, link.fill_credits,
+                      link.wb_credits, change_pending));
+    end
     if (l2_binv_ready) begin
       binv_configured = 1'b1;
     end else if (binv_configured && link.binv_owed.size() == 0 && link.wb_credits >= 2 && !link.wb_open) begin
@@ -599,6 +620,7 @@ module vallenar_lsu_tb;
       if ($isunknown({l2_req_id, l2_req_addr})) begin
         fail("L2 request carries unknown bits");
       end
+      trace($sformatf("L2 request id %0d line 0x%0h", l2_req_id, {l2_req_addr, 6'h0}));
       link.request(l2_req_id, l2_req_addr, cycle);
       if (!requests_by_line.exists(l2_req_addr)) begin
         requests_by_line[l2_req_addr] = 0;
@@ -613,10 +635,13 @@ module vallenar_lsu_tb;
       if ($isunknown({l2_wb_kind, l2_wb_addr, l2_wb_beat, l2_wb_data})) begin
         fail("write-back beat carries unknown bits");
       end
+      trace($sformatf("write-back kind %0d line 0x%0h beat %0d data 0x%0h", l2_wb_kind, {l2_wb_addr, 6'h0},
+                      l2_wb_beat, l2_wb_data));
       link.wb_beat(l2_wb_kind, l2_wb_addr, l2_wb_beat, l2_wb_data, cycle);
     end
 
     if (l2_binv_valid && l2_binv_ready) begin
+      trace($sformatf("back-invalidate taken line 0x%0h", {l2_binv_addr, 6'h0}));
       link.binv_accepted(cycle);
       if (change_pending) begin
         binv_taken_in_change++;
@@ -629,6 +654,9 @@ module vallenar_lsu_tb;
 
     l2_req_ready <= link.rng.chance(link.request_ready_percent);
     link.next_fill(cycle, fill_valid, fill_id, fill_beat, fill_error, fill_data);
+    if (fill_valid) begin
+      trace($sformatf("fill id %0d beat %0d error %0d data 0x%0h", fill_id, fill_beat, fill_error, fill_data));
+    end
     l2_fill_valid <= fill_valid;
     l2_fill_id    <= fill_id;
     l2_fill_beat  <= fill_beat;

@@ -38,15 +38,34 @@
 
   // The L2 hands a line to another requester, which changes it. Only valid
   // while the block holds no copy and no access to the line is in flight.
-  function automatic void external_write(line_addr_t line, line_data_t value);
+  // The change waits until the L2 has taken every write-back beat of the
+  // line, so that an answer's data cannot land on top of it.
+  task automatic external_write(line_addr_t line, line_data_t value);
+    int waited;
+    bit pending;
+    waited = 0;
+    do begin
+      pending = 1'b0;
+      foreach (link.wb_pending[i]) begin
+        pending |= link.wb_pending[i].line == line;
+      end
+      if (pending) begin
+        cycles(1);
+        waited++;
+        if (waited > 3000) begin
+          fail($sformatf("write-back of line 0x%0h not credited within 3000 cycles", {line, 6'h0}));
+        end
+      end
+    end while (pending);
     if (link.request_outstanding(line)) begin
       fail("bench changed a line in the L2 while the block was fetching it");
     end
+    trace($sformatf("external write line 0x%0h data 0x%0h", {line, 6'h0}, value));
     model.memory.write_line(line, value);
     link.image.write_line(line, value);
     model.versions.delete(line);
     model.written.delete(line);
-  endfunction
+  endtask
 
   function automatic line_data_t random_line();
     return {rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
@@ -629,6 +648,7 @@
     binv_low_allowance = 2;
     ring_write(REG_COMMIT, 32'd1);
     ring_write(REG_ASID_STAGE, 32'h0000_0033);
+    ring_expect(REG_COMMIT, 32'd1, "COMMIT busy while its drain waits for fills");
     ring_write(REG_COMMIT, 32'd1);
     poll_clear(REG_COMMIT, 32'd1, 400, "commit");
     wait_configured(50);
@@ -706,6 +726,7 @@
     int          window;
     longint      loads;
     longint      stores;
+    longint      total;
     real         rate;
 
     start_run();
@@ -774,11 +795,16 @@
         push_store(va_at(5, 0, 31, 40), 2'd3, random_word());
       end
     end
-    measure(1'b1, 1'b1, 1'b0, window, loads, stores);
+    stores = stores_accepted;
+    measure(1'b1, 1'b1, 1'b0, window, loads, total);
+    stores = stores_accepted - stores;
     wait_until_quiet(5000);
     $display("FIGURE starved_drain_stores_per_cycle %0.3f", real'(stores) / real'(window));
-    if (stores < 100) begin
-      fail($sformatf("only %0d of 100 stores were taken while loads held their bank", stores));
+    // A drain that has waited DRAIN_AGE cycles wins, and a read-modify-write
+    // holds its macro two cycles, so at least one store in DRAIN_AGE + 2
+    // cycles gets through.
+    if (stores < window / (DRAIN_AGE + 2)) begin
+      fail($sformatf("only %0d stores were taken in %0d cycles while loads held their bank", stores, window));
     end
     push_load(0, va_at(5, 0, 31, 40), 2'd3, 1'b0);
     wait_until_quiet(2000);
@@ -1167,7 +1193,7 @@
     line = meta_line(a, BASE_A);
     push_shadow(a, 2'd1, 64'h8890);
     wait_until_quiet(5000);
-    cycles(100);
+    cycles(400);
     link.want_binv(line, 1);
     wait_binv_answered(line, 2000);
     external_write(line, {64{8'h00}});
@@ -1214,8 +1240,9 @@
       lines.push_back(region + 48'(1024 * k));
     end
     warm_lines(lines);
-    push_shadow(region, 2'd3, 64'h0);
+    push_shadow(region, 2'd2, 64'h0);
     push_shadow(region + 48'd1024, 2'd2, 64'h8080_8080);
+    push_shadow(region + 48'd2048, 2'd3, 64'h0);
     wait_until_quiet(5000);
     fork
       background_traffic(400);
