@@ -261,9 +261,10 @@ module lsu_pipe_front
 
     assign c1_need_data = 1'b0;
 
+    // A rechecked store forwards only from entries older than itself.
     assign c1_id                = '0;
     assign c1_signed            = 1'b0;
-    assign c1_replay_mark       = '0;
+    assign c1_replay_mark       = MARK_BITS'(c1_index);
     assign c1_replay_data_valid = 1'b0;
     assign c1_replay_data       = '0;
     assign c1_replay_meta_valid = 1'b0;

@@ -75,6 +75,9 @@ module lsu_pipe_front_tb;
   logic        store_c5_data_hit;
   logic        store_c5_meta_hit;
   logic        store_c5_illegal;
+  logic        store_replay_valid;
+  logic        store_replay_accept;
+  logic [5:0]  store_mark;
 
   lsu_pipe_front #(
     .IS_STORE   (1'b0),
@@ -195,21 +198,21 @@ module lsu_pipe_front_tb;
     .pin_ready            (store_ready),
     .accept_enable        (accept_enable),
     .tag_hold             (tag_hold),
-    .replay_valid         (1'b0),
-    .replay_index         (6'd0),
+    .replay_valid         (store_replay_valid),
+    .replay_index         (6'd37),
     .replay_id            (8'd0),
-    .replay_va            (44'd0),
-    .replay_pa            (40'd0),
-    .replay_size          (2'd0),
+    .replay_va            (44'h0_0000_1230),
+    .replay_pa            (40'h00_0000_1230),
+    .replay_size          (2'd3),
     .replay_signed        (1'b0),
     .replay_shadow        (1'b0),
-    .replay_mark          (6'd0),
+    .replay_mark          (6'd37),
     .replay_data_valid    (1'b0),
     .replay_data          (64'd0),
     .replay_meta_valid    (1'b0),
     .replay_meta          (8'd0),
     .replay_error         (1'b0),
-    .replay_accept        (),
+    .replay_accept        (store_replay_accept),
     .cfg_check_enable     (check_enable),
     .cfg_shadow_base      (28'h123_4567),
     .cfg_asid             (16'hbeef),
@@ -228,7 +231,7 @@ module lsu_pipe_front_tb;
     .c1_query_valid       (store_query_valid),
     .c1_alloc_valid       (store_alloc_valid),
     .c1_shadow            (),
-    .c1_mark              (),
+    .c1_mark              (store_mark),
     .c1_va                (),
     .c1_pa                (),
     .c1_sa_line           (),
@@ -312,6 +315,7 @@ module lsu_pipe_front_tb;
     evict_meta        = 1'b0;
     evict_set         = '0;
     evict_way         = '0;
+    store_replay_valid = 1'b0;
     quiet();
     repeat (2) @(negedge clk);
     reset = 1'b0;
@@ -423,6 +427,16 @@ module lsu_pipe_front_tb;
     replay_data_valid = 1'b0;
     replay_meta_valid = 1'b0;
     check("captured replay needs no bank", !load_data_request && !load_meta_request && !load_data_lookup && load_query_valid);
+
+    // A rechecked store forwards from entries older than itself
+    @(negedge clk);
+    quiet();
+    store_replay_valid = 1'b1;
+    #1;
+    check("store recheck taken", store_replay_accept);
+    @(negedge clk);
+    store_replay_valid = 1'b0;
+    check("store recheck marks its own entry", store_mark == 6'd37 && !store_alloc_valid && store_query_valid);
 
     // A tag window stops both pins and replays
     @(negedge clk);
