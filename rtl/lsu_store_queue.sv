@@ -104,36 +104,1065 @@ module lsu_store_queue
   output logic                                 fault_bus
 );
 
-  assign tail                     = '0;
-  assign alloc_ready              = 1'b0;
-  assign empty                    = 1'b1;
-  assign load_forward_data        = '0;
-  assign load_forward_mask        = '0;
-  assign load_forward_meta_valid  = '0;
-  assign load_forward_meta        = '0;
-  assign load_forward_wait        = '0;
-  assign store_forward_meta_valid = 1'b0;
-  assign store_forward_meta       = '0;
-  assign store_forward_wait       = 1'b0;
-  assign replay_valid             = 1'b0;
-  assign replay_entry             = '0;
-  assign replay_shadow            = 1'b0;
-  assign replay_va                = '0;
-  assign replay_pa                = '0;
-  assign replay_size              = '0;
-  assign drain_valid              = 1'b0;
-  assign drain_meta               = 1'b0;
-  assign drain_bank               = '0;
-  assign drain_row                = '0;
-  assign drain_way                = '0;
-  assign drain_word               = '0;
-  assign drain_data               = '0;
-  assign drain_mask               = '0;
-  assign miss_valid               = 1'b0;
-  assign miss_meta                = 1'b0;
-  assign miss_line                = '0;
-  assign miss_sa_line             = '0;
-  assign miss_head                = 1'b0;
-  assign fault_bus                = 1'b0;
+  // ==========================================================================
+  // Sizes and helpers
+  // ==========================================================================
+  localparam int INDEX_BITS = MARK_BITS - 1;
+  localparam int COMBINE    = 8;
+  localparam int HISTORY    = 6;
+  localparam int RUN_BITS   = $clog2(COMBINE + 1);
+  localparam int POS_BITS   = $clog2(COMBINE);
+  localparam int COUNT_BITS = $clog2(SQ_DEPTH + 1);
+
+  // Ops that can still arrive after alloc_ready is sampled low: the one in
+  // the input register, the one on the pins and the one accepted with the
+  // last high value, plus the spare entry.
+  localparam int ALLOC_MARGIN = 4;
+
+  localparam logic [1:0] STATUS_PENDING = 2'd0;
+  localparam logic [1:0] STATUS_RECHECK = 2'd1;
+  localparam logic [1:0] STATUS_PASSED  = 2'd2;
+  localparam logic [1:0] STATUS_DROPPED = 2'd3;
+
+  typedef logic [MARK_BITS-1:0]  mark_t;
+  typedef logic [INDEX_BITS-1:0] index_t;
+
+  function automatic mark_t mark_add(mark_t mark, int unsigned amount);
+    mark_t result;
+    result = mark;
+    for (int step = 0; step < COMBINE; step++) begin
+      if (step < amount) begin
+        if (result[INDEX_BITS-1:0] == index_t'(SQ_DEPTH - 1)) begin
+          result = {~result[MARK_BITS-1], {INDEX_BITS{1'b0}}};
+        end else begin
+          result = result + 1'b1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic index_t index_of(mark_t mark);
+    return mark[INDEX_BITS-1:0];
+  endfunction
+
+  // Entry older than a mark: same lap and lower index, or previous lap and
+  // an index at or above the mark's.
+  function automatic logic older_than(logic entry_wrap, int unsigned entry_index, mark_t mark);
+    if (entry_wrap == mark[MARK_BITS-1]) begin
+      return entry_index < mark[INDEX_BITS-1:0];
+    end
+    return entry_index >= mark[INDEX_BITS-1:0];
+  endfunction
+
+  function automatic logic [7:0] lane_mask(logic [1:0] size, logic [2:0] offset);
+    logic [7:0] bytes;
+    bytes = 8'((16'd1 << (4'd1 << size)) - 16'd1);
+    return bytes << offset;
+  endfunction
+
+  // ==========================================================================
+  // Entry state
+  // ==========================================================================
+  mark_t  head;
+  mark_t  drain_base;
+
+  logic [SQ_DEPTH-1:0]       entry_valid;
+  logic [SQ_DEPTH-1:0]       entry_wrap;
+  logic [SQ_DEPTH-1:0][1:0]  entry_status;
+  logic [SQ_DEPTH-1:0]       entry_meta_wait;
+  logic [SQ_DEPTH-1:0]       entry_has_way;
+  logic [SQ_DEPTH-1:0][2:0]  entry_way;
+  logic [SQ_DEPTH-1:0]       entry_requested;
+  logic [SQ_DEPTH-1:0]       entry_refetch;
+  logic [SQ_DEPTH-1:0]       entry_same_prev;
+  logic [SQ_DEPTH-1:0]       entry_done;
+
+  // written only at allocation, through one clock gate an entry
+  logic [SQ_DEPTH-1:0]        entry_shadow;
+  logic [SQ_DEPTH-1:0][43:0]  entry_va;
+  logic [SQ_DEPTH-1:0][39:0]  entry_pa;
+  logic [SQ_DEPTH-1:0][39:6]  entry_sa_line;
+  logic [SQ_DEPTH-1:0][1:0]   entry_size;
+  logic [SQ_DEPTH-1:0][63:0]  entry_data;
+  logic [SQ_DEPTH-1:0][7:0]   entry_mask;
+
+  // word and line in the cache the entry writes
+  logic [SQ_DEPTH-1:0][36:0]  entry_word;
+  logic [SQ_DEPTH-1:0][33:0]  entry_meta_line;
+
+  always_comb begin
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      entry_word[i]      = entry_shadow[i] ? entry_va[i][43:7] : entry_pa[i][39:3];
+      entry_meta_line[i] = entry_va[i][43:10];
+    end
+  end
+
+  // ==========================================================================
+  // Allocation
+  // ==========================================================================
+  logic [36:0] alloc_word;
+  logic [2:0]  alloc_offset;
+  logic [7:0]  alloc_mask;
+  logic [63:0] alloc_lanes;
+  logic        last_shadow;
+  logic [36:0] last_word;
+  logic        alloc_same_prev;
+
+  assign alloc_word      = alloc_shadow ? alloc_va[43:7] : alloc_pa[39:3];
+  assign alloc_offset    = alloc_shadow ? alloc_va[6:4] : alloc_pa[2:0];
+  assign alloc_mask      = lane_mask(alloc_size, alloc_offset);
+  assign alloc_lanes     = alloc_data << {alloc_offset, 3'b000};
+  assign alloc_same_prev = (last_shadow == alloc_shadow) && (last_word == alloc_word);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_shadow <= 1'b0;
+      last_word   <= '0;
+    end else if (alloc_valid) begin
+      last_shadow <= alloc_shadow;
+      last_word   <= alloc_word;
+    end
+  end
+
+  for (genvar i = 0; i < SQ_DEPTH; i++) begin : g_entry_payload
+    logic write_enable;
+    logic gated_clk;
+
+    assign write_enable = alloc_valid && (tail[INDEX_BITS-1:0] == index_t'(i));
+
+    lsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic        shadow_q;
+    logic [43:0] va_q;
+    logic [39:0] pa_q;
+    logic [39:6] sa_line_q;
+    logic [1:0]  size_q;
+    logic [63:0] data_q;
+    logic [7:0]  mask_q;
+
+    always_ff @(posedge gated_clk) begin
+      shadow_q  <= alloc_shadow;
+      va_q      <= alloc_va;
+      pa_q      <= alloc_pa;
+      sa_line_q <= alloc_sa_line;
+      size_q    <= alloc_size;
+      data_q    <= alloc_lanes;
+      mask_q    <= alloc_mask;
+    end
+
+    assign entry_shadow[i]  = shadow_q;
+    assign entry_va[i]      = va_q;
+    assign entry_pa[i]      = pa_q;
+    assign entry_sa_line[i] = sa_line_q;
+    assign entry_size[i]    = size_q;
+    assign entry_data[i]    = data_q;
+    assign entry_mask[i]    = mask_q;
+  end
+
+  // ==========================================================================
+  // Line events seen by every entry
+  // ==========================================================================
+  logic [SQ_DEPTH-1:0] evict_hit;
+  logic [SQ_DEPTH-1:0] fill_hit;
+  logic [SQ_DEPTH-1:0] fill_meta_hit;
+
+  always_comb begin
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      evict_hit[i] = evict_valid && entry_valid[i] && entry_has_way[i]
+                  && (entry_shadow[i] == evict_meta)
+                  && (entry_word[i][8:3] == evict_set)
+                  && (entry_way[i] == evict_way);
+      fill_hit[i] = fill_done_valid && entry_valid[i]
+                 && (entry_shadow[i] == fill_done_meta)
+                 && (entry_word[i][36:3] == fill_done_line);
+      fill_meta_hit[i] = fill_done_valid && fill_done_meta && entry_valid[i]
+                      && (entry_meta_line[i] == fill_done_line);
+    end
+  end
+
+  // Fills of the last few cycles, for check results whose tag compare came
+  // before the fill. An evict of the same way forgets the record.
+  logic [HISTORY-1:0]       history_valid;
+  logic [HISTORY-1:0]       history_meta;
+  logic [HISTORY-1:0][33:0] history_line;
+  logic [HISTORY-1:0][2:0]  history_way;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      history_valid <= '0;
+      history_meta  <= '0;
+      history_line  <= '0;
+      history_way   <= '0;
+    end else begin
+      for (int h = HISTORY - 1; h > 0; h--) begin
+        history_valid[h] <= history_valid[h-1]
+                         && !(evict_valid && (history_meta[h-1] == evict_meta)
+                              && (history_line[h-1][5:0] == evict_set)
+                              && (history_way[h-1] == evict_way));
+        history_meta[h]  <= history_meta[h-1];
+        history_line[h]  <= history_line[h-1];
+        history_way[h]   <= history_way[h-1];
+      end
+      history_valid[0] <= fill_done_valid && !fill_done_error;
+      history_meta[0]  <= fill_done_meta;
+      history_line[0]  <= fill_done_line;
+      history_way[0]   <= fill_done_way;
+    end
+  end
+
+  // ==========================================================================
+  // Check results
+  // ==========================================================================
+  index_t      check_index;
+  logic        check_live;
+  logic        check_shadow;
+  logic [33:0] check_line;
+  logic [33:0] check_meta_line;
+  logic [5:0]  check_set;
+  logic        check_hit;
+  logic [2:0]  check_way;
+  logic        check_hit_now;
+  logic        history_hit;
+  logic [2:0]  history_hit_way;
+  logic        history_meta_hit;
+
+  assign check_index     = check_entry[INDEX_BITS-1:0];
+  assign check_live      = check_valid && entry_valid[check_index]
+                        && (entry_status[check_index] == STATUS_PENDING);
+  assign check_shadow    = entry_shadow[check_index];
+  assign check_line      = entry_word[check_index][36:3];
+  assign check_meta_line = entry_meta_line[check_index];
+  assign check_set       = check_line[5:0];
+  assign check_hit       = check_shadow ? check_meta_hit : check_data_hit;
+  assign check_way       = check_shadow ? {1'b0, check_meta_way} : check_data_way;
+
+  // an evict in the result's own cycle clears its hit
+  assign check_hit_now = check_hit
+                      && !(evict_valid && (evict_meta == check_shadow)
+                           && (evict_set == check_set) && (evict_way == check_way));
+
+  always_comb begin
+    history_hit      = 1'b0;
+    history_hit_way  = '0;
+    history_meta_hit = 1'b0;
+    for (int h = 0; h < HISTORY; h++) begin
+      if (history_valid[h] && (history_meta[h] == check_shadow)
+          && (history_line[h] == check_line)) begin
+        history_hit     = 1'b1;
+        history_hit_way = history_way[h];
+      end
+      if (history_valid[h] && history_meta[h] && (history_line[h] == check_meta_line)) begin
+        history_meta_hit = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Miss requests, oldest entry first
+  // ==========================================================================
+  // Lines that many entries need in one set would evict each other for ever.
+  // A metadata line for a check is therefore asked for only by the oldest
+  // unchecked entry, and a data line lost to an evict is asked for again
+  // only by the entry that drains next.
+  logic [SQ_DEPTH-1:0] unchecked;
+  logic [SQ_DEPTH-1:0] unchecked_low;
+  index_t              oldest_unchecked;
+
+  always_comb begin
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      unchecked[i]     = entry_valid[i]
+                      && ((entry_status[i] == STATUS_PENDING) || (entry_status[i] == STATUS_RECHECK));
+      unchecked_low[i] = unchecked[i] && (i >= head[INDEX_BITS-1:0]);
+    end
+    oldest_unchecked = '0;
+    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
+      if (unchecked[i]) begin
+        oldest_unchecked = index_t'(i);
+      end
+    end
+    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
+      if (unchecked_low[i]) begin
+        oldest_unchecked = index_t'(i);
+      end
+    end
+  end
+
+  logic [SQ_DEPTH-1:0] needs_line;
+  logic [SQ_DEPTH-1:0] needs_request;
+  logic [SQ_DEPTH-1:0] request_low;
+  index_t              request_pick;
+  logic                request_found;
+  index_t              request_index;
+
+  always_comb begin
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      needs_line[i]    = entry_valid[i] && (entry_status[i] == STATUS_PASSED) && !entry_has_way[i];
+      needs_request[i] = ((needs_line[i] && (!entry_refetch[i] || (drain_base[INDEX_BITS-1:0] == index_t'(i))))
+                          || (entry_valid[i] && entry_meta_wait[i] && (oldest_unchecked == index_t'(i))))
+                      && !entry_requested[i]
+                      && !(miss_valid && miss_accept && (request_index == index_t'(i)));
+      request_low[i]   = needs_request[i] && (i >= head[INDEX_BITS-1:0]);
+    end
+  end
+
+  // oldest: lowest index at or above the head, else lowest index
+  always_comb begin
+    request_found = |needs_request;
+    request_pick  = '0;
+    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
+      if (needs_request[i]) begin
+        request_pick = index_t'(i);
+      end
+    end
+    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
+      if (request_low[i]) begin
+        request_pick = index_t'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      miss_valid    <= 1'b0;
+      miss_meta     <= 1'b0;
+      miss_line     <= '0;
+      miss_sa_line  <= '0;
+      miss_head     <= 1'b0;
+      request_index <= '0;
+    end else begin
+      miss_valid    <= request_found;
+      miss_meta     <= entry_shadow[request_pick] || entry_meta_wait[request_pick];
+      miss_line     <= (entry_shadow[request_pick] || entry_meta_wait[request_pick])
+                       ? entry_meta_line[request_pick] : entry_pa[request_pick][39:6];
+      miss_sa_line  <= entry_sa_line[request_pick];
+      miss_head     <= (request_pick == head[INDEX_BITS-1:0]);
+      request_index <= request_pick;
+    end
+  end
+
+  // ==========================================================================
+  // Rechecks through the store pipe, oldest first
+  // ==========================================================================
+  logic [SQ_DEPTH-1:0] needs_recheck;
+  logic [SQ_DEPTH-1:0] recheck_low;
+  index_t              recheck_pick;
+  logic                recheck_found;
+
+  always_comb begin
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      needs_recheck[i] = entry_valid[i] && (entry_status[i] == STATUS_RECHECK) && !entry_meta_wait[i]
+                      && !(replay_valid && (replay_entry[INDEX_BITS-1:0] == index_t'(i)));
+      recheck_low[i]   = needs_recheck[i] && (i >= head[INDEX_BITS-1:0]);
+    end
+  end
+
+  always_comb begin
+    recheck_found = |needs_recheck;
+    recheck_pick  = '0;
+    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
+      if (needs_recheck[i]) begin
+        recheck_pick = index_t'(i);
+      end
+    end
+    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
+      if (recheck_low[i]) begin
+        recheck_pick = index_t'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_valid  <= 1'b0;
+      replay_entry  <= '0;
+      replay_shadow <= 1'b0;
+      replay_va     <= '0;
+      replay_pa     <= '0;
+      replay_size   <= '0;
+    end else if (!replay_valid || replay_accept) begin
+      replay_valid  <= recheck_found;
+      replay_entry  <= {entry_wrap[recheck_pick], recheck_pick};
+      replay_shadow <= entry_shadow[recheck_pick];
+      replay_va     <= entry_va[recheck_pick];
+      replay_pa     <= entry_pa[recheck_pick];
+      replay_size   <= entry_size[recheck_pick];
+    end
+  end
+
+  // ==========================================================================
+  // Drain selection
+  // ==========================================================================
+  // From drain_base, the next entries not yet sent to the banks: the head of
+  // the run must have passed and hold its way, and up to COMBINE-1 following
+  // entries to the same word join it. Dropped entries are skipped one a cycle.
+  mark_t       [COMBINE-1:0] run_mark;
+  index_t      [COMBINE-1:0] run_index;
+  logic        [COMBINE-1:0] run_exists;
+  logic        [COMBINE-1:0] run_ready;
+  logic        [COMBINE-1:0] run_blocked;
+  logic        [COMBINE-1:0][7:0] run_mask;
+  logic [COUNT_BITS-1:0]     undrained;
+  logic [36:0]               run_word;
+  logic                      run_shadow;
+  logic [WAIT_SLOTS-1:0]     slot_same_word;
+  logic [COMBINE-1:0]        run_take;
+  logic                      select_skip;
+  logic                      select_hold;
+  logic                      select_valid;
+  logic [RUN_BITS-1:0]                select_count;
+  logic [7:0][POS_BITS-1:0]  select_lane_position;
+  logic [7:0]                select_mask;
+
+  always_comb begin
+    undrained = COUNT_BITS'((tail[MARK_BITS-1] == drain_base[MARK_BITS-1])
+                            ? (tail[INDEX_BITS-1:0] - drain_base[INDEX_BITS-1:0])
+                            : (SQ_DEPTH + tail[INDEX_BITS-1:0] - drain_base[INDEX_BITS-1:0]));
+    for (int k = 0; k < COMBINE; k++) begin
+      run_mark[k]   = mark_add(drain_base, k);
+      run_index[k]  = run_mark[k][INDEX_BITS-1:0];
+      run_exists[k] = (undrained > COUNT_BITS'(k)) && entry_valid[run_index[k]];
+      run_ready[k]  = run_exists[k] && !entry_done[run_index[k]]
+                   && (entry_status[run_index[k]] == STATUS_PASSED)
+                   && entry_has_way[run_index[k]] && !evict_hit[run_index[k]];
+      run_mask[k]   = entry_mask[run_index[k]];
+    end
+    run_word   = entry_word[run_index[0]];
+    run_shadow = entry_shadow[run_index[0]];
+  end
+
+  // A younger entry that overlaps a waiting load stays until the load is
+  // done. Entries of one run share the head's word, so one compare a slot
+  // serves the whole run.
+  always_comb begin
+    for (int s = 0; s < WAIT_SLOTS; s++) begin
+      slot_same_word[s] = slot_valid[s]
+                       && (run_shadow ? (slot_granule[s][43:7] == run_word)
+                                      : (slot_word[s] == run_word));
+    end
+    for (int k = 0; k < COMBINE; k++) begin
+      run_blocked[k] = 1'b0;
+      for (int s = 0; s < WAIT_SLOTS; s++) begin
+        if (slot_same_word[s]
+            && !older_than(run_mark[k][MARK_BITS-1], run_index[k], slot_mark[s])
+            && (run_shadow ? run_mask[k][slot_granule[s][6:4]]
+                           : |(run_mask[k] & slot_mask[s]))) begin
+          run_blocked[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    // dropped entries, and done ones met again after a withdrawn request
+    select_skip  = run_exists[0]
+                && ((entry_status[run_index[0]] == STATUS_DROPPED) || entry_done[run_index[0]]);
+    run_take[0]  = run_ready[0] && !run_blocked[0];
+    for (int k = 1; k < COMBINE; k++) begin
+      run_take[k] = run_take[k-1] && run_ready[k] && !run_blocked[k] && entry_same_prev[run_index[k]];
+    end
+    // A following entry to the same word that is still being checked is
+    // worth the wait of a cycle or two: it joins the run instead of needing
+    // a read-modify-write of its own.
+    select_hold = 1'b0;
+    for (int k = 1; k < COMBINE; k++) begin
+      if (run_take[k-1] && !run_take[k] && run_exists[k] && !entry_done[run_index[k]]
+          && entry_same_prev[run_index[k]] && !run_blocked[k]
+          && ((entry_status[run_index[k]] == STATUS_PENDING)
+              || (entry_status[run_index[k]] == STATUS_RECHECK))) begin
+        select_hold = 1'b1;
+      end
+    end
+    select_valid = run_take[0] && !select_hold;
+    select_count = '0;
+    for (int k = 0; k < COMBINE; k++) begin
+      if (run_take[k]) begin
+        select_count = RUN_BITS'(k + 1);
+      end
+    end
+
+    // bytes in program order: the youngest taken entry writes each lane
+    select_mask = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      select_lane_position[lane] = '0;
+      for (int k = 0; k < COMBINE; k++) begin
+        if (run_take[k] && run_mask[k][lane]) begin
+          select_lane_position[lane] = POS_BITS'(k);
+          select_mask[lane]          = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Drain plan and drain request
+  // ==========================================================================
+  logic            plan_valid;
+  mark_t           plan_start;
+  logic [RUN_BITS-1:0]      plan_count;
+  logic            plan_shadow;
+  logic [36:0]     plan_word;
+  logic [2:0]      plan_way;
+  logic [7:0]      plan_mask;
+  logic [7:0][POS_BITS-1:0] plan_lane_position;
+  logic            plan_evicted;
+  logic            plan_move;
+  logic            plan_load;
+
+  mark_t           drain_start;
+  logic [RUN_BITS-1:0]      drain_count;
+  logic            drain_evicted;
+  logic            drain_withdraw;
+  logic            drain_free;
+
+  logic [63:0]     plan_data;
+
+  assign drain_evicted  = drain_valid && evict_valid && (evict_meta == drain_meta)
+                       && (evict_set == drain_row) && (evict_way == drain_way);
+  assign drain_withdraw = drain_evicted && !drain_grant;
+  assign drain_free     = !drain_valid || drain_grant;
+  assign plan_evicted   = plan_valid && evict_valid && (evict_meta == plan_shadow)
+                       && (evict_set == plan_word[8:3]) && (evict_way == plan_way);
+  assign plan_move      = plan_valid && !plan_evicted && drain_free && !drain_withdraw;
+  assign plan_load      = select_valid && (!plan_valid || plan_move) && !plan_evicted && !drain_withdraw;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      plan_data[lane*8 +: 8] = entry_data[index_of(mark_add(plan_start, plan_lane_position[lane]))][lane*8 +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      plan_valid         <= 1'b0;
+      plan_start         <= '0;
+      plan_count         <= '0;
+      plan_shadow        <= 1'b0;
+      plan_word          <= '0;
+      plan_way           <= '0;
+      plan_mask          <= '0;
+      plan_lane_position <= '0;
+    end else begin
+      if (plan_load) begin
+        plan_valid         <= 1'b1;
+        plan_start         <= drain_base;
+        plan_count         <= select_count;
+        plan_shadow        <= run_shadow;
+        plan_word          <= run_word;
+        plan_way           <= entry_way[run_index[0]];
+        plan_mask          <= select_mask;
+        plan_lane_position <= select_lane_position;
+      end else if (plan_move || plan_evicted || drain_withdraw) begin
+        plan_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_valid <= 1'b0;
+      drain_meta  <= 1'b0;
+      drain_bank  <= '0;
+      drain_row   <= '0;
+      drain_way   <= '0;
+      drain_word  <= '0;
+      drain_data  <= '0;
+      drain_mask  <= '0;
+      drain_start <= '0;
+      drain_count <= '0;
+    end else begin
+      if (plan_move) begin
+        drain_valid <= 1'b1;
+        drain_meta  <= plan_shadow;
+        drain_bank  <= plan_word[2:0];
+        drain_row   <= plan_word[8:3];
+        drain_way   <= plan_way;
+        drain_word  <= plan_word;
+        drain_data  <= plan_data;
+        drain_mask  <= plan_mask;
+        drain_start <= plan_start;
+        drain_count <= plan_count;
+      end else if (drain_free || drain_withdraw) begin
+        drain_valid <= 1'b0;
+      end
+    end
+  end
+
+  // An evict takes back the plan and any request not yet granted, and the
+  // selection starts again from the oldest entry that they held.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_base <= '0;
+    end else if (drain_withdraw) begin
+      drain_base <= drain_start;
+    end else if (plan_evicted) begin
+      drain_base <= plan_start;
+    end else if (plan_load) begin
+      drain_base <= mark_add(drain_base, select_count);
+    end else if (select_skip && !select_valid) begin
+      drain_base <= mark_add(drain_base, 1);
+    end
+  end
+
+  // ==========================================================================
+  // Retirement after the bank write
+  // ==========================================================================
+  // A request granted in cycle t writes its row at the end of t+2, so its
+  // entries are marked done then and leave from the head in order.
+  logic [1:0]       granted_valid;
+  mark_t      [1:0] granted_start;
+  logic [1:0][RUN_BITS-1:0] granted_count;
+  logic [SQ_DEPTH-1:0] done_set;
+  logic [COMBINE-1:0]  head_done;
+  logic [RUN_BITS-1:0]          retire_count;
+  mark_t               skip_mark;
+
+  assign skip_mark = drain_base;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_valid <= '0;
+      granted_start <= '0;
+      granted_count <= '0;
+    end else begin
+      granted_valid[0] <= drain_valid && drain_grant;
+      granted_start[0] <= drain_start;
+      granted_count[0] <= drain_count;
+      granted_valid[1] <= granted_valid[0];
+      granted_start[1] <= granted_start[0];
+      granted_count[1] <= granted_count[0];
+    end
+  end
+
+  always_comb begin
+    done_set = '0;
+    if (granted_valid[1]) begin
+      for (int k = 0; k < COMBINE; k++) begin
+        if (k < granted_count[1]) begin
+          done_set[index_of(mark_add(granted_start[1], k))] = 1'b1;
+        end
+      end
+    end
+    if (select_skip && !select_valid && !plan_evicted && !drain_withdraw) begin
+      done_set[skip_mark[INDEX_BITS-1:0]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < COMBINE; k++) begin
+      head_done[k] = entry_valid[index_of(mark_add(head, k))]
+                  && entry_done[index_of(mark_add(head, k))];
+    end
+    retire_count = '0;
+    for (int k = COMBINE - 1; k >= 0; k--) begin
+      if (head_done[k]) begin
+        retire_count = retire_count + 1'b1;
+      end else begin
+        retire_count = '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry control
+  // ==========================================================================
+  logic [SQ_DEPTH-1:0] retire_now;
+  logic [SQ_DEPTH-1:0] bus_drop;
+  logic [SQ_DEPTH-1:0] fill_take;
+
+  always_comb begin
+    retire_now = '0;
+    for (int k = 0; k < COMBINE; k++) begin
+      if (k < retire_count) begin
+        retire_now[index_of(mark_add(head, k))] = 1'b1;
+      end
+    end
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      fill_take[i] = fill_hit[i] && !fill_done_error && !entry_has_way[i] && !entry_done[i];
+      bus_drop[i]  = fill_done_error
+                  && ((fill_hit[i] && needs_line[i]) || (fill_meta_hit[i] && entry_meta_wait[i]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid     <= '0;
+      entry_wrap      <= '0;
+      entry_status    <= '0;
+      entry_meta_wait <= '0;
+      entry_has_way   <= '0;
+      entry_way       <= '0;
+      entry_requested <= '0;
+      entry_refetch   <= '0;
+      entry_same_prev <= '0;
+      entry_done      <= '0;
+    end else begin
+      for (int i = 0; i < SQ_DEPTH; i++) begin
+
+        // line events
+        if (evict_hit[i]) begin
+          entry_has_way[i]   <= 1'b0;
+          entry_requested[i] <= 1'b0;
+          entry_refetch[i]   <= 1'b1;
+        end else if (fill_take[i]) begin
+          entry_has_way[i]   <= 1'b1;
+          entry_way[i]       <= fill_done_way;
+          entry_requested[i] <= 1'b0;
+        end
+        if (fill_meta_hit[i] && entry_meta_wait[i]) begin
+          entry_meta_wait[i] <= 1'b0;
+          entry_requested[i] <= 1'b0;
+        end
+        if (bus_drop[i]) begin
+          entry_status[i]    <= STATUS_DROPPED;
+          entry_meta_wait[i] <= 1'b0;
+        end
+
+        // miss request taken
+        if (miss_valid && miss_accept && (request_index == index_t'(i))) begin
+          entry_requested[i] <= 1'b1;
+        end
+
+        // recheck taken by the store pipe
+        if (replay_valid && replay_accept && (replay_entry[INDEX_BITS-1:0] == index_t'(i))) begin
+          entry_status[i] <= STATUS_PENDING;
+        end
+
+        // check result
+        if (check_live && (check_index == index_t'(i))) begin
+          if (check_pass) begin
+            entry_status[i]    <= STATUS_PASSED;
+            entry_has_way[i]   <= check_hit_now || history_hit;
+            entry_way[i]       <= check_hit_now ? check_way : history_hit_way;
+            entry_requested[i] <= 1'b0;
+          end else if (check_drop) begin
+            entry_status[i] <= STATUS_DROPPED;
+          end else begin
+            entry_status[i]    <= STATUS_RECHECK;
+            entry_meta_wait[i] <= check_meta_missing && !history_meta_hit;
+            entry_requested[i] <= 1'b0;
+          end
+        end
+
+        if (done_set[i]) begin
+          entry_done[i] <= 1'b1;
+        end
+
+        // retire, then allocate (a retiring index is never the tail)
+        if (retire_now[i]) begin
+          entry_valid[i] <= 1'b0;
+          entry_done[i]  <= 1'b0;
+        end
+        if (alloc_valid && (tail[INDEX_BITS-1:0] == index_t'(i))) begin
+          entry_valid[i]     <= 1'b1;
+          entry_wrap[i]      <= tail[MARK_BITS-1];
+          entry_status[i]    <= STATUS_PENDING;
+          entry_meta_wait[i] <= 1'b0;
+          entry_has_way[i]   <= 1'b0;
+          entry_way[i]       <= '0;
+          entry_requested[i] <= 1'b0;
+          entry_refetch[i]   <= 1'b0;
+          entry_same_prev[i] <= alloc_same_prev;
+          entry_done[i]      <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pointers and occupancy
+  // ==========================================================================
+  logic [COUNT_BITS-1:0] live_count;
+  logic [COUNT_BITS-1:0] live_next;
+
+  always_comb begin
+    live_next = live_count + COUNT_BITS'(alloc_valid) - COUNT_BITS'(retire_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head        <= '0;
+      tail        <= '0;
+      live_count  <= '0;
+      alloc_ready <= 1'b0;
+      empty       <= 1'b1;
+    end else begin
+      head        <= mark_add(head, retire_count);
+      if (alloc_valid) begin
+        tail <= mark_add(tail, 1);
+      end
+      live_count  <= live_next;
+      alloc_ready <= (SQ_DEPTH - live_next) >= ALLOC_MARGIN;
+      empty       <= (live_next == '0);
+    end
+  end
+
+  // ==========================================================================
+  // Bus-error drops
+  // ==========================================================================
+  logic [COUNT_BITS-1:0] bus_pending;
+  logic [COUNT_BITS-1:0] bus_new;
+
+  always_comb begin
+    bus_new = '0;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      bus_new = bus_new + COUNT_BITS'(bus_drop[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bus_pending <= '0;
+      fault_bus   <= 1'b0;
+    end else begin
+      fault_bus   <= (bus_pending != '0) || (bus_new != '0);
+      bus_pending <= bus_pending + bus_new - COUNT_BITS'((bus_pending != '0) || (bus_new != '0));
+    end
+  end
+
+  // ==========================================================================
+  // Forwarding to the load pipes and the store pipe
+  // ==========================================================================
+  // Query 0 and 1 are the load pipes, query 2 is the store pipe, for which
+  // only shadow writes matter. Each query is compared in its cycle 1 and
+  // answered, registered, in its cycle 5.
+  logic [SQ_DEPTH-1:0] entry_passed;
+  logic [SQ_DEPTH-1:0] entry_pending;
+
+  always_comb begin
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      entry_passed[i]  = entry_status[i] == STATUS_PASSED;
+      entry_pending[i] = (entry_status[i] == STATUS_PENDING) || (entry_status[i] == STATUS_RECHECK);
+    end
+  end
+
+  // Every candidate is older than the mark, so the youngest is the highest
+  // index below the mark's, else the highest index of all.
+  function automatic logic [INDEX_BITS:0] youngest(logic [SQ_DEPTH-1:0] candidates, index_t mark);
+    logic [INDEX_BITS:0] low_pick;
+    logic [INDEX_BITS:0] any_pick;
+    low_pick = '0;
+    any_pick = '0;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      if (candidates[i]) begin
+        any_pick = {1'b1, index_t'(i)};
+        if (i < mark) begin
+          low_pick = {1'b1, index_t'(i)};
+        end
+      end
+    end
+    return low_pick[INDEX_BITS] ? low_pick : any_pick;
+  endfunction
+
+  logic [2:0]                  all_query_valid;
+  logic [2:0]                  all_query_data_enable;
+  logic [2:0][39:0]            all_query_pa;
+  logic [2:0][43:4]            all_query_granule;
+  logic [2:0][1:0]             all_query_size;
+  logic [2:0][MARK_BITS-1:0]   all_query_mark;
+  logic [2:0][63:0]            all_forward_data;
+  logic [2:0][7:0]             all_forward_mask;
+  logic [2:0]                  all_forward_meta_valid;
+  logic [2:0][7:0]             all_forward_meta;
+  logic [2:0]                  all_forward_wait;
+
+  assign all_query_valid       = {store_query_valid, load_query_valid};
+  assign all_query_data_enable = 3'b011;
+  assign all_query_pa          = {40'd0, load_query_pa};
+  assign all_query_granule     = {store_query_granule, load_query_granule};
+  assign all_query_size        = {2'd0, load_query_size};
+  assign all_query_mark        = {store_query_mark, load_query_mark};
+
+  assign load_forward_data        = all_forward_data[1:0];
+  assign load_forward_mask        = all_forward_mask[1:0];
+  assign load_forward_meta_valid  = all_forward_meta_valid[1:0];
+  assign load_forward_meta        = all_forward_meta[1:0];
+  assign load_forward_wait        = all_forward_wait[1:0];
+  assign store_forward_meta_valid = all_forward_meta_valid[2];
+  assign store_forward_meta       = all_forward_meta[2];
+  assign store_forward_wait       = all_forward_wait[2];
+
+  for (genvar q = 0; q < 3; q++) begin : g_forward
+    logic                 query_valid;
+    logic                 query_data_enable;
+    logic [39:0]          query_pa;
+    logic [43:4]          query_granule;
+    logic [1:0]           query_size;
+    logic [MARK_BITS-1:0] query_mark;
+    logic [63:0]          forward_data;
+    logic [7:0]           forward_mask;
+    logic                 forward_meta_valid;
+    logic [7:0]           forward_meta;
+    logic                 forward_wait;
+
+    assign query_valid       = all_query_valid[q];
+    assign query_data_enable = all_query_data_enable[q];
+    assign query_pa          = all_query_pa[q];
+    assign query_granule     = all_query_granule[q];
+    assign query_size        = all_query_size[q];
+    assign query_mark        = all_query_mark[q];
+
+    assign all_forward_data[q]       = forward_data;
+    assign all_forward_mask[q]       = forward_mask;
+    assign all_forward_meta_valid[q] = forward_meta_valid;
+    assign all_forward_meta[q]       = forward_meta;
+    assign all_forward_wait[q]       = forward_wait;
+
+    // ==========================================================================
+    // Cycle 1: address compare against every entry older than the mark
+    // ==========================================================================
+    logic [7:0]                query_lanes;
+    logic [SQ_DEPTH-1:0]       older;
+    logic [SQ_DEPTH-1:0]       same_word;
+    logic [SQ_DEPTH-1:0][7:0]  data_hit;
+    logic [SQ_DEPTH-1:0]       meta_hit;
+
+    assign query_lanes = 8'((16'd1 << (4'd1 << query_size)) - 16'd1) << query_pa[2:0];
+
+    always_comb begin
+      for (int i = 0; i < SQ_DEPTH; i++) begin
+        if (entry_wrap[i] == query_mark[MARK_BITS-1]) begin
+          older[i] = i < query_mark[INDEX_BITS-1:0];
+        end else begin
+          older[i] = i >= query_mark[INDEX_BITS-1:0];
+        end
+        same_word[i] = entry_word[i] == (entry_shadow[i] ? query_granule[43:7] : query_pa[39:3]);
+        data_hit[i]  = {8{query_valid && query_data_enable && entry_valid[i] && older[i]
+                          && !entry_shadow[i] && same_word[i]}}
+                     & entry_mask[i] & query_lanes;
+        meta_hit[i]  = query_valid && entry_valid[i] && older[i] && entry_shadow[i] && same_word[i]
+                    && entry_mask[i][query_granule[6:4]];
+      end
+    end
+
+    logic [SQ_DEPTH-1:0][7:0] hit_data_1;
+    logic [SQ_DEPTH-1:0]      hit_meta_1;
+    index_t                   mark_1;
+    logic [2:0]               meta_lane_1;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        hit_data_1  <= '0;
+        hit_meta_1  <= '0;
+        mark_1      <= '0;
+        meta_lane_1 <= '0;
+      end else begin
+        hit_data_1  <= data_hit;
+        hit_meta_1  <= meta_hit;
+        mark_1      <= query_mark[INDEX_BITS-1:0];
+        meta_lane_1 <= query_granule[6:4];
+      end
+    end
+
+    // ==========================================================================
+    // Cycle 2: youngest older passed entry a lane, unchecked ones make it wait
+    // ==========================================================================
+
+    logic [7:0][SQ_DEPTH-1:0]   lane_candidates;
+    logic [SQ_DEPTH-1:0]        meta_candidates;
+    logic [7:0][INDEX_BITS:0]   lane_pick;
+    logic [INDEX_BITS:0]        meta_pick;
+    logic                       pending_hit;
+
+    always_comb begin
+      pending_hit = 1'b0;
+      for (int i = 0; i < SQ_DEPTH; i++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_candidates[lane][i] = hit_data_1[i][lane] && entry_valid[i] && entry_passed[i];
+        end
+        meta_candidates[i] = hit_meta_1[i] && entry_valid[i] && entry_passed[i];
+        if (((|hit_data_1[i]) || hit_meta_1[i]) && entry_valid[i] && entry_pending[i]) begin
+          pending_hit = 1'b1;
+        end
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_pick[lane] = youngest(lane_candidates[lane], mark_1);
+      end
+      meta_pick = youngest(meta_candidates, mark_1);
+    end
+
+    logic [7:0][INDEX_BITS:0] lane_pick_2;
+    logic [INDEX_BITS:0]      meta_pick_2;
+    logic                     wait_2;
+    logic [2:0]               meta_lane_2;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_pick_2 <= '0;
+        meta_pick_2 <= '0;
+        wait_2      <= 1'b0;
+        meta_lane_2 <= '0;
+      end else begin
+        lane_pick_2 <= lane_pick;
+        meta_pick_2 <= meta_pick;
+        wait_2      <= pending_hit;
+        meta_lane_2 <= meta_lane_1;
+      end
+    end
+
+    // ==========================================================================
+    // Cycle 3: data of the chosen entries
+    // ==========================================================================
+    // An entry chosen in cycle 2 cannot be written again before the end of
+    // cycle 3, since a freed index is allocated one cycle later at the soonest.
+    logic [63:0] lane_data;
+    logic [7:0]  lane_valid;
+    logic [63:0] meta_word;
+
+    always_comb begin
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_valid[lane]       = lane_pick_2[lane][INDEX_BITS];
+        lane_data[lane*8 +: 8] = lane_valid[lane]
+                               ? entry_data[lane_pick_2[lane][INDEX_BITS-1:0]][lane*8 +: 8] : 8'd0;
+      end
+      meta_word = entry_data[meta_pick_2[INDEX_BITS-1:0]];
+    end
+
+    logic [63:0] data_3;
+    logic [7:0]  mask_3;
+    logic [7:0]  meta_3;
+    logic        meta_valid_3;
+    logic        wait_3;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        data_3       <= '0;
+        mask_3       <= '0;
+        meta_3       <= '0;
+        meta_valid_3 <= 1'b0;
+        wait_3       <= 1'b0;
+      end else begin
+        data_3       <= lane_data;
+        mask_3       <= lane_valid;
+        meta_3       <= meta_word[meta_lane_2*8 +: 8];
+        meta_valid_3 <= meta_pick_2[INDEX_BITS];
+        wait_3       <= wait_2;
+      end
+    end
+
+    // ==========================================================================
+    // Cycle 4: answer register
+    // ==========================================================================
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        forward_data       <= '0;
+        forward_mask       <= '0;
+        forward_meta       <= '0;
+        forward_meta_valid <= 1'b0;
+        forward_wait       <= 1'b0;
+      end else begin
+        forward_data       <= data_3;
+        forward_mask       <= mask_3;
+        forward_meta       <= meta_valid_3 ? meta_3 : 8'd0;
+        forward_meta_valid <= meta_valid_3;
+        forward_wait       <= wait_3;
+      end
+    end
+  end
 
 endmodule

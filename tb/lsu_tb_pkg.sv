@@ -321,8 +321,11 @@ package lsu_tb_pkg;
       if (fill_credits == 0 || !rng.chance(fill_send_percent)) begin
         return;
       end
+      // A line with a back-invalidate presented or unanswered gets no beat,
+      // whichever of the probe and the request came first.
       foreach (requests[i]) begin
-        if (!requests[i].held && requests[i].eligible <= now) begin
+        if (!requests[i].held && requests[i].eligible <= now && !binv_owed.exists(requests[i].line)
+            && !(binv_presenting && binv_line == requests[i].line)) begin
           candidates.push_back(i);
         end
       end
