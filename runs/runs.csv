@@ -11,3 +11,4 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 04,units without store queue and miss buffers (33284 cells),detailed route,-70.9,-2492.9,-7.1,,186,6947.2,51163,64.1,11.2,04_partial_route.rst
 04a,same,detailed route,-20.9,-114.5,2.1,,0,6818.3,49396,63.9,8.3,04_partial_route.rst
 04b,same,finished (extracted),2.1,0.0,4.0,,0,6818.3,49396,63.8,8.3,04_partial_route.rst
+06,working copy of the RTL with store queue and miss buffers (151399 cells at SQ_DEPTH 10),placement,-372.4,-775323.8,-31.4,0.0994,,25326.0,189089,66.4,12.5,06_working_rtl_placement.rst
