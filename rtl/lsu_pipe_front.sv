@@ -131,12 +131,13 @@ module lsu_pipe_front
   // ==========================================================================
   // Acceptance
   // ==========================================================================
-  // A waiting replay lowers ready for the next cycle, so it is taken within
-  // two cycles unless a tag maintenance window holds the pipe.
+  // A waiting replay lowers ready for the next cycle and is taken in a
+  // cycle with ready low, so that taking it depends on no input pin. It
+  // waits at most one cycle unless a tag maintenance window holds the pipe.
   logic pin_accept;
 
   assign pin_accept    = pin_valid & pin_ready;
-  assign replay_accept = replay_valid & ~pin_accept & ~tag_hold;
+  assign replay_accept = replay_valid & ~pin_ready & ~tag_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -402,13 +402,15 @@ module lsu_pipe_front_tb;
     check("load keeps its hit", load_c5_data_hit);
     check("store entry is the tail", store_c5_index == 6'd5);
 
-    // A replay lowers ready and is taken while the pins are idle
+    // A replay lowers ready and is taken in the cycle with ready low, never
+    // while ready is high, whether or not a request is presented
     @(negedge clk);
     replay_valid = 1'b1;
-    pin_valid    = 1'b1;
+    pin_valid    = 1'b0;
     #1;
-    check("pin wins over replay", !load_replay_accept);
+    check("no replay while ready is high", !load_replay_accept);
     @(negedge clk);
+    pin_valid = 1'b1;
     check("ready lowered for replay", !load_ready);
     #1;
     check("replay taken", load_replay_accept);
@@ -423,6 +425,7 @@ module lsu_pipe_front_tb;
     replay_data_valid = 1'b1;
     replay_meta_valid = 1'b1;
     @(negedge clk);
+    @(negedge clk);
     quiet();
     replay_data_valid = 1'b0;
     replay_meta_valid = 1'b0;
@@ -432,6 +435,7 @@ module lsu_pipe_front_tb;
     @(negedge clk);
     quiet();
     store_replay_valid = 1'b1;
+    @(negedge clk);
     #1;
     check("store recheck taken", store_replay_accept);
     @(negedge clk);
