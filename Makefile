@@ -141,3 +141,5 @@ clean:
 # ----------------------------------------------------------------------------
 include ci.mk
 include protocol/model.mk
+
+include tools/bench.mk

@@ -68,7 +68,7 @@ The serious findings of the first round are listed below.
      - serious
      - The drain merges the head with following checked entries to one row,
        and the two macros of a data bank are granted separately.
-     - ``+test=full_queues``
+     - ``+test=conflicts`` (byte-store drain rate)
    * - R5
      - A store follows a shadow write to its granule by one cycle. Its check
        reads the bank before the shadow write has drained, and the store is
@@ -165,7 +165,7 @@ The minor findings of the first round are listed below.
      - minor
      - The metadata tag is ``asid`` with ``va[43:16]``, and the shadow map
        covers ``va[43:0]``.
-     - no test yet (``+test=random`` should vary ``va[47:44]``)
+     - ``+test=random`` (varies ``va[47:44]``)
    * - M3
      - A store whose line fill returns an error had no defined outcome, and
        the queue head would refetch for ever.
@@ -254,7 +254,7 @@ Vallenar-LSU Specification, section 8.
      - A miss first probes the other cache for the same physical line,
        writes back or drops that copy and waits for its credit. Misses from
        both caches to one line are serialized.
-     - message model; no test yet
+     - message model; ``+test=miss_order`` (ordinary stores to a line cached as metadata)
    * - S5
      - Two cores read the same object. Their misses take its data and
        metadata lines from each other in turn, and a replayed load, which kept
