@@ -142,6 +142,15 @@ module lsu_store_queue
     return result;
   endfunction
 
+  function automatic logic [63:0] merge_lanes(logic [63:0] old_word, logic [63:0] new_word,
+                                              logic [7:0] lanes);
+    logic [63:0] result;
+    for (int lane = 0; lane < 8; lane++) begin
+      result[lane*8 +: 8] = lanes[lane] ? new_word[lane*8 +: 8] : old_word[lane*8 +: 8];
+    end
+    return result;
+  endfunction
+
   function automatic index_t index_of(mark_t mark);
     return mark[INDEX_BITS-1:0];
   endfunction
@@ -513,7 +522,6 @@ module lsu_store_queue
   logic [WAIT_SLOTS-1:0]     slot_same_word;
   logic [COMBINE-1:0]        run_take;
   logic                      select_skip;
-  logic                      select_hold;
   logic                      select_valid;
   logic [RUN_BITS-1:0]                select_count;
   logic [7:0][POS_BITS-1:0]  select_lane_position;
@@ -566,19 +574,7 @@ module lsu_store_queue
     for (int k = 1; k < COMBINE; k++) begin
       run_take[k] = run_take[k-1] && run_ready[k] && !run_blocked[k] && entry_same_prev[run_index[k]];
     end
-    // A following entry to the same word that is still being checked is
-    // worth the wait of a cycle or two: it joins the run instead of needing
-    // a read-modify-write of its own.
-    select_hold = 1'b0;
-    for (int k = 1; k < COMBINE; k++) begin
-      if (run_take[k-1] && !run_take[k] && run_exists[k] && !entry_done[run_index[k]]
-          && entry_same_prev[run_index[k]] && !run_blocked[k]
-          && ((entry_status[run_index[k]] == STATUS_PENDING)
-              || (entry_status[run_index[k]] == STATUS_RECHECK))) begin
-        select_hold = 1'b1;
-      end
-    end
-    select_valid = run_take[0] && !select_hold;
+    select_valid = run_take[0];
     select_count = '0;
     for (int k = 0; k < COMBINE; k++) begin
       if (run_take[k]) begin
@@ -612,6 +608,7 @@ module lsu_store_queue
   logic [7:0][POS_BITS-1:0] plan_lane_position;
   logic            plan_evicted;
   logic            plan_move;
+  logic            plan_merge;
   logic            plan_load;
 
   mark_t           drain_start;
@@ -628,7 +625,14 @@ module lsu_store_queue
   assign drain_free     = !drain_valid || drain_grant;
   assign plan_evicted   = plan_valid && evict_valid && (evict_meta == plan_shadow)
                        && (evict_set == plan_word[8:3]) && (evict_way == plan_way);
-  assign plan_move      = plan_valid && !plan_evicted && drain_free && !drain_withdraw;
+  // A plan that continues a request still waiting for its grant joins it,
+  // bytes in program order, so a starved drain takes more entries at once.
+  // Only data, mask and count change; bank, row, way and word stay.
+  assign plan_merge     = plan_valid && !plan_evicted && drain_valid && !drain_grant && !drain_withdraw
+                       && (plan_shadow == drain_meta) && (plan_word == drain_word) && (plan_way == drain_way)
+                       && (plan_start == mark_add(drain_start, drain_count))
+                       && ((drain_count + plan_count) <= COMBINE);
+  assign plan_move      = plan_valid && !plan_evicted && !drain_withdraw && (drain_free || plan_merge);
   assign plan_load      = select_valid && (!plan_valid || plan_move) && !plan_evicted && !drain_withdraw;
 
   always_comb begin
@@ -676,7 +680,11 @@ module lsu_store_queue
       drain_start <= '0;
       drain_count <= '0;
     end else begin
-      if (plan_move) begin
+      if (plan_merge) begin
+        drain_data  <= merge_lanes(drain_data, plan_data, plan_mask);
+        drain_mask  <= drain_mask | plan_mask;
+        drain_count <= drain_count + plan_count;
+      end else if (plan_move) begin
         drain_valid <= 1'b1;
         drain_meta  <= plan_shadow;
         drain_bank  <= plan_word[2:0];
