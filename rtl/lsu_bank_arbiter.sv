@@ -92,20 +92,25 @@ module lsu_bank_arbiter
   // same row still read it. Their words are older than the write, and the
   // store queue keeps forwarding the drained bytes until the write is done.
   // Drains and the miss buffers never share a write cycle.
-  logic [DATA_MACROS-1:0] data_busy;
-  logic [BANKS-1:0]       meta_busy;
-  logic [2:0]             data_busy_lo_row;
-  logic [2:0]             data_busy_hi_row;
-  logic [2:0]             meta_busy_row;
+  // Each macro compares every pipe's row with its own, rather than each
+  // pipe selecting the row of its bank first, which would follow the bank
+  // decode.
+  logic [DATA_MACROS-1:0]      data_busy;
+  logic [BANKS-1:0]            meta_busy;
+  logic [DATA_MACROS-1:0][2:0] data_busy_row;
+  logic [BANKS-1:0][2:0]       meta_busy_row;
 
   assign data_busy = issued_data_enable & issued_data_write;
   assign meta_busy = issued_meta_enable & issued_meta_write;
 
   always_comb begin
     for (int pipe = 0; pipe < 3; pipe++) begin
-      data_busy_lo_row[pipe] = pipe_data_row[pipe] == issued_data_row[2 * pipe_data_bank[pipe]];
-      data_busy_hi_row[pipe] = pipe_data_row[pipe] == issued_data_row[2 * pipe_data_bank[pipe] + 1];
-      meta_busy_row[pipe]    = pipe_meta_row[pipe] == issued_meta_row[pipe_meta_bank[pipe]];
+      for (int macro = 0; macro < DATA_MACROS; macro++) begin
+        data_busy_row[macro][pipe] = pipe_data_row[pipe] == issued_data_row[macro];
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        meta_busy_row[bank][pipe] = pipe_meta_row[pipe] == issued_meta_row[bank];
+      end
     end
   end
 
@@ -113,7 +118,9 @@ module lsu_bank_arbiter
   // Miss buffer port
   // ==========================================================================
   // The miss buffers take all of their macros or none, ahead of pipes and
-  // drain, and wait only for a macro that is writing.
+  // drain, and wait only for a macro that is writing. Their macros are kept
+  // from the others even in a cycle when that wait holds them back, so that
+  // the pipes' grants do not follow the miss buffers' own grant.
   logic [DATA_MACROS-1:0] mb_data_wants;
   logic [BANKS-1:0]       mb_meta_wants;
 
@@ -173,7 +180,7 @@ module lsu_bank_arbiter
         data_pipe_wants[macro][pipe] = pipe_data_request[pipe] & (pipe_data_bank[pipe] == 3'(macro / 2));
       end
       data_drain_wants[macro] = drain_valid & ~drain_meta & (drain_bank == 3'(macro / 2)) & (drain_high == 1'(macro % 2));
-      data_blocked[macro]     = data_busy[macro] | (mb_grant & mb_data_wants[macro]);
+      data_blocked[macro]     = data_busy[macro] | mb_data_wants[macro];
       data_urgent[macro]      = drain_urgent & data_drain_wants[macro];
     end
   end
@@ -183,8 +190,7 @@ module lsu_bank_arbiter
   always_comb begin
     for (int macro = 0; macro < DATA_MACROS; macro++) begin
       for (int pipe = 0; pipe < 3; pipe++) begin
-        data_pipe_shares[macro][pipe] = data_pipe_wants[macro][pipe] & data_busy[macro]
-                                      & ((macro % 2 == 1) ? data_busy_hi_row[pipe] : data_busy_lo_row[pipe]);
+        data_pipe_shares[macro][pipe] = data_pipe_wants[macro][pipe] & data_busy[macro] & data_busy_row[macro][pipe];
       end
     end
   end
@@ -210,16 +216,18 @@ module lsu_bank_arbiter
     end
   end
 
+  // The write payload follows the miss buffers whenever they want the
+  // macro; it is used only if they are granted.
   always_comb begin
     for (int macro = 0; macro < DATA_MACROS; macro++) begin
-      data_from_mb[macro] = mb_grant & mb_data_wants[macro] & ~data_busy[macro];
-      data_enable[macro]  = data_from_mb[macro] | |data_pipe_shares[macro]
+      data_from_mb[macro] = mb_data_wants[macro];
+      data_enable[macro]  = (mb_grant & mb_data_wants[macro]) | |data_pipe_shares[macro]
                           | (~data_blocked[macro] & (|data_pipe_wants[macro] | data_drain_wants[macro]));
-      data_write[macro]   = data_from_mb[macro] ? mb_write : data_drain_won[macro];
-      if (data_from_mb[macro]) begin
-        data_row[macro] = mb_row;
-      end else if (data_busy[macro]) begin
+      data_write[macro]   = mb_data_wants[macro] ? (mb_grant & mb_write) : data_drain_won[macro];
+      if (data_busy[macro]) begin
         data_row[macro] = issued_data_row[macro];
+      end else if (mb_data_wants[macro]) begin
+        data_row[macro] = mb_row;
       end else if (data_urgent[macro]) begin
         data_row[macro] = drain_row;
       end else if (data_pipe_wants[macro][0]) begin
@@ -250,7 +258,7 @@ module lsu_bank_arbiter
         meta_pipe_wants[bank][pipe] = pipe_meta_request[pipe] & (pipe_meta_bank[pipe] == 3'(bank));
       end
       meta_drain_wants[bank] = drain_valid & drain_meta & (drain_bank == 3'(bank));
-      meta_blocked[bank]     = meta_busy[bank] | (mb_grant & mb_meta_wants[bank]);
+      meta_blocked[bank]     = meta_busy[bank] | mb_meta_wants[bank];
       meta_urgent[bank]      = drain_urgent & meta_drain_wants[bank];
     end
   end
@@ -260,7 +268,7 @@ module lsu_bank_arbiter
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int pipe = 0; pipe < 3; pipe++) begin
-        meta_pipe_shares[bank][pipe] = meta_pipe_wants[bank][pipe] & meta_busy[bank] & meta_busy_row[pipe];
+        meta_pipe_shares[bank][pipe] = meta_pipe_wants[bank][pipe] & meta_busy[bank] & meta_busy_row[bank][pipe];
       end
     end
   end
@@ -288,14 +296,14 @@ module lsu_bank_arbiter
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      meta_from_mb[bank] = mb_grant & mb_meta_wants[bank] & ~meta_busy[bank];
-      meta_enable[bank]  = meta_from_mb[bank] | |meta_pipe_shares[bank]
+      meta_from_mb[bank] = mb_meta_wants[bank];
+      meta_enable[bank]  = (mb_grant & mb_meta_wants[bank]) | |meta_pipe_shares[bank]
                          | (~meta_blocked[bank] & (|meta_pipe_wants[bank] | meta_drain_wants[bank]));
-      meta_write[bank]   = meta_from_mb[bank] ? mb_write : meta_drain_won[bank];
-      if (meta_from_mb[bank]) begin
-        meta_row[bank] = mb_row;
-      end else if (meta_busy[bank]) begin
+      meta_write[bank]   = mb_meta_wants[bank] ? (mb_grant & mb_write) : meta_drain_won[bank];
+      if (meta_busy[bank]) begin
         meta_row[bank] = issued_meta_row[bank];
+      end else if (mb_meta_wants[bank]) begin
+        meta_row[bank] = mb_row;
       end else if (meta_urgent[bank]) begin
         meta_row[bank] = drain_row;
       end else if (meta_pipe_wants[bank][0]) begin
@@ -316,35 +324,29 @@ module lsu_bank_arbiter
   logic [2:0] data_granted;
   logic [2:0] meta_granted;
 
+  // A pipe asks for both macros of one data bank and one metadata bank.
   always_comb begin
     for (int pipe = 0; pipe < 3; pipe++) begin
-      data_granted[pipe] = 1'b1;
-      meta_granted[pipe] = 1'b1;
-      for (int macro = 0; macro < DATA_MACROS; macro++) begin
-        if (data_pipe_wants[macro][pipe] && !data_pipe_won[macro][pipe]) begin
-          data_granted[pipe] = 1'b0;
-        end
-      end
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (meta_pipe_wants[bank][pipe] && !meta_pipe_won[bank][pipe]) begin
-          meta_granted[pipe] = 1'b0;
-        end
-      end
+      data_granted[pipe] = ~pipe_data_request[pipe]
+                         | (data_pipe_won[2 * pipe_data_bank[pipe]][pipe] & data_pipe_won[2 * pipe_data_bank[pipe] + 1][pipe]);
+      meta_granted[pipe] = ~pipe_meta_request[pipe] | meta_pipe_won[pipe_meta_bank[pipe]][pipe];
     end
   end
 
   assign pipe_granted = data_granted & meta_granted;
   assign drain_grant  = |data_drain_won | |meta_drain_won;
 
-  // Word selects are registered only for requesters that got every macro.
+  // A bank registers a pipe's word when the pipe won that bank's macros,
+  // whether or not it won its other bank, which keeps the select off the
+  // pipe's whole grant.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      data_read_lp0[bank] = pipe_granted[0] & data_pipe_wants[2 * bank][0];
-      data_read_lp1[bank] = pipe_granted[1] & data_pipe_wants[2 * bank][1];
+      data_read_lp0[bank] = data_pipe_won[2 * bank][0] & data_pipe_won[2 * bank + 1][0];
+      data_read_lp1[bank] = data_pipe_won[2 * bank][1] & data_pipe_won[2 * bank + 1][1];
       data_read_mb[bank]  = mb_grant & ~mb_write & ~mb_meta & mb_mask[bank];
-      meta_read_lp0[bank] = pipe_granted[0] & meta_pipe_wants[bank][0];
-      meta_read_lp1[bank] = pipe_granted[1] & meta_pipe_wants[bank][1];
-      meta_read_sp[bank]  = pipe_granted[2] & meta_pipe_wants[bank][2];
+      meta_read_lp0[bank] = meta_pipe_won[bank][0];
+      meta_read_lp1[bank] = meta_pipe_won[bank][1];
+      meta_read_sp[bank]  = meta_pipe_won[bank][2];
       meta_read_mb[bank]  = mb_grant & ~mb_write & mb_meta & mb_mask[bank];
     end
   end

@@ -158,7 +158,6 @@ module lsu_pipe_front
   logic        next_illegal;
   logic        next_data_captured;
   logic        next_meta_captured;
-  logic [3:0]  next_bytes;
   logic        next_misaligned;
   logic        next_store;
   logic        next_need_data;
@@ -179,17 +178,24 @@ module lsu_pipe_front
     assign next_meta_captured = replay_accept & replay_meta_valid;
   end
 
-  assign next_bytes = 4'd1 << next_size;
-
   // Stores and loads may not cross an 8-byte word; shadow writes may not
-  // cross a 64-bit metadata word.
-  always_comb begin
-    if (IS_STORE && next_shadow) begin
-      next_misaligned = ({1'b0, next_va[6:4]} + next_bytes) > 4'd8;
-    end else begin
-      next_misaligned = ({1'b0, next_va[2:0]} + next_bytes) > 4'd8;
+  // cross a 64-bit metadata word. Both sources are checked apart, so that
+  // the replay select reaches only the result.
+  function automatic logic crosses(logic shadow, logic [6:0] va, logic [1:0] size);
+    logic [3:0] bytes;
+    bytes = 4'd1 << size;
+    if (shadow) begin
+      return ({1'b0, va[6:4]} + bytes) > 4'd8;
     end
-  end
+    return ({1'b0, va[2:0]} + bytes) > 4'd8;
+  endfunction
+
+  logic pin_misaligned;
+  logic replay_misaligned;
+
+  assign pin_misaligned    = crosses(IS_STORE & (pin_op == OP_SHADOW_WRITE), pin_va[6:0], pin_size);
+  assign replay_misaligned = crosses(IS_STORE & replay_shadow, replay_va[6:0], replay_size);
+  assign next_misaligned   = replay_accept ? replay_misaligned : pin_misaligned;
 
   assign next_store     = IS_STORE & ~next_shadow & ~next_illegal;
   assign next_need_data = ~IS_STORE & ~next_misaligned & ~next_data_captured;
@@ -223,7 +229,12 @@ module lsu_pipe_front
   logic                  c1_misaligned;
   logic                  c1_need_meta;
   logic                  c1_illegal;
+  logic [11:6]           c1_set;
+  logic [15:7]           c1_meta_index;
 
+  // The set and metadata bank bits are registered a second time, apart from
+  // the address that the store queue compares against every entry, so that
+  // arbitration and the tag macros do not wait for that heavy load.
   always_ff @(posedge c1_clk) begin
     c1_index      <= replay_index;
     c1_va         <= next_va;
@@ -231,6 +242,8 @@ module lsu_pipe_front
     c1_size       <= next_size;
     c1_misaligned <= next_misaligned;
     c1_need_meta  <= next_need_meta;
+    c1_set        <= replay_accept ? replay_pa[11:6] : pin_pa[11:6];
+    c1_meta_index <= next_va[15:7];
   end
 
   // Fields of one kind of pipe only
@@ -243,10 +256,11 @@ module lsu_pipe_front
   logic [7:0]           c1_replay_meta;
   logic                 c1_replay_error;
 
-  logic c1_need_data;
-  logic c1_data_line;
-  logic c1_meta_line;
-  logic c1_query;
+  logic       c1_need_data;
+  logic [5:3] c1_bank;
+  logic       c1_data_line;
+  logic       c1_meta_line;
+  logic       c1_query;
 
   // Stores look up their data line even with checking disabled, and shadow
   // writes their metadata line, because the drain needs the way.
@@ -261,6 +275,7 @@ module lsu_pipe_front
     end
 
     assign c1_need_data = 1'b0;
+    assign c1_data_bank = c1_pa[5:3];
 
     // A rechecked store forwards only from entries older than itself.
     assign c1_id                = '0;
@@ -282,7 +297,10 @@ module lsu_pipe_front
       c1_replay_meta       <= replay_meta;
       c1_replay_error      <= replay_accept & replay_error;
       c1_need_data         <= next_need_data;
+      c1_bank              <= replay_accept ? replay_pa[5:3] : pin_pa[5:3];
     end
+
+    assign c1_data_bank = c1_bank;
 
     assign c1_shadow    = 1'b0;
     assign c1_illegal   = 1'b0;
@@ -299,11 +317,10 @@ module lsu_pipe_front
   logic [INDEX_BITS-1:0] c1_entry;
 
   assign c1_data_request = c1_valid & c1_need_data;
-  assign c1_data_bank    = c1_pa[5:3];
-  assign c1_data_row     = c1_pa[11:6];
+  assign c1_data_row     = c1_set;
   assign c1_meta_request = c1_valid & c1_need_meta;
-  assign c1_meta_bank    = c1_va[9:7];
-  assign c1_meta_row     = c1_va[15:10];
+  assign c1_meta_bank    = c1_meta_index[9:7];
+  assign c1_meta_row     = c1_meta_index[15:10];
   assign c1_data_lookup  = c1_valid & c1_data_line;
   assign c1_data_tag     = c1_pa[39:12];
   assign c1_meta_lookup  = c1_valid & c1_meta_line;
@@ -315,7 +332,10 @@ module lsu_pipe_front
   assign c1_query_valid = c1_valid & c1_query;
   assign c1_alloc_valid = IS_STORE & c1_valid & ~c1_replay & ~c1_misaligned & ~c1_illegal;
 
-  // Shadow address of the granule's metadata line
+  // Shadow address of the granule's metadata line. A store hands it to its
+  // queue entry now. A load needs it only if it waits, so its add is split
+  // over cycles 2 and 3, away from the store queue's load on the cycle 1
+  // address.
   assign c1_sa_page = c1_va[43:16] + cfg_shadow_base;
   assign c1_sa_line = {c1_sa_page, c1_va[15:10]};
 
@@ -395,7 +415,7 @@ module lsu_pipe_front
   always_ff @(posedge stage_clk[2]) begin
     c2_index      <= c1_entry;
     c2_va_low     <= c1_va[15:0];
-    c2_pa_set     <= c1_pa[11:6];
+    c2_pa_set     <= c1_set;
     c2_size       <= c1_size;
     c2_need_meta  <= c1_need_meta;
     c2_misaligned <= c1_misaligned;
@@ -532,8 +552,8 @@ module lsu_pipe_front
     logic [5:0]           c3_pa_offset;
     logic [5:0]           c4_pa_offset;
     logic [5:0]           c5_pa_offset;
-    logic [39:6]          c2_sa_line;
-    logic [39:6]          c3_sa_line;
+    logic [25:12]         c3_sa_low;
+    logic                 c3_sa_carry;
     logic [39:6]          c4_sa_line;
     logic                 c2_signed;
     logic                 c3_signed;
@@ -561,7 +581,6 @@ module lsu_pipe_front
       c2_va_high           <= c1_va[43:16];
       c2_pa_high           <= c1_pa[39:12];
       c2_pa_offset         <= c1_pa[5:0];
-      c2_sa_line           <= c1_sa_line;
       c2_signed            <= c1_signed;
       c2_mark              <= c1_mark;
       c2_need_data         <= c1_need_data;
@@ -577,7 +596,7 @@ module lsu_pipe_front
       c3_va_high           <= c2_va_high;
       c3_pa_high           <= c2_pa_high;
       c3_pa_offset         <= c2_pa_offset;
-      c3_sa_line           <= c2_sa_line;
+      {c3_sa_carry, c3_sa_low} <= {1'b0, c2_va_high[29:16]} + {1'b0, cfg_shadow_base[25:12]};
       c3_signed            <= c2_signed;
       c3_mark              <= c2_mark;
       c3_need_data         <= c2_need_data;
@@ -593,7 +612,7 @@ module lsu_pipe_front
       c4_va_high           <= c3_va_high;
       c4_pa_high           <= c3_pa_high;
       c4_pa_offset         <= c3_pa_offset;
-      c4_sa_line           <= c3_sa_line;
+      c4_sa_line           <= {c3_va_high[43:30] + cfg_shadow_base[39:26] + 14'(c3_sa_carry), c3_sa_low, c3_va_low[15:10]};
       c4_signed            <= c3_signed;
       c4_mark              <= c3_mark;
       c4_need_data         <= c3_need_data;

@@ -51,6 +51,7 @@ module lsu_pipe_front_tb;
   logic        load_query_valid;
   logic [5:0]  load_mark;
   logic [39:6] load_sa_line;
+  logic [39:6] load_c5_sa_line;
   logic        load_c5_valid;
   logic        load_c5_replay;
   logic [3:0]  load_c5_index;
@@ -159,7 +160,7 @@ module lsu_pipe_front_tb;
     .c5_id                (load_c5_id),
     .c5_va                (load_c5_va),
     .c5_pa                (),
-    .c5_sa_line           (),
+    .c5_sa_line           (load_c5_sa_line),
     .c5_size              (),
     .c5_signed            (),
     .c5_shadow            (),
@@ -305,7 +306,7 @@ module lsu_pipe_front_tb;
     replay_data_valid = 1'b0;
     replay_meta_valid = 1'b0;
     pin_id            = 8'h11;
-    pin_va            = 44'h0ab_cdef_1238;
+    pin_va            = 44'h0ab_ffff_1238;
     pin_pa            = 40'h55_6677_8238;
     pin_size          = 2'd3;
     pin_signed        = 1'b0;
@@ -335,8 +336,8 @@ module lsu_pipe_front_tb;
     check("load data bank", load_data_bank == 3'd7 && load_data_row == 6'h08);
     check("load meta bank", load_meta_bank == 3'd4 && load_meta_row == 6'h04);
     check("load data tag", load_data_tag == 28'h556_6778);
-    check("load meta tag", load_meta_tag == {16'hbeef, 28'h0ab_cdef});
-    check("load shadow line", load_sa_line == {28'h0ab_cdef + 28'h123_4567, 6'h04});
+    check("load meta tag", load_meta_tag == {16'hbeef, 28'h0ab_ffff});
+    check("load shadow line", load_sa_line == {28'h0ab_ffff + 28'h123_4567, 6'h04});
     check("load mark is tail", load_mark == 6'd5);
     check("first pass counted", load_first_pass == 5'b00001);
     c1_granted = 1'b0;
@@ -350,6 +351,7 @@ module lsu_pipe_front_tb;
     check("load in cycle 5", load_c5_valid && !load_c5_replay && load_c5_id == 8'h11 && load_c5_va == pin_va);
     check("load lost its bank", !load_c5_granted && load_c5_need_data && load_c5_data_hit);
     check("load mark kept", load_c5_mark == 6'd5);
+    check("load shadow line kept", load_c5_sa_line == {28'h0ab_ffff + 28'h123_4567, 6'h04});
     @(negedge clk);
     check("pipe empties", !load_c5_valid && !load_busy);
 
