@@ -741,5 +741,29 @@ testbench:
    bytes or granule is queued,
 #. the cases S1 to S6 of section 8.
 
-The models have not yet been run. Their results, the decisions that their
-writing required, and what each leaves out are to be recorded here.
+Both models pass at the sizes below (``make model``, 4 threads). Each rule
+that a model states as a constant is also turned off in a copy, which must
+fail, and all twelve copies do.
+
+====================  ==========================================  ===========  ========
+Run                   Size                                        States       Time (s)
+====================  ==========================================  ===========  ========
+link_one_line         1 line, data and metadata, other core       51,432       1
+link_two_lines        2 lines, data only                          4,669,908    118
+pipeline_two_ways     2 lines, 2 ways, 2 queue entries, 1 slot    530,108      182
+pipeline_one_way      2 lines, 1 way, 2 queue entries, 1 slot     316,754      66
+====================  ==========================================  ===========  ========
+
+The models leave out addresses beyond two lines, the fill buffers' capacity,
+fill errors, a second load pipe, byte lanes and fairness. The liveness check
+asks only that an idle state be reachable, so starvation is not checked.
+
+Writing and running them settled five rules. The block returns the credit of
+a line's last fill beat before it sends a write-back of that line, and the L2
+must accept such a write-back. Data and metadata misses to one physical line
+are served in allocation order. A victim's dirty state is taken only after
+the last drain that can still be granted on its way. Shadow writes drain only
+after their check result, like stores. A miss waits while its line is a
+picked dirty victim that has no write-back line yet. Each counterexample is a
+case of the ``miss_order``, ``binv``, ``credits_zero`` or ``random`` runs of
+the testbench.
