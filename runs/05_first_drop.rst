@@ -33,5 +33,5 @@ vertical tracks of M3 to M7 under their stacks, against 15% now, and the
 gain rests on how the analysis spreads an SRAM's current over its pin.
 Sign-off's own drop check spreads 4 mW over each SRAM instance and feeds
 the grid from the points in ``signoff/vallenar_lsu_power.toml``; it could
-not run on this netlist (see run 04). The grid is decided by that check on
+not run on this netlist (see run 07). The grid is decided by that check on
 the full netlist.

@@ -12,5 +12,5 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 04a,same,detailed route,-20.9,-114.5,2.1,,0,6818.3,49396,63.9,8.3,04_partial_route.rst
 04b,same,finished (extracted),2.1,0.0,4.0,,0,6818.3,49396,63.8,8.3,04_partial_route.rst
 06,working copy of the RTL with store queue and miss buffers (151399 cells at SQ_DEPTH 10),placement,-372.4,-775323.8,-31.4,0.0994,,25326.0,189089,66.4,12.5,06_working_rtl_placement.rst
-04,full RTL at SQ_DEPTH 32 (180422 cells),placement,-515.0,-1123492.6,-35.3,,,30533.8,225793,66.2,11.6,04_full_placement.rst
-04b,full RTL at SQ_DEPTH 10 (145129 cells),placement,-618.5,-899583.4,-31.6,,,25268.9,186788,66.4,14.4,04_full_placement.rst
+07,full RTL at SQ_DEPTH 32 (180422 cells),placement,-515.0,-1123492.6,-35.3,,,30533.8,225793,66.2,11.6,07_full_placement.rst
+07b,full RTL at SQ_DEPTH 10 (145129 cells),placement,-618.5,-899583.4,-31.6,,,25268.9,186788,66.4,14.4,07_full_placement.rst

@@ -1,5 +1,5 @@
 ==================================================
-Run 04: first placement of the full-size netlist
+Run 07: first placement of the full-size netlist
 ==================================================
 
 The store queue and miss buffers were the last units written. This run took

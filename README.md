@@ -13,10 +13,10 @@ The block is **not signed off**. The RTL is complete at full size and placed on 
 | Hit accesses a cycle | 3.00 (at least 2.99) | 3.00 | testbench `+test=workload` |
 | Load hit latency | at most 7 cycles | 6 cycles | testbench `+test=workload` |
 | Testbench items | all pass | 12 of 18 (runs resets, faults, ring_traffic, commit fail) | `signoff run --only design,bench` |
-| Synthesized cells | about 85,000 | 180,422 (SQ_DEPTH 32), 145,129 (10) | synthesis, run 04 |
-| Outline | 2:1, 62% start | 483.84 x 241.92 um, 61.5% | floorplan, run 04 |
-| Placed setup slack at SS | within 5% of the period (-42 ps) | -515 ps | placement, run 04 |
-| SLVT share | at most 28% | 11.6% | placement, run 04 |
+| Synthesized cells | about 85,000 | 180,422 (SQ_DEPTH 32), 145,129 (10) | synthesis, run 07 |
+| Outline | 2:1, 62% start | 483.84 x 241.92 um, 61.5% | floorplan, run 07 |
+| Placed setup slack at SS | within 5% of the period (-42 ps) | -515 ps | placement, run 07 |
+| SLVT share | at most 28% | 11.6% | placement, run 07 |
 | Constraints (early sign-off) | pass | lock, placement, sdc, constrained, exceptions pass | `signoff run --early` on the placed DEF |
 | Protocol models | pass | all pass | `make model` |
 
