@@ -68,7 +68,7 @@ module lsu_ring_node (
   assign served       = arrive & (ring_in_addr[11:8] == 4'd0);
   assign served_write = served & ring_in_write;
   assign served_read  = served & ~ring_in_write;
-  assign offset       = ring_in_addr[7:0];
+  assign offset       = {ring_in_addr[7:2], 2'b00};
 
   // --------------------------------------------------------------------------
   // Staged registers

@@ -174,8 +174,8 @@ module lsu_ring_node_tb;
       end
       #1;
 
-      // Requests to the crossing
-      offset = ring_in_addr[7:0];
+      // Requests to the crossing, with address bits 1:0 ignored
+      offset = {ring_in_addr[7:2], 2'b00};
       serve  = ring_in_valid && !reset && ring_in_addr[11:8] == 4'd0;
       expect_clear = '0;
       for (int i = 0; i < 5; i++) begin
@@ -197,7 +197,7 @@ module lsu_ring_node_tb;
       // Expected packet after the edge
       expect_valid = ring_in_valid && !reset;
       expect_write = ring_in_write;
-      expect_addr  = {ring_in_addr[11:8] - 4'd1, offset};
+      expect_addr  = {ring_in_addr[11:8] - 4'd1, ring_in_addr[7:0]};
       expect_data  = (serve && !ring_in_write) ? model_read(offset) : ring_in_data;
       if (serve && ring_in_write) begin
         served_writes[offset[5:2]]++;
