@@ -294,15 +294,22 @@ module lsu_config_sync #(
     end
   end
 
+  // A ring reset alone restarts the handshake but keeps the counts.
+  always_ff @(posedge clk) begin
+    if (clk_core_reset) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clk_reset) begin
-      count           <= '0;
       snapshot        <= '0;
       snapshot_toggle <= 1'b0;
       clearing        <= 1'b0;
       clear_taken     <= '0;
     end else begin
-      count    <= count_next;
       clearing <= snapshot_start;
       if (snapshot_start) begin
         clear_taken <= clear_sent;

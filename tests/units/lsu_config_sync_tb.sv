@@ -302,7 +302,7 @@ module lsu_config_sync_tb;
 
   always @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
-      if (clk_any_reset) begin
+      if (clk_core_reset) begin
         model_count[i] <= 0;
       end else if (u_cfg.clearing && u_cfg.clear_taken[i]) begin
         model_count[i] <= int'(fault_count_inc[i]);
