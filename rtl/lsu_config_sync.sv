@@ -73,6 +73,15 @@ module lsu_config_sync #(
   logic         send_flush;
   logic         send_flush_data;
   logic         take_staged;
+  logic         change_idle;
+  logic         commit_accept;
+  logic         flush_accept;
+
+  // A commit or flush written before the first copy has landed, or while
+  // another is busy, is ignored, so staged writes after it wait for the next.
+  assign change_idle   = configured & ~commit_busy & ~flush_busy;
+  assign commit_accept = commit_request & change_idle;
+  assign flush_accept  = flush_request & change_idle;
 
   assign send_busy   = send_toggle ^ send_acknowledged;
   assign send_done   = send_in_flight & ~send_busy;
@@ -89,13 +98,13 @@ module lsu_config_sync #(
       flush_data_pending <= 1'b0;
     end else if (send_start) begin
       reset_pending      <= 1'b0;
-      commit_pending     <= commit_request;
-      flush_pending      <= flush_request;
-      flush_data_pending <= flush_request & flush_data;
+      commit_pending     <= commit_accept;
+      flush_pending      <= flush_accept;
+      flush_data_pending <= flush_accept & flush_data;
     end else begin
-      commit_pending     <= commit_pending | commit_request;
-      flush_pending      <= flush_pending | flush_request;
-      flush_data_pending <= flush_data_pending | (flush_request & flush_data);
+      commit_pending     <= commit_pending | commit_accept;
+      flush_pending      <= flush_pending | flush_accept;
+      flush_data_pending <= flush_data_pending | (flush_accept & flush_data);
     end
   end
 

@@ -500,15 +500,23 @@ module lsu_config_sync_tb;
     end
     expect_active(1'b0, 28'hABC_DEF1, 16'h1234, "after ignored writes");
 
-    // Commit while another commit is in flight
+    // A commit while another is in flight is ignored
     stage(1'b1, 28'h000_0042, 16'h0042);
     ring_write(ADDR_COMMIT, 32'd1);
     ring_write(ADDR_ASID_STAGE, 32'h0000_0043);
     ring_write(ADDR_COMMIT, 32'd1);
-    wait_applies(7, "two commits");
-    #100;
+    wait_applies(6, "two commits");
+    #300;
+    if (applies != 6) begin
+      fail($sformatf("two commits: %0d applies, expected 6", applies));
+    end
     ring_expect(ADDR_STATUS, 32'd1, "status after two commits");
-    expect_active(1'b1, 28'h000_0042, 16'h0043, "after two commits");
+    expect_active(1'b1, 28'h000_0042, 16'h0042, "after two commits");
+    ring_expect(ADDR_ASID_STAGE, 32'h0000_0043, "staged ASID after an ignored commit");
+    ring_write(ADDR_COMMIT, 32'd1);
+    wait_applies(7, "commit after an ignored one");
+    #100;
+    expect_active(1'b1, 28'h000_0042, 16'h0043, "commit after an ignored one");
 
     // Counting, clearing and saturation
     apply_delay_min = 1;
@@ -574,7 +582,8 @@ module lsu_config_sync_tb;
     join
     expect_reset_apply(1'b1, 1'b1, '0, '0, "packet after ring reset");
 
-    // A commit in the first ring cycle after a core reset
+    // A commit in the first ring cycle after a core reset is ignored, since
+    // the copy of the staged values has not landed yet
     stage(1'b0, 28'h123_4567, 16'hBEEF);
     fork
       pulse_reset(1'b1, 1'b0, reset_ns);
@@ -589,12 +598,12 @@ module lsu_config_sync_tb;
         #0.1;
         ring_in_valid = 1'b0;
         #1;
-        ring_expect(ADDR_COMMIT, 32'd1, "commit in first cycle after reset");
+        ring_expect(ADDR_COMMIT, 32'd0, "commit in first cycle after reset");
       end
     join
-    wait_applies(2, "commit in first cycle after reset");
+    wait_applies(1, "commit in first cycle after reset");
     #400;
-    if (applies != 2) begin
+    if (applies != 1) begin
       fail($sformatf("commit after core reset: %0d applies", applies));
     end
     ring_expect(ADDR_STATUS, 32'd1, "status after reset and commit");
