@@ -426,7 +426,9 @@ Kind 2 means that the block did not hold the line, or held it clean and has
 dropped it. Write-back lines, evictions and answers alike, are sent one at a
 time in the order in which they were formed, beat 0 first, and the beats of
 two lines are not interleaved. Clean lines are dropped on eviction without a
-write-back.
+write-back. A commit also writes dirty metadata lines back with kind 0 and
+keeps them cached and clean (section 6.3), so a kind 0 write-back does not
+tell the L2 that the block has dropped the line.
 
 5.4 Back-invalidates
 --------------------

@@ -108,6 +108,7 @@ package lsu_tb_pkg;
     // Requests, grants and back-invalidates
     fill_request_t requests[$];
     longint        grant_safe[line_addr_t];
+    bit            change_open;
     line_addr_t    binv_wanted[$];
     int            binv_wanted_kind[$];
     bit            binv_presenting;
@@ -433,7 +434,11 @@ package lsu_tb_pkg;
                              kind, {line, 6'h0}));
               return;
             end
-            grant_safe.delete(line);
+            // A commit writes dirty metadata lines back as kind 0 and keeps
+            // them cached clean, so inside a change the grant stands.
+            if (kind != WB_VICTIM || !change_open) begin
+              grant_safe.delete(line);
+            end
             if (kind == WB_VICTIM) begin
               wb_victims++;
 

@@ -637,6 +637,7 @@ module vallenar_lsu_tb;
       end
       trace($sformatf("write-back kind %0d line 0x%0h beat %0d data 0x%0h", l2_wb_kind, {l2_wb_addr, 6'h0},
                       l2_wb_beat, l2_wb_data));
+      link.change_open = change_pending;
       link.wb_beat(l2_wb_kind, l2_wb_addr, l2_wb_beat, l2_wb_data, cycle);
     end
 
