@@ -72,7 +72,6 @@ module lsu_config_sync #(
   logic [15:0]  send_asid;
   logic         send_flush;
   logic         send_flush_data;
-  logic         take_staged;
   logic         change_idle;
   logic         commit_accept;
   logic         flush_accept;
@@ -86,7 +85,6 @@ module lsu_config_sync #(
   assign send_busy   = send_toggle ^ send_acknowledged;
   assign send_done   = send_in_flight & ~send_busy;
   assign send_start  = ~send_busy & (reset_pending | commit_pending | flush_pending);
-  assign take_staged = reset_pending | commit_pending;
 
   // A reset makes the first transfer a copy of the staged values, so it
   // also stands for any commit or flush that the reset cut short.
@@ -129,9 +127,9 @@ module lsu_config_sync #(
       sent_reset        <= reset_pending;
       sent_commit       <= commit_pending;
       sent_flush        <= flush_pending;
-      send_check_enable <= take_staged ? staged_check_enable : active_check_enable;
-      send_shadow_base  <= take_staged ? staged_shadow_base : active_shadow_base;
-      send_asid         <= take_staged ? staged_asid : active_asid;
+      send_check_enable <= staged_check_enable;
+      send_shadow_base  <= staged_shadow_base;
+      send_asid         <= staged_asid;
       send_flush        <= flush_pending;
       send_flush_data   <= flush_data_pending;
     end else if (send_done) begin

@@ -482,12 +482,12 @@ module lsu_config_sync_tb;
       fail("metadata flush flags");
     end
 
-    // A flush leaves uncommitted staged values alone
+    // A flush applies the values staged before it
     ring_write(ADDR_BASE_STAGE, 32'h0000_0042);
     ring_write(ADDR_FLUSH, 32'd1);
     wait_applies(5, "flush with staged change");
     #100;
-    expect_active(1'b0, 28'hABC_DEF1, 16'h1234, "after flush");
+    expect_active(1'b0, 28'h000_0042, 16'h1234, "after flush");
 
     // Writes without bit 0 and writes to read-only registers do nothing
     ring_write(ADDR_FLUSH, 32'd2);
@@ -498,7 +498,7 @@ module lsu_config_sync_tb;
     if (applies != 5 || cfg_change_request !== 1'b0) begin
       fail("write without bit 0 started a change");
     end
-    expect_active(1'b0, 28'hABC_DEF1, 16'h1234, "after ignored writes");
+    expect_active(1'b0, 28'h000_0042, 16'h1234, "after ignored writes");
 
     // A commit while another is in flight is ignored
     stage(1'b1, 28'h000_0042, 16'h0042);
