@@ -198,9 +198,7 @@ module lsu_miss_buffers
   // Line state
   // ==========================================================================
   logic [SETS-1:0][DATA_WAYS-1:0] data_dirty;
-  logic [SETS-1:0][DATA_WAYS-1:0] data_pending;
   logic [SETS-1:0][META_WAYS-1:0] meta_dirty;
-  logic [SETS-1:0][META_WAYS-1:0] meta_pending;
 
   // ==========================================================================
   // Miss entries
@@ -218,17 +216,18 @@ module lsu_miss_buffers
   logic         [ENTRIES-1:0]        entry_drop_valid;
   logic         [ENTRIES-1:0]        entry_drop_alias;
   logic         [ENTRIES-1:0][1:0]   entry_delay;
-  logic         [ENTRIES-1:0][1:0]   entry_beats;
   logic         [ENTRIES-1:0]        entry_error;
-  logic         [ENTRIES-1:0]        entry_hit;
+  logic         [ENTRIES-1:0]        entry_pending;
 
-  logic [ENTRIES-1:0] entry_busy;
-  logic [3:0]         entry_free_count;
+  logic [ENTRIES-1:0]      entry_busy;
+  logic [ENTRIES-1:0][5:0] entry_set;
+  logic [3:0]              entry_free_count;
 
   always_comb begin
     entry_free_count = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       entry_busy[e]    = entry_state[e] != ENTRY_IDLE;
+      entry_set[e]     = entry_physical[e][11:6];
       entry_free_count = entry_free_count + 4'(!entry_busy[e]);
     end
   end
@@ -306,12 +305,14 @@ module lsu_miss_buffers
   logic [2:0] evict_next_way;
 
   // tag port
-  logic       tag_busy;
-  logic [1:0] tag_owner;
-  logic [2:0] tag_entry;
-  logic       tag_done_entry;
-  logic       tag_done_binv;
-  logic       tag_done_flush;
+  logic         tag_busy;
+  logic [1:0]   tag_owner;
+  logic [2:0]   tag_entry;
+  logic         tag_entry_meta;
+  logic [39:12] probe_tag;
+  logic         tag_done_entry;
+  logic         tag_done_binv;
+  logic         tag_done_flush;
 
   assign tag_done_entry = tag_done && (tag_owner == OWNER_ENTRY);
   assign tag_done_binv  = tag_done && (tag_owner == OWNER_BINV);
@@ -376,8 +377,7 @@ module lsu_miss_buffers
   logic [5:0]           flush_set;
   logic [DATA_WAYS-1:0] flush_data_todo;
   logic [META_WAYS-1:0] flush_meta_todo;
-  logic [255:0]         flush_data_row;
-  logic [255:0]         flush_meta_row;
+  logic                 flush_addr_ready;
   logic                 flush_step_meta;
   logic [2:0]           flush_step_way;
   logic                 flush_step_valid;
@@ -423,44 +423,69 @@ module lsu_miss_buffers
   // ==========================================================================
   logic [DATA_WAYS-1:0][27:0] row_data_tag;
   logic [META_WAYS-1:0][43:0] row_meta_tag;
-  logic [META_WAYS-1:0][39:6] row_meta_physical;
+  logic [DATA_WAYS-1:0]       row_data_valid;
+  logic [META_WAYS-1:0]       row_meta_valid;
+  logic [27:0]                probe_meta_tag;
+
+  // A metadata line matches a physical line when its tag equals the line's
+  // page minus the base. The difference comes from registers and is ready
+  // before the macro read, so it stays off the tag compare path.
+  assign probe_meta_tag = probe_tag - cfg_shadow_base[39:12];
 
   always_comb begin
     for (int w = 0; w < DATA_WAYS; w++) begin
       row_data_tag[w] = tag_data_row[w*32 +: 28];
     end
     for (int w = 0; w < META_WAYS; w++) begin
-      row_meta_tag[w]      = tag_meta_row[w*64 +: 44];
-      row_meta_physical[w] = meta_physical(row_meta_tag[w][27:0], tag_set);
+      row_meta_tag[w] = tag_meta_row[w*64 +: 44];
     end
+    row_data_valid = data_valid[tag_set];
+    row_meta_valid = meta_valid[tag_set];
   end
+
+  // physical line of one metadata way of the row, for a victim or a flush
+  logic [1:0]  row_pick_way;
+  logic [39:6] row_pick_physical;
+
+  assign row_pick_physical = meta_physical(row_meta_tag[row_pick_way][27:0], tag_set);
 
   // ==========================================================================
   // Entry decision at its tag read
   // ==========================================================================
   // The read covers both caches at the line's physical set: a copy already
   // in the own cache ends the miss, a copy in the other cache is dropped
-  // first, else a victim way is picked.
-  logic [2:0]  decide_entry;
-  logic        decide_meta;
-  logic [39:6] decide_physical;
-  logic [33:0] decide_line;
-  logic [5:0]  decide_set;
-  logic        decide_own_hit;
-  logic [2:0]  decide_own_way;
-  logic        decide_alias_hit;
-  logic [2:0]  decide_alias_way;
-  logic        decide_victim_found;
-  logic [2:0]  decide_victim_way;
-  logic        decide_victim_valid;
-  logic [39:6] decide_victim_physical;
-  logic [2:0]  victim_rotate;
+  // first, else a victim way is picked. The tag request registers hold the
+  // entry's kind, set and tags.
+  logic [2:0]           decide_entry;
+  logic                 decide_meta;
+  logic [39:6]          decide_physical;
+  logic [5:0]           decide_set;
+  logic [DATA_WAYS-1:0] decide_pending;
+  logic                 decide_own_hit;
+  logic [2:0]           decide_own_way;
+  logic                 decide_alias_hit;
+  logic [2:0]           decide_alias_way;
+  logic                 decide_victim_found;
+  logic [2:0]           decide_victim_way;
+  logic                 decide_victim_valid;
+  logic [39:6]          decide_victim_physical;
+  logic [39:6]          decide_drop_physical;
+  logic [2:0]           victim_rotate;
 
   assign decide_entry    = tag_entry;
-  assign decide_meta     = entry_meta[decide_entry];
-  assign decide_physical = entry_physical[decide_entry];
-  assign decide_line     = entry_line[decide_entry];
-  assign decide_set      = decide_physical[11:6];
+  assign decide_meta     = tag_entry_meta;
+  assign decide_set      = tag_set;
+  assign decide_physical = {probe_tag, tag_set};
+
+  // ways of the set with a fill pending, from the entries that own them
+  always_comb begin
+    decide_pending = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_pending[e] && (entry_meta[e] == decide_meta) && (entry_set[e] == decide_set)) begin
+        decide_pending[entry_way[e]] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     decide_own_hit      = 1'b0;
@@ -472,27 +497,26 @@ module lsu_miss_buffers
 
     if (!decide_meta) begin
       for (int w = 0; w < DATA_WAYS; w++) begin
-        if (data_valid[decide_set][w] && (row_data_tag[w] == decide_physical[39:12])) begin
+        if (row_data_valid[w] && (row_data_tag[w] == probe_tag)) begin
           decide_own_hit = 1'b1;
           decide_own_way = 3'(w);
         end
       end
       for (int w = 0; w < META_WAYS; w++) begin
-        if (meta_valid[decide_set][w] && (row_meta_tag[w][43:28] == cfg_asid)
-            && (row_meta_physical[w] == decide_physical)) begin
+        if (row_meta_valid[w] && (row_meta_tag[w] == {cfg_asid, probe_meta_tag})) begin
           decide_alias_hit = 1'b1;
           decide_alias_way = 3'(w);
         end
       end
     end else begin
       for (int w = 0; w < META_WAYS; w++) begin
-        if (meta_valid[decide_set][w] && (row_meta_tag[w] == {cfg_asid, decide_line[33:6]})) begin
+        if (row_meta_valid[w] && (row_meta_tag[w] == tag_meta_tag)) begin
           decide_own_hit = 1'b1;
           decide_own_way = 3'(w);
         end
       end
       for (int w = 0; w < DATA_WAYS; w++) begin
-        if (data_valid[decide_set][w] && (row_data_tag[w] == decide_physical[39:12])) begin
+        if (row_data_valid[w] && (row_data_tag[w] == probe_tag)) begin
           decide_alias_hit = 1'b1;
           decide_alias_way = 3'(w);
         end
@@ -503,34 +527,34 @@ module lsu_miss_buffers
     // never a way with a fill pending
     if (!decide_meta) begin
       for (int k = DATA_WAYS - 1; k >= 0; k--) begin
-        if (!data_pending[decide_set][3'(victim_rotate + 3'(k))]) begin
+        if (!decide_pending[3'(victim_rotate + 3'(k))]) begin
           decide_victim_found = 1'b1;
           decide_victim_way   = 3'(victim_rotate + 3'(k));
         end
       end
       for (int w = DATA_WAYS - 1; w >= 0; w--) begin
-        if (!data_pending[decide_set][w] && !data_valid[decide_set][w]) begin
+        if (!decide_pending[w] && !row_data_valid[w]) begin
           decide_victim_way = 3'(w);
         end
       end
     end else begin
       for (int k = META_WAYS - 1; k >= 0; k--) begin
-        if (!meta_pending[decide_set][2'(victim_rotate[1:0] + 2'(k))]) begin
+        if (!decide_pending[2'(victim_rotate[1:0] + 2'(k))]) begin
           decide_victim_found = 1'b1;
           decide_victim_way   = {1'b0, 2'(victim_rotate[1:0] + 2'(k))};
         end
       end
       for (int w = META_WAYS - 1; w >= 0; w--) begin
-        if (!meta_pending[decide_set][w] && !meta_valid[decide_set][w]) begin
+        if (!decide_pending[w] && !row_meta_valid[w]) begin
           decide_victim_way = 3'(w);
         end
       end
     end
-    decide_victim_valid    = decide_meta ? meta_valid[decide_set][decide_victim_way[1:0]]
-                                         : data_valid[decide_set][decide_victim_way];
-    decide_victim_physical = decide_meta
-                           ? row_meta_physical[decide_victim_way[1:0]]
-                           : {row_data_tag[decide_victim_way], decide_set};
+    decide_victim_valid    = decide_meta ? row_meta_valid[decide_victim_way[1:0]]
+                                         : row_data_valid[decide_victim_way];
+    decide_victim_physical = decide_meta ? row_pick_physical
+                                         : {row_data_tag[decide_victim_way], decide_set};
+    decide_drop_physical   = decide_alias_hit ? decide_physical : decide_victim_physical;
   end
 
   always_ff @(posedge clk) begin
@@ -624,8 +648,6 @@ module lsu_miss_buffers
   // ==========================================================================
   // Miss entry control
   // ==========================================================================
-  logic        request_port_busy;
-  logic [2:0]  request_port_entry;
   logic        l2_request_load;
   logic [2:0]  l2_request_pick;
   logic        install_done;
@@ -641,6 +663,16 @@ module lsu_miss_buffers
 
   logic [ENTRIES-1:0] line_blocked;
   logic [ENTRIES-1:0] drop_pending;
+  logic [ENTRIES-1:0] entry_allocate;
+  logic [ENTRIES-1:0] entry_decide;
+  logic [ENTRIES-1:0] entry_retry_free;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_allocate[e] = request_taken && !request_merged && (request_free_entry == 3'(e));
+      entry_decide[e]   = tag_done_entry && (decide_entry == 3'(e)) && (entry_state[e] == ENTRY_TAG);
+    end
+  end
 
   // A request waits while its line, or a victim whose address it could be,
   // is still on its way to the L2. It also waits while a write-back line
@@ -649,6 +681,29 @@ module lsu_miss_buffers
 
   assign write_back_reading = |(wb_busy & wb_read_wanted);
 
+  // Entry e's line equals entry f's drop line. Each pair is compared when
+  // either address is written, which keeps the 64 compares off the request
+  // path.
+  logic [ENTRIES-1:0][ENTRIES-1:0] drop_match;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_match <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (entry_allocate[e] && entry_decide[f]) begin
+            drop_match[e][f] <= request_physical == decide_drop_physical;
+          end else if (entry_allocate[e]) begin
+            drop_match[e][f] <= request_physical == entry_drop_physical[f];
+          end else if (entry_decide[f]) begin
+            drop_match[e][f] <= entry_physical[e] == decide_drop_physical;
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       drop_pending[e] = ((entry_state[e] == ENTRY_DROP) || (entry_state[e] == ENTRY_COPY))
@@ -656,33 +711,99 @@ module lsu_miss_buffers
     end
     for (int e = 0; e < ENTRIES; e++) begin
       line_blocked[e] = line_in_write_back(entry_physical[e]) || write_back_reading
-                     || ((binv_state != BINV_IDLE) && (binv_addr == entry_physical[e]));
-      for (int other = 0; other < ENTRIES; other++) begin
-        if (drop_pending[other] && (entry_drop_physical[other] == entry_physical[e])) begin
-          line_blocked[e] = 1'b1;
+                     || ((binv_state != BINV_IDLE) && (binv_addr == entry_physical[e]))
+                     || ((drop_pending & drop_match[e]) != '0);
+    end
+  end
+
+  // an entry that found every way of its set pending waits for one to end
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic [DATA_WAYS-1:0] pending_ways;
+      pending_ways = '0;
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (entry_pending[f] && (entry_meta[f] == entry_meta[e]) && (entry_set[f] == entry_set[e])) begin
+          pending_ways[entry_way[f]] = 1'b1;
         end
       end
+      entry_retry_free[e] = entry_meta[e] ? !(&pending_ways[META_WAYS-1:0]) : !(&pending_ways);
     end
+  end
+
+  // Dirty is read once a drop's delay has run out. Every decision takes its
+  // own tag read, so no two entries reach that point in one cycle and one
+  // read serves them all.
+  logic        drop_check_meta;
+  logic [5:0]  drop_check_set;
+  logic [2:0]  drop_check_way;
+  logic        drop_check_dirty;
+
+  always_comb begin
+    drop_check_meta = 1'b0;
+    drop_check_set  = '0;
+    drop_check_way  = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if ((entry_state[e] == ENTRY_DROP) && (entry_delay[e] == 2'd0)) begin
+        drop_check_meta = drop_check_meta | entry_drop_meta[e];
+        drop_check_set  = drop_check_set | entry_drop_physical[e][11:6];
+        drop_check_way  = drop_check_way | entry_drop_way[e];
+      end
+    end
+    drop_check_dirty = drop_check_meta ? meta_dirty[drop_check_set][drop_check_way[1:0]]
+                                       : data_dirty[drop_check_set][drop_check_way];
+  end
+
+  // lines, written at allocation and at the decision
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_payload
+    logic        line_clk;
+    logic        drop_clk;
+    logic [33:0] line_q;
+    logic [39:6] physical_q;
+    logic [39:6] drop_physical_q;
+
+    lsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_allocate[e]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_q     <= request_line;
+      physical_q <= request_physical;
+    end
+
+    assign entry_line[e]     = line_q;
+    assign entry_physical[e] = physical_q;
+
+    lsu_clock_gate u_drop_gate (
+      .clk         (clk),
+      .enable      (entry_decide[e]),
+      .test_enable (scan_en),
+      .gated_clk   (drop_clk)
+    );
+
+    always_ff @(posedge drop_clk) begin
+      drop_physical_q <= decide_drop_physical;
+    end
+
+    assign entry_drop_physical[e] = drop_physical_q;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_state         <= '{default: ENTRY_IDLE};
       entry_meta          <= '0;
-      entry_line          <= '0;
-      entry_physical      <= '0;
       entry_behind        <= '0;
       entry_behind_index  <= '0;
       entry_way           <= '0;
       entry_drop_meta     <= '0;
       entry_drop_way      <= '0;
-      entry_drop_physical <= '0;
       entry_drop_valid    <= '0;
       entry_drop_alias    <= '0;
       entry_delay         <= '0;
-      entry_beats         <= '0;
       entry_error         <= '0;
-      entry_hit           <= '0;
+      entry_pending       <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
 
@@ -693,15 +814,13 @@ module lsu_miss_buffers
 
         case (entry_state[e])
           ENTRY_TAG: begin
-            if (tag_done_entry && (decide_entry == 3'(e))) begin
+            if (entry_decide[e]) begin
               if (decide_own_hit) begin
                 entry_way[e]   <= decide_own_way;
-                entry_hit[e]   <= 1'b1;
                 entry_state[e] <= ENTRY_FINISH;
               end else if (decide_alias_hit) begin
                 entry_drop_meta[e]     <= !decide_meta;
                 entry_drop_way[e]      <= decide_alias_way;
-                entry_drop_physical[e] <= decide_physical;
                 entry_drop_valid[e]    <= 1'b1;
                 entry_drop_alias[e]    <= 1'b1;
                 entry_delay[e]         <= 2'(DIRTY_DELAY - 1);
@@ -710,10 +829,10 @@ module lsu_miss_buffers
                 entry_way[e]           <= decide_victim_way;
                 entry_drop_meta[e]     <= decide_meta;
                 entry_drop_way[e]      <= decide_victim_way;
-                entry_drop_physical[e] <= decide_victim_physical;
                 entry_drop_valid[e]    <= decide_victim_valid;
                 entry_drop_alias[e]    <= 1'b0;
                 entry_delay[e]         <= 2'(DIRTY_DELAY - 1);
+                entry_pending[e]       <= 1'b1;
                 entry_state[e]         <= decide_victim_valid ? ENTRY_DROP : ENTRY_LINE_WAIT;
               end else begin
                 entry_state[e] <= ENTRY_RETRY;
@@ -723,8 +842,7 @@ module lsu_miss_buffers
 
           // every way of the set has a fill pending: wait for one to finish
           ENTRY_RETRY: begin
-            if (entry_meta[e] ? !(&meta_pending[entry_physical[e][11:6]])
-                              : !(&data_pending[entry_physical[e][11:6]])) begin
+            if (entry_retry_free[e]) begin
               entry_state[e] <= ENTRY_TAG;
             end
           end
@@ -733,8 +851,7 @@ module lsu_miss_buffers
           ENTRY_DROP: begin
             if (entry_delay[e] != 2'd0) begin
               entry_delay[e] <= entry_delay[e] - 2'd1;
-            end else if ((entry_drop_meta[e] ? meta_dirty[entry_drop_physical[e][11:6]][entry_drop_way[e][1:0]]
-                                             : data_dirty[entry_drop_physical[e][11:6]][entry_drop_way[e]])) begin
+            end else if (drop_check_dirty) begin
               entry_state[e] <= ENTRY_COPY;
             end else begin
               entry_drop_valid[e] <= 1'b0;
@@ -757,7 +874,6 @@ module lsu_miss_buffers
 
           ENTRY_REQUEST: begin
             if (l2_req_valid && l2_req_ready && (l2_req_id == 3'(e))) begin
-              entry_beats[e] <= '0;
               entry_error[e] <= 1'b0;
               entry_state[e] <= ENTRY_FILL;
             end
@@ -765,13 +881,13 @@ module lsu_miss_buffers
 
           ENTRY_FILL: begin
             if (install_done && (install_entry == 3'(e))) begin
-              entry_state[e] <= ENTRY_IDLE;
+              entry_pending[e] <= 1'b0;
+              entry_state[e]   <= ENTRY_IDLE;
             end
           end
 
           ENTRY_FINISH: begin
             if (fill_done_load && (fill_done_next_entry == 3'(e))) begin
-              entry_hit[e]   <= 1'b0;
               entry_state[e] <= ENTRY_IDLE;
             end
           end
@@ -780,26 +896,19 @@ module lsu_miss_buffers
           end
         endcase
 
-        // beats counted as they arrive
-        if (l2_fill_valid && (l2_fill_id == 3'(e))) begin
-          entry_beats[e] <= entry_beats[e] + 2'd1;
-          if (l2_fill_error) begin
-            entry_error[e] <= 1'b1;
-          end
+        // a fill error marks the line
+        if (l2_fill_valid && (l2_fill_id == 3'(e)) && l2_fill_error) begin
+          entry_error[e] <= 1'b1;
         end
 
         // allocation
-        if (request_taken && !request_merged && (request_free_entry == 3'(e))) begin
+        if (entry_allocate[e]) begin
           entry_state[e]        <= ENTRY_TAG;
           entry_meta[e]         <= request_meta;
-          entry_line[e]         <= request_line;
-          entry_physical[e]     <= request_physical;
           entry_behind[e]       <= request_behind;
           entry_behind_index[e] <= request_behind_index;
           entry_drop_valid[e]   <= 1'b0;
-          entry_beats[e]        <= '0;
           entry_error[e]        <= 1'b0;
-          entry_hit[e]          <= 1'b0;
         end
       end
     end
@@ -857,31 +966,21 @@ module lsu_miss_buffers
   // ==========================================================================
   // Line state flip-flops
   // ==========================================================================
-  logic        victim_pick;
   logic        install_now;
   logic        install_meta;
   logic [5:0]  install_set;
   logic [2:0]  install_way;
-  logic        release_pending;
-  logic        release_meta;
-  logic [5:0]  release_set;
-  logic [2:0]  release_way;
   logic        clean_now;
   logic        clean_meta;
   logic [5:0]  clean_set;
   logic [2:0]  clean_way;
 
-  assign victim_pick = tag_done_entry && (entry_state[decide_entry] == ENTRY_TAG)
-                    && !decide_own_hit && !decide_alias_hit && decide_victim_found;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      data_valid   <= '0;
-      data_dirty   <= '0;
-      data_pending <= '0;
-      meta_valid   <= '0;
-      meta_dirty   <= '0;
-      meta_pending <= '0;
+      data_valid <= '0;
+      data_dirty <= '0;
+      meta_valid <= '0;
+      meta_dirty <= '0;
     end else begin
 
       // drains make their line dirty when granted
@@ -908,22 +1007,6 @@ module lsu_miss_buffers
           meta_valid[evict_set][evict_way[1:0]] <= 1'b0;
         end else begin
           data_valid[evict_set][evict_way] <= 1'b0;
-        end
-      end
-
-      if (victim_pick) begin
-        if (decide_meta) begin
-          meta_pending[decide_set][decide_victim_way[1:0]] <= 1'b1;
-        end else begin
-          data_pending[decide_set][decide_victim_way] <= 1'b1;
-        end
-      end
-
-      if (release_pending) begin
-        if (release_meta) begin
-          meta_pending[release_set][release_way[1:0]] <= 1'b0;
-        end else begin
-          data_pending[release_set][release_way] <= 1'b0;
         end
       end
 
@@ -1100,7 +1183,6 @@ module lsu_miss_buffers
       bank_mask       <= '0;
       bank_row        <= '0;
       bank_way        <= '0;
-      bank_data       <= '0;
       bank_owner_fill <= 1'b0;
       bank_owner_wb   <= 1'b0;
       bank_wb_index   <= 1'b0;
@@ -1114,9 +1196,8 @@ module lsu_miss_buffers
         bank_meta       <= entry_meta[head_entry];
         bank_write      <= 1'b1;
         bank_mask       <= head_beat ? 8'hF0 : 8'h0F;
-        bank_row        <= entry_physical[head_entry][11:6];
+        bank_row        <= entry_set[head_entry];
         bank_way        <= entry_way[head_entry];
-        bank_data       <= {head_data, head_data};
       end else if (wb_read_pick_valid && !(bank_valid && bank_owner_wb)) begin
         bank_valid      <= 1'b1;
         bank_owner_wb   <= 1'b1;
@@ -1129,6 +1210,27 @@ module lsu_miss_buffers
       end
     end
   end
+
+  // a fill beat goes to both halves of the row, its mask picks one
+  logic         bank_fill_load;
+  logic         bank_fill_clk;
+  logic [255:0] bank_beat;
+
+  assign bank_fill_load = (!bank_valid || bank_grant) && head_write_request && !head_error
+                       && !(bank_valid && bank_owner_fill);
+
+  lsu_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (bank_fill_clk)
+  );
+
+  always_ff @(posedge bank_fill_clk) begin
+    bank_beat <= head_data;
+  end
+
+  assign bank_data = {bank_beat, bank_beat};
 
   // a read granted in cycle t returns in t+4
   always_ff @(posedge clk) begin
@@ -1181,8 +1283,10 @@ module lsu_miss_buffers
     if (reset) begin
       tag_valid    <= 1'b0;
       tag_busy     <= 1'b0;
-      tag_owner    <= OWNER_ENTRY;
-      tag_entry    <= '0;
+      tag_owner      <= OWNER_ENTRY;
+      tag_entry      <= '0;
+      tag_entry_meta <= 1'b0;
+      probe_tag      <= '0;
       tag_data     <= 1'b0;
       tag_meta     <= 1'b0;
       tag_write    <= 1'b0;
@@ -1197,8 +1301,11 @@ module lsu_miss_buffers
     end else if (!tag_busy && tag_pick_valid) begin
       tag_valid    <= 1'b1;
       tag_busy     <= 1'b1;
-      tag_owner    <= tag_pick_owner;
-      tag_entry    <= tag_pick_entry;
+      tag_owner      <= tag_pick_owner;
+      tag_entry      <= tag_pick_entry;
+      tag_entry_meta <= entry_meta[tag_pick_entry];
+      probe_tag      <= (tag_pick_owner == OWNER_BINV) ? binv_addr[39:12]
+                                                       : entry_physical[tag_pick_entry][39:12];
       tag_write    <= tag_pick_write;
       tag_data     <= tag_pick_write ? !entry_meta[tag_pick_entry] : 1'b1;
       tag_meta     <= tag_pick_write ? entry_meta[tag_pick_entry] : 1'b1;
@@ -1222,15 +1329,8 @@ module lsu_miss_buffers
   assign install_entry = head_entry;
   assign install_now   = install_done && !head_error;
   assign install_meta  = entry_meta[install_entry];
-  assign install_set   = entry_physical[install_entry][11:6];
+  assign install_set   = entry_set[install_entry];
   assign install_way   = entry_way[install_entry];
-
-  // a hit found at the tag read releases nothing; a finished fill releases
-  // its way, with or without an error
-  assign release_pending = install_done;
-  assign release_meta    = entry_meta[install_entry];
-  assign release_set     = entry_physical[install_entry][11:6];
-  assign release_way     = entry_way[install_entry];
 
   // ==========================================================================
   // Fill done pulse
@@ -1484,6 +1584,44 @@ module lsu_miss_buffers
 
   assign drain_seen = drain_valid && drain_grant;
 
+  // captured words: a new wait, a fill beat or an older drain writes them
+  logic [SLOTS-1:0]       slot_data_write;
+  logic [SLOTS-1:0][63:0] slot_data_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic drain_hit;
+      drain_hit = drain_seen && !drain_meta && slot_valid[s] && (slot_pa[s][39:3] == drain_word)
+               && (slot_data_valid[s] || slot_wait_now[s]);
+      slot_data_next[s] = slot_wait_now[s] ? load_data[slot_wait_pipe[s]] : slot_data[s];
+      if (capture_data[s] && !head_error) begin
+        slot_data_next[s] = head_word[s];
+      end
+      if (drain_hit) begin
+        slot_data_next[s] = merge_lanes(slot_data_next[s], drain_data, drain_mask);
+      end
+      slot_data_write[s] = slot_wait_now[s] || (capture_data[s] && !head_error) || drain_hit;
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_data
+    logic        gated_clk;
+    logic [63:0] data_q;
+
+    lsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_data_write[s]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= slot_data_next[s];
+    end
+
+    assign slot_data[s] = data_q;
+  end
+
   // replay presentation, one register a pipe
   logic [1:0]       replay_load;
   logic [1:0][3:0]  replay_pick;
@@ -1515,7 +1653,6 @@ module lsu_miss_buffers
       slot_valid      <= '0;
       slot_pipe       <= '0;
       slot_data_valid <= '0;
-      slot_data       <= '0;
       slot_meta_valid <= '0;
       slot_meta       <= '0;
       slot_error      <= '0;
@@ -1529,10 +1666,8 @@ module lsu_miss_buffers
       slot_replaying  <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        logic [63:0] data_now;
-        logic        pipe;
-        pipe     = slot_wait_pipe[s];
-        data_now = slot_data[s];
+        logic pipe;
+        pipe = slot_wait_pipe[s];
 
         if (slot_delay[s] != 2'd0) begin
           slot_delay[s] <= slot_delay[s] - 2'd1;
@@ -1550,7 +1685,6 @@ module lsu_miss_buffers
           slot_data_valid[s] <= load_data_valid[pipe];
           slot_meta_valid[s] <= load_meta_valid[pipe];
           slot_meta[s]       <= load_meta[pipe];
-          data_now           = load_data[pipe];
           if (slot_new[s]) begin
             slot_pipe[s]  <= pipe;
             slot_error[s] <= 1'b0;
@@ -1562,7 +1696,6 @@ module lsu_miss_buffers
           if (head_error) begin
             slot_error[s] <= 1'b1;
           end else begin
-            data_now           = head_word[s];
             slot_data_valid[s] <= 1'b1;
           end
         end
@@ -1575,16 +1708,11 @@ module lsu_miss_buffers
           end
         end
 
-        // older drains to the captured word or granule
-        if (drain_seen && !drain_meta && slot_valid[s] && (slot_pa[s][39:3] == drain_word)
-            && (slot_data_valid[s] || slot_wait_now[s])) begin
-          data_now = merge_lanes(data_now, drain_data, drain_mask);
-        end
+        // older drains to the captured granule
         if (drain_seen && drain_meta && slot_valid[s] && slot_meta_valid[s] && !slot_wait_now[s]
             && (slot_va[s][43:7] == drain_word) && drain_mask[slot_va[s][6:4]]) begin
           slot_meta[s] <= drain_data[slot_va[s][6:4]*8 +: 8];
         end
-        slot_data[s] <= data_now;
 
         // the line's miss entry is done
         if (done_data[s]) begin
@@ -1837,7 +1965,6 @@ module lsu_miss_buffers
       l2_wb_kind     <= '0;
       l2_wb_addr     <= '0;
       l2_wb_beat     <= 1'b0;
-      l2_wb_data     <= '0;
     end else begin
       wb_credits <= wb_credits - 3'(wb_send) + 3'(l2_wb_credit);
 
@@ -1880,9 +2007,21 @@ module lsu_miss_buffers
       l2_wb_kind  <= wb_kind[wb_send_index];
       l2_wb_addr  <= wb_addr[wb_send_index];
       l2_wb_beat  <= wb_sent[wb_send_index][0];
-      l2_wb_data  <= (wb_kind[wb_send_index] == WB_ANSWER_EMPTY) ? 256'd0
-                   : wb_line_data[wb_send_index][wb_sent[wb_send_index][0]*256 +: 256];
     end
+  end
+
+  logic wb_data_clk;
+
+  lsu_clock_gate u_wb_out_gate (
+    .clk         (clk),
+    .enable      (wb_send),
+    .test_enable (scan_en),
+    .gated_clk   (wb_data_clk)
+  );
+
+  always_ff @(posedge wb_data_clk) begin
+    l2_wb_data <= (wb_kind[wb_send_index] == WB_ANSWER_EMPTY) ? 256'd0
+                : wb_line_data[wb_send_index][wb_sent[wb_send_index][0]*256 +: 256];
   end
 
   // ==========================================================================
@@ -1936,16 +2075,16 @@ module lsu_miss_buffers
     binv_meta_match     = 1'b0;
     binv_meta_match_way = '0;
     for (int w = 0; w < DATA_WAYS; w++) begin
-      if (data_valid[binv_addr[11:6]][w] && (row_data_tag[w] == binv_addr[39:12])) begin
+      if (row_data_valid[w] && (row_data_tag[w] == probe_tag)) begin
         binv_data_found     = 1'b1;
         binv_data_found_way = 3'(w);
       end
     end
     for (int w = 0; w < META_WAYS; w++) begin
-      if (meta_valid[binv_addr[11:6]][w]) begin
+      if (row_meta_valid[w]) begin
         if (row_meta_tag[w][43:28] != cfg_asid) begin
           binv_meta_found[w] = 1'b1;
-        end else if (row_meta_physical[w] == binv_addr) begin
+        end else if (row_meta_tag[w][27:0] == probe_meta_tag) begin
           binv_meta_found[w]  = 1'b1;
           binv_meta_match     = 1'b1;
           binv_meta_match_way = 2'(w);
@@ -2051,20 +2190,30 @@ module lsu_miss_buffers
   // ==========================================================================
   // Flush engine
   // ==========================================================================
-  // Walks every set: dirty metadata lines are written back, and the caches
-  // that the request names are emptied. Back-invalidates go on meanwhile.
+  // Walks every set: dirty lines are written back, and the caches that the
+  // request names are emptied. Back-invalidates go on meanwhile. Only a
+  // dirty way needs its address, so the tags are read for that way alone.
+  logic [DATA_WAYS-1:0] flush_row_data_valid;
+  logic [DATA_WAYS-1:0] flush_row_data_dirty;
+  logic [META_WAYS-1:0] flush_row_meta_valid;
+  logic [META_WAYS-1:0] flush_row_meta_dirty;
   logic [DATA_WAYS-1:0] scan_data_todo;
   logic [META_WAYS-1:0] scan_meta_todo;
   logic                 step_found;
   logic                 step_wb_done;
+  logic                 flush_wants_tag;
 
   always_comb begin
+    flush_row_data_valid = data_valid[flush_set];
+    flush_row_data_dirty = data_dirty[flush_set];
+    flush_row_meta_valid = meta_valid[flush_set];
+    flush_row_meta_dirty = meta_dirty[flush_set];
+
     for (int w = 0; w < DATA_WAYS; w++) begin
-      scan_data_todo[w] = flush_data && data_valid[flush_set][w];
+      scan_data_todo[w] = flush_data && flush_row_data_valid[w];
     end
     for (int w = 0; w < META_WAYS; w++) begin
-      scan_meta_todo[w] = meta_valid[flush_set][w]
-                       && (meta_dirty[flush_set][w] || flush_invalidate_meta);
+      scan_meta_todo[w] = flush_row_meta_valid[w] && (flush_row_meta_dirty[w] || flush_invalidate_meta);
     end
 
     step_found      = 1'b0;
@@ -2084,17 +2233,17 @@ module lsu_miss_buffers
         flush_step_way  = 3'(w);
       end
     end
-    flush_step_valid      = flush_step_meta ? meta_valid[flush_set][flush_step_way[1:0]]
-                                            : data_valid[flush_set][flush_step_way];
+    flush_step_valid      = flush_step_meta ? flush_row_meta_valid[flush_step_way[1:0]]
+                                            : flush_row_data_valid[flush_step_way];
     flush_step_dirty      = flush_step_valid
-                         && (flush_step_meta ? meta_dirty[flush_set][flush_step_way[1:0]]
-                                             : data_dirty[flush_set][flush_step_way]);
-    flush_step_addr       = flush_step_meta
-                          ? meta_physical(flush_meta_row[flush_step_way[1:0]*64 +: 28], flush_set)
-                          : {flush_data_row[flush_step_way*32 +: 28], flush_set};
+                         && (flush_step_meta ? flush_row_meta_dirty[flush_step_way[1:0]]
+                                             : flush_row_data_dirty[flush_step_way]);
     flush_step_invalidate = flush_step_valid && (flush_step_meta ? flush_invalidate_meta : 1'b1);
 
-    flush_wants_wb    = (flush_state == FLUSH_WAY) && step_found && flush_step_dirty && !step_wb_done;
+    flush_wants_tag   = (flush_state == FLUSH_WAY) && step_found && flush_step_dirty && !step_wb_done
+                     && !flush_addr_ready;
+    flush_wants_wb    = (flush_state == FLUSH_WAY) && step_found && flush_step_dirty && !step_wb_done
+                     && flush_addr_ready;
     flush_wants_evict = (flush_state == FLUSH_WAY) && step_found && flush_step_invalidate
                      && (!flush_step_dirty || step_wb_done);
   end
@@ -2106,16 +2255,25 @@ module lsu_miss_buffers
                          || (!flush_step_valid));
   end
 
+  // the step way's line address, taken at its tag read
+  assign row_pick_way = tag_done_flush ? flush_step_way[1:0] : decide_victim_way[1:0];
+
+  always_ff @(posedge clk) begin
+    if (tag_done_flush) begin
+      flush_step_addr <= flush_step_meta ? row_pick_physical
+                                         : {row_data_tag[flush_step_way], flush_set};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      flush_state     <= FLUSH_IDLE;
-      flush_set       <= '0;
-      flush_data_todo <= '0;
-      flush_meta_todo <= '0;
-      flush_data_row  <= '0;
-      flush_meta_row  <= '0;
-      step_wb_done    <= 1'b0;
-      flush_done      <= 1'b0;
+      flush_state      <= FLUSH_IDLE;
+      flush_set        <= '0;
+      flush_data_todo  <= '0;
+      flush_meta_todo  <= '0;
+      flush_addr_ready <= 1'b0;
+      step_wb_done     <= 1'b0;
+      flush_done       <= 1'b0;
     end else begin
       flush_done <= 1'b0;
       case (flush_state)
@@ -2127,10 +2285,12 @@ module lsu_miss_buffers
         end
 
         FLUSH_SCAN: begin
-          flush_data_todo <= scan_data_todo;
-          flush_meta_todo <= scan_meta_todo;
+          flush_data_todo  <= scan_data_todo;
+          flush_meta_todo  <= scan_meta_todo;
+          flush_addr_ready <= 1'b0;
+          step_wb_done     <= 1'b0;
           if ((scan_data_todo != '0) || (scan_meta_todo != '0)) begin
-            flush_state <= FLUSH_TAG;
+            flush_state <= FLUSH_WAY;
           end else if (flush_set == 6'(SETS - 1)) begin
             flush_state <= FLUSH_DRAIN;
           end else begin
@@ -2140,19 +2300,21 @@ module lsu_miss_buffers
 
         FLUSH_TAG: begin
           if (tag_done_flush) begin
-            flush_data_row <= tag_data_row;
-            flush_meta_row <= tag_meta_row;
-            step_wb_done   <= 1'b0;
-            flush_state    <= FLUSH_WAY;
+            flush_addr_ready <= 1'b1;
+            flush_state      <= FLUSH_WAY;
           end
         end
 
         FLUSH_WAY: begin
+          if (flush_wants_tag) begin
+            flush_state <= FLUSH_TAG;
+          end
           if (flush_wb_granted) begin
             step_wb_done <= 1'b1;
           end
           if (flush_step_done) begin
-            step_wb_done <= 1'b0;
+            step_wb_done     <= 1'b0;
+            flush_addr_ready <= 1'b0;
             if (flush_step_meta) begin
               flush_meta_todo[flush_step_way[1:0]] <= 1'b0;
             end else begin
