@@ -61,6 +61,9 @@ proc flow_summary {stage} {
       }
     }
   }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [all_clocks]]} {
+    set summary [dict merge $summary [flow_clock_figures]]
+  }
   dict set summary cells          $cells
   dict set summary cell_area_um2  [format %.1f $cell_area]
   dict set summary macro_area_um2 [format %.1f $macro_area]
@@ -71,6 +74,31 @@ proc flow_summary {stage} {
     dict set summary vt_${vt}_pct [format %.1f [expr {$cells ? 100.0 * $flavour($vt) / $cells : 0}]]
   }
   return $summary
+}
+
+# Insertion delay of the clk registers at the late corner, the largest
+# offset of a port register from their mean, and the hold cells that repair
+# has added (named hold by the repair, or delay cells).
+proc flow_clock_figures {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set figures [dict create]
+  dict set figures insertion_min_ps  [format %.1f [tcl::mathfunc::min {*}$arrivals]]
+  dict set figures insertion_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  dict set figures insertion_max_ps  [format %.1f [tcl::mathfunc::max {*}$arrivals]]
+  dict set figures port_register_skew_ps [format %.1f [flow_port_register_skew]]
+  set hold 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]} {
+      incr hold
+    }
+  }
+  dict set figures hold_cells $hold
+  return $figures
 }
 
 # Setup slack of the request path into each SRAM and of the return path out
@@ -134,37 +162,118 @@ proc flow_report_banks {stage} {
     -fields {slew cap fanout} -digits 1 >> $report
 }
 
-# Clock arrival at each SRAM against the registers of its own bank, at the
-# late corner.
+# Mean late clock arrival of the registers that launch into an SRAM.
+proc flow_sram_launch_arrival {name} {
+  set inputs [get_pins -quiet $name/* -filter "direction == input"]
+  set inputs [lmap pin $inputs {
+    expr {[get_property $pin lib_pin_name] eq "clk" ? [continue] : $pin}
+  }]
+  set arrivals {}
+  set seen [dict create]
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    set cell [get_property $pin instance]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $seen $cell_name] || ![string match SDFH* [get_property $cell ref_name]]} {
+      continue
+    }
+    dict set seen $cell_name 1
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Clock arrival at each SRAM against the registers that launch into it, at
+# the late corner.
 proc flow_report_sram_clocks {file} {
   set out [open $file w]
   puts $out [format "%-28s %12s %14s %10s" macro sram_ps registers_ps lead_ps]
+  set leads {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set name [$inst getName]
     set sram [get_property [get_pins $name/clk] arrival_max_rise]
-    set bank [lindex [split $name .] 0]
-    set arrivals {}
-    foreach pin [get_pins -quiet $bank.*/CLK] {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    if {[llength $arrivals]} {
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      puts $out [format "%-28s %12.1f %14.1f %10.1f" $name $sram $mean [expr {$mean - $sram}]]
+    set launch [flow_sram_launch_arrival $name]
+    if {$launch ne ""} {
+      set lead [expr {$launch - $sram}]
+      lappend leads $lead
+      puts $out [format "%-28s %12.1f %14.1f %10.1f" $name $sram $launch $lead]
     } else {
       puts $out [format "%-28s %12.1f %14s %10s" $name $sram none none]
     }
   }
+  if {[llength $leads]} {
+    puts $out [format "lead from %.1f to %.1f ps" \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  }
+  close $out
+}
+
+# The clock gate that drives a clock net through buffers, or free.
+proc flow_clock_gate_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      return free
+    }
+    set cell [get_property [lindex $driver 0] instance]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "lib_pin_name == A"]
+    if {![llength $input]} {
+      return free
+    }
+    set net [get_nets -of_objects $input]
+  }
+  return free
+}
+
+# Mean late clock arrival of the registers behind each clock gate, against
+# those on the free tree.
+proc flow_report_clock_branches {file} {
+  set branches [dict create]
+  set gate_of [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {![dict exists $gate_of $name]} {
+      dict set gate_of $name [flow_clock_gate_of $net]
+    }
+    dict lappend branches [dict get $gate_of $name] [get_property $pin arrival_max_rise]
+  }
+  set free [dict get $branches free]
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set out [open $file w]
+  puts $out [format "%-48s %8s %10s %10s %10s" branch registers mean_ps spread_ps offset_ps]
+  set worst 0.0
+  foreach gate [lsort [dict keys $branches]] {
+    set arrivals [dict get $branches $gate]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set offset [expr {$mean - $free_mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    puts $out [format "%-48s %8d %10.1f %10.1f %10.1f" $gate [llength $arrivals] $mean $spread $offset]
+  }
+  puts $out [format "largest offset of a gated branch from the free tree %.1f ps" $worst]
   close $out
 }
 
 # Clock arrival of the registers on port paths against the mean arrival of
-# all clk registers, at the late corner. Sign-off holds them within 5% of
-# the period.
-proc flow_report_port_registers {file} {
-  set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+# all clk registers, at the late corner, as {mean rows}. Each row is
+# {port clock_pin offset}.
+proc flow_port_register_offsets {} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
     if {![get_property [get_property $pin instance] is_macro]} {
@@ -180,7 +289,7 @@ proc flow_report_port_registers {file} {
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
       set clock_pin [get_full_name [get_property $pin instance]]/CLK
       if {[dict exists $arrivals $clock_pin]} {
-        lappend rows [list [get_full_name $port] $clock_pin [dict get $arrivals $clock_pin]]
+        lappend rows [list [get_full_name $port] $clock_pin [expr {[dict get $arrivals $clock_pin] - $mean}]]
       }
     }
   }
@@ -188,17 +297,32 @@ proc flow_report_port_registers {file} {
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
       set clock_pin [get_full_name [get_property $pin instance]]/CLK
       if {[dict exists $arrivals $clock_pin]} {
-        lappend rows [list [get_full_name $port] $clock_pin [dict get $arrivals $clock_pin]]
+        lappend rows [list [get_full_name $port] $clock_pin [expr {[dict get $arrivals $clock_pin] - $mean}]]
       }
     }
   }
+  return [list $mean $rows]
+}
+
+proc flow_port_register_skew {} {
+  set largest 0.0
+  foreach row [lindex [flow_port_register_offsets] 1] {
+    set largest [expr {max($largest, abs([lindex $row 2]))}]
+  }
+  return $largest
+}
+
+# Port registers against the mean arrival. Sign-off holds them within 5% of
+# the period.
+proc flow_report_port_registers {file} {
+  set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+  lassign [flow_port_register_offsets] mean rows
   set out [open $file w]
   puts $out [format "mean clk arrival %.1f ps, limit %.1f ps" $mean $limit]
   set outside 0
   set shown 0
   foreach row [lsort -real -decreasing -index 3 [lmap row $rows {
-      set offset [expr {[lindex $row 2] - $mean}]
-      list {*}[lrange $row 0 1] $offset [expr {abs($offset)}]}]] {
+      list {*}$row [expr {abs([lindex $row 2])}]}]] {
     lassign $row port clock_pin offset
     if {abs($offset) > $limit} {
       incr outside

@@ -1,18 +1,21 @@
 # ============================================================================
-# cts.tcl  --  clock trees, early SRAM clocks and repair
+# cts.tcl  --  clock trees, early SRAM clocks, scan order and repair
 # ============================================================================
 flow_load_stage place
 flow_read_constraints 0
 set_dont_use $flow(dont_use)
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set folder [file join $flow(build) cts]
+file mkdir $folder
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
-# The tree builder would put the 30 SRAMs on a tree of their own, far ahead
-# of the registers. They are taken off before it runs and hung on the
-# register tree afterwards.
+# The tree builder would put the 30 SRAMs on a tree of their own, apart from
+# the registers. They are taken off before it runs and hung on the register
+# tree afterwards.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -25,18 +28,26 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# Skew is bounded: skew spent on setup cost thousands of hold buffers on the
-# scan links, and sign-off holds the port registers near the mean arrival.
+# Skew is bounded: skew spent on setup costs hold cells on the scan links,
+# and sign-off holds the port registers near the mean arrival. Branches
+# behind the clock gates are balanced against the free tree.
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
   -no_inverters -apply_ndr half -max_skew $flow(clock_max_skew)
 
 # ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan.tcl]
+scan_restitch_by_branch cts
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM is clocked about 50 ps at SS ahead of the registers near it, so
-# that the SRAM's 50 ps hold time needs few delay cells on its inputs. It gets
-# a buffer of its own beside its clock pin, fed from the nearest tree net
-# whose arrival leaves that lead after the buffer's own delay.
+# Each SRAM is clocked a set lead ahead of the mean clock arrival of the
+# registers that launch into it, at SS. It gets a buffer of its own beside
+# its clock pin, fed from the tree net whose arrival gives that lead. The
+# first pick uses an estimate of the buffer and wire delay, which is then
+# corrected from the measured arrival.
 flow_read_constraints 1
 estimate_parasitics -placement
 
@@ -44,12 +55,8 @@ proc is_clock_buffer {inst} {
   return [expr {[lsearch -exact $::flow(clock_buffers) [[$inst getMaster] getName]] >= 0}]
 }
 
-proc late_arrival {inst} {
-  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-}
-
 # Buffers of the tree behind a net, clock gates excluded, each as
-# {buffer arrival last_level}.
+# {buffer arrival x y}.
 proc tree_buffers {net} {
   set found {}
   set queue [list $net]
@@ -60,78 +67,128 @@ proc tree_buffers {net} {
       if {![$iterm isInputSignal] || ![is_clock_buffer $inst]} {
         continue
       }
-      set out [[$inst findITerm Y] getNet]
-      set last 1
-      foreach load [$out getITerms] {
-        if {[$load isInputSignal] && [is_clock_buffer [$load getInst]]} {
-          set last 0
-        }
-      }
-      lappend found [list $inst [late_arrival $inst] $last]
-      lappend queue $out
+      lassign [$inst getLocation] x y
+      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      lappend found [list $inst $arrival $x $y]
+      lappend queue [[$inst findITerm Y] getNet]
     }
   }
   return $found
 }
 
-set dbu [$block getDbUnitsPerMicron]
-set buffer_delay 35.0
+# Tree net whose predicted arrival at the SRAM lies nearest the target.
+# Every 10 um of distance costs as much as 1 ps of error, so near nets win
+# among equals.
+proc pick_tree_net {buffers x y target offset} {
+  set best ""
+  set best_score 1e30
+  foreach entry $buffers {
+    lassign $entry inst arrival inst_x inst_y
+    set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double($::dbu)}]
+    set predicted [expr {$arrival + $offset + $::flow(sram_clock_wire_delay) * $distance}]
+    set score [expr {abs($predicted - $target) + 0.1 * $distance}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best [list $inst $arrival $distance]
+    }
+  }
+  return $best
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: net [$net getName] has no driver"
+}
+
+# Tree net of an SRAM's own buffer, moved up to three times by the error of
+# the measured arrival. Later SRAMs load the same tree nets, so every SRAM
+# is checked again once all are connected.
+proc feed_sram {entry} {
+  lassign $entry name buffer buffers x y target
+  set offset $::flow(sram_clock_buffer_delay)
+  set input [$buffer findITerm A]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set source [net_driver [$input getNet]]
+    lassign [$source getLocation] source_x source_y
+    set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($::dbu)}]
+    set arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
+    set sram [get_property [get_pins $name/clk] arrival_max_rise]
+    if {abs($sram - $target) <= $::flow(sram_clock_lead_tolerance) || $round == 3} {
+      return $source
+    }
+    set offset [expr {$sram - $arrival - $::flow(sram_clock_wire_delay) * $distance}]
+    set source [lindex [pick_tree_net $buffers $x $y $target $offset] 0]
+    $input disconnect
+    $input connect [[$source findITerm Y] getNet]
+  }
+}
+
+set srams {}
 set index 0
 foreach {iterm net} $sram_clocks {
+  set inst [$iterm getInst]
+  set name [$inst getName]
   lassign [$iterm getAvgXY] found x y
+  set target [expr {[flow_sram_launch_arrival $name] - $flow(sram_clock_lead)}]
   set buffers [tree_buffers $net]
-  set nearest_leaf ""
-  set best_distance 1e30
-  foreach entry $buffers {
-    lassign $entry inst arrival last
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {$last && $distance < $best_distance} {
-      set nearest_leaf $entry
-      set best_distance $distance
-    }
-  }
-  if {$nearest_leaf ne ""} {
-    set target [expr {[lindex $nearest_leaf 1] - $flow(sram_clock_lead) - $buffer_delay}]
-    set best_distance 1e30
-    foreach entry $buffers {
-      lassign $entry inst arrival last
-      lassign [$inst getLocation] inst_x inst_y
-      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-      if {$arrival <= $target && $distance < $best_distance} {
-        set net [[$inst findITerm Y] getNet]
-        set best_distance $distance
-      }
-    }
-  }
-  $iterm connect $net
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.5 : -2.0}]
-  insert_buffer -buffer_cell $flow(sram_clock_buffer) -load_pins $pin \
+  set source [lindex [pick_tree_net $buffers $x $y $target $flow(sram_clock_buffer_delay)] 0]
+  $iterm connect [[$source findITerm Y] getNet]
+  set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -2.0}]
+  insert_buffer -buffer_cell $flow(sram_clock_buffer) -load_pins [get_pins $name/clk] \
     -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  set buffer [net_driver [$iterm getNet]]
+  lappend srams [list $name $buffer $buffers $x $y $target]
+  feed_sram [lindex $srams end]
   incr index
+}
+foreach entry $srams {
+  set source [feed_sram $entry]
+  set sram [get_property [get_pins [lindex $entry 0]/clk] arrival_max_rise]
+  puts [format "cts: %-26s lead %6.1f ps, fed from %s" [lindex $entry 0] \
+    [expr {[lindex $entry 5] + $flow(sram_clock_lead) - $sram}] [$source getName]]
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Tree report
 # ----------------------------------------------------------------------------
 # Port budgets follow the built tree, so the constraints are read again.
 detailed_placement
 flow_read_constraints 1
 estimate_parasitics -placement
-flow_report_sram_clocks [file join $flow(build) cts sram_clocks.rpt]
 flow_save cts tree
+flow_report_sram_clocks [file join $folder sram_clocks_tree.rpt]
+flow_report_clock_branches [file join $folder clock_branches_tree.rpt]
+report_clock_skew > [file join $folder skew_tree.rpt]
 
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at FF in the same session, since both
+# corners are loaded. Hold cells are counted from the instance count.
 repair_timing -setup -repair_tns 100
+set before_hold [llength [$block getInsts]]
 unset_dont_use $flow(hold_cells)
 repair_timing -hold -hold_margin $flow(hold_margin)
 set_dont_use $flow(hold_cells)
+set ::flow(hold_cells_added) [expr {[llength [$block getInsts]] - $before_hold}]
+puts "cts: hold repair added $::flow(hold_cells_added) cells"
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
 estimate_parasitics -placement
-report_clock_skew > [file join $flow(build) cts skew.rpt]
+report_clock_skew > [file join $folder skew.rpt]
+flow_report_sram_clocks [file join $folder sram_clocks.rpt]
+flow_report_clock_branches [file join $folder clock_branches.rpt]
 flow_report_banks cts
-flow_report_port_registers [file join $flow(build) cts port_registers.rpt]
+flow_report_port_registers [file join $folder port_registers.rpt]
 flow_save cts

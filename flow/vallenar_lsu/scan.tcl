@@ -323,3 +323,217 @@ proc scan_stitch {} {
     puts "scan: scan enable level $level, [llength $sinks] buffers"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Restitch by clock branch
+# ----------------------------------------------------------------------------
+# Once the tree is built, flip-flops on one leaf net share their clock edge,
+# while two leaves, above all one behind a clock gate and one on the free
+# tree, can lie tens of picoseconds apart. Each chain is therefore laid out
+# leaf by leaf: leaves are cut into bands by their centres, each chain runs
+# out along one band and back along the next, and the flip-flops of a leaf
+# stay together. Only the links between leaves can then need hold cells.
+proc scan_branch_order {flops bands} {
+  set groups [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set count [llength $members]
+    lappend centres [list $net [expr {$x / $count}] [expr {$y / $count}] $count]
+  }
+
+  set total [llength $flops]
+  set band_list {}
+  set band {}
+  set taken 0
+  set band_index 0
+  foreach centre [lsort -real -index 2 $centres] {
+    lappend band $centre
+    incr taken [lindex $centre 3]
+    if {$taken >= ($band_index + 1) * $total / double($bands) && $band_index < $bands - 1} {
+      lappend band_list $band
+      set band {}
+      incr band_index
+    }
+  }
+  lappend band_list $band
+  while {[llength $band_list] < $bands} {
+    lappend band_list {}
+  }
+
+  set result {}
+  set index 0
+  foreach band $band_list {
+    set westward [expr {$index % 2}]
+    set leaves [lsort -real -index 1 $band]
+    set order {}
+    foreach leaf [expr {$westward ? [lreverse $leaves] : $leaves}] {
+      set members [lsort -real -index 1 [dict get $groups [lindex $leaf 0]]]
+      lappend order {*}[expr {$westward ? [lreverse $members] : $members}]
+    }
+    lappend result [lmap item $order {lindex $item 0}]
+    incr index
+  }
+  return $result
+}
+
+# A scan link net that lost its last load, and the buffers that fed only it,
+# are removed.
+proc scan_remove_unloaded {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr ::scan(removed_buffers)
+    set net $input
+  }
+}
+
+proc scan_restitch_by_branch {stage} {
+  set block [ord::get_db_block]
+  set chains [llength [lmap bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} { set bterm } else { continue }
+  }]]
+  set ring_chain [expr {$chains - 1}]
+
+  # Chain ends before any link is cut
+  set scan_in_nets {}
+  set scan_out_buffers {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend scan_in_nets [scan_follow_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "scan: scan_out\[$chain\] is not driven by a buffer"
+    }
+    lappend scan_out_buffers $driver
+  }
+
+  # Flip-flops by clock domain
+  set roots [dict create]
+  set domain [dict create clk {} ring_clk {}]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set net_name [$clock_net getName]
+    if {![dict exists $roots $net_name]} {
+      dict set roots $net_name [scan_clock_root $clock_net]
+    }
+    set root [dict get $roots $net_name]
+    if {![dict exists $domain $root]} {
+      error "scan: [$inst getName] is clocked from '$root', not clk or ring_clk"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domain $root [list $inst $x $y]
+  }
+  puts "scan: [dict size $roots] clock leaves"
+
+  set bands [scan_branch_order [dict get $domain clk] [expr {2 * $ring_chain}]]
+  set members {}
+  for {set chain 0} {$chain < $ring_chain} {incr chain} {
+    lappend members [concat [lindex $bands [expr {2 * $chain}]] [lindex $bands [expr {2 * $chain + 1}]]]
+  }
+  lappend members [concat {*}[scan_branch_order [dict get $domain ring_clk] 2]]
+
+  # Cut every old link
+  set ::scan(removed_buffers) 0
+  set cut_nets [dict create]
+  foreach chain $members {
+    foreach inst $chain {
+      set iterm [$inst findITerm SI]
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set cut_nets [$net getName] $net
+        $iterm disconnect
+      }
+    }
+  }
+  foreach buffer $scan_out_buffers {
+    set iterm [$buffer findITerm A]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set cut_nets [$net getName] $net
+      $iterm disconnect
+    }
+  }
+
+  # New links, synchronizer first stages leading
+  set chain_file [open [file join $::flow(build) $stage scan_chains.tsv] w]
+  puts $chain_file "chain\tclock\tlength\tfirst\tlast"
+  set links 0
+  set cross_links 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first_stages {}
+    set others {}
+    foreach inst [lindex $members $chain] {
+      if {[string match $::scan(first_stage_pattern) [string map {\\ ""} [$inst getName]]]} {
+        lappend first_stages $inst
+      } else {
+        lappend others $inst
+      }
+    }
+    if {![llength $others]} {
+      error "scan: chain $chain holds no flip-flop but synchronizer first stages"
+    }
+    set insts [concat $first_stages $others]
+    set previous [lindex $scan_in_nets $chain]
+    set previous_leaf ""
+    foreach inst $insts {
+      [$inst findITerm SI] connect $previous
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous_leaf ne ""} {
+        incr links
+        if {$leaf ne $previous_leaf} {
+          incr cross_links
+        }
+      }
+      set previous_leaf $leaf
+      set previous [[$inst findITerm QN] getNet]
+    }
+    [[lindex $scan_out_buffers $chain] findITerm A] connect $previous
+
+    set clock [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
+    set first_name [string map {\\ ""} [[lindex $insts 0] getName]]
+    set last_name  [string map {\\ ""} [[lindex $insts end] getName]]
+    puts $chain_file [join [list $chain $clock [llength $insts] $first_name $last_name] \t]
+    puts [format "scan: chain %2d  %-8s %5d flip-flops  first %s  last %s" $chain $clock \
+      [llength $insts] $first_name $last_name]
+  }
+  close $chain_file
+
+  dict for {name net} $cut_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      scan_remove_unloaded $net
+    }
+  }
+  puts "scan: $links links, $cross_links between clock leaves,\
+    $::scan(removed_buffers) buffers of old links removed"
+}

@@ -51,9 +51,15 @@ set flow(tie_high)      {TIEHIx1_ASAP7_75t_L H}
 set flow(tie_low)       {TIELOx1_ASAP7_75t_L L}
 set flow(buffer_cell)   BUFx4_ASAP7_75t_L
 set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set flow(sram_clock_buffer) BUFx8_ASAP7_75t_L
-set flow(sram_clock_lead)   50.0
 set flow(clock_max_skew)    30.0
+
+# SRAM clock lead over its launch registers at SS, and the first estimate
+# of its own buffer's delay and of the clock wire from the tree to it
+set flow(sram_clock_buffer)         BUFx8_ASAP7_75t_L
+set flow(sram_clock_lead)           40.0
+set flow(sram_clock_lead_tolerance) 8.0
+set flow(sram_clock_buffer_delay)   35.0
+set flow(sram_clock_wire_delay)     0.1
 set flow(hold_cells)    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Fill comes in every flavour, since filler must match the implant of the
@@ -77,7 +83,7 @@ set flow(dont_use) {
 # Layers
 # ----------------------------------------------------------------------------
 set flow(signal_layers) M2-M7
-set flow(clock_layers)  M4-M7
+set flow(clock_layers)  M5-M7
 set flow(pin_layers)    {M5 M7}
 set flow(side_pin_layers) {M4 M6}
 
