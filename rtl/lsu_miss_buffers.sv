@@ -239,7 +239,6 @@ module lsu_miss_buffers
   logic [SLOTS-1:0][7:0]   slot_id;
   logic [SLOTS-1:0][43:0]  slot_va;
   logic [SLOTS-1:0][39:0]  slot_pa;
-  logic [SLOTS-1:0][39:6]  slot_sa_line;
   logic [SLOTS-1:0][1:0]   slot_size;
   logic [SLOTS-1:0]        slot_signed;
   logic [SLOTS-1:0]        slot_data_valid;
@@ -1461,7 +1460,6 @@ module lsu_miss_buffers
     logic [7:0]  id_q;
     logic [43:0] va_q;
     logic [39:0] pa_q;
-    logic [39:6] sa_line_q;
     logic [1:0]  size_q;
     logic        signed_q;
     logic [MARK_BITS-1:0] mark_q;
@@ -1480,7 +1478,6 @@ module lsu_miss_buffers
       id_q      <= load_id[from_pipe];
       va_q      <= load_va[from_pipe];
       pa_q      <= load_pa[from_pipe];
-      sa_line_q <= load_sa_line[from_pipe];
       size_q    <= load_size[from_pipe];
       signed_q  <= load_signed[from_pipe];
       mark_q    <= load_mark[from_pipe];
@@ -1489,7 +1486,6 @@ module lsu_miss_buffers
     assign slot_id[s]      = id_q;
     assign slot_va[s]      = va_q;
     assign slot_pa[s]      = pa_q;
-    assign slot_sa_line[s] = sa_line_q;
     assign slot_size[s]    = size_q;
     assign slot_signed[s]  = signed_q;
     assign slot_mark_q[s]  = mark_q;
@@ -1541,7 +1537,8 @@ module lsu_miss_buffers
       stage_slot     <= stage_pick;
       stage_meta     <= stage_pick_meta;
       stage_line     <= stage_pick_meta ? slot_va[stage_pick][43:10] : slot_pa[stage_pick][39:6];
-      stage_physical <= stage_pick_meta ? slot_sa_line[stage_pick] : slot_pa[stage_pick][39:6];
+      stage_physical <= stage_pick_meta ? meta_physical(slot_va[stage_pick][43:16], slot_va[stage_pick][15:10])
+                                        : slot_pa[stage_pick][39:6];
     end else if (stage_take) begin
       stage_valid <= 1'b0;
     end
@@ -1557,8 +1554,6 @@ module lsu_miss_buffers
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      head_word[s]    = head_data[slot_pa[s][4:3]*64 +: 64];
-      head_byte[s]    = head_data[slot_va[s][8:7]*64 + slot_va[s][6:4]*8 +: 8];
       capture_data[s] = head_capture && slot_valid[s] && slot_wait_data[s]
                      && (slot_data_entry[s] == head_entry) && !slot_data_valid[s]
                      && (slot_pa[s][5] == head_beat);
@@ -1567,6 +1562,19 @@ module lsu_miss_buffers
                      && (slot_va[s][9] == head_beat);
       done_data[s]    = fill_done_load && slot_wait_data[s] && (slot_data_entry[s] == fill_done_next_entry);
       done_meta[s]    = fill_done_load && slot_wait_meta[s] && (slot_meta_entry[s] == fill_done_next_entry);
+    end
+  end
+
+  // A slot waits on its data line and its metadata line in two different
+  // entries, so a beat is captured as a word or as a byte, never both. A
+  // byte is captured only while the slot holds none, and a drain updates
+  // only a held byte, so the two share one byte select.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [63:0] byte_source;
+      head_word[s] = head_data[(capture_meta[s] ? slot_va[s][8:7] : slot_pa[s][4:3])*64 +: 64];
+      byte_source  = capture_meta[s] ? head_word[s] : drain_data;
+      head_byte[s] = byte_source[slot_va[s][6:4]*8 +: 8];
     end
   end
 
@@ -1711,7 +1719,7 @@ module lsu_miss_buffers
         // older drains to the captured granule
         if (drain_seen && drain_meta && slot_valid[s] && slot_meta_valid[s] && !slot_wait_now[s]
             && (slot_va[s][43:7] == drain_word) && drain_mask[slot_va[s][6:4]]) begin
-          slot_meta[s] <= drain_data[slot_va[s][6:4]*8 +: 8];
+          slot_meta[s] <= head_byte[s];
         end
 
         // the line's miss entry is done
