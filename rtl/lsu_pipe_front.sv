@@ -151,7 +151,9 @@ module lsu_pipe_front
   // Cycle 0 decode
   // ==========================================================================
   // Alignment and the resources a request needs are decided before the input
-  // register, so that arbitration in cycle 1 starts from flip-flops.
+  // register, so that arbitration in cycle 1 starts from flip-flops. Pins and
+  // replay are decoded apart and the replay select comes last, because the
+  // pins arrive late and the replay select waits for the tag window.
   logic [43:0] next_va;
   logic [1:0]  next_size;
   logic        next_shadow;
@@ -166,46 +168,59 @@ module lsu_pipe_front
   assign next_va   = replay_accept ? replay_va : pin_va;
   assign next_size = replay_accept ? replay_size : pin_size;
 
+  // An access of 2^size bytes crosses its 8-byte word (or its 64-bit
+  // metadata word) when its offset lies past 8 - 2^size.
+  function automatic logic crosses(logic [2:0] offset, logic [1:0] size);
+    case (size)
+      2'd0:    return 1'b0;
+      2'd1:    return offset == 3'd7;
+      2'd2:    return offset[2] && (offset[1:0] != 2'd0);
+      default: return offset != 3'd0;
+    endcase
+  endfunction
+
+  logic pin_shadow;
+  logic pin_misaligned;
+  logic replay_misaligned;
+  logic pin_need_meta;
+  logic replay_need_meta;
+
   if (IS_STORE) begin : g_store_kind
-    assign next_shadow        = replay_accept ? replay_shadow : (pin_op == OP_SHADOW_WRITE);
+    logic pin_store;
+
+    assign pin_shadow         = pin_op == OP_SHADOW_WRITE;
+    assign pin_store          = ~pin_op[1] & ~pin_shadow;
+    assign pin_misaligned     = crosses(pin_shadow ? pin_va[6:4] : pin_va[2:0], pin_size);
+    assign replay_misaligned  = crosses(replay_shadow ? replay_va[6:4] : replay_va[2:0], replay_size);
+    assign pin_need_meta      = cfg_check_enable & ~pin_misaligned & pin_store;
+    assign replay_need_meta   = cfg_check_enable & ~replay_misaligned & ~replay_shadow;
+    assign next_shadow        = replay_accept ? replay_shadow : pin_shadow;
     assign next_illegal       = ~replay_accept & pin_op[1];
     assign next_data_captured = 1'b0;
     assign next_meta_captured = 1'b0;
   end else begin : g_load_kind
+    assign pin_shadow         = 1'b0;
+    assign pin_misaligned     = crosses(pin_va[2:0], pin_size);
+    assign replay_misaligned  = crosses(replay_va[2:0], replay_size);
+    assign pin_need_meta      = cfg_check_enable & ~pin_misaligned;
+    assign replay_need_meta   = cfg_check_enable & ~replay_misaligned & ~replay_meta_valid;
     assign next_shadow        = 1'b0;
     assign next_illegal       = 1'b0;
     assign next_data_captured = replay_accept & replay_data_valid;
     assign next_meta_captured = replay_accept & replay_meta_valid;
   end
 
-  // Stores and loads may not cross an 8-byte word; shadow writes may not
-  // cross a 64-bit metadata word. Both sources are checked apart, so that
-  // the replay select reaches only the result.
-  function automatic logic crosses(logic shadow, logic [6:0] va, logic [1:0] size);
-    logic [3:0] bytes;
-    bytes = 4'd1 << size;
-    if (shadow) begin
-      return ({1'b0, va[6:4]} + bytes) > 4'd8;
-    end
-    return ({1'b0, va[2:0]} + bytes) > 4'd8;
-  endfunction
-
-  logic pin_misaligned;
-  logic replay_misaligned;
-
-  assign pin_misaligned    = crosses(IS_STORE & (pin_op == OP_SHADOW_WRITE), pin_va[6:0], pin_size);
-  assign replay_misaligned = crosses(IS_STORE & replay_shadow, replay_va[6:0], replay_size);
-  assign next_misaligned   = replay_accept ? replay_misaligned : pin_misaligned;
-
-  assign next_store     = IS_STORE & ~next_shadow & ~next_illegal;
-  assign next_need_data = ~IS_STORE & ~next_misaligned & ~next_data_captured;
-  assign next_need_meta = cfg_check_enable & ~next_misaligned & ~next_meta_captured & (~IS_STORE | next_store);
+  assign next_misaligned = replay_accept ? replay_misaligned : pin_misaligned;
+  assign next_store      = IS_STORE & ~next_shadow & ~next_illegal;
+  assign next_need_data  = ~IS_STORE & ~next_misaligned & ~next_data_captured;
+  assign next_need_meta  = replay_accept ? replay_need_meta : pin_need_meta;
 
   // ==========================================================================
   // Cycle 1 input register
   // ==========================================================================
   logic c1_valid;
   logic c1_replay;
+  logic c1_load;
   logic c1_clk;
 
   always_ff @(posedge clk) begin
@@ -218,9 +233,14 @@ module lsu_pipe_front
     end
   end
 
+  // The input register loads in every cycle that could accept, so that its
+  // clock gate waits for no input pin. Its fields are read only under
+  // c1_valid.
+  assign c1_load = pin_ready | replay_accept;
+
   lsu_clock_gate u_c1_gate (
     .clk         (clk),
-    .enable      (pin_accept | replay_accept),
+    .enable      (c1_load),
     .test_enable (scan_en),
     .gated_clk   (c1_clk)
   );
@@ -576,6 +596,26 @@ module lsu_pipe_front
     logic                 c3_replay_error;
     logic                 c4_replay_error;
 
+    // The shadow add is split into 7-bit carry-select halves over cycles 2
+    // and 3, since the adder chains of a whole 14-bit half missed the cycle.
+    logic [14:0] sa_low_sum;
+    logic [13:0] sa_high_sum;
+    logic [7:0]  sa_low_lower;
+    logic [7:0]  sa_low_upper_zero;
+    logic [7:0]  sa_low_upper_one;
+    logic [7:0]  sa_high_lower;
+    logic [6:0]  sa_high_upper_zero;
+    logic [6:0]  sa_high_upper_one;
+
+    assign sa_low_lower       = {1'b0, c2_va_high[22:16]} + {1'b0, cfg_shadow_base[18:12]};
+    assign sa_low_upper_zero  = {1'b0, c2_va_high[29:23]} + {1'b0, cfg_shadow_base[25:19]};
+    assign sa_low_upper_one   = {1'b0, c2_va_high[29:23]} + {1'b0, cfg_shadow_base[25:19]} + 8'd1;
+    assign sa_low_sum         = {sa_low_lower[7] ? sa_low_upper_one : sa_low_upper_zero, sa_low_lower[6:0]};
+    assign sa_high_lower      = {1'b0, c3_va_high[36:30]} + {1'b0, cfg_shadow_base[32:26]} + 8'(c3_sa_carry);
+    assign sa_high_upper_zero = c3_va_high[43:37] + cfg_shadow_base[39:33];
+    assign sa_high_upper_one  = c3_va_high[43:37] + cfg_shadow_base[39:33] + 7'd1;
+    assign sa_high_sum        = {sa_high_lower[7] ? sa_high_upper_one : sa_high_upper_zero, sa_high_lower[6:0]};
+
     always_ff @(posedge stage_clk[2]) begin
       c2_id                <= c1_id;
       c2_va_high           <= c1_va[43:16];
@@ -596,7 +636,7 @@ module lsu_pipe_front
       c3_va_high           <= c2_va_high;
       c3_pa_high           <= c2_pa_high;
       c3_pa_offset         <= c2_pa_offset;
-      {c3_sa_carry, c3_sa_low} <= {1'b0, c2_va_high[29:16]} + {1'b0, cfg_shadow_base[25:12]};
+      {c3_sa_carry, c3_sa_low} <= sa_low_sum;
       c3_signed            <= c2_signed;
       c3_mark              <= c2_mark;
       c3_need_data         <= c2_need_data;
@@ -612,7 +652,7 @@ module lsu_pipe_front
       c4_va_high           <= c3_va_high;
       c4_pa_high           <= c3_pa_high;
       c4_pa_offset         <= c3_pa_offset;
-      c4_sa_line           <= {c3_va_high[43:30] + cfg_shadow_base[39:26] + 14'(c3_sa_carry), c3_sa_low, c3_va_low[15:10]};
+      c4_sa_line           <= {sa_high_sum, c3_sa_low, c3_va_low[15:10]};
       c4_signed            <= c3_signed;
       c4_mark              <= c3_mark;
       c4_need_data         <= c3_need_data;

@@ -4,7 +4,7 @@
 module lsu_store_queue
   import lsu_pkg::*;
 #(
-  parameter int SQ_DEPTH  = 32,
+  parameter int SQ_DEPTH  = 10,
   parameter int MARK_BITS = $clog2(SQ_DEPTH) + 1
 ) (
   input  logic                                 clk,
@@ -109,9 +109,7 @@ module lsu_store_queue
   // ==========================================================================
   localparam int INDEX_BITS = MARK_BITS - 1;
   localparam int COMBINE    = 8;
-  localparam int HISTORY    = 6;
   localparam int RUN_BITS   = $clog2(COMBINE + 1);
-  localparam int POS_BITS   = $clog2(COMBINE);
   localparam int COUNT_BITS = $clog2(SQ_DEPTH + 1);
 
   // Ops that can still arrive after alloc_ready is sampled low: the one in
@@ -127,16 +125,26 @@ module lsu_store_queue
   typedef logic [MARK_BITS-1:0]  mark_t;
   typedef logic [INDEX_BITS-1:0] index_t;
 
-  function automatic mark_t mark_add(mark_t mark, int unsigned amount);
+  // Mark a fixed number of entries on, at most COMBINE. Every call passes a
+  // constant amount, so each is a small table on the mark's bits.
+  function automatic mark_t mark_plus(mark_t mark, int unsigned amount);
+    logic [INDEX_BITS:0] sum;
+    sum = {1'b0, mark[INDEX_BITS-1:0]} + (INDEX_BITS + 1)'(amount);
+    if (sum >= (INDEX_BITS + 1)'(SQ_DEPTH)) begin
+      sum = sum - (INDEX_BITS + 1)'(SQ_DEPTH);
+      return {~mark[MARK_BITS-1], sum[INDEX_BITS-1:0]};
+    end
+    return {mark[MARK_BITS-1], sum[INDEX_BITS-1:0]};
+  endfunction
+
+  // Mark a counted number of entries on: every sum is formed beside the
+  // count, which then only selects one.
+  function automatic mark_t mark_step(mark_t mark, logic [RUN_BITS-1:0] amount);
     mark_t result;
     result = mark;
-    for (int step = 0; step < COMBINE; step++) begin
-      if (step < amount) begin
-        if (result[INDEX_BITS-1:0] == index_t'(SQ_DEPTH - 1)) begin
-          result = {~result[MARK_BITS-1], {INDEX_BITS{1'b0}}};
-        end else begin
-          result = result + 1'b1;
-        end
+    for (int step = 1; step <= COMBINE; step++) begin
+      if (amount == RUN_BITS'(step)) begin
+        result = mark_plus(mark, step);
       end
     end
     return result;
@@ -295,59 +303,27 @@ module lsu_store_queue
     end
   end
 
-  // Fills of the last few cycles, for check results whose tag compare came
-  // before the fill. An evict of the same way forgets the record.
-  logic [HISTORY-1:0]       history_valid;
-  logic [HISTORY-1:0]       history_meta;
-  logic [HISTORY-1:0][33:0] history_line;
-  logic [HISTORY-1:0][2:0]  history_way;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      history_valid <= '0;
-      history_meta  <= '0;
-      history_line  <= '0;
-      history_way   <= '0;
-    end else begin
-      for (int h = HISTORY - 1; h > 0; h--) begin
-        history_valid[h] <= history_valid[h-1]
-                         && !(evict_valid && (history_meta[h-1] == evict_meta)
-                              && (history_line[h-1][5:0] == evict_set)
-                              && (history_way[h-1] == evict_way));
-        history_meta[h]  <= history_meta[h-1];
-        history_line[h]  <= history_line[h-1];
-        history_way[h]   <= history_way[h-1];
-      end
-      history_valid[0] <= fill_done_valid && !fill_done_error;
-      history_meta[0]  <= fill_done_meta;
-      history_line[0]  <= fill_done_line;
-      history_way[0]   <= fill_done_way;
-    end
-  end
-
   // ==========================================================================
   // Check results
   // ==========================================================================
+  // A fill that lands after an entry's tag compare and before its check
+  // result is held in the entry itself (has_way and way while it is not yet
+  // checked, meta_filled for its metadata line), so the check needs no list
+  // of recent fills. A recheck forgets the metadata fill, so that a line lost
+  // again is asked for.
   index_t      check_index;
   logic        check_live;
   logic        check_shadow;
-  logic [33:0] check_line;
-  logic [33:0] check_meta_line;
   logic [5:0]  check_set;
   logic        check_hit;
   logic [2:0]  check_way;
   logic        check_hit_now;
-  logic        history_hit;
-  logic [2:0]  history_hit_way;
-  logic        history_meta_hit;
 
   assign check_index     = check_entry[INDEX_BITS-1:0];
   assign check_live      = check_valid && entry_valid[check_index]
                         && (entry_status[check_index] == STATUS_PENDING);
   assign check_shadow    = entry_shadow[check_index];
-  assign check_line      = entry_word[check_index][36:3];
-  assign check_meta_line = entry_meta_line[check_index];
-  assign check_set       = check_line[5:0];
+  assign check_set       = entry_word[check_index][8:3];
   assign check_hit       = check_shadow ? check_meta_hit : check_data_hit;
   assign check_way       = check_shadow ? {1'b0, check_meta_way} : check_data_way;
 
@@ -356,151 +332,159 @@ module lsu_store_queue
                       && !(evict_valid && (evict_meta == check_shadow)
                            && (evict_set == check_set) && (evict_way == check_way));
 
-  always_comb begin
-    history_hit      = 1'b0;
-    history_hit_way  = '0;
-    history_meta_hit = 1'b0;
-    for (int h = 0; h < HISTORY; h++) begin
-      if (history_valid[h] && (history_meta[h] == check_shadow)
-          && (history_line[h] == check_line)) begin
-        history_hit     = 1'b1;
-        history_hit_way = history_way[h];
-      end
-      if (history_valid[h] && history_meta[h] && (history_line[h] == check_meta_line)) begin
-        history_meta_hit = 1'b1;
-      end
-    end
-  end
-
   // ==========================================================================
   // Miss requests, oldest entry first
   // ==========================================================================
   // Lines that many entries need in one set would evict each other for ever.
   // A metadata line for a check is therefore asked for only by the oldest
   // unchecked entry, and a data line lost to an evict is asked for again
-  // only by the entry that drains next.
+  // only by the entry that drains next. The oldest unchecked entry is taken
+  // from the previous cycle, and no request follows an accepted one at once,
+  // so that the pick depends neither on the miss buffers' answer nor on a
+  // second pick.
   logic [SQ_DEPTH-1:0] unchecked;
   logic [SQ_DEPTH-1:0] unchecked_low;
-  index_t              oldest_unchecked;
+  logic [SQ_DEPTH-1:0] oldest_unchecked_next;
+  logic [SQ_DEPTH-1:0] oldest_unchecked;
+  logic [SQ_DEPTH-1:0] head_or_above;
+
+  // first set bit of a vector, as a one-hot vector
+  function automatic logic [SQ_DEPTH-1:0] first_of(logic [SQ_DEPTH-1:0] candidates);
+    logic [SQ_DEPTH-1:0] result;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      result[i] = candidates[i] && ((i == 0) || !(|(candidates & SQ_DEPTH'((1 << i) - 1))));
+    end
+    return result;
+  endfunction
+
+  // oldest: lowest index at or above the head, else lowest index
+  function automatic logic [SQ_DEPTH-1:0] oldest_of(logic [SQ_DEPTH-1:0] candidates,
+                                                     logic [SQ_DEPTH-1:0] upper);
+    return (|(candidates & upper)) ? first_of(candidates & upper) : first_of(candidates);
+  endfunction
+
+  function automatic index_t index_from(logic [SQ_DEPTH-1:0] one_hot);
+    index_t result;
+    result = '0;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      result = result | ({INDEX_BITS{one_hot[i]}} & index_t'(i));
+    end
+    return result;
+  endfunction
 
   always_comb begin
     for (int i = 0; i < SQ_DEPTH; i++) begin
+      head_or_above[i] = index_t'(i) >= head[INDEX_BITS-1:0];
       unchecked[i]     = entry_valid[i]
                       && ((entry_status[i] == STATUS_PENDING) || (entry_status[i] == STATUS_RECHECK));
-      unchecked_low[i] = unchecked[i] && (i >= head[INDEX_BITS-1:0]);
     end
-    oldest_unchecked = '0;
-    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
-      if (unchecked[i]) begin
-        oldest_unchecked = index_t'(i);
-      end
-    end
-    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
-      if (unchecked_low[i]) begin
-        oldest_unchecked = index_t'(i);
-      end
+    oldest_unchecked_next = oldest_of(unchecked, head_or_above);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest_unchecked <= '0;
+    end else begin
+      oldest_unchecked <= oldest_unchecked_next;
     end
   end
 
   logic [SQ_DEPTH-1:0] needs_line;
   logic [SQ_DEPTH-1:0] needs_request;
-  logic [SQ_DEPTH-1:0] request_low;
-  index_t              request_pick;
+  logic [SQ_DEPTH-1:0] request_pick;
   logic                request_found;
+  logic                request_taken;
   index_t              request_index;
+  logic                pick_meta;
+  logic [33:0]         pick_line;
+  logic [39:6]         pick_sa_line;
+
+  assign request_taken = miss_valid && miss_accept;
 
   always_comb begin
     for (int i = 0; i < SQ_DEPTH; i++) begin
       needs_line[i]    = entry_valid[i] && (entry_status[i] == STATUS_PASSED) && !entry_has_way[i];
       needs_request[i] = ((needs_line[i] && (!entry_refetch[i] || (drain_base[INDEX_BITS-1:0] == index_t'(i))))
-                          || (entry_valid[i] && entry_meta_wait[i] && (oldest_unchecked == index_t'(i))))
-                      && !entry_requested[i]
-                      && !(miss_valid && miss_accept && (request_index == index_t'(i)));
-      request_low[i]   = needs_request[i] && (i >= head[INDEX_BITS-1:0]);
+                          || (entry_valid[i] && entry_meta_wait[i] && oldest_unchecked[i]))
+                      && !entry_requested[i];
     end
-  end
-
-  // oldest: lowest index at or above the head, else lowest index
-  always_comb begin
     request_found = |needs_request;
-    request_pick  = '0;
-    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
-      if (needs_request[i]) begin
-        request_pick = index_t'(i);
-      end
-    end
-    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
-      if (request_low[i]) begin
-        request_pick = index_t'(i);
+    request_pick  = oldest_of(needs_request, head_or_above);
+    pick_meta     = 1'b0;
+    pick_line     = '0;
+    pick_sa_line  = '0;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      if (request_pick[i]) begin
+        pick_meta    = entry_shadow[i] || entry_meta_wait[i];
+        pick_line    = (entry_shadow[i] || entry_meta_wait[i]) ? entry_meta_line[i] : entry_pa[i][39:6];
+        pick_sa_line = entry_sa_line[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      miss_valid    <= 1'b0;
-      miss_meta     <= 1'b0;
-      miss_line     <= '0;
-      miss_sa_line  <= '0;
-      miss_head     <= 1'b0;
-      request_index <= '0;
+      miss_valid <= 1'b0;
     end else begin
-      miss_valid    <= request_found;
-      miss_meta     <= entry_shadow[request_pick] || entry_meta_wait[request_pick];
-      miss_line     <= (entry_shadow[request_pick] || entry_meta_wait[request_pick])
-                       ? entry_meta_line[request_pick] : entry_pa[request_pick][39:6];
-      miss_sa_line  <= entry_sa_line[request_pick];
-      miss_head     <= (request_pick == head[INDEX_BITS-1:0]);
-      request_index <= request_pick;
+      miss_valid <= request_found && !request_taken;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_meta     <= pick_meta;
+    miss_line     <= pick_line;
+    miss_sa_line  <= pick_sa_line;
+    miss_head     <= request_pick[head[INDEX_BITS-1:0]];
+    request_index <= index_from(request_pick);
   end
 
   // ==========================================================================
   // Rechecks through the store pipe, oldest first
   // ==========================================================================
   logic [SQ_DEPTH-1:0] needs_recheck;
-  logic [SQ_DEPTH-1:0] recheck_low;
-  index_t              recheck_pick;
-  logic                recheck_found;
+  logic [SQ_DEPTH-1:0] recheck_pick;
+  logic                replay_load;
+  logic                replay_clk;
 
   always_comb begin
     for (int i = 0; i < SQ_DEPTH; i++) begin
       needs_recheck[i] = entry_valid[i] && (entry_status[i] == STATUS_RECHECK) && !entry_meta_wait[i]
                       && !(replay_valid && (replay_entry[INDEX_BITS-1:0] == index_t'(i)));
-      recheck_low[i]   = needs_recheck[i] && (i >= head[INDEX_BITS-1:0]);
     end
+    recheck_pick = oldest_of(needs_recheck, head_or_above);
   end
 
-  always_comb begin
-    recheck_found = |needs_recheck;
-    recheck_pick  = '0;
-    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
-      if (needs_recheck[i]) begin
-        recheck_pick = index_t'(i);
-      end
-    end
-    for (int i = SQ_DEPTH - 1; i >= 0; i--) begin
-      if (recheck_low[i]) begin
-        recheck_pick = index_t'(i);
-      end
-    end
-  end
+  assign replay_load = !replay_valid || replay_accept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      replay_valid  <= 1'b0;
-      replay_entry  <= '0;
-      replay_shadow <= 1'b0;
-      replay_va     <= '0;
-      replay_pa     <= '0;
-      replay_size   <= '0;
-    end else if (!replay_valid || replay_accept) begin
-      replay_valid  <= recheck_found;
-      replay_entry  <= {entry_wrap[recheck_pick], recheck_pick};
-      replay_shadow <= entry_shadow[recheck_pick];
-      replay_va     <= entry_va[recheck_pick];
-      replay_pa     <= entry_pa[recheck_pick];
-      replay_size   <= entry_size[recheck_pick];
+      replay_valid <= 1'b0;
+    end else if (replay_load) begin
+      replay_valid <= |needs_recheck;
+    end
+  end
+
+  lsu_clock_gate u_replay_gate (
+    .clk         (clk),
+    .enable      (replay_load),
+    .test_enable (scan_en),
+    .gated_clk   (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
+    replay_entry  <= '0;
+    replay_shadow <= 1'b0;
+    replay_va     <= '0;
+    replay_pa     <= '0;
+    replay_size   <= '0;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      if (recheck_pick[i]) begin
+        replay_entry  <= {entry_wrap[i], index_t'(i)};
+        replay_shadow <= entry_shadow[i];
+        replay_va     <= entry_va[i];
+        replay_pa     <= entry_pa[i];
+        replay_size   <= entry_size[i];
+      end
     end
   end
 
@@ -520,11 +504,14 @@ module lsu_store_queue
   logic [36:0]               run_word;
   logic                      run_shadow;
   logic [WAIT_SLOTS-1:0]     slot_same_word;
+  logic [COMBINE-1:0]        run_join;
   logic [COMBINE-1:0]        run_take;
+  logic [COMBINE-1:0]        run_last;
   logic                      select_skip;
   logic                      select_valid;
-  logic [RUN_BITS-1:0]                select_count;
-  logic [7:0][POS_BITS-1:0]  select_lane_position;
+  logic [RUN_BITS-1:0]       select_count;
+  mark_t                     select_end;
+  logic [7:0][INDEX_BITS-1:0] select_lane_index;
   logic [7:0]                select_mask;
 
   always_comb begin
@@ -532,7 +519,7 @@ module lsu_store_queue
                             ? (tail[INDEX_BITS-1:0] - drain_base[INDEX_BITS-1:0])
                             : (SQ_DEPTH + tail[INDEX_BITS-1:0] - drain_base[INDEX_BITS-1:0]));
     for (int k = 0; k < COMBINE; k++) begin
-      run_mark[k]   = mark_add(drain_base, k);
+      run_mark[k]   = mark_plus(drain_base, k);
       run_index[k]  = run_mark[k][INDEX_BITS-1:0];
       run_exists[k] = (undrained > COUNT_BITS'(k)) && entry_valid[run_index[k]];
       run_ready[k]  = run_exists[k] && !entry_done[run_index[k]]
@@ -570,26 +557,37 @@ module lsu_store_queue
     // dropped entries, and done ones met again after a withdrawn request
     select_skip  = run_exists[0]
                 && ((entry_status[run_index[0]] == STATUS_DROPPED) || entry_done[run_index[0]]);
-    run_take[0]  = run_ready[0] && !run_blocked[0];
-    for (int k = 1; k < COMBINE; k++) begin
-      run_take[k] = run_take[k-1] && run_ready[k] && !run_blocked[k] && entry_same_prev[run_index[k]];
+    for (int k = 0; k < COMBINE; k++) begin
+      run_join[k] = run_ready[k] && !run_blocked[k] && ((k == 0) || entry_same_prev[run_index[k]]);
+    end
+
+    // The run is the leading entries that join, taken as a tree of ANDs and
+    // a select of precomputed ends rather than a chain of counts.
+    for (int k = 0; k < COMBINE; k++) begin
+      run_take[k] = &(run_join | ~COMBINE'((1 << (k + 1)) - 1));
+    end
+    for (int k = 0; k < COMBINE; k++) begin
+      run_last[k] = run_take[k] && ((k == COMBINE - 1) || !run_join[(k + 1) % COMBINE]);
     end
     select_valid = run_take[0];
     select_count = '0;
+    select_end   = '0;
     for (int k = 0; k < COMBINE; k++) begin
-      if (run_take[k]) begin
-        select_count = RUN_BITS'(k + 1);
-      end
+      select_count = select_count | ({RUN_BITS{run_last[k]}} & RUN_BITS'(k + 1));
+      select_end   = select_end | ({MARK_BITS{run_last[k]}} & mark_plus(drain_base, k + 1));
     end
 
     // bytes in program order: the youngest taken entry writes each lane
-    select_mask = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      select_lane_position[lane] = '0;
+      logic [COMBINE-1:0] lane_hit;
       for (int k = 0; k < COMBINE; k++) begin
-        if (run_take[k] && run_mask[k][lane]) begin
-          select_lane_position[lane] = POS_BITS'(k);
-          select_mask[lane]          = 1'b1;
+        lane_hit[k] = run_take[k] && run_mask[k][lane];
+      end
+      select_mask[lane]       = |lane_hit;
+      select_lane_index[lane] = '0;
+      for (int k = 0; k < COMBINE; k++) begin
+        if (lane_hit[k] && !(|(lane_hit & ~COMBINE'((2 << k) - 1)))) begin
+          select_lane_index[lane] = select_lane_index[lane] | run_index[k];
         end
       end
     end
@@ -598,26 +596,28 @@ module lsu_store_queue
   // ==========================================================================
   // Drain plan and drain request
   // ==========================================================================
-  logic            plan_valid;
-  mark_t           plan_start;
-  logic [RUN_BITS-1:0]      plan_count;
-  logic            plan_shadow;
-  logic [36:0]     plan_word;
-  logic [2:0]      plan_way;
-  logic [7:0]      plan_mask;
-  logic [7:0][POS_BITS-1:0] plan_lane_position;
-  logic            plan_evicted;
-  logic            plan_move;
-  logic            plan_merge;
-  logic            plan_load;
+  logic                       plan_valid;
+  mark_t                      plan_start;
+  mark_t                      plan_end;
+  logic [RUN_BITS-1:0]        plan_count;
+  logic                       plan_shadow;
+  logic [36:0]                plan_word;
+  logic [2:0]                 plan_way;
+  logic [7:0]                 plan_mask;
+  logic [7:0][INDEX_BITS-1:0] plan_lane_index;
+  logic                       plan_evicted;
+  logic                       plan_move;
+  logic                       plan_merge;
+  logic                       plan_load;
 
-  mark_t           drain_start;
-  logic [RUN_BITS-1:0]      drain_count;
-  logic            drain_evicted;
-  logic            drain_withdraw;
-  logic            drain_free;
+  mark_t                      drain_start;
+  mark_t                      drain_end;
+  logic [RUN_BITS-1:0]        drain_count;
+  logic                       drain_evicted;
+  logic                       drain_withdraw;
+  logic                       drain_free;
 
-  logic [63:0]     plan_data;
+  logic [63:0]                plan_data;
 
   assign drain_evicted  = drain_valid && evict_valid && (evict_meta == drain_meta)
                        && (evict_set == drain_row) && (evict_way == drain_way);
@@ -630,43 +630,42 @@ module lsu_store_queue
   // Only data, mask and count change; bank, row, way and word stay.
   assign plan_merge     = plan_valid && !plan_evicted && drain_valid && !drain_grant && !drain_withdraw
                        && (plan_shadow == drain_meta) && (plan_word == drain_word) && (plan_way == drain_way)
-                       && (plan_start == mark_add(drain_start, drain_count))
+                       && (plan_start == drain_end)
                        && ((drain_count + plan_count) <= COMBINE);
   assign plan_move      = plan_valid && !plan_evicted && !drain_withdraw && (drain_free || plan_merge);
   assign plan_load      = select_valid && (!plan_valid || plan_move) && !plan_evicted && !drain_withdraw;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      plan_data[lane*8 +: 8] = entry_data[index_of(mark_add(plan_start, plan_lane_position[lane]))][lane*8 +: 8];
+      plan_data[lane*8 +: 8] = entry_data[plan_lane_index[lane]][lane*8 +: 8];
+    end
+  end
+
+  // Plan and request fields are read only under their valid bits.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      plan_valid <= 1'b0;
+    end else if (plan_load) begin
+      plan_valid <= 1'b1;
+    end else if (plan_move || plan_evicted || drain_withdraw) begin
+      plan_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      plan_valid         <= 1'b0;
-      plan_start         <= '0;
-      plan_count         <= '0;
-      plan_shadow        <= 1'b0;
-      plan_word          <= '0;
-      plan_way           <= '0;
-      plan_mask          <= '0;
-      plan_lane_position <= '0;
-    end else begin
-      if (plan_load) begin
-        plan_valid         <= 1'b1;
-        plan_start         <= drain_base;
-        plan_count         <= select_count;
-        plan_shadow        <= run_shadow;
-        plan_word          <= run_word;
-        plan_way           <= entry_way[run_index[0]];
-        plan_mask          <= select_mask;
-        plan_lane_position <= select_lane_position;
-      end else if (plan_move || plan_evicted || drain_withdraw) begin
-        plan_valid <= 1'b0;
-      end
+    if (plan_load) begin
+      plan_start      <= drain_base;
+      plan_end        <= select_end;
+      plan_count      <= select_count;
+      plan_shadow     <= run_shadow;
+      plan_word       <= run_word;
+      plan_way        <= entry_way[run_index[0]];
+      plan_mask       <= select_mask;
+      plan_lane_index <= select_lane_index;
     end
   end
 
+  // The bank select fields keep their reset, since the arbiter decodes them.
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_valid <= 1'b0;
@@ -674,30 +673,30 @@ module lsu_store_queue
       drain_bank  <= '0;
       drain_row   <= '0;
       drain_way   <= '0;
-      drain_word  <= '0;
-      drain_data  <= '0;
-      drain_mask  <= '0;
-      drain_start <= '0;
-      drain_count <= '0;
-    end else begin
-      if (plan_merge) begin
-        drain_data  <= merge_lanes(drain_data, plan_data, plan_mask);
-        drain_mask  <= drain_mask | plan_mask;
-        drain_count <= drain_count + plan_count;
-      end else if (plan_move) begin
-        drain_valid <= 1'b1;
-        drain_meta  <= plan_shadow;
-        drain_bank  <= plan_word[2:0];
-        drain_row   <= plan_word[8:3];
-        drain_way   <= plan_way;
-        drain_word  <= plan_word;
-        drain_data  <= plan_data;
-        drain_mask  <= plan_mask;
-        drain_start <= plan_start;
-        drain_count <= plan_count;
-      end else if (drain_free || drain_withdraw) begin
-        drain_valid <= 1'b0;
-      end
+    end else if (plan_move && !plan_merge) begin
+      drain_valid <= 1'b1;
+      drain_meta  <= plan_shadow;
+      drain_bank  <= plan_word[2:0];
+      drain_row   <= plan_word[8:3];
+      drain_way   <= plan_way;
+    end else if (drain_free || drain_withdraw) begin
+      drain_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_merge) begin
+      drain_data  <= merge_lanes(drain_data, plan_data, plan_mask);
+      drain_mask  <= drain_mask | plan_mask;
+      drain_count <= drain_count + plan_count;
+      drain_end   <= plan_end;
+    end else if (plan_move) begin
+      drain_word  <= plan_word;
+      drain_data  <= plan_data;
+      drain_mask  <= plan_mask;
+      drain_start <= plan_start;
+      drain_end   <= plan_end;
+      drain_count <= plan_count;
     end
   end
 
@@ -711,9 +710,9 @@ module lsu_store_queue
     end else if (plan_evicted) begin
       drain_base <= plan_start;
     end else if (plan_load) begin
-      drain_base <= mark_add(drain_base, select_count);
+      drain_base <= select_end;
     end else if (select_skip && !select_valid) begin
-      drain_base <= mark_add(drain_base, 1);
+      drain_base <= mark_plus(drain_base, 1);
     end
   end
 
@@ -722,29 +721,29 @@ module lsu_store_queue
   // ==========================================================================
   // A request granted in cycle t writes its row at the end of t+2, so its
   // entries are marked done then and leave from the head in order.
-  logic [1:0]       granted_valid;
-  mark_t      [1:0] granted_start;
-  logic [1:0][RUN_BITS-1:0] granted_count;
-  logic [SQ_DEPTH-1:0] done_set;
-  logic [COMBINE-1:0]  head_done;
-  logic [RUN_BITS-1:0]          retire_count;
-  mark_t               skip_mark;
+  logic [1:0]                granted_valid;
+  mark_t      [1:0]          granted_start;
+  logic [1:0][RUN_BITS-1:0]  granted_count;
+  logic [SQ_DEPTH-1:0]       done_set;
+  logic [COMBINE-1:0]        head_done;
+  logic [COMBINE-1:0]        head_run;
+  logic [RUN_BITS-1:0]       retire_count;
+  mark_t                     head_end;
+  mark_t                     skip_mark;
 
   assign skip_mark = drain_base;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       granted_valid <= '0;
-      granted_start <= '0;
-      granted_count <= '0;
     end else begin
-      granted_valid[0] <= drain_valid && drain_grant;
-      granted_start[0] <= drain_start;
-      granted_count[0] <= drain_count;
-      granted_valid[1] <= granted_valid[0];
-      granted_start[1] <= granted_start[0];
-      granted_count[1] <= granted_count[0];
+      granted_valid <= {granted_valid[0], drain_valid && drain_grant};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_start <= {granted_start[0], drain_start};
+    granted_count <= {granted_count[0], drain_count};
   end
 
   always_comb begin
@@ -752,7 +751,7 @@ module lsu_store_queue
     if (granted_valid[1]) begin
       for (int k = 0; k < COMBINE; k++) begin
         if (k < granted_count[1]) begin
-          done_set[index_of(mark_add(granted_start[1], k))] = 1'b1;
+          done_set[index_of(mark_plus(granted_start[1], k))] = 1'b1;
         end
       end
     end
@@ -763,15 +762,18 @@ module lsu_store_queue
 
   always_comb begin
     for (int k = 0; k < COMBINE; k++) begin
-      head_done[k] = entry_valid[index_of(mark_add(head, k))]
-                  && entry_done[index_of(mark_add(head, k))];
+      head_done[k] = entry_valid[index_of(mark_plus(head, k))]
+                  && entry_done[index_of(mark_plus(head, k))];
+    end
+    for (int k = 0; k < COMBINE; k++) begin
+      head_run[k] = &(head_done | ~COMBINE'((1 << (k + 1)) - 1));
     end
     retire_count = '0;
-    for (int k = COMBINE - 1; k >= 0; k--) begin
-      if (head_done[k]) begin
-        retire_count = retire_count + 1'b1;
-      end else begin
-        retire_count = '0;
+    head_end     = head;
+    for (int k = 0; k < COMBINE; k++) begin
+      if (head_run[k] && ((k == COMBINE - 1) || !head_done[(k + 1) % COMBINE])) begin
+        retire_count = RUN_BITS'(k + 1);
+        head_end     = mark_plus(head, k + 1);
       end
     end
   end
@@ -779,21 +781,28 @@ module lsu_store_queue
   // ==========================================================================
   // Entry control
   // ==========================================================================
-  logic [SQ_DEPTH-1:0] retire_now;
-  logic [SQ_DEPTH-1:0] bus_drop;
-  logic [SQ_DEPTH-1:0] fill_take;
+  logic [SQ_DEPTH-1:0]      retire_now;
+  logic [SQ_DEPTH-1:0]      bus_drop;
+  logic [SQ_DEPTH-1:0]      fill_take;
+  logic [SQ_DEPTH-1:0]      kept_has_way;
+  logic [SQ_DEPTH-1:0][2:0] kept_way;
+  logic [SQ_DEPTH-1:0]      kept_meta_filled;
+  logic [SQ_DEPTH-1:0]      entry_meta_filled;
 
   always_comb begin
     retire_now = '0;
     for (int k = 0; k < COMBINE; k++) begin
-      if (k < retire_count) begin
-        retire_now[index_of(mark_add(head, k))] = 1'b1;
+      if (head_run[k]) begin
+        retire_now[index_of(mark_plus(head, k))] = 1'b1;
       end
     end
     for (int i = 0; i < SQ_DEPTH; i++) begin
-      fill_take[i] = fill_hit[i] && !fill_done_error && !entry_has_way[i] && !entry_done[i];
-      bus_drop[i]  = fill_done_error
-                  && ((fill_hit[i] && needs_line[i]) || (fill_meta_hit[i] && entry_meta_wait[i]));
+      fill_take[i]        = fill_hit[i] && !fill_done_error && !entry_has_way[i] && !entry_done[i];
+      bus_drop[i]         = fill_done_error
+                         && ((fill_hit[i] && needs_line[i]) || (fill_meta_hit[i] && entry_meta_wait[i]));
+      kept_has_way[i]     = !evict_hit[i] && (fill_take[i] || entry_has_way[i]);
+      kept_way[i]         = fill_take[i] ? fill_done_way : entry_way[i];
+      kept_meta_filled[i] = entry_meta_filled[i] || (fill_meta_hit[i] && !fill_done_error);
     end
   end
 
@@ -809,6 +818,7 @@ module lsu_store_queue
       entry_refetch   <= '0;
       entry_same_prev <= '0;
       entry_done      <= '0;
+      entry_meta_filled <= '0;
     end else begin
       for (int i = 0; i < SQ_DEPTH; i++) begin
 
@@ -821,6 +831,9 @@ module lsu_store_queue
           entry_has_way[i]   <= 1'b1;
           entry_way[i]       <= fill_done_way;
           entry_requested[i] <= 1'b0;
+        end
+        if (fill_meta_hit[i] && !fill_done_error) begin
+          entry_meta_filled[i] <= 1'b1;
         end
         if (fill_meta_hit[i] && entry_meta_wait[i]) begin
           entry_meta_wait[i] <= 1'b0;
@@ -838,21 +851,22 @@ module lsu_store_queue
 
         // recheck taken by the store pipe
         if (replay_valid && replay_accept && (replay_entry[INDEX_BITS-1:0] == index_t'(i))) begin
-          entry_status[i] <= STATUS_PENDING;
+          entry_status[i]      <= STATUS_PENDING;
+          entry_meta_filled[i] <= 1'b0;
         end
 
         // check result
         if (check_live && (check_index == index_t'(i))) begin
           if (check_pass) begin
             entry_status[i]    <= STATUS_PASSED;
-            entry_has_way[i]   <= check_hit_now || history_hit;
-            entry_way[i]       <= check_hit_now ? check_way : history_hit_way;
+            entry_has_way[i]   <= check_hit_now || kept_has_way[i];
+            entry_way[i]       <= check_hit_now ? check_way : kept_way[i];
             entry_requested[i] <= 1'b0;
           end else if (check_drop) begin
             entry_status[i] <= STATUS_DROPPED;
           end else begin
             entry_status[i]    <= STATUS_RECHECK;
-            entry_meta_wait[i] <= check_meta_missing && !history_meta_hit;
+            entry_meta_wait[i] <= check_meta_missing && !kept_meta_filled[i];
             entry_requested[i] <= 1'b0;
           end
         end
@@ -877,6 +891,7 @@ module lsu_store_queue
           entry_refetch[i]   <= 1'b0;
           entry_same_prev[i] <= alloc_same_prev;
           entry_done[i]      <= 1'b0;
+          entry_meta_filled[i] <= 1'b0;
         end
       end
     end
@@ -900,9 +915,9 @@ module lsu_store_queue
       alloc_ready <= 1'b0;
       empty       <= 1'b1;
     end else begin
-      head        <= mark_add(head, retire_count);
+      head        <= head_end;
       if (alloc_valid) begin
-        tail <= mark_add(tail, 1);
+        tail <= mark_plus(tail, 1);
       end
       live_count  <= live_next;
       alloc_ready <= (SQ_DEPTH - live_next) >= ALLOC_MARGIN;
@@ -913,21 +928,25 @@ module lsu_store_queue
   // ==========================================================================
   // Bus-error drops
   // ==========================================================================
+  // Drops are counted one cycle after the fill that caused them.
+  logic [SQ_DEPTH-1:0]   bus_dropped;
   logic [COUNT_BITS-1:0] bus_pending;
   logic [COUNT_BITS-1:0] bus_new;
 
   always_comb begin
     bus_new = '0;
     for (int i = 0; i < SQ_DEPTH; i++) begin
-      bus_new = bus_new + COUNT_BITS'(bus_drop[i]);
+      bus_new = bus_new + COUNT_BITS'(bus_dropped[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      bus_dropped <= '0;
       bus_pending <= '0;
       fault_bus   <= 1'b0;
     end else begin
+      bus_dropped <= bus_drop;
       fault_bus   <= (bus_pending != '0) || (bus_new != '0);
       bus_pending <= bus_pending + bus_new - COUNT_BITS'((bus_pending != '0) || (bus_new != '0));
     end
@@ -1055,16 +1074,17 @@ module lsu_store_queue
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        hit_data_1  <= '0;
-        hit_meta_1  <= '0;
-        mark_1      <= '0;
-        meta_lane_1 <= '0;
+        hit_data_1 <= '0;
+        hit_meta_1 <= '0;
       end else begin
-        hit_data_1  <= data_hit;
-        hit_meta_1  <= meta_hit;
-        mark_1      <= query_mark[INDEX_BITS-1:0];
-        meta_lane_1 <= query_granule[6:4];
+        hit_data_1 <= data_hit;
+        hit_meta_1 <= meta_hit;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      mark_1      <= query_mark[INDEX_BITS-1:0];
+      meta_lane_1 <= query_granule[6:4];
     end
 
     // ==========================================================================
@@ -1104,13 +1124,15 @@ module lsu_store_queue
         lane_pick_2 <= '0;
         meta_pick_2 <= '0;
         wait_2      <= 1'b0;
-        meta_lane_2 <= '0;
       end else begin
         lane_pick_2 <= lane_pick;
         meta_pick_2 <= meta_pick;
         wait_2      <= pending_hit;
-        meta_lane_2 <= meta_lane_1;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      meta_lane_2 <= meta_lane_1;
     end
 
     // ==========================================================================
@@ -1125,8 +1147,7 @@ module lsu_store_queue
     always_comb begin
       for (int lane = 0; lane < 8; lane++) begin
         lane_valid[lane]       = lane_pick_2[lane][INDEX_BITS];
-        lane_data[lane*8 +: 8] = lane_valid[lane]
-                               ? entry_data[lane_pick_2[lane][INDEX_BITS-1:0]][lane*8 +: 8] : 8'd0;
+        lane_data[lane*8 +: 8] = entry_data[lane_pick_2[lane][INDEX_BITS-1:0]][lane*8 +: 8];
       end
       meta_word = entry_data[meta_pick_2[INDEX_BITS-1:0]];
     end
@@ -1139,18 +1160,20 @@ module lsu_store_queue
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        data_3       <= '0;
         mask_3       <= '0;
-        meta_3       <= '0;
         meta_valid_3 <= 1'b0;
         wait_3       <= 1'b0;
       end else begin
-        data_3       <= lane_data;
         mask_3       <= lane_valid;
-        meta_3       <= meta_word[meta_lane_2*8 +: 8];
         meta_valid_3 <= meta_pick_2[INDEX_BITS];
         wait_3       <= wait_2;
       end
+    end
+
+    // Data lanes are read only under their mask bits.
+    always_ff @(posedge clk) begin
+      data_3 <= lane_data;
+      meta_3 <= meta_word[meta_lane_2*8 +: 8];
     end
 
     // ==========================================================================
@@ -1158,18 +1181,20 @@ module lsu_store_queue
     // ==========================================================================
     always_ff @(posedge clk) begin
       if (reset) begin
-        forward_data       <= '0;
         forward_mask       <= '0;
         forward_meta       <= '0;
         forward_meta_valid <= 1'b0;
         forward_wait       <= 1'b0;
       end else begin
-        forward_data       <= data_3;
         forward_mask       <= mask_3;
         forward_meta       <= meta_valid_3 ? meta_3 : 8'd0;
         forward_meta_valid <= meta_valid_3;
         forward_wait       <= wait_3;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      forward_data <= data_3;
     end
   end
 

@@ -5,8 +5,8 @@ module lsu_store_queue_tb;
 
   import lsu_pkg::*;
 
-  localparam int SQ_DEPTH  = 32;
-  localparam int MARK_BITS = 6;
+  localparam int SQ_DEPTH  = 10;
+  localparam int MARK_BITS = 5;
 
   logic clk = 1'b0;
   logic reset;
