@@ -442,11 +442,13 @@ module lsu_miss_buffers
     row_meta_valid = meta_valid[tag_set];
   end
 
-  // physical line of one metadata way of the row, for a victim or a flush
-  logic [1:0]  row_pick_way;
-  logic [39:6] row_pick_physical;
+  // page field of one way of the row, for a victim or a flush; a metadata
+  // page still lacks the base, which is added a cycle later
+  logic        row_pick_meta;
+  logic [2:0]  row_pick_way;
+  logic [27:0] row_pick_page;
 
-  assign row_pick_physical = meta_physical(row_meta_tag[row_pick_way][27:0], tag_set);
+  assign row_pick_page = row_pick_meta ? row_meta_tag[row_pick_way[1:0]][27:0] : row_data_tag[row_pick_way];
 
   // ==========================================================================
   // Entry decision at its tag read
@@ -467,8 +469,6 @@ module lsu_miss_buffers
   logic                 decide_victim_found;
   logic [2:0]           decide_victim_way;
   logic                 decide_victim_valid;
-  logic [39:6]          decide_victim_physical;
-  logic [39:6]          decide_drop_physical;
   logic [2:0]           victim_rotate;
 
   assign decide_entry    = tag_entry;
@@ -549,11 +549,8 @@ module lsu_miss_buffers
         end
       end
     end
-    decide_victim_valid    = decide_meta ? row_meta_valid[decide_victim_way[1:0]]
-                                         : row_data_valid[decide_victim_way];
-    decide_victim_physical = decide_meta ? row_pick_physical
-                                         : {row_data_tag[decide_victim_way], decide_set};
-    decide_drop_physical   = decide_alias_hit ? decide_physical : decide_victim_physical;
+    decide_victim_valid = decide_meta ? row_meta_valid[decide_victim_way[1:0]]
+                                      : row_data_valid[decide_victim_way];
   end
 
   always_ff @(posedge clk) begin
@@ -680,9 +677,53 @@ module lsu_miss_buffers
 
   assign write_back_reading = |(wb_busy & wb_read_wanted);
 
-  // Entry e's line equals entry f's drop line. Each pair is compared when
-  // either address is written, which keeps the 64 compares off the request
-  // path.
+  // The drop line of a decision settles over two cycles, so the decision
+  // path ends at a register. The page taken from the tag row gets the base
+  // added in the first cycle and is written to the entry, and the entry's
+  // column of matches is written in the second. Meanwhile the settling line
+  // is compared directly, so line requests and back-invalidates see it
+  // from the cycle after the decision, as they see every other drop line.
+  logic        settle_valid;
+  logic [2:0]  settle_entry;
+  logic        settle_add_base;
+  logic [27:0] settle_page;
+  logic [5:0]  settle_set;
+  logic        compare_valid;
+  logic [2:0]  compare_entry;
+  logic [39:6] settle_physical;
+  logic [39:6] compare_physical;
+  logic [ENTRIES-1:0] settling_columns;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_valid  <= 1'b0;
+      compare_valid <= 1'b0;
+    end else begin
+      settle_valid  <= entry_evict;
+      compare_valid <= settle_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_entry    <= decide_entry;
+    settle_add_base <= !decide_alias_hit && decide_meta;
+    settle_page     <= decide_alias_hit ? probe_tag : row_pick_page;
+    settle_set      <= decide_set;
+    compare_entry    <= settle_entry;
+    compare_physical <= settle_physical;
+  end
+
+  assign settle_physical = {settle_page + (settle_add_base ? cfg_shadow_base[39:12] : 28'd0), settle_set};
+
+  always_comb begin
+    for (int f = 0; f < ENTRIES; f++) begin
+      settling_columns[f] = (settle_valid && (settle_entry == 3'(f)))
+                         || (compare_valid && (compare_entry == 3'(f)));
+    end
+  end
+
+  // Entry e's line equals entry f's drop line. A column is compared once
+  // its drop line is written, a row when its entry is allocated.
   logic [ENTRIES-1:0][ENTRIES-1:0] drop_match;
 
   always_ff @(posedge clk) begin
@@ -691,12 +732,10 @@ module lsu_miss_buffers
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         for (int f = 0; f < ENTRIES; f++) begin
-          if (entry_allocate[e] && entry_decide[f]) begin
-            drop_match[e][f] <= request_physical == decide_drop_physical;
-          end else if (entry_allocate[e]) begin
+          if (entry_allocate[e]) begin
             drop_match[e][f] <= request_physical == entry_drop_physical[f];
-          end else if (entry_decide[f]) begin
-            drop_match[e][f] <= entry_physical[e] == decide_drop_physical;
+          end else if (compare_valid && (compare_entry == 3'(f))) begin
+            drop_match[e][f] <= entry_physical[e] == compare_physical;
           end
         end
       end
@@ -711,7 +750,9 @@ module lsu_miss_buffers
     for (int e = 0; e < ENTRIES; e++) begin
       line_blocked[e] = line_in_write_back(entry_physical[e]) || write_back_reading
                      || ((binv_state != BINV_IDLE) && (binv_addr == entry_physical[e]))
-                     || ((drop_pending & drop_match[e]) != '0);
+                     || ((drop_pending & drop_match[e] & ~settling_columns) != '0)
+                     || (settle_valid && drop_pending[settle_entry] && (entry_physical[e] == settle_physical))
+                     || (compare_valid && drop_pending[compare_entry] && (entry_physical[e] == compare_physical));
     end
   end
 
@@ -777,13 +818,13 @@ module lsu_miss_buffers
 
     lsu_clock_gate u_drop_gate (
       .clk         (clk),
-      .enable      (entry_decide[e]),
+      .enable      (settle_valid && (settle_entry == 3'(e))),
       .test_enable (scan_en),
       .gated_clk   (drop_clk)
     );
 
     always_ff @(posedge drop_clk) begin
-      drop_physical_q <= decide_drop_physical;
+      drop_physical_q <= settle_physical;
     end
 
     assign entry_drop_physical[e] = drop_physical_q;
@@ -2043,9 +2084,13 @@ module lsu_miss_buffers
   always_comb begin
     binv_victim_pending = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (drop_pending[e] && (entry_drop_physical[e] == binv_addr)) begin
+      if (drop_pending[e] && !(settle_valid && (settle_entry == 3'(e)))
+          && (entry_drop_physical[e] == binv_addr)) begin
         binv_victim_pending = 1'b1;
       end
+    end
+    if (settle_valid && drop_pending[settle_entry] && (settle_physical == binv_addr)) begin
+      binv_victim_pending = 1'b1;
     end
     binv_blocked = binv_victim_pending;
 
@@ -2264,14 +2309,18 @@ module lsu_miss_buffers
   end
 
   // the step way's line address, taken at its tag read
-  assign row_pick_way = tag_done_flush ? flush_step_way[1:0] : decide_victim_way[1:0];
+  assign row_pick_meta = tag_done_flush ? flush_step_meta : decide_meta;
+  assign row_pick_way  = tag_done_flush ? flush_step_way : decide_victim_way;
+
+  logic [27:0] flush_step_page;
 
   always_ff @(posedge clk) begin
     if (tag_done_flush) begin
-      flush_step_addr <= flush_step_meta ? row_pick_physical
-                                         : {row_data_tag[flush_step_way], flush_set};
+      flush_step_page <= row_pick_page;
     end
   end
+
+  assign flush_step_addr = {flush_step_page + (flush_step_meta ? cfg_shadow_base[39:12] : 28'd0), flush_set};
 
   always_ff @(posedge clk) begin
     if (reset) begin
