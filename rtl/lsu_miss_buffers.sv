@@ -393,6 +393,7 @@ module lsu_miss_buffers
   logic [FILL_BEATS-1:0][255:0] fill_buffer;
   logic [FILL_BEATS-1:0][2:0]   fill_buffer_entry;
   logic [FILL_BEATS-1:0]        fill_buffer_beat;
+  logic [FILL_BEATS-1:0]        fill_buffer_meta;
   logic [1:0]                   fill_head;
   logic [1:0]                   fill_tail;
   logic [2:0]                   fill_count;
@@ -405,6 +406,7 @@ module lsu_miss_buffers
 
   fill_head_state_t fill_head_state;
   logic [2:0]       head_entry;
+  logic             head_meta;
   logic             head_beat;
   logic [255:0]     head_data;
   logic             head_error;
@@ -414,6 +416,7 @@ module lsu_miss_buffers
 
   assign head_entry = fill_buffer_entry[fill_head];
   assign head_beat  = fill_buffer_beat[fill_head];
+  assign head_meta  = fill_buffer_meta[fill_head];
   assign head_data  = fill_buffer[fill_head];
   assign head_error = entry_error[head_entry];
 
@@ -427,9 +430,11 @@ module lsu_miss_buffers
   logic [27:0]                probe_meta_tag;
 
   // A metadata line matches a physical line when its tag equals the line's
-  // page minus the base. The difference comes from registers and is ready
-  // before the macro read, so it stays off the tag compare path.
-  assign probe_meta_tag = probe_tag - cfg_shadow_base[39:12];
+  // page minus the base. The difference is registered in the cycle after the
+  // tag request, which is at least three cycles ahead of its rows.
+  always_ff @(posedge clk) begin
+    probe_meta_tag <= probe_tag - cfg_shadow_base[39:12];
+  end
 
   always_comb begin
     for (int w = 0; w < DATA_WAYS; w++) begin
@@ -476,12 +481,16 @@ module lsu_miss_buffers
   assign decide_set      = tag_set;
   assign decide_physical = {probe_tag, tag_set};
 
-  // ways of the set with a fill pending, from the entries that own them
-  always_comb begin
-    decide_pending = '0;
+  // Ways of the set with a fill pending, from the entries that own them.
+  // They are registered from next-cycle values: only an installed fill
+  // releases a way, and no way is taken in the cycle before a tag read
+  // ends.
+  always_ff @(posedge clk) begin
+    decide_pending <= '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_pending[e] && (entry_meta[e] == decide_meta) && (entry_set[e] == decide_set)) begin
-        decide_pending[entry_way[e]] = 1'b1;
+      if (entry_pending[e] && !(install_done && (install_entry == 3'(e)))
+          && (entry_meta[e] == decide_meta) && (entry_set[e] == decide_set)) begin
+        decide_pending[entry_way[e]] <= 1'b1;
       end
     end
   end
@@ -1127,6 +1136,7 @@ module lsu_miss_buffers
     if (reset) begin
       fill_buffer_entry <= '0;
       fill_buffer_beat  <= '0;
+      fill_buffer_meta  <= '0;
       fill_head         <= '0;
       fill_tail         <= '0;
       fill_count        <= '0;
@@ -1136,6 +1146,7 @@ module lsu_miss_buffers
       if (l2_fill_valid) begin
         fill_buffer_entry[fill_tail] <= l2_fill_id;
         fill_buffer_beat[fill_tail]  <= l2_fill_beat;
+        fill_buffer_meta[fill_tail]  <= entry_meta[l2_fill_id];
         fill_tail                    <= fill_tail + 2'd1;
       end
       fill_count <= fill_count + 3'(l2_fill_valid) - 3'(head_pop);
@@ -1606,15 +1617,15 @@ module lsu_miss_buffers
     end
   end
 
-  // A slot waits on its data line and its metadata line in two different
-  // entries, so a beat is captured as a word or as a byte, never both. A
-  // byte is captured only while the slot holds none, and a drain updates
-  // only a held byte, so the two share one byte select.
+  // A data line's beat is captured as a word and a metadata line's beat as
+  // a byte, so the kind of the head's line picks the word. A byte is
+  // captured only while the slot holds none, and a drain updates only a
+  // held byte, so the two share one byte select.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [63:0] byte_source;
-      head_word[s] = head_data[(capture_meta[s] ? slot_va[s][8:7] : slot_pa[s][4:3])*64 +: 64];
-      byte_source  = capture_meta[s] ? head_word[s] : drain_data;
+      head_word[s] = head_data[(head_meta ? slot_va[s][8:7] : slot_pa[s][4:3])*64 +: 64];
+      byte_source  = slot_meta_valid[s] ? drain_data : head_word[s];
       head_byte[s] = byte_source[slot_va[s][6:4]*8 +: 8];
     end
   end
@@ -1672,9 +1683,10 @@ module lsu_miss_buffers
   end
 
   // replay presentation, one register a pipe
-  logic [1:0]       replay_load;
-  logic [1:0][3:0]  replay_pick;
-  logic [SLOTS-1:0] slot_ready;
+  logic [1:0]            replay_load;
+  logic [1:0][3:0]       replay_pick;
+  logic [1:0][SLOTS-1:0] replay_select;
+  logic [SLOTS-1:0]      slot_ready;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -1685,13 +1697,60 @@ module lsu_miss_buffers
                    && !(stage_valid && (stage_slot == 4'(s)))
                    && !(replay_valid[slot_pipe[s]] && (replay_slot[slot_pipe[s]] == 4'(s)));
     end
+    // lowest ready slot of each pipe, one-hot, so the fields need no decode
     for (int pipe = 0; pipe < 2; pipe++) begin
-      replay_load[pipe] = 1'b0;
-      replay_pick[pipe] = '0;
-      for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (slot_ready[s] && (slot_pipe[s] == 1'(pipe))) begin
-          replay_load[pipe] = 1'b1;
-          replay_pick[pipe] = 4'(s);
+      logic [SLOTS-1:0] candidates;
+      candidates          = slot_ready & (pipe == 0 ? ~slot_pipe : slot_pipe);
+      replay_select[pipe] = candidates & (~candidates + SLOTS'(1));
+      replay_load[pipe]   = candidates != '0;
+      replay_pick[pipe]   = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (replay_select[pipe][s]) begin
+          replay_pick[pipe] = replay_pick[pipe] | 4'(s);
+        end
+      end
+    end
+  end
+
+  // fields of the selected slot
+  logic [1:0][7:0]           pick_id;
+  logic [1:0][43:0]          pick_va;
+  logic [1:0][39:0]          pick_pa;
+  logic [1:0][1:0]           pick_size;
+  logic [1:0]                pick_signed;
+  logic [1:0][MARK_BITS-1:0] pick_mark;
+  logic [1:0]                pick_data_valid;
+  logic [1:0][63:0]          pick_data;
+  logic [1:0]                pick_meta_valid;
+  logic [1:0][7:0]           pick_meta;
+  logic [1:0]                pick_error;
+
+  always_comb begin
+    pick_id         = '0;
+    pick_va         = '0;
+    pick_pa         = '0;
+    pick_size       = '0;
+    pick_signed     = '0;
+    pick_mark       = '0;
+    pick_data_valid = '0;
+    pick_data       = '0;
+    pick_meta_valid = '0;
+    pick_meta       = '0;
+    pick_error      = '0;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (replay_select[pipe][s]) begin
+          pick_id[pipe]         = pick_id[pipe] | slot_id[s];
+          pick_va[pipe]         = pick_va[pipe] | slot_va[s];
+          pick_pa[pipe]         = pick_pa[pipe] | slot_pa[s];
+          pick_size[pipe]       = pick_size[pipe] | slot_size[s];
+          pick_signed[pipe]     = pick_signed[pipe] | slot_signed[s];
+          pick_mark[pipe]       = pick_mark[pipe] | slot_mark_q[s];
+          pick_data_valid[pipe] = pick_data_valid[pipe] | slot_data_valid[s];
+          pick_data[pipe]       = pick_data[pipe] | slot_data[s];
+          pick_meta_valid[pipe] = pick_meta_valid[pipe] | slot_meta_valid[s];
+          pick_meta[pipe]       = pick_meta[pipe] | slot_meta[s];
+          pick_error[pipe]      = pick_error[pipe] | slot_error[s];
         end
       end
     end
@@ -1857,17 +1916,17 @@ module lsu_miss_buffers
         if (!replay_valid[pipe] || replay_accept[pipe]) begin
           replay_valid[pipe]      <= replay_load[pipe];
           replay_slot[pipe]       <= replay_pick[pipe];
-          replay_id[pipe]         <= slot_id[replay_pick[pipe]];
-          replay_va[pipe]         <= slot_va[replay_pick[pipe]];
-          replay_pa[pipe]         <= slot_pa[replay_pick[pipe]];
-          replay_size[pipe]       <= slot_size[replay_pick[pipe]];
-          replay_signed[pipe]     <= slot_signed[replay_pick[pipe]];
-          replay_mark[pipe]       <= slot_mark_q[replay_pick[pipe]];
-          replay_data_valid[pipe] <= slot_data_valid[replay_pick[pipe]];
-          replay_data[pipe]       <= slot_data[replay_pick[pipe]];
-          replay_meta_valid[pipe] <= slot_meta_valid[replay_pick[pipe]];
-          replay_meta[pipe]       <= slot_meta[replay_pick[pipe]];
-          replay_error[pipe]      <= slot_error[replay_pick[pipe]];
+          replay_id[pipe]         <= pick_id[pipe];
+          replay_va[pipe]         <= pick_va[pipe];
+          replay_pa[pipe]         <= pick_pa[pipe];
+          replay_size[pipe]       <= pick_size[pipe];
+          replay_signed[pipe]     <= pick_signed[pipe];
+          replay_mark[pipe]       <= pick_mark[pipe];
+          replay_data_valid[pipe] <= pick_data_valid[pipe];
+          replay_data[pipe]       <= pick_data[pipe];
+          replay_meta_valid[pipe] <= pick_meta_valid[pipe];
+          replay_meta[pipe]       <= pick_meta[pipe];
+          replay_error[pipe]      <= pick_error[pipe];
         end else begin
           if (drain_seen && !drain_meta && replay_data_valid[pipe]
               && (replay_pa[pipe][39:3] == drain_word)) begin
