@@ -447,8 +447,8 @@ module lsu_miss_buffers
     row_meta_valid = meta_valid[tag_set];
   end
 
-  // page field of one way of the row, for a victim or a flush; a metadata
-  // page still lacks the base, which is added a cycle later
+  // page field of the victim's way; a metadata page still lacks the base,
+  // which is added a cycle later
   logic        row_pick_meta;
   logic [2:0]  row_pick_way;
   logic [27:0] row_pick_page;
@@ -1502,7 +1502,8 @@ module lsu_miss_buffers
     end
   end
 
-  // load fields, written at the first pass through one clock gate a slot
+  // load fields, written at the first pass through one clock gate a slot;
+  // the pipes translate with 4 KB pages, so pa[11:0] is kept only in va
   logic [SLOTS-1:0][MARK_BITS-1:0] slot_mark_q;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_payload
@@ -1511,7 +1512,7 @@ module lsu_miss_buffers
     logic from_pipe;
     logic [7:0]  id_q;
     logic [43:0] va_q;
-    logic [39:0] pa_q;
+    logic [39:12] page_q;
     logic [1:0]  size_q;
     logic        signed_q;
     logic [MARK_BITS-1:0] mark_q;
@@ -1529,7 +1530,7 @@ module lsu_miss_buffers
     always_ff @(posedge gated_clk) begin
       id_q      <= load_id[from_pipe];
       va_q      <= load_va[from_pipe];
-      pa_q      <= load_pa[from_pipe];
+      page_q    <= load_pa[from_pipe][39:12];
       size_q    <= load_size[from_pipe];
       signed_q  <= load_signed[from_pipe];
       mark_q    <= load_mark[from_pipe];
@@ -1537,7 +1538,7 @@ module lsu_miss_buffers
 
     assign slot_id[s]      = id_q;
     assign slot_va[s]      = va_q;
-    assign slot_pa[s]      = pa_q;
+    assign slot_pa[s]      = {page_q, va_q[11:0]};
     assign slot_size[s]    = size_q;
     assign slot_signed[s]  = signed_q;
     assign slot_mark_q[s]  = mark_q;
@@ -1577,20 +1578,20 @@ module lsu_miss_buffers
 
   assign stage_load = stage_pick_valid && (!stage_valid || stage_take);
 
+  // a staged metadata line is the shadow page sum of its address
+  assign stage_physical = stage_meta ? meta_physical(stage_line[33:6], stage_line[5:0]) : stage_line;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid    <= 1'b0;
       stage_slot     <= '0;
       stage_meta     <= 1'b0;
       stage_line     <= '0;
-      stage_physical <= '0;
     end else if (stage_load) begin
       stage_valid    <= 1'b1;
       stage_slot     <= stage_pick;
       stage_meta     <= stage_pick_meta;
       stage_line     <= stage_pick_meta ? slot_va[stage_pick][43:10] : slot_pa[stage_pick][39:6];
-      stage_physical <= stage_pick_meta ? meta_physical(slot_va[stage_pick][43:16], slot_va[stage_pick][15:10])
-                                        : slot_pa[stage_pick][39:6];
     end else if (stage_take) begin
       stage_valid <= 1'b0;
     end
@@ -1762,7 +1763,6 @@ module lsu_miss_buffers
       slot_pipe       <= '0;
       slot_data_valid <= '0;
       slot_meta_valid <= '0;
-      slot_meta       <= '0;
       slot_error      <= '0;
       slot_need_data  <= '0;
       slot_need_meta  <= '0;
@@ -1792,7 +1792,6 @@ module lsu_miss_buffers
           slot_delay[s]      <= (load_data_miss[pipe] || load_meta_miss[pipe]) ? 2'd0 : 2'(RETRY_DELAY);
           slot_data_valid[s] <= load_data_valid[pipe];
           slot_meta_valid[s] <= load_meta_valid[pipe];
-          slot_meta[s]       <= load_meta[pipe];
           if (slot_new[s]) begin
             slot_pipe[s]  <= pipe;
             slot_error[s] <= 1'b0;
@@ -1811,15 +1810,8 @@ module lsu_miss_buffers
           if (head_error) begin
             slot_error[s] <= 1'b1;
           end else begin
-            slot_meta[s]       <= head_byte[s];
             slot_meta_valid[s] <= 1'b1;
           end
-        end
-
-        // older drains to the captured granule
-        if (drain_seen && drain_meta && slot_valid[s] && slot_meta_valid[s] && !slot_wait_now[s]
-            && (slot_va[s][43:7] == drain_word) && drain_mask[slot_va[s][6:4]]) begin
-          slot_meta[s] <= head_byte[s];
         end
 
         // the line's miss entry is done
@@ -1875,15 +1867,35 @@ module lsu_miss_buffers
     end
   end
 
-  // free slots for the pipes' ready rule
-  logic [SLOTS-1:0] slot_valid_next;
-  logic [4:0]       free_next;
+  // Metadata bytes: a new wait, a fill beat or an older drain writes them.
+  // The drain compare is kept last in front of the register.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic drain_hit;
+      drain_hit = drain_seen && drain_meta && slot_valid[s] && slot_meta_valid[s] && !slot_wait_now[s]
+               && (slot_va[s][43:7] == drain_word) && drain_mask[slot_va[s][6:4]];
+      if (drain_hit || (capture_meta[s] && !head_error)) begin
+        slot_meta[s] <= head_byte[s];
+      end else if (slot_wait_now[s]) begin
+        slot_meta[s] <= load_meta[slot_wait_pipe[s]];
+      end
+    end
+  end
+
+  // Free slots for the pipes' ready rule. A first-pass wait takes a free
+  // slot and a replay that is done frees its own, so the count follows from
+  // the present one and this cycle's outcomes.
+  logic [4:0] free_now;
+  logic [4:0] free_next;
 
   always_comb begin
-    free_next = '0;
+    free_now = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      slot_valid_next[s] = (slot_valid[s] && !slot_done_now[s]) || slot_new[s];
-      free_next          = free_next + 5'(!slot_valid_next[s]);
+      free_now = free_now + 5'(!slot_valid[s]);
+    end
+    free_next = free_now;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      free_next = free_next - 5'(first_pass[pipe]) + 5'(load_done_valid[pipe] && load_replay[pipe]);
     end
   end
 
@@ -1895,17 +1907,45 @@ module lsu_miss_buffers
     end
   end
 
+  // load fields of the replay registers, taken whenever a register is free
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : g_replay_payload
+    logic                 gated_clk;
+    logic [7:0]           id_q;
+    logic [43:0]          va_q;
+    logic [39:12]         page_q;
+    logic [1:0]           size_q;
+    logic                 signed_q;
+    logic [MARK_BITS-1:0] mark_q;
+
+    lsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!replay_valid[pipe] || replay_accept[pipe]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      id_q     <= pick_id[pipe];
+      va_q     <= pick_va[pipe];
+      page_q   <= pick_pa[pipe][39:12];
+      size_q   <= pick_size[pipe];
+      signed_q <= pick_signed[pipe];
+      mark_q   <= pick_mark[pipe];
+    end
+
+    assign replay_id[pipe]     = id_q;
+    assign replay_va[pipe]     = va_q;
+    assign replay_pa[pipe]     = {page_q, va_q[11:0]};
+    assign replay_size[pipe]   = size_q;
+    assign replay_signed[pipe] = signed_q;
+    assign replay_mark[pipe]   = mark_q;
+  end
+
   // replay registers; a drain seen while one waits updates it too
   always_ff @(posedge clk) begin
     if (reset) begin
       replay_valid      <= '0;
       replay_slot       <= '0;
-      replay_id         <= '0;
-      replay_va         <= '0;
-      replay_pa         <= '0;
-      replay_size       <= '0;
-      replay_signed     <= '0;
-      replay_mark       <= '0;
       replay_data_valid <= '0;
       replay_data       <= '0;
       replay_meta_valid <= '0;
@@ -1916,12 +1956,6 @@ module lsu_miss_buffers
         if (!replay_valid[pipe] || replay_accept[pipe]) begin
           replay_valid[pipe]      <= replay_load[pipe];
           replay_slot[pipe]       <= replay_pick[pipe];
-          replay_id[pipe]         <= pick_id[pipe];
-          replay_va[pipe]         <= pick_va[pipe];
-          replay_pa[pipe]         <= pick_pa[pipe];
-          replay_size[pipe]       <= pick_size[pipe];
-          replay_signed[pipe]     <= pick_signed[pipe];
-          replay_mark[pipe]       <= pick_mark[pipe];
           replay_data_valid[pipe] <= pick_data_valid[pipe];
           replay_data[pipe]       <= pick_data[pipe];
           replay_meta_valid[pipe] <= pick_meta_valid[pipe];
@@ -2368,14 +2402,15 @@ module lsu_miss_buffers
   end
 
   // the step way's line address, taken at its tag read
-  assign row_pick_meta = tag_done_flush ? flush_step_meta : decide_meta;
-  assign row_pick_way  = tag_done_flush ? flush_step_way : decide_victim_way;
+  assign row_pick_meta = decide_meta;
+  assign row_pick_way  = decide_victim_way;
 
   logic [27:0] flush_step_page;
 
   always_ff @(posedge clk) begin
     if (tag_done_flush) begin
-      flush_step_page <= row_pick_page;
+      flush_step_page <= flush_step_meta ? row_meta_tag[flush_step_way[1:0]][27:0]
+                                         : row_data_tag[flush_step_way];
     end
   end
 
