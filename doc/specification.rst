@@ -376,6 +376,9 @@ back-invalidate answer, waits until the credit of that line's last beat has
 returned. Every fill grants the line exclusively. Clean lines are dropped on
 eviction without a write-back.
 
+A register of the miss buffers that is read only while a valid bit marks its
+contents is not reset.
+
 7.2 Fill and write-back lines
 -----------------------------
 
