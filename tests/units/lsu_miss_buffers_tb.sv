@@ -684,6 +684,94 @@ module lsu_miss_buffers_tb;
       check("data cache kept", data_valid[SET] != '0);
     end
 
+    // ------------------------------------------------------------------------
+    // A load waiting on its metadata line captures its byte from the fill;
+    // the line's address is the shadow page sum of the load's own address
+    // ------------------------------------------------------------------------
+    begin
+      logic [43:0] va;
+      logic [39:6] physical;
+      va       = {28'h0000123, 6'd20, 10'h298};
+      physical = {va[43:16] + cfg_shadow_base, va[15:10]};
+      watch_line = physical;
+      watch_hit  = 1'b0;
+      // every byte of the line differs, so a wrong word or byte shows
+      for (int i = 0; i < 64; i++) begin
+        memory[physical][i*8 +: 8] = 8'(8'h40 + i);
+      end
+      load_wait_valid[1] = 1'b1;
+      load_replay[1]     = 1'b0;
+      load_data_miss[1]  = 1'b0;
+      load_meta_miss[1]  = 1'b1;
+      load_id[1]         = 8'h63;
+      load_va[1]         = va;
+      load_pa[1]         = {28'h4000_777, va[11:0]};
+      load_sa_line[1]    = physical;
+      load_size[1]       = 2'd0;
+      load_mark[1]       = 6'd3;
+      load_data_valid[1] = 1'b1;
+      load_data[1]       = 64'h0123_4567_89ab_cdef;
+      load_meta_valid[1] = 1'b0;
+      step();
+      load_wait_valid[1] = 1'b0;
+      load_meta_miss[1]  = 1'b0;
+      wait_fill(va[43:10], 200, found, way, error);
+      check("metadata line filled", found && !error && meta_valid[20][way[1:0]]);
+      check("metadata line fetched at its shadow address", watch_hit);
+      for (int n = 0; n < 10 && !replay_valid[1]; n++) begin
+        step();
+      end
+      check("replay offered on pipe 1", replay_valid[1] && replay_id[1] == 8'h63);
+      check("metadata byte captured from its beat", replay_meta_valid[1]
+            && replay_meta[1] == line_value(physical)[va[9:4]*8 +: 8]);
+      check("word kept", replay_data_valid[1] && replay_data[1] == 64'h0123_4567_89ab_cdef);
+      replay_accept[1] = 1'b1;
+      step();
+      replay_accept[1]   = 1'b0;
+      load_done_valid[1] = 1'b1;
+      load_replay[1]     = 1'b1;
+      load_slot[1]       = replay_slot[1];
+      step();
+      load_done_valid[1] = 1'b0;
+      load_replay[1]     = 1'b0;
+      wait_idle(100);
+    end
+
+    // ------------------------------------------------------------------------
+    // Data flush: every dirty data line is written back at its own address,
+    // then the data cache is empty
+    // ------------------------------------------------------------------------
+    begin
+      logic [2:0]  dirty_ways [2];
+      logic [33:0] dirty_lines [2];
+      int          count;
+      count = 0;
+      for (int w = 0; w < 8 && count < 2; w++) begin
+        if (data_valid[SET][w]) begin
+          dirty_ways[count]  = 3'(w);
+          dirty_lines[count] = {data_tags[SET][w], SET};
+          count++;
+        end
+      end
+      check("two data lines held", count == 2);
+      make_dirty(1'b0, SET, dirty_ways[0], 3'd1, 64'hf1f1);
+      make_dirty(1'b0, SET, dirty_ways[1], 3'd6, 64'hf2f2);
+      wait_idle(100);
+      lines_before  = wb_lines_seen;
+      flush_request = 1'b1;
+      flush_data    = 1'b1;
+      for (int n = 0; n < 600 && !flush_done; n++) begin
+        step();
+      end
+      check("data flush done", flush_done);
+      flush_request = 1'b0;
+      flush_data    = 1'b0;
+      check("dirty data lines written back", wb_lines_seen >= lines_before + 2
+            && memory[dirty_lines[0]][1*64 +: 64] == 64'hf1f1
+            && memory[dirty_lines[1]][6*64 +: 64] == 64'hf2f2);
+      check("data cache empty", data_valid == '0);
+    end
+
     if (errors == 0) begin
       $display("PASS lsu_miss_buffers_tb");
     end else begin
