@@ -96,15 +96,20 @@ module lsu_data_bank (
   logic [255:0] lo_merged;
   logic [255:0] hi_merged;
 
+  // Each byte lane is a constant slice with a slot compare. A slice at a
+  // variable offset becomes a partly out-of-range select in a netlist
+  // written before mapping, and the simulator reads that select as zero.
   always_comb begin
     lo_merged = lo_read_data;
     hi_merged = hi_read_data;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (lo_pending_mask[lane]) begin
-        lo_merged[64 * lo_pending_slot + 8 * lane +: 8] = lo_pending_word[8 * lane +: 8];
-      end
-      if (hi_pending_mask[lane]) begin
-        hi_merged[64 * hi_pending_slot + 8 * lane +: 8] = hi_pending_word[8 * lane +: 8];
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lo_pending_slot == 2'(slot) && lo_pending_mask[lane]) begin
+          lo_merged[64 * slot + 8 * lane +: 8] = lo_pending_word[8 * lane +: 8];
+        end
+        if (hi_pending_slot == 2'(slot) && hi_pending_mask[lane]) begin
+          hi_merged[64 * slot + 8 * lane +: 8] = hi_pending_word[8 * lane +: 8];
+        end
       end
     end
   end

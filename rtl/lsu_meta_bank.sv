@@ -72,11 +72,14 @@ module lsu_meta_bank (
   logic [255:0] read_data;
   logic [255:0] merged;
 
+  // Constant slices only, as in the data bank
   always_comb begin
     merged = read_data;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (pending_mask[lane]) begin
-        merged[64 * pending_slot + 8 * lane +: 8] = pending_word[8 * lane +: 8];
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (pending_slot == 2'(slot) && pending_mask[lane]) begin
+          merged[64 * slot + 8 * lane +: 8] = pending_word[8 * lane +: 8];
+        end
       end
     end
   end

@@ -58,11 +58,20 @@ module lsu_tag_lookup
 
   assign maint_access = maint_read | maint_write;
 
+  // Constant slices and a way compare, as in the banks
   always_comb begin
-    data_row_merged                           = data_row;
-    data_row_merged[32 * maint_data_way +: 32] = {4'd0, maint_data_tag};
-    meta_row_merged                           = meta_row;
-    meta_row_merged[64 * maint_meta_way +: 64] = {20'd0, maint_meta_tag};
+    data_row_merged = data_row;
+    for (int way = 0; way < DATA_WAYS; way++) begin
+      if (maint_data_way == 3'(way)) begin
+        data_row_merged[32 * way +: 32] = {4'd0, maint_data_tag};
+      end
+    end
+    meta_row_merged = meta_row;
+    for (int way = 0; way < META_WAYS; way++) begin
+      if (maint_meta_way == 2'(way)) begin
+        meta_row_merged[64 * way +: 64] = {20'd0, maint_meta_tag};
+      end
+    end
   end
 
   lsu_sram_64x256 u_dtag (
