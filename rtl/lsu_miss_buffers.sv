@@ -443,8 +443,36 @@ module lsu_miss_buffers
     for (int w = 0; w < META_WAYS; w++) begin
       row_meta_tag[w] = tag_meta_row[w*64 +: 44];
     end
-    row_data_valid = data_valid[tag_set];
-    row_meta_valid = meta_valid[tag_set];
+  end
+
+  // The valid bits of the tag request's set are registered from next-cycle
+  // values, which are ready at least two cycles before the rows.
+  always_ff @(posedge clk) begin
+    logic [DATA_WAYS-1:0] data_row;
+    logic [META_WAYS-1:0] meta_row;
+    data_row = data_valid[tag_set];
+    meta_row = meta_valid[tag_set];
+    if (evict_valid && (evict_set == tag_set)) begin
+      if (evict_meta) begin
+        meta_row[evict_way[1:0]] = 1'b0;
+      end else begin
+        data_row[evict_way] = 1'b0;
+      end
+    end
+    if (install_now && (install_set == tag_set)) begin
+      if (install_meta) begin
+        meta_row[install_way[1:0]] = 1'b1;
+      end else begin
+        data_row[install_way] = 1'b1;
+      end
+    end
+    if (reset) begin
+      row_data_valid <= '0;
+      row_meta_valid <= '0;
+    end else begin
+      row_data_valid <= data_row;
+      row_meta_valid <= meta_row;
+    end
   end
 
   // page field of the victim's way; a metadata page still lacks the base,
