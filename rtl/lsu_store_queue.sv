@@ -184,6 +184,18 @@ module lsu_store_queue
   mark_t  head;
   mark_t  drain_base;
 
+  // drain_base as a one-hot entry select
+  logic [SQ_DEPTH-1:0] base_select;
+
+  // one-hot select moved on by a fixed number of entries
+  function automatic logic [SQ_DEPTH-1:0] turn(logic [SQ_DEPTH-1:0] select, int unsigned amount);
+    logic [SQ_DEPTH-1:0] result;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      result[(i + amount) % SQ_DEPTH] = select[i];
+    end
+    return result;
+  endfunction
+
   logic [SQ_DEPTH-1:0]       entry_valid;
   logic [SQ_DEPTH-1:0]       entry_wrap;
   logic [SQ_DEPTH-1:0][1:0]  entry_status;
@@ -194,6 +206,13 @@ module lsu_store_queue
   logic [SQ_DEPTH-1:0]       entry_refetch;
   logic [SQ_DEPTH-1:0]       entry_same_prev;
   logic [SQ_DEPTH-1:0]       entry_done;
+  logic [SQ_DEPTH-1:0]       entry_dropped;
+
+  always_comb begin
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      entry_dropped[i] = entry_status[i] == STATUS_DROPPED;
+    end
+  end
 
   // written only at allocation, through one clock gate an entry
   logic [SQ_DEPTH-1:0]        entry_shadow;
@@ -204,16 +223,12 @@ module lsu_store_queue
   logic [SQ_DEPTH-1:0][63:0]  entry_data;
   logic [SQ_DEPTH-1:0][7:0]   entry_mask;
 
-  // word and line in the cache the entry writes
+  // Word the entry writes (physical for a store, metadata for a shadow
+  // write). It is stored in place of the physical address bits above the
+  // offset, so a shadow write's physical address is not kept: neither its
+  // drain nor its recheck reads it.
   logic [SQ_DEPTH-1:0][36:0]  entry_word;
   logic [SQ_DEPTH-1:0][33:0]  entry_meta_line;
-
-  always_comb begin
-    for (int i = 0; i < SQ_DEPTH; i++) begin
-      entry_word[i]      = entry_shadow[i] ? entry_va[i][43:7] : entry_pa[i][39:3];
-      entry_meta_line[i] = entry_va[i][43:10];
-    end
-  end
 
   // ==========================================================================
   // Allocation
@@ -257,7 +272,8 @@ module lsu_store_queue
 
     logic        shadow_q;
     logic [43:0] va_q;
-    logic [39:0] pa_q;
+    logic [36:0] word_q;
+    logic [2:0]  offset_q;
     logic [39:6] sa_line_q;
     logic [1:0]  size_q;
     logic [63:0] data_q;
@@ -266,7 +282,8 @@ module lsu_store_queue
     always_ff @(posedge gated_clk) begin
       shadow_q  <= alloc_shadow;
       va_q      <= alloc_va;
-      pa_q      <= alloc_pa;
+      word_q    <= alloc_word;
+      offset_q  <= alloc_pa[2:0];
       sa_line_q <= alloc_sa_line;
       size_q    <= alloc_size;
       data_q    <= alloc_lanes;
@@ -274,8 +291,10 @@ module lsu_store_queue
     end
 
     assign entry_shadow[i]  = shadow_q;
-    assign entry_va[i]      = va_q;
-    assign entry_pa[i]      = pa_q;
+    assign entry_va[i]        = va_q;
+    assign entry_word[i]      = word_q;
+    assign entry_pa[i]        = {word_q, offset_q};
+    assign entry_meta_line[i] = va_q[43:10];
     assign entry_sa_line[i] = sa_line_q;
     assign entry_size[i]    = size_q;
     assign entry_data[i]    = data_q;
@@ -404,7 +423,7 @@ module lsu_store_queue
   always_comb begin
     for (int i = 0; i < SQ_DEPTH; i++) begin
       needs_line[i]    = entry_valid[i] && (entry_status[i] == STATUS_PASSED) && !entry_has_way[i];
-      needs_request[i] = ((needs_line[i] && (!entry_refetch[i] || (drain_base[INDEX_BITS-1:0] == index_t'(i))))
+      needs_request[i] = ((needs_line[i] && (!entry_refetch[i] || base_select[i]))
                           || (entry_valid[i] && entry_meta_wait[i] && oldest_unchecked[i]))
                       && !entry_requested[i];
     end
@@ -503,6 +522,7 @@ module lsu_store_queue
   logic [COUNT_BITS-1:0]     undrained;
   logic [36:0]               run_word;
   logic                      run_shadow;
+  logic [2:0]                run_way;
   logic [WAIT_SLOTS-1:0]     slot_same_word;
   logic [COMBINE-1:0]        run_join;
   logic [COMBINE-1:0]        run_take;
@@ -511,29 +531,52 @@ module lsu_store_queue
   logic                      select_valid;
   logic [RUN_BITS-1:0]       select_count;
   mark_t                     select_end;
+  logic [SQ_DEPTH-1:0]       select_end_select;
   logic [7:0][INDEX_BITS-1:0] select_lane_index;
   logic [7:0]                select_mask;
+
+  // The run's entries are selected by a one-hot copy of drain_base turned
+  // by each position, so no index is decoded on the way to the slot compare.
+  logic [COMBINE:0][SQ_DEPTH-1:0] run_select;
+  logic [SQ_DEPTH-1:0]            entry_drainable;
+  logic [COMBINE-1:0]             run_same_prev;
 
   always_comb begin
     undrained = COUNT_BITS'((tail[MARK_BITS-1] == drain_base[MARK_BITS-1])
                             ? (tail[INDEX_BITS-1:0] - drain_base[INDEX_BITS-1:0])
                             : (SQ_DEPTH + tail[INDEX_BITS-1:0] - drain_base[INDEX_BITS-1:0]));
-    for (int k = 0; k < COMBINE; k++) begin
-      run_mark[k]   = mark_plus(drain_base, k);
-      run_index[k]  = run_mark[k][INDEX_BITS-1:0];
-      run_exists[k] = (undrained > COUNT_BITS'(k)) && entry_valid[run_index[k]];
-      run_ready[k]  = run_exists[k] && !entry_done[run_index[k]]
-                   && (entry_status[run_index[k]] == STATUS_PASSED)
-                   && entry_has_way[run_index[k]] && !evict_hit[run_index[k]];
-      run_mask[k]   = entry_mask[run_index[k]];
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      entry_drainable[i] = entry_valid[i] && !entry_done[i] && (entry_status[i] == STATUS_PASSED)
+                        && entry_has_way[i] && !evict_hit[i];
     end
-    run_word   = entry_word[run_index[0]];
-    run_shadow = entry_shadow[run_index[0]];
+    for (int k = 0; k <= COMBINE; k++) begin
+      run_select[k] = turn(base_select, k);
+    end
+    run_word   = '0;
+    run_shadow = 1'b0;
+    run_way    = '0;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      run_word   = run_word | ({37{base_select[i]}} & entry_word[i]);
+      run_shadow = run_shadow | (base_select[i] && entry_shadow[i]);
+      run_way    = run_way | ({3{base_select[i]}} & entry_way[i]);
+    end
+    for (int k = 0; k < COMBINE; k++) begin
+      run_mark[k]      = mark_plus(drain_base, k);
+      run_index[k]     = run_mark[k][INDEX_BITS-1:0];
+      run_exists[k]    = (undrained > COUNT_BITS'(k)) && |(run_select[k] & entry_valid);
+      run_ready[k]     = (undrained > COUNT_BITS'(k)) && |(run_select[k] & entry_drainable);
+      run_same_prev[k] = |(run_select[k] & entry_same_prev);
+      run_mask[k]      = '0;
+      for (int i = 0; i < SQ_DEPTH; i++) begin
+        run_mask[k] = run_mask[k] | ({8{run_select[k][i]}} & entry_mask[i]);
+      end
+    end
   end
 
   // A younger entry that overlaps a waiting load stays until the load is
   // done. Entries of one run share the head's word, so one compare a slot
-  // serves the whole run.
+  // serves the whole run. Both of a slot's words are compared, and the run's
+  // kind picks the result.
   always_comb begin
     for (int s = 0; s < WAIT_SLOTS; s++) begin
       slot_same_word[s] = slot_valid[s]
@@ -556,9 +599,9 @@ module lsu_store_queue
   always_comb begin
     // dropped entries, and done ones met again after a withdrawn request
     select_skip  = run_exists[0]
-                && ((entry_status[run_index[0]] == STATUS_DROPPED) || entry_done[run_index[0]]);
+                && |(base_select & (entry_done | entry_dropped));
     for (int k = 0; k < COMBINE; k++) begin
-      run_join[k] = run_ready[k] && !run_blocked[k] && ((k == 0) || entry_same_prev[run_index[k]]);
+      run_join[k] = run_ready[k] && !run_blocked[k] && ((k == 0) || run_same_prev[k]);
     end
 
     // The run is the leading entries that join, taken as a tree of ANDs and
@@ -570,11 +613,13 @@ module lsu_store_queue
       run_last[k] = run_take[k] && ((k == COMBINE - 1) || !run_join[(k + 1) % COMBINE]);
     end
     select_valid = run_take[0];
-    select_count = '0;
-    select_end   = '0;
+    select_count      = '0;
+    select_end        = '0;
+    select_end_select = '0;
     for (int k = 0; k < COMBINE; k++) begin
-      select_count = select_count | ({RUN_BITS{run_last[k]}} & RUN_BITS'(k + 1));
-      select_end   = select_end | ({MARK_BITS{run_last[k]}} & mark_plus(drain_base, k + 1));
+      select_count      = select_count | ({RUN_BITS{run_last[k]}} & RUN_BITS'(k + 1));
+      select_end        = select_end | ({MARK_BITS{run_last[k]}} & mark_plus(drain_base, k + 1));
+      select_end_select = select_end_select | ({SQ_DEPTH{run_last[k]}} & run_select[k + 1]);
     end
 
     // bytes in program order: the youngest taken entry writes each lane
@@ -659,7 +704,7 @@ module lsu_store_queue
       plan_count      <= select_count;
       plan_shadow     <= run_shadow;
       plan_word       <= run_word;
-      plan_way        <= entry_way[run_index[0]];
+      plan_way        <= run_way;
       plan_mask       <= select_mask;
       plan_lane_index <= select_lane_index;
     end
@@ -704,15 +749,20 @@ module lsu_store_queue
   // selection starts again from the oldest entry that they held.
   always_ff @(posedge clk) begin
     if (reset) begin
-      drain_base <= '0;
+      drain_base  <= '0;
+      base_select <= SQ_DEPTH'(1);
     end else if (drain_withdraw) begin
-      drain_base <= drain_start;
+      drain_base  <= drain_start;
+      base_select <= SQ_DEPTH'(1) << drain_start[INDEX_BITS-1:0];
     end else if (plan_evicted) begin
-      drain_base <= plan_start;
+      drain_base  <= plan_start;
+      base_select <= SQ_DEPTH'(1) << plan_start[INDEX_BITS-1:0];
     end else if (plan_load) begin
-      drain_base <= select_end;
+      drain_base  <= select_end;
+      base_select <= select_end_select;
     end else if (select_skip && !select_valid) begin
-      drain_base <= mark_plus(drain_base, 1);
+      drain_base  <= mark_plus(drain_base, 1);
+      base_select <= run_select[1];
     end
   end
 
@@ -729,9 +779,6 @@ module lsu_store_queue
   logic [COMBINE-1:0]        head_run;
   logic [RUN_BITS-1:0]       retire_count;
   mark_t                     head_end;
-  mark_t                     skip_mark;
-
-  assign skip_mark = drain_base;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -756,7 +803,7 @@ module lsu_store_queue
       end
     end
     if (select_skip && !select_valid && !plan_evicted && !drain_withdraw) begin
-      done_set[skip_mark[INDEX_BITS-1:0]] = 1'b1;
+      done_set = done_set | base_select;
     end
   end
 
@@ -1074,12 +1121,23 @@ module lsu_store_queue
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        hit_data_1 <= '0;
         hit_meta_1 <= '0;
       end else begin
-        hit_data_1 <= data_hit;
         hit_meta_1 <= meta_hit;
       end
+    end
+
+    // The store pipe's query forwards no data, so its data stages are left out.
+    if (q < 2) begin : g_data_hit
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          hit_data_1 <= '0;
+        end else begin
+          hit_data_1 <= data_hit;
+        end
+      end
+    end else begin : g_no_data_hit
+      assign hit_data_1 = '0;
     end
 
     always_ff @(posedge clk) begin
@@ -1121,14 +1179,24 @@ module lsu_store_queue
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        lane_pick_2 <= '0;
         meta_pick_2 <= '0;
         wait_2      <= 1'b0;
       end else begin
-        lane_pick_2 <= lane_pick;
         meta_pick_2 <= meta_pick;
         wait_2      <= pending_hit;
       end
+    end
+
+    if (q < 2) begin : g_data_pick
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          lane_pick_2 <= '0;
+        end else begin
+          lane_pick_2 <= lane_pick;
+        end
+      end
+    end else begin : g_no_data_pick
+      assign lane_pick_2 = '0;
     end
 
     always_ff @(posedge clk) begin
@@ -1160,19 +1228,15 @@ module lsu_store_queue
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        mask_3       <= '0;
         meta_valid_3 <= 1'b0;
         wait_3       <= 1'b0;
       end else begin
-        mask_3       <= lane_valid;
         meta_valid_3 <= meta_pick_2[INDEX_BITS];
         wait_3       <= wait_2;
       end
     end
 
-    // Data lanes are read only under their mask bits.
     always_ff @(posedge clk) begin
-      data_3 <= lane_data;
       meta_3 <= meta_word[meta_lane_2*8 +: 8];
     end
 
@@ -1181,20 +1245,37 @@ module lsu_store_queue
     // ==========================================================================
     always_ff @(posedge clk) begin
       if (reset) begin
-        forward_mask       <= '0;
         forward_meta       <= '0;
         forward_meta_valid <= 1'b0;
         forward_wait       <= 1'b0;
       end else begin
-        forward_mask       <= mask_3;
         forward_meta       <= meta_valid_3 ? meta_3 : 8'd0;
         forward_meta_valid <= meta_valid_3;
         forward_wait       <= wait_3;
       end
     end
 
-    always_ff @(posedge clk) begin
-      forward_data <= data_3;
+    // Data lanes are read only under their mask bits.
+    if (q < 2) begin : g_data_answer
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          mask_3       <= '0;
+          forward_mask <= '0;
+        end else begin
+          mask_3       <= lane_valid;
+          forward_mask <= mask_3;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        data_3       <= lane_data;
+        forward_data <= data_3;
+      end
+    end else begin : g_no_data_answer
+      assign mask_3       = '0;
+      assign data_3       = '0;
+      assign forward_mask = '0;
+      assign forward_data = '0;
     end
   end
 
