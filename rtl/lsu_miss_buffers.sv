@@ -1716,6 +1716,27 @@ module lsu_miss_buffers
   logic [1:0][3:0]       replay_pick;
   logic [1:0][SLOTS-1:0] replay_select;
   logic [SLOTS-1:0]      slot_ready;
+  logic [1:0][SLOTS-1:0] replay_held;
+  logic [SLOTS-1:0]      stage_held;
+
+  // slots in a valid replay register or in the staging register, one-hot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_held <= '0;
+      stage_held  <= '0;
+    end else begin
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        if (!replay_valid[pipe] || replay_accept[pipe]) begin
+          replay_held[pipe] <= replay_select[pipe];
+        end
+      end
+      if (stage_load) begin
+        stage_held <= SLOTS'(1) << stage_pick;
+      end else if (stage_take) begin
+        stage_held <= '0;
+      end
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -1723,14 +1744,18 @@ module lsu_miss_buffers
                    && !slot_need_data[s] && !slot_need_meta[s]
                    && !slot_wait_data[s] && !slot_wait_meta[s]
                    && (slot_delay[s] == 2'd0)
-                   && !(stage_valid && (stage_slot == 4'(s)))
-                   && !(replay_valid[slot_pipe[s]] && (replay_slot[slot_pipe[s]] == 4'(s)));
+                   && !stage_held[s] && !replay_held[0][s] && !replay_held[1][s];
     end
     // lowest ready slot of each pipe, one-hot, so the fields need no decode
     for (int pipe = 0; pipe < 2; pipe++) begin
       logic [SLOTS-1:0] candidates;
-      candidates          = slot_ready & (pipe == 0 ? ~slot_pipe : slot_pipe);
-      replay_select[pipe] = candidates & (~candidates + SLOTS'(1));
+      logic [SLOTS-1:0] lower;
+      candidates = slot_ready & (pipe == 0 ? ~slot_pipe : slot_pipe);
+      lower      = '0;
+      for (int s = 1; s < SLOTS; s++) begin
+        lower[s] = lower[s-1] | candidates[s-1];
+      end
+      replay_select[pipe] = candidates & ~lower;
       replay_load[pipe]   = candidates != '0;
       replay_pick[pipe]   = '0;
       for (int s = 0; s < SLOTS; s++) begin
