@@ -187,9 +187,9 @@ proc pin_size {layer direction} {
 }
 
 # Pins stand at an even pitch along the north edge, each on a track of its
-# layer, in the stretches between the M9 straps: the straps' via stacks
-# block M5 and M7 under them down to every rail. The first and last 2 um
-# stay free for the corners.
+# layer, in the stretches between the via stacks under the M9 straps, which
+# block M5 and M7 down to the rails. The first and last 2 um stay free for
+# the corners.
 set north_pins   [ordered_pins $north_order]
 set north_margin 2.0
 set clearance    0.4
@@ -197,11 +197,11 @@ set free {}
 set x $north_margin
 set half_pitch [expr {$flow(strap_pitch) / 2}]
 for {set strap $flow(strap_offset)} {$strap < $width} {set strap [expr {$strap + $half_pitch}]} {
-  set blocked_from [expr {$strap - $flow(m9_width) / 2 - $clearance}]
+  set blocked_from [expr {$strap - $flow(stack_width) / 2 - $clearance}]
   if {$blocked_from > $x} {
     lappend free [list $x [expr {min($blocked_from, $width - $north_margin)}]]
   }
-  set x [expr {$strap + $flow(m9_width) / 2 + $clearance}]
+  set x [expr {$strap + $flow(stack_width) / 2 + $clearance}]
 }
 if {$x < $width - $north_margin} {
   lappend free [list $x [expr {$width - $north_margin}]]

@@ -19,8 +19,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # One M9 pair every 12.96 um puts at least one strap of each net under every
 # 16 um bump of the parent. M9 meets the M2 rails and the SRAM's M4 supply
-# stripes through via stacks, and M3 to M7 carry no straps. Cuts stand
-# 0.114 um apart at every level, which keeps V6 and V8 spacing.
+# stripes through via stacks, and M3 to M7 carry no straps. The stacks are
+# held to a few cuts across, so that they take few vertical tracks under the
+# wide M9 straps. Cuts stand 0.114 um apart at every level, which keeps V6
+# and V8 spacing.
 set strap_pitch  $flow(strap_pitch)
 set strap_offset $flow(strap_offset)
 set m9_width     $flow(m9_width)
@@ -30,27 +32,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $m9_width}] -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns $flow(stack_columns)
 
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns $flow(stack_columns)
 
 pdngen
 
 # ----------------------------------------------------------------------------
-# M8 straps
+# M8 bands
 # ----------------------------------------------------------------------------
 # pdngen takes M8 for the layer that must meet the rails between macros and
-# stops, since M8 runs parallel to them. The M8 straps are therefore drawn
-# here, one pair every 12.96 um. Each strap breaks around the M9 straps of
-# the other net, whose stacks go down to the rails there. Where it crosses
-# an M9 strap of its own net it rests on the M8 landings of the stacks below,
-# whose V8 cuts join the two, so it needs no via of its own. Both edges lie
-# on rails of the other net, which have no landings under this net's M9.
-set m8_width  1.62
-set m8_gap    0.2
-set die       [$block getDieArea]
+# stops, since M8 runs parallel to them, so M8 is drawn here. Each band lies
+# over one rail of its net, on every fourth rail of that net, and runs the
+# whole width of the die, so that it joins every M9 strap of its net through
+# the stacks on that rail. Its height keeps it clear of the landings of the
+# other net's stacks on the rails beside it. Without the bands the drop
+# analysis found each unfed M9 strap fed only through the M2 rails.
+set band_height $flow(m8_band_height)
+set band_pitch  $flow(m8_band_pitch)
+set die         [$block getDieArea]
 
 proc strap_boxes {net layer} {
   set boxes {}
@@ -64,6 +66,13 @@ proc strap_boxes {net layer} {
   return [lsort -integer -index 0 $boxes]
 }
 
+proc band_boxes {net} {
+  set die [$::block getDieArea]
+  return [lmap box [strap_boxes $net M8] {
+    expr {[lindex $box 2] - [lindex $box 0] == [$die dx] ? $box : [continue]}
+  }]
+}
+
 proc via_layers {box} {
   set via [$box getTechVia]
   if {$via eq "NULL"} {
@@ -72,57 +81,35 @@ proc via_layers {box} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
+# Rails of VSS lie on even multiples of the row height and those of VDD on
+# odd ones. The VDD bands stand an odd number of rows above the VSS bands,
+# near half a band pitch.
 set m8 [$tech findLayer M8]
-set gap [expr {round($m8_gap * $dbu)}]
-set segments 0
-foreach {net other offset} {VDD VSS 3.24 VSS VDD 9.99} {
+set row_height 0.27
+set stagger [expr {int(round($band_pitch / (2 * $row_height)))}]
+set stagger [expr {$stagger % 2 ? $stagger : $stagger + 1}]
+set bands 0
+foreach {net first} [list VSS [expr {4 * $row_height}] VDD [expr {(4 + $stagger) * $row_height}]] {
   set swire [lindex [[$block findNet $net] getSWires] 0]
-  set other_columns [strap_boxes $other M9]
-  set landings {}
-  foreach box [[lindex [[$block findNet $net] getSWires] 0] getWires] {
-    if {[$box isVia] && [lindex [via_layers $box] 0] eq "M8"} {
-      lappend landings [list [$box xCenter] [$box yCenter]]
-    }
-  }
-  for {set y $offset} \
-      {$y + $m8_width < [$die yMax] / double($dbu)} {set y [expr {$y + $strap_pitch}]} {
-    set y_min [expr {round($y * $dbu)}]
-    set y_max [expr {round(($y + $m8_width) * $dbu)}]
-    set x_start [$die xMin]
-    foreach column [concat $other_columns [list [list [expr {[$die xMax] + $gap}] 0 0 0]]] {
-      set x_end [expr {[lindex $column 0] - $gap}]
-      set joined 0
-      foreach landing $landings {
-        lassign $landing x y_landing
-        if {$x > $x_start && $x < $x_end && $y_landing > $y_min && $y_landing < $y_max} {
-          set joined 1
-          break
-        }
-      }
-      if {$joined} {
-        odb::dbSBox_create $swire $m8 $x_start $y_min $x_end $y_max STRIPE
-        incr segments
-      }
-      set x_start [expr {[lindex $column 2] + $gap}]
-    }
+  for {set y $first} {$y + $band_height < [$die yMax] / double($dbu)} {set y [expr {$y + $band_pitch}]} {
+    set y_min [expr {round(($y - $band_height / 2) * $dbu)}]
+    set y_max [expr {round(($y + $band_height / 2) * $dbu)}]
+    odb::dbSBox_create $swire $m8 [$die xMin] $y_min [$die xMax] $y_max STRIPE
+    incr bands
   }
 }
-puts "pdn: $segments M8 strap segments"
+puts "pdn: $bands M8 bands"
 
 # Over the SRAMs the stacks follow the SRAM's supply stripes, not the rails,
-# so some land on M8 at or just beside a strap edge, a notch the rules
-# forbid. Those stacks, with the fill pads that pdngen drew on them, are
-# removed; every SRAM keeps many others.
-set margin [expr {round(0.15 * $dbu)}]
+# so some land on M8 inside or too near a band. A stack of the other net
+# there would short, and one of the band's own net at its edge leaves a
+# notch. Both are removed, with the fill pads that pdngen drew on them;
+# every SRAM keeps many others.
+set margin [expr {round(0.04 * $dbu)}]
 set removed 0
-foreach net {VDD VSS} {
-  set edges {}
-  foreach box [strap_boxes $net M8] {
-    lassign $box x_min y_min x_max y_max
-    if {$y_max - $y_min >= round($m8_width * $dbu)} {
-      lappend edges [list $x_min $x_max $y_min] [list $x_min $x_max $y_max]
-    }
-  }
+foreach {net other} {VDD VSS VSS VDD} {
+  set own_bands [band_boxes $net]
+  set other_bands [band_boxes $other]
   set doomed {}
   set stacks {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -142,10 +129,15 @@ foreach net {VDD VSS} {
       if {$bottom ne "M8" && $top ne "M8"} {
         continue
       }
-      foreach edge $edges {
-        lassign $edge x_min x_max y
-        if {[$box xCenter] > $x_min && [$box xCenter] < $x_max
-            && [$box yMin] < $y + $margin && [$box yMax] > $y - $margin} {
+      foreach band $other_bands {
+        if {[$box yMin] < [lindex $band 3] + $margin && [$box yMax] > [lindex $band 1] - $margin} {
+          dict set doomed $place 1
+        }
+      }
+      foreach band $own_bands {
+        set inside [expr {[$box yMin] >= [lindex $band 1] && [$box yMax] <= [lindex $band 3]}]
+        set apart  [expr {[$box yMin] >= [lindex $band 3] + $margin || [$box yMax] <= [lindex $band 1] - $margin}]
+        if {!$inside && !$apart} {
           dict set doomed $place 1
         }
       }
@@ -158,7 +150,81 @@ foreach net {VDD VSS} {
   }
   incr removed [dict size $doomed]
 }
-puts "pdn: $removed stacks removed at M8 strap edges"
+puts "pdn: $removed stacks removed at M8 bands"
+
+# ----------------------------------------------------------------------------
+# Stack thinning
+# ----------------------------------------------------------------------------
+# A stack from the rails to M9 takes a horizontal track on M4 and M6 where it
+# stands, and the crossbars cross the bank rows on those layers. Each rail
+# therefore keeps a stack under every other M9 strap of its net, alternating
+# from rail to rail. Stacks under the M8 bands stay, since they join M8 to
+# M9, and so do the SRAMs' own, whose current the drop analysis found
+# short of stacks when they were thinned too.
+proc stack_key {box} {
+  return "[$box xCenter],[$box yCenter]"
+}
+
+set thinned 0
+foreach net {VDD VSS} {
+  set columns [lsort -integer -unique [lmap box [strap_boxes $net M9] {
+    expr {([lindex $box 0] + [lindex $box 2]) / 2}
+  }]]
+  set m8_rows [lmap box [band_boxes $net] {list [lindex $box 1] [lindex $box 3]}]
+  set stacks [dict create]
+  set lowest [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[$box getWireShapeType] eq "DRCFILL"} {
+          dict lappend stacks [stack_key $box] $box
+        }
+        continue
+      }
+      set bottom [lindex [via_layers $box] 0]
+      if {$bottom eq "M1"} {
+        continue
+      }
+      set key [stack_key $box]
+      dict lappend stacks $key $box
+      if {![dict exists $lowest $key] || $bottom < [dict get $lowest $key]} {
+        dict set lowest $key $bottom
+      }
+    }
+  }
+
+  # A stack is judged by its lowest via, and only those from the rails.
+  set doomed [dict create]
+  dict for {key bottom} $lowest {
+    if {$bottom ne "M2"} {
+      continue
+    }
+    lassign [split $key ,] x y
+    set column [lsearch -exact $columns $x]
+    if {$column < 0} {
+      continue
+    }
+    set under_m8 0
+    foreach row $m8_rows {
+      if {$y >= [lindex $row 0] && $y <= [lindex $row 1]} {
+        set under_m8 1
+      }
+    }
+    set row_index [expr {round($y / (0.54 * $dbu))}]
+    if {!$under_m8 && ($row_index + $column) % 2} {
+      dict set doomed $key 1
+    }
+  }
+  dict for {key boxes} $stacks {
+    if {[dict exists $doomed $key]} {
+      foreach box $boxes {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  incr thinned [dict size $doomed]
+}
+puts "pdn: $thinned stacks thinned out"
 
 # ----------------------------------------------------------------------------
 # Checks
