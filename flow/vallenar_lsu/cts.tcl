@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # and sign-off holds the port registers near the mean arrival. Branches
 # behind the clock gates are balanced against the free tree.
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
-  -no_inverters -apply_ndr half -max_skew $flow(clock_max_skew)
+  -no_inverters -apply_ndr half -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew)
 
 # ----------------------------------------------------------------------------
 # Scan order by clock leaf
@@ -45,9 +45,11 @@ scan_restitch_by_branch cts
 # ----------------------------------------------------------------------------
 # Each SRAM is clocked a set lead ahead of the mean clock arrival of the
 # registers that launch into it, at SS. It gets a buffer of its own beside
-# its clock pin, fed from the tree net whose arrival gives that lead. The
-# first pick uses an estimate of the buffer and wire delay, which is then
-# corrected from the measured arrival.
+# its clock pin, driven by a tap buffer beside the tree net whose arrival
+# gives that lead, so that the tree net carries one short stub and its other
+# registers keep their arrival. The first pick uses an estimate of the two
+# buffers' and the wire's delay, which is then corrected from the measured
+# arrival.
 flow_read_constraints 1
 estimate_parasitics -placement
 
@@ -104,7 +106,7 @@ proc net_driver {net} {
   error "cts: net [$net getName] has no driver"
 }
 
-# Tree net of an SRAM's own buffer, moved up to three times by the error of
+# Tree net of an SRAM's tap buffer, moved up to three times by the error of
 # the measured arrival. Later SRAMs load the same tree nets, so every SRAM
 # is checked again once all are connected.
 proc feed_sram {entry} {
@@ -125,6 +127,7 @@ proc feed_sram {entry} {
     set source [lindex [pick_tree_net $buffers $x $y $target $offset] 0]
     $input disconnect
     $input connect [[$source findITerm Y] getNet]
+    $buffer setLocation {*}[$source getLocation]
   }
 }
 
@@ -143,7 +146,12 @@ foreach {iterm net} $sram_clocks {
     -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   set buffer [net_driver [$iterm getNet]]
-  lappend srams [list $name $buffer $buffers $x $y $target]
+  lassign [$source getLocation] source_x source_y
+  insert_buffer -buffer_cell $flow(sram_clock_tap_buffer) -load_pins [get_pins [$buffer getName]/A] \
+    -location [list [expr {double($source_x) / $dbu}] [expr {double($source_y) / $dbu}]] \
+    -buffer_name sram_clock_tap_$index -net_name sram_clock_tap_$index
+  set tap [net_driver [[$buffer findITerm A] getNet]]
+  lappend srams [list $name $tap $buffers $x $y $target]
   feed_sram [lindex $srams end]
   incr index
 }

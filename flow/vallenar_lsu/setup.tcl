@@ -50,15 +50,21 @@ set flow(tap_cell)      TAPCELL_ASAP7_75t_L
 set flow(tie_high)      {TIEHIx1_ASAP7_75t_L H}
 set flow(tie_low)       {TIELOx1_ASAP7_75t_L L}
 set flow(buffer_cell)   BUFx4_ASAP7_75t_L
-set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set flow(clock_max_skew)    30.0
+
+# A slew aim of 55 ps at SS, under sign-off's 60 ps at typical, cuts the
+# tree from 14 levels to 13 and its insertion delay by about 70 ps, and with
+# it the derate on unshared clock paths.
+set flow(clock_max_slew)    55.0
 
 # SRAM clock lead over its launch registers at SS, and the first estimate
 # of its own buffer's delay and of the clock wire from the tree to it
 set flow(sram_clock_buffer)         BUFx8_ASAP7_75t_L
+set flow(sram_clock_tap_buffer)     BUFx4_ASAP7_75t_L
 set flow(sram_clock_lead)           40.0
 set flow(sram_clock_lead_tolerance) 8.0
-set flow(sram_clock_buffer_delay)   35.0
+set flow(sram_clock_buffer_delay)   60.0
 set flow(sram_clock_wire_delay)     0.1
 set flow(hold_cells)    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
