@@ -1,17 +1,10 @@
 # ============================================================================
-# finish.tcl  --  fill, final views and extracted timing
+# finish.tcl  --  final views and extracted timing
 # ============================================================================
 flow_load_stage route
 flow_read_constraints 1
 set folder [file join $flow(build) finish]
 file mkdir $folder
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-filler_placement $flow(fill_cells)
-global_connect
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Views

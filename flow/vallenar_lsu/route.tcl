@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  --  global route, repair and detailed route
+# route.tcl  --  global route, repair, detailed route, antennas and fill
 # ============================================================================
 flow_load_stage cts
 flow_read_constraints 1
@@ -32,15 +32,33 @@ set_dont_use $flow(hold_cells)
 repair_timing -setup -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $folder congestion_repair.rpt]
+check_placement -verbose
 estimate_parasitics -global_routing
 flow_save route repair
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-check_antennas -report_file [file join $folder antenna.rpt]
 detailed_route -output_drc [file join $folder drc.rpt] -droute_end_iter 64
-check_antennas -report_file [file join $folder antenna_routed.rpt]
+
+# The kit has no antenna diode, so the router cures antenna misses with
+# bridges to upper layers at the end of its run. What it leaves is routed
+# again once with bridges alone.
+if {[check_antennas -report_file [file join $folder antenna_routed.rpt]]} {
+  detailed_route -output_drc [file join $folder drc_antenna.rpt] -bridge_antennas
+  check_antennas -report_file [file join $folder antenna_final.rpt]
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement $flow(fill_cells)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
 flow_report_banks route
-flow_report_port_registers [file join $flow(build) route port_registers.rpt]
+flow_report_port_registers [file join $folder port_registers.rpt]
 flow_save route
