@@ -6,7 +6,8 @@ include tools/checks.mk
 CI_DIR      := $(B)/ci
 SIGNOFF_CFG := signoff/$(BLOCK).toml
 
-.PHONY: ci ci-function ci-early check-floorplan check-floorplan-spoiled xcheck targets bank-paths
+.PHONY: ci ci-function ci-early check-floorplan check-floorplan-spoiled xcheck targets bank-paths \
+        scan-shift signoff
 
 # ----------------------------------------------------------------------------
 # Function
@@ -60,6 +61,33 @@ targets:
 # Setup slack of each bank's request and return paths at SS.
 bank-paths:
 	tools/bank_paths.sh $(B) $(B)/bank_paths
+
+# Every chain of the final netlist shifted end to end, in the order that the
+# clock tree stage stitched.
+scan-shift:
+	python3 scripts/scan_shift/scan_shift.py $(B)/finish/$(BLOCK).v $(B)/cts/scan_chains.tsv \
+	  --out $(B)/scan_shift
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage is rebuilt to the GDS and the views, then the sign-off command
+# and the project's own checks run in turn, each to its own log. All of them
+# run even when one fails, and the summary gives each verdict.
+SIGNOFF_DIR := $(B)/signoff_checks
+
+signoff: gds views power-sources
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; : > $(SIGNOFF_DIR)/summary.txt; \
+	signoff run $(SIGNOFF_CFG) -D build=$(B) --out $(B)/signoff > $(SIGNOFF_DIR)/signoff.log 2>&1 || status=1; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1); \
+	printf "%-12s %s\n" signoff "$${verdict:-no verdict}" >> $(SIGNOFF_DIR)/summary.txt; \
+	for check in scan-shift xcheck targets bank-paths; do \
+	  if $(MAKE) --no-print-directory $$check BUILD_DIR=$(BUILD_DIR) > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
+	    verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  printf "%-12s %s\n" $$check $$verdict >> $(SIGNOFF_DIR)/summary.txt; \
+	done; \
+	echo "Sign-off of $(B), logs in $(SIGNOFF_DIR)"; cat $(SIGNOFF_DIR)/summary.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Everything CI runs
