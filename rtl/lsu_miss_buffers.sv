@@ -809,26 +809,28 @@ module lsu_miss_buffers
 
   // Dirty is read once a drop's delay has run out. Every decision takes its
   // own tag read, so no two entries reach that point in one cycle and one
-  // read serves them all.
+  // read serves them all. The line is registered a cycle ahead, when its
+  // drop line has settled.
   logic        drop_check_meta;
   logic [5:0]  drop_check_set;
   logic [2:0]  drop_check_way;
   logic        drop_check_dirty;
 
-  always_comb begin
-    drop_check_meta = 1'b0;
-    drop_check_set  = '0;
-    drop_check_way  = '0;
+  always_ff @(posedge clk) begin
+    drop_check_meta <= 1'b0;
+    drop_check_set  <= '0;
+    drop_check_way  <= '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if ((entry_state[e] == ENTRY_DROP) && (entry_delay[e] == 2'd0)) begin
-        drop_check_meta = drop_check_meta | entry_drop_meta[e];
-        drop_check_set  = drop_check_set | entry_drop_physical[e][11:6];
-        drop_check_way  = drop_check_way | entry_drop_way[e];
+      if ((entry_state[e] == ENTRY_DROP) && (entry_delay[e] == 2'd1)) begin
+        drop_check_meta <= entry_drop_meta[e];
+        drop_check_set  <= entry_drop_physical[e][11:6];
+        drop_check_way  <= entry_drop_way[e];
       end
     end
-    drop_check_dirty = drop_check_meta ? meta_dirty[drop_check_set][drop_check_way[1:0]]
-                                       : data_dirty[drop_check_set][drop_check_way];
   end
+
+  assign drop_check_dirty = drop_check_meta ? meta_dirty[drop_check_set][drop_check_way[1:0]]
+                                            : data_dirty[drop_check_set][drop_check_way];
 
   // lines, written at allocation and at the decision
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_payload
@@ -1591,37 +1593,63 @@ module lsu_miss_buffers
 
   assign stage_take = stage_valid && request_taken && !request_from_sq;
 
+  // lowest slot that needs a line, one-hot, and its fields
+  logic [SLOTS-1:0] stage_select;
+  logic [43:10]     stage_pick_va;
+  logic [39:6]      stage_pick_pa;
+  logic [39:6]      stage_pick_line;
+  logic [39:6]      stage_pick_physical;
+
   always_comb begin
-    stage_pick_valid = 1'b0;
+    logic [SLOTS-1:0] candidates;
+    logic [SLOTS-1:0] lower;
+    for (int s = 0; s < SLOTS; s++) begin
+      candidates[s] = slot_valid[s] && (slot_need_data[s] || slot_need_meta[s]);
+    end
+    lower = '0;
+    for (int s = 1; s < SLOTS; s++) begin
+      lower[s] = lower[s-1] | candidates[s-1];
+    end
+    stage_select     = candidates & ~lower;
+    stage_pick_valid = candidates != '0;
     stage_pick       = '0;
     stage_pick_meta  = 1'b0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid[s] && (slot_need_data[s] || slot_need_meta[s])) begin
-        stage_pick_valid = 1'b1;
-        stage_pick       = 4'(s);
-        stage_pick_meta  = !slot_need_data[s];
+    stage_pick_va    = '0;
+    stage_pick_pa    = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (stage_select[s]) begin
+        stage_pick      = stage_pick | 4'(s);
+        stage_pick_meta = stage_pick_meta | !slot_need_data[s];
+        stage_pick_va   = stage_pick_va | slot_va[s][43:10];
+        stage_pick_pa   = stage_pick_pa | slot_pa[s][39:6];
       end
     end
+    stage_pick_line     = stage_pick_meta ? stage_pick_va : stage_pick_pa;
+    stage_pick_physical = stage_pick_meta ? meta_physical(stage_pick_va[43:16], stage_pick_va[15:10])
+                                          : stage_pick_pa;
   end
 
   assign stage_load = stage_pick_valid && (!stage_valid || stage_take);
 
-  // a staged metadata line is the shadow page sum of its address
-  assign stage_physical = stage_meta ? meta_physical(stage_line[33:6], stage_line[5:0]) : stage_line;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid    <= 1'b0;
-      stage_slot     <= '0;
-      stage_meta     <= 1'b0;
-      stage_line     <= '0;
+      stage_valid <= 1'b0;
+      stage_slot  <= '0;
+      stage_meta  <= 1'b0;
     end else if (stage_load) begin
-      stage_valid    <= 1'b1;
-      stage_slot     <= stage_pick;
-      stage_meta     <= stage_pick_meta;
-      stage_line     <= stage_pick_meta ? slot_va[stage_pick][43:10] : slot_pa[stage_pick][39:6];
+      stage_valid <= 1'b1;
+      stage_slot  <= stage_pick;
+      stage_meta  <= stage_pick_meta;
     end else if (stage_take) begin
       stage_valid <= 1'b0;
+    end
+  end
+
+  // the staged lines, read only while the stage is valid
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_line     <= stage_pick_line;
+      stage_physical <= stage_pick_physical;
     end
   end
 
