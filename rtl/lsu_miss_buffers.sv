@@ -189,11 +189,6 @@ module lsu_miss_buffers
     return bytes << offset;
   endfunction
 
-  // physical line of a metadata line from its tag and the active base
-  function automatic logic [39:6] meta_physical(logic [27:0] tag_va, logic [5:0] set);
-    return {tag_va + cfg_shadow_base[39:12], set};
-  endfunction
-
   // ==========================================================================
   // Line state
   // ==========================================================================
@@ -1593,10 +1588,10 @@ module lsu_miss_buffers
 
   assign stage_take = stage_valid && request_taken && !request_from_sq;
 
-  // lowest slot that needs a line, one-hot, and its fields
+  // Lowest slot that needs a line, one-hot, and its line. Each slot's line
+  // is chosen ahead of the pick, and a metadata line gets the base added
+  // to its page.
   logic [SLOTS-1:0] stage_select;
-  logic [43:10]     stage_pick_va;
-  logic [39:6]      stage_pick_pa;
   logic [39:6]      stage_pick_line;
   logic [39:6]      stage_pick_physical;
 
@@ -1614,19 +1609,16 @@ module lsu_miss_buffers
     stage_pick_valid = candidates != '0;
     stage_pick       = '0;
     stage_pick_meta  = 1'b0;
-    stage_pick_va    = '0;
-    stage_pick_pa    = '0;
+    stage_pick_line  = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (stage_select[s]) begin
         stage_pick      = stage_pick | 4'(s);
         stage_pick_meta = stage_pick_meta | !slot_need_data[s];
-        stage_pick_va   = stage_pick_va | slot_va[s][43:10];
-        stage_pick_pa   = stage_pick_pa | slot_pa[s][39:6];
+        stage_pick_line = stage_pick_line | (slot_need_data[s] ? slot_pa[s][39:6] : slot_va[s][43:10]);
       end
     end
-    stage_pick_line     = stage_pick_meta ? stage_pick_va : stage_pick_pa;
-    stage_pick_physical = stage_pick_meta ? meta_physical(stage_pick_va[43:16], stage_pick_va[15:10])
-                                          : stage_pick_pa;
+    stage_pick_physical = {stage_pick_line[39:12] + (stage_pick_meta ? cfg_shadow_base[39:12] : 28'd0),
+                           stage_pick_line[11:6]};
   end
 
   assign stage_load = stage_pick_valid && (!stage_valid || stage_take);
