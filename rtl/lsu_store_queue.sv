@@ -274,7 +274,7 @@ module lsu_store_queue
     logic [43:0] va_q;
     logic [36:0] word_q;
     logic [2:0]  offset_q;
-    logic [39:6] sa_line_q;
+    logic [39:12] sa_page_q;
     logic [1:0]  size_q;
     logic [63:0] data_q;
     logic [7:0]  mask_q;
@@ -284,7 +284,7 @@ module lsu_store_queue
       va_q      <= alloc_va;
       word_q    <= alloc_word;
       offset_q  <= alloc_pa[2:0];
-      sa_line_q <= alloc_sa_line;
+      sa_page_q <= alloc_sa_line[39:12];
       size_q    <= alloc_size;
       data_q    <= alloc_lanes;
       mask_q    <= alloc_mask;
@@ -295,7 +295,7 @@ module lsu_store_queue
     assign entry_word[i]      = word_q;
     assign entry_pa[i]        = {word_q, offset_q};
     assign entry_meta_line[i] = va_q[43:10];
-    assign entry_sa_line[i] = sa_line_q;
+    assign entry_sa_line[i] = {sa_page_q, va_q[15:10]};
     assign entry_size[i]    = size_q;
     assign entry_data[i]    = data_q;
     assign entry_mask[i]    = mask_q;
@@ -517,13 +517,11 @@ module lsu_store_queue
   index_t      [COMBINE-1:0] run_index;
   logic        [COMBINE-1:0] run_exists;
   logic        [COMBINE-1:0] run_ready;
-  logic        [COMBINE-1:0] run_blocked;
   logic        [COMBINE-1:0][7:0] run_mask;
   logic [COUNT_BITS-1:0]     undrained;
   logic [36:0]               run_word;
   logic                      run_shadow;
   logic [2:0]                run_way;
-  logic [WAIT_SLOTS-1:0]     slot_same_word;
   logic [COMBINE-1:0]        run_join;
   logic [COMBINE-1:0]        run_take;
   logic [COMBINE-1:0]        run_last;
@@ -532,8 +530,6 @@ module lsu_store_queue
   logic [RUN_BITS-1:0]       select_count;
   mark_t                     select_end;
   logic [SQ_DEPTH-1:0]       select_end_select;
-  logic [7:0][INDEX_BITS-1:0] select_lane_index;
-  logic [7:0]                select_mask;
 
   // The run's entries are selected by a one-hot copy of drain_base turned
   // by each position, so no index is decoded on the way to the slot compare.
@@ -573,35 +569,17 @@ module lsu_store_queue
     end
   end
 
-  // A younger entry that overlaps a waiting load stays until the load is
-  // done. Entries of one run share the head's word, so one compare a slot
-  // serves the whole run. Both of a slot's words are compared, and the run's
-  // kind picks the result.
-  always_comb begin
-    for (int s = 0; s < WAIT_SLOTS; s++) begin
-      slot_same_word[s] = slot_valid[s]
-                       && (run_shadow ? (slot_granule[s][43:7] == run_word)
-                                      : (slot_word[s] == run_word));
-    end
-    for (int k = 0; k < COMBINE; k++) begin
-      run_blocked[k] = 1'b0;
-      for (int s = 0; s < WAIT_SLOTS; s++) begin
-        if (slot_same_word[s]
-            && !older_than(run_mark[k][MARK_BITS-1], run_index[k], slot_mark[s])
-            && (run_shadow ? run_mask[k][slot_granule[s][6:4]]
-                           : |(run_mask[k] & slot_mask[s]))) begin
-          run_blocked[k] = 1'b1;
-        end
-      end
-    end
-  end
+  // A run found blocked by a waiting load in the plan stage comes back with
+  // the positions it may keep, for one selection.
+  logic               limit_valid;
+  logic [COMBINE-1:0] limit_keep;
 
   always_comb begin
     // dropped entries, and done ones met again after a withdrawn request
     select_skip  = run_exists[0]
                 && |(base_select & (entry_done | entry_dropped));
     for (int k = 0; k < COMBINE; k++) begin
-      run_join[k] = run_ready[k] && !run_blocked[k] && ((k == 0) || run_same_prev[k]);
+      run_join[k] = run_ready[k] && (!limit_valid || limit_keep[k]) && ((k == 0) || run_same_prev[k]);
     end
 
     // The run is the leading entries that join, taken as a tree of ANDs and
@@ -621,21 +599,6 @@ module lsu_store_queue
       select_end        = select_end | ({MARK_BITS{run_last[k]}} & mark_plus(drain_base, k + 1));
       select_end_select = select_end_select | ({SQ_DEPTH{run_last[k]}} & run_select[k + 1]);
     end
-
-    // bytes in program order: the youngest taken entry writes each lane
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [COMBINE-1:0] lane_hit;
-      for (int k = 0; k < COMBINE; k++) begin
-        lane_hit[k] = run_take[k] && run_mask[k][lane];
-      end
-      select_mask[lane]       = |lane_hit;
-      select_lane_index[lane] = '0;
-      for (int k = 0; k < COMBINE; k++) begin
-        if (lane_hit[k] && !(|(lane_hit & ~COMBINE'((2 << k) - 1)))) begin
-          select_lane_index[lane] = select_lane_index[lane] | run_index[k];
-        end
-      end
-    end
   end
 
   // ==========================================================================
@@ -645,12 +608,20 @@ module lsu_store_queue
   mark_t                      plan_start;
   mark_t                      plan_end;
   logic [RUN_BITS-1:0]        plan_count;
+  logic [COMBINE-1:0]         plan_take;
+  logic [SQ_DEPTH-1:0]        plan_select;
   logic                       plan_shadow;
   logic [36:0]                plan_word;
   logic [2:0]                 plan_way;
   logic [7:0]                 plan_mask;
-  logic [7:0][INDEX_BITS-1:0] plan_lane_index;
+  logic [7:0][SQ_DEPTH-1:0]   plan_lane_select;
   logic                       plan_evicted;
+  logic                       plan_blocked;
+  logic                       plan_retake;
+  logic [COMBINE-1:0]         plan_keep;
+  logic [COMBINE-1:0]         position_blocked;
+  logic [WAIT_SLOTS-1:0]      slot_same_word;
+  logic [WAIT_SLOTS-1:0][7:0] slot_lanes;
   logic                       plan_move;
   logic                       plan_merge;
   logic                       plan_load;
@@ -673,16 +644,72 @@ module lsu_store_queue
   // A plan that continues a request still waiting for its grant joins it,
   // bytes in program order, so a starved drain takes more entries at once.
   // Only data, mask and count change; bank, row, way and word stay.
-  assign plan_merge     = plan_valid && !plan_evicted && drain_valid && !drain_grant && !drain_withdraw
+  assign plan_merge     = plan_valid && !plan_evicted && !plan_blocked && drain_valid && !drain_grant
+                       && !drain_withdraw
                        && (plan_shadow == drain_meta) && (plan_word == drain_word) && (plan_way == drain_way)
                        && (plan_start == drain_end)
                        && ((drain_count + plan_count) <= COMBINE);
-  assign plan_move      = plan_valid && !plan_evicted && !drain_withdraw && (drain_free || plan_merge);
-  assign plan_load      = select_valid && (!plan_valid || plan_move) && !plan_evicted && !drain_withdraw;
+  assign plan_move      = plan_valid && !plan_evicted && !plan_blocked && !drain_withdraw
+                       && (drain_free || plan_merge);
+  assign plan_load      = select_valid && (!plan_valid || plan_move) && !plan_evicted && !plan_blocked
+                       && !drain_withdraw;
+  assign plan_retake    = plan_evicted || plan_blocked;
 
+  // Bytes in program order: the youngest entry of the plan that writes a
+  // lane gives its byte. The lanes are sorted out here, from the plan's own
+  // registers, rather than in the selection loop.
   always_comb begin
+    logic [COMBINE-1:0][SQ_DEPTH-1:0] position_select;
+    logic [COMBINE-1:0][7:0]          position_mask;
+    for (int k = 0; k < COMBINE; k++) begin
+      position_select[k] = turn(plan_select, k);
+      position_mask[k]   = '0;
+      for (int i = 0; i < SQ_DEPTH; i++) begin
+        position_mask[k] = position_mask[k] | ({8{position_select[k][i] && plan_take[k]}} & entry_mask[i]);
+      end
+    end
+
+    // A younger entry that overlaps a waiting load stays until the load is
+    // done. Entries of one plan share its word, so one compare a slot serves
+    // the whole plan. The check is made here, on the plan's registers, and a
+    // blocked plan goes back to the selection, which then stops before the
+    // first blocked entry.
+    for (int s = 0; s < WAIT_SLOTS; s++) begin
+      slot_same_word[s] = slot_valid[s]
+                       && (plan_shadow ? (slot_granule[s][43:7] == plan_word)
+                                       : (slot_word[s] == plan_word));
+      slot_lanes[s]     = plan_shadow ? (8'd1 << slot_granule[s][6:4]) : slot_mask[s];
+    end
+    for (int k = 0; k < COMBINE; k++) begin
+      mark_t position_mark;
+      position_mark        = mark_plus(plan_start, k);
+      position_blocked[k]  = 1'b0;
+      for (int s = 0; s < WAIT_SLOTS; s++) begin
+        if (slot_same_word[s]
+            && !older_than(position_mark[MARK_BITS-1], position_mark[INDEX_BITS-1:0], slot_mark[s])
+            && |(position_mask[k] & slot_lanes[s])) begin
+          position_blocked[k] = 1'b1;
+        end
+      end
+    end
+    plan_blocked = plan_valid && |position_blocked;
+    for (int k = 0; k < COMBINE; k++) begin
+      plan_keep[k] = !(|(position_blocked & COMBINE'((2 << k) - 1)));
+    end
+
+    plan_mask = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      plan_data[lane*8 +: 8] = entry_data[plan_lane_index[lane]][lane*8 +: 8];
+      plan_lane_select[lane] = '0;
+      for (int k = 0; k < COMBINE; k++) begin
+        if (position_mask[k][lane]) begin
+          plan_mask[lane]        = 1'b1;
+          plan_lane_select[lane] = position_select[k];
+        end
+      end
+      plan_data[lane*8 +: 8] = '0;
+      for (int i = 0; i < SQ_DEPTH; i++) begin
+        plan_data[lane*8 +: 8] = plan_data[lane*8 +: 8] | ({8{plan_lane_select[lane][i]}} & entry_data[i][lane*8 +: 8]);
+      end
     end
   end
 
@@ -692,8 +719,18 @@ module lsu_store_queue
       plan_valid <= 1'b0;
     end else if (plan_load) begin
       plan_valid <= 1'b1;
-    end else if (plan_move || plan_evicted || drain_withdraw) begin
+    end else if (plan_move || plan_retake || drain_withdraw) begin
       plan_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      limit_valid <= 1'b0;
+      limit_keep  <= '0;
+    end else begin
+      limit_valid <= plan_blocked && !plan_evicted && !drain_withdraw;
+      limit_keep  <= plan_keep;
     end
   end
 
@@ -702,11 +739,11 @@ module lsu_store_queue
       plan_start      <= drain_base;
       plan_end        <= select_end;
       plan_count      <= select_count;
+      plan_take       <= run_take;
+      plan_select     <= base_select;
       plan_shadow     <= run_shadow;
       plan_word       <= run_word;
       plan_way        <= run_way;
-      plan_mask       <= select_mask;
-      plan_lane_index <= select_lane_index;
     end
   end
 
@@ -746,7 +783,8 @@ module lsu_store_queue
   end
 
   // An evict takes back the plan and any request not yet granted, and the
-  // selection starts again from the oldest entry that they held.
+  // selection starts again from the oldest entry that they held. A blocked
+  // plan is taken back the same way.
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_base  <= '0;
@@ -754,9 +792,9 @@ module lsu_store_queue
     end else if (drain_withdraw) begin
       drain_base  <= drain_start;
       base_select <= SQ_DEPTH'(1) << drain_start[INDEX_BITS-1:0];
-    end else if (plan_evicted) begin
+    end else if (plan_retake) begin
       drain_base  <= plan_start;
-      base_select <= SQ_DEPTH'(1) << plan_start[INDEX_BITS-1:0];
+      base_select <= plan_select;
     end else if (plan_load) begin
       drain_base  <= select_end;
       base_select <= select_end_select;
@@ -802,7 +840,7 @@ module lsu_store_queue
         end
       end
     end
-    if (select_skip && !select_valid && !plan_evicted && !drain_withdraw) begin
+    if (select_skip && !select_valid && !plan_retake && !drain_withdraw) begin
       done_set = done_set | base_select;
     end
   end

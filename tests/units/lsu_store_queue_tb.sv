@@ -160,7 +160,7 @@ module lsu_store_queue_tb;
     alloc_shadow  = shadow;
     alloc_va      = {4'h0, address};
     alloc_pa      = address;
-    alloc_sa_line = address[39:6] ^ 34'h100;
+    alloc_sa_line = {{4'h0, address[39:16]} + SHADOW_BASE, address[15:10]};
     alloc_size    = size;
     alloc_data    = data;
     step();
@@ -234,8 +234,9 @@ module lsu_store_queue_tb;
   int                   pulses;
   int                   full;
 
-  localparam logic [39:0] ADDRESS_A = 40'h12_3456_7a40;
-  localparam logic [39:0] ADDRESS_B = 40'h12_3456_8b80;
+  localparam logic [27:0] SHADOW_BASE = 28'h00a_5000;
+  localparam logic [39:0] ADDRESS_A   = 40'h12_3456_7a40;
+  localparam logic [39:0] ADDRESS_B   = 40'h12_3456_8b80;
 
   initial begin
     idle_inputs();
@@ -350,6 +351,33 @@ module lsu_store_queue_tb;
     check("store drains once the load is done", found);
     wait_empty(10);
 
+    // The older part of a run to one word drains; the younger store that
+    // overlaps the waiting load stays
+    allocate(1'b0, ADDRESS_A, 2'd2, 64'h1111_2222, first);
+    mark = tail;
+    slot_valid[5] = 1'b1;
+    slot_mark[5]  = mark;
+    slot_word[5]  = ADDRESS_A[39:3];
+    slot_mask[5]  = 8'hf0;
+    allocate(1'b0, ADDRESS_A + 40'd4, 2'd2, 64'h3333_4444, second);
+    // both wait for one fill, so that they are ready together
+    check_result(first, 1'b1, 1'b0, 1'b0, 3'd0);
+    check_result(second, 1'b1, 1'b0, 1'b0, 3'd0);
+    fill_done_valid = 1'b1;
+    fill_done_line  = ADDRESS_A[39:6];
+    fill_done_way   = 3'd4;
+    step();
+    fill_done_valid = 1'b0;
+    take_drain(12, found, word, mask, data, way);
+    check("older store of the word drains alone", found && mask == 8'h0f && data[31:0] == 32'h1111_2222);
+    take_drain(12, found, word, mask, data, way);
+    check("younger overlapping store waits for the load", !found);
+    slot_valid[5] = 1'b0;
+    take_drain(12, found, word, mask, data, way);
+    check("younger store drains once the load is done", found && mask == 8'hf0
+          && data[63:32] == 32'h3333_4444);
+    wait_empty(10);
+
     // ------------------------------------------------------------------------
     // An evict takes the way back before the grant; the store refetches
     // ------------------------------------------------------------------------
@@ -431,6 +459,85 @@ module lsu_store_queue_tb;
     check_result(first, 1'b1, 1'b0, 1'b1, 3'd3);
     take_drain(10, found, word, mask, data, way);
     check("rechecked store drains", found && way == 3'd3);
+    wait_empty(10);
+
+    // ------------------------------------------------------------------------
+    // A missing metadata line is asked for with its shadow address, and the
+    // check comes back once the line is filled
+    // ------------------------------------------------------------------------
+    allocate(1'b0, ADDRESS_B, 2'd3, 64'h8888, first);
+    check_valid        = 1'b1;
+    check_entry        = first;
+    check_pass         = 1'b0;
+    check_drop         = 1'b0;
+    check_meta_missing = 1'b1;
+    step();
+    check_valid        = 1'b0;
+    check_meta_missing = 1'b0;
+    for (int n = 0; n < 10 && !miss_valid; n++) begin
+      step();
+    end
+    check("metadata line asked for", miss_valid && miss_meta && miss_line == {4'h0, ADDRESS_B[39:10]}
+          && miss_sa_line == {{4'h0, ADDRESS_B[39:16]} + SHADOW_BASE, ADDRESS_B[15:10]});
+    check("no recheck while the metadata line is missing", !replay_valid);
+    miss_accept = 1'b1;
+    step();
+    miss_accept     = 1'b0;
+    fill_done_valid = 1'b1;
+    fill_done_meta  = 1'b1;
+    fill_done_line  = {4'h0, ADDRESS_B[39:10]};
+    fill_done_way   = 3'd1;
+    step();
+    fill_done_valid = 1'b0;
+    fill_done_meta  = 1'b0;
+    for (int n = 0; n < 10 && !replay_valid; n++) begin
+      step();
+    end
+    check("recheck after the metadata fill", replay_valid && replay_entry == first);
+    replay_accept = 1'b1;
+    step();
+    replay_accept = 1'b0;
+    check_result(first, 1'b1, 1'b0, 1'b1, 3'd2);
+    take_drain(10, found, word, mask, data, way);
+    check("store drains after its recheck", found && way == 3'd2);
+    wait_empty(10);
+
+    // A fill between the tag compare and the check result is kept by the
+    // entry: the store needs no miss request, and a metadata fill in that
+    // window sends it straight back for its recheck.
+    allocate(1'b0, ADDRESS_A, 2'd3, 64'h9999, first);
+    fill_done_valid = 1'b1;
+    fill_done_line  = ADDRESS_A[39:6];
+    fill_done_way   = 3'd6;
+    step();
+    fill_done_meta  = 1'b1;
+    fill_done_line  = {4'h0, ADDRESS_A[39:10]};
+    step();
+    fill_done_valid = 1'b0;
+    fill_done_meta  = 1'b0;
+    check_valid        = 1'b1;
+    check_entry        = first;
+    check_pass         = 1'b0;
+    check_drop         = 1'b0;
+    check_meta_missing = 1'b1;
+    step();
+    check_valid        = 1'b0;
+    check_meta_missing = 1'b0;
+    for (int n = 0; n < 10 && !replay_valid; n++) begin
+      check("no metadata request after a fill in the window", !miss_valid);
+      step();
+    end
+    check("recheck without a metadata request", replay_valid && replay_entry == first);
+    replay_accept = 1'b1;
+    step();
+    replay_accept = 1'b0;
+    check_result(first, 1'b1, 1'b0, 1'b0, 3'd0);
+    take_drain(10, found, word, mask, data, way);
+    check("store drains into the way filled before its check", found && way == 3'd6);
+    for (int n = 0; n < 4; n++) begin
+      check("no data request after a fill in the window", !miss_valid);
+      step();
+    end
     wait_empty(10);
 
     // ------------------------------------------------------------------------
