@@ -500,12 +500,12 @@ module vallenar_lsu_tb;
     old_match = (lp_resp_data[pipe] == entry.data) && (lp_resp_fault[pipe] == entry.fault);
     new_match = (lp_resp_data[pipe] == entry.data_new) && (lp_resp_fault[pipe] == entry.fault_new);
     if (!old_match && !new_match) begin
-      fail($sformatf({"load pipe %0d id %0d va 0x%0h pa 0x%0h size %0d signed %0d: got data 0x%016h fault %0d, ",
-                      "expected data 0x%016h fault %0d%s"},
-                     pipe, id, entry.va, entry.pa, entry.size, entry.sign, lp_resp_data[pipe],
-                     lp_resp_fault[pipe], entry.data, entry.fault,
-                     entry.dual ? $sformatf(" (or 0x%016h fault %0d under the new configuration)", entry.data_new,
-                                            entry.fault_new) : ""));
+      fail({$sformatf("load pipe %0d id %0d va 0x%0h pa 0x%0h size %0d signed %0d: ", pipe, id, entry.va,
+                      entry.pa, entry.size, entry.sign),
+            $sformatf("got data 0x%016h fault %0d, expected data 0x%016h fault %0d", lp_resp_data[pipe],
+                      lp_resp_fault[pipe], entry.data, entry.fault),
+            entry.dual ? $sformatf(" (or 0x%016h fault %0d under the new configuration)", entry.data_new,
+                                   entry.fault_new) : ""});
       return;
     end
     if (entry.dual) begin
