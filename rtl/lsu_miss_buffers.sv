@@ -725,6 +725,7 @@ module lsu_miss_buffers
   logic [39:6] settle_physical;
   logic [39:6] compare_physical;
   logic [ENTRIES-1:0] settling_columns;
+  logic [ENTRIES-1:0] settle_set_match;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -737,6 +738,9 @@ module lsu_miss_buffers
   end
 
   always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      settle_set_match[e] <= entry_set[e] == decide_set;
+    end
     settle_entry    <= decide_entry;
     settle_add_base <= !decide_alias_hit && decide_meta;
     settle_page     <= decide_alias_hit ? probe_tag : row_pick_page;
@@ -783,7 +787,8 @@ module lsu_miss_buffers
       line_blocked[e] = line_in_write_back(entry_physical[e]) || write_back_reading
                      || ((binv_state != BINV_IDLE) && (binv_addr == entry_physical[e]))
                      || ((drop_pending & drop_match[e] & ~settling_columns) != '0)
-                     || (settle_valid && drop_pending[settle_entry] && (entry_physical[e] == settle_physical))
+                     || (settle_valid && drop_pending[settle_entry] && settle_set_match[e]
+                         && (entry_physical[e][39:12] == settle_physical[39:12]))
                      || (compare_valid && drop_pending[compare_entry] && (entry_physical[e] == compare_physical));
     end
   end
@@ -1588,12 +1593,12 @@ module lsu_miss_buffers
 
   assign stage_take = stage_valid && request_taken && !request_from_sq;
 
-  // Lowest slot that needs a line, one-hot, and its line. Each slot's line
-  // is chosen ahead of the pick, and a metadata line gets the base added
-  // to its page.
+  // lowest slot that needs a line, one-hot, and its line; each slot's line
+  // is chosen ahead of the pick
   logic [SLOTS-1:0] stage_select;
   logic [39:6]      stage_pick_line;
-  logic [39:6]      stage_pick_physical;
+  logic [25:12]     stage_pick_low;
+  logic             stage_pick_carry;
 
   always_comb begin
     logic [SLOTS-1:0] candidates;
@@ -1617,8 +1622,8 @@ module lsu_miss_buffers
         stage_pick_line = stage_pick_line | (slot_need_data[s] ? slot_pa[s][39:6] : slot_va[s][43:10]);
       end
     end
-    stage_pick_physical = {stage_pick_line[39:12] + (stage_pick_meta ? cfg_shadow_base[39:12] : 28'd0),
-                           stage_pick_line[11:6]};
+    {stage_pick_carry, stage_pick_low} = {1'b0, stage_pick_line[25:12]}
+                                       + {1'b0, (stage_pick_meta ? cfg_shadow_base[25:12] : 14'd0)};
   end
 
   assign stage_load = stage_pick_valid && (!stage_valid || stage_take);
@@ -1637,11 +1642,20 @@ module lsu_miss_buffers
     end
   end
 
+  // The page sum of a staged metadata line is split over the load and the
+  // take: the low half is added before the register, the high half after.
+  logic [25:12] stage_low;
+  logic         stage_carry;
+
+  assign stage_physical = {stage_line[33:20] + (stage_meta ? cfg_shadow_base[39:26] : 14'd0) + 14'(stage_carry),
+                           stage_low, stage_line[5:0]};
+
   // the staged lines, read only while the stage is valid
   always_ff @(posedge clk) begin
     if (stage_load) begin
       stage_line     <= stage_pick_line;
-      stage_physical <= stage_pick_physical;
+      stage_low      <= stage_pick_low;
+      stage_carry    <= stage_pick_carry;
     end
   end
 
@@ -2373,9 +2387,7 @@ module lsu_miss_buffers
           if (binv_delay != 2'd0) begin
             binv_delay <= binv_delay - 2'd1;
           end else begin
-            binv_answer_dirty <= (binv_meta_hit && meta_dirty[binv_addr[11:6]][binv_meta_way])
-                              || (!binv_meta_hit && data_dirty[binv_addr[11:6]][binv_data_way]
-                                  && binv_data_found_keep);
+            binv_answer_dirty <= binv_dirty_next && (binv_meta_hit || binv_data_found_keep);
             binv_answer_meta  <= binv_meta_hit;
             binv_answer_way   <= binv_meta_hit ? {1'b0, binv_meta_way} : binv_data_way;
             binv_state        <= BINV_ANSWER;
@@ -2393,6 +2405,33 @@ module lsu_miss_buffers
         end
       endcase
     end
+  end
+
+  // The probed line's dirty bit, registered from next-cycle values so that
+  // the answer reads no array. Drains set it, write-back reads and installs
+  // clear it, in that order.
+  logic binv_dirty_next;
+
+  always_ff @(posedge clk) begin
+    logic       meta;
+    logic [2:0] way;
+    logic       dirty;
+    meta  = binv_meta_hit;
+    way   = binv_meta_hit ? {1'b0, binv_meta_way} : binv_data_way;
+    dirty = meta ? meta_dirty[binv_addr[11:6]][way[1:0]] : data_dirty[binv_addr[11:6]][way];
+    if (drain_valid && drain_grant && (drain_meta == meta) && (drain_row == binv_addr[11:6])
+        && (meta ? (drain_way[1:0] == way[1:0]) : (drain_way == way))) begin
+      dirty = 1'b1;
+    end
+    if (clean_now && (clean_meta == meta) && (clean_set == binv_addr[11:6])
+        && (meta ? (clean_way[1:0] == way[1:0]) : (clean_way == way))) begin
+      dirty = 1'b0;
+    end
+    if (install_now && (install_meta == meta) && (install_set == binv_addr[11:6])
+        && (meta ? (install_way[1:0] == way[1:0]) : (install_way == way))) begin
+      dirty = 1'b0;
+    end
+    binv_dirty_next <= dirty;
   end
 
   // the data way found by the probe, kept after its evict bit is cleared
