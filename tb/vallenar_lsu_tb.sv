@@ -882,9 +882,13 @@ module vallenar_lsu_tb;
     return {4'h1, va[35:0]};
   endfunction
 
-  // Addresses of the working set: page k in group g at data set s.
+  // Addresses of the working set: page k in group g at data set s. The
+  // upper page bits follow a pattern a page, so that every bit of
+  // pa[35:24] is 0 on some pages and 1 on others.
   function automatic logic [47:0] va_at(int k, int g, int s, int offset);
-    return {4'h0, 8'h00, 4'h0, 16'(16'h0100 + k), 4'(g), 6'(s), 6'(offset)};
+    logic [11:0] upper [8];
+    upper = '{12'h001, 12'hFFF, 12'hA5A, 12'h5A5, 12'h3C3, 12'hC3C, 12'h0F0, 12'hF0F};
+    return {4'h0, 8'h00, upper[k % 8], 8'(k), 4'(g), 6'(s), 6'(offset)};
   endfunction
 
   function automatic line_addr_t meta_line(logic [47:0] va, logic [27:0] base);
@@ -1259,13 +1263,16 @@ module vallenar_lsu_tb;
     return value;
   endfunction
 
-  // Random working set: 8 pages in 2 groups over 4 data sets, with synonyms
-  // through va[47:44].
+  // Random working set: 8 pages in 2 groups over 4 data sets, now and then
+  // any data set, with synonyms through va[47:44].
   function automatic logic [47:0] random_va(int sets);
     int          set_pick;
     logic [47:0] va;
-    set_pick = rng.range(0, sets - 1);
-    va = va_at(rng.range(0, 7), rng.range(0, 1), 3 + 19 * set_pick, rng.range(0, 63));
+    set_pick = 3 + 19 * rng.range(0, sets - 1);
+    if (rng.chance(8)) begin
+      set_pick = rng.range(0, 63);
+    end
+    va = va_at(rng.range(0, 7), rng.range(0, 1), set_pick, rng.range(0, 63));
     if (rng.chance(10)) begin
       va[47:44] = 4'(rng.range(1, 15));
     end
