@@ -1222,6 +1222,102 @@
   // commit
   // ==========================================================================
 
+  // Write-back credits come back in the next cycle, so that the write-back
+  // lines follow each other without a gap.
+  task automatic flush_fast(bit with_data);
+    link.wb_credit_delay_min = 1;
+    link.wb_credit_delay_max = 1;
+    flush(with_data);
+    wait_link_idle(5000);
+    flush_drops_grants(with_data);
+    link.wb_credit_delay_min = 1;
+    link.wb_credit_delay_max = 12;
+  endtask
+
+  // A line leaves the cache only as a victim, by a probe, a flush or a
+  // reset, so a set that holds as many lines as it has ways keeps them all.
+  task automatic expect_no_request(line_addr_t line, longint previous, string what);
+    if (request_count(line) != previous) begin
+      fail($sformatf("%s line 0x%0h was requested again while its set held no more lines than ways", what,
+                     {line, 6'h0}));
+    end
+  endtask
+
+  // Every way of every set in both caches: each line is filled, written,
+  // used again without a new request and flushed back to the L2.
+  task automatic fill_every_way();
+    config_t     checked;
+    config_t     unchecked;
+    logic [47:0] va;
+    logic [1:0]  size;
+    longint      previous [line_addr_t];
+    logic [47:0] granule [64][4];
+
+    checked   = model.active;
+    unchecked = '{check_enable: 1'b0, base: checked.base, asid: checked.asid};
+
+    // Data cache, with checking off so that no metadata line is fetched
+    commit(unchecked);
+    flush_fast(1'b1);
+    for (int s = 0; s < 64; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        push_load((s + k) % 2, va_at(k, 2, s, 8 * ((s + k) % 8)), 2'd3, 1'b0);
+      end
+    end
+    wait_until_quiet(40000);
+    for (int s = 0; s < 64; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        aligned_access(va_at(k, 2, s, 8 * ((s + k + 3) % 8)), va, size);
+        push_store(va, size, random_word());
+        previous[pa_of(va) >> 6] = request_count(pa_of(va) >> 6);
+      end
+    end
+    wait_until_quiet(40000);
+    for (int s = 0; s < 64; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        push_load((s + k + 1) % 2, va_at(k, 2, s, 8 * ((s + k + 3) % 8)), 2'd3, 1'b0);
+      end
+    end
+    wait_until_quiet(40000);
+    foreach (previous[line]) begin
+      expect_no_request(line, previous[line], "data");
+    end
+    flush_fast(1'b1);
+    compare_memory();
+
+    // Metadata cache: four lines in every metadata set, fetched by loads
+    // and then written by shadow writes. The commit in between drains the
+    // store queue and leaves the lines cached and clean.
+    previous.delete();
+    commit(checked);
+    for (int m = 0; m < 64; m++) begin
+      for (int k = 0; k < 4; k++) begin
+        granule[m][k] = va_at(8 + k, m / 4, 16 * (m % 4) + rng.range(0, 15), 16 * rng.range(0, 3));
+        push_load((m + k) % 2, granule[m][k], 2'd3, 1'b0);
+      end
+    end
+    wait_until_quiet(40000);
+    for (int m = 0; m < 64; m++) begin
+      for (int k = 0; k < 4; k++) begin
+        previous[meta_line(granule[m][k], checked.base)] = request_count(meta_line(granule[m][k], checked.base));
+        push_shadow(granule[m][k], 2'd0, {56'd0, 1'b1, 2'(rng.range(0, 3)), 5'(rng.range(0, 15))});
+      end
+    end
+    wait_until_quiet(40000);
+    commit(checked);
+    for (int m = 0; m < 64; m++) begin
+      for (int k = 0; k < 4; k++) begin
+        push_shadow(granule[m][k] ^ 48'h40, 2'd0, {56'd0, 1'b1, 2'd0, 5'(rng.range(0, 15))});
+      end
+    end
+    wait_until_quiet(40000);
+    flush_fast(1'b0);
+    foreach (previous[line]) begin
+      expect_no_request(line, previous[line], "metadata");
+    end
+    compare_memory();
+  endtask
+
   task automatic run_commit();
     logic [47:0] region;
     logic [47:0] lines[$];
@@ -1342,6 +1438,7 @@
     push_load(0, region + 48'd8, 2'd3, 1'b0);
     wait_until_quiet(5000);
 
+    fill_every_way();
     random_traffic(400, 70, 60, 10, 4, 3);
     finish_test();
   endtask
