@@ -432,6 +432,23 @@
     end
     wait_until_quiet(30000);
 
+    // Loads of one word of a missing line on both pipes, with a store to
+    // that word in every cycle. Every waiting slot fills, and each waiting
+    // load has stores to its bytes just before and just after it in
+    // program order, still queued when it replays.
+    link.fill_delay_min = 300;
+    link.fill_delay_max = 320;
+    for (int r = 0; r < 3; r++) begin
+      logic [47:0] word;
+      word = va_at(2 * r + 1, 0, 43 + r, 8 * (r + 2));
+      for (int i = 0; i < 28; i++) begin
+        push_load(0, word, 2'd3, 1'b0);
+        push_load(1, word + 48'(4 * (i % 2)), 2'd2, 1'b1);
+        push_store(word, 2'd3, random_word());
+      end
+      wait_until_quiet(30000);
+    end
+
     link.fill_delay_min        = 2;
     link.fill_delay_max        = 24;
     link.request_ready_percent = 75;
