@@ -537,6 +537,20 @@
     wait_until_quiet(40000);
     compare_counters();
 
+    // Stores that wait for a metadata line whose fill fails. Back to back
+    // and then spaced, they reach every store queue index, and each is
+    // dropped with code 4.
+    for (int i = 0; i < 96; i++) begin
+      push_store(bad_meta + 48'(8 * (i % 2)), 2'(i % 4), random_word());
+      if (i >= 48) begin
+        push_store_gap(rng.range(1, 6));
+      end
+    end
+    wait_until_quiet(40000);
+    push_load(0, bad_meta, 2'd3, 1'b0);
+    wait_until_quiet(5000);
+    compare_counters();
+
     // A write clears a counter
     for (int i = 0; i < COUNTERS; i++) begin
       ring_write(REG_FAULT_FIRST + 8'(4 * i), 32'hFFFF_FFFF);
