@@ -817,6 +817,38 @@
     push_load(0, va_at(6, 0, 13, 16), 2'd3, 1'b0);
     wait_until_quiet(2000);
 
+    // Byte stores that write each byte of 24 words once, in a shuffled
+    // order, so that a store that the drain loses or applies at another
+    // queue index stays visible. Gaps move the combined runs across the
+    // queue indices.
+    for (int w = 0; w < 24; w++) begin
+      logic [47:0] word;
+      int          order [8];
+      word = (w < 8) ? va_at(6, 0, 13, 8 * w) : va_at(w / 8 - 1, 0, 12, 8 * (w % 8));
+      foreach (order[b]) begin
+        order[b] = b;
+      end
+      for (int b = 7; b > 0; b--) begin
+        int pick;
+        int held;
+        pick        = rng.range(0, b);
+        held        = order[b];
+        order[b]    = order[pick];
+        order[pick] = held;
+      end
+      foreach (order[b]) begin
+        push_store(word + 48'(order[b]), 2'd0, random_word());
+        if (rng.chance(10)) begin
+          push_store_gap(1);
+        end
+      end
+    end
+    wait_until_quiet(5000);
+    for (int w = 0; w < 24; w++) begin
+      push_load(w % 2, (w < 8) ? va_at(6, 0, 13, 8 * w) : va_at(w / 8 - 1, 0, 12, 8 * (w % 8)), 2'd3, 1'b0);
+    end
+    wait_until_quiet(5000);
+
     // Loads hold a bank on one row while stores queue for another row of
     // it; the drain must still get through.
     for (int c = 0; c < 300; c++) begin
