@@ -391,6 +391,39 @@
     link.release_wb_credits(cycle);
     wait_until_quiet(20000);
 
+    // Misses whose dirty victims wait for a write-back line, then misses to
+    // those victims. The clean ways left in the set let a miss to a victim
+    // pick its own way at once, so only the victim's pending drop holds its
+    // request back until the write-back has been credited.
+    for (int trial = 0; trial < 6; trial++) begin
+      int victim_set;
+      int dirty;
+      int misses;
+      victim_set = 16 + trial;
+      dirty      = 5 + trial % 3;
+      misses     = 4 + trial % 4;
+      for (int k = 0; k < 8; k++) begin
+        push_load(k % 2, va_at(k, 0, victim_set, 0), 2'd3, 1'b0);
+      end
+      wait_until_quiet(5000);
+      for (int k = 0; k < dirty; k++) begin
+        push_store(va_at((k + trial) % 8, 0, victim_set, 8 * ((k + 2) % 8)), 2'd3, random_word());
+      end
+      wait_until_quiet(5000);
+      cycles(20);
+      link.wb_credits_held = 1'b1;
+      for (int k = 0; k < misses; k++) begin
+        push_load(k % 2, va_at(k, 1, victim_set, 8), 2'd3, 1'b0);
+      end
+      cycles(30 + 10 * trial);
+      for (int k = 0; k < 8; k++) begin
+        push_load(k % 2, va_at(k, 0, victim_set, 8 * ((k + 2 - trial + 8) % 8)), 2'd3, 1'b0);
+      end
+      cycles(150);
+      link.release_wb_credits(cycle);
+      wait_until_quiet(5000);
+    end
+
     // Again with traffic over many dirty lines
     link.wb_credits_held = 1'b1;
     random_traffic(600, 60, 80, 10, 4, 0);
@@ -1231,6 +1264,12 @@
     for (int k = 0; k < 8; k++) begin
       push_load(k % 2, va_at(k, 1, 52, 8), 2'd3, 1'b0);
     end
+
+    // A store to a ninth line of the set takes the entry kept for the
+    // queue head while the loads hold the others, and its dirty victim
+    // waits for a write-back line as the probes arrive.
+    push_store_gap(8);
+    push_store(va_at(0, 2, 52, 16), 2'd3, random_word());
     cycles(150);
     for (int k = 0; k < 8; k++) begin
       link.want_binv(pa_of(va_at(k, 0, 52, 0)) >> 6, 0);
