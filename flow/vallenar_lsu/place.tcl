@@ -22,10 +22,53 @@ if {[info commands scan_swap] ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+# An SRAM's 256 read data pins fill every M4 track of the lowest 12.3 um of
+# its pin edge, and the two SRAMs of a pair face each other across their
+# channel. Global placement holds cells there to half density, so that the
+# wires out of the pins find room before they turn along the channel. The
+# blockages are removed after it, since the channel's taps stand in them and
+# the legalizer refuses fixed cells under a blockage.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set srams [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]
+set mouths 0
+foreach west $srams {
+  if {[$west getOrient] ne "MY"} {
+    continue
+  }
+  set west_box [$west getBBox]
+  set east_edge ""
+  foreach east $srams {
+    set east_box [$east getBBox]
+    if {[$east getOrient] eq "R0" && [$east_box yMin] == [$west_box yMin]
+        && [$east_box xMin] > [$west_box xMax]
+        && ($east_edge eq "" || [$east_box xMin] < $east_edge)} {
+      set east_edge [$east_box xMin]
+    }
+  }
+  if {$east_edge eq ""} {
+    continue
+  }
+  set y_min [expr {[$west_box yMin] / double($dbu)}]
+  create_blockage -region [list [expr {[$west_box xMax] / double($dbu)}] $y_min \
+    [expr {$east_edge / double($dbu)}] [expr {$y_min + $flow(channel_mouth_height)}]] \
+    -max_density $flow(channel_mouth_density)
+  incr mouths
+}
+puts "place: $mouths channel mouths held to $flow(channel_mouth_density)% density"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 buffer_ports -buffer_cell $flow(buffer_cell)
 global_placement -timing_driven -density $flow(place_density)
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 flow_save place global
 
 if {[info commands scan_stitch] ne ""} {
