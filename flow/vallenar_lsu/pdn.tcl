@@ -20,9 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # One M9 pair every 12.96 um puts at least one strap of each net under every
 # 16 um bump of the parent. M9 meets the M2 rails and the SRAM's M4 supply
 # stripes through via stacks, and M3 to M7 carry no straps. The stacks are
-# held to a few cuts across, so that they take few vertical tracks under the
-# wide M9 straps. Cuts stand 0.114 um apart at every level, which keeps V6
-# and V8 spacing.
+# held to a few cuts across and to the least width on M6 to M8, so that they
+# take few tracks under the wide M9 straps: drawn as wide as the strap, their
+# M7 landings closed every vertical track under it. Cuts stand 0.114 um
+# apart at every level, which keeps V6 and V8 spacing.
 set strap_pitch  $flow(strap_pitch)
 set strap_offset $flow(strap_offset)
 set m9_width     $flow(m9_width)
@@ -32,11 +33,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $m9_width}] -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns $flow(stack_columns)
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns $flow(stack_columns) \
+  -min_width_layers {M6 M7 M8}
 
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns $flow(stack_columns)
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns $flow(stack_columns) \
+  -min_width_layers {M6 M7 M8}
 
 pdngen
 
@@ -165,6 +168,49 @@ proc stack_key {box} {
   return "[$box xCenter],[$box yCenter]"
 }
 
+# The SRAM's signal pins fill every M4 track along its pin edge, so no rail
+# stack may stand within reach of that edge, where it would block the
+# tracks that lead out of the pins.
+set pin_edges {}
+set pin_reach [expr {round(2.5 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set bbox [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$bbox xMax] : [$bbox xMin]}]
+    lappend pin_edges [list $edge [expr {[$bbox yMin] - $pin_reach}] [expr {[$bbox yMax] + $pin_reach}]]
+  }
+}
+
+# Pins on the die edge keep clear of the strap centres, but where a rail
+# meets a strap only in part, beside a macro, its stack stands off the
+# centre and can meet a pin. Stacks within 0.6 um of a pin go too.
+set port_pins {}
+set port_reach [expr {round(0.6 * $dbu)}]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend port_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc near_pin_edge {x y} {
+  foreach edge $::pin_edges {
+    lassign $edge edge_x y_min y_max
+    if {abs($x - $edge_x) < $::pin_reach && $y > $y_min && $y < $y_max} {
+      return 1
+    }
+  }
+  foreach pin $::port_pins {
+    lassign $pin x_min y_min x_max y_max
+    if {$x > $x_min - $::port_reach && $x < $x_max + $::port_reach
+        && $y > $y_min - $::port_reach && $y < $y_max + $::port_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set thinned 0
 foreach net {VDD VSS} {
   set columns [lsort -integer -unique [lmap box [strap_boxes $net M9] {
@@ -211,8 +257,49 @@ foreach net {VDD VSS} {
       }
     }
     set row_index [expr {round($y / (0.54 * $dbu))}]
-    if {!$under_m8 && ($row_index + $column) % 2} {
-      dict set doomed $key 1
+    if {[near_pin_edge $x $y]} {
+      dict set doomed $key edge
+    } elseif {!$under_m8 && ($row_index + $column) % 2} {
+      dict set doomed $key parity
+    }
+  }
+
+  # Every rail piece keeps a stack: where thinning would leave a short piece
+  # between macros without one, its thinned stacks stay, and failing those,
+  # the ones at the pin edges.
+  set rail_stacks [dict create]
+  dict for {key bottom} $lowest {
+    if {$bottom eq "M2"} {
+      lassign [split $key ,] x y
+      dict lappend rail_stacks $y [list $x $key]
+    }
+  }
+  foreach rail [strap_boxes $net M2] {
+    lassign $rail x_min y_min x_max y_max
+    set keys {}
+    foreach y [dict keys $rail_stacks] {
+      if {$y >= $y_min && $y <= $y_max} {
+        foreach stack [dict get $rail_stacks $y] {
+          if {[lindex $stack 0] >= $x_min && [lindex $stack 0] <= $x_max} {
+            lappend keys [lindex $stack 1]
+          }
+        }
+      }
+    }
+    set kept [lmap key $keys {expr {[dict exists $doomed $key] ? [continue] : $key}}]
+    if {[llength $kept] || ![llength $keys]} {
+      continue
+    }
+    foreach reason {parity edge} {
+      foreach key $keys {
+        if {[dict get $doomed $key] eq $reason} {
+          dict unset doomed $key
+          lappend kept $key
+        }
+      }
+      if {[llength $kept]} {
+        break
+      }
     }
   }
   dict for {key boxes} $stacks {

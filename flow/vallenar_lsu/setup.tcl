@@ -98,22 +98,25 @@ set flow(side_pin_layers) {M4 M6}
 # ----------------------------------------------------------------------------
 set flow(utilization)   0.62
 set flow(place_density) 0.70
+set flow(channel_mouth_height)  14.0
+set flow(channel_mouth_density) 50
 set flow(hold_margin)   0.0
 
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 # M9 straps, VDD then VSS, every half pitch, on stacks of a few cuts across.
-# Pins keep clear of the stacks. M8 bands of each net lie over every second
-# rail of that net. Widths and pitches come from the drop analysis with the
-# bump feed points.
+# Pins keep clear of the stacks. M8 bands of each net lie over every fourth
+# rail of that net, as tall as the other net's stacks on the rails beside
+# them allow. Widths and pitches come from the drop analysis with the bump
+# feed points.
 set flow(strap_pitch)    12.96
 set flow(strap_offset)   3.24
 set flow(m9_width)       5.0
 set flow(stack_columns)  5
 set flow(stack_width)    0.6
-set flow(m8_band_height) 0.3
-set flow(m8_band_pitch)  1.08
+set flow(m8_band_height) 0.36
+set flow(m8_band_pitch)  2.16
 
 # ----------------------------------------------------------------------------
 # Routing
