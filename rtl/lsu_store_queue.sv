@@ -172,6 +172,18 @@ module lsu_store_queue
     return entry_index >= mark[INDEX_BITS-1:0];
   endfunction
 
+  // Distance from one mark to a later one, in entries.
+  function automatic logic [INDEX_BITS+1:0] mark_distance(mark_t from, mark_t to);
+    logic [INDEX_BITS+1:0] from_position;
+    logic [INDEX_BITS+1:0] to_position;
+    from_position = from[MARK_BITS-1] ? (INDEX_BITS + 2)'(SQ_DEPTH) + from[INDEX_BITS-1:0] : (INDEX_BITS + 2)'(from[INDEX_BITS-1:0]);
+    to_position   = to[MARK_BITS-1] ? (INDEX_BITS + 2)'(SQ_DEPTH) + to[INDEX_BITS-1:0] : (INDEX_BITS + 2)'(to[INDEX_BITS-1:0]);
+    if (to_position >= from_position) begin
+      return to_position - from_position;
+    end
+    return to_position + (INDEX_BITS + 2)'(2 * SQ_DEPTH) - from_position;
+  endfunction
+
   function automatic logic [7:0] lane_mask(logic [1:0] size, logic [2:0] offset);
     logic [7:0] bytes;
     bytes = 8'((16'd1 << (4'd1 << size)) - 16'd1);
@@ -569,6 +581,31 @@ module lsu_store_queue
     end
   end
 
+  // A waiting load's mark goes stale once the head has passed it: every
+  // entry left is younger, and the mark would alias one of them after a lap.
+  // The state is kept per slot from the cycle the mark leaves the window,
+  // and a slot that becomes valid starts afresh.
+  logic [WAIT_SLOTS-1:0] slot_seen;
+  logic [WAIT_SLOTS-1:0] slot_stale_kept;
+  logic [WAIT_SLOTS-1:0] slot_stale;
+
+  always_comb begin
+    for (int s = 0; s < WAIT_SLOTS; s++) begin
+      slot_stale[s] = (slot_seen[s] && slot_stale_kept[s])
+                   || (mark_distance(head, slot_mark[s]) > mark_distance(head, tail));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_seen       <= '0;
+      slot_stale_kept <= '0;
+    end else begin
+      slot_seen       <= slot_valid;
+      slot_stale_kept <= slot_valid & slot_stale;
+    end
+  end
+
   // A run found blocked by a waiting load in the plan stage comes back with
   // the positions it may keep, for one selection.
   logic               limit_valid;
@@ -686,7 +723,8 @@ module lsu_store_queue
       position_blocked[k]  = 1'b0;
       for (int s = 0; s < WAIT_SLOTS; s++) begin
         if (slot_same_word[s]
-            && !older_than(position_mark[MARK_BITS-1], position_mark[INDEX_BITS-1:0], slot_mark[s])
+            && (slot_stale[s]
+                || !older_than(position_mark[MARK_BITS-1], position_mark[INDEX_BITS-1:0], slot_mark[s]))
             && |(position_mask[k] & slot_lanes[s])) begin
           position_blocked[k] = 1'b1;
         end
@@ -1129,7 +1167,12 @@ module lsu_store_queue
     // Cycle 1: address compare against every entry older than the mark
     // ==========================================================================
     logic [7:0]                query_lanes;
+    logic                      query_mark_live;
     logic [SQ_DEPTH-1:0]       older;
+
+    // A load that waited while the head passed its mark has no older entry
+    // left, and its mark would alias a younger entry.
+    assign query_mark_live = mark_distance(head, query_mark) <= mark_distance(head, tail);
     logic [SQ_DEPTH-1:0]       same_word;
     logic [SQ_DEPTH-1:0][7:0]  data_hit;
     logic [SQ_DEPTH-1:0]       meta_hit;
@@ -1139,11 +1182,16 @@ module lsu_store_queue
     always_comb begin
       for (int i = 0; i < SQ_DEPTH; i++) begin
         if (entry_wrap[i] == query_mark[MARK_BITS-1]) begin
-          older[i] = i < query_mark[INDEX_BITS-1:0];
+          older[i] = query_mark_live && (i < query_mark[INDEX_BITS-1:0]);
         end else begin
-          older[i] = i >= query_mark[INDEX_BITS-1:0];
+          older[i] = query_mark_live && (i >= query_mark[INDEX_BITS-1:0]);
         end
-        same_word[i] = entry_word[i] == (entry_shadow[i] ? query_granule[43:7] : query_pa[39:3]);
+        // the store pipe's query looks for shadow writes only
+        if (q < 2) begin
+          same_word[i] = entry_word[i] == (entry_shadow[i] ? query_granule[43:7] : query_pa[39:3]);
+        end else begin
+          same_word[i] = entry_word[i] == query_granule[43:7];
+        end
         data_hit[i]  = {8{query_valid && query_data_enable && entry_valid[i] && older[i]
                           && !entry_shadow[i] && same_word[i]}}
                      & entry_mask[i] & query_lanes;

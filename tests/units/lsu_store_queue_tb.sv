@@ -378,6 +378,31 @@ module lsu_store_queue_tb;
           && data[63:32] == 32'h3333_4444);
     wait_empty(10);
 
+    // A load that waits while more than a queue's worth of stores drain: its
+    // mark is passed by the head, and a later store to its bytes, whose index
+    // would read as older, still waits for it and is not forwarded to it
+    mark = tail;
+    slot_valid[6] = 1'b1;
+    slot_mark[6]  = mark;
+    slot_word[6]  = ADDRESS_B[39:3];
+    slot_mask[6]  = 8'hff;
+    for (int n = 0; n < SQ_DEPTH + 2; n++) begin
+      allocate(1'b0, ADDRESS_A, 2'd3, 64'(n), first);
+      check_result(first, 1'b1, 1'b0, 1'b1, 3'd1);
+      take_drain(12, found, word, mask, data, way);
+      wait_empty(10);
+    end
+    allocate(1'b0, ADDRESS_B, 2'd3, 64'h5a5a, first);
+    check_result(first, 1'b1, 1'b0, 1'b1, 3'd2);
+    load_query(0, ADDRESS_B, 2'd3, mark);
+    check("no forward from a store younger than a passed mark", load_forward_mask[0] == 8'h00);
+    take_drain(12, found, word, mask, data, way);
+    check("store waits for a load whose mark the head passed", !found);
+    slot_valid[6] = 1'b0;
+    take_drain(12, found, word, mask, data, way);
+    check("store drains once that load is done", found && data == 64'h5a5a);
+    wait_empty(10);
+
     // ------------------------------------------------------------------------
     // An evict takes the way back before the grant; the store refetches
     // ------------------------------------------------------------------------
