@@ -424,6 +424,14 @@ module lsu_miss_buffers
   logic [META_WAYS-1:0]       row_meta_valid;
   logic [27:0]                probe_meta_tag;
 
+  // line installs, also seen by the tag rows
+  logic        install_now;
+  logic        install_meta;
+  logic [5:0]  install_set;
+  logic [2:0]  install_way;
+  logic        install_done;
+  logic [2:0]  install_entry;
+
   // A metadata line matches a physical line when its tag equals the line's
   // page minus the base. The difference is registered in the cycle after the
   // tag request, which is at least three cycles ahead of its rows.
@@ -678,8 +686,6 @@ module lsu_miss_buffers
   // ==========================================================================
   logic        l2_request_load;
   logic [2:0]  l2_request_pick;
-  logic        install_done;
-  logic [2:0]  install_entry;
   logic        fill_done_load;
   logic        fill_done_next_meta;
   logic [33:0] fill_done_next_line;
@@ -1045,10 +1051,6 @@ module lsu_miss_buffers
   // ==========================================================================
   // Line state flip-flops
   // ==========================================================================
-  logic        install_now;
-  logic        install_meta;
-  logic [5:0]  install_set;
-  logic [2:0]  install_way;
   logic        clean_now;
   logic        clean_meta;
   logic [5:0]  clean_set;
@@ -1158,6 +1160,7 @@ module lsu_miss_buffers
 
   logic head_write_granted;
   logic fill_credit_next;
+  logic head_is_second;
 
   assign head_capture       = (fill_count != 3'd0) && (fill_head_state == FILL_HEAD_NEW);
   assign head_write_request = (fill_count != 3'd0) && (fill_head_state == FILL_HEAD_WRITE);
@@ -1208,7 +1211,6 @@ module lsu_miss_buffers
 
   // the second beat of a line to reach the head is its last
   logic [ENTRIES-1:0] entry_first_written;
-  logic               head_is_second;
 
   assign head_is_second = entry_first_written[head_entry];
 
@@ -1224,6 +1226,8 @@ module lsu_miss_buffers
     end
   end
 
+  logic       bank_owner_fill;
+
   // errored lines are not written, the beat only passes through
   assign head_write_granted = head_write_request && (head_error || (bank_owner_fill && bank_grant));
 
@@ -1232,7 +1236,6 @@ module lsu_miss_buffers
   // ==========================================================================
   // Bank port
   // ==========================================================================
-  logic       bank_owner_fill;
   logic       bank_owner_wb;
   logic       bank_wb_index;
   logic [3:0] read_return_valid;
@@ -2298,6 +2301,8 @@ module lsu_miss_buffers
   logic [2:0] binv_data_found_way;
   logic [META_WAYS-1:0] binv_meta_found;
   logic       binv_meta_match;
+  logic       binv_dirty_next;
+  logic       binv_data_found_keep;
   logic [1:0] binv_meta_match_way;
 
   // lines of other address spaces in the probed metadata set go too
@@ -2410,8 +2415,6 @@ module lsu_miss_buffers
   // The probed line's dirty bit, registered from next-cycle values so that
   // the answer reads no array. Drains set it, write-back reads and installs
   // clear it, in that order.
-  logic binv_dirty_next;
-
   always_ff @(posedge clk) begin
     logic       meta;
     logic [2:0] way;
@@ -2435,8 +2438,6 @@ module lsu_miss_buffers
   end
 
   // the data way found by the probe, kept after its evict bit is cleared
-  logic binv_data_found_keep;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       binv_data_found_keep <= 1'b0;
