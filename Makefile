@@ -3,7 +3,7 @@
 # ============================================================================
 BLOCK     := vallenar_lsu
 BUILD_DIR ?= build/$(BLOCK)
-SQ_DEPTH  ?= 10
+SQ_DEPTH  ?= 17
 B         := $(BUILD_DIR)
 
 include tools/tools.mk

@@ -135,8 +135,9 @@ The serious findings of the first round are listed below.
        the sizing rule allowed, stalls the store pipe one cycle in nine and
        gives 2.89 accesses a cycle.
      - serious
-     - ``SQ_DEPTH`` is at least the lifetime plus one, 10, and the sizing rule
-       chooses among depths that sustain one store a cycle.
+     - ``SQ_DEPTH`` is at least the depth that sustains one store a cycle,
+       and the sizing rule chooses only among such depths. As built, the
+       entry lifetime and the ready margin call for 17 entries.
      - trial synthesis record; ``+test=workload`` at the chosen depth
 
 2.2 Minor findings

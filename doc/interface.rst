@@ -26,7 +26,7 @@ here only, and the sections below refer to it by name.
 =====================  =========  =============================================
 Name                   Value      Meaning
 =====================  =========  =============================================
-``SQ_DEPTH``           32         store-queue entries (RTL parameter, 10 to 40,
+``SQ_DEPTH``           17         store-queue entries (RTL parameter, 17 to 40,
                                   fixed after trial synthesis)
 ``SCAN_CHAINS``        16         scan chains (RTL parameter)
 ``WAIT_SLOTS``         16         waiting slots for loads that cannot finish

@@ -14,7 +14,7 @@ return data with a fault code. Stores and shadow writes are kept in program
 order and forwarded to younger loads.
 
 The block is one flat level, ``vallenar_lsu``, in ASAP7 at 1.2 GHz. It holds
-about 85,000 synthesized cells and 30 ``fakeram7_64x256`` macros (64 rows of
+about 140,000 synthesized cells and 30 ``fakeram7_64x256`` macros (64 rows of
 256 bits, no write mask). It is hardened once and placed eight times on the
 chip, with no per-instance parameter or strap. The behaviour at the ports and
 registers is given in the Vallenar-LSU Interface Specification. This document
@@ -47,7 +47,8 @@ SLVT share                          at most 28% of cells
 Signal layers                       M1 to M7
 Power layers                        M8 and M9
 Static IR drop                      at most 3% a rail
-Cells                               about 85,000
+Cells                               about 85,000 planned, 141,900
+                                    after trial synthesis (section 3.4)
 ==================================  =========================================
 
 3 Organization
@@ -160,21 +161,34 @@ loads cannot starve it.
 3.4 Cell budget
 ---------------
 
-The cell counts below are estimates, to be replaced by the figures of the
-first synthesis.
+The plan estimated 81,500 cells, and the sizing rule aimed at 85,000. The
+trial synthesis at ``SQ_DEPTH`` 17 (section 6.3) gives 141,884 cells with the
+units kept apart, as listed below.
 
-==========================================================  ================
-Unit                                                        Cells (estimate)
-==========================================================  ================
-Pipe front ends, arbitration, tag lookup, state flip-flops            15,500
-Crossbars                                                             14,600
-Banks (16)                                                            16,000
-Check and alignment (3)                                                2,400
-Store queue, 32 entries                                               22,000
-Miss buffers and link                                                  9,000
-Ring node and crossings                                                2,000
-Total                                                                 81,500
-==========================================================  ================
+==============================================  ===========  ===========
+Unit                                            Plan         Synthesized
+==============================================  ===========  ===========
+Pipe front ends, arbitration, tag lookup             15,500       12,624
+Crossbars                                            14,600        8,589
+Banks (16)                                           16,000       27,581
+Check and alignment (3)                               2,400        1,859
+Store queue (32 planned, 17 entries built)           22,000       32,556
+Miss buffers and link                                 9,000       55,070
+Ring node, crossings and top level                    2,000        3,605
+Total                                                81,500      141,884
+==============================================  ===========  ===========
+
+The plan counted logic and missed the cost of storage. ASAP7 has no scan
+flip-flop with a true output or an enable, so a register bit costs its
+flip-flop, an inverter on ``QN`` and, unless a clock gate holds it, a
+multiplexer that keeps its value. About 22,900 register bits therefore take
+more than 60,000 cells before any logic. The miss buffers alone hold some
+9,100 bits that the function requires: two fill lines and two write-back
+lines of 512 bits, sixteen waiting slots with their address, fields and
+captured word, and the valid and dirty bits of every line. Wide fields that
+are only read under a valid bit sit behind clock gates and have no reset,
+which removed about 20,000 cells from the first synthesis. The planned size
+is corrected to about 140,000 cells. No function was cut to reach it.
 
 4 Pipeline
 ==========
@@ -314,35 +328,41 @@ drain until that load has completed (section 7.3).
 ---------
 
 At one store a cycle, the number of live entries equals the lifetime of an
-entry in cycles. The lifetime follows from the pipeline.
+entry in cycles. The lifetime follows from the pipeline as built.
 
 =====  ====================================================
 Cycle  Entry
 =====  ====================================================
 1      allocated
-2-4    tag and metadata read, return
-5      check result, entry marked to drain or drop
-6      drain arbitration
-7      request crossbar to the bank
-8      macro read of the row
-9      macro write, entry retires
+2-5    tag and metadata read, return, forward merge
+6      check result, entry marked to drain or drop
+7      drain plan register, combined run chosen
+8      drain request, bank arbitration
+9      request crossbar to the bank
+10     macro read of the row
+11     macro write, entry retires
 =====  ====================================================
 
-An entry lives 9 cycles, so 9 entries are live at one store a cycle.
-``sp_req_ready`` is registered and falls one entry early, which costs one
-more entry. ``SQ_DEPTH`` must therefore be at least 9 + 1 = 10. Below that
-depth the store pipe stalls one cycle in every nine, and hits give about 2.89
-accesses a cycle instead of 3.
+An entry lives 11 cycles. ``sp_req_ready`` is registered, and it falls while
+fewer than four entries are free, since up to three operations can still
+arrive after the decision (the one in the input register, the one on the
+pins and the one accepted with the last high value) and one entry is kept
+spare. The pipeline therefore needs 11 + 4 = 15 entries.
+
+The sustained workload of the testbench measures more. It gives 1.97 hit
+accesses a cycle at a depth of 16 and 3.00 from a depth of 17. The two
+entries beyond the derived 15 have not been traced to a stage, so the least
+depth rests on this measurement. ``SQ_DEPTH`` must be at least 17.
 
 6.3 Sizing
 ----------
 
-``SQ_DEPTH`` is the sizing parameter of the block. Its default is 32 and its
-range 10 to 40. After the trial synthesis it is set to the depth whose cell
-count is nearest 85,000. From the budget of section 3.4 an entry costs about
-22,000 / 32 = 690 cells, so the estimate points at a depth near
-32 + (85,000 - 81,500) / 690 = 37. That figure is an estimate and the trial
-synthesis decides. Every depth in the range sustains one store a cycle.
+``SQ_DEPTH`` is the sizing parameter of the block, in the range 8 to 40. It is
+set to the depth whose synthesized count is nearest 85,000 among the depths
+that sustain one store a cycle. Each entry costs about 1,570 cells (32,556
+cells at 17 entries against about 21,500 at 10), and even the least depth
+that sustains one store a cycle gives far more than 85,000 cells
+(section 3.4). ``SQ_DEPTH`` is therefore 17, the least such depth.
 
 7 Miss buffers
 ==============

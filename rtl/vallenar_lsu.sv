@@ -2,7 +2,7 @@
 // vallenar_lsu.sv  --  bounds-checking load/store unit, top level
 // ============================================================================
 module vallenar_lsu #(
-  parameter int SQ_DEPTH    = 10,
+  parameter int SQ_DEPTH    = 17,
   parameter int SCAN_CHAINS = 16
 ) (
   // Load pipe 0
