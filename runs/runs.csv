@@ -14,3 +14,8 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 06,working copy of the RTL with store queue and miss buffers (151399 cells at SQ_DEPTH 10),placement,-372.4,-775323.8,-31.4,0.0994,,25326.0,189089,66.4,12.5,06_working_rtl_placement.rst
 07,full RTL at SQ_DEPTH 32 (180422 cells),placement,-515.0,-1123492.6,-35.3,,,30533.8,225793,66.2,11.6,07_full_placement.rst
 07b,full RTL at SQ_DEPTH 10 (145129 cells),placement,-618.5,-899583.4,-31.6,,,25268.9,186788,66.4,14.4,07_full_placement.rst
+08,RTL 4bffea6 at SQ_DEPTH 10 (123430 cells),placement,0.1,0.0,-35.5,,,21071.0,151767,64.9,17.4,08_queue_rework.rst
+08b,RTL d89943f at SQ_DEPTH 10 (126467 cells),placement,-34.9,-674.1,-29.2,,,21385.0,153353,65.2,16.4,08_queue_rework.rst
+09,RTL 4bffea6 at SQ_DEPTH 10 (123430 cells),clock tree,-145.3,-121119.7,-7.8,,,22505.8,166874,66.2,15.2,09_first_route.rst
+09b,same,detailed route,-307.4,-246624.5,-11.7,,1,23278.0,176032,67.0,18.2,09_first_route.rst
+09c,same,finished (extracted),-208.2,-185321.6,-16.6,,1,23278.0,176032,67.0,18.2,09_first_route.rst
