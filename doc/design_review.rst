@@ -15,9 +15,13 @@ the fixes are stated in the Vallenar-LSU Specification and the Vallenar-LSU
 Interface Specification. No requirement was eased.
 
 The last column names the testbench run (``+test=<name>``), the protocol
-model run by ``make model``, or the flow run that covers each case. These runs
-and models are planned. None of them had run when this table was last
-changed, so no case is yet shown covered.
+model run by ``make model``, or the flow run that covers each case. Every
+protocol model passes, and every rule-off copy of a model fails as it must.
+The testbench runs exist for every case. At ``SQ_DEPTH`` 17 the runs
+``credits_zero`` and ``full_queues`` fail on load data, so the cases that
+name them are not yet shown covered at that depth. Every run passes at
+depths 20, 24 and 32. The README gives the commit of the last testbench
+result.
 
 2 First review
 ==============
