@@ -188,20 +188,37 @@ proc pin_size {layer direction} {
 
 # Pins stand at an even pitch along the north edge, each on a track of its
 # layer, in the stretches between the via stacks under the M9 straps, which
-# block M5 and M7 down to the rails. The first and last 2 um stay free for
-# the corners.
+# block M5 and M7 down to the rails. Where the top rail ends beside a macro
+# of the north band under a strap, pdngen puts that rail's stack off the
+# strap centre, anywhere under the strap, so the whole strap width is kept
+# free there. The first and last 2 um stay free for the corners.
 set north_pins   [ordered_pins $north_order]
 set north_margin 2.0
 set clearance    0.4
+set rail_halo    1.0
+set rail_ends {}
+foreach inst $macros {
+  set bbox [$inst getBBox]
+  if {[$bbox yMax] == [um $height]} {
+    lappend rail_ends [expr {[$bbox xMin] / double($dbu) - $rail_halo}]
+    lappend rail_ends [expr {[$bbox xMax] / double($dbu) + $rail_halo}]
+  }
+}
 set free {}
 set x $north_margin
 set half_pitch [expr {$flow(strap_pitch) / 2}]
 for {set strap $flow(strap_offset)} {$strap < $width} {set strap [expr {$strap + $half_pitch}]} {
-  set blocked_from [expr {$strap - $flow(stack_width) / 2 - $clearance}]
+  set half_block [expr {$flow(stack_width) / 2}]
+  foreach rail_end $rail_ends {
+    if {abs($rail_end - $strap) < $flow(m9_width) / 2 + $clearance} {
+      set half_block [expr {$flow(m9_width) / 2}]
+    }
+  }
+  set blocked_from [expr {$strap - $half_block - $clearance}]
   if {$blocked_from > $x} {
     lappend free [list $x [expr {min($blocked_from, $width - $north_margin)}]]
   }
-  set x [expr {$strap + $flow(stack_width) / 2 + $clearance}]
+  set x [expr {$strap + $half_block + $clearance}]
 }
 if {$x < $width - $north_margin} {
   lappend free [list $x [expr {$width - $north_margin}]]
