@@ -28,7 +28,9 @@ equivalence_space   := $(equivalence_empty) $(equivalence_empty)
 # layout stitches them. --hierarchical sweeps logic that nothing reads, as
 # synthesis does. Without it a macro whose outputs synthesis left unread
 # finds no partner, and the proof ends with no answer.
-$(EQUIVALENCE_INPUTS)/ref.v: $(EQUIVALENCE_RTL) design.json tools/equivalence.mk
+# The synthesis stamp holds the store-queue depth, so a new depth writes a
+# new reference.
+$(EQUIVALENCE_INPUTS)/ref.v: $(EQUIVALENCE_RTL) design.json tools/equivalence.mk $(B)/synth/inputs.sha
 	@mkdir -p $(EQUIVALENCE_INPUTS)
 	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(equivalence_liberty)) -G SQ_DEPTH=$(SQ_DEPTH) \
 	  --hierarchical --remove-port scan_out --findings $(EQUIVALENCE_INPUTS)/findings.txt \
