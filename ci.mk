@@ -20,26 +20,34 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Floorplan targets
 # ----------------------------------------------------------------------------
-# $(call floorplan_check,DEF,STAGE,LOG)
-floorplan_check = CHECK_DEF=$(1) CHECK_STAGE=$(2) $(call layout_check,scripts/check_floorplan.tcl,$(3))
+# $(call floorplan_check,DEF,STAGE,LOG[,CHAINS])
+floorplan_check = CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_CHAINS=$(4) \
+  $(call layout_check,scripts/check_floorplan.tcl,$(3))
 
-check-floorplan: place
+# The clock tree stage stitches the final chains, so its layout is held to
+# the scan targets with the chain list that it wrote.
+check-floorplan: cts
 	@mkdir -p $(CI_DIR)
 	@status=0; \
-	for stage in floorplan place; do \
-	  $(call floorplan_check,$(B)/$$stage/$(BLOCK).def,$$stage,$(CI_DIR)/floorplan_$$stage.log) || status=1; \
+	for stage in floorplan place cts; do \
+	  chains=$$([ $$stage = cts ] && echo $(B)/cts/scan_chains.tsv); \
+	  $(call floorplan_check,$(B)/$$stage/$(BLOCK).def,$$stage,$(CI_DIR)/floorplan_$$stage.log,$$chains) || status=1; \
 	  grep -E "^(FAIL|CHECK)" $(CI_DIR)/floorplan_$$stage.log || { echo "floorplan check of $$stage gave no verdict"; status=1; }; \
 	done; exit $$status
 
-# The check must fail on a copy with one macro turned and two pins swapped.
-check-floorplan-spoiled: place
+# The check must fail on a copy with one macro turned, two pins swapped and
+# one chain listed a flip-flop longer than it is stitched.
+check-floorplan-spoiled: cts
 	@mkdir -p $(CI_DIR)
-	tclsh scripts/spoil_floorplan.tcl $(B)/place/$(BLOCK).def $(CI_DIR)/spoiled.def
-	@if $(call floorplan_check,$(CI_DIR)/spoiled.def,place,$(CI_DIR)/floorplan_spoiled.log); then \
+	tclsh scripts/spoil_floorplan.tcl $(B)/cts/$(BLOCK).def $(CI_DIR)/spoiled.def
+	awk 'BEGIN { FS = OFS = "\t" } $$1 == "3" { $$3 += 1 } { print }' $(B)/cts/scan_chains.tsv \
+	  > $(CI_DIR)/spoiled_chains.tsv
+	@if $(call floorplan_check,$(CI_DIR)/spoiled.def,cts,$(CI_DIR)/floorplan_spoiled.log,$(CI_DIR)/spoiled_chains.tsv); then \
 	  echo "floorplan check passed a spoiled layout"; exit 1; fi
 	@grep -q "^FAIL  macro .* orientation R180" $(CI_DIR)/floorplan_spoiled.log && \
 	 grep -q "^FAIL  pin order on the north edge" $(CI_DIR)/floorplan_spoiled.log && \
-	 echo "floorplan check failed the spoiled layout on orientation and pin order, as it must"
+	 grep -q "^FAIL  chain 3 traced" $(CI_DIR)/floorplan_spoiled.log && \
+	 echo "floorplan check failed the spoiled layout on orientation, pin order and chain length, as it must"
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed layout

@@ -45,6 +45,9 @@ set target(west_ring) {
   ring_clk ring_rst_n
 }
 set target(west_scan) {scan_en scan_in scan_out}
+set target(scan_chains)      16
+set target(chain_balance)    0.05
+set target(scan_first_stage) {*sync.stage\[0\]*}
 
 set failures 0
 proc finding {ok text} {
@@ -295,6 +298,146 @@ foreach layer_name [expr {$stage eq "floorplan" ? {} : $target(supply_layers)}] 
     }
   }
   finding $found "supply straps on $layer_name"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The chain list that the clock tree stage wrote (CHECK_CHAINS) is held to
+# the chain targets and traced through the layout's links, from each
+# scan_in port through buffers, inverters and flip-flops to its scan_out
+# port. Repair puts buffers and inverters on some links.
+# The output of a buffer or inverter: one input and one output pin.
+proc single_output {inst} {
+  set inputs 0
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  return [expr {$inputs == 1 && [llength $outputs] == 1 ? [lindex $outputs 0] : ""}]
+}
+
+proc chain_loads {net} {
+  set flops {}
+  set ports {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current eq "NULL"} {
+      continue
+    }
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend flops $inst
+      } elseif {[set output [single_output $inst]] ne ""} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+proc check_chains {file} {
+  if {[catch {open $file} handle]} {
+    finding 0 "scan chain list $file exists"
+    return
+  }
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  if {[lindex $lines 0] ne "chain\tclock\tlength\tfirst\tlast"} {
+    finding 0 "scan chain list header: [lindex $lines 0]"
+    return
+  }
+  set rows {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5 || ![string is integer -strict [lindex $fields 0]] ||
+        ![string is integer -strict [lindex $fields 2]]} {
+      finding 0 "scan chain list line understood: $line"
+      return
+    }
+    lappend rows $fields
+  }
+
+  set scan_ports [llength [port_bits scan_in]]
+  finding [expr {[llength $rows] == $::target(scan_chains) && $scan_ports == $::target(scan_chains)}] \
+    "[llength $rows] scan chains listed, $scan_ports scan_in ports ($::target(scan_chains) planned)"
+
+  set flops 0
+  foreach inst [$::block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  set total 0
+  set clock_lengths {}
+  set ring_chain [expr {$::target(scan_chains) - 1}]
+  foreach row $rows {
+    lassign $row chain clock length first last
+    incr total $length
+    set wanted [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
+    finding [expr {$clock eq $wanted}] "chain $chain clocked by $clock"
+    if {$clock eq "clk"} {
+      lappend clock_lengths $length
+    }
+    finding [expr {![string match $::target(scan_first_stage) $last]}] \
+      "chain $chain ends on $last, not a synchronizer first stage"
+
+    # Trace the chain in the layout
+    set scan_in [$::block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} {
+      finding 0 "chain $chain has a scan_in port"
+      continue
+    }
+    set net [$scan_in getNet]
+    set traced {}
+    set ended 0
+    while {[llength $traced] <= $length} {
+      lassign [chain_loads $net] next ports
+      if {[llength $next] == 1} {
+        set inst [lindex $next 0]
+        lappend traced [string map {\\ ""} [$inst getName]]
+        set net [[$inst findITerm QN] getNet]
+      } else {
+        set ended [expr {[llength $next] == 0 && "scan_out\[$chain\]" in $ports}]
+        break
+      }
+    }
+    finding [expr {$ended && [llength $traced] == $length &&
+                   [lindex $traced 0] eq $first && [lindex $traced end] eq $last}] \
+      "chain $chain traced to scan_out\[$chain\] through [llength $traced] flip-flops, $length listed"
+  }
+  finding [expr {$total == $flops}] "$total flip-flops in the chains, $flops scan flip-flops placed"
+
+  if {[llength $clock_lengths]} {
+    set mean [expr {double([tcl::mathop::+ {*}$clock_lengths]) / [llength $clock_lengths]}]
+    set longest [tcl::mathfunc::max {*}$clock_lengths]
+    finding [expr {$longest <= (1.0 + $::target(chain_balance)) * $mean}] \
+      [format "longest clk chain %d flip-flops, %.1f%% over the mean of %.1f" \
+        $longest [expr {100.0 * ($longest / $mean - 1.0)}] $mean]
+  }
+}
+
+if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
+  check_chains $::env(CHECK_CHAINS)
 }
 
 # ----------------------------------------------------------------------------
