@@ -6,8 +6,8 @@ include tools/checks.mk
 CI_DIR      := $(B)/ci
 SIGNOFF_CFG := signoff/$(BLOCK).toml
 
-.PHONY: ci ci-function ci-early check-floorplan check-floorplan-spoiled xcheck targets bank-paths \
-        scan-shift signoff
+.PHONY: ci ci-function ci-early check-floorplan check-floorplan-spoiled check-route \
+        check-route-spoiled xcheck targets bank-paths scan-shift signoff
 
 # ----------------------------------------------------------------------------
 # Function
@@ -48,6 +48,40 @@ check-floorplan-spoiled: cts
 	 grep -q "^FAIL  pin order on the north edge" $(CI_DIR)/floorplan_spoiled.log && \
 	 grep -q "^FAIL  chain 3 traced" $(CI_DIR)/floorplan_spoiled.log && \
 	 echo "floorplan check failed the spoiled layout on orientation, pin order and chain length, as it must"
+
+# ----------------------------------------------------------------------------
+# Route targets
+# ----------------------------------------------------------------------------
+# $(call route_check,BUILD,PENDING,OUT,LOG)
+route_check = CHECK_BUILD=$(1) CHECK_PENDING=$(2) CHECK_OUT=$(3) \
+  CHECK_SDC_WARNINGS='$(layout_sdc_warnings)' $(call layout_check,scripts/check_route.tcl,$(4))
+
+# Router DRC and slack misses pass only where signoff/pending lists them.
+check-route: route
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	$(call route_check,$(B),signoff/pending,$(CI_DIR)/route_check,$(CI_DIR)/route_check.log) || status=1; \
+	grep -E "^(FAIL|open|CHECK)" $(CI_DIR)/route_check.log || { echo "route check gave no verdict"; status=1; }; \
+	grep -qE "^CHECK (PASS|OPEN)" $(CI_DIR)/route_check.log || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the routed stage with a macro turned, a
+# net stripped, a cell off its supply, a constraint warning, one more router
+# violation and a negative slack, judged without the pending rows of the
+# route.
+check-route-spoiled: route
+	@mkdir -p $(CI_DIR)
+	CHECK_BUILD=$(B) SPOIL_OUT=$(CI_DIR)/spoiled_route \
+	  $(call layout_check,scripts/spoil_route.tcl,$(CI_DIR)/spoil_route.log)
+	grep -v '^route_' signoff/pending > $(CI_DIR)/spoiled_pending
+	@if $(call route_check,$(CI_DIR)/spoiled_route,$(CI_DIR)/spoiled_pending,$(CI_DIR)/route_check_spoiled,$(CI_DIR)/route_check_spoiled.log); then \
+	  echo "route check passed a spoiled layout"; exit 1; fi
+	@grep -E "^(FAIL|CHECK)" $(CI_DIR)/route_check_spoiled.log
+	@for item in "constraint warnings" "router DRC" "setup_wns_ps" "macros on grid" \
+	             "supply pins off" "unrouted nets"; do \
+	  grep -q "^FAIL  .*$$item" $(CI_DIR)/route_check_spoiled.log || \
+	    { echo "route check missed the spoiled item: $$item"; exit 1; }; \
+	done; echo "route check failed the spoiled layout on every spoiled item, as it must"
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed layout
@@ -100,5 +134,8 @@ signoff: gds views power-sources
 # ----------------------------------------------------------------------------
 # Everything CI runs
 # ----------------------------------------------------------------------------
-ci: ci-function xcheck place check-floorplan check-floorplan-spoiled ci-early
+# The equivalence proof takes the netlist of the route stage, the last that
+# CI builds.
+ci: ci-function xcheck place check-floorplan check-floorplan-spoiled ci-early \
+    route check-route check-route-spoiled equivalence
 	@echo "ci: all steps passed"
