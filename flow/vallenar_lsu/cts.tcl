@@ -45,11 +45,12 @@ scan_restitch_by_branch cts
 # ----------------------------------------------------------------------------
 # Each SRAM is clocked a set lead ahead of the mean clock arrival of the
 # registers that launch into it, at SS. It gets a buffer of its own beside
-# its clock pin, driven by a tap buffer beside the tree net whose arrival
-# gives that lead, so that the tree net carries one short stub and its other
-# registers keep their arrival. The first pick uses an estimate of the two
-# buffers' and the wire's delay, which is then corrected from the measured
-# arrival.
+# its clock pin, driven by a tap buffer beside a tree net within reach, so
+# that the tree net carries one short stub and its other registers keep
+# their arrival. The net is picked by predicted arrival from the nets that
+# do not arrive late, then corrected from the measured arrival. What lead
+# remains over the tolerance is taken up by delay buffers in front of the
+# SRAM's own buffer, since a net can only be picked early.
 flow_read_constraints 1
 estimate_parasitics -placement
 
@@ -57,8 +58,8 @@ proc is_clock_buffer {inst} {
   return [expr {[lsearch -exact $::flow(clock_buffers) [[$inst getMaster] getName]] >= 0}]
 }
 
-# Buffers of the tree behind a net, clock gates excluded, each as
-# {buffer arrival x y}.
+# Buffers of the tree behind a net, clock gates and the SRAM clock cells
+# excluded, each as {buffer arrival x y}.
 proc tree_buffers {net} {
   set found {}
   set queue [list $net]
@@ -66,7 +67,8 @@ proc tree_buffers {net} {
     set queue [lassign $queue current]
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![is_clock_buffer $inst]} {
+      if {![$iterm isInputSignal] || ![is_clock_buffer $inst]
+          || [string match sram_clock_* [$inst getName]]} {
         continue
       }
       lassign [$inst getLocation] x y
@@ -78,9 +80,9 @@ proc tree_buffers {net} {
   return $found
 }
 
-# Tree net whose predicted arrival at the SRAM lies nearest the target.
-# Every 10 um of distance costs as much as 1 ps of error, so near nets win
-# among equals.
+# Tree net whose predicted arrival at the SRAM lies nearest the target
+# without passing it. Every 10 um of distance costs as much as 1 ps of
+# error, so near nets win among equals.
 proc pick_tree_net {buffers x y target offset} {
   set best ""
   set best_score 1e30
@@ -89,6 +91,9 @@ proc pick_tree_net {buffers x y target offset} {
     set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double($::dbu)}]
     set predicted [expr {$arrival + $offset + $::flow(sram_clock_wire_delay) * $distance}]
     set score [expr {abs($predicted - $target) + 0.1 * $distance}]
+    if {$predicted > $target + $::flow(sram_clock_lead_tolerance)} {
+      set score [expr {$score + 1000.0}]
+    }
     if {$score < $best_score} {
       set best_score $score
       set best [list $inst $arrival $distance]
@@ -107,12 +112,11 @@ proc net_driver {net} {
 }
 
 # Tree net of an SRAM's tap buffer, moved up to three times by the error of
-# the measured arrival. Later SRAMs load the same tree nets, so every SRAM
-# is checked again once all are connected.
+# the measured arrival.
 proc feed_sram {entry} {
-  lassign $entry name buffer buffers x y target
+  lassign $entry name tap buffers x y target
   set offset $::flow(sram_clock_buffer_delay)
-  set input [$buffer findITerm A]
+  set input [$tap findITerm A]
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set source [net_driver [$input getNet]]
@@ -121,14 +125,27 @@ proc feed_sram {entry} {
     set arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
     set sram [get_property [get_pins $name/clk] arrival_max_rise]
     if {abs($sram - $target) <= $::flow(sram_clock_lead_tolerance) || $round == 3} {
-      return $source
+      return
     }
     set offset [expr {$sram - $arrival - $::flow(sram_clock_wire_delay) * $distance}]
     set source [lindex [pick_tree_net $buffers $x $y $target $offset] 0]
     $input disconnect
     $input connect [[$source findITerm Y] getNet]
-    $buffer setLocation {*}[$source getLocation]
+    $tap setLocation {*}[$source getLocation]
+    size_tap $tap $source $x $y
   }
+}
+
+# A tap beyond reach of its SRAM drives the long wire with a stronger
+# buffer, since a weak one broke the slew limit at the SRAM's buffer.
+proc size_tap {tap source x y} {
+  lassign [$source getLocation] source_x source_y
+  set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($::dbu)}]
+  set master $::flow(sram_clock_tap_buffer)
+  if {$distance > $::flow(sram_clock_reach)} {
+    set master $::flow(sram_clock_far_tap_buffer)
+  }
+  $tap swapMaster [[ord::get_db] findMaster $master]
 }
 
 set srams {}
@@ -142,8 +159,10 @@ foreach {iterm net} $sram_clocks {
   set source [lindex [pick_tree_net $buffers $x $y $target $flow(sram_clock_buffer_delay)] 0]
   $iterm connect [[$source findITerm Y] getNet]
   set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -2.0}]
+  set buffer_x [expr {double($x) / $dbu + $side}]
+  set buffer_y [expr {double($y) / $dbu}]
   insert_buffer -buffer_cell $flow(sram_clock_buffer) -load_pins [get_pins $name/clk] \
-    -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
+    -location [list $buffer_x $buffer_y] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   set buffer [net_driver [$iterm getNet]]
   lassign [$source getLocation] source_x source_y
@@ -151,16 +170,46 @@ foreach {iterm net} $sram_clocks {
     -location [list [expr {double($source_x) / $dbu}] [expr {double($source_y) / $dbu}]] \
     -buffer_name sram_clock_tap_$index -net_name sram_clock_tap_$index
   set tap [net_driver [[$buffer findITerm A] getNet]]
-  lappend srams [list $name $tap $buffers $x $y $target]
+  size_tap $tap $source $x $y
+  lappend srams [list $name $tap $buffers $x $y $target $buffer $buffer_x $buffer_y]
   feed_sram [lindex $srams end]
   incr index
 }
-foreach entry $srams {
-  set source [feed_sram $entry]
-  set sram [get_property [get_pins [lindex $entry 0]/clk] arrival_max_rise]
-  puts [format "cts: %-26s lead %6.1f ps, fed from %s" [lindex $entry 0] \
-    [expr {[lindex $entry 5] + $flow(sram_clock_lead) - $sram}] [$source getName]]
+
+# Delay buffers for the SRAMs still clocked early. Later SRAMs load the
+# same tree nets, so all are measured again in each pass.
+set delays 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set padded 0
+  foreach entry $srams {
+    lassign $entry name tap buffers x y target buffer buffer_x buffer_y
+    set sram [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$target - $sram > $flow(sram_clock_lead_tolerance)} {
+      insert_buffer -buffer_cell $flow(sram_clock_delay_cell) \
+        -load_pins [get_pins [$buffer getName]/A] -location [list $buffer_x $buffer_y] \
+        -buffer_name sram_clock_delay_$delays -net_name sram_clock_delay_$delays
+      incr delays
+      incr padded
+    }
+  }
+  if {!$padded} {
+    break
+  }
 }
+puts "cts: $delays SRAM clock delay buffers"
+
+foreach entry $srams {
+  lassign $entry name tap
+  set sram [get_property [get_pins $name/clk] arrival_max_rise]
+  puts [format "cts: %-26s lead %6.1f ps, fed from %s" $name \
+    [expr {[lindex $entry 5] + $flow(sram_clock_lead) - $sram}] \
+    [[net_driver [[$tap findITerm A] getNet]] getName]]
+}
+
+# Repair must neither resize nor remove the SRAM clock cells, which would
+# move the leads that were set here.
+set_dont_touch [get_cells sram_clock_*]
 
 # ----------------------------------------------------------------------------
 # Tree report
@@ -187,6 +236,7 @@ set_dont_use $flow(hold_cells)
 set ::flow(hold_cells_added) [expr {[llength [$block getInsts]] - $before_hold}]
 puts "cts: hold repair added $::flow(hold_cells_added) cells"
 repair_timing -setup -repair_tns 100
+flow_buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

@@ -58,14 +58,19 @@ set flow(clock_max_skew)    30.0
 # it the derate on unshared clock paths.
 set flow(clock_max_slew)    55.0
 
-# SRAM clock lead over its launch registers at SS, and the first estimate
-# of its own buffer's delay and of the clock wire from the tree to it
+# SRAM clock lead over its launch registers at SS, the first estimate of
+# its own buffer's delay and of the clock wire from the tree to it, the
+# longest wire of a small tap buffer, and the cell that delays an SRAM
+# clocked too early
 set flow(sram_clock_buffer)         BUFx8_ASAP7_75t_L
 set flow(sram_clock_tap_buffer)     BUFx4_ASAP7_75t_L
+set flow(sram_clock_far_tap_buffer) BUFx12_ASAP7_75t_L
 set flow(sram_clock_lead)           40.0
 set flow(sram_clock_lead_tolerance) 8.0
 set flow(sram_clock_buffer_delay)   60.0
 set flow(sram_clock_wire_delay)     0.1
+set flow(sram_clock_reach)          60.0
+set flow(sram_clock_delay_cell)     BUFx2_ASAP7_75t_L
 set flow(hold_cells)    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Fill comes in every flavour, since filler must match the implant of the
