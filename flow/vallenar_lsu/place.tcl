@@ -95,6 +95,7 @@ flow_save place timing
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+flow_buffer_bare_inputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,6 +30,7 @@ unset_dont_use $flow(hold_cells)
 repair_timing -hold -hold_margin $flow(hold_margin)
 set_dont_use $flow(hold_cells)
 repair_timing -setup -repair_tns 100
+flow_buffer_bare_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $folder congestion_repair.rpt]
 check_placement -verbose
