@@ -1592,9 +1592,11 @@ module lsu_miss_buffers
   logic [3:0]       stage_pick;
   logic             stage_pick_meta;
   logic             stage_take;
+  logic             stage_merge_done;
   logic             stage_load;
 
-  assign stage_take = stage_valid && request_taken && !request_from_sq;
+  assign stage_take       = stage_valid && request_taken && !request_from_sq;
+  assign stage_merge_done = fill_done_load && (fill_done_next_entry == request_entry);
 
   // lowest slot that needs a line, one-hot, and its line; each slot's line
   // is chosen ahead of the pick
@@ -1926,7 +1928,9 @@ module lsu_miss_buffers
             slot_need_data[s] <= 1'b0;
           end
         end
-        if (stage_take && (stage_slot == 4'(s))) begin
+        // A request that merges into an entry in the cycle of its done pulse
+        // would wait for that entry's next line, so the slot replays at once.
+        if (stage_take && (stage_slot == 4'(s)) && !stage_merge_done) begin
           if (stage_meta) begin
             slot_wait_meta[s]  <= 1'b1;
             slot_meta_entry[s] <= request_entry;
