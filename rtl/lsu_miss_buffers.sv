@@ -2055,6 +2055,17 @@ module lsu_miss_buffers
           replay_meta_valid[pipe] <= pick_meta_valid[pipe];
           replay_meta[pipe]       <= pick_meta[pipe];
           replay_error[pipe]      <= pick_error[pipe];
+
+          // The slot takes a drain of this cycle only in its own register,
+          // so the copy picked from it takes the drain here too.
+          if (drain_seen && !drain_meta && pick_data_valid[pipe]
+              && (pick_pa[pipe][39:3] == drain_word)) begin
+            replay_data[pipe] <= merge_lanes(pick_data[pipe], drain_data, drain_mask);
+          end
+          if (drain_seen && drain_meta && pick_meta_valid[pipe]
+              && (pick_va[pipe][43:7] == drain_word) && drain_mask[pick_va[pipe][6:4]]) begin
+            replay_meta[pipe] <= drain_data[pick_va[pipe][6:4]*8 +: 8];
+          end
         end else begin
           if (drain_seen && !drain_meta && replay_data_valid[pipe]
               && (replay_pa[pipe][39:3] == drain_word)) begin
