@@ -1721,7 +1721,9 @@ module lsu_miss_buffers
       logic drain_hit;
       drain_hit = drain_seen && !drain_meta && slot_valid[s] && (slot_pa[s][39:3] == drain_word)
                && (slot_data_valid[s] || slot_wait_now[s]);
-      slot_data_next[s] = slot_wait_now[s] ? load_data[slot_wait_pipe[s]] : slot_data[s];
+      // A replay that waits again keeps the slot's own copy, which took
+      // every drain while the load was in the pipe.
+      slot_data_next[s] = (slot_wait_now[s] && !slot_data_valid[s]) ? load_data[slot_wait_pipe[s]] : slot_data[s];
       if (capture_data[s] && !head_error) begin
         slot_data_next[s] = head_word[s];
       end
@@ -1882,8 +1884,8 @@ module lsu_miss_buffers
           slot_wait_data[s]  <= 1'b0;
           slot_wait_meta[s]  <= 1'b0;
           slot_delay[s]      <= (load_data_miss[pipe] || load_meta_miss[pipe]) ? 2'd0 : 2'(RETRY_DELAY);
-          slot_data_valid[s] <= load_data_valid[pipe];
-          slot_meta_valid[s] <= load_meta_valid[pipe];
+          slot_data_valid[s] <= slot_data_valid[s] || load_data_valid[pipe];
+          slot_meta_valid[s] <= slot_meta_valid[s] || load_meta_valid[pipe];
           if (slot_new[s]) begin
             slot_pipe[s]  <= pipe;
             slot_error[s] <= 1'b0;
@@ -1966,11 +1968,11 @@ module lsu_miss_buffers
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       logic drain_hit;
-      drain_hit = drain_seen && drain_meta && slot_valid[s] && slot_meta_valid[s] && !slot_wait_now[s]
+      drain_hit = drain_seen && drain_meta && slot_valid[s] && slot_meta_valid[s]
                && (slot_va[s][43:7] == drain_word) && drain_mask[slot_va[s][6:4]];
       if (drain_hit || (capture_meta[s] && !head_error)) begin
         slot_meta[s] <= head_byte[s];
-      end else if (slot_wait_now[s]) begin
+      end else if (slot_wait_now[s] && !slot_meta_valid[s]) begin
         slot_meta[s] <= load_meta[slot_wait_pipe[s]];
       end
     end
