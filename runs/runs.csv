@@ -19,3 +19,7 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 09,RTL 4bffea6 at SQ_DEPTH 10 (123430 cells),clock tree,-145.3,-121119.7,-7.8,,,22505.8,166874,66.2,15.2,09_first_route.rst
 09b,same,detailed route,-307.4,-246624.5,-11.7,,1,23278.0,176032,67.0,18.2,09_first_route.rst
 09c,same,finished (extracted),-208.2,-185321.6,-16.6,,1,23278.0,176032,67.0,18.2,09_first_route.rst
+10,RTL 8b7456d at SQ_DEPTH 17 (136684 cells),placement,-36.3,-4439.0,-29.4,,,,169418,,,10_depth17_route.rst
+10b,same,clock tree,-273.4,-397078.0,-7.3,,,,184916,67.2,,10_depth17_route.rst
+10c,same,detailed route,-337.4,-634530.0,-1.6,,0,,194555,68.0,,10_depth17_route.rst
+10d,same,finished (extracted),-281.9,-409143.0,-10.4,,0,,194555,68.0,,10_depth17_route.rst
