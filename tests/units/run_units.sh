@@ -25,6 +25,8 @@ declare -A SOURCES=(
   [lsu_pipe_front_tb]="$UNIT_COMMON rtl/lsu_pipe_front.sv"
   [lsu_check_align_tb]="$UNIT_COMMON rtl/lsu_check_align.sv"
   [lsu_quiesce_tb]="$UNIT_COMMON rtl/lsu_quiesce.sv"
+  [lsu_store_queue_tb]="$UNIT_COMMON rtl/lsu_store_queue.sv"
+  [lsu_miss_buffers_tb]="$UNIT_COMMON rtl/lsu_miss_buffers.sv"
 )
 
 # The hit-path bench runs the whole block with doubles of the store queue
@@ -34,7 +36,7 @@ SOURCES[lsu_hit_path_tb]="$BLOCK_FILES tests/units/doubles/lsu_store_queue.sv te
 
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
-  TESTS=(lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb lsu_quiesce_tb lsu_hit_path_tb)
+  TESTS=(lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb lsu_quiesce_tb lsu_store_queue_tb lsu_miss_buffers_tb lsu_hit_path_tb)
 fi
 
 failed=0
