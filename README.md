@@ -6,29 +6,29 @@ Vallenar-LSU is the bounds-checking load/store unit of a memory-safe application
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size with `SQ_DEPTH` 17. The full block has been taken through clock tree, routing, fill, extraction, GDS and views once (run 09, at `SQ_DEPTH` 10). The whole sign-off run has not been made. Every figure below names its run and the commit it came from.
+The block is **not signed off**. The RTL is complete at full size with `SQ_DEPTH` 17, and the testbench passes whole with its mutants. The full block goes through clock tree, routing, fill, extraction, GDS and views (runs 09 and 10), but misses its clock after the tree. The whole sign-off run has not been made. Every figure below names its run and the commit it came from.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Hit accesses a cycle | 3.00 | 3.00 | testbench `+test=workload`, CI build of dddc0f7 |
-| Load hit latency | at most 7 cycles | 6 cycles | testbench `+test=workload`, dddc0f7 |
-| Testbench runs | all pass | 10 of 12 at `SQ_DEPTH` 17 (credits_zero and full_queues fail on load data); 12 of 12 at 20, 24 and 32 | `signoff run --only lock,design,bench`, dddc0f7; other depths run 08 |
-| Mutants | pass | pass at `SQ_DEPTH` 32 (29 of 30 caught in the "all" draw); not in CI, since the bench fails at 17 | `--only ...,mutants` on a copy at 32, ad3d6f7 |
-| Synthesized cells | about 85,000 planned | 136,684 (flat), 141,884 (units apart) at `SQ_DEPTH` 17; planned size corrected in the specification, section 3.4 | synthesis, 4633615 |
-| Outline | 2:1, 62% start | 462.24 x 231.12 um at `SQ_DEPTH` 17 | floorplan, CI build of dddc0f7 |
-| Placed setup slack at SS | at least -42 ps | -95.8 ps at `SQ_DEPTH` 17; -34.9 ps at 10 | placement, dddc0f7; run 08 |
-| Final setup slack at SS | 0 | -208.2 ps after extraction in the flow | run 09, 4bffea6 |
-| Hold | 0 at SS and FF | -16.6 ps in the flow, +7.4 ps in sign-off on an earlier build | run 09 |
-| Router DRC | 0 | 1 (M5 short at a pin beside a supply stack) | run 09 |
+| Hit accesses a cycle | 3.00 | 3.00 | testbench `+test=workload`, 5cf1a26 |
+| Load hit latency | at most 7 cycles | 6 cycles | testbench `+test=workload`, 5cf1a26 |
+| Testbench runs | all pass | 12 of 12 at `SQ_DEPTH` 17 | `signoff run --only lock,design,bench`, 5cf1a26 |
+| Mutants | pass | pass, 7 survivors listed in run 10 | `--only ...,mutants`, 5cf1a26 (run 10) |
+| Synthesized cells | about 85,000 planned | 136,684 (flat), 141,884 (units apart); planned size corrected in the specification, section 3.4 | synthesis at `SQ_DEPTH` 17, 4633615 |
+| Outline | 2:1, 62% start | 462.24 x 231.12 um | floorplan, CI build of dddc0f7 |
+| Placed setup slack at SS | at least -42 ps | -36.3 ps (run 10), -95.8 ps (CI build of dddc0f7); -34.9 ps at `SQ_DEPTH` 10 (run 08) | placement, 8b7456d |
+| Final setup slack at SS | 0 | -281.9 ps after extraction in the flow | run 10, 8b7456d |
+| Hold at SS and FF | 0 | -10.4 ps in the flow | run 10 |
+| Router DRC | 0 | 0 (run 10), 1 in run 09 | run 10 |
 | SLVT share | at most 28% | 18.2% | run 09 |
-| Static IR drop | at most 3% a rail | 9.8% VDD, 5.6% VSS in the flow's own analysis (not the sign-off check) | run 09 |
+| Static IR drop | at most 3% a rail | 9.8% VDD, 5.6% VSS in the flow's own analysis, not the sign-off check | run 09 |
 | Constraints (early sign-off) | pass | placement, sdc, constrained, exceptions pass | `signoff run --early` on the placed DEF, dddc0f7 |
 | Protocol models | pass | all pass | `make model` |
 
-Closed: the specification and interface, the protocol models, the full RTL and testbench, the floorplan designed from the data flow, placement at the planned bound at `SQ_DEPTH` 10, a first route of the whole block to GDS.
+Closed: the specification and interface, the protocol models, the full RTL with its testbench and mutants, the floorplan designed from the data flow, and a route of the whole block to GDS without router violations.
 
-Open (each row is in signoff/pending): the two testbench runs that fail at `SQ_DEPTH` 17, placed and final setup slack, the router violation, static IR drop, and the cell count against the plan. The whole sign-off run, coverage, the scan shift simulation and the equivalence proof on a routed netlist have not run, and RTL freeze has not been declared. The synthesized count lies above the size that the sign-off command fits on this machine in one run.
+Open (each row is in signoff/pending): setup slack after placement (met in run 10, missed in the CI build), the clock tree and the route, static IR drop, the cell count against the plan, a load forwarded from a store whose line fill fails, and testbench faults seen at other store-queue depths. The whole sign-off run, coverage, the scan shift simulation on a final netlist and the slew of every clock pin have not run, and RTL freeze has not been declared. The synthesized count lies above the size that the sign-off command fits on this machine in one run.
 
 ## Building and testing
 
-The test command is `make ci`: the function checks of the sign-off command, the four-state reset check, synthesis and placement at full size, the floorplan check (and its failure on a spoiled copy), and the early sign-off on the placed DEF. `make signoff` rebuilds every stage to the GDS and views and runs the sign-off command and the project's own checks. `make model` runs the protocol models outside CI. The project needs the sign-off command `signoff`; the synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in tools/README.rst.
+The test command is `make ci`. It runs the sign-off command's lock, design, testbench and mutant checks, the four-state reset check, and the flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against signoff/pending), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail. `make signoff` rebuilds every stage to the GDS and views and runs the sign-off command and the project's own checks. `make model` runs the protocol models and `tests/units/run_units.sh` the unit testbenches, both outside CI. The project needs the sign-off command `signoff`; the synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in tools/README.rst.
