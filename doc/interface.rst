@@ -410,8 +410,9 @@ is dropped and counted as code 4. A later access to the line misses again.
 
 The block holds ``WB_CREDITS`` credits after each ``rst_n``, spends one for
 every beat it sends, and sends a beat only while it holds a credit. Each
-``l2_wb_credit`` pulse returns one credit. A write-back beat has one of the
-kinds below.
+``l2_wb_credit`` pulse returns one credit, which the block may spend from
+the second cycle after the pulse on: the pulse is registered before it is
+counted. A write-back beat has one of the kinds below.
 
 ====  =======================================  =====  ========================
 Kind  Meaning                                  Beats  Data

@@ -2196,6 +2196,20 @@ module lsu_miss_buffers
     end
   end
 
+  // The write-back credit pulse is registered first: the link's budget
+  // leaves little of the cycle, and the credit count stands in the middle
+  // of the die, far from the pin. A credit then counts one cycle later,
+  // which only delays the next beat.
+  logic wb_credit_in;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_credit_in <= 1'b0;
+    end else begin
+      wb_credit_in <= l2_wb_credit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_busy        <= '0;
@@ -2215,7 +2229,7 @@ module lsu_miss_buffers
       l2_wb_addr     <= '0;
       l2_wb_beat     <= 1'b0;
     end else begin
-      wb_credits <= wb_credits - 3'(wb_send) + 3'(l2_wb_credit);
+      wb_credits <= wb_credits - 3'(wb_send) + 3'(wb_credit_in);
 
       for (int w = 0; w < WB_LINES; w++) begin
         if (bank_valid && bank_grant && bank_owner_wb && (bank_wb_index == 1'(w))) begin
@@ -2227,7 +2241,7 @@ module lsu_miss_buffers
         if (wb_send && (wb_send_index == 1'(w))) begin
           wb_sent[w] <= wb_sent[w] + 2'd1;
         end
-        if (l2_wb_credit && credit_found && (credit_index == 1'(w))) begin
+        if (wb_credit_in && credit_found && (credit_index == 1'(w))) begin
           wb_credited[w] <= wb_credited[w] + 2'd1;
           if (wb_credited[w] + 2'd1 == wb_beats(wb_kind[w])) begin
             wb_busy[w] <= 1'b0;

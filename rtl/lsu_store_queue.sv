@@ -172,22 +172,26 @@ module lsu_store_queue
     return entry_index >= mark[INDEX_BITS-1:0];
   endfunction
 
-  // Distance from one mark to a later one, in entries.
-  function automatic logic [INDEX_BITS+1:0] mark_distance(mark_t from, mark_t to);
-    logic [INDEX_BITS+1:0] from_position;
-    logic [INDEX_BITS+1:0] to_position;
-    from_position = from[MARK_BITS-1] ? (INDEX_BITS + 2)'(SQ_DEPTH) + from[INDEX_BITS-1:0] : (INDEX_BITS + 2)'(from[INDEX_BITS-1:0]);
-    to_position   = to[MARK_BITS-1] ? (INDEX_BITS + 2)'(SQ_DEPTH) + to[INDEX_BITS-1:0] : (INDEX_BITS + 2)'(to[INDEX_BITS-1:0]);
-    if (to_position >= from_position) begin
-      return to_position - from_position;
-    end
-    return to_position + (INDEX_BITS + 2)'(2 * SQ_DEPTH) - from_position;
-  endfunction
-
   function automatic logic [7:0] lane_mask(logic [1:0] size, logic [2:0] offset);
     logic [7:0] bytes;
     bytes = 8'((16'd1 << (4'd1 << size)) - 16'd1);
     return bytes << offset;
+  endfunction
+
+  // A mark is live while the entry that it names is queued, or while it is
+  // the tail itself. The queued entries are exactly the positions from the
+  // head up to the tail, each at its index with the lap it was written on,
+  // so no distance from the head is needed.
+  function automatic logic mark_live(mark_t mark, logic [SQ_DEPTH-1:0] valid,
+                                     logic [SQ_DEPTH-1:0] wrap, mark_t end_mark);
+    logic queued;
+    queued = 1'b0;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      if (mark[INDEX_BITS-1:0] == index_t'(i)) begin
+        queued = valid[i] && (wrap[i] == mark[MARK_BITS-1]);
+      end
+    end
+    return queued || (mark == end_mark);
   endfunction
 
   // ==========================================================================
@@ -196,8 +200,9 @@ module lsu_store_queue
   mark_t  head;
   mark_t  drain_base;
 
-  // drain_base as a one-hot entry select
+  // drain_base and head as one-hot entry selects
   logic [SQ_DEPTH-1:0] base_select;
+  logic [SQ_DEPTH-1:0] head_select;
 
   // one-hot select moved on by a fixed number of entries
   function automatic logic [SQ_DEPTH-1:0] turn(logic [SQ_DEPTH-1:0] select, int unsigned amount);
@@ -388,7 +393,10 @@ module lsu_store_queue
     return result;
   endfunction
 
-  // oldest: lowest index at or above the head, else lowest index
+  // oldest: lowest index at or above the head, else lowest index. Every
+  // candidate is a valid entry, and a valid entry stands at or above the
+  // head's index exactly when it was written on the head's lap, so the
+  // compare is one bit against the head's lap.
   function automatic logic [SQ_DEPTH-1:0] oldest_of(logic [SQ_DEPTH-1:0] candidates,
                                                      logic [SQ_DEPTH-1:0] upper);
     return (|(candidates & upper)) ? first_of(candidates & upper) : first_of(candidates);
@@ -405,7 +413,7 @@ module lsu_store_queue
 
   always_comb begin
     for (int i = 0; i < SQ_DEPTH; i++) begin
-      head_or_above[i] = index_t'(i) >= head[INDEX_BITS-1:0];
+      head_or_above[i] = entry_wrap[i] == head[MARK_BITS-1];
       unchecked[i]     = entry_valid[i]
                       && ((entry_status[i] == STATUS_PENDING) || (entry_status[i] == STATUS_RECHECK));
     end
@@ -465,7 +473,7 @@ module lsu_store_queue
     miss_meta     <= pick_meta;
     miss_line     <= pick_line;
     miss_sa_line  <= pick_sa_line;
-    miss_head     <= request_pick[head[INDEX_BITS-1:0]];
+    miss_head     <= |(request_pick & head_select);
     request_index <= index_from(request_pick);
   end
 
@@ -592,7 +600,7 @@ module lsu_store_queue
   always_comb begin
     for (int s = 0; s < WAIT_SLOTS; s++) begin
       slot_stale[s] = (slot_seen[s] && slot_stale_kept[s])
-                   || (mark_distance(head, slot_mark[s]) > mark_distance(head, tail));
+                   || !mark_live(slot_mark[s], entry_valid, entry_wrap, tail);
     end
   end
 
@@ -855,6 +863,7 @@ module lsu_store_queue
   logic [COMBINE-1:0]        head_run;
   logic [RUN_BITS-1:0]       retire_count;
   mark_t                     head_end;
+  logic [SQ_DEPTH-1:0]       head_select_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -884,19 +893,22 @@ module lsu_store_queue
   end
 
   always_comb begin
+    // the entries from the head on are found by turning its one-hot
+    // select, so no index is formed on the way to the retire count
     for (int k = 0; k < COMBINE; k++) begin
-      head_done[k] = entry_valid[index_of(mark_plus(head, k))]
-                  && entry_done[index_of(mark_plus(head, k))];
+      head_done[k] = |(turn(head_select, k) & entry_valid & entry_done);
     end
     for (int k = 0; k < COMBINE; k++) begin
       head_run[k] = &(head_done | ~COMBINE'((1 << (k + 1)) - 1));
     end
-    retire_count = '0;
-    head_end     = head;
+    retire_count    = '0;
+    head_end        = head;
+    head_select_end = head_select;
     for (int k = 0; k < COMBINE; k++) begin
       if (head_run[k] && ((k == COMBINE - 1) || !head_done[(k + 1) % COMBINE])) begin
-        retire_count = RUN_BITS'(k + 1);
-        head_end     = mark_plus(head, k + 1);
+        retire_count    = RUN_BITS'(k + 1);
+        head_end        = mark_plus(head, k + 1);
+        head_select_end = turn(head_select, k + 1);
       end
     end
   end
@@ -916,7 +928,7 @@ module lsu_store_queue
     retire_now = '0;
     for (int k = 0; k < COMBINE; k++) begin
       if (head_run[k]) begin
-        retire_now[index_of(mark_plus(head, k))] = 1'b1;
+        retire_now = retire_now | turn(head_select, k);
       end
     end
     for (int i = 0; i < SQ_DEPTH; i++) begin
@@ -1033,12 +1045,14 @@ module lsu_store_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       head        <= '0;
+      head_select <= SQ_DEPTH'(1);
       tail        <= '0;
       live_count  <= '0;
       alloc_ready <= 1'b0;
       empty       <= 1'b1;
     end else begin
       head        <= head_end;
+      head_select <= head_select_end;
       if (alloc_valid) begin
         tail <= mark_plus(tail, 1);
       end
@@ -1172,7 +1186,7 @@ module lsu_store_queue
 
     // A load that waited while the head passed its mark has no older entry
     // left, and its mark would alias a younger entry.
-    assign query_mark_live = mark_distance(head, query_mark) <= mark_distance(head, tail);
+    assign query_mark_live = mark_live(query_mark, entry_valid, entry_wrap, tail);
     logic [SQ_DEPTH-1:0]       same_word;
     logic [SQ_DEPTH-1:0][7:0]  data_hit;
     logic [SQ_DEPTH-1:0]       meta_hit;
