@@ -100,3 +100,16 @@ scheme = "qualified"
 from   = ["u_cfg.clear_sent"]
 to     = ["u_cfg.clear_taken"]
 reason = "counter clear mask held on ring_clk with the snapshot acknowledge, captured on clk when the synchronized acknowledge arrives"
+
+# ----------------------------------------------------------------------------
+# Inputs that the specification leaves unread
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["lp0_req_va[44]", "lp0_req_va[45]", "lp0_req_va[46]", "lp0_req_va[47]", "lp1_req_va[44]", "lp1_req_va[45]", "lp1_req_va[46]", "lp1_req_va[47]", "sp_req_va[44]", "sp_req_va[45]", "sp_req_va[46]", "sp_req_va[47]"]
+reason = "va[47:44] drop out of the shadow address modulo 2^40 and are left out of the metadata tag (specification, section 3.1, Addresses), so no logic reads them"
+
+[[allow]]
+what   = "unread_input"
+names  = ["sp_req_id[0]", "sp_req_id[1]", "sp_req_id[2]", "sp_req_id[3]", "sp_req_id[4]", "sp_req_id[5]", "sp_req_id[6]", "sp_req_id[7]"]
+reason = "a store operation's tag is not returned (interface, section 3.2, Store pipe), since stores give no response"
