@@ -1137,12 +1137,18 @@ module lsu_miss_buffers
   // Beats are written to the banks in arrival order. A beat's credit goes
   // back once its bank write is granted, and the last beat of a line waits
   // for the line's tag write, so credits return in the order the beats came.
+  // The tail buffer takes the data pins in every cycle that the buffers are
+  // not full, whether a beat comes or not, so that its clock gate waits on
+  // registers alone: the fill pins arrive late in the cycle, and a gate's
+  // enable is due well before its registers' clock. Only a valid beat moves
+  // the tail, and no beat can come while the buffers are full, since the
+  // link holds no more credits than there are buffers.
   for (genvar b = 0; b < FILL_BEATS; b++) begin : g_fill_buffer
     logic write_enable;
     logic gated_clk;
     logic [255:0] beat_q;
 
-    assign write_enable = l2_fill_valid && (fill_tail == 2'(b));
+    assign write_enable = (fill_tail == 2'(b)) && (fill_count != 3'(FILL_BEATS));
 
     lsu_clock_gate u_gate (
       .clk         (clk),
