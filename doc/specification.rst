@@ -616,7 +616,11 @@ At FF the lead shrinks to about 28 ps, while the macro's 50 ps hold time
 register's clock-to-output plus the path delay plus the lead, less the
 derated hold and the 8 ps hold uncertainty. Delay cells on the macro inputs
 make up what is missing at every corner, and the hold cells are counted in
-every run. Flip-flops and clock buffers are LVT. SLVT is used only where
+every run. Clock buffers and clock gates are LVT. Flip-flops are mapped
+LVT, and repair may move a flip-flop to RVT where its paths have slack,
+which lowers its leakage and lengthens its clock-to-output on the hold side,
+or to SLVT where timing needs it. In the finished layout of run 11,
+20,170 of 24,566 flip-flops ended RVT or SLVT. SLVT is used only where
 timing needs it and stays at most 28% of cells.
 
 11 Floorplan

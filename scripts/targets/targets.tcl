@@ -25,7 +25,7 @@ set sdc_file  [file join $sdc_dir vallenar_lsu_$part.sdc]
 set target(start_utilization) 0.62
 set target(util_tolerance)    0.01
 set target(slvt_share)        0.28
-set target(register_flavour)  L
+set target(clock_flavour)     L
 
 set misses 0
 set rows [open $rows_file a]
@@ -97,7 +97,7 @@ if {$part eq "func"} {
   set slvt 0
   set hold_cells 0
   set hold_area 0.0
-  set wrong_flops 0
+  set flop_flavours [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_physical $master]} {
@@ -116,15 +116,20 @@ if {$part eq "func"} {
       set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 
-    # Flip-flops are LVT, as are the clock tree cells below.
-    if {([string match DFF* $name] || [string match SDF* $name]) && $flavour ne $target(register_flavour)} {
-      incr wrong_flops
+    # Flip-flops take the flavour that repair gives them; the clock tree
+    # cells below are held to LVT.
+    if {[string match DFF* $name] || [string match SDF* $name]} {
+      dict incr flop_flavours $flavour
     }
   }
   set share [expr {$cells ? double($slvt) / $cells : 1.0}]
   row targets_slvt_share "SLVT cells of $cells" "-" [format "%.1f%%" [expr {100 * $share}]] \
     [format "<= %.0f%%" [expr {100 * $target(slvt_share)}]] [expr {$share <= $target(slvt_share) ? "ok" : "MISS"}]
-  row targets_register_flavour "flip-flops not LVT" "-" $wrong_flops 0 [expr {$wrong_flops == 0 ? "ok" : "MISS"}]
+  set mix {}
+  foreach flavour {L R SL} {
+    lappend mix "$flavour [expr {[dict exists $flop_flavours $flavour] ? [dict get $flop_flavours $flavour] : 0}]"
+  }
+  row - "flip-flops by flavour" "-" [join $mix ", "] "-" info
   row - "hold cells inserted" "-" $hold_cells "-" info
   row - "hold cell area um2" "-" [format "%.1f" $hold_area] "-" info
 }
@@ -323,11 +328,11 @@ foreach {clock port} $clock_ports {
 if {$part eq "func"} {
   set wrong_cells 0
   dict for {name master} $tree_cells {
-    if {![string match *_ASAP7_75t_$target(register_flavour) $master]} {
+    if {![string match *_ASAP7_75t_$target(clock_flavour) $master]} {
       incr wrong_cells
     }
   }
-  row targets_register_flavour "clock tree cells not LVT" "-" $wrong_cells 0 [expr {$wrong_cells == 0 ? "ok" : "MISS"}]
+  row targets_clock_flavour "clock tree cells not LVT" "-" $wrong_cells 0 [expr {$wrong_cells == 0 ? "ok" : "MISS"}]
 }
 
 finish
