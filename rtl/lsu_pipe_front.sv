@@ -63,6 +63,8 @@ module lsu_pipe_front
   output logic                  c1_meta_lookup,
   output logic [43:0]           c1_meta_tag,
   output logic                  c1_query_valid,
+  output logic                  c1_replay,
+  output logic [INDEX_BITS-1:0] c1_index,
   output logic                  c1_alloc_valid,
   output logic                  c1_shadow,
   output logic [MARK_BITS-1:0]  c1_mark,
@@ -219,7 +221,6 @@ module lsu_pipe_front
   // Cycle 1 input register
   // ==========================================================================
   logic c1_valid;
-  logic c1_replay;
   logic c1_load;
   logic c1_clk;
 
@@ -245,7 +246,6 @@ module lsu_pipe_front
     .gated_clk   (c1_clk)
   );
 
-  logic [INDEX_BITS-1:0] c1_index;
   logic                  c1_misaligned;
   logic                  c1_need_meta;
   logic                  c1_illegal;

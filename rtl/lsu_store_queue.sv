@@ -29,6 +29,8 @@ module lsu_store_queue
   input  logic [1:0][43:4]                     load_query_granule,
   input  logic [1:0][1:0]                      load_query_size,
   input  logic [1:0][MARK_BITS-1:0]            load_query_mark,
+  input  logic [1:0]                           load_query_replay,
+  input  logic [1:0][SLOT_BITS-1:0]            load_query_slot,
   output logic [1:0][63:0]                     load_forward_data,
   output logic [1:0][7:0]                      load_forward_mask,
   output logic [1:0]                           load_forward_meta_valid,
@@ -1185,8 +1187,19 @@ module lsu_store_queue
     logic [SQ_DEPTH-1:0]       older;
 
     // A load that waited while the head passed its mark has no older entry
-    // left, and its mark would alias a younger entry.
-    assign query_mark_live = mark_live(query_mark, entry_valid, entry_wrap, tail);
+    // left, and its mark would alias a younger entry. The mark's value comes
+    // back after two laps of the queue, so a replay also takes its slot's
+    // kept state, as the drain block does.
+    logic query_stale;
+
+    if (q < 2) begin : g_load_stale
+      assign query_stale = load_query_replay[q] && slot_seen[load_query_slot[q]]
+                        && slot_stale_kept[load_query_slot[q]];
+    end else begin : g_store_stale
+      assign query_stale = 1'b0;
+    end
+
+    assign query_mark_live = mark_live(query_mark, entry_valid, entry_wrap, tail) && !query_stale;
     logic [SQ_DEPTH-1:0]       same_word;
     logic [SQ_DEPTH-1:0][7:0]  data_hit;
     logic [SQ_DEPTH-1:0]       meta_hit;

@@ -338,6 +338,8 @@ module vallenar_lsu #(
   logic [2:0]                     c1_meta_lookup;
   logic [2:0][META_TAG_BITS-1:0]  c1_meta_tag;
   logic [2:0]                     c1_query_valid;
+  logic [1:0]                     c1_replay;
+  logic [1:0][SLOT_BITS-1:0]      c1_slot;
   logic [2:0]                     c1_alloc_valid;
   logic [2:0]                     c1_shadow;
   logic [2:0][MARK_BITS-1:0]      c1_mark;
@@ -524,6 +526,8 @@ module vallenar_lsu #(
     .c1_meta_lookup       (c1_meta_lookup[0]),
     .c1_meta_tag          (c1_meta_tag[0]),
     .c1_query_valid       (c1_query_valid[0]),
+    .c1_replay            (c1_replay[0]),
+    .c1_index             (c1_slot[0]),
     .c1_alloc_valid       (c1_alloc_valid[0]),
     .c1_shadow            (c1_shadow[0]),
     .c1_mark              (c1_mark[0]),
@@ -629,6 +633,8 @@ module vallenar_lsu #(
     .c1_meta_lookup       (c1_meta_lookup[1]),
     .c1_meta_tag          (c1_meta_tag[1]),
     .c1_query_valid       (c1_query_valid[1]),
+    .c1_replay            (c1_replay[1]),
+    .c1_index             (c1_slot[1]),
     .c1_alloc_valid       (c1_alloc_valid[1]),
     .c1_shadow            (c1_shadow[1]),
     .c1_mark              (c1_mark[1]),
@@ -734,6 +740,8 @@ module vallenar_lsu #(
     .c1_meta_lookup       (c1_meta_lookup[2]),
     .c1_meta_tag          (c1_meta_tag[2]),
     .c1_query_valid       (c1_query_valid[2]),
+    .c1_replay            (),
+    .c1_index             (),
     .c1_alloc_valid       (c1_alloc_valid[2]),
     .c1_shadow            (c1_shadow[2]),
     .c1_mark              (c1_mark[2]),
@@ -1744,6 +1752,8 @@ module vallenar_lsu #(
     .load_query_granule       ({c1_va[1][43:4], c1_va[0][43:4]}),
     .load_query_size          (c1_size[1:0]),
     .load_query_mark          (c1_mark[1:0]),
+    .load_query_replay        (c1_replay),
+    .load_query_slot          (c1_slot),
     .load_forward_data        (load_forward_data),
     .load_forward_mask        (load_forward_mask),
     .load_forward_meta_valid  (load_forward_meta_valid),

@@ -27,6 +27,8 @@ module lsu_store_queue_tb;
   logic [1:0][43:4]                     load_query_granule;
   logic [1:0][1:0]                      load_query_size;
   logic [1:0][MARK_BITS-1:0]            load_query_mark;
+  logic [1:0]                           load_query_replay;
+  logic [1:0][SLOT_BITS-1:0]            load_query_slot;
   logic [1:0][63:0]                     load_forward_data;
   logic [1:0][7:0]                      load_forward_mask;
   logic [1:0]                           load_forward_meta_valid;
@@ -126,6 +128,8 @@ module lsu_store_queue_tb;
     load_query_granule = '0;
     load_query_size    = '0;
     load_query_mark    = '0;
+    load_query_replay  = '0;
+    load_query_slot    = '0;
     store_query_valid  = 1'b0;
     store_query_granule = '0;
     store_query_mark   = '0;
@@ -394,13 +398,45 @@ module lsu_store_queue_tb;
     end
     allocate(1'b0, ADDRESS_B, 2'd3, 64'h5a5a, first);
     check_result(first, 1'b1, 1'b0, 1'b1, 3'd2);
+    load_query_replay[0] = 1'b1;
+    load_query_slot[0]   = 4'd6;
     load_query(0, ADDRESS_B, 2'd3, mark);
+    load_query_replay[0] = 1'b0;
     check("no forward from a store younger than a passed mark", load_forward_mask[0] == 8'h00);
     take_drain(12, found, word, mask, data, way);
     check("store waits for a load whose mark the head passed", !found);
     slot_valid[6] = 1'b0;
     take_drain(12, found, word, mask, data, way);
     check("store drains once that load is done", found && data == 64'h5a5a);
+    wait_empty(10);
+
+    // The same after two laps of stores: the younger store takes the entry
+    // just before the mark's, the tail is back on the mark's value, and the
+    // store must still read as younger
+    mark = tail;
+    slot_valid[7] = 1'b1;
+    slot_mark[7]  = mark;
+    slot_word[7]  = ADDRESS_B[39:3];
+    slot_mask[7]  = 8'hff;
+    for (int n = 0; n < 2 * SQ_DEPTH - 1; n++) begin
+      allocate(1'b0, ADDRESS_A, 2'd3, 64'(n), first);
+      check_result(first, 1'b1, 1'b0, 1'b1, 3'd1);
+      take_drain(12, found, word, mask, data, way);
+      wait_empty(10);
+    end
+    allocate(1'b0, ADDRESS_B, 2'd3, 64'h6b6b, first);
+    check_result(first, 1'b1, 1'b0, 1'b1, 3'd2);
+    check("the tail is back on the waiting load's mark", tail == mark);
+    load_query_replay[0] = 1'b1;
+    load_query_slot[0]   = 4'd7;
+    load_query(0, ADDRESS_B, 2'd3, mark);
+    load_query_replay[0] = 1'b0;
+    check("no forward from a younger store two laps after the mark", load_forward_mask[0] == 8'h00);
+    take_drain(12, found, word, mask, data, way);
+    check("store waits for a load whose mark came round again", !found);
+    slot_valid[7] = 1'b0;
+    take_drain(12, found, word, mask, data, way);
+    check("store drains once that load is done", found && data == 64'h6b6b);
     wait_empty(10);
 
     // ------------------------------------------------------------------------

@@ -29,6 +29,8 @@ module lsu_store_queue
   input  logic [1:0][43:4]                     load_query_granule,
   input  logic [1:0][1:0]                      load_query_size,
   input  logic [1:0][MARK_BITS-1:0]            load_query_mark,
+  input  logic [1:0]                           load_query_replay,
+  input  logic [1:0][SLOT_BITS-1:0]            load_query_slot,
   output logic [1:0][63:0]                     load_forward_data,
   output logic [1:0][7:0]                      load_forward_mask,
   output logic [1:0]                           load_forward_meta_valid,
