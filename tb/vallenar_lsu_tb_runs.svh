@@ -1142,6 +1142,44 @@
     push_load(1, x + 48'd16, 2'd3, 1'b0);
     wait_until_quiet(5000);
 
+    // Two loads wait on a slow line while the queue laps their mark twice,
+    // then a younger shadow write and store to their granule and bytes stay
+    // queued behind them. A mark's value recurs every two laps, so each pass
+    // puts the tail back on it for a band of depths: 17 to 22, 23 to 28,
+    // 29 to 34 and 35 to 40.
+    link.fill_delay_min = 200;
+    link.fill_delay_max = 220;
+    lines.delete();
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(va_at(k, 2, 41, 0));
+    end
+    warm_lines(lines);
+    for (int pass = 0; pass < 4; pass++) begin
+      int fillers;
+      fillers = 33 + 12 * pass;
+      x       = va_at(pass, 3, 42, 0);
+      push_load(0, x, 2'd3, 1'b0);
+      push_load(1, x + 48'd16, 2'd3, 1'b0);
+      while (!pipes_idle()) begin
+        cycles(1);
+      end
+      cycles(2);
+      for (int k = 0; k < fillers - 1; k++) begin
+        push_store(va_at(k % 4, 2, 41, 8 * ((k / 4) % 8)), 2'd3, random_word());
+      end
+      push_shadow(x + 48'd16, 2'd0, 64'h00);
+      push_store(x, 2'd3, random_word());
+      for (int k = 0; k < 10; k++) begin
+        push_store(va_at(k % 4, 2, 41, 8 * (k % 8)), 2'd3, random_word());
+      end
+      wait_until_quiet(5000);
+      push_load(0, x, 2'd3, 1'b0);
+      push_load(1, x + 48'd16, 2'd3, 1'b0);
+      wait_until_quiet(5000);
+    end
+    link.fill_delay_min = 2;
+    link.fill_delay_max = 10;
+
     random_traffic(600, 70, 70, 20, 4, 2);
     finish_test();
   endtask
