@@ -339,8 +339,13 @@ package lsu_tb_pkg;
       id         = requests[pick].id;
       beat       = requests[pick].sent[0];
       fill_error = requests[pick].poisoned;
+      // Drawn one word at a time, first draw in the top word. Without line
+      // coverage the simulator evaluated a concatenation of these draws even
+      // with the branch not taken, which moved every later draw.
       if (requests[pick].poisoned) begin
-        data = {rng.next(), rng.next(), rng.next(), rng.next()};
+        for (int word = 3; word >= 0; word--) begin
+          data[64 * word +: 64] = rng.next();
+        end
       end else begin
         data = requests[pick].data[256*beat +: 256];
       end
