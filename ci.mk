@@ -12,10 +12,11 @@ SIGNOFF_CFG := signoff/$(BLOCK).toml
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
-# Lock, design description, the testbench's runs and its mutants, on a
-# fixed number of cores so that the draw and the time repeat.
+# Lock, design description, the testbench's runs, their coverage of the
+# RTL and the mutants, on a fixed number of cores so that the draw and the
+# time repeat.
 ci-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff-function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-function
 
 # ----------------------------------------------------------------------------
 # Floorplan targets

@@ -417,7 +417,13 @@ There are 16 waiting slots. A slot records the store queue's tail at the
 load's acceptance. On replay the load forwards only from entries older than
 that mark, and a younger overlapping entry does not drain until the load has
 completed, so the load sees exactly the stores and shadow writes that precede
-it. A slot also captures its data word and metadata byte from the fill beats
+it. The mark's value recurs after two laps of the queue (2 x ``SQ_DEPTH``
+allocations), so once the head has passed a slot's mark the slot keeps that
+state until the load completes. The replayed load then forwards from no
+entry, and every younger overlapping entry is held back. Slots that need a
+line are served lowest slot first, with no ageing, so under steady misses to
+other lines a slot can wait long (about 2,240 cycles for slot 11 in the
+testbench run ring_traffic). A slot also captures its data word and metadata byte from the fill beats
 when its line arrives (section 8.5).
 
 7.4 Load-ready rule
@@ -645,6 +651,15 @@ mix) give 17,000 um2, and
 which is about 455 um by 227 um. This figure is an estimate. The outline is
 recomputed with the same formula from the cell area of the trial netlist and
 frozen at RTL freeze.
+
+At RTL freeze (the RTL of commit 362db81, ``SQ_DEPTH`` 17), synthesis gives
+136,907 cells with 19,105 um2 of cell area, and
+
+   ``area = (19,105 + 46,683) / 0.62 = 106,110 um2``
+
+Rounded up to whole placement rows and to the M4 track grid, the frozen
+outline is 462.24 um wide and 231.12 um high, 106,833 um2, at 61.8% starting
+utilization (run 12).
 
 11.2 Macros
 -----------
