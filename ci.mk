@@ -119,10 +119,14 @@ scan-shift:
 # run even when one fails, and the summary gives each verdict.
 SIGNOFF_DIR := $(B)/signoff_checks
 
+# At about 200,000 cells a whole run holds some 13 GB in its own process,
+# and each parallel check adds up to 5 GB: four at a time fit 48 GB.
+SIGNOFF_JOBS ?= 4
+
 signoff: gds views power-sources
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; : > $(SIGNOFF_DIR)/summary.txt; \
-	signoff run $(SIGNOFF_CFG) -D build=$(B) --out $(B)/signoff > $(SIGNOFF_DIR)/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CFG) -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff > $(SIGNOFF_DIR)/signoff.log 2>&1 || status=1; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1); \
 	printf "%-12s %s\n" signoff "$${verdict:-no verdict}" >> $(SIGNOFF_DIR)/summary.txt; \
 	for check in scan-shift xcheck targets bank-paths; do \
