@@ -150,8 +150,10 @@ request or a pipe before it does so.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from the final routed database. None has
-been built yet.
+The Makefile builds the views below from the final routed database, one
+session a corner. They were last built in run 12 from the RTL of commit
+362db81, whose layout does not yet meet its clock, so they are not for
+release.
 
 ========================  ====================================================
 View                      Contents
@@ -168,6 +170,30 @@ SDC                       constraints of the functional and shift modes
 The SRAM macro has only a typical timing view, derated by 10% at the other
 corners. Figures in the Liberty model that rest on the macro's paths are
 therefore estimates.
+
+7.1 Bank paths
+--------------
+
+A load's request reaches a bank and its data returns in six cycles from pin
+to pin, against a bound of seven, on every bank. The table below gives the
+setup slack of each bank's request and return paths at SS with extracted
+parasitics, and the bank's distance from the load pipes' pins. It is an
+excerpt of the bank-path report on the finished layout of run 12.
+
+=======  ========  ===========  ==========  ======
+Bank     Distance  Request      Return      Cycles
+=======  ========  ===========  ==========  ======
+dbank0   140 um    284.1 ps     340.8 ps    6
+dbank3   235 um    269.9 ps     317.0 ps    6
+dbank7   410 um    231.3 ps     353.8 ps    6
+mbank0   428 um    240.8 ps     297.3 ps    6
+mbank5   532 um    287.0 ps     320.5 ps    6
+mbank7   580 um    295.9 ps     314.5 ps    6
+=======  ========  ===========  ==========  ======
+
+The farthest bank, ``u_mbank7``, meets the bound with 295.9 ps of request
+slack and 314.5 ps of return slack. The lowest slacks of any bank are
+231.3 ps (request, ``u_dbank7``) and 279.6 ps (return, ``u_dbank5``).
 
 8 What the parent provides
 ==========================
