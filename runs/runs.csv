@@ -23,3 +23,13 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 10b,same,clock tree,-273.4,-397078.0,-7.3,,,,184916,67.2,,10_depth17_route.rst
 10c,same,detailed route,-337.4,-634530.0,-1.6,,0,,194555,68.0,,10_depth17_route.rst
 10d,same,finished (extracted),-281.9,-409143.0,-10.4,,0,,194555,68.0,,10_depth17_route.rst
+11,CI build of 9f95983 at SQ_DEPTH 17 (136995 cells),finished (extracted),-279.9,-591750.4,-8.8,,0,25980.4,195117,68.3,21.3,11_first_whole_signoff.rst
+11b,same,whole sign-off (func SS and FF),-63.1,-2490.0,7.4,,,25980.4,195117,68.3,21.3,11_first_whole_signoff.rst
+12,RTL d95ab33 at SQ_DEPTH 17 (138011 cells),placement,5.6,0.0,-34.2,,,23698.5,171318,66.1,21.6,12_rtl_freeze.rst
+12b,same,clock tree,-127.4,-46262.7,-0.8,,,25815.6,192782,68.1,26.8,12_rtl_freeze.rst
+12c,same,detailed route,-149.3,-53183.0,-9.9,,0,27456.0,201386,69.7,35.8,12_rtl_freeze.rst
+12d,same,finished (extracted),-109.3,-29041.4,-7.5,,0,27456.0,201386,69.7,35.8,12_rtl_freeze.rst
+12e,frozen RTL 362db81 at SQ_DEPTH 17 (136907 cells),placement,-34.7,-663.9,-39.1,,,23170.4,166796,65.6,18.6,12_rtl_freeze.rst
+12f,same,clock tree,-179.8,-42302.0,-0.4,,,25166.1,186679,67.5,24.2,12_rtl_freeze.rst
+12g,same,detailed route,-395.4,-365463.2,-2.7,,0,26087.6,195257,68.4,26.5,12_rtl_freeze.rst
+12h,same,finished (extracted),-276.3,-223426.1,-4.2,,0,26087.6,195257,68.4,26.5,12_rtl_freeze.rst
