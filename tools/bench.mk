@@ -6,9 +6,11 @@
 BENCH_SIM_DIR ?= $(B)/bench_sim
 BENCH_TESTS   ?=
 
+BENCH_DESIGN  ?= design.json
+
 .PHONY: bench-sim
 bench-sim:
-	tools/bench_poppy.sh $(BENCH_SIM_DIR) $(BENCH_TESTS)
+	DESIGN_JSON=$(BENCH_DESIGN) tools/bench_poppy.sh $(BENCH_SIM_DIR) $(BENCH_TESTS)
 
 # make bench-depths runs the same set at each store-queue depth of
 # BENCH_DEPTHS and gives one line a depth, with the first failure of each
@@ -26,3 +28,46 @@ bench-depths:
 	  grep '^FAIL' $(BENCH_SIM_DIR)/depth$$depth.log | sed 's/^/    /' >> $(BENCH_SIM_DIR)/depths.txt; \
 	done; \
 	cat $(BENCH_SIM_DIR)/depths.txt; exit $$status
+
+# make bench-release-rtl runs RELEASE_TESTS with the testbench and model of
+# the design description RELEASE_DESIGN (the patched copy's) on the RTL in
+# RELEASE_RTL_DIR, by default rtl/, which is release 1.0's. It passes only
+# where every run of RELEASE_FAIL_TESTS ends on a failed check, and prints
+# the failing lines. A build error, a run without its start line, the bench
+# watchdog or a run killed after RELEASE_SECONDS counts as a miss.
+RELEASE_DESIGN     ?= design.json
+RELEASE_RTL_DIR    ?= rtl
+RELEASE_SIM_DIR    ?= $(BENCH_SIM_DIR)/release
+RELEASE_SECONDS    ?= 300
+RELEASE_TESTS      ?= refetch_victim refetch_binv refetch_shadow refetch_retry_all refetch_reset
+RELEASE_FAIL_TESTS ?= $(RELEASE_TESTS)
+
+.PHONY: bench-release-rtl
+bench-release-rtl:
+	@mkdir -p $(RELEASE_SIM_DIR)
+	@DESIGN_JSON=$(RELEASE_DESIGN) RTL_DIR=$(RELEASE_RTL_DIR) RUN_SECONDS=$(RELEASE_SECONDS) \
+	  tools/bench_poppy.sh $(RELEASE_SIM_DIR) $(RELEASE_TESTS) > $(RELEASE_SIM_DIR)/runs.log 2>&1 || true
+	@status=0; : > $(RELEASE_SIM_DIR)/verdicts.txt; \
+	for test in $(RELEASE_TESTS); do \
+	  log=$(RELEASE_SIM_DIR)/run.test=$$test.log; \
+	  expected=pass; \
+	  case " $(RELEASE_FAIL_TESTS) " in *" $$test "*) expected=fail;; esac; \
+	  if [ ! -f $$log ] || ! grep -q "^bench: test $$test " $$log; then \
+	    verdict="no run (build error or missing log)"; \
+	  elif [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    verdict=pass; \
+	  elif grep -q "check failed: watchdog" $$log; then \
+	    verdict="watchdog"; \
+	  elif grep -q "check failed:" $$log && tail -n 1 $$log | grep -q "^BENCH FAIL:"; then \
+	    verdict="check failed"; \
+	  else \
+	    verdict="no verdict (killed or crashed)"; \
+	  fi; \
+	  case "$$expected:$$verdict" in \
+	    "fail:check failed"|"pass:pass") mark=as-expected;; \
+	    *) mark=MISS; status=1;; \
+	  esac; \
+	  printf "%-12s %-18s expected %-4s got %s\n" $$mark $$test $$expected "$$verdict" >> $(RELEASE_SIM_DIR)/verdicts.txt; \
+	  if [ -f $$log ]; then grep -E "check failed:|^BENCH FAIL" $$log | sed 's/^/    /' >> $(RELEASE_SIM_DIR)/verdicts.txt; fi; \
+	done; \
+	cat $(RELEASE_SIM_DIR)/verdicts.txt; exit $$status

@@ -6,7 +6,10 @@
 # Without TEST names every run of design.json is made. Each run passes when
 # its last line is BENCH PASS. SQ_DEPTH=N builds the top with N store-queue
 # entries, from a copy whose parameter default is changed, since the bench
-# instantiates the top without overrides.
+# instantiates the top without overrides. DESIGN_JSON=FILE reads another
+# design description (that of a patched copy), RTL_DIR=DIR takes the
+# design's files from DIR in place of their own folder, and RUN_SECONDS=N
+# ends a run after N seconds as a failure.
 set -euo pipefail
 out=$1
 shift
@@ -35,12 +38,17 @@ endmodule
 MODEL
 
 # File list, run list and clock period from design.json
-python3 - "$out" "${SQ_DEPTH:-}" "$@" <<'PY'
-import json, re, sys
-out, depth, wanted = sys.argv[1], sys.argv[2], sys.argv[3:]
-design = json.load(open("design.json"))
+python3 - "$out" "${SQ_DEPTH:-}" "${RTL_DIR:-}" "${DESIGN_JSON:-design.json}" "$@" <<'PY'
+import json, os, re, sys
+out, depth, rtl_dir, design_file, wanted = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:]
+design = json.load(open(design_file))
 bench = design["bench"]
 rtl = list(design["files"])
+if rtl_dir:
+    rtl = [os.path.join(rtl_dir, os.path.basename(name)) for name in rtl]
+    missing = [name for name in rtl if not os.path.isfile(name)]
+    if missing:
+        sys.exit(f"bench_poppy.sh: not in {rtl_dir}: {' '.join(missing)}")
 if depth:
     top_file = next(name for name in rtl if name.endswith(design["top"] + ".sv"))
     text, count = re.subn(r"(parameter\s+int\s+SQ_DEPTH\s*=\s*)\d+", r"\g<1>" + depth, open(top_file).read())
@@ -71,7 +79,7 @@ failed=0
 while IFS=$'\t' read -r name plusargs; do
   log="$out/run.$name.log"
   # shellcheck disable=SC2086
-  if poppy sim -f "$out/files.f" --top "$top" --threads 4 --build-threads 4 --cache "$out/cache" \
+  if timeout "${RUN_SECONDS:-0}" poppy sim -f "$out/files.f" --top "$top" --threads 4 --build-threads 4 --cache "$out/cache" \
        $plusargs > "$log" 2>&1 && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
     passed=$((passed + 1))
     echo "pass  $name"
