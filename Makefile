@@ -28,6 +28,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
+# An ECO build takes its netlist from the patched RTL and its layout from
+# the ECO script on the released build named by ECO_BASE (eco/build.mk), in
+# place of the synthesis and layout stages below.
+ECO_BASE ?=
+ifneq ($(ECO_BASE),)
+include eco/build.mk
+else
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -92,6 +100,8 @@ power-sources: $(B)/pdn/$(BLOCK).odb flow/$(BLOCK)/power_sources.tcl
 	FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(B) FLOW_STAGE=power_sources \
 	  $(call layout,power_sources,$(B)/pdn/power_sources.log)
 	cp $(B)/pdn/power_sources.toml signoff/$(BLOCK)_power.toml
+
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off and pictures
@@ -191,6 +201,7 @@ clean:
 # Checks, protocol models and integration
 # ----------------------------------------------------------------------------
 include ci.mk
+include eco/eco.mk
 include protocol/model.mk
 
 include tools/bench.mk

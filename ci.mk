@@ -4,9 +4,9 @@
 include tools/checks.mk
 
 CI_DIR      := $(B)/ci
-SIGNOFF_CFG := signoff/$(BLOCK).toml
+SIGNOFF_CFG ?= signoff/$(BLOCK).toml
 
-.PHONY: ci ci-function ci-depth ci-early check-floorplan check-floorplan-spoiled check-route \
+.PHONY: signoff-level ci ci-function ci-depth ci-early check-floorplan check-floorplan-spoiled check-route \
         check-route-spoiled xcheck targets bank-paths check-bank-paths-spoiled scan-shift signoff \
         check-lef check-lef-spoiled check-liberty check-liberty-spoiled checksums \
         equivalence-release equivalence-release-spoiled scan-shift-spoiled
@@ -107,8 +107,9 @@ ci-early: place
 # Own checks
 # ----------------------------------------------------------------------------
 # No control output unknown after reset, in a four-state simulation.
+XCHECK_ARGS ?=
 xcheck:
-	tclsh scripts/xcheck/xcheck.tcl -out $(B)/xcheck
+	tclsh scripts/xcheck/xcheck.tcl $(XCHECK_ARGS) -out $(B)/xcheck
 
 # Targets that sign-off does not measure, on the last stage built.
 targets:
@@ -144,7 +145,7 @@ timing_session = TIMING_ODB=$(SIGNOFF_OUT)/layout/final.odb TIMING_SPEF=$(SIGNOF
 
 $(SIGNOFF_OUT)/layout/final.odb $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/parasitics/$(corner).spef) &: \
     $(B)/finish/$(BLOCK).def $(B)/finish/$(BLOCK).gds
-	signoff run $(SIGNOFF_CFG) -D build=$(B) --only parasitics -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CFG) -D build=$(B) $(SIGNOFF_VARS) --only parasitics -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	  > $(B)/signoff-parasitics.log 2>&1 || { tail -20 $(B)/signoff-parasitics.log; exit 1; }
 	@for file in $(SIGNOFF_OUT)/layout/final.odb $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/parasitics/$(corner).spef); do \
 	  test -s $$file || { echo "parasitics: $$file was not written"; exit 1; }; done
@@ -314,16 +315,21 @@ SIGNOFF_ARGS ?=
 # The views are timed with the parasitics that sign-off extracts, so they
 # are built from a run of its parasitics check first, and the whole run
 # then compares the committed views with them.
-signoff: gds power-sources
+# The own checks of the layout, and what the sign-off run needs first; an
+# ECO build sets its own (eco/build.mk).
+SIGNOFF_NEEDS      ?= gds power-sources
+SIGNOFF_OWN_CHECKS ?= scan-shift xcheck targets bank-paths check-lef check-liberty equivalence-release
+
+signoff-level: $(SIGNOFF_NEEDS)
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; : > $(SIGNOFF_DIR)/summary.txt; \
 	if $(MAKE) --no-print-directory views BUILD_DIR=$(BUILD_DIR) > $(SIGNOFF_DIR)/views.log 2>&1; then \
 	  verdict=PASS; else verdict=FAIL; status=1; fi; \
 	printf "%-12s %s\n" views $$verdict >> $(SIGNOFF_DIR)/summary.txt; \
-	signoff run $(SIGNOFF_CFG) -D build=$(B) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(B)/signoff > $(SIGNOFF_DIR)/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CFG) -D build=$(B) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(B)/signoff > $(SIGNOFF_DIR)/signoff.log 2>&1 || status=1; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1); \
 	printf "%-12s %s\n" signoff "$${verdict:-no verdict}" >> $(SIGNOFF_DIR)/summary.txt; \
-	for check in scan-shift xcheck targets bank-paths check-lef check-liberty equivalence-release; do \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check BUILD_DIR=$(BUILD_DIR) > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
 	    verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  printf "%-12s %s\n" $$check $$verdict >> $(SIGNOFF_DIR)/summary.txt; \
@@ -336,5 +342,5 @@ signoff: gds power-sources
 # The equivalence proof takes the netlist of the route stage, the last that
 # CI builds.
 ci: ci-function ci-depth xcheck place check-floorplan check-floorplan-spoiled ci-early \
-    route check-route check-route-spoiled equivalence
+    route check-route check-route-spoiled equivalence eco-function eco-bench-release ci-eco
 	@echo "ci: all steps passed"
