@@ -365,6 +365,13 @@ only after the block has answered a back-invalidate for it. A load that is
 accepted before such a change and completes after it may see the line before
 or after the change.
 
+A store or shadow write that a load has seen is never lost. In particular,
+one that has passed its check and lost its line to an eviction or a
+back-invalidate stays queued through every failed refetch of the line and is
+applied once a fill succeeds, so a younger load never returns the value from
+before it. While the L2 fails the refetch, loads of those bytes wait or
+return code 4, and younger store-pipe operations wait behind the entry.
+
 Ordinary stores to shadow memory are ordered against checks, and shadow
 writes against loads of the same physical bytes, only through a commit or
 flush (section 6.3). Between two such points their order is free. Software
@@ -410,9 +417,15 @@ The credit of a line's last beat is returned only once the line is valid in
 the cache, with both beats written and its tags updated.
 
 A fill with ``l2_fill_error`` on either beat is not installed, and its
-credits return once both beats have been taken. Every load
-waiting for it returns code 4, and every store-pipe operation waiting for it
-is dropped and counted as code 4. A later access to the line misses again.
+credits return once both beats have been taken. Every load waiting for it
+returns code 4, and so may a load of that line accepted before the credit of
+its last beat has returned. A store-pipe operation that waits for its first
+fill of the line, or for the metadata line of its check, is dropped and
+counted as code 4. No load has seen such an operation. A passed store or
+shadow write that has held its line and lost it to an eviction or a
+back-invalidate is kept instead (section 4.7). Each failed fill of its line
+is counted as code 4, and the block requests the line again. A later access
+to the line misses again.
 
 5.3 Write-backs
 ---------------
@@ -533,12 +546,15 @@ Addr    Name                  Type   Reset        Contents
 0x28    ``FAULT_UNADDR``      RO/WC  0            operations dropped with code 1
 0x2C    ``FAULT_BOUNDS``      RO/WC  0            operations dropped with code 2
 0x30    ``FAULT_MISALIGN``    RO/WC  0            operations dropped with code 3
-0x34    ``FAULT_BUS``         RO/WC  0            operations dropped with code 4
+0x34    ``FAULT_BUS``         RO/WC  0            operations dropped with code 4,
+                                                  and failed refetches of kept
+                                                  operations (section 5.2)
 0x38    ``FAULT_ILLEGAL_OP``  RO/WC  0            operations dropped as op 2 or 3
 ======  ====================  =====  ===========  =====================================
 
 The fault counters count dropped store-pipe operations, one count each under
-its highest-priority code. They are 32 bits wide, count in ``clk``, saturate
+its highest-priority code. ``FAULT_BUS`` also counts each failed refetch fill
+of a kept operation, once for every operation that waits for the fill. They are 32 bits wide, count in ``clk``, saturate
 at 0xFFFFFFFF and are mirrored to ``ring_clk``. A read returns the ``clk``
 count as it was at most ``MIRROR_LAG`` ``ring_clk`` periods earlier. A write
 of any value clears the counter once the write has crossed to ``clk``. A
@@ -686,6 +702,12 @@ and they follow program order (section 4.7).
    * - Back-invalidate for a line with queued stores or shadow writes
      - The line is dropped (kind 1 if dirty, else kind 2). The queued entries
        fetch it again and are applied in program order.
+   * - Refetch of a line for a queued store or shadow write that has
+       passed its check, and the fill fails
+     - The entry is kept and counted in ``FAULT_BUS``, and the line is
+       requested again when the entry is the head of the queue, as often as
+       the fill fails. Loads that merge into a failed fill return code 4,
+       and later loads of the bytes see the entry once a fill succeeds.
    * - Back-invalidate for a line that waiting loads need
      - A waiting slot that has captured its data word and metadata byte from
        the fill keeps them, and the load completes without the line.

@@ -414,15 +414,31 @@ check as for loads. A load that overlaps an older entry whose check has not
 finished waits for it.
 
 A passed entry forwards only while it holds its line, the data line for a
-store and the metadata line for a shadow write. Until that fill is installed
-an error can still drop the entry, so a load or store-pipe check that
-overlaps it waits, as for an unchecked entry. A load whose line fill fails
-therefore returns code 4 even when older stores supply all of its bytes, and
-a dropped entry is never seen, as the Vallenar-LSU Interface Specification
-requires (sections 4.4 and 4.7). An entry that has held its line and lost it
-to an evict or back-invalidate is dropped as well if its refetch fails,
-although younger loads may already have taken its bytes. The testbench's L2
-fails a line on every fill, so that case is not exercised.
+store and the metadata line for a shadow write. Until its first fill is
+installed an error can still drop the entry, so a load or store-pipe check
+that overlaps it waits, as for an unchecked entry. A load whose line fill
+fails therefore returns code 4 even when older stores supply all of its
+bytes, and a dropped entry is never seen, as the Vallenar-LSU Interface
+Specification requires (sections 4.4 and 4.7).
+
+An entry that has held its line and lost it to an eviction or a
+back-invalidate may already have given its bytes to younger loads, so it is
+never dropped for a fill error. When its refetch fill fails, the failure is
+counted in ``FAULT_BUS``, the entry keeps its place, status and data, and it
+asks for the line again once it is the head of the queue. Loads that overlap
+it wait for it as for any passed entry without its line. A load that merges
+into the failing refetch returns code 4, and one that waits past it sees the
+entry's bytes once a refetch is installed.
+
+If the L2 fails every refetch, the entry stays at the head. Every failed fill
+adds one count, younger entries wait behind it, and ``sp_req_ready`` falls
+once the queue is full. A commit or flush, and the commit sequence of a ring
+reset, waits for the queue to drain. Loads that do not overlap the entry,
+back-invalidates and the ring go on, so the block waits only for the L2, as
+for any miss. A reset of the ``clk`` domain ends the wait and discards the
+queue with the entry. Release 1.0 dropped the entry after a failed refetch,
+so a load could see a store that a younger load then missed. Release 1.1
+keeps it, as above.
 
 The drain is in order. It combines the head with the following checked
 entries to the same row into one read-modify-write, bytes applied in program
