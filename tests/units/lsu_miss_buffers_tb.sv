@@ -312,6 +312,46 @@ module lsu_miss_buffers_tb;
   end
 
   // ==========================================================================
+  // Fill data register gate
+  // ==========================================================================
+  // The L2 sends a fill beat only for a request it has accepted, and a fill
+  // stays open until the credit of its second beat is back, which the block
+  // returns only after the line is installed or dropped. The gate of the
+  // fill data register may therefore be open only while a fill is open. The
+  // enable has no effect at the pins, so it is watched inside the unit.
+  int fills_opened;
+  int fills_closed;
+  bit beats_uncredited [$];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      fills_opened = 0;
+      fills_closed = 0;
+      beats_uncredited.delete();
+    end else begin
+      if (l2_fill_credit) begin
+        if (beats_uncredited.size() == 0) begin
+          check("fill credit with no beat to answer", 1'b0);
+        end else if (beats_uncredited.pop_front()) begin
+          fills_closed++;
+        end
+      end
+      if (l2_fill_valid) begin
+        beats_uncredited.push_back(l2_fill_beat);
+      end
+      if (l2_req_valid && l2_req_ready) begin
+        fills_opened++;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!reset && dut.fill_expected && fills_opened == fills_closed) begin
+      check("fill data gate open with no fill open", 1'b0);
+    end
+  end
+
+  // ==========================================================================
   // Stimulus helpers
   // ==========================================================================
   task automatic idle_inputs();
