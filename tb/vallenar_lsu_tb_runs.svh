@@ -2,6 +2,8 @@
 // vallenar_lsu_tb_runs.svh  --  directed runs of the top-level testbench
 // ============================================================================
 
+  `include "vallenar_lsu_tb_cases.svh"
+
   // ==========================================================================
   // Shared steps
   // ==========================================================================
@@ -1842,6 +1844,8 @@
     link.want_binv(pa_of(x) >> 6, 2);
     wait_binv_answered(pa_of(x) >> 6, 2000);
     wait_until_quiet(5000);
+
+    lost_line_trials();
 
     // Probes mixed into random traffic
     random_traffic(1500, 70, 60, 15, 4, 10);
