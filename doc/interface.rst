@@ -349,6 +349,11 @@ its response sampled at edge ``n + HIT_LATENCY``. This holds for every bank.
 No hit may take longer than ``LATENCY_BOUND`` cycles. A load that cannot
 finish in its pass waits in a waiting slot and completes later.
 
+A dirty line that leaves the cache, by an eviction or in the answer to a
+back-invalidate, is read from the banks in one cycle. That read delays at
+most one load on each pipe. A load that it delays, with no other load
+waiting, has its response sampled at edge ``n + 18``.
+
 4.7 Memory order
 ----------------
 

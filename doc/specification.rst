@@ -528,6 +528,16 @@ waiting for any request or fill. The write-back channel therefore always
 drains, and nothing in the block that waits for a write-back credit can hold
 up a fill.
 
+A write-back line is read from the banks once, in a single cycle, which
+takes one macro of every data bank (or every metadata bank) ahead of the
+pipes and the drain. A load whose cycle 1 falls in that cycle loses its
+bank and is replayed as in section 7.3, so with no other load waiting it
+completes 18 cycles after its acceptance. The read delays no load in any
+other cycle. Of a stream of hits, the read therefore delays at most one
+load on each pipe. The testbench run conflicts checks this with hits on
+both pipes around the answer to a back-invalidate of a dirty line, where
+one load on each pipe took 18 cycles and every other load 6.
+
 7.3 Waiting slots
 -----------------
 

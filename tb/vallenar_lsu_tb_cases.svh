@@ -84,3 +84,80 @@
     end
   endtask
 
+  // ==========================================================================
+  // Loads that meet a write-back read
+  // ==========================================================================
+
+  localparam int LOST_BANK_LATENCY = 18;
+
+  // Hits stream on both pipes while a probe takes a dirty line, whose
+  // answer reads the line's row from one macro of every data bank in one
+  // cycle. The load of each pipe in that cycle loses its bank and completes
+  // after LOST_BANK_LATENCY cycles, and every other load at HIT_LATENCY. The
+  // latency is read as each response leaves the pins, so the count covers
+  // every load of the stream.
+  task automatic write_back_read_loads();
+    logic [47:0] hit_vas[$];
+    logic [47:0] dirty_va;
+    line_addr_t  dirty_line;
+    int          slow [2];
+    int          slow_latency [2];
+    int          waited;
+
+    // lp0 reads data banks 0 to 3 and metadata bank 2, lp1 data banks 4 to
+    // 7 and metadata bank 3, so the pipes never take a bank from each other.
+    for (int k = 0; k < 4; k++) begin
+      hit_vas.push_back(va_at(k, 12 + k, (k < 2) ? 36 : 38, 0));
+    end
+    dirty_va   = va_at(4, 11, 37, 0);
+    dirty_line = pa_of(dirty_va) >> 6;
+    warm_lines('{hit_vas[0], hit_vas[1], hit_vas[2], hit_vas[3], dirty_va});
+    push_store(dirty_va + 48'd8, 2'd3, random_word());
+    wait_until_quiet(5000);
+    cycles(50);
+
+    for (int c = 0; c < 160; c++) begin
+      push_load(0, hit_vas[c % 2] + 48'(8 * (c % 4)), 2'd3, 1'b0);
+      push_load(1, hit_vas[2 + c % 2] + 48'(8 * (4 + c % 4)), 2'd3, 1'b0);
+    end
+    slow = '{0, 0};
+    slow_latency = '{0, 0};
+    cycles(40);
+    link.want_binv(dirty_line, 1);
+
+    // A response on the pins now is sampled at the next edge, which
+    // counts as cycle + 1.
+    waited = 0;
+    while (!(pipes_idle() && loads_done())) begin
+      cycles(1);
+      for (int p = 0; p < 2; p++) begin
+        if (lp_resp_valid[p] === 1'b1 && inflight[p].exists(int'(lp_resp_id[p]))) begin
+          int latency;
+          latency = int'(cycle + 1 - inflight[p][int'(lp_resp_id[p])].accepted);
+          if (latency != HIT_LATENCY) begin
+            slow[p]++;
+            slow_latency[p] = latency;
+          end
+        end
+      end
+      waited++;
+      if (waited > 5000) begin
+        fail("loads beside a write-back read did not drain within 5000 cycles");
+      end
+    end
+    wait_binv_answered(dirty_line, 2000);
+    note($sformatf("write-back read: %0d and %0d loads delayed, to %0d and %0d cycles", slow[0], slow[1],
+                   slow_latency[0], slow_latency[1]));
+    if (link.binv_data_answers == 0) begin
+      fail("the probe of a dirty line was not answered with data");
+    end
+    if (slow[0] + slow[1] == 0) begin
+      fail("the write-back read met no load of the stream");
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (slow[p] > 1 || (slow[p] == 1 && slow_latency[p] != LOST_BANK_LATENCY)) begin
+        fail($sformatf("a write-back read delayed %0d loads on pipe %0d (the last to %0d cycles), not at most one to %0d",
+                       slow[p], p, slow_latency[p], LOST_BANK_LATENCY));
+      end
+    end
+  endtask

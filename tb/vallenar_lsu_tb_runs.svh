@@ -1238,6 +1238,8 @@
       end
     end
 
+    write_back_read_loads();
+
     random_traffic(400, 80, 80, 10, 2, 0);
     finish_test();
   endtask
