@@ -538,6 +538,11 @@ load on each pipe. The testbench run conflicts checks this with hits on
 both pipes around the answer to a back-invalidate of a dirty line, where
 one load on each pipe took 18 cycles and every other load 6.
 
+The data half of the fill input register loads only while a fill is open,
+from the acceptance of its request until the credit of its last beat
+returns, because the L2 sends beats only then. The unit testbench of the
+miss buffers checks the clock gate's enable against that window.
+
 7.3 Waiting slots
 -----------------
 
