@@ -32,5 +32,10 @@ for index in top.each_child_cell():
 if missing:
     raise RuntimeError("cells without layout: " + " ".join(sorted(set(missing))[:20]))
 
-layout.write(out_file)
+# The library and cell records are written without dates, so that a rebuild
+# of the same layout gives the same file.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print("gds_merge: wrote %s, top %s, %d cells" % (out_file, top.name, layout.cells()))
