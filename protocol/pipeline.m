@@ -5,26 +5,32 @@
 -- ----------------------------------------------------------------------------
 -- Sizes and rules
 -- ----------------------------------------------------------------------------
--- Every rule below is one of the design's. The model passes with all of them
--- on, and the make fragment checks a copy with each one off, which must fail.
-
 const
-  LINES                    : 2;
-  WAYS                     : 2;
-  SQ_ENTRIES               : 2;
-  SLOTS                    : 1;
-  MISS_ENTRIES             : 2;
-  DRAIN_PATIENCE           : 1;
+  LINES                       : 2;
+  WAYS                        : 2;
+  SQ_ENTRIES                  : 2;
+  SLOTS                       : 1;
+  MISS_ENTRIES                : 2;
+  DRAIN_PATIENCE              : 1;
 
-  LOAD_WAITS_FOR_CHECK     : true;
-  TAIL_MARK                : true;
-  DRAIN_BLOCK              : true;
-  ENTRY_KEPT_FOR_HEAD      : true;
-  VICTIM_REFETCH           : true;
-  VICTIM_WAITS_FOR_DRAIN   : true;
-  STORE_LOOKUP_SEES_PICK   : true;
-  SLOT_SEES_DRAIN          : true;
-  MISS_WAITS_FOR_WB_CREDIT : true;
+  -- off only in runs cut down to five minutes
+  SHADOW_WRITES               : true;
+  FILL_ERRORS                 : true;
+  CHECK_LIVENESS              : true;
+
+  -- Every rule below is one of the design's. The model passes with all of
+  -- them on, and the make fragment checks a copy with each one off, which
+  -- must fail.
+  LOAD_WAITS_FOR_CHECK        : true;
+  TAIL_MARK                   : true;
+  DRAIN_BLOCK                 : true;
+  ENTRY_KEPT_FOR_HEAD         : true;
+  VICTIM_REFETCH              : true;
+  VICTIM_WAITS_FOR_DRAIN      : true;
+  STORE_LOOKUP_SEES_PICK      : true;
+  SLOT_SEES_DRAIN             : true;
+  MISS_WAITS_FOR_WB_CREDIT    : true;
+  REFETCH_FAILURE_KEEPS_ENTRY : true;
 
 type
   line_t     : scalarset(LINES);
@@ -47,6 +53,9 @@ type
   kind_t  : enum { STORE, SHADOW };
   check_t : enum { CHECK_S2, CHECK_S3, CHECK_DONE };
 
+  -- held, seen and prior are kept for stores only. prior is the line's value
+  -- in program order before the store, and is undefined for a store that
+  -- program order drops (failed check or failed first fill).
   entry_t : record
     kind    : kind_t;
     line    : line_t;
@@ -55,6 +64,9 @@ type
     pass    : boolean;
     has_way : boolean;
     way     : way_t;
+    held    : boolean;
+    seen    : boolean;
+    prior   : bit_t;
   end;
 
   -- expected_* are the results in program order, set when the load is taken
@@ -81,6 +93,7 @@ type
     expected_fault : boolean;
     captured       : boolean;
     data           : bit_t;
+    failed         : boolean;
   end;
 
   miss_state_t : enum { MISS_IDLE, MISS_VICTIM, MISS_COPY, MISS_WAIT_WB,
@@ -121,6 +134,7 @@ var
   -- architectural state in program order
   program_data : array [line_t] of bit_t;
   program_meta : array [line_t] of boolean;
+  store_lost   : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -148,6 +162,7 @@ begin
   undefine slot[s].expected_fault;
   slot[s].captured := false;
   undefine slot[s].data;
+  undefine slot[s].failed;
 end;
 
 procedure clear_miss(m : miss_t);
@@ -263,6 +278,63 @@ begin
   end;
 end;
 
+-- True when no store that program order keeps lies on line x between queue
+-- index i and a load's mark.
+function store_follows(i : sq_index_t; x : line_t; mark : sq_count_t) : boolean;
+begin
+  if mark <= i then
+    return false;
+  end;
+  for j : sq_index_t do
+    if j > i & j < mark & j < queue_count then
+      if queue[j].kind = STORE & queue[j].line = x & !isundefined(queue[j].prior) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- A store dropped for a fill error leaves program order, so the next store
+-- of its line and the loads up to it fall back to its prior value. A store
+-- that a load has seen stays in program order, so that the checks below
+-- report the lost store.
+procedure drop_store(i : sq_index_t);
+var next : boolean;
+begin
+  alias d : queue[i] do
+    if !d.seen & !isundefined(d.prior) then
+      next := false;
+      for j : sq_index_t do
+        if !next & j > i & j < queue_count then
+          if queue[j].kind = STORE & queue[j].line = d.line & !isundefined(queue[j].prior) then
+            queue[j].prior := d.prior;
+            next := true;
+          end;
+        end;
+      end;
+      if !next then
+        program_data[d.line] := d.prior;
+      end;
+      if load_l1.valid then
+        if load_l1.line = d.line & store_follows(i, d.line, load_l1.mark) then
+          load_l1.expected_data := d.prior;
+        end;
+      end;
+      for s : slot_t do
+        if slot[s].state != SLOT_FREE then
+          if slot[s].line = d.line & store_follows(i, d.line, slot[s].mark) then
+            slot[s].expected_data := d.prior;
+          end;
+        end;
+      end;
+    end;
+    d.check := CHECK_DONE;
+    d.pass := false;
+    undefine d.prior;
+  end;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------------
@@ -282,6 +354,7 @@ begin
     program_data[x] := 0;
     program_meta[x] := true;
   end;
+  store_lost := false;
   undefine queue;
   queue_count := 0;
   clear_load(load_l1);
@@ -305,20 +378,25 @@ end;
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 -- Inputs: a load (or none), a store or shadow write (or none), a fill beat for
--- one miss entry, the write-back credit and write-back acceptance, a bank lost
--- by the drain to a load, the preferred victim way, and a store check held
--- back by a metadata miss while a load is in flight. Every read below uses the
--- state at the start of the cycle (old_*), every write lands at its end.
+-- one miss entry and whether a last beat carries an error, the write-back
+-- credit and write-back acceptance, a bank lost by the drain to a load, the
+-- preferred victim way, and a store check held back by a metadata miss while
+-- a load is in flight. Every read below uses the state at the start of the
+-- cycle (old_*), every write lands at its end. An error is given on the last
+-- beat only, because a fill with an error on either beat is not installed
+-- and ends only after its last beat.
 
 ruleset load_in : 0..LINES; store_in : 0..2*LINES; beat_in : 0..MISS_ENTRIES;
-        link_in : 0..1; bank_lost : boolean; victim_pick : way_t;
-        check_late : boolean do
+        fill_error : boolean; link_in : 0..1; bank_lost : boolean;
+        victim_pick : way_t; check_late : boolean do
 rule "clock"
   (load_in = 0 | free_slots() > (load_l1.valid & !load_l1.replay ? 1 : 0) +
                                  (load_l2.valid & !load_l2.replay ? 1 : 0)) &
   (store_in = 0 | queue_count < SQ_ENTRIES) &
+  (store_in <= LINES | SHADOW_WRITES) &
   (beat_in = 0 | miss[beat_in - 1].state = MISS_REQUEST |
                  miss[beat_in - 1].state = MISS_BEAT0) &
+  (!fill_error | (FILL_ERRORS & beat_in != 0 & miss[beat_in - 1].state = MISS_BEAT0)) &
   (link_in = 0 | wb_state != WB_IDLE) &
   (!bank_lost | (drain_state = DRAIN_IDLE & queue_count > 0 & drain_wait < DRAIN_PATIENCE &
                  load_l1.valid)) &
@@ -348,6 +426,7 @@ var old_way     : array [way_t] of way_rec_t;
     k           : 0..LINES;
     entry       : entry_t;
     fault       : boolean;
+    source      : sq_index_t;
 begin
   old_way := way;
   old_meta := meta_valid;
@@ -363,10 +442,21 @@ begin
   -- --------------------------------------------------------------------------
   -- Load stage 2: bank read, queue snapshot, check, result or waiting slot
   -- --------------------------------------------------------------------------
+  -- A load whose own fill failed returns code 4 at once, without waiting for
+  -- older entries, because code 4 carries no data and older stores would not
+  -- change it.
+  if load_l2.valid & load_l2.replay then
+    if slot[load_l2.slot].failed then
+      clear_slot(load_l2.slot);
+      clear_load(load_l2);
+    end;
+  end;
+
   if load_l2.valid then
     alias l : load_l2 do
       must_wait := false;
       found := false;
+      undefine source;
 
       -- data: captured fill, else the bank
       if l.replay & slot[l.slot].captured then
@@ -391,8 +481,15 @@ begin
             elsif old_queue[i].kind = SHADOW then
               meta := old_queue[i].value = 1;
             elsif old_queue[i].pass then
-              data := old_queue[i].value;
-              found := true;
+              if old_queue[i].has_way then
+                data := old_queue[i].value;
+                found := true;
+                source := i;
+              else
+                -- no forwarding before the line is held
+                must_wait := true;
+                undefine source;
+              end;
             end;
           end;
         end;
@@ -405,7 +502,21 @@ begin
           assert l.expected_fault "load returned data where program order faults";
         else
           assert !l.expected_fault "load faulted where program order does not";
+          if data != l.expected_data then
+            for i : sq_index_t do
+              if i < old_count & i < l.mark then
+                if old_queue[i].line = l.line & old_queue[i].kind = STORE then
+                  if old_queue[i].seen & old_queue[i].check = CHECK_DONE & !old_queue[i].pass then
+                    error "a younger load lost a store that an older load saw";
+                  end;
+                end;
+              end;
+            end;
+          end;
           assert data = l.expected_data "load returned a value out of program order";
+          if !isundefined(source) then
+            queue[source].seen := true;
+          end;
         end;
         if l.replay then
           clear_slot(l.slot);
@@ -421,6 +532,7 @@ begin
               slot[s].expected_data := l.expected_data;
               slot[s].expected_fault := l.expected_fault;
               slot[s].captured := false;
+              slot[s].failed := false;
               undefine slot[s].data;
               l.slot := s;
               done := true;
@@ -506,6 +618,11 @@ begin
       if !head.pass then
         -- dropped and counted
         retire := 1;
+        if head.kind = STORE then
+          if head.seen then
+            store_lost := true;
+          end;
+        end;
       elsif drain_blocked(0) then
         -- waits for the older load
       elsif head.kind = STORE & !head.has_way then
@@ -513,6 +630,7 @@ begin
         if cached_way_valid(head.line) then
           queue[0].has_way := true;
           queue[0].way := cached_way(head.line);
+          queue[0].held := true;
         else
           request_line(head.line, true, done);
         end;
@@ -618,7 +736,36 @@ begin
           e.state := MISS_BEAT0;
         end;
       case MISS_BEAT0:
-        if beat_in = m + 1 then
+        if beat_in = m + 1 & fill_error then
+          -- not installed, so the line misses again
+          way[e.way].fill_pending := false;
+          way[e.way].dirty := false;
+          undefine way[e.way].tag;
+          undefine way[e.way].data;
+          for s : slot_t do
+            if slot[s].state = SLOT_WAIT_LINE & slot[s].line = e.line then
+              slot[s].failed := true;
+              slot[s].state := SLOT_READY;
+            end;
+          end;
+
+          -- A passed store that has held its line may have been seen by a
+          -- load, so it keeps its place and asks again as the head. The
+          -- status is taken at the start of the cycle, so an entry whose check
+          -- passes in the cycle of the error is dropped. No load has seen it.
+          -- The count in FAULT_BUS is not kept here.
+          for i : sq_index_t do
+            if i < queue_count then
+              if queue[i].kind = STORE & queue[i].line = e.line & !queue[i].has_way then
+                if !(REFETCH_FAILURE_KEEPS_ENTRY & queue[i].held &
+                     old_queue[i].check = CHECK_DONE & old_queue[i].pass) then
+                  drop_store(i);
+                end;
+              end;
+            end;
+          end;
+          clear_miss(m);
+        elsif beat_in = m + 1 then
           -- valid only after both beats
           way[e.way].valid := true;
           way[e.way].fill_pending := false;
@@ -640,6 +787,7 @@ begin
               if queue[i].kind = STORE & queue[i].line = e.line & !queue[i].has_way then
                 queue[i].has_way := true;
                 queue[i].way := e.way;
+                queue[i].held := true;
               end;
             end;
           end;
@@ -755,14 +903,20 @@ begin
       entry.value := 1 - program_data[x];
       entry.check := CHECK_S2;
       undefine entry.pass;
+      entry.seen := false;
       if program_meta[x] then
+        entry.prior := program_data[x];
         program_data[x] := entry.value;
+      else
+        undefine entry.prior;
       end;
     else
       entry.kind := SHADOW;
       entry.value := (program_meta[x] ? 0 : 1);
       entry.check := CHECK_S2;
       undefine entry.pass;
+      undefine entry.seen;
+      undefine entry.prior;
       program_meta[x] := !program_meta[x];
     end;
     entry.line := x;
@@ -784,6 +938,9 @@ begin
           undefine entry.way;
         end;
       end;
+      entry.held := entry.has_way;
+    else
+      undefine entry.held;
     end;
     queue[queue_count] := entry;
     queue_count := queue_count + 1;
@@ -794,6 +951,9 @@ end;
 -- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
+
+invariant "every store that a load has seen reaches the cache"
+  !store_lost;
 
 invariant "a line is in at most one way"
   forall v : way_t do forall w : way_t do
@@ -837,7 +997,10 @@ invariant "memory and cache hold the program's data when idle"
                | memory[x] = program_data[x])))
   end;
 
+-- An idle state must stay reachable. A fill can always succeed, so an L2 that
+-- fails every refetch is a livelock that this check does not report.
 liveness "every load and store can finish"
+  !CHECK_LIVENESS |
   queue_count = 0 & !load_l1.valid & !load_l2.valid &
   forall s : slot_t do slot[s].state = SLOT_FREE end &
   forall m : miss_t do miss[m].state = MISS_IDLE end;
