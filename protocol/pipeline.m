@@ -502,17 +502,6 @@ begin
           assert l.expected_fault "load returned data where program order faults";
         else
           assert !l.expected_fault "load faulted where program order does not";
-          if data != l.expected_data then
-            for i : sq_index_t do
-              if i < old_count & i < l.mark then
-                if old_queue[i].line = l.line & old_queue[i].kind = STORE then
-                  if old_queue[i].seen & old_queue[i].check = CHECK_DONE & !old_queue[i].pass then
-                    error "a younger load lost a store that an older load saw";
-                  end;
-                end;
-              end;
-            end;
-          end;
           assert data = l.expected_data "load returned a value out of program order";
           if !isundefined(source) then
             queue[source].seen := true;
