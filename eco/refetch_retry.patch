@@ -1,18 +1,3 @@
-diff --git a/design.json b/design.json
-index 2cddde5..88a476d 100644
---- a/design.json
-+++ b/design.json
-@@ -37,7 +37,9 @@
-     "plusargs": ["+test=workload", "+test=random", "+test=resets",
-                  "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+5", "+test=credits_zero",
-                  "+test=full_queues", "+test=faults", "+test=ring_traffic", "+test=conflicts",
--                 "+test=miss_order", "+test=binv", "+test=commit"]
-+                 "+test=miss_order", "+test=binv", "+test=commit",
-+                 "+test=refetch_victim", "+test=refetch_binv", "+test=refetch_shadow",
-+                 "+test=refetch_retry_all", "+test=refetch_reset"]
-   },
-   "spec": "doc/specification.rst",
-   "model": "model/lsu_ref_pkg.sv",
 diff --git a/model/lsu_ref_pkg.sv b/model/lsu_ref_pkg.sv
 index b7d9db6..75e75c8 100644
 --- a/model/lsu_ref_pkg.sv
@@ -295,7 +280,7 @@ index 119f1f1..44ef2b6 100644
      // Write-back channel
      // ------------------------------------------------------------------------
 diff --git a/tb/vallenar_lsu_tb.sv b/tb/vallenar_lsu_tb.sv
-index 5d6a357..6615fd3 100644
+index 5d6a357..09028f5 100644
 --- a/tb/vallenar_lsu_tb.sv
 +++ b/tb/vallenar_lsu_tb.sv
 @@ -194,6 +194,8 @@ module vallenar_lsu_tb;
@@ -358,7 +343,14 @@ index 5d6a357..6615fd3 100644
      ring_request         = 1'b0;
      ring_sent            = 1'b0;
      ring_done            = 1'b0;
-@@ -1624,6 +1642,11 @@ module vallenar_lsu_tb;
+@@ -1618,12 +1636,17 @@ module vallenar_lsu_tb;
+       "reset_cross":  run_reset_cross();
+       "credits_zero": run_credits_zero();
+       "full_queues":  run_full_queues();
+-      "faults":       run_faults();
++      "faults":       run_faults_and_refetch();
+       "ring_traffic": run_ring_traffic();
+       "conflicts":    run_conflicts();
        "miss_order":   run_miss_order();
        "binv":         run_binv();
        "commit":       run_commit();
@@ -372,10 +364,10 @@ index 5d6a357..6615fd3 100644
  
 diff --git a/tb/vallenar_lsu_tb_refetch.svh b/tb/vallenar_lsu_tb_refetch.svh
 new file mode 100644
-index 0000000..288a02d
+index 0000000..323aca4
 --- /dev/null
 +++ b/tb/vallenar_lsu_tb_refetch.svh
-@@ -0,0 +1,448 @@
+@@ -0,0 +1,468 @@
 +// ============================================================================
 +// vallenar_lsu_tb_refetch.svh  --  runs of failed refetch fills
 +// ============================================================================
@@ -823,4 +815,24 @@ index 0000000..288a02d
 +    push_load(1, store_va, 2'd3, 1'b0);
 +    random_traffic(300, 70, 60, 10, 4, 2);
 +    finish_test();
++  endtask
++
++  // ==========================================================================
++  // faults, with the refetch cases
++  // ==========================================================================
++  // The refetch cases follow the fault run in its simulation, each after a
++  // reset of the clk domain, since the bench keeps to twelve runs. Each
++  // case also runs alone under its own name.
++  task automatic run_faults_and_refetch();
++    run_faults();
++    core_reset(real'(RESET_MIN_NS));
++    run_refetch_victim();
++    core_reset(real'(RESET_MIN_NS));
++    run_refetch_binv();
++    core_reset(real'(RESET_MIN_NS));
++    run_refetch_shadow();
++    core_reset(real'(RESET_MIN_NS));
++    run_refetch_retry_all();
++    core_reset(real'(RESET_MIN_NS));
++    run_refetch_reset();
 +  endtask
