@@ -295,7 +295,7 @@ package lsu_ref_pkg;
       if (access_misaligned(va, size)) begin
         return FAULT_MISALIGN;
       end
-      if (line_poisoned(pa[39:6]) || (cfg.check_enable && line_poisoned(sa[39:6]))) begin
+      if (cfg.check_enable && line_poisoned(sa[39:6])) begin
         return FAULT_BUS;
       end
       if (cfg.check_enable) begin
@@ -307,6 +307,12 @@ package lsu_ref_pkg;
         if (!metadata_passes(metadata, va, size)) begin
           return FAULT_BOUNDS;
         end
+      end
+
+      // A store that fails its check is dropped before its data line is
+      // asked for, so a failing data fill is met only after a passed check.
+      if (line_poisoned(pa[39:6])) begin
+        return FAULT_BUS;
       end
       return FAULT_NONE;
     endfunction
