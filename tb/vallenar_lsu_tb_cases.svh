@@ -161,3 +161,44 @@
       end
     end
   endtask
+
+  // ==========================================================================
+  // Stores that fail their check on a line whose fill fails
+  // ==========================================================================
+
+  // The data line of bad_va fails every fill. Granule 2 of the line is made
+  // unaddressable and granule 3 gets a count of 8. A store that fails its
+  // check is dropped with code 1 or 2 and never asks for its data line, and
+  // only the store that passes is dropped with code 4. Loads of the same
+  // bytes return code 4, since they wait for the data line. The first
+  // stores read the metadata byte from the bank once the shadow write has
+  // drained. The last ones follow a shadow write at once, and the first of
+  // them takes the byte from the queue (random at seeds 27, 155 and 169).
+  task automatic failed_checks_on_bad_line(logic [47:0] bad_va);
+    logic [47:0] unaddressable_va;
+    logic [47:0] bounded_va;
+
+    unaddressable_va = bad_va + 48'd32;
+    bounded_va       = bad_va + 48'd48;
+    push_shadow(unaddressable_va, 2'd1, 64'h0000_0000_0000_8872);
+    wait_until_quiet(5000);
+    cycles(100);
+
+    push_store(unaddressable_va + 48'd4, 2'd2, random_word());
+    push_store(unaddressable_va, 2'd3, random_word());
+    push_store(bounded_va + 48'd8, 2'd3, random_word());
+    push_store(bounded_va + 48'd12, 2'd1, random_word());
+    push_store(bounded_va, 2'd3, random_word());
+    wait_until_quiet(5000);
+    loads_over_granule(unaddressable_va);
+    loads_over_granule(bounded_va);
+    wait_until_quiet(5000);
+    compare_counters();
+
+    push_shadow(unaddressable_va, 2'd1, 64'h0000_0000_0000_8A0E);
+    push_store(unaddressable_va + 48'd2, 2'd1, random_word());
+    push_store(bounded_va + 48'd8, 2'd2, random_word());
+    push_store(bounded_va + 48'd4, 2'd2, random_word());
+    wait_until_quiet(5000);
+    compare_counters();
+  endtask

@@ -827,6 +827,8 @@
     wait_until_quiet(5000);
     compare_counters();
 
+    failed_checks_on_bad_line(bad_data);
+
     // A write clears a counter
     for (int i = 0; i < COUNTERS; i++) begin
       ring_write(REG_FAULT_FIRST + 8'(4 * i), 32'hFFFF_FFFF);
