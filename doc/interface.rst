@@ -330,10 +330,14 @@ metadata byte of the granule at ``va[43:4] + i``, for ``i`` below ``2^s``.
 shadow write with ``va[6:4] + bytes > 8`` is misaligned, dropped and counted
 as code 3. A shadow write is not checked against metadata.
 
-A store that fails its check, a store whose line fill returns an error, and
-a shadow write whose metadata line fill returns an error are dropped and
-counted under their fault code. A store's check uses the metadata byte as
-older shadow writes leave it, including those still in the store queue.
+A store that fails its check, a store whose first fill of its line returns
+an error, and a shadow write whose first fill of its metadata line returns an
+error are dropped and counted under their fault code. A store that fails its
+check is dropped without a fetch of its data line, so it counts under code
+1, 2 or 3 even when that line's fill would fail. A store or shadow write that
+has held its line and lost it is kept through a failed refetch (section 5.2).
+A store's check uses the metadata byte as older shadow writes leave it,
+including those still in the store queue.
 
 4.6 Responses and latency
 -------------------------
@@ -370,7 +374,8 @@ only after the block has answered a back-invalidate for it. A load that is
 accepted before such a change and completes after it may see the line before
 or after the change.
 
-A store or shadow write that a load has seen is never lost. In particular,
+A store or shadow write that a load has seen is never lost, except by a
+reset of the ``clk`` domain (section 7). In particular,
 one that has passed its check and lost its line to an eviction or a
 back-invalidate stays queued through every failed refetch of the line and is
 applied once a fill succeeds, so a younger load never returns the value from
@@ -708,11 +713,13 @@ and they follow program order (section 4.7).
      - The line is dropped (kind 1 if dirty, else kind 2). The queued entries
        fetch it again and are applied in program order.
    * - Refetch of a line for a queued store or shadow write that has
-       passed its check, and the fill fails
+       passed its check and has held the line, and the fill fails
      - The entry is kept and counted in ``FAULT_BUS``, and the line is
        requested again when the entry is the head of the queue, as often as
        the fill fails. Loads that merge into a failed fill return code 4,
        and later loads of the bytes see the entry once a fill succeeds.
+       Entries of the same line that wait for their first fill are dropped
+       and counted as code 4 (section 5.2).
    * - Back-invalidate for a line that waiting loads need
      - A waiting slot that has captured its data word and metadata byte from
        the fill keeps them, and the load completes without the line.

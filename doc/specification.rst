@@ -431,12 +431,23 @@ into the failing refetch returns code 4, and one that waits past it sees the
 entry's bytes once a refetch is installed.
 
 If the L2 fails every refetch, the entry stays at the head. Every failed fill
-adds one count, younger entries wait behind it, and ``sp_req_ready`` falls
-once the queue is full. A commit or flush, and the commit sequence of a ring
-reset, waits for the queue to drain. Loads that do not overlap the entry,
-back-invalidates and the ring go on, so the block waits only for the L2, as
-for any miss. A reset of the ``clk`` domain ends the wait and discards the
-queue with the entry. Release 1.0 dropped the entry after a failed refetch,
+adds one count for each kept entry that waits for it, younger entries wait
+behind the head, and ``sp_req_ready`` falls as the queue fills (section
+6.2). A commit or flush, and the commit sequence of a ring reset, waits for
+the queue to drain. Back-invalidates and the ring go on, and so do loads
+that do not overlap the entry while waiting slots are free. Loads that
+overlap it and need no line (their data word already captured) wait in
+their slots, so enough of them can hold the slots and stop both load pipes
+(section 7.4). The block then waits only for the L2, as for any miss. A
+reset of the ``clk`` domain ends the wait and discards the queue with the
+entry.
+
+The count of a failed refetch is made one a cycle from a pending count of
+``COUNT_BITS`` bits. At ``SQ_DEPTH`` 17 at most 16 entries are live and a
+failed refetch comes back at least 18 cycles after the one before, so every
+count is made. From about 20 entries up, kept entries on one line can
+outnumber the cycles between two failed fills and the pending count can
+wrap, so counts are lost. The released depth is 17. Release 1.0 dropped the entry after a failed refetch,
 so a load could see a store that a younger load then missed. Release 1.1
 keeps it, as above.
 
