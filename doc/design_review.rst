@@ -12,8 +12,9 @@ power plans, and the design's own hazards. A first round gave twelve serious
 findings (R1 to R12) and eight minor ones (M1 to M8). A second round of the
 changed plan gave six more (S1 to S6). Each finding was fixed in the plan, and
 the fixes are stated in the Vallenar-LSU Specification and the Vallenar-LSU
-Interface Specification. No requirement was eased. Two cases found in the
-RTL after its freeze (F1 to F3) are listed in section 4.
+Interface Specification. No requirement was eased. Three cases found in the
+RTL after its freeze (F1 to F3) are listed in section 4, and the erratum of
+release 1.0 with the review of its fix (E1 to E8) in section 5.
 
 The last column names the testbench run (``+test=<name>``), the protocol
 model run by ``make model``, or the flow run that covers each case. Every
@@ -328,3 +329,97 @@ Specification, and each fix has a run that fails on the RTL before it.
      - A probe whose line is picked as a dirty victim before its tag read
        goes back to wait for the victim's copy (specification, section 7.5).
      - ``+test=random`` at ``SQ_DEPTH`` 16 (``make bench-depths``)
+
+5 Release 1.1
+=============
+
+Release 1.0 dropped a passed store whose refetch failed, after younger loads
+could have taken its bytes (E1). Release 1.1 keeps such an entry, as the
+Vallenar-LSU Specification, section 6.1, states. The change was reviewed
+from the requirements, the specification change and the RTL patch alone, by
+working the cases below through them: a refetch failing while younger loads
+wait on the entry, during a back-invalidate, with the queue and the miss
+buffers full, with each reset in mid-refetch, and with the L2 failing every
+retry. The review also ran the patched store queue alone in a directed
+simulation. Its findings are E2 to E8. The runs named below are cases of
+the patched copy's ``faults`` run, which also runs each case alone under its
+own name, and ``make eco-bench-release`` runs those cases on release 1.0's
+RTL, where each must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - E1
+     - Store S passes and holds its line, a younger load A takes its bytes,
+       S's line is picked as a victim or back-invalidated, and the refetch
+       fill fails. S is dropped, and a load B younger than A returns the
+       memory's older value.
+     - serious (memory order)
+     - A passed entry that has held its line is kept through a failed
+       refetch, counted, and asks again as the queue head (specification,
+       section 6.1).
+     - ``refetch_victim``, ``refetch_binv``, ``refetch_shadow``; model
+       run pipeline_refetch_drop fails and pipeline_two_slots passes
+   * - E2
+     - With a testbench L2 that fails a line on every fill, no failing line
+       ever has a kept entry, so no run reaches the new rule, and the
+       models leave out fill errors.
+     - serious (untested rule)
+     - The testbench's L2 fails chosen fills of a line while its other
+       fills succeed, and the pipeline model gives any fill an error.
+     - the five refetch cases; model runs pipeline_two_ways,
+       pipeline_one_way, pipeline_two_slots
+   * - E3
+     - At ``SQ_DEPTH`` 24 and above, 21 or more kept entries on one line and
+       a failed refetch every 20 cycles add more counts than the pending
+       count drains, and its ``COUNT_BITS`` bits wrap.
+     - minor (lost counts)
+     - None in release 1.1, which is built at depth 17, where at most 16
+       entries are live and failed fills come at least 18 cycles apart.
+       The limit is stated in the specification, section 6.1.
+     - ``refetch_retry_all`` (24 failed fills counted at depth 17); not
+       run at depth 24 and above
+   * - E4
+     - Two kept entries on one line and three failed refetches count 6 in
+       ``FAULT_BUS``, against one count a failed fill in the text.
+     - minor (text)
+     - The text counts one for each kept entry that waits for the fill.
+     - ``refetch_retry_all``
+   * - E5
+     - Loads that overlap a kept entry and have captured their data word
+       wait in their slots. With the L2 failing every refetch, 13 of them
+       hold the slots and both load pipes stop for every address, against
+       the text's "loads that do not overlap the entry go on".
+     - minor (text)
+     - The text states that such loads can hold the slots and stop the load
+       pipes.
+     - none; the testbench's overlapping loads merge into the failing fill
+       and return code 4
+   * - E6
+     - Load A returns S's bytes, ``rst_n`` pulses, and load B returns the
+       older value, against "a store that a load has seen is never lost".
+     - minor (text)
+     - A reset of the ``clk`` domain is named as the one exception
+       (interface, section 4.7).
+     - ``refetch_reset``
+   * - E7
+     - With a kept head at depth 17, ``sp_req_ready`` falls at 14 live
+       entries, so the queue is never full.
+     - minor (text)
+     - The text says the ready falls as the queue fills.
+     - ``refetch_retry_all`` (``sp_req_ready`` low for 200 cycles)
+   * - E8
+     - A younger store J to the same line waits for its first fill, which is
+       the failing refetch, and is dropped, while the case table said that
+       the entry is kept.
+     - minor (text)
+     - The case table limits the rule to entries that have held the line
+       and drops those that wait for their first fill (interface,
+       section 8).
+     - ``refetch_victim`` (first fills that fail)
