@@ -174,6 +174,35 @@ On run 17 the whole sign-off run gave +18.3 ps of setup slack at SS and
 +5.5 ps of hold slack at FF. Run 16, before the hold repair on the routes,
 missed hold by 3.1 ps at FF at one input (``sp_req_data[33]``).
 
+Neither the Liberty models nor the constraints limit fanout, and the
+sign-off run notes that. A limit is not needed in the constraints of the
+next layout, because what a fanout limit guards is already bounded by the
+slew limit of 0.32 ns and the cells' capacitance limits, which the layout
+meets at every corner (worst slew 0.297 ns at SS, release run of run 18).
+The parent sees one load at each port: every one of the 731 nets of an
+input port has a single load, the port's buffer or register. Inside the
+block the finished layout of run 18 has the loads below, counted over its
+177,836 signal and clock nets. The nets over 32 loads are repair buffers
+and inverters that drive wide register banks, and the largest, 65 loads,
+is a repair buffer.
+
+=========  ==========
+Loads      Nets
+=========  ==========
+0          50
+1          100,541
+2 to 4     47,910
+5 to 8     15,373
+9 to 16    7,537
+17 to 32   5,367
+33 to 64   1,057
+65         1
+=========  ==========
+
+The loads were counted from the finished database of the release run of
+release 1.0. A bound of 32 would touch 1,058 nets and only move their
+delay, which already meets timing, into more buffers.
+
 4.3 Resets
 ----------
 

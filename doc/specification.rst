@@ -1033,29 +1033,54 @@ testbench:
    bytes or granule is queued,
 #. the cases S1 to S6 of section 8.
 
-Both models pass at the sizes below (``make model``, 4 threads, one run of
-the link change with other jobs on the machine). Each rule that a model
-states as a constant is also turned off in a copy, which must fail, and all
-thirteen copies do.
+Both models pass at the sizes below (``make model``, 4 threads, at commit
+9b3de1b, with sign-off runs on the machine beside it). Each rule that a
+model states as a constant is also turned off in a copy, which must fail,
+and all fourteen copies do. The copy that drops a failed refetch, as release
+1.0 does (pipeline_refetch_drop), breaks the check that every store a load
+has seen reaches the cache, within 16 cycles.
 
 ==================  ============================================  ===========  ========
 Run                 Size                                          States       Time (s)
 ==================  ============================================  ===========  ========
 link_one_line       1 line, data and metadata, other core         51,432       1
-link_two_lines      2 lines, data only                            4,669,908    174
-link_request_ready  2 lines, data only, no other core, 2 fill     2,525,916    78
+link_two_lines      2 lines, data only                            4,669,908    114
+link_request_ready  2 lines, data only, no other core, 2 fill     2,525,916    62
                     credits, room for 1 request in the L2
-pipeline_two_ways   2 lines, 2 ways, 2 queue entries, 1 slot      530,108      181
-pipeline_one_way    2 lines, 1 way, 2 queue entries, 1 slot       316,754      69
+pipeline_two_ways   2 lines, 2 ways, 2 queue entries, 1 slot,     1,184,430    126
+                    fill errors, no liveness pass
+pipeline_one_way    2 lines, 1 way, 2 queue entries, 1 slot,      500,794      184
+                    fill errors
+pipeline_two_slots  2 lines, 1 way, 2 queue entries, 2 slots,     1,056,435    79
+                    fill errors, no shadow writes, no liveness
+                    pass
 ==================  ============================================  ===========  ========
 
+The pipeline model gives the L2 an error on any fill, also on every retry.
+A passed entry that has held its line is kept when its refetch fails and
+asks again as the head, an entry that has never held its line is dropped
+when its first fill fails, and a load whose own fill fails returns code 4.
+A load that overlaps a passed store without its line waits for it. The
+erratum needs two waiting slots, because with one slot the drain always
+starts before an eviction can follow a forward. The two-slot run leaves out
+shadow writes and the liveness pass, and the two-way run the liveness pass,
+because each would run past five minutes, so liveness is checked at one way.
+An error is given on the last beat only, since a fill with an error on
+either beat ends only after its last beat, and whether an entry is kept is
+judged on its status at the start of the cycle, so an entry whose check
+passes in the cycle of the error is dropped. No load can have seen it.
+
 The models leave out addresses beyond two lines, the fill buffers' capacity,
-fill errors, a second load pipe, byte lanes and fairness. The liveness check
-asks only that an idle state be reachable, so starvation is not checked. The
-registered ``l2_req_ready`` is modelled in link_request_ready alone, with
-one clock edge as one step of the request channel. The other link runs give
-the L2 room for every request, so that their ready is always high, because
-the ready registers took link_two_lines past five minutes.
+the ``FAULT_BUS`` count, metadata fills and their errors, back-invalidates in
+the pipeline model (its victim pick stands for both), a second load pipe,
+byte lanes and fairness. The liveness check asks only that an idle state be
+reachable, so starvation is not checked, and because a fill can always
+succeed, an L2 that fails every refetch is a livelock that the check does
+not report. The registered ``l2_req_ready`` is modelled in
+link_request_ready alone, with one clock edge as one step of the request
+channel. The other link runs give the L2 room for every request, so that
+their ready is always high, because the ready registers took link_two_lines
+past five minutes.
 
 Writing and running them settled six rules. The block returns the credit of
 a line's last fill beat before it sends a write-back of that line, and the L2

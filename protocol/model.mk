@@ -52,7 +52,7 @@ model-pipeline:
 	$(MODEL_CHECK) protocol/pipeline.m pipeline_two_slots $(MODEL_DIR) pass \
 	  WAYS=1 SLOTS=2 SHADOW_WRITES=false CHECK_LIVENESS=false
 	$(MODEL_CHECK) protocol/pipeline.m pipeline_refetch_drop $(MODEL_DIR) \
-	  "every store that a load has seen reaches the cache|a younger load lost a store that an older load saw" \
+	  "every store that a load has seen reaches the cache" \
 	  WAYS=1 SLOTS=2 SHADOW_WRITES=false CHECK_LIVENESS=false REFETCH_FAILURE_KEEPS_ENTRY=false
 	$(MODEL_CHECK) protocol/pipeline.m pipeline_no_check_wait $(MODEL_DIR) \
 	  "load returned" LOAD_WAITS_FOR_CHECK=false
