@@ -1034,7 +1034,7 @@ testbench:
 #. the cases S1 to S6 of section 8.
 
 Both models pass at the sizes below (``make model``, 4 threads, at commit
-9b3de1b, with sign-off runs on the machine beside it). Each rule that a
+651bfa1, with sign-off runs on the machine beside it). Each rule that a
 model states as a constant is also turned off in a copy, which must fail,
 and all fourteen copies do. The copy that drops a failed refetch, as release
 1.0 does (pipeline_refetch_drop), breaks the check that every store a load
