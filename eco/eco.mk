@@ -5,7 +5,7 @@ ECO_BUILD      ?= $(B)_eco
 ECO_SIDE_JOBS  ?= 2
 ECO_MAKE        = $(MAKE) --no-print-directory ECO_BASE=$(B) BUILD_DIR=$(ECO_BUILD)
 
-.PHONY: eco eco-signoff eco-bench eco-bench-release eco-function ci-eco check-lef-release check-lef-release-spoiled equivalence-eco equivalence-eco-spoiled
+.PHONY: eco eco-signoff eco-bench eco-bench-release eco-function ci-eco eco-picture check-lef-release check-lef-release-spoiled equivalence-eco equivalence-eco-spoiled
 
 ifeq ($(ECO_BASE),)
 
@@ -84,5 +84,10 @@ equivalence-eco:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=release BUILD_DIR=$(BUILD_DIR)
 
 equivalence-eco-spoiled: equivalence-release-spoiled
+
+# The cells that the ECO added, marked on the finished layout
+eco-picture: $(B)/finish/$(BLOCK).odb flow/layout_picture.py
+	python3 flow/layout_picture.py --def $(B)/finish/$(BLOCK).def $(PICTURE_LEFS) --mark '^eco_' \
+	  --width 1000 --out $(B)/finish/$(BLOCK)_eco_cells.png
 
 endif

@@ -2,7 +2,8 @@
 # ============================================================================
 # layout_picture.py  --  placement picture by unit, with congestion
 # ============================================================================
-"""Placed DEF to PNG, with cells by unit or the global route's overflow."""
+"""Placed DEF to PNG, with cells by unit, the global route's overflow, or a
+set of cells marked over the rest."""
 
 import argparse
 import re
@@ -22,6 +23,8 @@ UNITS = [
     (r"u_(cfg|ring|reset|arbiter|quiesce)", (250, 250, 250), "ring, arbiter"),
 ]
 OTHER = (70, 70, 70)
+DIMMED = (45, 45, 55)
+MARK = (255, 60, 200)
 MACRO_FILL = (35, 45, 35)
 MACRO_EDGE = (170, 230, 140)
 
@@ -105,6 +108,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--congestion")
+    parser.add_argument("--mark", help="regular expression of cell names drawn as marks over dimmed cells")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -115,6 +119,8 @@ def main():
     height = int(round((die[3] - die[1]) * scale))
     image = np.zeros((height, args.width, 3), dtype=np.uint8)
     patterns = [(re.compile(pattern), colour) for pattern, colour, _ in UNITS]
+    mark = re.compile(args.mark) if args.mark else None
+    marked = []
 
     def span(x0, y0, x1, y1, minimum=1):
         left = int(x0 * scale)
@@ -137,7 +143,11 @@ def main():
         if re.match(r"(TAPCELL|FILLER|DECAP)", master):
             continue
         colour = OTHER
-        if args.congestion is None:
+        if mark is not None:
+            if mark.match(name):
+                marked.append((x, y))
+            colour = DIMMED
+        elif args.congestion is None:
             for pattern, unit_colour in patterns:
                 if pattern.match(name):
                     colour = unit_colour
@@ -158,7 +168,13 @@ def main():
             colour = (255, int(230 * (1 - level)), 0)
             image[span(x0, y0, x1, y1, minimum=2)] = colour
 
+    # Marks are a few pixels wide, since a single cell is far below one.
+    for x, y in marked:
+        image[span(x - 0.9, y - 0.9, x + 0.9, y + 0.9, minimum=4)] = MARK
+
     write_png(args.out, image)
+    if mark is not None:
+        print(f"layout_picture: {len(marked)} cells marked")
     print(f"layout_picture: {len(components)} components, {len(macros)} macros, {args.out}")
     for _, colour, label in UNITS:
         print(f"  {label:18s} rgb{colour}")
