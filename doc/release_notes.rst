@@ -69,6 +69,15 @@ Liberty and SDC files equal those committed at 25fb63f, which the sign-off
 command's rebuilt check compares. The SPEF files are the sign-off command's
 own extraction, one a corner, in ``build/vallenar_lsu/signoff-parasitics``.
 
+A later clean-checkout rebuild of release 1.0 gave the same netlist, LEF,
+Liberty and SDC files, and a GDS with another checksum (``c29c5ae3...``),
+because the GDS merge of release 1.0 wrote the date and time of the merge
+into the library and cell records of the file, so every merge gave another
+file. The layout in it was the same. Since commit d8f8226 the merge writes
+no dates, and a rebuild of release 1.0's DEF now always gives the GDS
+``2a07e17eecf7c2bba55d4cbaf3598592ebb8982efcd9b07178338df978b1463f``. The
+checksum in the table is that of the file handed over with release 1.0.
+
 ==========================  ===================================================================
 View                        SHA-256
 ==========================  ===================================================================
