@@ -526,3 +526,36 @@ The parent must provide the following:
   straps,
 * drivers and loads within the budgets of section 4.2, and no signal routing
   over the block.
+
+9 Release 1.1
+=============
+
+Release 1.1 fixes the refetch erratum of release 1.0 (Vallenar-LSU Design
+Review, section 5, E1) as a functional ECO on release 1.0's routed layout.
+The ECO adds 102 gates in the store queue, beside the registers that they
+feed (``doc/eco_cells_run19.png``), routes the nets that they touch again,
+and repairs the few paths through them on the extracted routes. No
+register, pin, clock tree cell or released cell placement changes, and the
+outline, the power grid and the scan chains stay as they were. The table
+below gives what an integrator takes again.
+
+==========================  ======================  =====================================
+View                        Release 1.1             Reason
+==========================  ======================  =====================================
+GDS                         take again              new cells and wires
+Netlist, scan inserted      take again              new cells, same registers and chains
+Liberty at SS, TT, FF       take again              arcs timed on the ECO layout
+SPEF at SS, TT, FF          take again              the rerouted nets
+SDC of each mode            take again              the same budgets, measured from
+                                                    another register of the mean clock
+                                                    arrival
+LEF abstract                unchanged               the same file, byte for byte
+Pin order, shapes, outline  unchanged               held by the frozen check
+Scan chains                 unchanged               16 chains, the same order and length
+Bump model, power           unchanged               the same grid and feed points
+==========================  ======================  =====================================
+
+The views of release 1.1 are committed in views/1.1/, and those of release
+1.0 stay in views/. The ECO is built beside the released build by ``make
+eco`` (build folder ``build/vallenar_lsu_eco``), and ``make signoff`` signs
+off both. The release notes give the checksums of both releases.
