@@ -3,7 +3,8 @@
 # bench_poppy.sh  --  top-level testbench runs in Poppy
 # ============================================================================
 # bench_poppy.sh OUT_DIR [TEST...]
-# Without TEST names every run of design.json is made. Each run passes when
+# Without TEST names every run of design.json is made, and a TEST that the
+# list lacks is run by its name alone. Each run passes when
 # its last line is BENCH PASS. SQ_DEPTH=N builds the top with N store-queue
 # entries, from a copy whose parameter default is changed, since the bench
 # instantiates the top without overrides. DESIGN_JSON=FILE reads another
@@ -63,14 +64,20 @@ with open(out + "/files.f", "w") as handle:
         handle.write("-I " + include + "\n")
     handle.write("\n".join(files) + "\n")
 period = design["clocks"][0]["period_ns"]
+listed = set()
 with open(out + "/runs.txt", "w") as handle:
     for plusargs in bench["plusargs"]:
         words = plusargs.split()
         name = ",".join(word.lstrip("+") for word in words)
         test = next((word.split("=", 1)[1] for word in words if word.startswith("+test=")), name)
+        listed.add(test)
         if wanted and test not in wanted:
             continue
         handle.write(f"{name}\t{plusargs} +period_ns={period}\n")
+    # A case that runs inside a listed run can also be named alone.
+    for test in wanted:
+        if test not in listed:
+            handle.write(f"test={test}\t+test={test} +period_ns={period}\n")
 PY
 
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
