@@ -45,6 +45,15 @@ max    = 102
 figure = "cells_removed"
 max    = 0
 
+# The 221 nets that the patch connects (102 new outputs, 51 old next
+# states, 51 register outputs and 17 bus-error samples) and 56 that the
+# repair on the routes and the router touch beside them: the nets of the
+# gates that the repair resizes or whose pins it swaps, and wires moved to
+# make room (sign-off count of the first ECO build, run 19).
+[[goal]]
+figure = "nets_rerouted"
+max    = 277
+
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
