@@ -55,3 +55,5 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 18,victim start moved on tag reads only and back-invalidate fixes in the miss buffers (release 1.0),placement,19.4,0.0,5.1,,,22770.1,159136,65.3,11.8,18_release_layout.rst
 18,same,global route,-121.6,-35167.3,-38.0,726,,23485.8,163563,65.9,16.0,18_release_layout.rst
 18,same,finished (extracted),0.4,0.0,8.1,,0,24015.8,169303,66.4,16.1,18_release_layout.rst
+19,release 1.0 with the refetch-failure ECO (release 1.1),ECO routed,-23.2,-57.3,8.1,,0,,169405,,,19_eco_layout.rst
+19,same,ECO repaired and finished (extracted),0.3,0.0,8.1,,0,24025.2,169405,66.4,16.1,19_eco_layout.rst
