@@ -2,43 +2,45 @@
 
 Vallenar-LSU is the bounds-checking load/store unit of a memory-safe application processor core: two load pipes and one store pipe, a 32 KB 8-way data cache and a 16 KB 4-way metadata cache in 30 `fakeram7_64x256` macros, a store and metadata-update queue with forwarding, miss buffers on a credited L2 link, and a register ring on its own clock. It is one flat ASAP7 level, `vallenar_lsu`, targeted at 1.2 GHz. The specification is in doc/specification.rst, the port-level behaviour in doc/interface.rst, the review of the plan in doc/design_review.rst and the integration notes in doc/integration.rst.
 
-![finished layout of run 18](doc/layout_routed.png)
+![finished layout of run 18, which release 1.1 keeps](doc/layout_routed.png)
 
 ## Status
 
-Release 1.0 is commit 25fb63f, built as run 18. A clean checkout of that commit with an empty build folder gave **SIGNOFF PASS** from the sign-off command with its release bars (`make signoff SIGNOFF_ARGS=--release`, 30 checks passed, none open, and frozen, antenna, levels and faults with nothing to judge here), and every one of the project's own checks in the same `make signoff` passed: the views, the scan shift, the four-state reset check, the targets, the bank paths, the LEF abstract, the Liberty models and the equivalence of the released netlist. Release 1.0 is signed off at 1.2 GHz with the load latency held. The release, its checksums and what stays open are given in doc/release_notes.rst. Since run 17, three faults of the miss buffers found by testbench steps were fixed in the RTL (the victim start, a probed way left free while its answer waited, and a probe answered ahead of the write-back of its line), and the Liberty models are now timed as the sign-off timer times the layout, so their check passes. Every figure below names its run and commit. Run 18 was first built from commit 16a7041, from which its views and recorded placement and routing figures were committed, and the release run rebuilt it from 25fb63f with the same netlist, DEF and views, byte for byte.
+The release 1.1 candidate is commit 3583df2, the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The RTL and testbench change is a patch in eco/ that make applies to a copy, and the ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). A clean checkout of 3583df2 with an empty build folder is running `make signoff SIGNOFF_ARGS=--release`, which rebuilds release 1.0, applies the ECO and signs off both; that run had not finished when this README was written. The first whole sign-off run of the ECO configuration, on the same ECO layout built from release 1.0's release build (run 19, build b1), passed 27 checks and failed two items, both mended at 3583df2: the design check allows 12 testbench runs where the patched copy had 17, so the refetch cases now run inside `faults`, and the views of release 1.1 were not yet committed. Release 1.1 is therefore not yet signed off at this commit. Release 1.0 is commit 25fb63f (run 18) and stays signed off and buildable from the same checkout. The releases, their checksums and what stays open are given in doc/release_notes.rst, and what an integrator takes again in doc/integration.rst, section 9. Every figure below names its run and commit.
 
-| Target | Specification | Measured | Run and commit |
-|---|---|---|---|
-| Hit accesses a cycle | 3.00 | 3.00 | testbench `+test=workload`, release run (run 18, 25fb63f) |
-| Load hit latency | at most 7 cycles | 6 cycles | testbench `+test=workload`, release run |
-| Testbench runs | all pass | 12 of 12 at `SQ_DEPTH` 17; every run at 16, 18, 24, 32 and 40 in the simulator, 10 of 12 at 8 and 10 | release run; `make bench-depths` at 16a7041 |
-| Coverage | 90% of lines and branches | lines 99.27%, branches 98.82% | release run |
-| Mutants | 85% of all, 70% of control | 93.3% and 95%, 3 survivors listed in signoff/pending | release run |
-| Synthesized cells | about 85,000 planned | 136,931 (flat); planned size corrected in the specification, section 3.4 | run 18, 25fb63f |
-| Outline | at most 106,833 um2, aspect 1.99 to 2.01 | 462.24 x 231.12 um (106,833 um2, aspect 2.0), 62.0% at the floorplan; goals pass | release run |
-| Setup slack, sign-off | 0 | func +18.0 ps at SS, +151.6 ps at TT, +205.3 ps at FF; shift +498.9 ps at SS; TNS 0 | release run |
-| Hold slack, sign-off | 0 | +22.1 ps at SS, +13.2 ps at TT, +8.0 ps at FF, both modes | release run |
-| Slew, capacitance, fanout | within limits | pass, no net over its limit (worst slew 0.297 ns at SS against 0.32 ns) | release run |
-| Static drop | at most 3% a rail | 1.92% VDD (13.5 mV), 1.69% VSS (11.8 mV); 5.31% and 4.75% in run 12 | release run |
-| Power at TT on the workload | estimate | 150.2 mW, of which the 30 macros 120.7 mW (their Liberty power and 0.65 mW each; estimates), about 215 mA a rail | release run |
-| Kit DRC on the GDS | no judged marker | pass, no judged marker in the 226 windows read (7,926 M5.W.3 and 57 M9.W.5 in run 12); 168,878 markers in 16 rules that stock blocks also break, not judged | release run |
-| Farthest bank at sign-off | 7 cycles, positive slack | `u_mbank7`, 6 cycles, lowest stages 89.4 ps request and 56.2 ps return; every stage of every macro positive at SS | `make bank-paths` with sign-off's parasitics, run 18 (doc/integration.rst, section 7.3) |
-| Liberty models against the layout | within 5 ps | every one of 2,516 port figures within 1.1 ps at SS and 0.5 ps at FF | `make check-liberty`, run 18 |
-| Setup and hold in the flow, finished | 0 | +0.4 ps setup at SS, +8.1 ps hold | run 18, 25fb63f |
-| Equivalence, released netlist to RTL | proved | equivalent with scan held off; a copy with `lp0_resp_valid` inverted is found different | release run |
-| Router DRC | 0 | 0 | run 18 |
-| SLVT share | at most 28% | 16.1% finished (26.5% in run 12) | run 18 |
-| Cells, finished | - | 169,303 cells, 66.4%, 8,105 hold cells (195,257 and 23,373 in run 12) | run 18 |
-| Scan chains | every chain shifts | 16 chains, 25,190 flip-flops, 1,876 cycles, pass | release run |
-| Protocol models | pass | all pass | `make model` at 25fb63f |
+| Target | Specification | Release 1.1 (run 19) | Release 1.0 (run 18) | Run and commit |
+|---|---|---|---|---|
+| Hit accesses a cycle | 3.00 | 3.00 | 3.00 | testbench `+test=workload`, release runs |
+| Load hit latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `+test=workload`, release runs |
+| Testbench runs | all pass | 12 of 12, the five refetch cases in `faults`, each failing on release 1.0's RTL | 12 of 12 | patched copy at aa9ee8f (`make eco-bench`); `make eco-bench-release` |
+| Coverage | 90% of lines and branches | 99.27%, 98.82% (run 19, b1) | 99.27%, 98.82% | release runs |
+| Mutants | 85% of all, 70% of control | 96.7%, 100%; `u_mb.fill_expected` survives (run 19, b1) | 93.3%, 95% at 25fb63f | release runs |
+| Setup slack, sign-off | 0 | func +13.1 ps SS, +151.0 ps TT, +205.2 ps FF; shift +498.9 ps SS (run 19, b1) | func +18.0 ps SS, +151.6 ps TT, +205.3 ps FF | release runs |
+| Hold slack, sign-off | 0 | +22.1, +13.2, +8.0 ps at SS, TT, FF (run 19, b1) | +22.1, +13.2, +8.0 ps at SS, TT, FF | release runs |
+| Slew, capacitance | within limits | pass, worst slew 0.297 ns at SS (run 19, b1) | pass, worst slew 0.297 ns at SS | release runs |
+| Static drop | at most 3% a rail | 1.92% VDD, 1.69% VSS (run 19, b1) | 1.92% VDD, 1.69% VSS | release runs |
+| Power at TT on the workload | estimate | 150.2 mW (run 19, b1; estimate) | 150.2 mW | release runs |
+| Kit DRC on the GDS | no judged marker | pass, 0 in 226 windows (run 19, b1) | pass, 0 in 226 windows | release runs |
+| Frozen layout (ECO) | pins, order, outline, clock tree, placement kept | pass; 102 cells added, 0 removed, 4 resized, 0 moved, 277 nets rerouted (run 19, b1) | - | run 19, b1 |
+| Farthest bank at sign-off | 7 cycles, positive slack | `u_mbank7`, 6 cycles, 89.4 ps request, 56.2 ps return | the same | `make bank-paths`, release runs |
+| Equivalence of the hand-off netlist | proved | ECO netlist equal to the synthesized patched copy | released netlist equal to the RTL | `equivalence-eco`, `equivalence-release` |
+| LEF abstract | pins in the interface order | the same file as release 1.0 | pass | `check-lef`, `check-lef-release` |
+| Liberty models against the layout | within 5 ps | pass, within 0.5 ps at FF (run 19, b1) | within 1.1 ps SS, 0.5 ps FF | `check-liberty`, release runs |
+| Scan chains | every chain shifts | 16 chains, 25,190 flip-flops | the same | `scan-shift`, release runs |
+| Synthesized cells | about 85,000 planned | 136,604 (patched copy) | 136,931 | sign-off size check; run 18 |
+| Outline | at most 106,833 um2, aspect 1.99 to 2.01 | 462.24 x 231.12 um, unchanged | 462.24 x 231.12 um | release runs |
+| SLVT share | at most 28% | 16.1% | 16.1% | runs 19 and 18 |
+| Cells, finished | - | 169,405 | 169,303 | runs 19 and 18 |
+| Protocol models | pass | all pass, with fill errors and the release 1.1 rule | all pass | `make model` at 651bfa1 |
 
-Closed: the specification and interface, the protocol models, the full RTL with its testbench, coverage and mutants, the floorplan designed from the data flow with the port registers beside their pins, the clock trees, the power grid with 2 um M9 straps, the route of the whole block to GDS without router violations, setup and hold at sign-off in both modes at every corner, slew, the static drop, the design rule check, the record of the sign-off figures, the bank paths of every macro in six cycles, the hand-off views with their own checks (the LEF abstract, the Liberty models, the equivalence proof of the released netlist, which also finds the difference in a spoiled copy, and the scan shift), `make signoff`, release 1.0, and CI through detailed routing with the equivalence proof.
+Closed: the specification and interface, the protocol models, the full RTL with its testbench, coverage and mutants, the floorplan designed from the data flow, the clock trees, the power grid, the route to GDS without router violations, setup and hold at sign-off in both modes at every corner, slew, the static drop, the design rule check, the record of the sign-off figures, the bank paths, the hand-off views with their own checks, `make signoff`, release 1.0, the refetch erratum with its tests, model and review, the ECO of release 1.1 with its own sign-off configuration, and CI through detailed routing, the ECO stage and both equivalence proofs.
 
-Open and listed in signoff/pending: the cell count against the plan; the throughput runs at store-queue depths below 17; a store dropped by a failed refetch after younger loads saw it, which the testbench does not exercise; and three surviving mutants.
+Open and listed in signoff/pending or the release notes: the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it); and the `FAULT_BUS` count of failed refetches, which can wrap at store-queue depths of about 20 and more, above the released 17. Release 1.0 keeps its refetch erratum, which release 1.1 fixes.
 
-The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing and placed the port registers, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, and run 18 is the release layout. The sign-off command needs more memory than this machine has at this size with its default parallelism; `make signoff` runs it on four cores, and a swap file was added to the machine for the runs.
+The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0 and run 19 the ECO of release 1.1. The sign-off command needs more memory than this machine has at this size with its default parallelism, so `make signoff` runs it on two cores for each configuration, and a swap file was added to the machine for the runs.
 
 ## Building and testing
 
-The test command is `make ci` (19.8 minutes on this machine at commit 25fb63f, with the release run beside it). It runs the sign-off command's lock, design, testbench, coverage and mutant checks, the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40), the four-state reset check, and the flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against signoff/pending), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail. `make signoff` rebuilds every stage to the GDS and views and runs the whole sign-off command on four cores (about 13 GB for the command's own process at this size; a swap file was added for it on this 47 GB machine) and the project's own checks: the scan shift simulation, the four-state reset check, the targets that the command does not measure, the bank-path report, the checks of the LEF abstract and the Liberty models, and the equivalence of the released netlist. The hand-off views (GDS, scan-inserted netlist, LEF abstract, Liberty models at SS, TT and FF, SPEF at each corner and the SDC of each mode) are built by `make gds` and `make signoff`, which builds the models from a run of the sign-off command's parasitics check ahead of its whole run, whose parasitics they use; the small ones are committed in views/, and the sign-off command compares the committed LEF and Liberty files with a fresh build. `make check-lef`, `check-liberty`, `equivalence-release`, `scan-shift` and `bank-paths` check them, each with a `-spoiled` target that must fail, and `make checksums` prints their sums for the release notes (doc/release_notes.rst). `make model` runs the protocol models, which need the model checker Rumur (Debian package `rumur`), and `tests/units/run_units.sh` the unit testbenches, both outside CI. The project needs the sign-off command `signoff`; the synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in tools/README.rst.
+The test command is `make ci` (23.7 minutes on this machine at commit aa9ee8f, with a sign-off run beside it). It runs the sign-off command's lock, design, testbench, coverage and mutant checks, the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40), the four-state reset check, and the flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against signoff/pending), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail. For release 1.1 it then runs the patched copy's design and testbench checks (`make eco-function`), the refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`), and the ECO stage on the finished layout with its equivalence proof (`make ci-eco`).
+
+`make signoff` rebuilds every stage to the GDS and views, applies the ECO in a build beside it (`build/vallenar_lsu_eco`, `make eco`), and runs the whole sign-off command on both configurations side by side, `signoff/vallenar_lsu.toml` for release 1.0 and `signoff/vallenar_lsu_eco.toml` for release 1.1, two checks at a time each (about 17 GB for each command's own process at this size; a swap file was added for it on this 47 GB machine), with the project's own checks of each build: the scan shift simulation, the four-state reset check, the targets that the command does not measure, the bank-path report, the checks of the LEF abstract and the Liberty models, the equivalence of the released netlist to the RTL, and in the ECO build the comparison of its LEF with release 1.0's and the equivalence of the ECO netlist to the synthesized patched copy. The hand-off views (GDS, scan-inserted netlist, LEF abstract, Liberty models at SS, TT and FF, SPEF at each corner and the SDC of each mode) are built by `make gds` and `make signoff`, which builds the models from a run of the sign-off command's parasitics check ahead of its whole run, whose parasitics they use; the small ones are committed in views/ (release 1.0) and views/1.1/ (release 1.1), and the sign-off command compares the committed LEF and Liberty files with a fresh build. `make check-lef`, `check-liberty`, `equivalence-release`, `scan-shift` and `bank-paths` check them, and in the ECO build `check-lef-release` and `equivalence-eco`, each with a `-spoiled` target that must fail, and `make checksums` prints their sums for the release notes (doc/release_notes.rst). `make eco-bench` runs the patched copy's testbench in the simulator and `make eco-picture` in the ECO build draws the added cells. `make model` runs the protocol models, which need the model checker Rumur (Debian package `rumur`), and `tests/units/run_units.sh` the unit testbenches, both outside CI. The project needs the sign-off command `signoff`; the synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in tools/README.rst.
