@@ -21,7 +21,10 @@ model run by ``make model``, or the flow run that covers each case. Every
 protocol model passes, and every rule-off copy of a model fails as it must.
 The testbench runs exist for every case. At ``SQ_DEPTH`` 17 all twelve
 runs pass in the sign-off command's bench check (the release run of
-release 1.0, commit 25fb63f). The RTL of that release was run at depths
+release 1.0, commit 25fb63f, and again on release 1.0's RTL with the tests
+added since, in the release run of 3583df2). The patched copy of release
+1.1 runs the same twelve, with the refetch cases inside ``faults``, and all
+pass in its bench check in the release run of 3583df2. The RTL of that release was run at depths
 8, 10, 16, 17, 18, 24, 32 and 40 in the simulator (``make bench-depths`` on
 commit 16a7041), with the same results as commit 06e658b before it.
 All twelve runs pass at every depth from 16 to 40. At depths 8 and 10 the

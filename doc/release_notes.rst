@@ -2,7 +2,135 @@
 Vallenar-LSU Release Notes
 =============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 fixes the refetch erratum of release 1.0 (Vallenar-LSU Design
+Review, section 5, E1) as a functional ECO on release 1.0's routed and
+finished layout, run 19. The RTL and testbench change is the patch
+``eco/refetch_retry.patch``, which make applies to a copy, and the layout
+change is the ECO script ``flow/vallenar_lsu/eco.tcl`` on release 1.0's
+database. Release 1.0 stays buildable from the same commit, and both are
+signed off by one ``make signoff``, which rebuilds release 1.0 from a clean
+checkout, applies the ECO, and runs the whole sign-off command on both
+configurations side by side, two checks at a time each, with the project's
+own checks of each build.
+
+=========================  =====================================================
+Field                      Value
+=========================  =====================================================
+Commit                     3583df2 (release run), with notes after it
+Run                        run 19 (runs/19_eco_layout.rst), on the layout of
+                           run 18
+Release run                a clean checkout of 3583df2 with an empty build folder,
+                           ``make signoff SIGNOFF_ARGS=--release`` (about
+                           3.5 hours, both configurations side by side on
+                           two cores each)
+ECO configuration          SIGNOFF FAIL in the release run: 29 checks passed,
+                           and mutants and drc stopped on a full disk
+                           (see below); mutants and drc run again on the
+                           same build with ``--only``: both pass (SIGNOFF
+                           PARTIAL, 2 passed), so every check has passed,
+                           but not in one run
+Release 1.0 configuration  no verdict in the release run: every check up to
+                           record passed except mutants and drc, which
+                           stopped on a full disk, and the command then
+                           failed to write its report; mutants and drc run again on the same
+                           build: both pass (SIGNOFF PARTIAL, 2 passed)
+Project checks, ECO        all pass: views, scan shift, four-state reset
+                           check, targets, bank paths, LEF, LEF against
+                           release 1.0, Liberty, equivalence of the ECO
+                           netlist
+Project checks, 1.0        all pass when run again after the disk was
+                           cleared: views, scan shift, four-state reset
+                           check, targets, bank paths, LEF, Liberty,
+                           equivalence of the released netlist
+=========================  =====================================================
+
+The release run did not end in one verdict. After 2.9 hours the machine's
+disk filled, while a CI run of the next commit ran beside it, and the
+mutants and drc checks of both configurations stopped on it. The release
+1.0 run then also failed to write its report, so it printed no verdict, and
+the own checks that follow failed on the full disk. Old build folders were
+removed, and the two checks and the own checks were run again on the same
+builds, where they passed. Release 1.1 is therefore not signed off by one
+run, and the next whole ``make signoff`` on a disk with room is open.
+
+1.1 ECO figures
+---------------
+
+The sign-off command's frozen check compares the ECO layout with release
+1.0's finished DEF and keeps pins, pin order, outline, clock tree and
+placement. Its figures and the goals that bound them are below.
+
+=================  ==========  ======================================
+Figure             Run 19      Bound
+=================  ==========  ======================================
+``cells_added``    102         at most 102, six gates for each of the
+                               17 store-queue entries
+``cells_removed``  0           0, the patch removes nothing
+``cells_resized``  4           none, repair on the routes
+``cells_moved``    0           none, placement kept
+``nets_rerouted``  277         at most 277, the 221 nets that the
+                               patch connects and those of the repair
+=================  ==========  ======================================
+
+The main figures of release 1.1 against release 1.0 are below, from the
+release run of each. The release run of 3583df2 rebuilt release 1.0 with the
+same netlist, DEF, LEF, Liberty and SDC files as its own release run, and
+its record check found every main figure within 2% of release 1.0's.
+
+=====================================  ====================  ====================
+Figure                                 Release 1.0           Release 1.1
+=====================================  ====================  ====================
+Setup slack at SS, func                +18.0 ps              +13.1 ps
+Setup slack at FF, func                +205.3 ps             +205.2 ps
+Hold slack at SS                       +22.1 ps              +22.1 ps
+Hold slack at FF                       +8.0 ps               +8.0 ps
+Static drop, VDD and VSS               1.92%, 1.69%          1.92%, 1.69%
+Kit DRC, judged markers                0 in 226 windows      0 in 226 windows (rerun)
+Power at TT (workload, estimate)       150.2 mW              150.2 mW
+Mutants caught, all and control        93.3%, 95%            96.7%, 100% (rerun)
+Coverage, lines and branches           99.27%, 98.82%        99.27%, 98.82%
+Cells, finished (flow)                 169,303               169,405
+=====================================  ====================  ====================
+
+1.2 Views of release 1.1
+------------------------
+
+An integrator takes the GDS, the netlist, the Liberty models, the SPEF and
+the SDC of release 1.1 again. The LEF abstract is the same file as release
+1.0's, and the pins, their order and the outline are unchanged (Vallenar-LSU
+Integration Notes, section 9). The small views are committed in views/1.1/.
+The checksums below are printed by ``make checksums`` in the ECO build of
+the release run.
+
+==========================  ===================================================================
+View                        SHA-256
+==========================  ===================================================================
+GDS                         ``f0ab2fc81073561bbecaa5bb66cf3d46087c36f8cefe7e92a4d25e94ff59e9db``
+Netlist, scan inserted      ``4413121eaeb3019dce934412b4cf7e19f471a025ad675c3870f980e8d0ef3f50``
+LEF abstract                ``4165454ead652b8bbe5b70c958d3a6c6eec441a8d7a8f93054c6c081f3c330b7``
+Liberty, SS                 ``3b032c77e0dd7636b0d018979596321c75fb380bcefa5fda7b93fe500a5ee5ea``
+Liberty, TT                 ``a6a7202c5926abdc0e0aaeddc0a2511c5becc604696581af47db5207794e725f``
+Liberty, FF                 ``22b3feb8f11b74394b33e83483ecfdb2673aafef69b11ad028bde88704a3492e``
+SDC, func                   ``86bdb7f6309e82eb0849634e0600fde4c865171dbac9487c710432bb6fe879cb``
+SDC, shift                  ``edd24c46f2c0c3a1b91f7fd1fd42d352f5c196cfec2394990fab9c9b6aad6ab2``
+==========================  ===================================================================
+
+1.3 Open in release 1.1
+-----------------------
+
+* The mutant ``u_mb.fill_expected`` stuck at 1 survives the sign-off
+  mutant check, since the L2 sends a fill beat only while a fill is
+  outstanding. The miss-buffer unit testbench checks when its clock gate may
+  open and fails on it.
+* The ``FAULT_BUS`` count of failed refetches can wrap at store-queue depths
+  of about 20 and more (E3). The release is built at 17, where it cannot.
+* The cell count against the plan and the throughput runs at depths below
+  17, as in release 1.0.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the layout of run 18, built from one commit. The release run
@@ -26,8 +154,8 @@ Project checks             views, scan shift, four-state reset check,
                            equivalence of the released netlist: all pass
 =========================  =====================================================
 
-2 Main figures
-==============
+2.1 Main figures
+----------------
 
 Every figure below comes from the release run, except the flow figures,
 which come from the layout flow's own timer on the same build.
@@ -60,8 +188,8 @@ Router violations                      0                       0
 Outline                                462.24 x 231.12 um      2:1
 =====================================  ======================  ==============
 
-3 Views
-=======
+2.2 Views
+---------
 
 The views are built by make from the final layout. The checksums below are
 printed by ``make checksums`` on the build of the release run. The LEF,
@@ -115,8 +243,8 @@ its spoiled netlist on run 17. The Liberty figures of paths through an
 SRAM are estimates, because the SRAM has a typical view only. No port of
 this block has such a path.
 
-4 Closed
-========
+2.3 Closed
+----------
 
 The specification, the interface and the protocol models; the RTL with its
 testbench, coverage and mutants, including the three faults of the miss
@@ -126,8 +254,8 @@ bars; the recorded figures; the hand-off views with their own checks; the
 bank paths, with every stage of every macro positive at SS in 6 cycles; the
 scan chains.
 
-5 Open
-======
+2.4 Open
+--------
 
 Each open item stands in signoff/pending with its figure. None of them is
 judged by the sign-off command.
@@ -139,8 +267,9 @@ judged by the sign-off command.
   ``conflicts`` miss their figures, because the specification needs 17
   entries for them. Every run passes at 16 to 40.
 * A passed store that held its line, forwarded to younger loads and then
-  lost the line is dropped if its refetch fill fails. The testbench L2 fails
-  a line on every fill, so the case is not exercised.
+  lost the line is dropped if its refetch fill fails. Release 1.1 fixes
+  this erratum, and the refetch cases of its testbench fail on release
+  1.0's RTL.
 * Three mutants survive: ``u_sq.entry_pending`` (one term stuck at 0 for
   entry 7), ``u_mb.fill_expected`` (no legal stimulus tells it apart) and
   ``u_mb.bank_owner_wb`` (a repeated read of an unchanged row, which can

@@ -148,7 +148,36 @@ Coverage, lines         99.27%                      99.27%
 
 The worst setup path at SS is now ``u_sq.entry_status[16]`` to
 ``u_sq.miss_sa_line[37]``, whose register output carries one more load, an
-ECO gate. The release run of release 1.1 is recorded in the release notes.
+ECO gate.
+
+Release run
+===========
+
+A clean checkout of 3583df2 with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--release``. It rebuilt release 1.0 with the same netlist, DEF,
+LEF, Liberty and SDC files as release 1.0's own release run, and the GDS
+that a merge without dates gives (``2a07e17e...``), applied the ECO with the
+same DEF as build ``b1``, and ran the whole sign-off command on both
+configurations side by side, two checks at a time each. Both runs passed
+every check up to the last two, and the ECO run gave the same figures as
+``b1``. After about 2.9 hours the machine's disk filled, while a CI run of
+the next commit ran beside them, and the two longest checks of each run,
+mutants and drc, stopped on it::
+
+   ERROR drc          2 of 3 items passed, 10359 s
+           error run: deck.drc stopped early: no output
+   ERROR mutants      0 of 1 items passed, 10498 s
+           error run: signoff itself failed (OSError(28, 'No space left on device'))
+   SIGNOFF FAIL vallenar_lsu_eco (not signed off): 29 passed; failed: mutants, drc
+
+The release 1.0 run had the same two errors, and the command then failed to
+write its report on the full disk, so it gave no verdict line. The own
+checks that ``make signoff`` runs after the command failed on the full disk
+as well. Old build folders were removed, and on the same two builds the
+mutants and drc checks were run again (``signoff run ... --only
+mutants,drc``, four checks at a time each), as were the own checks of each
+build. Both mutants checks passed (29 of 30 caught, 96.7%, and 20 of 20 in control logic, 100%, with ``u_mb.fill_expected`` the one survivor), and both drc checks passed (no judged marker in 226 windows; 168,878 stock markers for release 1.0 and 168,921 for release 1.1, not judged). Every own check of both builds passed: the scan shift (16 chains, 25,190 flip-flops), the four-state reset check, the targets, the bank paths (``u_mbank7``, 6 cycles, 89.4 ps and 56.2 ps), the LEF checks, the Liberty checks (within 1.1 ps at SS and 0.5 ps at FF) and both equivalence proofs. Every check of the sign-off command has so passed on the release 1.1 build, but in two runs, so no run gave SIGNOFF PASS, and release 1.1 stays open until one whole run passes.
+
 
 Own checks
 ==========

@@ -6,29 +6,29 @@ Vallenar-LSU is the bounds-checking load/store unit of a memory-safe application
 
 ## Status
 
-The release 1.1 candidate is commit 3583df2, the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The RTL and testbench change is a patch in eco/ that make applies to a copy, and the ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). A clean checkout of 3583df2 with an empty build folder is running `make signoff SIGNOFF_ARGS=--release`, which rebuilds release 1.0, applies the ECO and signs off both; that run had not finished when this README was written. The first whole sign-off run of the ECO configuration, on the same ECO layout built from release 1.0's release build (run 19, build b1), passed 27 checks and failed two items, both mended at 3583df2: the design check allows 12 testbench runs where the patched copy had 17, so the refetch cases now run inside `faults`, and the views of release 1.1 were not yet committed. Release 1.1 is therefore not yet signed off at this commit. Release 1.0 is commit 25fb63f (run 18) and stays signed off and buildable from the same checkout. The releases, their checksums and what stays open are given in doc/release_notes.rst, and what an integrator takes again in doc/integration.rst, section 9. Every figure below names its run and commit.
+Release 1.1 is commit 3583df2, the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The RTL and testbench change is a patch in eco/ that make applies to a copy, and the ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). A clean checkout of 3583df2 with an empty build folder ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt release 1.0 byte for byte, applied the ECO and ran the sign-off command on both configurations. Neither run gave a SIGNOFF PASS line: after 2.9 hours the machine's disk filled, and the mutants and drc checks of both runs stopped on it, so the release 1.1 run ended SIGNOFF FAIL with 29 checks passed and the release 1.0 run gave no verdict. Those two checks were then run again on the same builds with `--only mutants,drc` (SIGNOFF PARTIAL) and passed on both, and every own check of both builds passed. Every check of the sign-off command has therefore passed on the release 1.1 build, but not in one run, so release 1.1 is not signed off until a whole run passes; the next `make signoff` on a disk with room is the open item (runs/19_eco_layout.rst). Release 1.0 is commit 25fb63f (run 18) and stays buildable from the same checkout. The releases, their checksums and what stays open are given in doc/release_notes.rst, and what an integrator takes again in doc/integration.rst, section 9. Every figure below names its run and commit; "release run" is that of 3583df2 unless a commit is named.
 
 | Target | Specification | Release 1.1 (run 19) | Release 1.0 (run 18) | Run and commit |
 |---|---|---|---|---|
 | Hit accesses a cycle | 3.00 | 3.00 | 3.00 | testbench `+test=workload`, release runs |
 | Load hit latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `+test=workload`, release runs |
-| Testbench runs | all pass | 12 of 12, the five refetch cases in `faults`, each failing on release 1.0's RTL | 12 of 12 | patched copy at aa9ee8f (`make eco-bench`); `make eco-bench-release` |
-| Coverage | 90% of lines and branches | 99.27%, 98.82% (run 19, b1) | 99.27%, 98.82% | release runs |
-| Mutants | 85% of all, 70% of control | 96.7%, 100%; `u_mb.fill_expected` survives (run 19, b1) | 93.3%, 95% at 25fb63f | release runs |
-| Setup slack, sign-off | 0 | func +13.1 ps SS, +151.0 ps TT, +205.2 ps FF; shift +498.9 ps SS (run 19, b1) | func +18.0 ps SS, +151.6 ps TT, +205.3 ps FF | release runs |
-| Hold slack, sign-off | 0 | +22.1, +13.2, +8.0 ps at SS, TT, FF (run 19, b1) | +22.1, +13.2, +8.0 ps at SS, TT, FF | release runs |
-| Slew, capacitance | within limits | pass, worst slew 0.297 ns at SS (run 19, b1) | pass, worst slew 0.297 ns at SS | release runs |
-| Static drop | at most 3% a rail | 1.92% VDD, 1.69% VSS (run 19, b1) | 1.92% VDD, 1.69% VSS | release runs |
-| Power at TT on the workload | estimate | 150.2 mW (run 19, b1; estimate) | 150.2 mW | release runs |
-| Kit DRC on the GDS | no judged marker | pass, 0 in 226 windows (run 19, b1) | pass, 0 in 226 windows | release runs |
-| Frozen layout (ECO) | pins, order, outline, clock tree, placement kept | pass; 102 cells added, 0 removed, 4 resized, 0 moved, 277 nets rerouted (run 19, b1) | - | run 19, b1 |
+| Testbench runs | all pass | 12 of 12, the five refetch cases in `faults`, each failing on release 1.0's RTL | 12 of 12 | release run; `make eco-bench-release` |
+| Coverage | 90% of lines and branches | 99.27%, 98.82% | 99.27%, 98.82% | release runs of 3583df2 and 25fb63f |
+| Mutants | 85% of all, 70% of control | 96.7%, 100%; `u_mb.fill_expected` survives (rerun) | 96.7%, 100% with the tests added since (rerun at 3583df2); 93.3%, 95% at 25fb63f | release runs of 3583df2 and 25fb63f |
+| Setup slack, sign-off | 0 | func +13.1 ps SS, +151.0 ps TT, +205.2 ps FF; shift +498.9 ps SS | func +18.0 ps SS, +151.6 ps TT, +205.3 ps FF | release runs of 3583df2 and 25fb63f |
+| Hold slack, sign-off | 0 | +22.1, +13.2, +8.0 ps at SS, TT, FF | +22.1, +13.2, +8.0 ps at SS, TT, FF | release runs of 3583df2 and 25fb63f |
+| Slew, capacitance | within limits | pass, worst slew 0.297 ns at SS | pass, worst slew 0.297 ns at SS | release runs of 3583df2 and 25fb63f |
+| Static drop | at most 3% a rail | 1.92% VDD, 1.69% VSS | 1.92% VDD, 1.69% VSS | release runs of 3583df2 and 25fb63f |
+| Power at TT on the workload | estimate | 150.2 mW (estimate) | 150.2 mW | release runs of 3583df2 and 25fb63f |
+| Kit DRC on the GDS | no judged marker | pass, 0 judged markers in 226 windows (rerun) | pass, 0 in 226 windows | release runs of 3583df2 and 25fb63f |
+| Frozen layout (ECO) | pins, order, outline, clock tree, placement kept | pass; 102 cells added, 0 removed, 4 resized, 0 moved, 277 nets rerouted | - | release run |
 | Farthest bank at sign-off | 7 cycles, positive slack | `u_mbank7`, 6 cycles, 89.4 ps request, 56.2 ps return | the same | `make bank-paths`, release runs |
 | Equivalence of the hand-off netlist | proved | ECO netlist equal to the synthesized patched copy | released netlist equal to the RTL | `equivalence-eco`, `equivalence-release` |
 | LEF abstract | pins in the interface order | the same file as release 1.0 | pass | `check-lef`, `check-lef-release` |
-| Liberty models against the layout | within 5 ps | pass, within 0.5 ps at FF (run 19, b1) | within 1.1 ps SS, 0.5 ps FF | `check-liberty`, release runs |
+| Liberty models against the layout | within 5 ps | pass, within 1.1 ps at SS and 0.5 ps at FF | within 1.1 ps SS, 0.5 ps FF | `check-liberty`, release runs |
 | Scan chains | every chain shifts | 16 chains, 25,190 flip-flops | the same | `scan-shift`, release runs |
 | Synthesized cells | about 85,000 planned | 136,604 (patched copy) | 136,931 | sign-off size check; run 18 |
-| Outline | at most 106,833 um2, aspect 1.99 to 2.01 | 462.24 x 231.12 um, unchanged | 462.24 x 231.12 um | release runs |
+| Outline | at most 106,833 um2, aspect 1.99 to 2.01 | 462.24 x 231.12 um, unchanged | 462.24 x 231.12 um | release runs of 3583df2 and 25fb63f |
 | SLVT share | at most 28% | 16.1% | 16.1% | runs 19 and 18 |
 | Cells, finished | - | 169,405 | 169,303 | runs 19 and 18 |
 | Protocol models | pass | all pass, with fill errors and the release 1.1 rule | all pass | `make model` at 651bfa1 |
