@@ -6,7 +6,7 @@ Vallenar-LSU is the bounds-checking load/store unit of a memory-safe application
 
 ## Status
 
-Release 1.1 is commit 3583df2, the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The RTL and testbench change is a patch in eco/ that make applies to a copy, and the ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). A clean checkout of 3583df2 with an empty build folder ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt release 1.0 byte for byte, applied the ECO and ran the sign-off command on both configurations. Neither run gave a SIGNOFF PASS line: after 2.9 hours the machine's disk filled, and the mutants and drc checks of both runs stopped on it, so the release 1.1 run ended SIGNOFF FAIL with 29 checks passed and the release 1.0 run gave no verdict. Those two checks were then run again on the same builds with `--only mutants,drc` (SIGNOFF PARTIAL) and passed on both, and every own check of both builds passed. Every check of the sign-off command has therefore passed on the release 1.1 build, but not in one run, so release 1.1 is not signed off until a whole run passes; the next `make signoff` on a disk with room is the open item (runs/19_eco_layout.rst). Release 1.0 is commit 25fb63f (run 18) and stays buildable from the same checkout. The releases, their checksums and what stays open are given in doc/release_notes.rst, and what an integrator takes again in doc/integration.rst, section 9. Every figure below names its run and commit; "release run" is that of 3583df2 unless a commit is named.
+Release 1.1 is commit 3583df2, the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The RTL and testbench change is a patch in eco/ that make applies to a copy, and the ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). A clean checkout of 3583df2 with an empty build folder ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt release 1.0 byte for byte, applied the ECO and ran the sign-off command on both configurations. Neither run gave a SIGNOFF PASS line: after 2.9 hours the machine's disk filled, and the mutants and drc checks of both runs stopped on it, so the release 1.1 run ended SIGNOFF FAIL with 29 checks passed and the release 1.0 run gave no verdict. Those two checks were then run again on the same builds with `--only mutants,drc` (SIGNOFF PARTIAL) and passed on both, and every own check of both builds passed. Every check of the sign-off command has therefore passed on the release 1.1 build, but not in one run, so release 1.1 is not signed off until a whole run passes; the next `make signoff` on a disk with room is the open item (runs/19_eco_layout.rst). Release 1.0 is commit 25fb63f (run 18), signed off by its own release run with SIGNOFF PASS, and stays buildable from the same checkout. The releases, their checksums and what stays open are given in doc/release_notes.rst, and what an integrator takes again in doc/integration.rst, section 9. Every figure below names its run and commit; "release run" is that of 3583df2 unless a commit is named.
 
 | Target | Specification | Release 1.1 (run 19) | Release 1.0 (run 18) | Run and commit |
 |---|---|---|---|---|
