@@ -30,11 +30,12 @@ bench-depths:
 	cat $(BENCH_SIM_DIR)/depths.txt; exit $$status
 
 # make bench-release-rtl runs RELEASE_TESTS with the testbench and model of
-# the design description RELEASE_DESIGN (the patched copy's) on the RTL in
-# RELEASE_RTL_DIR, by default rtl/, which is release 1.0's. It passes only
-# where every run of RELEASE_FAIL_TESTS ends on a failed check, and prints
-# the failing lines. A build error, a run without its start line, the bench
-# watchdog or a run killed after RELEASE_SECONDS counts as a miss.
+# the design description RELEASE_DESIGN (the root's, release 1.1's) on the
+# RTL in RELEASE_RTL_DIR (make eco-bench-release gives release 1.0's
+# derived copy). It passes only where every run of RELEASE_FAIL_TESTS ends
+# on a failed check, and prints the failing lines. A build error, a run
+# without its start line, the bench watchdog or a run killed after
+# RELEASE_SECONDS counts as a miss.
 RELEASE_DESIGN     ?= design.json
 RELEASE_RTL_DIR    ?= rtl
 RELEASE_SIM_DIR    ?= $(BENCH_SIM_DIR)/release

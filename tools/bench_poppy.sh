@@ -8,7 +8,7 @@
 # its last line is BENCH PASS. SQ_DEPTH=N builds the top with N store-queue
 # entries, from a copy whose parameter default is changed, since the bench
 # instantiates the top without overrides. DESIGN_JSON=FILE reads another
-# design description (that of a patched copy), RTL_DIR=DIR takes the
+# design description (that of a derived copy), RTL_DIR=DIR takes the
 # design's files from DIR in place of their own folder, and RUN_SECONDS=N
 # ends a run after N seconds as a failure.
 set -euo pipefail

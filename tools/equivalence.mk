@@ -7,7 +7,8 @@ EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_DIR     ?= $(B)/equivalence$(if $(filter release,$(EQUIVALENCE_STAGE)),_release)
 EQUIVALENCE_RELEASE_NETLIST ?= $(B)/finish/$(BLOCK).v
 EQUIVALENCE_INPUTS  := $(EQUIVALENCE_DIR)/inputs
-EQUIVALENCE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The build's own RTL: release 1.0's derived copy in the released build
+EQUIVALENCE_RTL     := $(RTL_FILES)
 
 # Slow-corner Liberty of the three flavours and the SRAM, as synthesis reads them
 equivalence_lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -32,7 +33,7 @@ equivalence_space   := $(equivalence_empty) $(equivalence_empty)
 # The synthesis stamp holds the store-queue depth, so a new depth writes a
 # new reference.
 # An ECO build (ECO_BASE set) proves its netlist against the synthesized
-# patched copy instead, read as cells of the same libraries; the synthesis
+# root design instead, read as cells of the same libraries; the synthesis
 # stages then have nothing to guide.
 EQUIVALENCE_REFERENCE ?= $(if $(ECO_BASE),synth,rtl)
 
@@ -45,7 +46,7 @@ $(EQUIVALENCE_INPUTS)/ref.v: $(B)/synth/$(BLOCK).v tools/equivalence.mk
 equivalence_hints :=
 equivalence_job_edit := -e '/^hints:/d'
 else
-$(EQUIVALENCE_INPUTS)/ref.v: $(EQUIVALENCE_RTL) design.json tools/equivalence.mk $(B)/synth/inputs.sha
+$(EQUIVALENCE_INPUTS)/ref.v: $(EQUIVALENCE_RTL) tools/equivalence.mk $(B)/synth/inputs.sha
 	@mkdir -p $(EQUIVALENCE_INPUTS)
 	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(equivalence_liberty)) -G SQ_DEPTH=$(SQ_DEPTH) \
 	  --hierarchical --remove-port scan_out --findings $(EQUIVALENCE_INPUTS)/findings.txt \
@@ -106,4 +107,4 @@ equivalence: $(EQUIVALENCE_DIR)/job.yaml $(EQUIVALENCE_INPUTS)/netlist.v $(equiv
 	  if [ $$status -eq 1 ]; then python3 -c '$(equivalence_differences)'; fi; \
 	  if [ $$status -ne 0 ]; then \
 	    echo "equivalence: FAIL, exit $$status from the $(EQUIVALENCE_STAGE) netlist, see $(EQUIVALENCE_DIR)/run.log"; exit 1; \
-	  fi; echo "equivalence: PASS, $(EQUIVALENCE_STAGE) netlist equal to the $(if $(filter synth,$(EQUIVALENCE_REFERENCE)),synthesized patched copy,RTL)"; }
+	  fi; echo "equivalence: PASS, $(EQUIVALENCE_STAGE) netlist equal to the $(if $(filter synth,$(EQUIVALENCE_REFERENCE)),synthesized root design,RTL)"; }
