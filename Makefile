@@ -7,7 +7,6 @@ SQ_DEPTH  ?= 17
 B         := $(BUILD_DIR)
 
 include tools/tools.mk
--include tools/equivalence.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -28,13 +27,16 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# An ECO build takes its netlist from the patched RTL and its layout from
-# the ECO script on the released build named by ECO_BASE (eco/build.mk), in
-# place of the synthesis and layout stages below.
+# The root design is release 1.1's. An ECO build takes its netlist from it
+# and its layout from the ECO script on the released build named by
+# ECO_BASE (eco/build.mk), in place of the synthesis and layout stages
+# below. The released build, release 1.0's, takes its sources from a copy
+# derived from the root (eco/release.mk).
 ECO_BASE ?=
 ifneq ($(ECO_BASE),)
 include eco/build.mk
 else
+include eco/release.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -102,6 +104,8 @@ power-sources: $(B)/pdn/$(BLOCK).odb flow/$(BLOCK)/power_sources.tcl
 	cp $(B)/pdn/power_sources.toml signoff/$(BLOCK)_power.toml
 
 endif
+
+-include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and pictures

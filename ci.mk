@@ -17,7 +17,7 @@ SIGNOFF_CFG ?= signoff/$(BLOCK).toml
 # Lock, design description, the testbench's runs, their coverage of the
 # RTL and the mutants, on a fixed number of cores so that the draw and the
 # time repeat.
-ci-function:
+ci-function: $(SIGNOFF_SOURCE)
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-function
 
 # The testbench at the least store-queue depth, where the queue is full
@@ -108,7 +108,7 @@ ci-early: place
 # ----------------------------------------------------------------------------
 # No control output unknown after reset, in a four-state simulation.
 XCHECK_ARGS ?=
-xcheck:
+xcheck: $(SIGNOFF_SOURCE)
 	tclsh scripts/xcheck/xcheck.tcl $(XCHECK_ARGS) -out $(B)/xcheck
 
 # Targets that sign-off does not measure, on the last stage built.
@@ -342,5 +342,5 @@ signoff-level: $(SIGNOFF_NEEDS)
 # The equivalence proof takes the netlist of the route stage, the last that
 # CI builds.
 ci: ci-function ci-depth xcheck place check-floorplan check-floorplan-spoiled ci-early \
-    route check-route check-route-spoiled equivalence eco-function eco-bench-release ci-eco
+    route check-route check-route-spoiled equivalence release-source-spoiled eco-function eco-bench-release ci-eco
 	@echo "ci: all steps passed"

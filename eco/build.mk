@@ -2,42 +2,26 @@
 # build.mk  --  netlist and layout of the refetch-failure ECO
 # ============================================================================
 # Included by the Makefile in place of the synthesis and layout stages when
-# ECO_BASE names the released build. The RTL and testbench change is a
-# patch applied to a copy, so the released sources build as they are.
-ECO_SRC   := $(B)/src
-ECO_PATCH := eco/refetch_retry.patch
+# ECO_BASE names the released build. The root design is release 1.1's, with
+# the refetch-failure change; the ECO script builds the same change into
+# the released layout.
 ECO_START := $(ECO_BASE)/finish/$(BLOCK)
 
-RTL_FILES          := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 SIGNOFF_CFG        := signoff/$(BLOCK)_eco.toml
 SIGNOFF_NEEDS      := gds synth
 SIGNOFF_OWN_CHECKS := scan-shift xcheck targets bank-paths check-lef check-lef-release check-liberty \
                       equivalence-eco
-XCHECK_ARGS        := -rtl $(ECO_SRC)/rtl
+SIGNOFF_SOURCE     := design.json
 SIGNOFF_VARS       := -D release=$(ECO_BASE)
 
-.PHONY: eco-source synth finish
+.PHONY: synth finish
 
 # ----------------------------------------------------------------------------
-# Patched copy
-# ----------------------------------------------------------------------------
-ECO_SOURCES := design.json $(shell find rtl tb model -type f)
-
-$(ECO_SRC)/design.json: $(ECO_PATCH) $(ECO_SOURCES) eco/relocate_design.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/relocate_design.py $(ECO_SRC)
-
-eco-source: $(ECO_SRC)/design.json
-
-# ----------------------------------------------------------------------------
-# Synthesis of the patched copy
+# Synthesis of the root design
 # ----------------------------------------------------------------------------
 # Sign-off proves the ECO netlist against this one. The layout does not
 # read it: the ECO script builds the same change into the released layout.
-$(B)/synth/inputs.sha: FORCE $(ECO_SRC)/design.json
+$(B)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,SQ_DEPTH=$(SQ_DEPTH))
 
 $(B)/synth/$(BLOCK).v: $(B)/synth/inputs.sha

@@ -19,22 +19,19 @@ eco: gds
 eco-signoff: gds
 	$(ECO_MAKE) signoff
 
-# The patched copy's testbench with every run, in the simulator, and its
-# refetch runs on release 1.0's RTL, where each must fail.
+# The root design's testbench with every run, in the simulator, and its
+# refetch runs on release 1.0's RTL (the derived copy), where each must
+# fail.
 eco-bench:
-	$(ECO_MAKE) eco-source
-	$(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_BUILD)/src/design.json \
-	  BENCH_SIM_DIR=$(ECO_BUILD)/bench_sim
+	$(MAKE) --no-print-directory bench-sim BENCH_DESIGN=design.json BENCH_SIM_DIR=$(ECO_BUILD)/bench_sim
 
-eco-bench-release:
-	$(ECO_MAKE) eco-source
-	$(MAKE) --no-print-directory bench-release-rtl RELEASE_DESIGN=$(ECO_BUILD)/src/design.json \
+eco-bench-release: release-source
+	$(MAKE) --no-print-directory bench-release-rtl RELEASE_DESIGN=design.json RELEASE_RTL_DIR=$(RELEASE_SRC)/rtl \
 	  RELEASE_SIM_DIR=$(ECO_BUILD)/bench_release
 
-# The patched copy's design description and testbench runs, as sign-off
-# runs them
+# The root design's description and testbench runs, as sign-off runs them
+# in the ECO configuration
 eco-function:
-	$(ECO_MAKE) eco-source
 	signoff run signoff/$(BLOCK)_eco.toml -D build=$(ECO_BUILD) -D release=$(B) --only design,bench -j 8 \
 	  --out $(ECO_BUILD)/ci/signoff-function
 

@@ -173,6 +173,17 @@ package lsu_ref_pkg;
     line_data_t  versions[line_addr_t][$];
     int          written[line_addr_t];
 
+    // Fills that fail once or for a while, where the same line also fills
+    // well: the clk edge at which the last failed fill of a line left the
+    // block with the credit of its last beat, and the passed entries of a
+    // line that lost it and wait for their refetch. Which queued entries
+    // hold their line is not seen at the ports, so the run that builds the
+    // case states the count. An entry still waiting for its first fill is
+    // dropped by a failed one, which the model cannot foresee, so such fills
+    // are made to fail only on lines without one.
+    longint      fill_failed_at[line_addr_t];
+    int          refetch_waiting[line_addr_t];
+
     function new();
       memory = new();
       active = CONFIG_RESET;
@@ -200,6 +211,8 @@ package lsu_ref_pkg;
       memory.copy_from(image);
       versions.delete();
       written.delete();
+      fill_failed_at.delete();
+      refetch_waiting.delete();
     endfunction
 
     local function void record_version(line_addr_t line, line_data_t previous);
@@ -233,8 +246,9 @@ package lsu_ref_pkg;
         fault = FAULT_MISALIGN;
         return;
       end
-      // Code 4 holds even where older stores supply every byte, because a
-      // failed fill drops those stores too and they are never seen.
+      // Code 4 holds even where older stores supply every byte. A store to a
+      // line that fails every fill never holds it, so it is dropped and
+      // never seen.
       if (line_poisoned(pa[39:6]) || (cfg.check_enable && line_poisoned(sa[39:6]))) begin
         fault = FAULT_BUS;
         return;
@@ -263,6 +277,34 @@ package lsu_ref_pkg;
         end
       end
       data = raw;
+    endfunction
+
+    // A failed fill of a line that also fills well. It drops no passed entry
+    // that has held the line, and counts one code 4 for each that waits for
+    // its refetch.
+    function void fill_failed(line_addr_t line, longint ended);
+      fill_failed_at[line] = ended;
+      if (refetch_waiting.exists(line)) begin
+        fault_count[3] += longint'(refetch_waiting[line]);
+      end
+    endfunction
+
+    // Whether a load returns the result of load_result or code 4 depends on
+    // whether it waited for the fill that failed, which is timing. Code 4 is
+    // therefore allowed only where a failed fill of its data line, or of its
+    // metadata line when checked, was still in the block at or after its
+    // acceptance. A misaligned load never has code 4.
+    function bit bus_error_possible(logic [47:0] va, logic [39:0] pa, logic [1:0] size, config_t cfg,
+                                    longint accepted);
+      logic [39:0] sa;
+      if (access_misaligned(va, size)) begin
+        return 1'b0;
+      end
+      if (fill_failed_at.exists(pa[39:6]) && fill_failed_at[pa[39:6]] >= accepted) begin
+        return 1'b1;
+      end
+      sa = shadow_address(va, cfg.base);
+      return cfg.check_enable && fill_failed_at.exists(sa[39:6]) && fill_failed_at[sa[39:6]] >= accepted;
     endfunction
 
     // ------------------------------------------------------------------------

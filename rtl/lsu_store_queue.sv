@@ -920,6 +920,7 @@ module lsu_store_queue
   // ==========================================================================
   logic [SQ_DEPTH-1:0]      retire_now;
   logic [SQ_DEPTH-1:0]      bus_drop;
+  logic [SQ_DEPTH-1:0]      bus_retry;
   logic [SQ_DEPTH-1:0]      fill_take;
   logic [SQ_DEPTH-1:0]      kept_has_way;
   logic [SQ_DEPTH-1:0][2:0] kept_way;
@@ -937,6 +938,7 @@ module lsu_store_queue
       fill_take[i]        = fill_hit[i] && !fill_done_error && !entry_has_way[i] && !entry_done[i];
       bus_drop[i]         = fill_done_error
                          && ((fill_hit[i] && needs_line[i]) || (fill_meta_hit[i] && entry_meta_wait[i]));
+      bus_retry[i]        = bus_drop[i] && entry_refetch[i] && (entry_status[i] == STATUS_PASSED);
       kept_has_way[i]     = !evict_hit[i] && (fill_take[i] || entry_has_way[i]);
       kept_way[i]         = fill_take[i] ? fill_done_way : entry_way[i];
       kept_meta_filled[i] = entry_meta_filled[i] || (fill_meta_hit[i] && !fill_done_error);
@@ -1029,6 +1031,14 @@ module lsu_store_queue
           entry_same_prev[i] <= alloc_same_prev;
           entry_done[i]      <= 1'b0;
           entry_meta_filled[i] <= 1'b0;
+        end
+
+        // A passed entry that has lost its line may already have forwarded
+        // its bytes, so a failed refetch keeps it and it asks for the line
+        // again. The failure is still counted as a bus error.
+        if (bus_retry[i]) begin
+          entry_status[i]    <= STATUS_PASSED;
+          entry_requested[i] <= 1'b0;
         end
       end
     end

@@ -2,7 +2,7 @@
 # vallenar_lsu.toml  --  sign-off configuration of the block
 # ============================================================================
 include = ["signoff/vallenar_lsu.limits.toml", "signoff/vallenar_lsu_power.toml"]
-design  = "design.json"
+design  = "$build/src/design.json"    # release 1.0's sources, derived (eco/release.mk)
 patience = 3
 
 [vars]

@@ -2,7 +2,7 @@
 # vallenar_lsu_eco.toml  --  sign-off of the refetch-failure ECO
 # ============================================================================
 include = ["signoff/vallenar_lsu.limits.toml", "signoff/vallenar_lsu_power.toml"]
-design  = "$build/src/design.json"    # the patched copy (eco/build.mk)
+design  = "design.json"                # release 1.1, the root design
 patience = 3
 
 [vars]

@@ -48,6 +48,7 @@ package lsu_tb_pkg;
     line_addr_t   line;
     line_data_t   data;
     bit           poisoned;
+    bit           transient;
     longint       eligible;
     bit [1:0]     sent;
     bit           held;
@@ -74,6 +75,8 @@ package lsu_tb_pkg;
   // ==========================================================================
   // L2 link model
   // ==========================================================================
+
+  localparam longint FILL_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   class lsu_link_model;
     lsu_memory     image;
@@ -116,6 +119,15 @@ package lsu_tb_pkg;
     int            binv_kind;
     binv_owed_t    binv_owed[line_addr_t];
     line_addr_t    binv_order[$];
+
+    // Fills of a line that fail while its other fills succeed, counted per
+    // request (-1 fails every request until stop_failing), and lines whose
+    // fills are held back
+    int            fail_fills[line_addr_t];
+    longint        failed_fills[line_addr_t];
+    bit            fills_paused[line_addr_t];
+    line_addr_t    failed_lines[$];
+    longint        failed_last_beats[$];
 
     // Write-back line being sent
     bit            wb_open;
@@ -184,6 +196,10 @@ package lsu_tb_pkg;
       binv_presenting       = 1'b0;
       binv_line             = '0;
       binv_kind             = 0;
+      fail_fills.delete();
+      fills_paused.delete();
+      failed_lines.delete();
+      failed_last_beats.delete();
       fill_credits          = FILL_CREDITS;
       fill_beats_decided    = 0;
       fill_beats_delivered  = 0;
@@ -274,8 +290,15 @@ package lsu_tb_pkg;
       entry.id       = id;
       entry.line     = line;
       entry.data     = image.read_line(line);
-      entry.poisoned = model.line_poisoned(line);
+      entry.poisoned  = model.line_poisoned(line);
+      entry.transient = !entry.poisoned && fail_fills.exists(line) && fail_fills[line] != 0;
+      if (entry.transient && fail_fills[line] > 0) begin
+        fail_fills[line]--;
+      end
       entry.eligible = now + rng.range(fill_delay_min, fill_delay_max);
+      if (fills_paused.exists(line)) begin
+        entry.eligible = FILL_NEVER;
+      end
       entry.sent     = 2'b00;
       entry.held     = 1'b0;
       requests.push_back(entry);
@@ -284,13 +307,20 @@ package lsu_tb_pkg;
     endfunction
 
     // Credit sampled at this edge: it can only answer beats the block had
-    // sampled at an earlier edge.
+    // sampled at an earlier edge. A failed fill counts as in the block until
+    // the credit of its last beat returns, the first point at the ports at
+    // which no load can still be waiting for it.
     function void fill_credit(bit credit, longint now);
       if (credit) begin
         if (fill_credits_returned + credit_arrivals.size() >= fill_beats_delivered) begin
           fail("fill credit returned without a beat to answer");
         end
         credit_arrivals.push_back(now + fill_credit_delay);
+        if (failed_last_beats.size() != 0
+            && failed_last_beats[0] == fill_credits_returned + credit_arrivals.size()) begin
+          model.fill_failed(failed_lines.pop_front(), now);
+          void'(failed_last_beats.pop_front());
+        end
       end
       if (fill_beat_in_flight) begin
         fill_beats_delivered++;
@@ -338,11 +368,11 @@ package lsu_tb_pkg;
       valid      = 1'b1;
       id         = requests[pick].id;
       beat       = requests[pick].sent[0];
-      fill_error = requests[pick].poisoned;
+      fill_error = requests[pick].poisoned || requests[pick].transient;
       // Drawn one word at a time, first draw in the top word. Without line
       // coverage the simulator evaluated a concatenation of these draws even
       // with the branch not taken, which moved every later draw.
-      if (requests[pick].poisoned) begin
+      if (fill_error) begin
         for (int word = 3; word >= 0; word--) begin
           data[64 * word +: 64] = rng.next();
         end
@@ -355,11 +385,62 @@ package lsu_tb_pkg;
       fill_beat_in_flight = 1'b1;
       requests[pick].sent[beat] = 1'b1;
       if (requests[pick].sent == 2'b11) begin
-        if (!requests[pick].poisoned) begin
+        if (requests[pick].transient) begin
+          if (!failed_fills.exists(requests[pick].line)) begin
+            failed_fills[requests[pick].line] = 0;
+          end
+          failed_fills[requests[pick].line]++;
+          failed_lines.push_back(requests[pick].line);
+          failed_last_beats.push_back(fill_beats_decided);
+        end else if (!requests[pick].poisoned) begin
           grant_safe[requests[pick].line] = fill_beats_decided;
           fill_lines++;
         end
         requests.delete(pick);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Transient fill errors
+    // ------------------------------------------------------------------------
+
+    // The next count requests for the line get a failed fill. A count of -1
+    // fails every request until stop_failing.
+    function void fail_next_fills(line_addr_t line, int count);
+      fail_fills[line] = count;
+    endfunction
+
+    // Requests already taken and not yet answered are filled well too.
+    function void stop_failing(line_addr_t line);
+      fail_fills.delete(line);
+      foreach (requests[i]) begin
+        if (requests[i].line == line && requests[i].sent == 2'b00) begin
+          requests[i].transient = 1'b0;
+        end
+      end
+    endfunction
+
+    function longint failures(line_addr_t line);
+      return failed_fills.exists(line) ? failed_fills[line] : 0;
+    endfunction
+
+    // Holds back every fill of the line that has sent no beat, the ones
+    // requested later included.
+    function void pause_fills(line_addr_t line);
+      fills_paused[line] = 1'b1;
+      foreach (requests[i]) begin
+        if (requests[i].line == line && requests[i].sent == 2'b00) begin
+          requests[i].eligible = FILL_NEVER;
+        end
+      end
+    endfunction
+
+    function void resume_fills(line_addr_t line, longint now);
+      fills_paused.delete(line);
+      foreach (requests[i]) begin
+        if (requests[i].line == line && requests[i].sent == 2'b00) begin
+          requests[i].eligible = now + rng.range(fill_delay_min, fill_delay_max);
+        end
       end
     endfunction
 

@@ -194,6 +194,8 @@ module vallenar_lsu_tb;
     bit          measured;
     bit          ordered;
     int          passed;
+    config_t     cfg;
+    config_t     cfg_new;
   } load_expect_t;
 
   lsu_ref_model  model;
@@ -267,6 +269,7 @@ module vallenar_lsu_tb;
   longint        window_requests;
   bit            order_check;
   int            passed_max;
+  longint        bus_errors_excused;
   longint        requests_by_line [line_addr_t];
   line_addr_t    victim_lines     [$];
 
@@ -453,6 +456,8 @@ module vallenar_lsu_tb;
     entry.measured = measuring;
     entry.ordered  = order_check;
     entry.passed   = 0;
+    entry.cfg      = model.active;
+    entry.cfg_new  = change_pending ? change_config : model.active;
     model.load_result(entry.va, entry.pa, entry.size, entry.sign, model.active, entry.data, entry.fault);
     entry.dual      = 1'b0;
     entry.data_new  = entry.data;
@@ -509,6 +514,17 @@ module vallenar_lsu_tb;
     entry     = inflight[pipe][id];
     old_match = (lp_resp_data[pipe] == entry.data) && (lp_resp_fault[pipe] == entry.fault);
     new_match = (lp_resp_data[pipe] == entry.data_new) && (lp_resp_fault[pipe] == entry.fault_new);
+    if (!old_match && !new_match && lp_resp_fault[pipe] == FAULT_BUS && lp_resp_data[pipe] == 64'd0
+        && (model.bus_error_possible(entry.va, entry.pa, entry.size, entry.cfg, entry.accepted)
+            || model.bus_error_possible(entry.va, entry.pa, entry.size, entry.cfg_new, entry.accepted))) begin
+      trace($sformatf("lp%0d id %0d code 4, accepted at %0d, failed fill of its data line ended at %0d", pipe,
+                      id, entry.accepted,
+                      model.fill_failed_at.exists(entry.pa[39:6]) ? model.fill_failed_at[entry.pa[39:6]] : -1));
+      bus_errors_excused++;
+      inflight[pipe].delete(id);
+      loads_returned++;
+      return;
+    end
     if (!old_match && !new_match) begin
       fail({$sformatf("load pipe %0d id %0d va 0x%0h pa 0x%0h size %0d signed %0d: ", pipe, id, entry.va,
                       entry.pa, entry.size, entry.sign),
@@ -1502,6 +1518,7 @@ module vallenar_lsu_tb;
   // --------------------------------------------------------------------------
 
   `include "vallenar_lsu_tb_runs.svh"
+  `include "vallenar_lsu_tb_refetch.svh"
 
   // ==========================================================================
   // Main
@@ -1560,6 +1577,7 @@ module vallenar_lsu_tb;
     window_requests      = 0;
     order_check          = 1'b0;
     passed_max           = 0;
+    bus_errors_excused   = 0;
     ring_request         = 1'b0;
     ring_sent            = 1'b0;
     ring_done            = 1'b0;
@@ -1618,12 +1636,17 @@ module vallenar_lsu_tb;
       "reset_cross":  run_reset_cross();
       "credits_zero": run_credits_zero();
       "full_queues":  run_full_queues();
-      "faults":       run_faults();
+      "faults":       run_faults_and_refetch();
       "ring_traffic": run_ring_traffic();
       "conflicts":    run_conflicts();
       "miss_order":   run_miss_order();
       "binv":         run_binv();
       "commit":       run_commit();
+      "refetch_victim":    run_refetch_victim();
+      "refetch_binv":      run_refetch_binv();
+      "refetch_shadow":    run_refetch_shadow();
+      "refetch_retry_all": run_refetch_retry_all();
+      "refetch_reset":     run_refetch_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
