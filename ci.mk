@@ -320,19 +320,33 @@ SIGNOFF_ARGS ?=
 SIGNOFF_NEEDS      ?= gds power-sources
 SIGNOFF_OWN_CHECKS ?= scan-shift xcheck targets bank-paths check-lef check-liberty equivalence-release
 
-signoff-level: $(SIGNOFF_NEEDS)
+# SIGNOFF_STEPS = run gives the views and the whole run, own the own checks,
+# so that a second build's run can start beside the first's own checks.
+SIGNOFF_STEPS ?= run own
+
+signoff-level: $(if $(filter run,$(SIGNOFF_STEPS)),$(SIGNOFF_NEEDS))
 	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; : > $(SIGNOFF_DIR)/summary.txt; \
+	@status=0; \
+	if [ -n "$(filter run,$(SIGNOFF_STEPS))" ]; then \
+	: > $(SIGNOFF_DIR)/summary.txt; : > $(SIGNOFF_DIR)/times.tsv; \
+	start=$$(date +%s); \
 	if $(MAKE) --no-print-directory views BUILD_DIR=$(BUILD_DIR) > $(SIGNOFF_DIR)/views.log 2>&1; then \
 	  verdict=PASS; else verdict=FAIL; status=1; fi; \
 	printf "%-12s %s\n" views $$verdict >> $(SIGNOFF_DIR)/summary.txt; \
-	signoff run $(SIGNOFF_CFG) -D build=$(B) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(B)/signoff > $(SIGNOFF_DIR)/signoff.log 2>&1 || status=1; \
+	printf "views\t%s\t%s\t%s\n" $$start $$(date +%s) $$status >> $(SIGNOFF_DIR)/times.tsv; \
+	start=$$(date +%s); \
+	signoff run $(SIGNOFF_CFG) -D build=$(B) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(B)/signoff > $(SIGNOFF_DIR)/signoff.log 2>&1; \
+	rc=$$?; [ $$rc -eq 0 ] || status=1; \
+	printf "signoff\t%s\t%s\t%s\n" $$start $$(date +%s) $$rc >> $(SIGNOFF_DIR)/times.tsv; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1); \
 	printf "%-12s %s\n" signoff "$${verdict:-no verdict}" >> $(SIGNOFF_DIR)/summary.txt; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
+	fi; \
+	for check in $(if $(filter own,$(SIGNOFF_STEPS)),$(SIGNOFF_OWN_CHECKS)); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check BUILD_DIR=$(BUILD_DIR) > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
-	    verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    verdict=PASS; rc=0; else verdict=FAIL; rc=1; status=1; fi; \
 	  printf "%-12s %s\n" $$check $$verdict >> $(SIGNOFF_DIR)/summary.txt; \
+	  printf "%s\t%s\t%s\t%s\n" $$check $$start $$(date +%s) $$rc >> $(SIGNOFF_DIR)/times.tsv; \
 	done; \
 	echo "Sign-off of $(B), logs in $(SIGNOFF_DIR)"; cat $(SIGNOFF_DIR)/summary.txt; exit $$status
 

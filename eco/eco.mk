@@ -39,16 +39,60 @@ eco-function:
 ci-eco: finish
 	$(ECO_MAKE) finish equivalence-eco
 
-# Both configurations are signed off side by side, each with fewer parallel
-# checks, since two whole runs at four checks each do not fit in memory.
-signoff: gds power-sources
-	$(ECO_MAKE) gds
-	@status=0; mkdir -p $(ECO_BUILD); \
-	$(MAKE) --no-print-directory signoff-level SIGNOFF_JOBS=$(ECO_SIDE_JOBS) > $(B)/signoff_level.log 2>&1 & released=$$!; \
-	$(ECO_MAKE) signoff-level SIGNOFF_JOBS=$(ECO_SIDE_JOBS) > $(ECO_BUILD)/signoff_level.log 2>&1 & patched=$$!; \
-	wait $$released || status=1; wait $$patched || status=1; \
+# ----------------------------------------------------------------------------
+# Whole sign-off of both releases
+# ----------------------------------------------------------------------------
+# Release 1.0 is rebuilt to its GDS, the ECO is applied to it, and the
+# sign-off command and the own checks run on both configurations. The
+# needs below are the measured peaks of such a run on this 15-core, 47 GB
+# machine without swap, with margin (run 20).
+# The preflight stops the run before its first stage when either is short.
+SIGNOFF_NEED_DISK_GB   ?= 70
+SIGNOFF_NEED_MEMORY_GB ?= 40
+SIGNOFF_SCHEDULE       ?= sequential
+SIGNOFF_RUN_DIR        := $(dir $(B))signoff_run
+
+.PHONY: signoff-preflight
+signoff-preflight:
+	python3 scripts/measure/preflight.py --folder $(B) --disk-gb $(SIGNOFF_NEED_DISK_GB) \
+	  --memory-gb $(SIGNOFF_NEED_MEMORY_GB) --what "make signoff"
+
+# The sign-off command's own process grows to about 19 GB at this size and
+# each check it runs beside takes up to 4 GB, so two configurations side by
+# side do not fit in 47 GB. They run one after the other with SIGNOFF_JOBS
+# checks each, and release 1.0's own checks run beside release 1.1's
+# sign-off. SIGNOFF_SCHEDULE = side runs both at once with ECO_SIDE_JOBS
+# each, on a machine with the memory for it. The run is sampled throughout
+# for its peaks of disk and memory (build/signoff_run).
+signoff: signoff-preflight
+	@rm -rf $(SIGNOFF_RUN_DIR); mkdir -p $(SIGNOFF_RUN_DIR); : > $(SIGNOFF_RUN_DIR)/steps.tsv
+	@python3 scripts/measure/sample_run.py --out $(SIGNOFF_RUN_DIR)/sample --path $(dir $(B)) --path /tmp \
+	  --stop-file $(SIGNOFF_RUN_DIR)/stop > $(SIGNOFF_RUN_DIR)/sampler.log 2>&1 & \
+	trap 'touch $(SIGNOFF_RUN_DIR)/stop' EXIT; status=0; \
+	timed() { label=$$1; shift; start=$$(date +%s); "$$@"; rc=$$?; \
+	  printf "%s\t%s\t%s\t%s\n" "$$label" $$start $$(date +%s) $$rc >> $(SIGNOFF_RUN_DIR)/steps.tsv; return $$rc; }; \
+	timed "release 1.0 build" $(MAKE) --no-print-directory gds power-sources || exit 1; \
+	timed "ECO build" $(ECO_MAKE) gds || exit 1; \
+	mkdir -p $(ECO_BUILD); \
+	if [ "$(SIGNOFF_SCHEDULE)" = side ]; then \
+	  timed "release 1.0 sign-off" $(MAKE) --no-print-directory signoff-level SIGNOFF_JOBS=$(ECO_SIDE_JOBS) \
+	    > $(B)/signoff_level.log 2>&1 & released=$$!; \
+	  timed "release 1.1 sign-off" $(ECO_MAKE) signoff-level SIGNOFF_JOBS=$(ECO_SIDE_JOBS) \
+	    > $(ECO_BUILD)/signoff_level.log 2>&1 & patched=$$!; \
+	  wait $$released || status=1; wait $$patched || status=1; \
+	else \
+	  timed "release 1.0 sign-off" $(MAKE) --no-print-directory signoff-level SIGNOFF_STEPS=run \
+	    > $(B)/signoff_level.log 2>&1 || status=1; \
+	  timed "release 1.0 own checks" $(MAKE) --no-print-directory signoff-level SIGNOFF_STEPS=own \
+	    > $(B)/signoff_level_own.log 2>&1 & released=$$!; \
+	  timed "release 1.1 sign-off" $(ECO_MAKE) signoff-level > $(ECO_BUILD)/signoff_level.log 2>&1 || status=1; \
+	  wait $$released || status=1; \
+	fi; \
+	touch $(SIGNOFF_RUN_DIR)/stop; sleep 10; \
 	echo "Release build $(B)"; cat $(B)/signoff_checks/summary.txt; \
-	echo "ECO build $(ECO_BUILD)"; cat $(ECO_BUILD)/signoff_checks/summary.txt; exit $$status
+	echo "ECO build $(ECO_BUILD)"; cat $(ECO_BUILD)/signoff_checks/summary.txt; \
+	python3 scripts/measure/stage_times.py $(SIGNOFF_RUN_DIR)/steps.tsv $(B) $(ECO_BUILD) | tee $(SIGNOFF_RUN_DIR)/times.txt; \
+	cat $(SIGNOFF_RUN_DIR)/sample/summary.txt; exit $$status
 
 else
 
