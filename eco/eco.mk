@@ -60,8 +60,8 @@ signoff-preflight:
 # The sign-off command's own process grows to about 19 GB at this size and
 # each check it runs beside takes up to 4 GB, so two configurations side by
 # side do not fit in 47 GB. They run one after the other with SIGNOFF_JOBS
-# checks each, and release 1.0's own checks run beside release 1.1's
-# sign-off. SIGNOFF_SCHEDULE = side runs both at once with ECO_SIDE_JOBS
+# checks each, and then the own checks of both builds side by side, one
+# check at a time each. SIGNOFF_SCHEDULE = side runs both at once with ECO_SIDE_JOBS
 # each, on a machine with the memory for it. The run is sampled throughout
 # for its peaks of disk and memory (build/signoff_run).
 signoff: signoff-preflight
@@ -83,9 +83,12 @@ signoff: signoff-preflight
 	else \
 	  timed "release 1.0 sign-off" $(MAKE) --no-print-directory signoff-level SIGNOFF_STEPS=run \
 	    > $(B)/signoff_level.log 2>&1 || status=1; \
+	  timed "release 1.1 sign-off" $(ECO_MAKE) signoff-level SIGNOFF_STEPS=run \
+	    > $(ECO_BUILD)/signoff_level.log 2>&1 || status=1; \
 	  timed "release 1.0 own checks" $(MAKE) --no-print-directory signoff-level SIGNOFF_STEPS=own \
 	    > $(B)/signoff_level_own.log 2>&1 & released=$$!; \
-	  timed "release 1.1 sign-off" $(ECO_MAKE) signoff-level > $(ECO_BUILD)/signoff_level.log 2>&1 || status=1; \
+	  timed "release 1.1 own checks" $(ECO_MAKE) signoff-level SIGNOFF_STEPS=own \
+	    > $(ECO_BUILD)/signoff_level_own.log 2>&1 || status=1; \
 	  wait $$released || status=1; \
 	fi; \
 	touch $(SIGNOFF_RUN_DIR)/stop; sleep 10; \
