@@ -123,7 +123,7 @@ check-lef-release-spoiled: $(VIEW_DIR)/views.done
 	 echo "pin comparison failed the spoiled abstract on the lost pin and the order, as it must"
 
 # The ECO netlist, with scan held off, proved equal to the synthesized
-# patched copy.
+# root design.
 equivalence-eco:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=release BUILD_DIR=$(BUILD_DIR)
 

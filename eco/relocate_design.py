@@ -1,9 +1,10 @@
 # ============================================================================
-# relocate_design.py  --  design description of the patched copy
+# relocate_design.py  --  design description of a derived copy
 # ============================================================================
 # python3 relocate_design.py COPY
-# The copy's sources are named from the project's root, as every tool reads
-# them from there. Documents, constraints and the flow stay the project's.
+# The copy's sources (release 1.0's, eco/release.mk) are named from the
+# project's root, as every tool reads them from there. Documents,
+# constraints and the flow stay the project's.
 import json
 import os
 import sys
