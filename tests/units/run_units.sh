@@ -3,7 +3,8 @@
 # run_units.sh  --  build and run the unit testbenches in the simulator
 # ============================================================================
 # Usage: tests/units/run_units.sh [TEST ...]   (from the repository root)
-# LSU_CELL_MODELS may name another model of the kit's clock gate cell.
+# LSU_CELL_MODELS may name another model of the kit's clock gate cell, and
+# SQ_DEPTH=N builds a testbench whose SQ_DEPTH is a parameter with N entries.
 set -u
 
 LSU_CELL_MODELS=${LSU_CELL_MODELS:-scripts/xcheck/clock_gate_cell.sv}
@@ -26,6 +27,7 @@ declare -A SOURCES=(
   [lsu_check_align_tb]="$UNIT_COMMON rtl/lsu_check_align.sv"
   [lsu_quiesce_tb]="$UNIT_COMMON rtl/lsu_quiesce.sv"
   [lsu_store_queue_tb]="$UNIT_COMMON rtl/lsu_store_queue.sv"
+  [lsu_store_queue_wrap_tb]="$UNIT_COMMON rtl/lsu_store_queue.sv"
   [lsu_miss_buffers_tb]="$UNIT_COMMON rtl/lsu_miss_buffers.sv"
 )
 
@@ -33,6 +35,13 @@ declare -A SOURCES=(
 # and the miss buffers.
 BLOCK_FILES=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith(("lsu_store_queue.sv", "lsu_miss_buffers.sv"))))')
 SOURCES[lsu_hit_path_tb]="$BLOCK_FILES tests/units/doubles/lsu_store_queue.sv tests/units/doubles/lsu_miss_buffers.sv"
+
+# The count-wrap testbench is left out of the default list: it fails by
+# design from 18 entries up and is run by make bench-depths.
+PARAMS=()
+if [ -n "${SQ_DEPTH:-}" ]; then
+  PARAMS=("-GSQ_DEPTH=$SQ_DEPTH")
+fi
 
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
@@ -48,7 +57,7 @@ for test in "${TESTS[@]}"; do
   fi
   out=$BUILD/$test
   mkdir -p "$out"
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$test" \
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$test" "${PARAMS[@]}" \
        --Mdir "$out" -o sim $COMMON ${SOURCES[$test]} "tests/units/$test.sv" > "$out/build.log" 2>&1; then
     echo "FAIL $test: build, see $out/build.log"
     failed=1
