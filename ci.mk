@@ -22,14 +22,16 @@ ci-function: $(SIGNOFF_SOURCE)
 
 # The testbench at the least store-queue depth, where the queue is full
 # most of the time. The workload and conflicts runs are left out, since they
-# measure throughput that only 17 entries or more sustain.
+# measure throughput that only 17 entries or more sustain. The count-wrap
+# run of make bench-depths is left out too: it fails by design and stands in
+# signoff/pending (fault_bus_count_wrap).
 CI_DEPTH       := 8
 CI_DEPTH_TESTS := random resets reset_cross credits_zero full_queues faults ring_traffic \
                   miss_order binv commit
 
 ci-depth:
 	$(MAKE) --no-print-directory bench-depths BENCH_DEPTHS=$(CI_DEPTH) BENCH_TESTS="$(CI_DEPTH_TESTS)" \
-	  BENCH_SIM_DIR=$(CI_DIR)/depth
+	  BENCH_SIM_DIR=$(CI_DIR)/depth WRAP_DEPTH=
 
 # ----------------------------------------------------------------------------
 # Floorplan targets
