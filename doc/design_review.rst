@@ -384,10 +384,12 @@ RTL, where each must fail.
        count drains, and its ``COUNT_BITS`` bits wrap.
      - minor (lost counts)
      - None in release 1.1, which is built at depth 17, where at most 16
-       entries are live and failed fills come at least 18 cycles apart.
-       The limit is stated in the specification, section 6.1.
-     - ``refetch_retry_all`` (24 failed fills counted at depth 17); not
-       run at depth 24 and above
+       entries are live and failed fills of one line come at least 16
+       cycles apart. The limit is stated in the specification, section 6.1.
+     - ``refetch_retry_all`` (24 failed fills counted at depth 17); the
+       store-queue unit bench ``lsu_store_queue_wrap_tb`` fails at depth
+       18, the least that can wrap (32 of 408 counts lost), and passes at
+       17 and 16 (``make bench-depths``, commit e9da51c)
    * - E4
      - Two kept entries on one line and three failed refetches count 6 in
        ``FAULT_BUS``, against one count a failed fill in the text.
