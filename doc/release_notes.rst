@@ -126,7 +126,7 @@ SDC, shift                  ``edd24c46f2c0c3a1b91f7fd1fd42d352f5c196cfec2394990f
   outstanding. The miss-buffer unit testbench checks when its clock gate may
   open and fails on it.
 * The ``FAULT_BUS`` count of failed refetches can wrap at store-queue depths
-  of about 20 and more (E3). The release is built at 17, where it cannot.
+  of 18 and more (E3). The release is built at 17, where it cannot.
 * The cell count against the plan and the throughput runs at depths below
   17, as in release 1.0.
 

@@ -443,10 +443,13 @@ reset of the ``clk`` domain ends the wait and discards the queue with the
 entry.
 
 The count of a failed refetch is made one a cycle from a pending count of
-``COUNT_BITS`` bits. At ``SQ_DEPTH`` 17 at most 16 entries are live and a
-failed refetch comes back at least 18 cycles after the one before, so every
-count is made. From about 20 entries up, kept entries on one line can
-outnumber the cycles between two failed fills and the pending count can
+``COUNT_BITS`` bits. Failed fills of one line come at least 16 cycles
+apart: a miss entry takes 16 cycles from its request to its fill-done pulse
+with the fastest L2, and a load to another word of the line can ask for it
+again in the cycle the failed entry frees. The queue's own request follows
+two cycles later, 18 cycles apart. At ``SQ_DEPTH`` 17 at most 16 entries are
+live, so every count is made. From 18 entries up, kept entries on one line
+can outnumber the cycles between two failed fills and the pending count can
 wrap, so counts are lost. The released depth is 17. Release 1.0 dropped the entry after a failed refetch,
 so a load could see a store that a younger load then missed. Release 1.1
 keeps it, as above.

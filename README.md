@@ -35,7 +35,7 @@ Release 1.1 is commit 3583df2, the layout of run 19: release 1.0's routed layout
 
 Closed: the specification and interface, the protocol models, the full RTL with its testbench, coverage and mutants, the floorplan designed from the data flow, the clock trees, the power grid, the route to GDS without router violations, setup and hold at sign-off in both modes at every corner, slew, the static drop, the design rule check, the record of the sign-off figures, the bank paths, the hand-off views with their own checks, `make signoff`, release 1.0, the refetch erratum with its tests, model and review, the ECO of release 1.1 with its own sign-off configuration, every check of which has passed on the release 1.1 build, and CI through detailed routing, the ECO stage and both equivalence proofs.
 
-Open and listed in signoff/pending or the release notes: one whole `make signoff` of both configurations that ends in SIGNOFF PASS, since the release run's mutants and drc checks stopped on a full disk and passed only when run again; the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it); and the `FAULT_BUS` count of failed refetches, which can wrap at store-queue depths of about 20 and more, above the released 17. Release 1.0 keeps its refetch erratum, which release 1.1 fixes.
+Open and listed in signoff/pending or the release notes: one whole `make signoff` of both configurations that ends in SIGNOFF PASS, since the release run's mutants and drc checks stopped on a full disk and passed only when run again; the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it); and the `FAULT_BUS` count of failed refetches, which can wrap at store-queue depths of 18 and more, above the released 17. Release 1.0 keeps its refetch erratum, which release 1.1 fixes.
 
 The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0 and run 19 the ECO of release 1.1. The sign-off command needs more memory than this machine has at this size with its default parallelism, so `make signoff` runs it on two cores for each configuration, and a swap file was added to the machine for the runs.
 
