@@ -1059,6 +1059,17 @@ pipeline_two_slots  2 lines, 1 way, 2 queue entries, 2 slots,     1,056,435    7
                     pass
 ==================  ============================================  ===========  ========
 
+The liveness pass at two ways and at two slots runs outside ``make model``
+(``make model-liveness``). Both runs passed at commit 466ee21 on two
+threads, with the results below.
+
+===========================  =====================================  ===========  ========
+Run                          Size                                   States       Time (s)
+===========================  =====================================  ===========  ========
+pipeline_two_ways_liveness   as pipeline_two_ways, liveness pass    1,184,430    921
+pipeline_two_slots_liveness  as pipeline_two_slots, liveness pass   1,056,435    747
+===========================  =====================================  ===========  ========
+
 The pipeline model gives the L2 an error on any fill, also on every retry.
 A passed entry that has held its line is kept when its refetch fails and
 asks again as the head, an entry that has never held its line is dropped
@@ -1066,8 +1077,9 @@ when its first fill fails, and a load whose own fill fails returns code 4.
 A load that overlaps a passed store without its line waits for it. The
 erratum needs two waiting slots, because with one slot the drain always
 starts before an eviction can follow a forward. The two-slot run leaves out
-shadow writes and the liveness pass, and the two-way run the liveness pass,
-because each would run past five minutes, so liveness is checked at one way.
+shadow writes. In ``make model`` the two-way and two-slot runs also leave
+out the liveness pass, which takes each past five minutes, and ``make
+model-liveness`` runs them with it.
 An error is given on the last beat only, since a fill with an error on
 either beat ends only after its last beat, and whether an entry is kept is
 judged on its status at the start of the cycle, so an entry whose check

@@ -12,7 +12,7 @@ MODEL_CHECK   := protocol/check_model.sh
 MODEL_THREADS ?= 4
 export MODEL_THREADS
 
-.PHONY: model model-link model-pipeline
+.PHONY: model model-link model-pipeline model-liveness
 
 model: model-link model-pipeline
 
@@ -68,3 +68,13 @@ model-pipeline:
 	  'invariant "' STORE_LOOKUP_SEES_PICK=false
 	$(MODEL_CHECK) protocol/pipeline.m pipeline_no_wb_wait $(MODEL_DIR) \
 	  'invariant "' MISS_WAITS_FOR_WB_CREDIT=false
+
+# ----------------------------------------------------------------------------
+# Liveness at two ways and two slots
+# ----------------------------------------------------------------------------
+# Outside make model and CI: each run takes a quarter of an hour, most of it
+# in the verifier's liveness pass, which runs on one thread.
+model-liveness:
+	MODEL_SECONDS=3600 $(MODEL_CHECK) protocol/pipeline.m pipeline_two_ways_liveness $(MODEL_DIR) pass
+	MODEL_SECONDS=3600 $(MODEL_CHECK) protocol/pipeline.m pipeline_two_slots_liveness $(MODEL_DIR) pass \
+	  WAYS=1 SLOTS=2 SHADOW_WRITES=false
