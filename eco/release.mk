@@ -12,6 +12,9 @@
 # files (eco/relocate_design.py). Synthesis, the sign-off configuration
 # signoff/vallenar_lsu.toml, the equivalence proof and the four-state check
 # of this build read the copy.
+# A later change to the root's rtl/, tb/ or model/ makes the copy differ
+# from the list and stops the build, so such a change must come with a
+# patch that the copy takes back as well.
 RELEASE_SRC           := $(B)/src
 RELEASE_SUMS          := eco/release_1.0_sources.sha256
 RELEASE_SOURCE_COMMIT := 621f4d7
