@@ -22,9 +22,10 @@ protocol model passes, and every rule-off copy of a model fails as it must.
 The testbench runs exist for every case. At ``SQ_DEPTH`` 17 all twelve
 runs pass in the sign-off command's bench check (the release run of
 release 1.0, commit 25fb63f, and again on release 1.0's RTL with the tests
-added since, in the release run of 3583df2). The patched copy of release
-1.1 runs the same twelve, with the refetch cases inside ``faults``, and all
-pass in its bench check in the release run of 3583df2. The RTL of that release was run at depths
+added since, in the release run of 3583df2, and on its derived sources in
+run 20). Release 1.1, whose sources are the root design since run 20, runs
+the same twelve, with the refetch cases inside ``faults``, and all pass in
+its bench check in the release run of 3583df2 and in run 20. The RTL of release 1.0 was run at depths
 8, 10, 16, 17, 18, 24, 32 and 40 in the simulator (``make bench-depths`` on
 commit 16a7041), with the same results as commit 06e658b before it.
 All twelve runs pass at every depth from 16 to 40. At depths 8 and 10 the
@@ -379,9 +380,10 @@ RTL, where each must fail.
      - the five refetch cases; model runs pipeline_two_ways,
        pipeline_one_way, pipeline_two_slots
    * - E3
-     - At ``SQ_DEPTH`` 24 and above, 21 or more kept entries on one line and
-       a failed refetch every 20 cycles add more counts than the pending
-       count drains, and its ``COUNT_BITS`` bits wrap.
+     - From ``SQ_DEPTH`` 18, more kept entries on one line than the 16
+       cycles between two failed fills add more counts than the pending
+       count drains, and its ``COUNT_BITS`` bits wrap. The finding first
+       gave 24 entries and a failed refetch every 20 cycles.
      - minor (lost counts)
      - None in release 1.1, which is built at depth 17, where at most 16
        entries are live and failed fills of one line come at least 16

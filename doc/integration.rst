@@ -559,3 +559,12 @@ The views of release 1.1 are committed in views/1.1/, and those of release
 1.0 stay in views/. The ECO is built beside the released build by ``make
 eco`` (build folder ``build/vallenar_lsu_eco``), and ``make signoff`` signs
 off both. The release notes give the checksums of both releases.
+
+The project's root design (``rtl/``, ``tb/`` and ``model/``) is release
+1.1's, so the next layout starts from it. The released build of release
+1.0 takes its sources from a copy that make derives from the root by taking
+the refetch-failure patch back (``build/vallenar_lsu/src``), and each file
+of the copy must equal a committed list of release 1.0's sums, or the build
+stops. The netlists that synthesis gives from the copy and from the root
+are the same files as those of the release runs before the sources were
+moved (run 20).

@@ -7,54 +7,45 @@ Vallenar-LSU Release Notes
 
 Release 1.1 fixes the refetch erratum of release 1.0 (Vallenar-LSU Design
 Review, section 5, E1) as a functional ECO on release 1.0's routed and
-finished layout, run 19. The RTL and testbench change is the patch
-``eco/refetch_retry.patch``, which make applies to a copy, and the layout
-change is the ECO script ``flow/vallenar_lsu/eco.tcl`` on release 1.0's
-database. Release 1.0 stays buildable from the same commit, and both are
-signed off by one ``make signoff``, which rebuilds release 1.0 from a clean
-checkout, applies the ECO, and runs the whole sign-off command on both
-configurations side by side, two checks at a time each, with the project's
-own checks of each build.
+finished layout, run 19. Its RTL, testbench and model are the project's
+root design, and the layout change is the ECO script
+``flow/vallenar_lsu/eco.tcl`` on release 1.0's database. Release 1.0's
+sources are derived from the root by taking ``eco/refetch_retry.patch``
+back, and are checked file for file against a list of their sums, so
+release 1.0 stays buildable from the same commit. One ``make signoff``
+rebuilds release 1.0 from a clean checkout, applies the ECO, and runs the
+whole sign-off command on both configurations, one after the other at four
+checks each, with the project's own checks of both builds after them.
+Release 1.1 is signed off by that run, run 20.
 
 =========================  =====================================================
 Field                      Value
 =========================  =====================================================
-Commit                     3583df2 (release run), with notes after it
-Run                        run 19 (runs/19_eco_layout.rst), on the layout of
-                           run 18
-Release run                a clean checkout of 3583df2 with an empty build folder,
-                           ``make signoff SIGNOFF_ARGS=--release`` (about
-                           3.5 hours, both configurations side by side on
-                           two cores each)
-ECO configuration          SIGNOFF FAIL in the release run: 29 checks passed,
-                           and mutants and drc stopped on a full disk
-                           (see below); mutants and drc run again on the
-                           same build with ``--only``: both pass (SIGNOFF
-                           PARTIAL, 2 passed), so every check has passed,
-                           but not in one run
-Release 1.0 configuration  no verdict in the release run: every check up to
-                           record passed except mutants and drc, which
-                           stopped on a full disk, and the command then
-                           failed to write its report; mutants and drc run again on the same
-                           build: both pass (SIGNOFF PARTIAL, 2 passed)
+Layout                     run 19 (runs/19_eco_layout.rst), the ECO on the
+                           layout of run 18; first built at commit 3583df2
+Release run                run 20 (runs/20_release_run.rst): a clean checkout
+                           of commit 466ee21, with the root design of release
+                           1.1, an empty build folder and no swap,
+                           ``make signoff SIGNOFF_ARGS=--release``, one run,
+                           4 hours 56 minutes
+ECO configuration          SIGNOFF PASS vallenar_lsu_eco: 31 passed; not
+                           applicable: antenna, levels, faults
+Release 1.0 configuration  SIGNOFF PASS vallenar_lsu: 30 passed; not
+                           applicable: frozen, antenna, levels, faults
 Project checks, ECO        all pass: views, scan shift, four-state reset
                            check, targets, bank paths, LEF, LEF against
                            release 1.0, Liberty, equivalence of the ECO
                            netlist
-Project checks, 1.0        all pass when run again after the disk was
-                           cleared: views, scan shift, four-state reset
+Project checks, 1.0        all pass: views, scan shift, four-state reset
                            check, targets, bank paths, LEF, Liberty,
                            equivalence of the released netlist
+Views                      every view equal to the checksums below for release
+                           1.1 and in section 2.2 for release 1.0
 =========================  =====================================================
 
-The release run did not end in one verdict. After 2.9 hours the machine's
-disk filled, while a CI run of the next commit ran beside it, and the
-mutants and drc checks of both configurations stopped on it. The release
-1.0 run then also failed to write its report, so it printed no verdict, and
-the own checks that follow failed on the full disk. Old build folders were
-removed, and the two checks and the own checks were run again on the same
-builds, where they passed. Release 1.1 is therefore not signed off by one
-run, and the next whole ``make signoff`` on a disk with room is open.
+The release run of commit 3583df2, recorded with run 19, had stopped on a
+full disk in its mutants and drc checks, and those checks passed only when
+run again. Run 20 is the one whole run that signs release 1.1 off.
 
 1.1 ECO figures
 ---------------
@@ -64,7 +55,7 @@ The sign-off command's frozen check compares the ECO layout with release
 placement. Its figures and the goals that bound them are below.
 
 =================  ==========  ======================================
-Figure             Run 19      Bound
+Figure             Run 20      Bound
 =================  ==========  ======================================
 ``cells_added``    102         at most 102, six gates for each of the
                                17 store-queue entries
@@ -75,10 +66,10 @@ Figure             Run 19      Bound
                                patch connects and those of the repair
 =================  ==========  ======================================
 
-The main figures of release 1.1 against release 1.0 are below, from the
-release run of each. The release run of 3583df2 rebuilt release 1.0 with the
-same netlist, DEF, LEF, Liberty and SDC files as its own release run, and
-its record check found every main figure within 2% of release 1.0's.
+The main figures of release 1.1 against release 1.0 are below, both from
+run 20. They equal those of the release runs of 25fb63f and 3583df2, except
+the mutant figures of release 1.0, which were 93.3% and 95% with the
+testbench of 25fb63f and are 96.7% and 100% with the tests added since.
 
 =====================================  ====================  ====================
 Figure                                 Release 1.0           Release 1.1
@@ -88,9 +79,9 @@ Setup slack at FF, func                +205.3 ps             +205.2 ps
 Hold slack at SS                       +22.1 ps              +22.1 ps
 Hold slack at FF                       +8.0 ps               +8.0 ps
 Static drop, VDD and VSS               1.92%, 1.69%          1.92%, 1.69%
-Kit DRC, judged markers                0 in 226 windows      0 in 226 windows (rerun)
+Kit DRC, judged markers                0 in 226 windows      0 in 226 windows
 Power at TT (workload, estimate)       150.2 mW              150.2 mW
-Mutants caught, all and control        93.3%, 95%            96.7%, 100% (rerun)
+Mutants caught, all and control        96.7%, 100%           96.7%, 100%
 Coverage, lines and branches           99.27%, 98.82%        99.27%, 98.82%
 Cells, finished (flow)                 169,303               169,405
 =====================================  ====================  ====================
@@ -103,7 +94,7 @@ the SDC of release 1.1 again. The LEF abstract is the same file as release
 1.0's, and the pins, their order and the outline are unchanged (Vallenar-LSU
 Integration Notes, section 9). The small views are committed in views/1.1/.
 The checksums below are printed by ``make checksums`` in the ECO build of
-the release run.
+run 20, and equal those of the first build of release 1.1 at 3583df2.
 
 ==========================  ===================================================================
 View                        SHA-256
@@ -126,7 +117,10 @@ SDC, shift                  ``edd24c46f2c0c3a1b91f7fd1fd42d352f5c196cfec2394990f
   outstanding. The miss-buffer unit testbench checks when its clock gate may
   open and fails on it.
 * The ``FAULT_BUS`` count of failed refetches can wrap at store-queue depths
-  of 18 and more (E3). The release is built at 17, where it cannot.
+  of 18 and more (E3). The release is built at 17, where it cannot. The
+  store-queue unit testbench ``lsu_store_queue_wrap_tb`` loses 32 of 408
+  counts at depth 18 and fails, and passes at 17. The RTL fix belongs to
+  the next layout.
 * The cell count against the plan and the throughput runs at depths below
   17, as in release 1.0.
 
@@ -205,6 +199,8 @@ file. The layout in it was the same. Since commit d8f8226 the merge writes
 no dates, and a rebuild of release 1.0's DEF now always gives the GDS
 ``2a07e17eecf7c2bba55d4cbaf3598592ebb8982efcd9b07178338df978b1463f``. The
 checksum in the table is that of the file handed over with release 1.0.
+Run 20 rebuilt release 1.0 from the sources derived from the root design
+and gave this GDS and the netlist, LEF, Liberty and SDC files of the table.
 
 ==========================  ===================================================================
 View                        SHA-256

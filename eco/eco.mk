@@ -57,8 +57,8 @@ signoff-preflight:
 	python3 scripts/measure/preflight.py --folder $(B) --disk-gb $(SIGNOFF_NEED_DISK_GB) \
 	  --memory-gb $(SIGNOFF_NEED_MEMORY_GB) --what "make signoff"
 
-# The sign-off command's own process grows to about 19 GB at this size and
-# each check it runs beside takes up to 4 GB, so two configurations side by
+# The sign-off command's own process grows to 18 to 25 GB at this size and
+# each check it runs beside takes up to 10 GB, so two configurations side by
 # side do not fit in 47 GB. They run one after the other with SIGNOFF_JOBS
 # checks each, and then the own checks of both builds side by side, one
 # check at a time each. SIGNOFF_SCHEDULE = side runs both at once with ECO_SIDE_JOBS

@@ -57,3 +57,5 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 18,same,finished (extracted),0.4,0.0,8.1,,0,24015.8,169303,66.4,16.1,18_release_layout.rst
 19,release 1.0 with the refetch-failure ECO (release 1.1),ECO routed,-23.2,-57.3,8.1,,0,,169405,,,19_eco_layout.rst
 19,same,ECO repaired and finished (extracted),0.3,0.0,8.1,,0,24025.2,169405,66.4,16.1,19_eco_layout.rst
+20,release 1.0 rebuilt from the sources derived from the root design,finished (extracted),0.4,0.0,8.1,,0,24015.8,169303,66.4,16.1,20_release_run.rst
+20,release 1.1 ECO on it,ECO repaired and finished (extracted),0.3,0.0,8.1,,0,24025.2,169405,66.4,16.1,20_release_run.rst
