@@ -6,41 +6,43 @@ Vallenar-LSU is the bounds-checking load/store unit of a memory-safe application
 
 ## Status
 
-Release 1.1 is commit 3583df2, the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The RTL and testbench change is a patch in eco/ that make applies to a copy, and the ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). A clean checkout of 3583df2 with an empty build folder ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt release 1.0 byte for byte, applied the ECO and ran the sign-off command on both configurations. Neither run gave a SIGNOFF PASS line: after 2.9 hours the machine's disk filled, and the mutants and drc checks of both runs stopped on it, so the release 1.1 run ended SIGNOFF FAIL with 29 checks passed and the release 1.0 run gave no verdict. Those two checks were then run again on the same builds with `--only mutants,drc` (SIGNOFF PARTIAL) and passed on both, and every own check of both builds passed. Every check of the sign-off command has therefore passed on the release 1.1 build, but not in one run, so release 1.1 is not signed off until a whole run passes; the next `make signoff` on a disk with room is the open item (runs/19_eco_layout.rst). Release 1.0 is commit 25fb63f (run 18), signed off by its own release run with SIGNOFF PASS, and stays buildable from the same checkout. The releases, their checksums and what stays open are given in doc/release_notes.rst, and what an integrator takes again in doc/integration.rst, section 9. Every figure below names its run and commit; "release run" is that of 3583df2 unless a commit is named.
+Release 1.1 is signed off. It is the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). The project's root design in rtl/, tb/ and model/ is release 1.1's, so the next layout starts from it, and release 1.0's sources are derived from it by taking the ECO's RTL and testbench patch back, checked file for file against a list of their sums (eco/release.mk).
 
-| Target | Specification | Release 1.1 (run 19) | Release 1.0 (run 18) | Run and commit |
+Run 20 signed both releases off in one run: a clean checkout of commit 466ee21 with an empty build folder and no swap ran `make signoff SIGNOFF_ARGS=--release` once, in 4 hours 56 minutes. It rebuilt release 1.0, applied the ECO, and gave SIGNOFF PASS on both configurations, `signoff/vallenar_lsu.toml` for release 1.0 and `signoff/vallenar_lsu_eco.toml` for release 1.1, and every own check of both builds passed. Every view it built equals the checksums in the release notes, for release 1.0 byte for byte as handed over in run 18 (the GDS as rebuilt since the merge writes no dates) and for release 1.1 as built in run 19 (runs/20_release_run.rst). Release 1.0 is commit 25fb63f (run 18). The releases, their checksums and what stays open are given in doc/release_notes.rst, and what an integrator takes again in doc/integration.rst, section 9. Every figure below names its run and commit; "run 20" is the release run of 466ee21.
+
+| Target | Specification | Release 1.1 (run 19 layout) | Release 1.0 (run 18 layout) | Run and commit |
 |---|---|---|---|---|
-| Hit accesses a cycle | 3.00 | 3.00 | 3.00 | testbench `+test=workload`, release runs |
-| Load hit latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `+test=workload`, release runs |
-| Testbench runs | all pass | 12 of 12, the five refetch cases in `faults`, each failing on release 1.0's RTL | 12 of 12 | release run; `make eco-bench-release` |
-| Coverage | 90% of lines and branches | 99.27%, 98.82% | 99.27%, 98.82% | release runs of 3583df2 and 25fb63f |
-| Mutants | 85% of all, 70% of control | 96.7%, 100%; `u_mb.fill_expected` survives (rerun) | 96.7%, 100% with the tests added since (rerun at 3583df2); 93.3%, 95% at 25fb63f | release runs of 3583df2 and 25fb63f |
-| Setup slack, sign-off | 0 | func +13.1 ps SS, +151.0 ps TT, +205.2 ps FF; shift +498.9 ps SS | func +18.0 ps SS, +151.6 ps TT, +205.3 ps FF | release runs of 3583df2 and 25fb63f |
-| Hold slack, sign-off | 0 | +22.1, +13.2, +8.0 ps at SS, TT, FF | +22.1, +13.2, +8.0 ps at SS, TT, FF | release runs of 3583df2 and 25fb63f |
-| Slew, capacitance | within limits | pass, worst slew 0.297 ns at SS | pass, worst slew 0.297 ns at SS | release runs of 3583df2 and 25fb63f |
-| Static drop | at most 3% a rail | 1.92% VDD, 1.69% VSS | 1.92% VDD, 1.69% VSS | release runs of 3583df2 and 25fb63f |
-| Power at TT on the workload | estimate | 150.2 mW (estimate) | 150.2 mW | release runs of 3583df2 and 25fb63f |
-| Kit DRC on the GDS | no judged marker | pass, 0 judged markers in 226 windows (rerun) | pass, 0 in 226 windows | release runs of 3583df2 and 25fb63f |
-| Frozen layout (ECO) | pins, order, outline, clock tree, placement kept | pass; 102 cells added, 0 removed, 4 resized, 0 moved, 277 nets rerouted | - | release run |
-| Farthest bank at sign-off | 7 cycles, positive slack | `u_mbank7`, 6 cycles, 89.4 ps request, 56.2 ps return | the same | `make bank-paths`, release runs |
-| Equivalence of the hand-off netlist | proved | ECO netlist equal to the synthesized patched copy | released netlist equal to the RTL | `equivalence-eco`, `equivalence-release` |
-| LEF abstract | pins in the interface order | the same file as release 1.0 | pass | `check-lef`, `check-lef-release` |
-| Liberty models against the layout | within 5 ps | pass, within 1.1 ps at SS and 0.5 ps at FF | within 1.1 ps SS, 0.5 ps FF | `check-liberty`, release runs |
-| Scan chains | every chain shifts | 16 chains, 25,190 flip-flops | the same | `scan-shift`, release runs |
-| Synthesized cells | about 85,000 planned | 136,604 (patched copy) | 136,931 | sign-off size check; run 18 |
-| Outline | at most 106,833 um2, aspect 1.99 to 2.01 | 462.24 x 231.12 um, unchanged | 462.24 x 231.12 um | release runs of 3583df2 and 25fb63f |
+| Hit accesses a cycle | 3.00 | 3.00 | 3.00 | testbench `+test=workload`, run 20 |
+| Load hit latency | at most 7 cycles | 6 cycles | 6 cycles | testbench `+test=workload`, run 20 |
+| Testbench runs | all pass | 12 of 12, the five refetch cases in `faults`, each failing on release 1.0's RTL | 12 of 12 | run 20; `make eco-bench-release` in the CI run of ca68704 |
+| Coverage | 90% of lines and branches | 99.27%, 98.82% | 99.27%, 98.82% | run 20 |
+| Mutants | 85% of all, 70% of control | 96.7%, 100%; `u_mb.fill_expected` survives | 96.7%, 100%; the same survivor | run 20 |
+| Setup slack, sign-off | 0 | func +13.1 ps SS, +151.0 ps TT, +205.2 ps FF; shift +498.9 ps SS | func +18.0 ps SS, +151.6 ps TT, +205.3 ps FF; shift +498.9 ps SS | run 20 |
+| Hold slack, sign-off | 0 | +22.1, +13.2, +8.0 ps at SS, TT, FF | +22.1, +13.2, +8.0 ps at SS, TT, FF | run 20 |
+| Slew, capacitance | within limits | pass, worst slew 0.297 ns at SS | pass, worst slew 0.297 ns at SS | run 20 |
+| Static drop | at most 3% a rail | 1.92% VDD, 1.69% VSS | 1.92% VDD, 1.69% VSS | run 20 |
+| Power at TT on the workload | estimate | 150.2 mW | 150.2 mW | run 20 |
+| Kit DRC on the GDS | no judged marker | pass, 0 judged markers in 226 windows | pass, 0 judged markers in 226 windows | run 20 |
+| Frozen layout (ECO) | pins, order, outline, clock tree, placement kept | pass; 102 cells added, 0 removed, 4 resized, 0 moved, 277 nets rerouted | - | run 20 |
+| Farthest bank at sign-off | 7 cycles, positive slack | `u_mbank7`, 6 cycles, 89.4 ps request, 56.2 ps return | the same | `make bank-paths`, run 20 |
+| Equivalence of the hand-off netlist | proved | ECO netlist equal to the synthesized root design | released netlist equal to release 1.0's RTL | `equivalence-eco`, `equivalence-release`, run 20 |
+| LEF abstract | pins in the interface order | the same file as release 1.0 | pass | `check-lef`, `check-lef-release`, run 20 |
+| Liberty models against the layout | within 5 ps | pass, within 1.1 ps at SS and 0.5 ps at FF | the same | `check-liberty`, run 20 |
+| Scan chains | every chain shifts | 16 chains, 25,190 flip-flops | the same | `scan-shift`, run 20 |
+| Synthesized cells | about 85,000 planned | 136,604 | 136,901 | sign-off size check, run 20 |
+| Outline | at most 106,833 um2, aspect 1.99 to 2.01 | 462.24 x 231.12 um, unchanged | 462.24 x 231.12 um | run 20 |
 | SLVT share | at most 28% | 16.1% | 16.1% | runs 19 and 18 |
-| Cells, finished | - | 169,405 | 169,303 | runs 19 and 18 |
-| Protocol models | pass | all pass, with fill errors and the release 1.1 rule | all pass | `make model` at 651bfa1 |
+| Cells, finished | - | 169,405 | 169,303 | run 20 |
+| Protocol models | pass | all pass, with fill errors and the release 1.1 rule; liveness at two ways and two slots passes | all pass | `make model` at 651bfa1; `make model-liveness` at 466ee21 |
 
-Closed: the specification and interface, the protocol models, the full RTL with its testbench, coverage and mutants, the floorplan designed from the data flow, the clock trees, the power grid, the route to GDS without router violations, setup and hold at sign-off in both modes at every corner, slew, the static drop, the design rule check, the record of the sign-off figures, the bank paths, the hand-off views with their own checks, `make signoff`, release 1.0, the refetch erratum with its tests, model and review, the ECO of release 1.1 with its own sign-off configuration, every check of which has passed on the release 1.1 build, and CI through detailed routing, the ECO stage and both equivalence proofs.
+Closed: the specification and interface, the protocol models, including their liveness pass at two ways and two waiting slots, the full RTL with its testbench, coverage and mutants, the floorplan designed from the data flow, the clock trees, the power grid, the route to GDS without router violations, setup and hold at sign-off in both modes at every corner, slew, the static drop, the design rule check, the record of the sign-off figures, the bank paths, the hand-off views with their own checks, release 1.0, the refetch erratum with its tests, model and review, release 1.1 with its own sign-off configuration, one whole `make signoff` of both releases that fits this machine without swap, and CI through detailed routing, the ECO stage and both equivalence proofs.
 
-Open and listed in signoff/pending or the release notes: one whole `make signoff` of both configurations that ends in SIGNOFF PASS, since the release run's mutants and drc checks stopped on a full disk and passed only when run again; the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it); and the `FAULT_BUS` count of failed refetches, which can wrap at store-queue depths of 18 and more, above the released 17. Release 1.0 keeps its refetch erratum, which release 1.1 fixes.
+Open and listed in signoff/pending or the release notes: the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it); and the `FAULT_BUS` count of failed refetches, which wraps from a store-queue depth of 18, one above the released 17. A store-queue unit testbench shows the wrap at 18, where it loses 32 of 408 counts, and fails there, and the RTL fix belongs to the next layout (`make bench-depths`, which fails while the count can wrap). Release 1.0 keeps its refetch erratum, which release 1.1 fixes.
 
-The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0 and run 19 the ECO of release 1.1. The sign-off command needs more memory than this machine has at this size with its default parallelism, so `make signoff` runs it on two cores for each configuration, and a swap file was added to the machine for the runs.
+The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1 and run 20 the release run of both.
 
 ## Building and testing
 
-The test command is `make ci` (23.7 minutes on this machine at commit aa9ee8f, with a sign-off run beside it). It runs the sign-off command's lock, design, testbench, coverage and mutant checks, the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40), the four-state reset check, and the flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against signoff/pending), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail. For release 1.1 it then runs the patched copy's design and testbench checks (`make eco-function`), the refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`), and the ECO stage on the finished layout with its equivalence proof (`make ci-eco`).
+The test command is `make ci` (24.8 minutes on this machine at commit ca68704, from a clean clone with an empty HOME). It runs the sign-off command's lock, design, testbench, coverage and mutant checks on release 1.0's sources, the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40 and then the count-wrap run, which fails), the four-state reset check, and the flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against signoff/pending), and the equivalence proof of the routed netlist against release 1.0's RTL. The floorplan and route checks and the check of release 1.0's derived sources are each also run on a spoiled copy, on which they must fail. For release 1.1 it then runs the root design's description and testbench checks (`make eco-function`), the refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`), and the ECO stage on the finished layout with its equivalence proof (`make ci-eco`).
 
-`make signoff` rebuilds every stage to the GDS and views, applies the ECO in a build beside it (`build/vallenar_lsu_eco`, `make eco`), and runs the whole sign-off command on both configurations side by side, `signoff/vallenar_lsu.toml` for release 1.0 and `signoff/vallenar_lsu_eco.toml` for release 1.1, two checks at a time each (about 17 GB for each command's own process at this size; a swap file was added for it on this 47 GB machine), with the project's own checks of each build: the scan shift simulation, the four-state reset check, the targets that the command does not measure, the bank-path report, the checks of the LEF abstract and the Liberty models, the equivalence of the released netlist to the RTL, and in the ECO build the comparison of its LEF with release 1.0's and the equivalence of the ECO netlist to the synthesized patched copy. The hand-off views (GDS, scan-inserted netlist, LEF abstract, Liberty models at SS, TT and FF, SPEF at each corner and the SDC of each mode) are built by `make gds` and `make signoff`, which builds the models from a run of the sign-off command's parasitics check ahead of its whole run, whose parasitics they use; the small ones are committed in views/ (release 1.0) and views/1.1/ (release 1.1), and the sign-off command compares the committed LEF and Liberty files with a fresh build. `make check-lef`, `check-liberty`, `equivalence-release`, `scan-shift` and `bank-paths` check them, and in the ECO build `check-lef-release` and `equivalence-eco`, each with a `-spoiled` target that must fail, and `make checksums` prints their sums for the release notes (doc/release_notes.rst). `make eco-bench` runs the patched copy's testbench in the simulator and `make eco-picture` in the ECO build draws the added cells. `make model` runs the protocol models, which need the model checker Rumur (Debian package `rumur`), and `tests/units/run_units.sh` the unit testbenches, both outside CI. The project needs the sign-off command `signoff`; the synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in tools/README.rst.
+`make signoff` rebuilds every stage of release 1.0 to the GDS and views, applies the ECO in a build beside it (`build/vallenar_lsu_eco`, `make eco`), and runs the whole sign-off command on both configurations, `signoff/vallenar_lsu.toml` for release 1.0 and `signoff/vallenar_lsu_eco.toml` for release 1.1, one after the other at four checks each, and then the project's own checks of both builds side by side: the scan shift simulation, the four-state reset check, the targets that the command does not measure, the bank-path report, the checks of the LEF abstract and the Liberty models, the equivalence of the released netlist to release 1.0's RTL, and in the ECO build the comparison of its LEF with release 1.0's and the equivalence of the ECO netlist to the synthesized root design. The machine it needs is one of this kind: 15 cores and 47 GB of memory, with no swap. Before its first stage it checks that the build folder's file system has 70 GB free and that 40 GB of memory is available, and stops with both figures when either is short (`SIGNOFF_NEED_DISK_GB`, `SIGNOFF_NEED_MEMORY_GB`). In run 20 it took 4 hours 56 minutes, the machine's memory in use peaked at 33.0 GB (the sign-off command's own process at 25.0 GB) and the build folder grew by 24.2 GB; it samples itself into build/signoff_run. The hand-off views (GDS, scan-inserted netlist, LEF abstract, Liberty models at SS, TT and FF, SPEF at each corner and the SDC of each mode) are built by `make gds` and `make signoff`, which builds the models from a run of the sign-off command's parasitics check ahead of its whole run, whose parasitics they use; the small ones are committed in views/ (release 1.0) and views/1.1/ (release 1.1), and the sign-off command compares the committed LEF and Liberty files with a fresh build. `make check-lef`, `check-liberty`, `equivalence-release`, `scan-shift` and `bank-paths` check them, and in the ECO build `check-lef-release` and `equivalence-eco`, each with a `-spoiled` target that must fail, and `make checksums` prints their sums for the release notes (doc/release_notes.rst). `make eco-bench` runs the root design's testbench in the simulator and `make eco-picture` in the ECO build draws the added cells. `make model` runs the protocol models and `make model-liveness` their liveness pass at two ways and two waiting slots, which need the model checker Rumur (Debian package `rumur`), and `tests/units/run_units.sh` the unit testbenches, all outside CI. The project needs the sign-off command `signoff`; the synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in tools/README.rst.
