@@ -38,7 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   set start [get_property $path startpoint]
   set end   [get_property $path endpoint]
   set end_cell [get_property $end instance]
-  if {[get_property $end_cell is_macro]} {
+
+  # The layout tool's timer reports is_macro 0 for the SRAM, so the SRAM is
+  # told by its master, which is a block.
+  if {[[[sta::sta_to_db_inst $end_cell] getMaster] isBlock]} {
     set cause "SRAM input"
   } elseif {[get_property $end lib_pin_name] eq "SI"} {
     set cause "scan shift"
