@@ -3,7 +3,8 @@
 # ============================================================================
 # Level n holds the cells with n - 1 tree cells between them and the pin.
 # Arrivals are late rise arrivals at SS with the flow's derates, slews the
-# largest at the loads of a cell's output net.
+# largest at the loads of a cell's output net. Single counts the tree
+# buffers that drive one load.
 source [file join [file dirname [file normalize [info script]]] session.tcl]
 
 set database $::env(TREE_DB)
@@ -111,8 +112,8 @@ emit "clock tree: clk, func, SS, flow timer, $database"
 emit [format "pin to root input: wire %.1f um, %d tree cells, %d loads that are neither tree cell nor register" \
   $pin_wire [dict size $cells] $others]
 emit ""
-emit [format "%-5s %5s %-36s %5s %5s %-13s %9s %7s %-13s %6s %6s %-13s" \
-  level cells tree_buffers gates srams fanout wire_um slew_ps arrival_ps regs spares reg_arrival_ps]
+emit [format "%-5s %5s %-36s %6s %5s %5s %-13s %9s %7s %-13s %6s %6s %-13s" \
+  level cells tree_buffers single gates srams fanout wire_um slew_ps arrival_ps regs spares reg_arrival_ps]
 for {set level 1} {$level <= $depth} {incr level} {
   set masters [dict create]
   set fanouts {}
@@ -121,6 +122,7 @@ for {set level 1} {$level <= $depth} {incr level} {
   set slew 0.0
   set count 0
   set kinds [dict create buffer 0 gate 0 sram 0]
+  set single 0
   dict for {name row} $cells {
     lassign $row row_level master kind parent fanout wire in arrival load_slew
     if {$row_level != $level} {
@@ -130,6 +132,9 @@ for {set level 1} {$level <= $depth} {incr level} {
     dict incr kinds $kind
     if {$kind eq "buffer"} {
       dict incr masters [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
+      if {$fanout == 1} {
+        incr single
+      }
     }
     lappend fanouts $fanout
     lappend wires $wire
@@ -150,8 +155,8 @@ for {set level 1} {$level <= $depth} {incr level} {
   lassign [stats $fanouts] fan_low fan_mean fan_high
   lassign [stats $arrivals] arrival_low - arrival_high
   lassign [stats $register_arrivals] register_low - register_high
-  emit [format "%-5d %5d %-36s %5d %5d %-13s %9.1f %7.1f %-13s %6d %6d %-13s" $level $count $master_text \
-    [dict get $kinds gate] [dict get $kinds sram] \
+  emit [format "%-5d %5d %-36s %6d %5d %5d %-13s %9.1f %7.1f %-13s %6d %6d %-13s" $level $count $master_text \
+    $single [dict get $kinds gate] [dict get $kinds sram] \
     "[expr {int($fan_low)}]/$fan_mean/[expr {int($fan_high)}]" [tcl::mathop::+ 0.0 {*}$wires] $slew \
     "$arrival_low-$arrival_high" [llength $register_arrivals] $spares \
     [expr {[llength $register_arrivals] ? "$register_low-$register_high" : "-"}]]
