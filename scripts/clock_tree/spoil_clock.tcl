@@ -1,5 +1,5 @@
 # ============================================================================
-# spoil_clock.tcl  --  copy of a finished layout with clk cut at its root
+# spoil_clock.tcl  --  finished layout with clk cut at its root
 # ============================================================================
 # The copy in SPOIL_OUT has the clk pin's net taken off every load, so no
 # register gets a clock, and the clock measure must fail on it.

@@ -2,9 +2,6 @@
 # ============================================================================
 # power_split.py  --  workload power by class and SRAM enable duty
 # ============================================================================
-"""Splits the sign-off power table of one build into SRAMs, clock network,
-registers, combinational logic and standard-cell leakage, and gives each
-SRAM's chip-enable duty and its power with the clock gated on that enable."""
 import argparse
 import json
 import re
@@ -158,7 +155,7 @@ def main():
         gated_total += gated
         clock_pin_total += clock_pin
         print(f"{name:28s} {100 * duty:7.2f}% {clock_pin:10.4f} {other + switching + leakage:9.4f} {now:8.4f} {gated:9.4f}")
-    print(f"sum of duties {duty_sum:.3f} SRAM accesses a cycle; clock pins {clock_pin_total:.3f} mW of "
+    print(f"sum of duties {duty_sum:.3f}, SRAMs enabled in an average cycle; clock pins {clock_pin_total:.3f} mW of "
           f"{sram[0]:.3f} mW internal; SRAMs {sram_mw:.2f} mW now, {gated_total:.2f} mW with the clock gated")
     if abs(total - report["power_mw"]) > 0.01:
         sys.exit(f"power split: classes sum to {total:.3f} mW, sign-off gives {report['power_mw']:.3f} mW")
