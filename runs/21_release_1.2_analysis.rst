@@ -48,7 +48,13 @@ registers 13.49 mW, combinational logic 5.37 mW and leakage 0.43 mW. The
 command's own ``clock_power_mw`` (10.15), ``sequential_power_mw`` (13.56)
 and ``combinational_power_mw`` (5.72) are the same groups with their
 leakage. The combinational class holds the 8,105 hold cells, which draw
-0.16 mW, and the fill, decap and tap cells, which draw nothing.
+0.16 mW, and the fill, decap and tap cells, which draw nothing. The split is
+``scripts/power_split/power_split.py`` on the build's sign-off folder, the
+limits file and the SRAM's Liberty view. It stops where the classes do not
+sum to ``power_mw``, and on a copy of the table without the row of
+``u_tag_sp.u_mtag.u_macro`` it stopped so::
+
+   power split: classes sum to 146.150 mW, sign-off gives 150.172 mW
 
 Every SRAM's clock pin carries 1.345 pJ on each rise and each fall in the
 Liberty view, for any slew, and sees 2.40096e9 transitions a second in the
