@@ -106,6 +106,7 @@ power-sources: $(B)/pdn/$(BLOCK).odb flow/$(BLOCK)/power_sources.tcl
 endif
 
 -include tools/equivalence.mk
+-include tools/clock_tree.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and pictures
