@@ -2,40 +2,41 @@
 // lsu_config_sync.sv  --  ring configuration and fault counter crossing
 // ============================================================================
 module lsu_config_sync #(
-  parameter int COUNTER_WIDTH = 32
+  parameter int COUNTER_WIDTH  = 32,
+  parameter int INCREMENT_BITS = 1
 ) (
   // Core clock side
-  input  logic              clk,
-  input  logic              clk_core_reset,
-  input  logic              clk_ring_reset,
-  output logic              cfg_ready,
-  output logic              cfg_check_enable,
-  output logic [39:12]      cfg_shadow_base,
-  output logic [15:0]       cfg_asid,
-  output logic              cfg_change_request,
-  output logic              cfg_change_invalidate_meta,
-  output logic              cfg_change_invalidate_data,
-  input  logic              cfg_change_apply,
-  input  logic [4:0]        fault_count_inc,
+  input  logic                           clk,
+  input  logic                           clk_core_reset,
+  input  logic                           clk_ring_reset,
+  output logic                           cfg_ready,
+  output logic                           cfg_check_enable,
+  output logic [39:12]                   cfg_shadow_base,
+  output logic [15:0]                    cfg_asid,
+  output logic                           cfg_change_request,
+  output logic                           cfg_change_invalidate_meta,
+  output logic                           cfg_change_invalidate_data,
+  input  logic                           cfg_change_apply,
+  input  logic [4:0][INCREMENT_BITS-1:0] fault_count_inc,
 
   // Ring clock side
-  input  logic              ring_clk,
-  input  logic              ring_clk_core_reset,
-  input  logic              ring_clk_ring_reset,
-  input  logic              staged_check_enable,
-  input  logic [39:12]      staged_shadow_base,
-  input  logic [15:0]       staged_asid,
-  input  logic              commit_request,
-  input  logic              flush_request,
-  input  logic              flush_data,
-  input  logic [4:0]        fault_clear,
-  output logic              active_check_enable,
-  output logic [39:12]      active_shadow_base,
-  output logic [15:0]       active_asid,
-  output logic              configured,
-  output logic              commit_busy,
-  output logic              flush_busy,
-  output logic [4:0][31:0]  fault_count
+  input  logic                           ring_clk,
+  input  logic                           ring_clk_core_reset,
+  input  logic                           ring_clk_ring_reset,
+  input  logic                           staged_check_enable,
+  input  logic [39:12]                   staged_shadow_base,
+  input  logic [15:0]                    staged_asid,
+  input  logic                           commit_request,
+  input  logic                           flush_request,
+  input  logic                           flush_data,
+  input  logic [4:0]                     fault_clear,
+  output logic                           active_check_enable,
+  output logic [39:12]                   active_shadow_base,
+  output logic [15:0]                    active_asid,
+  output logic                           configured,
+  output logic                           commit_busy,
+  output logic                           flush_busy,
+  output logic [4:0][31:0]               fault_count
 );
 
   logic clk_reset;
@@ -288,15 +289,28 @@ module lsu_config_sync #(
   // cycle and applied in the next, together with the following snapshot.
   assign snapshot_start = (snapshot_toggle == snapshot_acknowledged) & ~clearing;
 
-  // An event in the cycle that applies a clear still counts.
+  // Counter steps
+  logic [4:0][INCREMENT_BITS:0]                 low_sum;
+  logic [4:0][COUNTER_WIDTH-INCREMENT_BITS-1:0] high_step;
+  logic [4:0]                                   high_full;
+
+  // A cycle can bring several counts. They are added to the low bits alone,
+  // and the high bits take a step precomputed from the register on the
+  // carry, so the path from the increment stays short. An event in the cycle
+  // that applies a clear still counts.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
+      low_sum[i]   = {1'b0, count[i][INCREMENT_BITS-1:0]} + {1'b0, fault_count_inc[i]};
+      high_step[i] = count[i][COUNTER_WIDTH-1:INCREMENT_BITS] + 1'b1;
+      high_full[i] = &count[i][COUNTER_WIDTH-1:INCREMENT_BITS];
       if (clearing & clear_taken[i]) begin
         count_next[i] = COUNTER_WIDTH'(fault_count_inc[i]);
-      end else if (fault_count_inc[i] & ~&count[i]) begin
-        count_next[i] = count[i] + 1'b1;
+      end else if (!low_sum[i][INCREMENT_BITS]) begin
+        count_next[i] = {count[i][COUNTER_WIDTH-1:INCREMENT_BITS], low_sum[i][INCREMENT_BITS-1:0]};
+      end else if (!high_full[i]) begin
+        count_next[i] = {high_step[i], low_sum[i][INCREMENT_BITS-1:0]};
       end else begin
-        count_next[i] = count[i];
+        count_next[i] = '1;
       end
     end
   end

@@ -102,8 +102,8 @@ module lsu_store_queue
   input  logic [WAIT_SLOTS-1:0][7:0]           slot_mask,
   input  logic [WAIT_SLOTS-1:0][43:4]          slot_granule,
 
-  // Drops counted as bus errors
-  output logic                                 fault_bus
+  // Bus-error counts of the cycle
+  output logic [$clog2(SQ_DEPTH + 1)-1:0]      fault_bus
 );
 
   // ==========================================================================
@@ -1077,9 +1077,10 @@ module lsu_store_queue
   // ==========================================================================
   // Bus-error drops
   // ==========================================================================
-  // Drops are counted one cycle after the fill that caused them.
+  // A failed fill can count every entry at once and the L2 may fail fills
+  // without end, so the whole count of a cycle goes to the counter and none
+  // is held back. COUNT_BITS holds one count for each entry.
   logic [SQ_DEPTH-1:0]   bus_dropped;
-  logic [COUNT_BITS-1:0] bus_pending;
   logic [COUNT_BITS-1:0] bus_new;
 
   always_comb begin
@@ -1092,12 +1093,10 @@ module lsu_store_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       bus_dropped <= '0;
-      bus_pending <= '0;
-      fault_bus   <= 1'b0;
+      fault_bus   <= '0;
     end else begin
       bus_dropped <= bus_drop;
-      fault_bus   <= (bus_pending != '0) || (bus_new != '0);
-      bus_pending <= bus_pending + bus_new - COUNT_BITS'((bus_pending != '0) || (bus_new != '0));
+      fault_bus   <= bus_new;
     end
   end
 

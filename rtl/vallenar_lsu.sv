@@ -94,7 +94,8 @@ module vallenar_lsu #(
 
   import lsu_pkg::*;
 
-  localparam int MARK_BITS = $clog2(SQ_DEPTH) + 1;
+  localparam int MARK_BITS  = $clog2(SQ_DEPTH) + 1;
+  localparam int COUNT_BITS = $clog2(SQ_DEPTH + 1);
 
   // ==========================================================================
   // Resets
@@ -125,30 +126,30 @@ module vallenar_lsu #(
   // ==========================================================================
   // Register ring and configuration crossing
   // ==========================================================================
-  logic                 cfg_ready;
-  logic                 cfg_check_enable;
-  logic [39:12]         cfg_shadow_base;
-  logic [15:0]          cfg_asid;
-  logic                 cfg_change_request;
-  logic                 cfg_change_invalidate_meta;
-  logic                 cfg_change_invalidate_data;
-  logic                 cfg_change_apply;
-  logic [4:0]           fault_count_inc;
+  logic                       cfg_ready;
+  logic                       cfg_check_enable;
+  logic [39:12]               cfg_shadow_base;
+  logic [15:0]                cfg_asid;
+  logic                       cfg_change_request;
+  logic                       cfg_change_invalidate_meta;
+  logic                       cfg_change_invalidate_data;
+  logic                       cfg_change_apply;
+  logic [4:0][COUNT_BITS-1:0] fault_count_inc;
 
-  logic                 staged_check_enable;
-  logic [39:12]         staged_shadow_base;
-  logic [15:0]          staged_asid;
-  logic                 commit_request;
-  logic                 ring_flush_request;
-  logic                 ring_flush_data;
-  logic [4:0]           fault_clear;
-  logic                 active_check_enable;
-  logic [39:12]         active_shadow_base;
-  logic [15:0]          active_asid;
-  logic                 configured;
-  logic                 commit_busy;
-  logic                 flush_busy;
-  logic [4:0][31:0]     fault_count;
+  logic                       staged_check_enable;
+  logic [39:12]               staged_shadow_base;
+  logic [15:0]                staged_asid;
+  logic                       commit_request;
+  logic                       ring_flush_request;
+  logic                       ring_flush_data;
+  logic [4:0]                 fault_clear;
+  logic                       active_check_enable;
+  logic [39:12]               active_shadow_base;
+  logic [15:0]                active_asid;
+  logic                       configured;
+  logic                       commit_busy;
+  logic                       flush_busy;
+  logic [4:0][31:0]           fault_count;
 
   lsu_ring_node u_ring (
     .ring_clk            (ring_clk),
@@ -177,7 +178,9 @@ module vallenar_lsu #(
     .fault_count         (fault_count)
   );
 
-  lsu_config_sync u_cfg (
+  lsu_config_sync #(
+    .INCREMENT_BITS (COUNT_BITS)
+  ) u_cfg (
     .clk                        (clk),
     .clk_core_reset             (reset),
     .clk_ring_reset             (clk_ring_reset),
@@ -276,7 +279,7 @@ module vallenar_lsu #(
   logic [39:6]                    sq_miss_sa_line;
   logic                           sq_miss_head;
   logic                           sq_miss_accept;
-  logic                           sq_fault_bus;
+  logic [COUNT_BITS-1:0]          sq_fault_bus;
 
   // Waiting slots
   logic [1:0]                     replay_valid;
@@ -1969,7 +1972,9 @@ module vallenar_lsu #(
   // Fault counters and scan
   // ==========================================================================
   always_comb begin
-    fault_count_inc            = sp_fault_count;
+    for (int i = 0; i < 5; i++) begin
+      fault_count_inc[i] = COUNT_BITS'(sp_fault_count[i]);
+    end
     fault_count_inc[COUNT_BUS] = sq_fault_bus;
   end
 

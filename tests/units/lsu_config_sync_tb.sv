@@ -5,8 +5,10 @@
 
 module lsu_config_sync_tb;
 
-  localparam int  COUNTER_WIDTH = 6;
-  localparam int  COUNTER_MAX   = (1 << COUNTER_WIDTH) - 1;
+  localparam int  COUNTER_WIDTH  = 6;
+  localparam int  COUNTER_MAX    = (1 << COUNTER_WIDTH) - 1;
+  localparam int  INCREMENT_BITS = 3;
+  localparam int  BUS            = 3;
   localparam real CLK_NS        = 0.833;
   localparam int  SWEEP_STEPS   = 72;
 
@@ -56,15 +58,15 @@ module lsu_config_sync_tb;
   logic [11:0]       ring_out_addr;
   logic [31:0]       ring_out_data;
 
-  logic              cfg_ready;
-  logic              cfg_check_enable;
-  logic [39:12]      cfg_shadow_base;
-  logic [15:0]       cfg_asid;
-  logic              cfg_change_request;
-  logic              cfg_change_invalidate_meta;
-  logic              cfg_change_invalidate_data;
-  logic              cfg_change_apply = 1'b0;
-  logic [4:0]        fault_count_inc  = '0;
+  logic                           cfg_ready;
+  logic                           cfg_check_enable;
+  logic [39:12]                   cfg_shadow_base;
+  logic [15:0]                    cfg_asid;
+  logic                           cfg_change_request;
+  logic                           cfg_change_invalidate_meta;
+  logic                           cfg_change_invalidate_data;
+  logic                           cfg_change_apply = 1'b0;
+  logic [4:0][INCREMENT_BITS-1:0] fault_count_inc = '0;
 
   logic              clk_core_reset;
   logic              clk_ring_reset;
@@ -134,7 +136,8 @@ module lsu_config_sync_tb;
   );
 
   lsu_config_sync #(
-    .COUNTER_WIDTH (COUNTER_WIDTH)
+    .COUNTER_WIDTH  (COUNTER_WIDTH),
+    .INCREMENT_BITS (INCREMENT_BITS)
   ) u_cfg (
     .clk                        (clk),
     .clk_core_reset             (clk_core_reset),
@@ -267,9 +270,17 @@ module lsu_config_sync_tb;
   bit       traffic = 1'b0;
   int       model_count [5];
 
+  // FAULT_BUS alone takes several counts in a cycle. One draw a cycle serves
+  // all five, so that each seed gives the same stream as with single counts.
+  logic [31:0] traffic_draw;
+
   always @(posedge clk) begin
     if (traffic) begin
-      fault_count_inc <= 5'($urandom());
+      traffic_draw = $urandom();
+      for (int i = 0; i < 5; i++) begin
+        fault_count_inc[i] <= INCREMENT_BITS'(traffic_draw[i]);
+      end
+      fault_count_inc[BUS] <= traffic_draw[8 +: INCREMENT_BITS];
     end else begin
       fault_count_inc <= '0;
     end
@@ -306,8 +317,10 @@ module lsu_config_sync_tb;
         model_count[i] <= 0;
       end else if (u_cfg.clearing && u_cfg.clear_taken[i]) begin
         model_count[i] <= int'(fault_count_inc[i]);
-      end else if (fault_count_inc[i] && model_count[i] < COUNTER_MAX) begin
-        model_count[i] <= model_count[i] + 1;
+      end else if (model_count[i] + int'(fault_count_inc[i]) < COUNTER_MAX) begin
+        model_count[i] <= model_count[i] + int'(fault_count_inc[i]);
+      end else begin
+        model_count[i] <= COUNTER_MAX;
       end
     end
   end
@@ -372,6 +385,17 @@ module lsu_config_sync_tb;
     ring_expect(ADDR_CTRL, {31'd0, check_enable}, what);
     ring_expect(ADDR_BASE, {4'd0, base}, what);
     ring_expect(ADDR_ASID, {16'd0, asid}, what);
+  endtask
+
+  task automatic count_burst(input int amounts[]);
+    foreach (amounts[n]) begin
+      @(posedge clk);
+      #0.1;
+      fault_count_inc[BUS] = INCREMENT_BITS'(amounts[n]);
+    end
+    @(posedge clk);
+    #0.1;
+    fault_count_inc = '0;
   endtask
 
   task automatic expect_counts(input string what);
@@ -541,8 +565,23 @@ module lsu_config_sync_tb;
     #400;
     traffic = 1'b0;
     expect_counts("saturation");
-    if (model_count[0] != COUNTER_MAX || model_count[2] != COUNTER_MAX) begin
+    if (model_count[0] != COUNTER_MAX || model_count[2] != COUNTER_MAX || model_count[BUS] != COUNTER_MAX) begin
       fail("saturation run too short");
+    end
+
+    // Several counts a cycle: carries out of the low bits, then a sum past
+    // the top that must saturate
+    ring_write(ADDR_FAULT_FIRST + 8'(4 * BUS), 32'd0);
+    expect_counts("bus counter cleared");
+    count_burst('{7, 7, 1, 7, 6, 3, 7});
+    expect_counts("several counts a cycle");
+    if (model_count[BUS] != 38) begin
+      fail($sformatf("burst of 38 counts gave %0d in the model", model_count[BUS]));
+    end
+    count_burst('{7, 7, 7, 6});
+    expect_counts("saturation on the carry of a sum");
+    if (model_count[BUS] != COUNTER_MAX) begin
+      fail("burst past the top did not saturate the model");
     end
 
     // A fault counted in the first core cycle after a core reset
@@ -551,7 +590,7 @@ module lsu_config_sync_tb;
       begin
         @(negedge clk_any_reset);
         #0.1;
-        fault_count_inc = 5'b00100;
+        fault_count_inc[2] = 1;
         @(posedge clk);
         #0.1;
         fault_count_inc = '0;

@@ -85,7 +85,7 @@ module lsu_store_queue_tb;
   logic [WAIT_SLOTS-1:0][39:3]          slot_word;
   logic [WAIT_SLOTS-1:0][7:0]           slot_mask;
   logic [WAIT_SLOTS-1:0][43:4]          slot_granule;
-  logic                                 fault_bus;
+  logic [$clog2(SQ_DEPTH + 1)-1:0]      fault_bus;
 
   int errors = 0;
   int cycle  = 0;

@@ -102,8 +102,8 @@ module lsu_store_queue
   input  logic [WAIT_SLOTS-1:0][7:0]           slot_mask,
   input  logic [WAIT_SLOTS-1:0][43:4]          slot_granule,
 
-  // Drops counted as bus errors
-  output logic                                 fault_bus
+  // Bus-error counts of the cycle
+  output logic [$clog2(SQ_DEPTH + 1)-1:0]      fault_bus
 );
   // Entries are taken and forgotten; nothing is forwarded or drained.
   int allocations = 0;
@@ -141,7 +141,7 @@ module lsu_store_queue
   assign miss_line                = '0;
   assign miss_sa_line             = '0;
   assign miss_head                = 1'b0;
-  assign fault_bus                = 1'b0;
+  assign fault_bus                = '0;
 
   always @(posedge clk) begin
     if (alloc_valid) allocations++;
