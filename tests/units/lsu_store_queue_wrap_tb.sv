@@ -174,12 +174,14 @@ module lsu_store_queue_wrap_tb;
   // ==========================================================================
   // FAULT_BUS counts
   // ==========================================================================
-  // Each failed fill of the line adds one count for every kept entry, one
-  // cycle later, and one count leaves a cycle. The unwrapped pending count
-  // is kept beside the unit's, so that the counts it loses can be named.
+  // Each failed fill of the line adds one count for every kept entry. The
+  // bench keeps beside them the unwrapped count that an output of one count
+  // a cycle would have pending, so that the counts such an output loses can
+  // be named.
   int kept;
   int counts_expected;
   int counts_delivered;
+  int step_peak;
   int model_pending;
   int model_peak;
   int model_peak_cycle;
@@ -189,12 +191,16 @@ module lsu_store_queue_wrap_tb;
   always @(posedge clk) begin
     if (reset) begin
       counts_delivered = 0;
+      step_peak        = 0;
       model_pending    = 0;
       model_peak       = 0;
       first_loss_cycle = -1;
       arriving         = 0;
     end else begin
       counts_delivered += int'(fault_bus);
+      if (int'(fault_bus) > step_peak) begin
+        step_peak = int'(fault_bus);
+      end
       model_pending = model_pending + arriving - int'(model_pending + arriving > 0);
       if (model_pending > model_peak) begin
         model_peak       = model_pending;
@@ -357,10 +363,10 @@ module lsu_store_queue_wrap_tb;
     check("the kept entries drained after the fill that succeeded", empty);
 
     counts_expected = kept * fills_failed;
-    $display("wrap: SQ_DEPTH %0d, COUNT_BITS %0d (at most %0d pending), %0d kept entries, %0d failed fills %0d cycles apart",
+    $display("wrap: SQ_DEPTH %0d, COUNT_BITS %0d (at most %0d), %0d kept entries, %0d failed fills %0d cycles apart",
              SQ_DEPTH, COUNT_BITS, COUNT_MAX, kept, fills_failed, fill_gap);
-    $display("wrap: FAULT_BUS counts expected %0d, delivered %0d; unwrapped pending count at most %0d (cycle %0d)",
-             counts_expected, counts_delivered, model_peak, model_peak_cycle);
+    $display("wrap: FAULT_BUS counts expected %0d, delivered %0d, at most %0d in one cycle; one count a cycle would leave up to %0d pending (cycle %0d)",
+             counts_expected, counts_delivered, step_peak, model_peak, model_peak_cycle);
     if (counts_delivered != counts_expected) begin
       lost = counts_expected - counts_delivered;
       check($sformatf("%0d FAULT_BUS counts lost at SQ_DEPTH %0d: %0d failed fills x %0d kept entries = %0d expected, %0d delivered; the unwrapped pending count reached %0d, above the %0d that COUNT_BITS %0d hold, first at cycle %0d",

@@ -36,8 +36,6 @@ declare -A SOURCES=(
 BLOCK_FILES=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith(("lsu_store_queue.sv", "lsu_miss_buffers.sv"))))')
 SOURCES[lsu_hit_path_tb]="$BLOCK_FILES tests/units/doubles/lsu_store_queue.sv tests/units/doubles/lsu_miss_buffers.sv"
 
-# The count-wrap testbench is left out of the default list: it fails by
-# design from 18 entries up and is run by make bench-depths.
 PARAMS=()
 if [ -n "${SQ_DEPTH:-}" ]; then
   PARAMS=("-GSQ_DEPTH=$SQ_DEPTH")
@@ -45,7 +43,8 @@ fi
 
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
-  TESTS=(lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb lsu_quiesce_tb lsu_store_queue_tb lsu_miss_buffers_tb lsu_hit_path_tb)
+  TESTS=(lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb
+         lsu_quiesce_tb lsu_store_queue_tb lsu_store_queue_wrap_tb lsu_miss_buffers_tb lsu_hit_path_tb)
 fi
 
 failed=0
