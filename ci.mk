@@ -23,15 +23,17 @@ ci-function: $(SIGNOFF_SOURCE)
 # The testbench at the least store-queue depth, where the queue is full
 # most of the time. The workload and conflicts runs are left out, since they
 # measure throughput that only 17 entries or more sustain. The count-wrap
-# run of make bench-depths is left out too: it fails by design and stands in
-# signoff/pending (fault_bus_count_wrap).
+# bench runs on both sides of each step in the width of the FAULT_BUS count,
+# at 18, where the count first wrapped before its fix, and at the largest
+# depth.
 CI_DEPTH       := 8
 CI_DEPTH_TESTS := random resets reset_cross credits_zero full_queues faults ring_traffic \
                   miss_order binv commit
+CI_WRAP_DEPTHS := 15 16 18 31 32 40
 
 ci-depth:
 	$(MAKE) --no-print-directory bench-depths BENCH_DEPTHS=$(CI_DEPTH) BENCH_TESTS="$(CI_DEPTH_TESTS)" \
-	  BENCH_SIM_DIR=$(CI_DIR)/depth WRAP_DEPTH=
+	  BENCH_SIM_DIR=$(CI_DIR)/depth WRAP_DEPTHS="$(CI_WRAP_DEPTHS)"
 
 # ----------------------------------------------------------------------------
 # Floorplan targets
