@@ -13,8 +13,9 @@ findings (R1 to R12) and eight minor ones (M1 to M8). A second round of the
 changed plan gave six more (S1 to S6). Each finding was fixed in the plan, and
 the fixes are stated in the Vallenar-LSU Specification and the Vallenar-LSU
 Interface Specification. No requirement was eased. Three cases found in the
-RTL after its freeze (F1 to F3) are listed in section 4, and the erratum of
-release 1.0 with the review of its fix (E1 to E8) in section 5.
+RTL after its freeze (F1 to F3) are listed in section 4, the erratum of
+release 1.0 with the review of its fix (E1 to E8) in section 5, and the
+findings of the review of the release 1.2 plan in section 6.
 
 The last column names the testbench run (``+test=<name>``), the protocol
 model run by ``make model``, or the flow run that covers each case. Every
@@ -385,13 +386,16 @@ RTL, where each must fail.
        count drains, and its ``COUNT_BITS`` bits wrap. The finding first
        gave 24 entries and a failed refetch every 20 cycles.
      - minor (lost counts)
-     - None in release 1.1, which is built at depth 17, where at most 16
-       entries are live and failed fills of one line come at least 16
-       cycles apart. The limit is stated in the specification, section 6.1.
-     - ``refetch_retry_all`` (24 failed fills counted at depth 17); the
-       store-queue unit bench ``lsu_store_queue_wrap_tb`` fails at depth
-       18, the least that can wrap (32 of 408 counts lost), and passes at
-       17 and 16 (``make bench-depths``, commit e9da51c)
+     - Fixed in the root design for release 1.2. The store queue passes
+       every count of a cycle to the counter at once, at most
+       ``SQ_DEPTH`` - 1, which its ``COUNT_BITS`` bits hold at every depth,
+       so no count waits (specification, sections 6.1 and 9.1). Release
+       1.1 is built at depth 17, where the count cannot wrap.
+     - ``refetch_retry_all`` (24 failed fills counted at depth 17);
+       ``lsu_store_queue_wrap_tb`` passes at every depth from 8 to 40
+       (``make bench-depths`` on commit e03b1f7, 33 of 33), and fails on
+       release 1.1's store queue at every depth from 18 to 40 (32 of 408
+       counts lost at 18, 384 of 720 at 31, 576 of 936 at 40)
    * - E4
      - Two kept entries on one line and three failed refetches count 6 in
        ``FAULT_BUS``, against one count a failed fill in the text.
@@ -430,3 +434,34 @@ RTL, where each must fail.
        and drops those that wait for their first fill (interface,
        section 8).
      - ``refetch_victim`` (first fills that fail)
+
+6 Release 1.2 plan
+==================
+
+The plan of release 1.2 (macro clock gates, clock tree and hold recovery,
+spare cells and the count-wrap fix) was reviewed in one round against the
+project's scripts and records, and the plan was changed as each fix says.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - P4
+     - The pending count is ``$clog2(SQ_DEPTH + 1)`` bits wide, 4 from
+       depth 8 to 15, 5 from 16 to 31 and 6 from 32 to 40. A fix sized
+       from that width is fullest at 15 and 31, which runs at 18 and 40
+       never reach, and ``make bench-depths`` ran the count-wrap bench at
+       one depth only.
+     - serious (untested depths)
+     - ``make bench-depths`` runs the count-wrap bench at every depth from 8
+       to 40, and CI at 15, 16, 18, 31, 32 and 40. At each depth the bench
+       keeps ``SQ_DEPTH`` - 1 entries on one line and fails their fills 16
+       cycles apart, the largest count of a cycle at the fastest rate.
+     - ``make bench-depths`` on commit e03b1f7, every depth (14 of 15
+       counts in one cycle at 15, 30 of 31 at 31); ``make ci-depth``

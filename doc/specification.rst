@@ -442,17 +442,22 @@ their slots, so enough of them can hold the slots and stop both load pipes
 reset of the ``clk`` domain ends the wait and discards the queue with the
 entry.
 
-The count of a failed refetch is made one a cycle from a pending count of
-``COUNT_BITS`` bits. Failed fills of one line come at least 16 cycles
-apart: a miss entry takes 16 cycles from its request to its fill-done pulse
-with the fastest L2, and a load to another word of the line can ask for it
-again in the cycle the failed entry frees. The queue's own request follows
-two cycles later, 18 cycles apart. At ``SQ_DEPTH`` 17 at most 16 entries are
-live, so every count is made. From 18 entries up, kept entries on one line
-can outnumber the cycles between two failed fills and the pending count can
-wrap, so counts are lost. The released depth is 17. Release 1.0 dropped the entry after a failed refetch,
-so a load could see a store that a younger load then missed. Release 1.1
-keeps it, as above.
+The queue gives the ``FAULT_BUS`` counter every count of a cycle at once,
+drops by a fill error and failed refetches of kept entries together, as one
+number of ``$clog2(SQ_DEPTH + 1)`` bits. The number is registered and
+reaches the counter two cycles after the fill. A fill counts each entry at
+most once and at most ``SQ_DEPTH`` - 1 entries are live, so one cycle brings
+at most ``SQ_DEPTH`` - 1 counts, which that width holds at every depth from
+8 to 40. The width steps at 16 and 32, so the fullest cases are 14 of 15 at
+depth 15 and 30 of 31 at depth 31. No count waits for a later cycle, so
+none is lost however long the L2 fails fills. The largest count comes when
+every live entry is kept on one line, and it can come every 16 cycles,
+because a miss entry takes 16 cycles from its request to its fill-done
+pulse with the fastest L2 and a load to another word of the line can ask
+for it again in the cycle the failed entry frees.
+
+Release 1.0 dropped the entry after a failed refetch, so a load could see a
+store that a younger load then missed. Release 1.1 keeps it, as above.
 
 The drain is in order. It combines the head with the following checked
 entries to the same row into one read-modify-write, bytes applied in program
@@ -745,7 +750,10 @@ on both ``asid`` and ``shadow_base`` and the pair must change at a quiet
 point. The commit sequence is given in the Vallenar-LSU Interface
 Specification, section 6.3. The fault counters count in ``clk``, because up
 to 12 store-pipe drops can arrive in one ``ring_clk`` period, and are
-mirrored to the ring.
+mirrored to the ring. A counter adds all the counts of a ``clk`` cycle,
+several at once for ``FAULT_BUS`` (section 6.1). They are added to its low
+bits, and its high bits take a step formed from the register on the carry,
+to keep the path from the store queue short.
 
 9.2 Reset length
 ----------------
