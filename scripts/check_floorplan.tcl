@@ -381,9 +381,17 @@ proc check_chains {file} {
   finding [expr {[llength $rows] == $::target(scan_chains) && $scan_ports == $::target(scan_chains)}] \
     "[llength $rows] scan chains listed, $scan_ports scan_in ports ($::target(scan_chains) planned)"
 
+  # Spare flip-flops (spare_*) are counted apart, since their scan inputs
+  # stay tied and no chain holds them.
   set flops 0
+  set spares 0
   foreach inst [$::block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
       incr flops
     }
   }
@@ -425,7 +433,8 @@ proc check_chains {file} {
                    [lindex $traced 0] eq $first && [lindex $traced end] eq $last}] \
       "chain $chain traced to scan_out\[$chain\] through [llength $traced] flip-flops, $length listed"
   }
-  finding [expr {$total == $flops}] "$total flip-flops in the chains, $flops scan flip-flops placed"
+  finding [expr {$total == $flops}] \
+    "$total flip-flops in the chains, $flops scan flip-flops placed, $spares spare flip-flops left out"
 
   if {[llength $clock_lengths]} {
     set mean [expr {double([tcl::mathop::+ {*}$clock_lengths]) / [llength $clock_lengths]}]

@@ -172,11 +172,12 @@ proc scan_stitch {} {
   }]]
   set ring_chain [expr {$chains - 1}]
 
-  # Flip-flops by clock domain
+  # Flip-flops by clock domain. Spare flip-flops stay off the chains, with
+  # their scan inputs tied.
   set roots [dict create]
   set domain [dict create clk {} ring_clk {}]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
@@ -435,11 +436,12 @@ proc scan_restitch_by_branch {stage} {
     lappend scan_out_buffers $driver
   }
 
-  # Flip-flops by clock domain
+  # Flip-flops by clock domain. Spare flip-flops stay off the chains, with
+  # their scan inputs tied.
   set roots [dict create]
   set domain [dict create clk {} ring_clk {}]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock_net [[$inst findITerm CLK] getNet]

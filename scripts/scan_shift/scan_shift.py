@@ -66,9 +66,14 @@ def main():
     # Flip-flops of the netlist
     with open(netlist) as handle:
         text = handle.read()
-    scan_flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
+    # Spare flip-flops (spare_*) are counted apart, since their scan inputs
+    # stay tied and no chain holds them.
+    names = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)", text, re.M)
+    spare_flops = sum(1 for name in names if name.startswith("spare_"))
+    scan_flops = len(names) - spare_flops
     plain_flops = len(re.findall(r"^\s*(DFF|SDFL|DHL|DLL)\w+\s", text, re.M))
-    print("scan_shift: %d scan flip-flops, %d other flip-flops or latches" % (scan_flops, plain_flops))
+    print("scan_shift: %d scan flip-flops, %d spare flip-flops left out, %d other flip-flops or latches"
+          % (scan_flops, spare_flops, plain_flops))
     if plain_flops:
         fail("%d flip-flops or latches are not scan flip-flops" % plain_flops)
     if scan_flops == 0:

@@ -8,7 +8,8 @@ import sys
 
 # cut ties the scan input of one scan flip-flop low, which breaks its chain.
 # clock moves one clk flip-flop onto ring_clk, which mixes the domains of its
-# chain. Without an instance name the 1000th candidate is taken.
+# chain. Without an instance name the 1000th candidate is taken. Spare
+# flip-flops are on no chain, so none is a candidate.
 def main():
     if len(sys.argv) not in (4, 5) or sys.argv[1] not in ("cut", "clock"):
         sys.exit("usage: spoil_netlist.py cut|clock NETLIST OUTPUT [INSTANCE]")
@@ -18,6 +19,7 @@ def main():
         text = handle.read()
 
     cells = list(re.finditer(r"^(\s*SDFH\w+\s+)(\\\S+|\w+)(\s*\()(.*?)(\);)", text, re.M | re.S))
+    cells = [cell for cell in cells if not cell.group(2).startswith("spare_")]
     if wanted:
         cells = [cell for cell in cells if cell.group(2).lstrip("\\") == wanted]
     elif kind == "clock":
