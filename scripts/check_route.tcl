@@ -173,7 +173,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # The functional mode is read as sign-off reads it, with the built tree and
 # scan enable held low. The timer also lists inputs that drive nothing and
 # pins whose hold check an exception cuts (the reset synchronizers' first
-# stages). These are set aside when a setup path to the pin is timed.
+# stages). These are set aside when a setup path to the pin is timed. Pins
+# of the spare cells (spare_*) are set aside by name, since their inputs are
+# tied and no path reaches them until a change after tape-out uses them.
 set ::clock_tree_built 1
 read_sdc $flow(sdc)
 set setup_report [file join $out_dir unconstrained.rpt]
@@ -193,10 +195,21 @@ if {[llength $listed_pins] != $listed_count} {
   fail "constraint check names [llength $listed_pins] of $listed_count unconstrained endpoints"
 }
 
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+  }
+}
 set unread 0
 set setup_only 0
+set spare_pins 0
 set unconstrained {}
 foreach name $listed_pins {
+  if {[string match spare_*/* $name]} {
+    incr spare_pins
+    continue
+  }
   set port [$block findBTerm $name]
   if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
       ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
@@ -211,7 +224,7 @@ foreach name $listed_pins {
   lappend unconstrained $name
 }
 judge route_unconstrained [expr {[llength $unconstrained] == 0}] \
-  "[llength $unconstrained] unconstrained endpoints ($unread unread inputs and $setup_only pins timed for setup alone set aside) [lrange $unconstrained 0 4]"
+  "[llength $unconstrained] unconstrained endpoints ($unread unread inputs, $setup_only pins timed for setup alone and $spare_pins pins of the $spare_cells spare cells set aside) [lrange $unconstrained 0 4]"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -291,7 +304,11 @@ judge route_supply [expr {[llength $supply_nets] >= 2}] "supply nets [lsort $sup
 # ----------------------------------------------------------------------------
 # Unrouted nets
 # ----------------------------------------------------------------------------
-# A signal net with two or more pins must carry wires.
+# A signal net with two or more pins must carry wires. The outputs of the
+# spare cells are left open on purpose, so that a change after tape-out can
+# take them into use with metal alone. They belong to no net, and this rule,
+# the only one here on signal nets, never sees them. The spares' tie nets
+# hold two or more pins and are held to it like any other net.
 set unrouted {}
 set routed 0
 foreach net [$block getNets] {
