@@ -85,6 +85,13 @@ if {[info commands scan_stitch] ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spares go in after global placement and before the tree is built, so that
+# every spare flip-flop becomes a leaf of the clk tree.
+source [file join [file dirname [info script]] spares.tcl]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -109,6 +109,34 @@ set flow(hold_margin)   0.0
 set flow(port_register_halo) 1.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One group, by role. The kit has no mux cell, so the 2:1 mux is an AO22
+# with its own inverter for the select. Spares are LVT, like the flow's own
+# buffers, ties and flip-flops. A fix after tape-out cannot change a cell's
+# implant, so the fastest flavour is kept at hand.
+set flow(spare_cells) {
+  inv_small   INVx2_ASAP7_75t_L
+  inv_large   INVx4_ASAP7_75t_L
+  buf_small   BUFx2_ASAP7_75t_L
+  buf_large   BUFx4_ASAP7_75t_L
+  nand        NAND2x1_ASAP7_75t_L
+  nor         NOR2x1_ASAP7_75t_L
+  and_or      AO21x1_ASAP7_75t_L
+  or_and      OA21x2_ASAP7_75t_L
+  mux         AO22x1_ASAP7_75t_L
+  mux_select  INVx1_ASAP7_75t_L
+  flop        SDFHx1_ASAP7_75t_L
+}
+
+# Longest lattice step and the reach within which every point of the rows
+# must have a group, in um, and the most groups added where the lattice
+# leaves a gap
+set flow(spare_pitch)       40.0
+set flow(spare_reach)       40.0
+set flow(spare_fill_groups) 20
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 # M9 straps of 2 um, the deck's widest, alternate VSS and VDD every half
