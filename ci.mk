@@ -82,9 +82,9 @@ check-route: route
 	exit $$status
 
 # The check must fail on a copy of the routed stage with a macro turned, a
-# net stripped, a cell off its supply, a constraint warning, one more router
-# violation and a negative slack, judged without the pending rows of the
-# route.
+# net stripped, a flip-flop off its clock, a cell off its supply, a
+# constraint warning, one more router violation and a negative slack, judged
+# without the pending rows of the route.
 check-route-spoiled: route
 	@mkdir -p $(CI_DIR)
 	CHECK_BUILD=$(B) SPOIL_OUT=$(CI_DIR)/spoiled_route \
@@ -93,7 +93,7 @@ check-route-spoiled: route
 	@if $(call route_check,$(CI_DIR)/spoiled_route,$(CI_DIR)/spoiled_pending,$(CI_DIR)/route_check_spoiled,$(CI_DIR)/route_check_spoiled.log); then \
 	  echo "route check passed a spoiled layout"; exit 1; fi
 	@grep -E "^(FAIL|CHECK)" $(CI_DIR)/route_check_spoiled.log
-	@for item in "constraint warnings" "router DRC" "setup_wns_ps" "macros on grid" \
+	@for item in "constraint warnings" "router DRC" "setup_wns_ps" "without a clock" "macros on grid" \
 	             "supply pins off" "unrouted nets"; do \
 	  grep -q "^FAIL  .*$$item" $(CI_DIR)/route_check_spoiled.log || \
 	    { echo "route check missed the spoiled item: $$item"; exit 1; }; \

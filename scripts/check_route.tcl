@@ -168,48 +168,50 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Unconstrained endpoints
+# Unclocked registers and unconstrained endpoints
 # ----------------------------------------------------------------------------
 # The functional mode is read as sign-off reads it, with the built tree and
-# scan enable held low. The timer also lists inputs that drive nothing and
-# pins whose hold check an exception cuts (the reset synchronizers' first
-# stages). These are set aside when a setup path to the pin is timed. Pins
-# of the spare cells (spare_*) are set aside by name, since their inputs are
-# tied and no path reaches them until a change after tape-out uses them.
+# scan enable held low. Every register clock pin must be reached by a
+# clock. The timer also lists inputs that drive nothing and pins whose hold
+# check an exception cuts (the reset synchronizers' first stages) as
+# unconstrained. These are set aside when a setup path to the pin is timed.
+# The spare cells (spare_*) need no exception here. A spare flip-flop on a
+# leaf of the clk tree is clocked, and its tied inputs are not listed, while
+# one left off the tree fails here as it fails at sign-off.
 set ::clock_tree_built 1
 read_sdc $flow(sdc)
 set setup_report [file join $out_dir unconstrained.rpt]
-check_setup -verbose -unconstrained_endpoints > $setup_report
-set listed_count 0
-set listed_pins {}
+check_setup -verbose -no_clock -unconstrained_endpoints > $setup_report
+set section ""
+set setup_counts [dict create unclocked 0 unconstrained 0]
+set setup_pins [dict create unclocked {} unconstrained {}]
 foreach line [read_lines $setup_report] {
-  if {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
-    set listed_count $count
-  } elseif {$listed_count && [regexp {^\s+(\S+)$} $line -> pin]} {
-    lappend listed_pins $pin
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) unclocked register/latch pins?\.$} $line -> count]} {
+    set section unclocked
+    dict set setup_counts $section $count
+  } elseif {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
+    set section unconstrained
+    dict set setup_counts $section $count
+  } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    dict lappend setup_pins $section $pin
   } elseif {[string trim $line] ne ""} {
     fail "constraint check line not understood: $line"
   }
 }
-if {[llength $listed_pins] != $listed_count} {
-  fail "constraint check names [llength $listed_pins] of $listed_count unconstrained endpoints"
-}
-
-set spare_cells 0
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_cells
+foreach {section words} {unclocked "unclocked register pins" unconstrained "unconstrained endpoints"} {
+  if {[llength [dict get $setup_pins $section]] != [dict get $setup_counts $section]} {
+    fail "constraint check names [llength [dict get $setup_pins $section]] of [dict get $setup_counts $section] $words"
   }
 }
+set unclocked [dict get $setup_pins unclocked]
+judge route_unclocked [expr {[llength $unclocked] == 0}] \
+  "[llength $unclocked] register clock pins without a clock [lrange $unclocked 0 4]"
+set listed_pins [dict get $setup_pins unconstrained]
+
 set unread 0
 set setup_only 0
-set spare_pins 0
 set unconstrained {}
 foreach name $listed_pins {
-  if {[string match spare_*/* $name]} {
-    incr spare_pins
-    continue
-  }
   set port [$block findBTerm $name]
   if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
       ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
@@ -224,7 +226,7 @@ foreach name $listed_pins {
   lappend unconstrained $name
 }
 judge route_unconstrained [expr {[llength $unconstrained] == 0}] \
-  "[llength $unconstrained] unconstrained endpoints ($unread unread inputs, $setup_only pins timed for setup alone and $spare_pins pins of the $spare_cells spare cells set aside) [lrange $unconstrained 0 4]"
+  "[llength $unconstrained] unconstrained endpoints ($unread unread inputs and $setup_only pins timed for setup alone set aside) [lrange $unconstrained 0 4]"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -305,10 +307,24 @@ judge route_supply [expr {[llength $supply_nets] >= 2}] "supply nets [lsort $sup
 # Unrouted nets
 # ----------------------------------------------------------------------------
 # A signal net with two or more pins must carry wires. The outputs of the
-# spare cells are left open on purpose, so that a change after tape-out can
-# take them into use with metal alone. They belong to no net, and this rule,
-# the only one here on signal nets, never sees them. The spares' tie nets
-# hold two or more pins and are held to it like any other net.
+# spare cells (spare_*) are left open on purpose, so that a change after
+# tape-out can take them into use with metal alone. They belong to no net,
+# so this rule, the only one here on signal nets, leaves them out, and the
+# spares are counted by name. Their tie nets hold two or more pins and are
+# held to the rule like any other net.
+set spare_cells 0
+set open_outputs 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr spare_cells
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      incr open_outputs
+    }
+  }
+}
 set unrouted {}
 set routed 0
 foreach net [$block getNets] {
@@ -325,7 +341,7 @@ foreach net [$block getNets] {
   }
 }
 judge route_unrouted [expr {[llength $unrouted] == 0 && $routed > 0}] \
-  "[llength $unrouted] unrouted nets of [expr {$routed + [llength $unrouted]}] [lrange $unrouted 0 4]"
+  "[llength $unrouted] unrouted nets of [expr {$routed + [llength $unrouted]}], $open_outputs open outputs of the $spare_cells spare cells left out [lrange $unrouted 0 4]"
 
 # ----------------------------------------------------------------------------
 # Verdict

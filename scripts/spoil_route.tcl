@@ -2,9 +2,9 @@
 # spoil_route.tcl  --  makes a bad copy of the routed stage
 # ============================================================================
 # The copy in SPOIL_OUT turns the first macro by 180 degrees, strips the
-# wires of one net, takes one cell off its supply and adds a constraint
-# warning, a router violation and a negative setup slack to the reports,
-# so the route check must fail on each.
+# wires of one net, takes one flip-flop off its clock and one cell off its
+# supply, and adds a constraint warning, a router violation and a negative
+# setup slack to the reports, so the route check must fail on each.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 foreach library [lsort [glob [file join $flow_dir lib *.tcl]]] {
   source $library
@@ -74,6 +74,23 @@ foreach net [$block getNets] {
     break
   }
 }
+
+# A flip-flop off the clock tree, a spare where the layout has one, must
+# fail the constraint check.
+set unclocked ""
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {$unclocked eq "" || [string match spare_* [$inst getName]]} {
+    set unclocked $inst
+  }
+  if {[string match spare_* [$inst getName]]} {
+    break
+  }
+}
+[$unclocked findITerm CLK] disconnect
+puts "spoil: [$unclocked getName] taken off its clock"
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
