@@ -120,7 +120,7 @@ proc spare_spot {x y} {
 # macro or a jumper to the nearest free row stretch. One that lands within
 # half a step of a group already placed is dropped.
 set die [$block getDieArea]
-set pitch [expr {$flow(spare_pitch) * $dbu}]
+set pitch [expr {double($flow(spare_pitch)) * $dbu}]
 set columns [expr {int(ceil([$die dx] / $pitch))}]
 set lattice_rows [expr {int(ceil([$die dy] / $pitch))}]
 set step_x [expr {[$die dx] / double($columns)}]
