@@ -179,7 +179,8 @@ picture: $(B)/finish/$(BLOCK).odb
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(B) \
 	  openroad -no_splash -exit flow/picture.tcl
 
-# Placement by unit and the global route's congestion, drawn from the DEFs.
+# Placement by unit, the spare cells and the global route's congestion,
+# drawn from the DEFs.
 # OpenROAD's picture draws no standard cells at the scale of the whole die
 # and colours them only in its window, so these are drawn by a script.
 PICTURE_LEFS := $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -188,6 +189,8 @@ PICTURE_LEFS := $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v
 pictures: $(B)/route/$(BLOCK).odb flow/layout_picture.py
 	python3 flow/layout_picture.py --def $(B)/place/$(BLOCK).def $(PICTURE_LEFS) \
 	  --out $(B)/place/$(BLOCK)_units.png
+	python3 flow/layout_picture.py --def $(B)/place/$(BLOCK).def $(PICTURE_LEFS) \
+	  --mark 'spare_' --out $(B)/place/$(BLOCK)_spares.png
 	python3 flow/layout_picture.py --def $(B)/route/$(BLOCK)_global.def $(PICTURE_LEFS) \
 	  --congestion $(B)/route/congestion.rpt --out $(B)/route/$(BLOCK)_congestion.png
 
