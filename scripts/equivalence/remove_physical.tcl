@@ -3,7 +3,7 @@
 # ============================================================================
 # tclsh remove_physical.tcl IN.v OUT.v
 # These cells have no pins in the netlist and no function, so a copy
-# without them is the same logic.
+# without them is the same logic. Spare cells have pins and stay in.
 source [file join [file dirname [info script]] .. .. flow vallenar_lsu setup.tcl]
 lassign $argv in out
 

@@ -2,7 +2,7 @@
 # write_netlist.tcl  --  logical netlist of a layout database
 # ============================================================================
 # Taps, fill and decaps have no function and no timing view, so they are
-# left out of the netlist.
+# left out of the netlist. Spare cells stay in and are proved with the rest.
 source [file join [file dirname [info script]] .. .. flow vallenar_lsu setup.tcl]
 
 read_db $::env(EQUIVALENCE_DB)
