@@ -918,6 +918,86 @@ with the ring at the north end.
 Signals route on M1 to M7, and the crossbars on M5 to M7. Power uses the M1
 and M2 rails and a mesh on M8 and M9.
 
+11.5 Spare cells
+----------------
+
+Spare cells let a fix after tape-out be made in metal alone. They stand in
+groups over the standard-cell rows, which are the core less the macros and
+their 1 um halos, so that no point of the rows lies more than 40 um from a
+group. Distances are Manhattan, as a wire runs.
+
+The groups stand on a checkerboard. Rows of groups lie one step apart,
+groups lie two steps apart within a row, and every other row is shifted by
+one step. In a lattice cell with sides ``sx`` and ``sy``, two opposite
+corners hold groups, and the point farthest from both lies
+``(sx + sy) / 2`` away. The die's sides are cut into whole steps of at most
+40 um, 12 across the 462.24 um width and 6 up the 231.12 um height, so
+both steps are 38.52 um and no point of an open die lies more than
+38.52 um from a group. A lattice point that falls on a macro, its halo or
+a rail jumper of the power grid moves to the nearest free stretch of a row.
+A group is then added at the point farthest from every group until none
+lies beyond 40 um, and the layout stops if one still does. The distance is
+computed at every micrometre along every fourth row and at both ends of
+every row piece.
+
+Each group holds the cells in the table below, all LVT, like the flow's own
+buffers, ties and flip-flops. A fix in metal cannot change a cell's
+implant, so the fastest flavour is kept at hand.
+
+================  ========================  =====================================
+Role              Cell                      Note
+================  ========================  =====================================
+Inverters         ``INVx2``, ``INVx4``      two strengths
+Buffers           ``BUFx2``, ``BUFx4``      two strengths
+NAND, NOR         ``NAND2x1``, ``NOR2x1``
+AND-OR, OR-AND    ``AO21x1``, ``OA21x2``
+2:1 mux           ``AO22x1``, ``INVx1``     the kit has no mux cell, so the
+                                            inverter gives the inverted select
+Scan flip-flop    ``SDFHx1``                the flow's scan flip-flop, on a
+                                            leaf of the ``clk`` tree
+Tie               ``TIELOx1``               holds every input of the group low
+================  ========================  =====================================
+
+The 12 cells of a group stand side by side in one row, 4.70 um long, with
+the tie cell in the middle. Every input is tied low and every output is
+left open. A spare is named ``spare_<group>_<role>`` and its tie net
+``spare_<group>_tie_low``, so that checks can except them by name. The
+spares are fixed in place, and repair may not touch the gates, the ties or
+the tie nets. The flip-flops join the ``clk`` net after global placement
+and before the clock tree is built, so that the tree builder takes them as
+leaves. They are not held from repair, because the tree builder cannot
+connect a held cell. A spare flip-flop is therefore clocked, with its data,
+scan enable and scan input tied low, and is on no scan chain.
+
+On the frozen floorplan the place stage puts 49 groups, 41 of them on the
+lattice and 8 added, with 588 cells, and the farthest point of the rows
+lies 39.0 um from a group (commit 58a709e).
+
+The project's checks leave the spares out by name where their tied inputs
+and open outputs would otherwise count, and each prints how many it left
+out. The table below gives each check's treatment of the spares.
+
+=========================  ==========================================  ===========================
+Check                      Treatment                                   Reason
+=========================  ==========================================  ===========================
+Floorplan check, chains    spare flip-flops are left out of the        on no chain
+                           placed flip-flops the chains must hold
+Scan shift simulation      spare flip-flops are left out of the count  on no chain
+                           that the chains must hold, and the spoiled
+                           copy never cuts one
+Route check, clocks and    no exception. Every spare flip-flop must    clocked on a leaf of the
+endpoints                  be reached by ``clk``, and its tied inputs  ``clk`` tree
+                           are not listed as unconstrained
+Route check, unrouted      open outputs belong to no net and are       outputs open on purpose
+nets                       counted apart, and the tie nets are held
+                           to the rule like any other net
+=========================  ==========================================  ===========================
+
+The equivalence proofs take the layout netlist with the spares in. A spare
+flip-flop needs no partner in the RTL, since registers are matched freely,
+and no spare reaches an output. The proofs of the routed and of the
+released netlist passed so, on the layout of commit 58a709e.
+
 12 Power grid
 =============
 
@@ -1006,7 +1086,7 @@ Full scan replaces every flip-flop with an ``SDFH`` cell after synthesis.
 There are 16 chains: chains 0 to 14 hold ``clk`` flip-flops and chain 15 the
 ``ring_clk`` flip-flops. No chain mixes the clock domains or ends on the
 first stage of a synchronizer. ``scan_en`` also drives the test enable of
-every clock gate.
+every clock gate. The spare flip-flops of section 11.5 are on no chain.
 
 14 Protocol models
 ==================
