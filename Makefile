@@ -91,7 +91,7 @@ SCAN_SCRIPT := $(wildcard flow/$(BLOCK)/scan.tcl)
 
 $(eval $(call stage,floorplan,$(B)/synth/$(BLOCK).v,flow/$(BLOCK)/floorplan.tcl))
 $(eval $(call stage,pdn,$(B)/floorplan/$(BLOCK).odb,flow/$(BLOCK)/pdn.tcl))
-$(eval $(call stage,place,$(B)/pdn/$(BLOCK).odb,flow/$(BLOCK)/place.tcl $(SCAN_SCRIPT)))
+$(eval $(call stage,place,$(B)/pdn/$(BLOCK).odb,flow/$(BLOCK)/place.tcl flow/$(BLOCK)/spares.tcl $(SCAN_SCRIPT)))
 $(eval $(call stage,cts,$(B)/place/$(BLOCK).odb,flow/$(BLOCK)/cts.tcl $(SCAN_SCRIPT)))
 $(eval $(call stage,route,$(B)/cts/$(BLOCK).odb,flow/$(BLOCK)/route.tcl))
 $(eval $(call stage,finish,$(B)/route/$(BLOCK).odb,flow/$(BLOCK)/finish.tcl))
@@ -180,7 +180,8 @@ picture: $(B)/finish/$(BLOCK).odb
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(B) \
 	  openroad -no_splash -exit flow/picture.tcl
 
-# Placement by unit and the global route's congestion, drawn from the DEFs.
+# Placement by unit, the spare cells and the global route's congestion,
+# drawn from the DEFs.
 # OpenROAD's picture draws no standard cells at the scale of the whole die
 # and colours them only in its window, so these are drawn by a script.
 PICTURE_LEFS := $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -189,6 +190,8 @@ PICTURE_LEFS := $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v
 pictures: $(B)/route/$(BLOCK).odb flow/layout_picture.py
 	python3 flow/layout_picture.py --def $(B)/place/$(BLOCK).def $(PICTURE_LEFS) \
 	  --out $(B)/place/$(BLOCK)_units.png
+	python3 flow/layout_picture.py --def $(B)/place/$(BLOCK).def $(PICTURE_LEFS) \
+	  --mark 'spare_' --out $(B)/place/$(BLOCK)_spares.png
 	python3 flow/layout_picture.py --def $(B)/route/$(BLOCK)_global.def $(PICTURE_LEFS) \
 	  --congestion $(B)/route/congestion.rpt --out $(B)/route/$(BLOCK)_congestion.png
 
