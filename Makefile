@@ -92,7 +92,7 @@ SCAN_SCRIPT := $(wildcard flow/$(BLOCK)/scan.tcl)
 $(eval $(call stage,floorplan,$(B)/synth/$(BLOCK).v,flow/$(BLOCK)/floorplan.tcl))
 $(eval $(call stage,pdn,$(B)/floorplan/$(BLOCK).odb,flow/$(BLOCK)/pdn.tcl))
 $(eval $(call stage,place,$(B)/pdn/$(BLOCK).odb,flow/$(BLOCK)/place.tcl $(SCAN_SCRIPT)))
-$(eval $(call stage,cts,$(B)/place/$(BLOCK).odb,flow/$(BLOCK)/cts.tcl $(SCAN_SCRIPT)))
+$(eval $(call stage,cts,$(B)/place/$(BLOCK).odb,flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/clock_gates.tcl $(SCAN_SCRIPT)))
 $(eval $(call stage,route,$(B)/cts/$(BLOCK).odb,flow/$(BLOCK)/route.tcl))
 $(eval $(call stage,finish,$(B)/route/$(BLOCK).odb,flow/$(BLOCK)/finish.tcl))
 

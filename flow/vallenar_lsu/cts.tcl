@@ -14,23 +14,58 @@ file mkdir $folder
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would put the 30 SRAMs on a tree of their own, apart from
-# the registers. They are taken off before it runs and hung on the register
-# tree afterwards.
+# the registers. Each SRAM is clocked through its own clock gate, so the
+# gate's clock pin is taken off before the tree is built and hung on the
+# register tree afterwards. The gate is moved beside the SRAM's clock pin,
+# where it drives a stub of a few microns. An SRAM without a gate is taken
+# off by its own clock pin.
+proc sram_clock_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks $iterm [$iterm getNet]
+    set gate [sram_clock_gate $inst]
+    if {$gate eq ""} {
+      set iterm [$inst findITerm clk]
+    } else {
+      set iterm [$gate findITerm CLK]
+      lassign [[$inst findITerm clk] getAvgXY] found x y
+      set side [expr {[$inst getOrient] eq "MY" ? 2 : -3}]
+      $gate setLocation [expr {$x + $side * $dbu}] $y
+    }
+    lappend sram_clocks $inst $iterm [$iterm getNet]
     $iterm disconnect
   }
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_L $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $master]]
+  }
+}
+source [file join [file dirname [info script]] clock_gates.tcl]
+clock_gate_copies
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # Skew is bounded: skew spent on setup costs hold cells on the scan links,
 # and sign-off holds the port registers near the mean arrival. Branches
-# behind the clock gates are balanced against the free tree.
+# behind the clock gates are balanced against the free tree. A bound of 20
+# ps made the tree 26 ps later for 1 ps less skew.
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
   -no_inverters -apply_ndr half -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew)
 
@@ -150,9 +185,9 @@ proc size_tap {tap source x y} {
 
 set srams {}
 set index 0
-foreach {iterm net} $sram_clocks {
-  set inst [$iterm getInst]
+foreach {inst iterm net} $sram_clocks {
   set name [$inst getName]
+  set clock_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   lassign [$iterm getAvgXY] found x y
   set target [expr {[flow_sram_launch_arrival $name] - $flow(sram_clock_lead)}]
   set buffers [tree_buffers $net]
@@ -161,7 +196,7 @@ foreach {iterm net} $sram_clocks {
   set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -2.0}]
   set buffer_x [expr {double($x) / $dbu + $side}]
   set buffer_y [expr {double($y) / $dbu}]
-  insert_buffer -buffer_cell $flow(sram_clock_buffer) -load_pins [get_pins $name/clk] \
+  insert_buffer -buffer_cell $flow(sram_clock_buffer) -load_pins $clock_pin \
     -location [list $buffer_x $buffer_y] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   set buffer [net_driver [$iterm getNet]]

@@ -23,12 +23,13 @@ flow_save route global
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Hold is not repaired on global routes. Their clock estimate arrives up to
+# 37 ps later than the routed clock, with a spread twice as wide, and the
+# repair on it drew 5,179 hold cells into run 18, most of them for misses
+# that the routed design does not have. Hold is repaired on the routed
+# wires instead.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
-unset_dont_use $flow(hold_cells)
-repair_timing -hold -hold_margin $flow(hold_margin)
-set_dont_use $flow(hold_cells)
 repair_timing -setup -repair_tns 100
 flow_buffer_bare_inputs
 detailed_placement
