@@ -116,6 +116,7 @@ module lsu_data_bank (
 
   lsu_sram_64x256 u_lo (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (lo_enable | lo_pending),
     .write_enable (lo_pending),
     .address      (lo_pending ? lo_pending_row : lo_row),
@@ -125,6 +126,7 @@ module lsu_data_bank (
 
   lsu_sram_64x256 u_hi (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (hi_enable | hi_pending),
     .write_enable (hi_pending),
     .address      (hi_pending ? hi_pending_row : hi_row),

@@ -86,6 +86,7 @@ module lsu_meta_bank (
 
   lsu_sram_64x256 u_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (enable | pending),
     .write_enable (pending),
     .address      (pending ? pending_row : row),

@@ -8,6 +8,7 @@ module lsu_tag_lookup
 ) (
   input  logic                           clk,
   input  logic                           reset,
+  input  logic                           scan_en,
 
   // Cycle 1 lookup
   input  logic                           lookup_data,
@@ -76,6 +77,7 @@ module lsu_tag_lookup
 
   lsu_sram_64x256 u_dtag (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (lookup_data | (maint_access & maint_data)),
     .write_enable (maint_write & maint_data),
     .address      (maint_access ? maint_set : data_set),
@@ -85,6 +87,7 @@ module lsu_tag_lookup
 
   lsu_sram_64x256 u_mtag (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (lookup_meta | (maint_access & maint_meta)),
     .write_enable (maint_write & maint_meta),
     .address      (maint_access ? maint_set : meta_set),

@@ -805,6 +805,7 @@ module vallenar_lsu #(
   ) u_tag_lp0 (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .lookup_data    (c1_data_lookup[0]),
     .data_set       (c1_data_row[0]),
     .data_tag       (c1_data_tag[0]),
@@ -841,6 +842,7 @@ module vallenar_lsu #(
   ) u_tag_lp1 (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .lookup_data    (c1_data_lookup[1]),
     .data_set       (c1_data_row[1]),
     .data_tag       (c1_data_tag[1]),
@@ -877,6 +879,7 @@ module vallenar_lsu #(
   ) u_tag_sp (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .lookup_data    (c1_data_lookup[2]),
     .data_set       (c1_data_row[2]),
     .data_tag       (c1_data_tag[2]),
