@@ -6,6 +6,7 @@ module lsu_tag_lookup_tb;
 
   logic                           clk = 1'b0;
   logic                           reset;
+  logic                           scan_en = 1'b0;
   logic                           lookup_data;
   logic [5:0]                     data_set;
   logic [DATA_TAG_BITS-1:0]       data_tag;

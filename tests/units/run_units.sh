@@ -19,6 +19,7 @@ COMMON="tb/fakeram7_64x256.sv $LSU_CELL_MODELS"
 UNIT_COMMON="rtl/lsu_pkg.sv rtl/lsu_clock_gate.sv rtl/lsu_sram_64x256.sv"
 
 declare -A SOURCES=(
+  [lsu_sram_64x256_tb]="$UNIT_COMMON"
   [lsu_data_bank_tb]="$UNIT_COMMON rtl/lsu_data_bank.sv"
   [lsu_meta_bank_tb]="$UNIT_COMMON rtl/lsu_meta_bank.sv"
   [lsu_bank_arbiter_tb]="$UNIT_COMMON rtl/lsu_bank_arbiter.sv"
@@ -45,7 +46,7 @@ fi
 
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
-  TESTS=(lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb lsu_quiesce_tb lsu_store_queue_tb lsu_miss_buffers_tb lsu_hit_path_tb)
+  TESTS=(lsu_sram_64x256_tb lsu_data_bank_tb lsu_meta_bank_tb lsu_bank_arbiter_tb lsu_tag_lookup_tb lsu_pipe_front_tb lsu_check_align_tb lsu_quiesce_tb lsu_store_queue_tb lsu_miss_buffers_tb lsu_hit_path_tb)
 fi
 
 failed=0
