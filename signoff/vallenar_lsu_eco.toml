@@ -56,7 +56,7 @@ max    = 277
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["tb/fakeram7_64x256.sv"]
+model = ["tb/fakeram7_64x256.sv", "tests/bench/lsu_macro_read_check.sv"]
 
 [[mode]]
 name = "func"
