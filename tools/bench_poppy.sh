@@ -10,7 +10,9 @@
 # instantiates the top without overrides. DESIGN_JSON=FILE reads another
 # design description (that of a derived copy), RTL_DIR=DIR takes the
 # design's files from DIR in place of their own folder, and RUN_SECONDS=N
-# ends a run after N seconds as a failure.
+# ends a run after N seconds as a failure. The macro's model is the one of
+# tb/ with the read data check of tests/bench/ (the sign-off configuration
+# lists the same two), and MACRO_MODELS="FILE ..." replaces them.
 set -euo pipefail
 out=$1
 shift
@@ -42,6 +44,7 @@ MODEL
 python3 - "$out" "${SQ_DEPTH:-}" "${RTL_DIR:-}" "${DESIGN_JSON:-design.json}" "$@" <<'PY'
 import json, os, re, sys
 out, depth, rtl_dir, design_file, wanted = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:]
+macro_models = os.environ.get("MACRO_MODELS", "tb/fakeram7_64x256.sv tests/bench/lsu_macro_read_check.sv").split()
 design = json.load(open(design_file))
 bench = design["bench"]
 rtl = list(design["files"])
@@ -58,7 +61,7 @@ if depth:
     copy = f"{out}/{design['top']}_depth{depth}.sv"
     open(copy, "w").write(text)
     rtl[rtl.index(top_file)] = copy
-files = rtl + ["tb/fakeram7_64x256.sv", out + "/clock_gate_cell.sv"] + bench["files"]
+files = rtl + macro_models + [out + "/clock_gate_cell.sv"] + bench["files"]
 with open(out + "/files.f", "w") as handle:
     for include in design["inc"] + bench["inc"]:
         handle.write("-I " + include + "\n")
