@@ -4,6 +4,8 @@
 source [file join [file dirname [info script]] .. timing session.tcl]
 
 set latency_bound 7
+set macro_clock_pin clk
+set gate_enable_pin ENA
 set request_ports {^(lp[0-9]+|sp)_req_}
 set return_ports  {^lp[0-9]+_resp_}
 set load_ports    {^lp[0-9]+_}
@@ -150,6 +152,55 @@ proc stage_slack {launch pins} {
   format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
+# Clock gate of a macro: the first cell with more than one input on the
+# way back from the macro's clock pin, past the tree's buffers and
+# inverters. A clock pin reached from a port has no gate.
+proc macro_gate {macro} {
+  set iterm [[$::block findInst $macro] findITerm $::macro_clock_pin]
+  while {$iterm ne "" && $iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs [lmap term [$inst getITerms] {
+      if {![$term isInputSignal]} continue
+      set term
+    }]
+    if {[llength $inputs] > 1} {
+      return [$inst getName]
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Worst setup slack in ps at the gate's enable, or an empty string where no
+# path is timed there
+proc gate_slack {gate} {
+  set pins [lmap pin [get_pins -of_objects [sta::find_instance $gate]] {
+    if {[$pin port_name] ne $::gate_enable_pin} continue
+    set pin
+  }]
+  if {![llength $pins]} {
+    return ""
+  }
+  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
 # ----------------------------------------------------------------------------
 # Pins and macros
 # ----------------------------------------------------------------------------
@@ -197,8 +248,9 @@ set to_pins   [edges_back $returns]
 # A macro's request stages follow the fewest edges from a pipe input pin to
 # its capture, and its return stages the fewest from its launch to a load
 # response pin. Each stage is timed only between the nodes on such a chain.
+# The setup at the enable of the macro's clock gate is given beside them.
 set table [open $::env(BANK_PATHS_TABLE) w]
-puts $table [join {macro distance_um request_ps return_ps} \t]
+puts $table [join {macro distance_um request_ps return_ps gate gate_enable_ps} \t]
 
 foreach macro $macros {
   set instance [sta::find_instance $macro]
@@ -256,8 +308,15 @@ foreach macro $macros {
       set launch [lsort -unique $reached]
     }
   }
-  puts $table [join [list $macro $distance [join $request ,] [join $return ,]] \t]
+  # clock gate enable
+  set clock_gate [macro_gate $macro]
+  set gate_enable ""
+  if {$clock_gate ne ""} {
+    set gate_enable [gate_slack $clock_gate]
+  }
+
+  puts $table [join [list $macro $distance [join $request ,] [join $return ,] $clock_gate $gate_enable] \t]
   flush $table
-  puts "$macro $distance request $request return $return"
+  puts "$macro $distance request $request return $return gate [expr {$clock_gate eq "" ? "none" : "$clock_gate $gate_enable"}]"
 }
 close $table

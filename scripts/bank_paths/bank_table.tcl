@@ -23,14 +23,28 @@ proc lowest {values} {
 # ----------------------------------------------------------------------------
 # A macro passes when every stage of both paths has a figure, none of them
 # is negative, and the request and return stages together take no more
-# cycles than the bound.
+# cycles than the bound. A macro behind a clock gate also needs a figure at
+# the gate's enable that is not negative. A table written before the gate
+# column, or a macro without a gate, reads as no gate.
 set failures {}
 set farthest ""
 set table {}
+set gated 0
 foreach row $rows {
-  lassign $row macro distance request return
+  lassign $row macro distance request return gate enable
   set request [split $request ,]
   set return  [split $return ,]
+  if {$gate eq ""} {
+    set enable_cell "no gate"
+  } else {
+    incr gated
+    set enable_cell [expr {$enable eq "" ? "no figure" : $enable}]
+    if {$enable eq ""} {
+      lappend failures "$macro has no figure for the enable of its clock gate $gate"
+    } elseif {$enable < 0} {
+      lappend failures "$macro has negative setup slack at the enable of its clock gate $gate ($enable ps)"
+    }
+  }
   set cycles ""
   if {![llength $request] || ![llength $return] || "" in $request || "" in $return} {
     lappend failures "$macro has no figure for a request or return stage"
@@ -46,9 +60,9 @@ foreach row $rows {
       }
     }
   }
-  lappend table [list $macro $distance [join $request ", "] [join $return ", "] $cycles]
+  lappend table [list $macro $distance [join $request ", "] [join $return ", "] $cycles $enable_cell]
   if {$farthest eq "" || $distance > [lindex $farthest 1]} {
-    set farthest [list $macro $distance [lowest $request] [lowest $return] $cycles]
+    set farthest [list $macro $distance [lowest $request] [lowest $return] $cycles $enable_cell $gate]
   }
 }
 if {![llength $rows]} {
@@ -58,7 +72,7 @@ if {![llength $rows]} {
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-set titles {Macro Distance "Request stages (ps)" "Return stages (ps)" Cycles}
+set titles {Macro Distance "Request stages (ps)" "Return stages (ps)" Cycles "Gate enable (ps)"}
 set widths [lmap title $titles { expr {[string length $title] + 4} }]
 foreach row $table {
   set index 0
@@ -73,8 +87,8 @@ if {$format eq "rst"} {
   puts [join [lmap width $widths title $titles { format %-${width}s $title }] "  "]
   puts $rule
   foreach row $table {
-    lassign $row macro distance request return cycles
-    set cells [list "``$macro``" "$distance um" $request $return $cycles]
+    lassign $row macro distance request return cycles enable
+    set cells [list "``$macro``" "$distance um" $request $return $cycles $enable]
     puts [string trimright [join [lmap width $widths cell $cells { format %-${width}s $cell }] "  "]]
   }
   puts $rule
@@ -84,10 +98,16 @@ if {$format eq "rst"} {
     puts [join [lmap width $widths cell $row { format %-${width}s $cell }] "  "]
   }
   if {$farthest ne ""} {
-    lassign $farthest macro distance request return cycles
+    lassign $farthest macro distance request return cycles enable gate
     puts [format "Farthest macro %s, %s um from the load pipe pins: lowest request stage %s ps, lowest return stage %s ps, %s cycles from pin to pin, bound %d." \
       $macro $distance $request $return $cycles $latency_bound]
+    if {$gate eq ""} {
+      puts "Its clock pin has no gate."
+    } else {
+      puts [format "Its clock gate %s has %s ps of setup slack at its enable." $gate $enable]
+    }
   }
+  puts [format "%d of %d macros are clocked through a gate." $gated [llength $rows]]
 }
 
 foreach failure $failures {
