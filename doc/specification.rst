@@ -117,6 +117,31 @@ the same bank and the same row share one read, and the bank returns a
 separate word and byte select for each requester. Only requests to one bank
 and different rows conflict.
 
+Each macro is clocked through a clock gate of its own in its wrapper
+``lsu_sram_64x256`` (instance ``u_gate``, an ``ICGx1_ASAP7_75t_L`` named
+``u_icg``). The gate's enable is the wrapper's chip enable, the same net as
+the macro's chip enable pin, and its test enable is ``scan_en``, as at every
+other clock gate. A macro therefore sees a clock edge only in a cycle whose
+chip enable is high, or in mode ``shift``, and an idle macro draws its idle
+power (section 12.3). Its read data then holds through idle cycles. The design still reads it only in the cycle after an access, since
+the macro's model makes it unknown after a cycle without chip enable, and
+the testbench marks it unknown there. The gate's pins are connected as
+follows.
+
+========  ============================================================
+Pin       Connection
+========  ============================================================
+``CLK``   ``clk``, on the early net of the macro clocks (section 10.2)
+``ENA``   the wrapper's chip enable, also the macro's ``ce_in``
+``SE``    ``scan_en``
+``GCLK``  the macro's ``clk``, through the macro's clock buffer
+========  ============================================================
+
+In the flat netlist the 30 gates are ``u_dbank<b>.u_lo.u_gate.u_icg``,
+``u_dbank<b>.u_hi.u_gate.u_icg``, ``u_mbank<b>.u_ram.u_gate.u_icg``,
+``u_tag_<pipe>.u_dtag.u_gate.u_icg`` and ``u_tag_<pipe>.u_mtag.u_gate.u_icg``,
+with ``<pipe>`` one of ``lp0``, ``lp1`` and ``sp``.
+
 3.3 Units
 ---------
 
@@ -148,9 +173,9 @@ Register ring node              ``lsu_ring_node``         ring registers on ``ri
 Configuration crossing          ``lsu_config_sync``       staged and active values, commit, fault
                                                           counters, crossing to ``clk``
 Reset synchronizers             ``lsu_reset_sync``        both resets into one domain
-Wrappers                        ``lsu_sram_64x256``,      macro, clock gate (``ICGx1_ASAP7_75t_L``,
-                                ``lsu_clock_gate``,       test enable on ``scan_en``) and
-                                ``lsu_sync``              synchronizer
+Wrappers                        ``lsu_sram_64x256``,      macro with its clock gate, clock gate
+                                ``lsu_clock_gate``,       (``ICGx1_ASAP7_75t_L``, test enable on
+                                ``lsu_sync``              ``scan_en``) and synchronizer
 ==============================  ========================  ==========================================
 
 The five bank requesters are the three pipes, the store drain and the miss
@@ -270,6 +295,33 @@ Scan flip-flop clock-to-output (estimate)                         -90.0
 Logic and wire                                                    559.8
 ============================================================  =========
 
+The macro's chip enable also drives the enable of its clock gate, which is
+captured at the gate's clock pin. That pin is clocked ahead of the macro's
+clock pin by the gate's delay and the macro's clock buffer, so a stage into
+the gate enable has 480 ps. The gate's figures come from the SS Liberty
+view of ``ICGx1_ASAP7_75t_L``. From ``CLK`` to ``GCLK`` it takes 29 to 31 ps
+into the macro's clock buffer and its wire (2.9 fF, 20 to 40 ps clock
+slew), and its enable needs 45 to 57 ps of setup at 20 to 80 ps enable slew
+and 20 to 40 ps clock slew. The buffer (``BUFx8_ASAP7_75t_L``) drives the macro's
+25 fF clock pin in 49 to 51 ps. Driving that pin directly, the gate would
+take about 157 ps with a 325 ps output slew, above the macro's 227 ps
+limit, so the buffer is kept behind the gate.
+
+============================================================  =========
+Item                                                          ps
+============================================================  =========
+Clock period                                                      833.3
+Setup uncertainty                                                 -25.0
+Macro clock lead                                                  -50.0
+Gate and macro clock buffer, 31 + 51                              -82.0
+Gate enable setup at 80 ps enable slew                            -57.2
+Clock OCV on unshared branches                                    -21.0
+Left for the derated launch path                                  598.1
+Divided by 1.05                                                   569.6
+Scan flip-flop clock-to-output (estimate)                         -90.0
+Logic and wire                                                    479.6
+============================================================  =========
+
 5.3 Stage checks
 ----------------
 
@@ -281,6 +333,14 @@ placed timing replaces them.
 * Request crossbar (cycle 2, into a macro). About 530 um to the farthest
   bank costs 265 to 318 ps of wire, which leaves at least 240 ps of the
   560 ps for the request multiplexer and drivers.
+* Gate enable (cycle 2, into the macro's clock gate). The enable is the
+  request crossbar's command ORed in the bank with the pending write half,
+  so it crosses the block with the macro's other inputs and has 80 ps less
+  than they do. At ``u_mbank7``, the farthest bank, the stage into the
+  macro had 201.3 ps of setup slack on run 18 (Vallenar-LSU Integration
+  Notes, section 7.3), which leaves about 121 ps for the gate enable if the
+  gate stands beside its macro. The bank-path report gives the enable's
+  slack at every gate.
 * Tag compare (cycle 2). The tag macro is clocked 50 ps early, so its data is
   valid 190 ps after the nominal edge. Of the 761 ps left after uncertainty,
   setup and clock OCV, 571 ps remain, which is 544 ps of logic after the
@@ -809,7 +869,10 @@ The ``clk`` tree is built from its north-edge pin, between the store pipe and
 the L2 request pins. The macros are clocked about 50 ps ahead of the
 registers that launch into them at SS, so that their read data, 240 ps after
 their clock, leaves more of cycles 2 and 3 for the compare and the select.
-The lead costs the 50 ps of section 5.2 on the stages into the macros.
+The lead costs the 50 ps of section 5.2 on the stages into the macros. The
+early net clocks each macro's clock gate, and the macro stays behind its
+gate and its own clock buffer, so the gate's clock pin leads the macro's by
+their delays (section 5.2).
 
 At FF the lead shrinks to about 28 ps, while the macro's 50 ps hold time
 (55 ps derated) does not. The hold margin at a macro input is the launch
@@ -974,18 +1037,34 @@ points.
 12.3 Supply current
 -------------------
 
-Every macro is taken at its accessed power of 4 mW, not at its 0.4 mW idle
-power. The sign-off power check composes a macro's power from two parts:
-the power that the SRAM's Liberty view gives on the workload, and 0.65 mW a
-macro that this specification adds for the rest of an access (limit
-``macro_mw``). The Liberty part is the clock pin's internal energy of
-2.69 pJ a cycle (3.23 mW at 1.2 GHz), 0.13 mW of leakage and under 0.03 mW
-of pin switching. The clock of every macro runs in every cycle of the
-workload, so each macro draws 4.01 to 4.04 mW, its accessed power. The
-figures are estimates, since the SRAM has only an abstract Liberty model.
+A macro's clock runs only in the cycles whose chip enable is high (section
+3.2), and in every cycle of mode ``shift``. The sign-off power check composes
+a macro's power from two parts: the power that the SRAM's Liberty view
+gives on the workload, and 0.65 mW a macro that this specification adds for
+the rest of an access (limit ``macro_mw``). The Liberty part is the clock
+pin's internal energy of 2.69 pJ an edge (3.23 mW when the clock runs in
+every cycle at 1.2 GHz), 0.13 mW of leakage and under 0.03 mW of pin
+switching. The power of one macro follows from the share ``a`` of the
+workload's cycles in which its chip enable is high, as below.
 
-The table gives the drop check's power at TT, on the testbench's sustained
-workload and the finished layout of run 12, as run 15 measured it.
+================================================  ==============
+Macro                                             Power (mW)
+================================================  ==============
+Chip enable high in a share ``a`` of the cycles   0.78 + 3.23 a
+Clock running in every cycle (``a`` = 1)          4.01 to 4.04
+Idle, clock stopped (``a`` = 0)                   0.78
+================================================  ==============
+
+The idle figure is above the macro's idle power of 0.4 mW, because the
+added 0.65 mW is charged whether or not the macro is accessed.
+The 30 gates' own power is at most about 0.1 mW together, with every gate
+enabled in every cycle (from the gate's TT Liberty view). The figures are
+estimates, since the SRAM has only an abstract Liberty model.
+
+The table below gives the drop check's power at TT on the testbench's
+sustained workload, as run 15 measured it on the finished layout of run 12,
+before the macro clocks were gated. Every macro was then clocked in every
+cycle, so the figures bound the currents of the gated design.
 
 ========================  ==========
 Part                      Power (mW)
