@@ -808,6 +808,7 @@ module vallenar_lsu #(
   ) u_tag_lp0 (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .lookup_data    (c1_data_lookup[0]),
     .data_set       (c1_data_row[0]),
     .data_tag       (c1_data_tag[0]),
@@ -844,6 +845,7 @@ module vallenar_lsu #(
   ) u_tag_lp1 (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .lookup_data    (c1_data_lookup[1]),
     .data_set       (c1_data_row[1]),
     .data_tag       (c1_data_tag[1]),
@@ -880,6 +882,7 @@ module vallenar_lsu #(
   ) u_tag_sp (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .lookup_data    (c1_data_lookup[2]),
     .data_set       (c1_data_row[2]),
     .data_tag       (c1_data_tag[2]),
