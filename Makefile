@@ -207,5 +207,6 @@ clean:
 include ci.mk
 include eco/eco.mk
 include protocol/model.mk
+include releases/releases.mk
 
 include tools/bench.mk
