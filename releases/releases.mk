@@ -81,6 +81,55 @@ release-tree-spoiled: release-tree
 	 echo "release tree check failed the spoiled copy on the changed, lost and added files, as it must"
 
 # ----------------------------------------------------------------------------
+# Builds inside the tree
+# ----------------------------------------------------------------------------
+# The root's command-line variables (BUILD_DIR, SQ_DEPTH and the like) would
+# reach the tree's make through its environment and change release 1.0's
+# build, so they are cleared, and only the thread count and the sign-off
+# options are passed on.
+release_cleared  = MAKEFLAGS MFLAGS BUILD_DIR SQ_DEPTH ECO_BASE \
+                   $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+release_make     = env $(addprefix -u ,$(sort $(release_cleared))) $(MAKE) --no-print-directory -C $(RELEASE_TREE) \
+                   LAYOUT_THREADS=$(LAYOUT_THREADS)
+release_1.1_make = $(release_make) ECO_BASE=build/vallenar_lsu BUILD_DIR=build/vallenar_lsu_eco
+
+# $(call release_compare,RELEASE,BUILD[,FILE]): the build's views, or FILE
+# alone, against the sums of the release notes
+release_compare = { echo "release $(1), $(RELEASE_BUILD)/$(2), against releases/release_$(1).sha256:"; \
+  grep -v '^\#' releases/release_$(1).sha256 | awk '"$(3)" == "" || $$2 == "$(3)"' | \
+  (cd $(RELEASE_BUILD)/$(2) && sha256sum --check --strict); }
+
+.PHONY: release-1.1-layout release-1.0-views release-1.1-views release-views release-1.0-signoff release-1.1-signoff
+
+# Release 1.0 to its GDS, and the ECO on its finished layout to release
+# 1.1's, each GDS held to the release notes
+release-1.1-layout: release-tree
+	$(release_make) eco
+	@$(call release_compare,1.0,vallenar_lsu,finish/vallenar_lsu.gds) && \
+	 $(call release_compare,1.1,vallenar_lsu_eco,finish/vallenar_lsu.gds)
+
+# Every view of a release, built from a run of its configuration's
+# parasitics check as at 466ee21, against the release notes
+release-1.0-views: release-tree
+	$(release_make) checksums
+	@$(call release_compare,1.0,vallenar_lsu)
+
+release-1.1-views: release-1.1-layout
+	$(release_1.1_make) checksums
+	@$(call release_compare,1.1,vallenar_lsu_eco)
+
+release-views: release-1.0-views release-1.1-views
+
+# The whole sign-off of one release on its own configuration in the tree,
+# with its own checks; each takes about two hours.
+release-1.0-signoff: release-tree
+	$(release_make) gds power-sources
+	$(release_make) signoff-level SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+
+release-1.1-signoff: release-1.1-layout
+	$(release_1.1_make) signoff-level SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+
+# ----------------------------------------------------------------------------
 # Generators of the committed list and patches
 # ----------------------------------------------------------------------------
 # Both read the repository's history. The list is written once from
