@@ -27,17 +27,6 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# The root design is release 1.1's. An ECO build takes its netlist from it
-# and its layout from the ECO script on the released build named by
-# ECO_BASE (eco/build.mk), in place of the synthesis and layout stages
-# below. The released build, release 1.0's, takes its sources from a copy
-# derived from the root (eco/release.mk).
-ECO_BASE ?=
-ifneq ($(ECO_BASE),)
-include eco/build.mk
-else
-include eco/release.mk
-
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -102,8 +91,6 @@ power-sources: $(B)/pdn/$(BLOCK).odb flow/$(BLOCK)/power_sources.tcl
 	FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(B) FLOW_STAGE=power_sources \
 	  $(call layout,power_sources,$(B)/pdn/power_sources.log)
 	cp $(B)/pdn/power_sources.toml signoff/$(BLOCK)_power.toml
-
-endif
 
 -include tools/equivalence.mk
 
@@ -202,10 +189,11 @@ clean:
 	rm -rf $(B)
 
 # ----------------------------------------------------------------------------
-# Checks, protocol models and integration
+# Checks, protocol models and releases
 # ----------------------------------------------------------------------------
+# The root builds release 1.2. Releases 1.0 and 1.1 are built in a tree of
+# 466ee21's files derived from the root (releases/releases.mk).
 include ci.mk
-include eco/eco.mk
 include protocol/model.mk
 include releases/releases.mk
 

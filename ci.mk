@@ -6,10 +6,10 @@ include tools/checks.mk
 CI_DIR      := $(B)/ci
 SIGNOFF_CFG ?= signoff/$(BLOCK).toml
 
-.PHONY: signoff-level ci ci-function ci-depth ci-early check-floorplan check-floorplan-spoiled check-route \
-        check-route-spoiled xcheck targets bank-paths check-bank-paths-spoiled scan-shift signoff \
-        check-lef check-lef-spoiled check-liberty check-liberty-spoiled checksums \
-        equivalence-release equivalence-release-spoiled scan-shift-spoiled
+.PHONY: signoff-level signoff-preflight ci ci-function ci-depth ci-early check-floorplan check-floorplan-spoiled \
+        check-route check-route-spoiled xcheck targets bank-paths check-bank-paths-spoiled scan-shift signoff \
+        check-lef check-lef-spoiled check-lef-release check-lef-release-spoiled check-liberty check-liberty-spoiled \
+        checksums equivalence-release equivalence-release-spoiled scan-shift-spoiled
 
 # ----------------------------------------------------------------------------
 # Function
@@ -17,7 +17,7 @@ SIGNOFF_CFG ?= signoff/$(BLOCK).toml
 # Lock, design description, the testbench's runs, their coverage of the
 # RTL and the mutants, on a fixed number of cores so that the draw and the
 # time repeat.
-ci-function: $(SIGNOFF_SOURCE)
+ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-function
 
 # The testbench at the least store-queue depth, where the queue is full
@@ -110,7 +110,7 @@ ci-early: place
 # ----------------------------------------------------------------------------
 # No control output unknown after reset, in a four-state simulation.
 XCHECK_ARGS ?=
-xcheck: $(SIGNOFF_SOURCE)
+xcheck:
 	tclsh scripts/xcheck/xcheck.tcl $(XCHECK_ARGS) -out $(B)/xcheck
 
 # Targets that sign-off does not measure, on the last stage built.
@@ -218,6 +218,24 @@ check-lef-spoiled: $(VIEW_DIR)/views.done
 	 grep -q "^FAIL  .*interface order .*lp0_req_id" $(MODEL_CHECK_DIR)/lef_spoiled.log && \
 	 echo "LEF check failed the spoiled abstract on the lost pin, the layer and the order, as it must"
 
+# The abstract keeps every pin of release 1.0's, committed in views/, in the
+# same order and with the same shapes.
+check-lef-release: $(VIEW_DIR)/views.done
+	tclsh scripts/views/compare_lef_pins.tcl views/$(BLOCK).lef $(VIEW_DIR)/$(BLOCK).lef
+
+# The comparison must fail on the abstract with one pin lost, one moved off
+# its layers and two neighbours swapped.
+check-lef-release-spoiled: $(VIEW_DIR)/views.done
+	@mkdir -p $(MODEL_CHECK_DIR)
+	tclsh scripts/views/spoil_lef.tcl $(VIEW_DIR)/$(BLOCK).lef $(MODEL_CHECK_DIR)/spoiled.lef
+	@if tclsh scripts/views/compare_lef_pins.tcl views/$(BLOCK).lef $(MODEL_CHECK_DIR)/spoiled.lef \
+	    > $(MODEL_CHECK_DIR)/lef_release_spoiled.log; then \
+	  cat $(MODEL_CHECK_DIR)/lef_release_spoiled.log; echo "pin comparison passed a spoiled abstract"; exit 1; fi
+	@grep "^FAIL" $(MODEL_CHECK_DIR)/lef_release_spoiled.log
+	@grep -q "^FAIL  pins:.*sp_req_ready" $(MODEL_CHECK_DIR)/lef_release_spoiled.log && \
+	 grep -q "^FAIL  order on the north edge" $(MODEL_CHECK_DIR)/lef_release_spoiled.log && \
+	 echo "pin comparison failed the spoiled abstract on the lost pin and the order, as it must"
+
 # Each corner's model is timed as the parent will time it, and the layout
 # as sign-off times it, one session each.
 $(MODEL_CHECK_DIR)/%/inputs.done: $(VIEW_DIR)/views.done scripts/views/liberty_ports.tcl scripts/views/model_check_inputs.tcl
@@ -307,30 +325,27 @@ checksums: $(RELEASE_GDS) $(VIEW_DIR)/views.done
 # run even when one fails, and the summary gives each verdict.
 SIGNOFF_DIR := $(B)/signoff_checks
 
-# At about 200,000 cells a whole run holds some 13 GB in its own process,
-# and each parallel check adds up to 5 GB: four at a time fit 48 GB.
+# In run 20 the command's own process reached 25.0 GB and each check beside
+# it up to 9.6 GB, and four at a time kept the machine under 33.0 GB.
 SIGNOFF_JOBS ?= 4
 
 # Extra options of the whole run, such as --record
 SIGNOFF_ARGS ?=
 
+# The frozen check compares the layout with release 1.1's finished one,
+# built in the release tree (releases/releases.mk).
+SIGNOFF_VARS = -D release=$(RELEASE_BUILD)/vallenar_lsu_eco
+
 # The views are timed with the parasitics that sign-off extracts, so they
 # are built from a run of its parasitics check first, and the whole run
 # then compares the committed views with them.
-# The own checks of the layout, and what the sign-off run needs first; an
-# ECO build sets its own (eco/build.mk).
-SIGNOFF_NEEDS      ?= gds power-sources
-SIGNOFF_OWN_CHECKS ?= scan-shift xcheck targets bank-paths check-lef check-liberty equivalence-release
+SIGNOFF_NEEDS      := gds power-sources
+SIGNOFF_OWN_CHECKS := scan-shift xcheck targets bank-paths check-lef check-lef-release check-liberty \
+                      equivalence-release
 
-# SIGNOFF_STEPS = run gives the views and the whole run, own the own checks,
-# so that a second build's run can start beside the first's own checks.
-SIGNOFF_STEPS ?= run own
-
-signoff-level: $(if $(filter run,$(SIGNOFF_STEPS)),$(SIGNOFF_NEEDS))
+signoff-level: $(SIGNOFF_NEEDS)
 	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
-	if [ -n "$(filter run,$(SIGNOFF_STEPS))" ]; then \
-	: > $(SIGNOFF_DIR)/summary.txt; : > $(SIGNOFF_DIR)/times.tsv; \
+	@status=0; : > $(SIGNOFF_DIR)/summary.txt; : > $(SIGNOFF_DIR)/times.tsv; \
 	start=$$(date +%s); \
 	if $(MAKE) --no-print-directory views BUILD_DIR=$(BUILD_DIR) > $(SIGNOFF_DIR)/views.log 2>&1; then \
 	  verdict=PASS; else verdict=FAIL; status=1; fi; \
@@ -342,8 +357,7 @@ signoff-level: $(if $(filter run,$(SIGNOFF_STEPS)),$(SIGNOFF_NEEDS))
 	printf "signoff\t%s\t%s\t%s\n" $$start $$(date +%s) $$rc >> $(SIGNOFF_DIR)/times.tsv; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1); \
 	printf "%-12s %s\n" signoff "$${verdict:-no verdict}" >> $(SIGNOFF_DIR)/summary.txt; \
-	fi; \
-	for check in $(if $(filter own,$(SIGNOFF_STEPS)),$(SIGNOFF_OWN_CHECKS)); do \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check BUILD_DIR=$(BUILD_DIR) > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
 	    verdict=PASS; rc=0; else verdict=FAIL; rc=1; status=1; fi; \
@@ -352,11 +366,48 @@ signoff-level: $(if $(filter run,$(SIGNOFF_STEPS)),$(SIGNOFF_NEEDS))
 	done; \
 	echo "Sign-off of $(B), logs in $(SIGNOFF_DIR)"; cat $(SIGNOFF_DIR)/summary.txt; exit $$status
 
+# The preflight stops the run before its first stage when the disk or the
+# memory is short. The needs are those that run 20 measured for two whole
+# sign-off runs, one after the other (33.0 GB of memory and 24.2 GB of disk
+# at the peaks), with margin. A run of release 1.2 alone has one sign-off
+# run, and its needs stand until a release run of it measures them.
+SIGNOFF_NEED_DISK_GB   ?= 70
+SIGNOFF_NEED_MEMORY_GB ?= 40
+SIGNOFF_RUN_DIR        := $(dir $(B))signoff_run
+
+signoff-preflight:
+	python3 scripts/measure/preflight.py --folder $(B) --disk-gb $(SIGNOFF_NEED_DISK_GB) \
+	  --memory-gb $(SIGNOFF_NEED_MEMORY_GB) --what "make signoff"
+
+# make signoff signs off release 1.2, the root design, alone. Release 1.1's
+# layout is rebuilt in the release tree first, since the frozen check starts
+# from its finished DEF, and both GDS files of the tree are held to the
+# release notes' sums. The run is sampled throughout for its peaks of disk
+# and memory (build/signoff_run).
+signoff: signoff-preflight
+	@rm -rf $(SIGNOFF_RUN_DIR); mkdir -p $(SIGNOFF_RUN_DIR); : > $(SIGNOFF_RUN_DIR)/steps.tsv
+	@python3 scripts/measure/sample_run.py --out $(SIGNOFF_RUN_DIR)/sample --path $(dir $(B)) --path /tmp \
+	  --stop-file $(SIGNOFF_RUN_DIR)/stop > $(SIGNOFF_RUN_DIR)/sampler.log 2>&1 & \
+	trap 'touch $(SIGNOFF_RUN_DIR)/stop' EXIT; status=0; \
+	timed() { label=$$1; shift; start=$$(date +%s); "$$@"; rc=$$?; \
+	  printf "%s\t%s\t%s\t%s\n" "$$label" $$start $$(date +%s) $$rc >> $(SIGNOFF_RUN_DIR)/steps.tsv; return $$rc; }; \
+	timed "release 1.1 layout" $(MAKE) --no-print-directory release-1.1-layout BUILD_DIR=$(BUILD_DIR) || exit 1; \
+	timed "release 1.2 build" $(MAKE) --no-print-directory gds power-sources BUILD_DIR=$(BUILD_DIR) || exit 1; \
+	timed "release 1.2 sign-off" $(MAKE) --no-print-directory signoff-level BUILD_DIR=$(BUILD_DIR) \
+	  > $(B)/signoff_level.log 2>&1 || status=1; \
+	touch $(SIGNOFF_RUN_DIR)/stop; sleep 10; \
+	echo "Release 1.2, build $(B)"; cat $(SIGNOFF_DIR)/summary.txt; \
+	python3 scripts/measure/stage_times.py $(SIGNOFF_RUN_DIR)/steps.tsv "release 1.2=$(B)" \
+	  "release 1.0=$(RELEASE_BUILD)/vallenar_lsu" "release 1.1=$(RELEASE_BUILD)/vallenar_lsu_eco" \
+	  | tee $(SIGNOFF_RUN_DIR)/times.txt; \
+	cat $(SIGNOFF_RUN_DIR)/sample/summary.txt; exit $$status
+
 # ----------------------------------------------------------------------------
 # Everything CI runs
 # ----------------------------------------------------------------------------
-# The equivalence proof takes the netlist of the route stage, the last that
-# CI builds.
-ci: ci-function ci-depth xcheck place check-floorplan check-floorplan-spoiled ci-early \
-    route check-route check-route-spoiled equivalence release-source-spoiled eco-function eco-bench-release ci-eco
+# The release tree's checks come first, since they take seconds and fail
+# on every root change whose patch was not regenerated. The equivalence
+# proof takes the netlist of the route stage, the last that CI builds.
+ci: release-tree release-tree-spoiled release-source-spoiled eco-bench-release ci-function ci-depth xcheck \
+    place check-floorplan check-floorplan-spoiled ci-early route check-route check-route-spoiled equivalence
 	@echo "ci: all steps passed"

@@ -85,12 +85,13 @@ release-tree-spoiled: release-tree
 # ----------------------------------------------------------------------------
 # The root's command-line variables (BUILD_DIR, SQ_DEPTH and the like) would
 # reach the tree's make through its environment and change release 1.0's
-# build, so they are cleared, and only the thread count and the sign-off
-# options are passed on.
+# build, so they are cleared. The one-letter options (-n, -k) and the
+# thread count are passed on, and the sign-off options where a target
+# names them.
 release_cleared  = MAKEFLAGS MFLAGS BUILD_DIR SQ_DEPTH ECO_BASE \
                    $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
-release_make     = env $(addprefix -u ,$(sort $(release_cleared))) $(MAKE) --no-print-directory -C $(RELEASE_TREE) \
-                   LAYOUT_THREADS=$(LAYOUT_THREADS)
+release_make     = env $(addprefix -u ,$(sort $(release_cleared))) $(MAKE) $(filter-out -,$(firstword -$(MAKEFLAGS))) \
+                   --no-print-directory -C $(RELEASE_TREE) LAYOUT_THREADS=$(LAYOUT_THREADS)
 release_1.1_make = $(release_make) ECO_BASE=build/vallenar_lsu BUILD_DIR=build/vallenar_lsu_eco
 
 # $(call release_compare,RELEASE,BUILD[,FILE]): the build's views, or FILE
@@ -99,7 +100,8 @@ release_compare = { echo "release $(1), $(RELEASE_BUILD)/$(2), against releases/
   grep -v '^\#' releases/release_$(1).sha256 | awk '"$(3)" == "" || $$2 == "$(3)"' | \
   (cd $(RELEASE_BUILD)/$(2) && sha256sum --check --strict); }
 
-.PHONY: release-1.1-layout release-1.0-views release-1.1-views release-views release-1.0-signoff release-1.1-signoff
+.PHONY: release-1.1-layout release-1.0-views release-1.1-views release-views release-1.0-signoff release-1.1-signoff \
+        eco-bench-release release-source-spoiled
 
 # Release 1.0 to its GDS, and the ECO on its finished layout to release
 # 1.1's, each GDS held to the release notes
@@ -128,6 +130,11 @@ release-1.0-signoff: release-tree
 
 release-1.1-signoff: release-1.1-layout
 	$(release_1.1_make) signoff-level SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+
+# Release 1.1's refetch runs on release 1.0's RTL, where each must fail,
+# and release 1.0's source check on its spoiled copy, both in the tree
+eco-bench-release release-source-spoiled: release-tree
+	$(release_make) $@
 
 # ----------------------------------------------------------------------------
 # Generators of the committed list and patches

@@ -1,27 +1,44 @@
 # ============================================================================
-# vallenar_lsu.toml  --  sign-off configuration of the block
+# vallenar_lsu.toml  --  sign-off configuration of release 1.2
 # ============================================================================
 include = ["signoff/vallenar_lsu.limits.toml", "signoff/vallenar_lsu_power.toml"]
-design  = "$build/src/design.json"    # release 1.0's sources, derived (eco/release.mk)
+design  = "design.json"
 patience = 3
 
 [vars]
-build = "build/vallenar_lsu"           # the flow's output folder (make BUILD_DIR=...)
+build   = "build/vallenar_lsu"                        # the flow's output folder (make BUILD_DIR=...)
+release = "build/release_1.1/build/vallenar_lsu_eco"  # release 1.1's build in the release tree
 
 [files]
 synth = "$build/synth/vallenar_lsu.v"
 def   = "$build/finish/vallenar_lsu.def"
 gds   = "$build/finish/vallenar_lsu.gds"
 
-# Hand-off views, committed in views/ and compared with the ones that make
-# builds from the final layout
+# Hand-off views compared with the ones that make builds from the final
+# layout. The abstract stays release 1.0's file, and the models of release
+# 1.2 are committed in views/1.2/ with the release.
 [[rebuilt]]
 committed = "views/vallenar_lsu.lef"
 built     = "$build/views/vallenar_lsu.lef"
 
 [[rebuilt]]
-committed = "views/vallenar_lsu_*.lib"
+committed = "views/1.2/vallenar_lsu_*.lib"
 built     = "$build/views/vallenar_lsu_*.lib"
+
+# ----------------------------------------------------------------------------
+# Drop-in for the parent
+# ----------------------------------------------------------------------------
+# A new layout of the root design: floorplan, placement and clock tree may
+# change, the pins, their order and the outline may not.
+[frozen]
+start  = "$release/finish/vallenar_lsu.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.2 replaces release 1.1 in the parent, which keeps its pins, their order and the outline"
+
+# Power at TT on the workload, against 150.2 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 125.0
 
 [[macro]]
 name  = "fakeram7_64x256"
