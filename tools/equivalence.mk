@@ -7,7 +7,6 @@ EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_DIR     ?= $(B)/equivalence$(if $(filter release,$(EQUIVALENCE_STAGE)),_release)
 EQUIVALENCE_RELEASE_NETLIST ?= $(B)/finish/$(BLOCK).v
 EQUIVALENCE_INPUTS  := $(EQUIVALENCE_DIR)/inputs
-# The build's own RTL: release 1.0's derived copy in the released build
 EQUIVALENCE_RTL     := $(RTL_FILES)
 
 # Slow-corner Liberty of the three flavours and the SRAM, as synthesis reads them
@@ -32,28 +31,11 @@ equivalence_space   := $(equivalence_empty) $(equivalence_empty)
 # finds no partner, and the proof ends with no answer.
 # The synthesis stamp holds the store-queue depth, so a new depth writes a
 # new reference.
-# An ECO build (ECO_BASE set) proves its netlist against the synthesized
-# root design instead, read as cells of the same libraries; the synthesis
-# stages then have nothing to guide.
-EQUIVALENCE_REFERENCE ?= $(if $(ECO_BASE),synth,rtl)
-
-ifeq ($(EQUIVALENCE_REFERENCE),synth)
-$(EQUIVALENCE_INPUTS)/ref.v: $(B)/synth/$(BLOCK).v tools/equivalence.mk
-	@mkdir -p $(EQUIVALENCE_INPUTS)
-	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(equivalence_liberty)) \
-	  --hierarchical --remove-port scan_out --findings $(EQUIVALENCE_INPUTS)/findings.txt \
-	  -o $@ $< > $(EQUIVALENCE_DIR)/ref.log 2>&1
-equivalence_hints :=
-equivalence_job_edit := -e '/^hints:/d'
-else
 $(EQUIVALENCE_INPUTS)/ref.v: $(EQUIVALENCE_RTL) tools/equivalence.mk $(B)/synth/inputs.sha
 	@mkdir -p $(EQUIVALENCE_INPUTS)
 	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(equivalence_liberty)) -G SQ_DEPTH=$(SQ_DEPTH) \
 	  --hierarchical --remove-port scan_out --findings $(EQUIVALENCE_INPUTS)/findings.txt \
 	  -o $@ $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
-equivalence_hints := $(EQUIVALENCE_INPUTS)/stages.copied
-equivalence_job_edit :=
-endif
 
 # EQUIVALENCE_STAGE=synth proves the synthesized netlist instead, and
 # EQUIVALENCE_STAGE=release the netlist handed over, without its taps and
@@ -90,7 +72,7 @@ $(EQUIVALENCE_DIR)/job.yaml: tools/equivalence.yaml $(EQUIVALENCE_INPUTS)/ref.v
 	sed -e 's|@TOP@|$(BLOCK)|' \
 	    -e "s|@LIBERTY@|$(subst $(equivalence_space),$(equivalence_comma) ,$(strip $(patsubst %,'%',$(equivalence_liberty))))|" \
 	    -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
-	    -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' $(equivalence_job_edit) $< > $@
+	    -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' $< > $@
 
 # ----------------------------------------------------------------------------
 # Proof
@@ -101,10 +83,10 @@ $(EQUIVALENCE_DIR)/job.yaml: tools/equivalence.yaml $(EQUIVALENCE_INPUTS)/ref.v
 equivalence_differences := import json; \
   [print("equivalence: difference at", point["golden"]) for point in json.load(open("report.json"))["comparison"]["differences"]]
 
-equivalence: $(EQUIVALENCE_DIR)/job.yaml $(EQUIVALENCE_INPUTS)/netlist.v $(equivalence_hints)
+equivalence: $(EQUIVALENCE_DIR)/job.yaml $(EQUIVALENCE_INPUTS)/netlist.v $(EQUIVALENCE_INPUTS)/stages.copied
 	@cd "$$(readlink -f $(EQUIVALENCE_DIR))" && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log || tail -5 run.log; \
 	  if [ $$status -eq 1 ]; then python3 -c '$(equivalence_differences)'; fi; \
 	  if [ $$status -ne 0 ]; then \
 	    echo "equivalence: FAIL, exit $$status from the $(EQUIVALENCE_STAGE) netlist, see $(EQUIVALENCE_DIR)/run.log"; exit 1; \
-	  fi; echo "equivalence: PASS, $(EQUIVALENCE_STAGE) netlist equal to the $(if $(filter synth,$(EQUIVALENCE_REFERENCE)),synthesized root design,RTL)"; }
+	  fi; echo "equivalence: PASS, $(EQUIVALENCE_STAGE) netlist equal to the RTL"; }
