@@ -187,24 +187,33 @@ set srams {}
 set index 0
 foreach {inst iterm net} $sram_clocks {
   set name [$inst getName]
-  set clock_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  lassign [$iterm getAvgXY] found x y
+  set macro_pin [$inst findITerm clk]
+  lassign [$macro_pin getAvgXY] found x y
   set target [expr {[flow_sram_launch_arrival $name] - $flow(sram_clock_lead)}]
   set buffers [tree_buffers $net]
   set source [lindex [pick_tree_net $buffers $x $y $target $flow(sram_clock_buffer_delay)] 0]
   $iterm connect [[$source findITerm Y] getNet]
+
+  # The SRAM's own buffer stays behind its gate: the gate alone would drive
+  # the SRAM's clock pin at over 300 ps of slew.
   set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -2.0}]
   set buffer_x [expr {double($x) / $dbu + $side}]
   set buffer_y [expr {double($y) / $dbu}]
-  insert_buffer -buffer_cell $flow(sram_clock_buffer) -load_pins $clock_pin \
+  insert_buffer -buffer_cell $flow(sram_clock_buffer) -load_pins [get_pins $name/clk] \
     -location [list $buffer_x $buffer_y] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
-  set buffer [net_driver [$iterm getNet]]
+  set buffer [net_driver [$macro_pin getNet]]
+  if {[$iterm getInst] eq $inst} {
+    set front [$buffer findITerm A]
+  } else {
+    set front $iterm
+  }
   lassign [$source getLocation] source_x source_y
-  insert_buffer -buffer_cell $flow(sram_clock_tap_buffer) -load_pins [get_pins [$buffer getName]/A] \
+  insert_buffer -buffer_cell $flow(sram_clock_tap_buffer) \
+    -load_pins [get_pins [[$front getInst] getName]/[[$front getMTerm] getName]] \
     -location [list [expr {double($source_x) / $dbu}] [expr {double($source_y) / $dbu}]] \
     -buffer_name sram_clock_tap_$index -net_name sram_clock_tap_$index
-  set tap [net_driver [[$buffer findITerm A] getNet]]
+  set tap [net_driver [$front getNet]]
   size_tap $tap $source $x $y
   lappend srams [list $name $tap $buffers $x $y $target $buffer $buffer_x $buffer_y]
   feed_sram [lindex $srams end]
