@@ -465,3 +465,70 @@ The findings are listed below.
        cycles apart, the largest count of a cycle at the fastest rate.
      - ``make bench-depths`` on commit e03b1f7, every depth (14 of 15
        counts in one cycle at 15, 30 of 31 at 31); ``make ci-depth``
+   * - P1
+     - The clock tree stage moved every macro clock pin onto the early
+       register-tree net through its own tap and buffer. With a gate in the
+       wrapper that pin's net is the gate output, so the stage would stop,
+       or connect the macro past its gate. The gate's enable crosses about
+       530 um to ``u_mbank7``, and the bank-path report skipped clock gates.
+     - serious
+     - The tree stage hangs each macro gate's clock pin on the early net
+       and keeps the macro's own buffer behind the gate. The gate's delay
+       and its enable's setup are in the stage budget of the
+       specification (section 5.3), and the bank-path report gives the
+       setup slack at every macro gate enable.
+     - Bank-path report (commit 65cd5e4); equivalence of the synthesized
+       netlist, which failed on a copy with ``u_mbank7``'s macro clock tied
+       to ``clk``; equivalence of the routed netlist of the release 1.2
+       layout
+   * - P2
+     - Only release 1.0's sources were derived from the root. Its
+       floorplan, placement, tree and repair scripts, settings, constraints
+       and synthesis script came from the root, so a new layout would
+       change release 1.0's rebuild, the ECO on it and the start DEF of
+       release 1.2's frozen check.
+     - serious
+     - Every file that the builds and sign-off of releases 1.0 and 1.1
+       read is derived as one tree from the root by taking back a patch,
+       held file for file to the sums of commit 466ee21, and built by that
+       tree's own Makefile.
+     - ``make release-1.1-layout``, both GDS sums equal to the release
+       notes (commit 2f9888c); ``make release-tree-spoiled`` in CI
+   * - P3
+     - A spare scan flip-flop with tied inputs is on no chain, so the
+       floorplan check's chain total no longer equals the placed scan
+       flip-flops, and an unclocked spare fails the constrained check of
+       the route check and of sign-off.
+     - serious
+     - Spare flip-flops hang on the ``clk`` tree with data and scan inputs
+       tied. The scan stitch, the floorplan check and the scan shift
+       leave out ``spare_*`` by name and print the count, and the route
+       check requires a clock at every register clock pin.
+     - Floorplan and route checks and the scan shift with 49 spare
+       flip-flops (commits efcb65b, 8eb8573); the route check's spoiled
+       copy fails on a spare flip-flop without a clock
+   * - P5
+     - The clock targets were set on flow figures that counted the 30
+       SRAM clock pins with the registers, and the sinks in the spread
+       were not named. Read on another figure, the 340 ps target passes or
+       fails by 67 ps.
+     - serious
+     - One measure is named: the flow's timer at SS on the finished
+       database, registers only, with the SRAM clock pins, clock gates and
+       spare flip-flops reported apart. On it release 1.0 and release 1.1
+       both read 374.4 to 427.3 ps, a spread of 53.0 ps, not 89.1 ps.
+     - ``make clock-measure`` on release 1.0 and 1.1 (run 21), and on the
+       release 1.2 layout; ``make clock-measure-spoiled``
+   * - P6
+     - The testbench's SRAM model drives unknown read data after an edge
+       without chip enable. With the macro clock gated there is no such
+       edge, so read data holds, and a design that uses it a cycle late
+       is no longer caught.
+     - serious
+     - A check bound into the macro model marks the read data unknown in
+       every cycle that follows no enabled access. It is listed with the
+       macro's model, since the sign-off bench check refuses a bench file
+       that binds into a cell.
+     - ``tests/bench/late_read_spoiled.sh``: all 12 testbench runs fail on
+       a copy that uses the tag rows a cycle late, and pass without the
+       check (commit 0d08e5d)
