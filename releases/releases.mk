@@ -123,9 +123,8 @@ release-1.1-views: release-1.1-layout
 release-views: release-1.0-views release-1.1-views
 
 # The whole sign-off of one release on its own configuration in the tree,
-# with its own checks; each takes about two hours.
+# with its own checks. Each took about two and a half hours in run 20.
 release-1.0-signoff: release-tree
-	$(release_make) gds power-sources
 	$(release_make) signoff-level SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
 
 release-1.1-signoff: release-1.1-layout
