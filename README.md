@@ -43,6 +43,25 @@ The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of
 
 ## Building and testing
 
-The test command is `make ci` (24.8 minutes on this machine at commit ca68704, from a clean clone with an empty HOME). It runs the sign-off command's lock, design, testbench, coverage and mutant checks on release 1.0's sources, the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40 and then the count-wrap run, which fails), the four-state reset check, and the flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against signoff/pending), and the equivalence proof of the routed netlist against release 1.0's RTL. The floorplan and route checks and the check of release 1.0's derived sources are each also run on a spoiled copy, on which they must fail. For release 1.1 it then runs the root design's description and testbench checks (`make eco-function`), the refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`), and the ECO stage on the finished layout with its equivalence proof (`make ci-eco`).
+The root design builds release 1.2. The test command is `make ci`. It first derives the release tree, checks it against its list and on a spoiled copy, and inside the tree checks release 1.0's derived sources on a spoiled copy and runs release 1.1's refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`). It then runs the sign-off command's lock, design, testbench, coverage and mutant checks on the root design, the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40 and then the count-wrap run), the four-state reset check, and the root design's flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against signoff/pending), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail. A clean clone of commit e6fe40b, with an empty HOME and four layout threads, ran every step before the route stage in 22.9 minutes, 11.0 of them in the function checks and 7.8 in the early sign-off, on a machine loaded by other runs. Its global route of the root design then stopped on congestion (`GRT-0116`), with the floorplan and placement settings of release 1.0, so a whole CI run of the root design has not been timed and does not yet pass.
 
-`make signoff` rebuilds every stage of release 1.0 to the GDS and views, applies the ECO in a build beside it (`build/vallenar_lsu_eco`, `make eco`), and runs the whole sign-off command on both configurations, `signoff/vallenar_lsu.toml` for release 1.0 and `signoff/vallenar_lsu_eco.toml` for release 1.1, one after the other at four checks each, and then the project's own checks of both builds side by side: the scan shift simulation, the four-state reset check, the targets that the command does not measure, the bank-path report, the checks of the LEF abstract and the Liberty models, the equivalence of the released netlist to release 1.0's RTL, and in the ECO build the comparison of its LEF with release 1.0's and the equivalence of the ECO netlist to the synthesized root design. The machine it needs is one of this kind: 15 cores and 47 GB of memory, with no swap. Before its first stage it checks that the build folder's file system has 70 GB free and that 40 GB of memory is available, and stops with both figures when either is short (`SIGNOFF_NEED_DISK_GB`, `SIGNOFF_NEED_MEMORY_GB`). In run 20 it took 4 hours 56 minutes, the machine's memory in use peaked at 33.0 GB (the sign-off command's own process at 25.0 GB) and the build folder grew by 24.2 GB; it samples itself into build/signoff_run. The hand-off views (GDS, scan-inserted netlist, LEF abstract, Liberty models at SS, TT and FF, SPEF at each corner and the SDC of each mode) are built by `make gds` and `make signoff`, which builds the models from a run of the sign-off command's parasitics check ahead of its whole run, whose parasitics they use; the small ones are committed in views/ (release 1.0) and views/1.1/ (release 1.1), and the sign-off command compares the committed LEF and Liberty files with a fresh build. `make check-lef`, `check-liberty`, `equivalence-release`, `scan-shift` and `bank-paths` check them, and in the ECO build `check-lef-release` and `equivalence-eco`, each with a `-spoiled` target that must fail, and `make checksums` prints their sums for the release notes (doc/release_notes.rst). `make eco-bench` runs the root design's testbench in the simulator and `make eco-picture` in the ECO build draws the added cells. `make model` runs the protocol models and `make model-liveness` their liveness pass at two ways and two waiting slots, which need the model checker Rumur (Debian package `rumur`), and `tests/units/run_units.sh` the unit testbenches, all outside CI. The project needs the sign-off command `signoff`; the synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in tools/README.rst.
+`make signoff` signs off release 1.2 alone. Before its first stage it checks that the build folder's file system has 70 GB free and that 40 GB of memory is available, and stops with both figures when either is short (`SIGNOFF_NEED_DISK_GB`, `SIGNOFF_NEED_MEMORY_GB`). These are the needs of run 20, which signed off two configurations, and a run of release 1.2 alone has not yet measured its own. It then rebuilds release 1.1's layout in the release tree (`make release-1.1-layout`), since the frozen check starts from its finished DEF, and stops unless both of the tree's GDS files equal the release notes' sums. It builds the root to the GDS and views and runs the whole sign-off command on `signoff/vallenar_lsu.toml`, release 1.2's configuration, with `SIGNOFF_ARGS`. That configuration holds the root design to the locked limits, bounds the workload's power at TT to 125.0 mW, and keeps the pins, their order and the outline of release 1.1. The project's own checks follow: the scan shift simulation, the four-state reset check, the targets that the command does not measure, the bank-path report, the checks of the LEF abstract, its comparison with release 1.0's (`check-lef-release`), the check of the Liberty models and the equivalence of the released netlist to the RTL. The run samples itself into build/signoff_run. The hand-off views (GDS, scan-inserted netlist, LEF abstract, Liberty models at SS, TT and FF, SPEF at each corner and the SDC of each mode) are built by `make gds` and `make signoff`, which builds the models from a run of the sign-off command's parasitics check ahead of its whole run, whose parasitics they use. The small ones are committed in views/ (release 1.0, whose LEF releases 1.1 and 1.2 keep), views/1.1/ and, with release 1.2, views/1.2/. `make check-lef`, `check-lef-release`, `check-liberty`, `equivalence-release`, `scan-shift` and `bank-paths` check them, each with a `-spoiled` target that must fail, and `make checksums` prints their sums for the release notes (doc/release_notes.rst).
+
+### Releases 1.0 and 1.1
+
+Releases 1.0 and 1.1 were built and signed off from commit 466ee21. The 153 files of that commit that their builds and sign-off read form the release tree: the Makefile and its includes, the constraints, the flow scripts and settings, the synthesis script and tool commands, the sources, testbench and model, the checks, the sign-off configurations, the committed views, the specification that the design description names and the recorded sign-off figures. Their sums are listed in releases/release_1.1_tree.sha256, written from the history by `make release-tree-sums`. The root keeps the change from these files to its own as a patch in two parts, releases/release_1.1_tree.patch and, for the files in tools/, tools/release_1.1_tree.patch, both written by `make release-patch`. A commit that changes a file of the release tree regenerates the patch with `make release-patch`, or the tree check fails, in CI too. Where two merged branches both regenerated it, either side is taken and the patch is regenerated on the merge.
+
+`make release-tree` copies the listed files of the root into build/release_1.1/tree, takes both parts of the patch back, and holds the copy file for file to the list, so a changed, lost or added file fails. Releases 1.0 and 1.1 are then built inside the tree by its own Makefile, in build/release_1.1/build, with the paths, settings and tools of 466ee21. The targets are listed below.
+
+| Target | What it does | Time on this machine |
+|---|---|---|
+| `release-tree` | derives the tree and checks it against the list | seconds |
+| `release-tree-spoiled` | the check on a copy with a byte added to the clock tree script, the shift constraints lost and a constraint file added, which must fail | seconds |
+| `release-1.1-layout` | release 1.0 to its GDS and the ECO to release 1.1's, both GDS against the release notes' sums | 11.8 minutes from an empty folder at four layout threads |
+| `release-1.0-views`, `release-1.1-views`, `release-views` | every view of a release, against all the release notes' sums | 22 minutes each from a built layout, most of it the parasitics check; every sum equal at e6fe40b |
+| `release-1.0-signoff`, `release-1.1-signoff` | the whole sign-off of a release on its own configuration in the tree, with its own checks and `SIGNOFF_ARGS` | about two and a half hours each in run 20 |
+| `eco-bench-release`, `release-source-spoiled` | release 1.1's refetch cases on release 1.0's RTL, and release 1.0's source check on its spoiled copy | 5 seconds in CI at e6fe40b, where the simulator reused earlier results |
+
+Inside the tree the sign-off command's lock check finds no locked files beside it and reads N/A. The files that it locks, the testbench files in tb/ and the limits, are the same in the root, whose sign-off compares them.
+
+`make model` runs the protocol models and `make model-liveness` their liveness pass at two ways and two waiting slots, which need the model checker Rumur (Debian package `rumur`), and `tests/units/run_units.sh` the unit testbenches, all outside CI. The project needs the sign-off command `signoff`; the synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in tools/README.rst.
