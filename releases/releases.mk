@@ -48,9 +48,10 @@ $(RELEASE_DIR)/tree.done: $(RELEASE_DIR)/inputs.sha
 	  grep -q '^diff ' $$patch || continue; \
 	  echo "patch -R < $$patch"; \
 	  patch -R -f -p1 -d $(RELEASE_TREE).new --quiet --no-backup-if-mismatch --reject-file=- < $$patch || \
-	    { echo "FAIL  $$patch does not take back cleanly: regenerate it with make release-patch"; status=1; }; \
+	    { echo "FAIL  $$patch does not take back cleanly"; status=1; }; \
 	done; \
 	scripts/release/check_sources.sh $(RELEASE_TREE).new $(RELEASE_SUMS) || status=1; \
+	[ $$status -eq 0 ] || echo "A root change to a file of the release tree comes with the patch that make release-patch writes."; \
 	exit $$status
 	find $(RELEASE_TREE).new -exec touch -h -d '$(RELEASE_DATE)' {} +
 	ln -s ../build $(RELEASE_TREE).new/build
