@@ -59,3 +59,8 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 19,same,ECO repaired and finished (extracted),0.3,0.0,8.1,,0,24025.2,169405,66.4,16.1,19_eco_layout.rst
 20,release 1.0 rebuilt from the sources derived from the root design,finished (extracted),0.4,0.0,8.1,,0,24015.8,169303,66.4,16.1,20_release_run.rst
 20,release 1.1 ECO on it,ECO repaired and finished (extracted),0.3,0.0,8.1,,0,24025.2,169405,66.4,16.1,20_release_run.rst
+21,release 1.0 (run 18 layout) read for the release 1.2 analysis,finished (read only),0.4,0.0,8.1,,0,24015.8,169303,66.4,16.1,21_release_1.2_analysis.rst
+22 x5,release 1.0 on run 18's placement with the new clock tree,finished (extracted),18.4,0.0,8.1,,,23882.8,163141,66.3,,22_release_1.2_first_layouts.rst
+22a,release 1.2 root design (6ddedea),finished (extracted),7.7,0.0,8.0,,69,23718.7,162299,66.2,16.1,22_release_1.2_first_layouts.rst
+22b,release 1.2 with tap points near the SRAMs and early leaves stepped down,finished (extracted),14.1,0.0,-0.7,,,23816.3,162655,,,22_release_1.2_first_layouts.rst
+22d,release 1.2 with the spare groups kept off the SRAM pin edges,finished (extracted),36.8,0.0,2.0,,123,23779.9,162048,,,22_release_1.2_first_layouts.rst

@@ -6,7 +6,7 @@ Vallenar-LSU is the bounds-checking load/store unit of a memory-safe application
 
 ## Status
 
-Release 1.1 is signed off. It is the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). The project's root design in rtl/, tb/ and model/ is release 1.1's, so the next layout starts from it, and release 1.0's sources are derived from it by taking the ECO's RTL and testbench patch back, checked file for file against a list of their sums (eco/release.mk).
+Release 1.1 is signed off. It is the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). Releases 1.0 and 1.1 are rebuilt inside a tree of commit 466ee21's build files that is derived from the root and checked file for file against their sums (releases/releases.mk).
 
 Run 20 signed both releases off in one run: a clean checkout of commit 466ee21 with an empty build folder and no swap ran `make signoff SIGNOFF_ARGS=--release` once, in 4 hours 56 minutes. It rebuilt release 1.0, applied the ECO, and gave SIGNOFF PASS on both configurations, `signoff/vallenar_lsu.toml` for release 1.0 and `signoff/vallenar_lsu_eco.toml` for release 1.1, and every own check of both builds passed. Every view it built equals the checksums in the release notes, for release 1.0 byte for byte as handed over in run 18 (the GDS as rebuilt since the merge writes no dates) and for release 1.1 as built in run 19 (runs/20_release_run.rst). Release 1.0 is commit 25fb63f (run 18). The releases, their checksums and what stays open are given in doc/release_notes.rst, and what an integrator takes again in doc/integration.rst, section 9. Every figure below names its run and commit; "run 20" is the release run of 466ee21.
 
@@ -37,9 +37,29 @@ Run 20 signed both releases off in one run: a clean checkout of commit 466ee21 w
 
 Closed: the specification and interface, the protocol models, including their liveness pass at two ways and two waiting slots, the full RTL with its testbench, coverage and mutants, the floorplan designed from the data flow, the clock trees, the power grid, the route to GDS without router violations, setup and hold at sign-off in both modes at every corner, slew, the static drop, the design rule check, the record of the sign-off figures, the bank paths, the hand-off views with their own checks, release 1.0, the refetch erratum with its tests, model and review, release 1.1 with its own sign-off configuration, one whole `make signoff` of both releases that fits this machine without swap, and CI through detailed routing, the ECO stage and both equivalence proofs.
 
-Open and listed in signoff/pending or the release notes: the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it); and the `FAULT_BUS` count of failed refetches, which wraps from a store-queue depth of 18, one above the released 17. A store-queue unit testbench shows the wrap at 18, where it loses 32 of 408 counts, and fails there, and the RTL fix belongs to the next layout (`make bench-depths`, which fails while the count can wrap). Release 1.0 keeps its refetch erratum, which release 1.1 fixes.
+Open and listed in signoff/pending or the release notes: the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it);. The `FAULT_BUS` count of failed refetches, which wrapped from a store-queue depth of 18 in releases 1.0 and 1.1, is fixed in the root design for release 1.2. Release 1.0 keeps its refetch erratum, which release 1.1 fixes.
 
-The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1 and run 20 the release run of both.
+### Release 1.2, in progress
+
+The root design is now release 1.2's: each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and the layout has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, and hold repaired on the routed wires only. Release 1.2 is not signed off: its first layout (run 22a, commit 6ddedea) was judged by seven of the sign-off command's checks, and no whole sign-off run of it has been made. The table gives its figures against the targets of the release.
+
+| Figure | Target | Release 1.1 | Release 1.2, run 22a | Source |
+|---|---|---|---|---|
+| Power at TT on the workload | at most 125.0 mW | 150.2 mW | 75.9 mW (SRAMs 40.4 mW) | sign-off power check, run 22a |
+| `clk` latest register, SS | at most 341.8 ps | 427.3 ps | 323.2 ps | `make clock-measure`, runs 21 and 22a |
+| `clk` register spread, SS | at most 35.3 ps | 53.0 ps | 50.2 ps, missed | `make clock-measure`, runs 21 and 22a |
+| Hold cells, finished | at most 4,000 | 8,105 | 1,057 | flow report, run 22a |
+| Setup slack, sign-off | at least +13.1 ps | +13.1 ps | func +20.6 ps SS, +179.6 ps TT, +229.7 ps FF; shift +333.4 ps SS | sign-off slack check, run 22a |
+| Hold slack, sign-off | at least 0 | +22.1, +13.2, +8.0 ps | +7.2, +0.5, -1.0 ps at SS, TT, FF, missed at FF on `scan_in[3]` | sign-off slack check, run 22a |
+| Sign-off clocks check | pass | pass | pass, 16 of 16, clock slew at most 39.5 ps, port skew 23.1 ps | sign-off clocks check, run 22a |
+| Router violations | none | 0 | 69, missed | `make check-route`, run 22a |
+| Spare cells | within about 40 um of every point | none | 49 groups, 588 cells (0.36%), worst 39.0 um | place stage, run 22a |
+| SLVT share | at most 28% | 16.1% | 16.1% | flow report, run 22a |
+| E3 count wrap | every depth from 8 to 40 | fails from 18 | passes at all 33 depths | `make bench-depths`, e03b1f7 |
+
+Open for release 1.2, each in signoff/pending: the router violations in front of one SRAM's read data pins, the hold miss on one scan input, the register spread, the whole sign-off run with its record figures, and the configuration crossing's unit testbench at seeds 4 and 11. The targets script does not yet measure the release 1.2 clock, hold-cell and spare-cell targets, and the bank-path report with the SRAM gate enables, the scan shift and the release 1.2 views have not been run on the new layout (runs/22_release_1.2_first_layouts.rst).
+
+The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2 and run 22 the clock tree rework and the first release 1.2 layouts.
 
 ## Building and testing
 
