@@ -55,6 +55,21 @@ $(EQUIVALENCE_INPUTS)/stage.v: $(B)/$(EQUIVALENCE_STAGE)/$(BLOCK).odb scripts/eq
 	  -log $(EQUIVALENCE_DIR)/write_netlist.log scripts/equivalence/write_netlist.tcl
 endif
 
+# The fold of the clock gate copies must stop on a copy whose enable is not
+# its gate's.
+.PHONY: equivalence-copies-spoiled
+equivalence-copies-spoiled: $(B)/route/$(BLOCK).odb scripts/equivalence/write_netlist.tcl scripts/equivalence/spoil_copy.tcl
+	@mkdir -p $(EQUIVALENCE_DIR)/spoiled
+	EQUIVALENCE_DB=$< EQUIVALENCE_SPOILED_DB=$(EQUIVALENCE_DIR)/spoiled/$(BLOCK).odb laypnr -threads 1 -no_splash -exit \
+	  -log $(EQUIVALENCE_DIR)/spoiled/spoil.log scripts/equivalence/spoil_copy.tcl > /dev/null
+	@if EQUIVALENCE_DB=$(EQUIVALENCE_DIR)/spoiled/$(BLOCK).odb EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/spoiled/stage.v \
+	  laypnr -threads 1 -no_splash -exit -log $(EQUIVALENCE_DIR)/spoiled/write_netlist.log \
+	  scripts/equivalence/write_netlist.tcl > /dev/null 2>&1; then \
+	  echo "equivalence: the fold took a gate copy on a wrong enable"; exit 1; fi
+	@grep -h "^spoil:" $(EQUIVALENCE_DIR)/spoiled/spoil.log
+	@grep -q "has its ENA from" $(EQUIVALENCE_DIR)/spoiled/write_netlist.log && \
+	 echo "equivalence: the fold stopped on the gate copy with a wrong enable, as it must"
+
 $(EQUIVALENCE_INPUTS)/netlist.v: $(EQUIVALENCE_INPUTS)/stage.v scripts/equivalence/remove_ports.tcl
 	tclsh scripts/equivalence/remove_ports.tcl $< $@ $(BLOCK) scan_out
 
