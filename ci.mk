@@ -411,5 +411,6 @@ signoff: signoff-preflight
 # on every root change whose patch was not regenerated. The equivalence
 # proof takes the netlist of the route stage, the last that CI builds.
 ci: release-tree release-tree-spoiled release-source-spoiled eco-bench-release ci-function ci-depth xcheck \
-    place check-floorplan check-floorplan-spoiled ci-early route check-route check-route-spoiled equivalence
+    place check-floorplan check-floorplan-spoiled ci-early route check-route check-route-spoiled equivalence \
+    equivalence-copies-spoiled
 	@echo "ci: all steps passed"

@@ -479,8 +479,9 @@ The findings are listed below.
        setup slack at every macro gate enable.
      - Bank-path report (commit 65cd5e4); equivalence of the synthesized
        netlist, which failed on a copy with ``u_mbank7``'s macro clock tied
-       to ``clk``; equivalence of the routed netlist of the release 1.2
-       layout
+       to ``clk``; equivalence of the routed netlist of layout 22a to the
+       RTL (run 22), with the clock gate copies of the registers folded
+       back into their gates and the 30 SRAM gates kept
    * - P2
      - Only release 1.0's sources were derived from the root. Its
        floorplan, placement, tree and repair scripts, settings, constraints

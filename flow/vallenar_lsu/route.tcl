@@ -59,6 +59,11 @@ if {[check_antennas -report_file [file join $folder antenna_routed.rpt]]} {
 # design is extracted and repaired again for slew, capacitance and setup,
 # and only the nets that changed are routed again.
 flow_hook routed_repair
+
+# The repair rounds route their changed nets again, so the router's report
+# of the main route is out of date. The report of what is left is written
+# from a last check of the finished wires.
+detailed_route -check_only -output_drc [file join $folder drc.rpt]
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
