@@ -23,11 +23,11 @@ proc hook_constraints {} {
 # nets again and extracts anew, and a round that loses is undone. Rounds end
 # once the targets are met; two left 15 pins over their slew limit on the
 # layout with the victim and probe fixes, so up to four are allowed. Hold is
-# repaired to 8 ps, because the flow picks the port budgets' reference pin
-# up to 7.8 ps earlier than sign-off (run 14), which made an input read
-# +1.1 ps in the flow and -3.1 ps at sign-off (run 16).
+# repaired to 10 ps, because the flow picks the port budgets' reference pin
+# earlier than sign-off: by up to 7.8 ps in run 14, and on layout 22a a scan
+# input read +8.0 ps in the flow and -1.0 ps at sign-off.
 proc hook_routed_repair {} {
-  repair_routed_timing -rounds 4 -hold_margin 8 \
+  repair_routed_timing -rounds 4 -hold_margin 10 \
     -extract_args "-for_timing -ext_model_file $::flow(platform)/rcx_patterns.rules"
 }
 
