@@ -77,7 +77,16 @@ SRAMs, early leaves stepped down
 own from the root net
 22d 22a, spare groups 6 um off the       +36.8 ps  +2.0 ps   333.0 ps   58.7 ps   1,366   123
 SRAM pin edges
+22f 22a, one more router pass after the  +7.8 ps   +8.0 ps   323.2 ps   50.2 ps   1,057   34
+repair rounds
+22g 22a, hold repaired to 10 ps on the   +7.7 ps   +10.1 ps  323.2 ps   50.2 ps   1,154   33
+routed wires (commit 6bad241)
 =======================================  ========  ========  =========  ========  ======  ==========
+
+The router violations of 22a, 22b and 22d are those of the router's report
+of the main route, which the repair rounds leave out of date. From 22f on
+the report is written from a last check of the finished wires, which read
+34 on 22a's wires; the extra router pass of 22f left the same 34.
 
 Layout 22a is the one kept. Its SRAM clocks need an early net, since the
 gate and the SRAM's buffer add two cells to a register's leaf, and 29 of
@@ -88,7 +97,7 @@ needed the root net, and a branch of its own from the root net (22c)
 clocked the SRAMs too late. Stepping early leaf cells down a size (22b)
 moved little and left the routed repair short of its hold target.
 
-The router left 69 violations on 22a, 56 of them in the 12 um in front of
+The router's report of 22a gave 69 violations, 56 of them in the 12 um in front of
 ``u_dbank4.u_hi.u_macro``'s read data pins at the die's south edge. That
 corner holds 330 cells against 269 in run 18, 46 of them slew repair
 buffers on the SRAM's pins against 15. A spare group stood 1.3 um from that
@@ -131,10 +140,42 @@ own proof of the routed netlist first ended without an answer, because it
 refuses copies of clock gates by default: 16,924 registers had no partner.
 Its job now allows copied gates.
 
+Layout 22g
+==========
+
+The sign-off hold miss of 22a is a scan input whose path read +8.0 ps in the
+flow, the routed repair's margin, and -1.0 ps at sign-off, so the routed
+repair now holds 10 ps of margin. On 22g the routed repair undid three of
+its four rounds, which each brought 55 broken connections, and kept the
+fourth, which left two pins over their Liberty limit of slew or load, the
+worst by 26% (``_197723_/B1``). Layout 22g has 1,154 hold cells and 33
+router violations in its finished wires, 29 of them shorts.
+
+The sign-off command ran the parasitics, slack, electrical and power
+checks on 22g, and then its frozen, placement and macros checks::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst _197723_/B1 0.3552 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst _197723_/B1 0.3552 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  placement    4 of 4 items passed
+   ERROR macros       6 of 7 items passed
+         error model/fakeram7_64x256: the model cannot be read: %Error: tests/bench/lsu_macro_read_check.sv:47:12: Can't find definition of scope/variable: 'vallenar_lsu'
+   PASS  frozen       3 of 3 items passed
+
+Hold now passes at every corner (+20.2 ps at SS, +7.4 ps at TT, +1.5 ps at
+FF), setup is unchanged (+20.6 ps at SS) and the workload draws 75.9 mW.
+The frozen check holds the pins, their order and the outline of release
+1.1's finished DEF, rebuilt by ``make release-1.1-layout`` with both GDS
+sums equal to the release notes. The macros check reads the SRAM model
+alone, and the read data check listed with it reaches the block's clock by
+name, which the model alone lacks.
+
 What was not run
 ================
 
-No whole sign-off run of release 1.2 was made, so the rest of its checks,
-the frozen check against release 1.1's finished DEF among them, and the
-record figures are open. The bank-path report with the gate enables,
+No whole sign-off run of release 1.2 was made, so the rest of its checks
+and the record figures are open. The bank-path report with the gate enables,
 the scan shift and the targets script were not run on 22a.

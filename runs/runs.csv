@@ -64,3 +64,5 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 22a,release 1.2 root design (6ddedea),finished (extracted),7.7,0.0,8.0,,69,23718.7,162299,66.2,16.1,22_release_1.2_first_layouts.rst
 22b,release 1.2 with tap points near the SRAMs and early leaves stepped down,finished (extracted),14.1,0.0,-0.7,,,23816.3,162655,,,22_release_1.2_first_layouts.rst
 22d,release 1.2 with the spare groups kept off the SRAM pin edges,finished (extracted),36.8,0.0,2.0,,123,23779.9,162048,,,22_release_1.2_first_layouts.rst
+22f,release 1.2 with one more router pass after the repair rounds,routed (extracted),7.8,0.0,8.0,,34,,162299,,,22_release_1.2_first_layouts.rst
+22g,release 1.2 with hold repaired to 10 ps on the routed wires (6bad241),finished (extracted),7.7,0.0,10.1,,33,23726.0,162394,66.2,16.1,22_release_1.2_first_layouts.rst

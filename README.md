@@ -41,23 +41,26 @@ Open and listed in signoff/pending or the release notes: the cell count against 
 
 ### Release 1.2, in progress
 
-The root design is now release 1.2's: each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and the layout has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, and hold repaired on the routed wires only. Release 1.2 is not signed off: its first layout (run 22a, commit 6ddedea) was judged by seven of the sign-off command's checks, and no whole sign-off run of it has been made. The table gives its figures against the targets of the release.
+The root design is now release 1.2's: each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and the layout has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, and hold repaired on the routed wires only. Release 1.2 is not signed off. Its layout of run 22g (commit 6bad241) was judged by eleven of the sign-off command's checks, some of them on the first layout of run 22a (commit 6ddedea), which differs from it only in its routed hold repair, and no whole sign-off run of it has been made. The table gives its figures against the targets of the release.
 
 | Figure | Target | Release 1.1 | Release 1.2, run 22a | Source |
 |---|---|---|---|---|
-| Power at TT on the workload | at most 125.0 mW | 150.2 mW | 75.9 mW (SRAMs 40.4 mW) | sign-off power check, run 22a |
-| `clk` latest register, SS | at most 341.8 ps | 427.3 ps | 323.2 ps | `make clock-measure`, runs 21 and 22a |
+| Power at TT on the workload | at most 125.0 mW | 150.2 mW | 75.9 mW (SRAMs 40.4 mW) | sign-off power check, run 22g |
+| `clk` latest register, SS | at most 341.8 ps | 427.3 ps | 323.2 ps | `make clock-measure`, runs 21 and 22a (22g has the same tree) |
 | `clk` register spread, SS | at most 35.3 ps | 53.0 ps | 50.2 ps, missed | `make clock-measure`, runs 21 and 22a |
-| Hold cells, finished | at most 4,000 | 8,105 | 1,057 | flow report, run 22a |
-| Setup slack, sign-off | at least +13.1 ps | +13.1 ps | func +20.6 ps SS, +179.6 ps TT, +229.7 ps FF; shift +333.4 ps SS | sign-off slack check, run 22a |
-| Hold slack, sign-off | at least 0 | +22.1, +13.2, +8.0 ps | +7.2, +0.5, -1.0 ps at SS, TT, FF, missed at FF on `scan_in[3]` | sign-off slack check, run 22a |
+| Hold cells, finished | at most 4,000 | 8,105 | 1,154 | flow report, run 22g |
+| Setup slack, sign-off | at least +13.1 ps | +13.1 ps | func +20.6 ps SS, +179.7 ps TT, +229.8 ps FF; shift +333.4 ps SS | sign-off slack check, run 22g |
+| Hold slack, sign-off | at least 0 | +22.1, +13.2, +8.0 ps | +20.2, +7.4, +1.5 ps at SS, TT, FF | sign-off slack check, run 22g |
+| Slew, capacitance | within limits | pass | one pin at 0.355 ns against 0.32 ns at SS, missed | sign-off electrical check, run 22g |
 | Sign-off clocks check | pass | pass | pass, 16 of 16, clock slew at most 39.5 ps, port skew 23.1 ps | sign-off clocks check, run 22a |
-| Router violations | none | 0 | 69, missed | `make check-route`, run 22a |
-| Spare cells | within about 40 um of every point | none | 49 groups, 588 cells (0.36%), worst 39.0 um | place stage, run 22a |
-| SLVT share | at most 28% | 16.1% | 16.1% | flow report, run 22a |
+| Equivalence | proved | proved | routed netlist equal to the RTL with the gate copies folded into their gates; final netlist equal to the synthesized one | `make equivalence` and the sign-off equiv check, run 22a |
+| Pins, order, outline | as release 1.1 | - | pass, 3 of 3 | sign-off frozen check against release 1.1's DEF, run 22g |
+| Router violations | none | 0 | 33, missed | `make check-route`, run 22g |
+| Spare cells | within about 40 um of every point | none | 49 groups, 588 cells (0.36%), worst 39.0 um | place stage, run 22g |
+| SLVT share | at most 28% | 16.1% | 16.1% | flow report, run 22g |
 | E3 count wrap | every depth from 8 to 40 | fails from 18 | passes at all 33 depths | `make bench-depths`, e03b1f7 |
 
-Open for release 1.2, each in signoff/pending: the router violations in front of one SRAM's read data pins, the hold miss on one scan input, the register spread, the whole sign-off run with its record figures, and the configuration crossing's unit testbench at seeds 4 and 11. The targets script does not yet measure the release 1.2 clock, hold-cell and spare-cell targets, and the bank-path report with the SRAM gate enables, the scan shift and the release 1.2 views have not been run on the new layout (runs/22_release_1.2_first_layouts.rst).
+Open for release 1.2, each in signoff/pending: the router violations in front of one SRAM's read data pins, one pin over its slew limit, the register spread, the sign-off macros check, which cannot read the SRAM model with its read data check on its own, the whole sign-off run with its record figures, and the configuration crossing's unit testbench at seeds 4 and 11. The handed-over netlist's own proof (`equivalence-release`) does not yet fold the gate copies, as the proof of the layout netlist does. The targets script does not yet measure the release 1.2 clock, hold-cell and spare-cell targets, and the bank-path report with the SRAM gate enables, the scan shift and the release 1.2 views have not been run on the new layout (runs/22_release_1.2_first_layouts.rst).
 
 The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2 and run 22 the clock tree rework and the first release 1.2 layouts.
 
