@@ -170,8 +170,17 @@ FF), setup is unchanged (+20.6 ps at SS) and the workload draws 75.9 mW.
 The frozen check holds the pins, their order and the outline of release
 1.1's finished DEF, rebuilt by ``make release-1.1-layout`` with both GDS
 sums equal to the release notes. The macros check reads the SRAM model
-alone, and the read data check listed with it reaches the block's clock by
-name, which the model alone lacks.
+alone, and the read data check listed with it reached the block's clock by
+name, which the model alone lacks. The check now finds the cycle after the
+last access from the testbench's clock period and the macro's own pins.
+With it the macros check passes 7 of 7, the testbench passes its 12 runs,
+and all 12 runs fail on the copy that reads the tag rows a cycle late
+(``tests/bench/late_read_spoiled.sh``)::
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  macros       7 of 7 items passed
+   LATE READ SPOILED: all 12 runs failed on the copy, as they must
 
 What was not run
 ================

@@ -55,12 +55,13 @@ The root design is now release 1.2's: each SRAM's clock is gated on its own chip
 | Sign-off clocks check | pass | pass | pass, 16 of 16, clock slew at most 39.5 ps, port skew 23.1 ps | sign-off clocks check, run 22a |
 | Equivalence | proved | proved | routed netlist equal to the RTL with the gate copies folded into their gates; final netlist equal to the synthesized one | `make equivalence` and the sign-off equiv check, run 22a |
 | Pins, order, outline | as release 1.1 | - | pass, 3 of 3 | sign-off frozen check against release 1.1's DEF, run 22g |
+| SRAM model and read data check | readable, pins agree | - | pass, 7 of 7 | sign-off macros check, commit 48f0eb1 |
 | Router violations | none | 0 | 33, missed | `make check-route`, run 22g |
 | Spare cells | within about 40 um of every point | none | 49 groups, 588 cells (0.36%), worst 39.0 um | place stage, run 22g |
 | SLVT share | at most 28% | 16.1% | 16.1% | flow report, run 22g |
 | E3 count wrap | every depth from 8 to 40 | fails from 18 | passes at all 33 depths | `make bench-depths`, e03b1f7 |
 
-Open for release 1.2, each in signoff/pending: the router violations in front of one SRAM's read data pins, one pin over its slew limit, the register spread, the sign-off macros check, which cannot read the SRAM model with its read data check on its own, the whole sign-off run with its record figures, and the configuration crossing's unit testbench at seeds 4 and 11. The handed-over netlist's own proof (`equivalence-release`) does not yet fold the gate copies, as the proof of the layout netlist does. The targets script does not yet measure the release 1.2 clock, hold-cell and spare-cell targets, and the bank-path report with the SRAM gate enables, the scan shift and the release 1.2 views have not been run on the new layout (runs/22_release_1.2_first_layouts.rst).
+Open for release 1.2, each in signoff/pending: the router violations in front of one SRAM's read data pins, one pin over its slew limit, the register spread, the whole sign-off run with its record figures, and the configuration crossing's unit testbench at seeds 4 and 11. The handed-over netlist's own proof (`equivalence-release`) does not yet fold the gate copies, as the proof of the layout netlist does. The targets script does not yet measure the release 1.2 clock, hold-cell and spare-cell targets, and the bank-path report with the SRAM gate enables, the scan shift and the release 1.2 views have not been run on the new layout (runs/22_release_1.2_first_layouts.rst).
 
 The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2 and run 22 the clock tree rework and the first release 1.2 layouts.
 
