@@ -532,4 +532,6 @@ The findings are listed below.
        that binds into a cell.
      - ``tests/bench/late_read_spoiled.sh``: all 12 testbench runs fail on
        a copy that uses the tag rows a cycle late, and pass without the
-       check (commit 0d08e5d)
+       check (commit 0d08e5d, and again at 48f0eb1, where the check finds
+       the cycle after the last access from the clock period, so that the
+       sign-off macros check reads the model on its own)
