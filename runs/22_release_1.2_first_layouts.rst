@@ -106,6 +106,12 @@ pin edge, but with the groups kept 6 um away (22d) the corner still left
 front of the pins is already held to half density in global placement, and
 the repair buffers are placed after that hold is taken off.
 
+The pictures of layout 22g are drawn by ``make pictures`` from its placed
+and globally routed DEFs: the spare groups (doc/spares_run22g.png), the
+placement by unit (doc/placement_units_run22g.png) and the global route's
+congestion (doc/congestion_run22g.png). As in run 18, the north-east of the
+core, east of the miss buffers, holds few cells.
+
 Sign-off checks on 22a
 ======================
 
