@@ -237,10 +237,14 @@ effect. Because ready is registered, those counts are taken one cycle ahead.
 An accepted load is therefore never dropped, and every accepted load returns
 exactly once. Ready may also be low in a cycle that the pipe reserves for a
 replay, while the block is in reset, during a commit or flush (section 6.3),
-and until the configuration has landed after a reset (section 7).
+until the configuration has landed after a reset (section 7), and for three
+cycles whenever the miss buffers read or write the tag copies (a miss's tag
+read, a fill's installation, a back-invalidate's probe, a flush step). In
+those three cycles all three readies are low together.
 
-``sp_req_ready`` falls one entry before the store queue is full. A
-store-pipe operation is never dropped for lack of space.
+``sp_req_ready`` is low while fewer than four store-queue entries are free,
+so the queue holds at most ``SQ_DEPTH`` - 1 operations. A store-pipe
+operation is never dropped for lack of space.
 
 With every access a hit and no bank conflict, all three readies stay high
 and the block accepts two loads and one store-pipe operation in every cycle.
@@ -321,7 +325,8 @@ Op    Name              Effect
 0     store             writes ``bytes`` data bytes at ``pa`` if its check
                         passes, as a load of the same bytes would be checked
 1     shadow write      writes ``bytes`` metadata bytes, one per granule
-2, 3  illegal           dropped and counted in ``FAULT_ILLEGAL_OP``
+2, 3  illegal           dropped and counted in ``FAULT_ILLEGAL_OP`` alone,
+                        whatever their address and size
 ====  ================  =====================================================
 
 A shadow write with size ``s`` writes byte ``i`` of ``sp_req_data`` as the
@@ -477,7 +482,9 @@ back-invalidates were accepted.
 
 ``l2_binv_ready`` falls one cycle after an acceptance, so the block may
 accept a second back-invalidate in the cycle after the first, and ready then
-stays low until both have been answered. It is also 0 while the ``clk``
+stays low until the block has placed both answers in write-back lines.
+Answers wait there for write-back credits, so at most four back-invalidates
+are accepted whose answers have not yet left. It is also 0 while the ``clk``
 domain is in reset, until its first configuration has landed after ``rst_n``
 (section 7), and in the one cycle of a commit or flush that switches the
 configuration (section 6.3). It may also be 0 while earlier answers wait for
@@ -634,9 +641,11 @@ Reset            Effect
                  since the L2 end is reset with the same signal. The ring
                  registers keep their values and the ring keeps forwarding
                  packets. After the release, the ``clk`` domain takes the
-                 staged values as its configuration. Until they have landed,
-                 ``STATUS`` bit 0 is 0, the three pipe readies and
-                 ``l2_binv_ready`` stay 0, and no fill credit is returned.
+                 staged values as its configuration. ``STATUS`` bit 0 reads 0
+                 from the fourth ``ring_clk`` edge after ``rst_n`` falls until
+                 the staged values have landed. Until then the three pipe
+                 readies and ``l2_binv_ready`` stay 0, and no fill credit is
+                 returned.
                  The pipes are ready within ``RESET_READY`` ``ring_clk``
                  periods after the later reset release.
 ``ring_rst_n``   The ``ring_clk`` domain is reset and the ring registers take
@@ -648,7 +657,10 @@ Reset            Effect
                  invalidated, and only then do the reset values take effect.
                  Back-invalidates are served throughout, except in the switch
                  cycle. The data cache keeps its lines and the fault counters
-                 keep their counts.
+                 keep their counts. A commit or flush under way when
+                 ``ring_rst_n`` falls either completes with its own switch,
+                 after which requests may be accepted under its values until
+                 the apply's switch, or is merged into the apply's one switch.
 both             Both domains are reset. After the release the configuration
                  is the reset values of section 6.2.
 ===============  ==============================================================

@@ -41,7 +41,7 @@ Open and listed in signoff/pending or the release notes: the cell count against 
 
 ### Release 1.2, in progress
 
-The root design is now release 1.2's: each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and the layout has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, and hold repaired on the routed wires only. Release 1.2 is not signed off. Its layout of run 22g (commit 6bad241) was judged by eleven of the sign-off command's checks, some of them on the first layout of run 22a (commit 6ddedea), which differs from it only in its routed hold repair, and no whole sign-off run of it has been made. The table gives its figures against the targets of the release.
+The root design is now release 1.2's: each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and the layout has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, and hold repaired at the fast corner twice: with no margin after the clock tree, and with a 10 ps margin on the routed wires, but not on global routes. Release 1.2 is not signed off. Its layout of run 22g (commit 6bad241) was judged by eleven of the sign-off command's checks, some of them on the first layout of run 22a (commit 6ddedea), which differs from it only in its routed hold repair, and no whole sign-off run of it has been made. The table gives its figures against the targets of the release.
 
 | Figure | Target | Release 1.1 | Release 1.2, run 22a | Source |
 |---|---|---|---|---|
