@@ -9,10 +9,6 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
 proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
 }
@@ -20,10 +16,9 @@ proc master_area {master} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The outline is 2:1 with the long side north. Its area is the synthesized
-# cell area plus the macros, over the starting utilization. Sides are whole
-# multiples of 2.16 um, which holds whole rows (0.27 um), M4 tracks
-# (0.048 um) and sites (0.054 um).
+# The outline is the frozen one of the settings, 2:1 with the long side
+# north. Its sides are whole multiples of 2.16 um, which holds whole rows
+# (0.27 um), M4 tracks (0.048 um) and sites (0.054 um).
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
@@ -36,15 +31,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
+lassign $flow(outline) width height
 set grid_step 2.16
-set outline_area [expr {($cell_area + $macro_area) / $flow(utilization)}]
-set height [snap_up [expr {sqrt($outline_area / 2.0)}] $grid_step]
-set width  [expr {2.0 * $height}]
-if {[info exists flow(outline)]} {
-  lassign $flow(outline) width height
+foreach side [list $width $height] {
+  if {abs($side / $grid_step - round($side / $grid_step)) > 1e-6} {
+    error "floorplan: outline side $side um is no multiple of $grid_step um"
+  }
 }
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.2f x %.2f um" \
-  $cell_area $macro_area $width $height]
+set start_utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.2f x %.2f um, utilization %.1f%% before taps" \
+  $cell_area $macro_area $width $height [expr {100 * $start_utilization}]]
 
 initialize_floorplan -site $flow(site) \
   -die_area  [list 0 0 $width $height] \

@@ -109,6 +109,14 @@ set flow(pin_layers)    {M5 M7}
 set flow(side_pin_layers) {M4 M6}
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Width and height of the outline frozen at RTL freeze, in um. The LEF
+# abstract and the pins that the parent places follow it, so a change of the
+# netlist moves the utilization and never the die.
+set flow(outline)       {462.24 231.12}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set flow(utilization)   0.62
