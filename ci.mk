@@ -53,8 +53,9 @@ check-floorplan: cts
 	  grep -E "^(FAIL|CHECK)" $(CI_DIR)/floorplan_$$stage.log || { echo "floorplan check of $$stage gave no verdict"; status=1; }; \
 	done; exit $$status
 
-# The check must fail on a copy with one macro turned, two pins swapped and
-# one chain listed a flip-flop longer than it is stitched.
+# The check must fail on a copy with the die one row step taller and twice
+# that wider, one macro turned, two pins swapped and one chain listed a
+# flip-flop longer than it is stitched.
 check-floorplan-spoiled: cts
 	@mkdir -p $(CI_DIR)
 	tclsh scripts/spoil_floorplan.tcl $(B)/cts/$(BLOCK).def $(CI_DIR)/spoiled.def
@@ -62,10 +63,12 @@ check-floorplan-spoiled: cts
 	  > $(CI_DIR)/spoiled_chains.tsv
 	@if $(call floorplan_check,$(CI_DIR)/spoiled.def,cts,$(CI_DIR)/floorplan_spoiled.log,$(CI_DIR)/spoiled_chains.tsv); then \
 	  echo "floorplan check passed a spoiled layout"; exit 1; fi
-	@grep -q "^FAIL  macro .* orientation R180" $(CI_DIR)/floorplan_spoiled.log && \
+	@grep -E "^(FAIL|CHECK)" $(CI_DIR)/floorplan_spoiled.log | cut -c1-160
+	@grep -q "^FAIL  outline .* frozen at" $(CI_DIR)/floorplan_spoiled.log && \
+	 grep -q "^FAIL  macro .* orientation R180" $(CI_DIR)/floorplan_spoiled.log && \
 	 grep -q "^FAIL  pin order on the north edge" $(CI_DIR)/floorplan_spoiled.log && \
 	 grep -q "^FAIL  chain 3 traced" $(CI_DIR)/floorplan_spoiled.log && \
-	 echo "floorplan check failed the spoiled layout on orientation, pin order and chain length, as it must"
+	 echo "floorplan check failed the spoiled layout on outline, orientation, pin order and chain length, as it must"
 
 # ----------------------------------------------------------------------------
 # Route targets

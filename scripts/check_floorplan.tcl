@@ -14,6 +14,7 @@ set stage    [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "pl
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+set target(outline)          {462.24 231.12}
 set target(aspect)           2.0
 set target(aspect_tolerance) 0.01
 set target(utilization)      0.62
@@ -72,12 +73,22 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# The die must be the frozen outline to the database unit, from the origin.
 set die  [$block getDieArea]
 set die_width  [expr {([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {([$die yMax] - [$die yMin]) / $dbu}]
+lassign $target(outline) frozen_width frozen_height
+finding [expr {[$die xMin] == 0 && [$die yMin] == 0 &&
+               [$die xMax] == round($frozen_width * $dbu) && [$die yMax] == round($frozen_height * $dbu)}] \
+  [format "outline %.3f x %.3f um from (%.3f, %.3f), frozen at %.2f x %.2f um" \
+    $die_width $die_height [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] $frozen_width $frozen_height]
+finding [expr {[info exists flow(outline)] && [llength $flow(outline)] == 2 &&
+               round([lindex $flow(outline) 0] * $dbu) == round($frozen_width * $dbu) &&
+               round([lindex $flow(outline) 1] * $dbu) == round($frozen_height * $dbu)}] \
+  "flow setting outline [expr {[info exists flow(outline)] ? $flow(outline) : {unset}}]"
 set aspect [expr {$die_width / $die_height}]
 finding [expr {abs($aspect - $target(aspect)) <= $target(aspect_tolerance) * $target(aspect)}] \
-  [format "outline %.2f x %.2f um, aspect %.3f, long side north" $die_width $die_height $aspect]
+  [format "aspect %.3f, long side north" $aspect]
 # The core fills the die. A DEF carries no core box, and rows are cut
 # around macros, so the die stands for the core.
 set core_area [expr {$die_width * $die_height}]

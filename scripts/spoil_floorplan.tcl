@@ -2,13 +2,29 @@
 # ============================================================================
 # spoil_floorplan.tcl  --  makes a bad copy of a layout's DEF
 # ============================================================================
-# The copy turns the first macro by 180 degrees and swaps the places of the
-# first two north pins, so the floorplan check must fail on it.
+# The copy grows the die by one 2.16 um step of height at the same aspect,
+# turns the first macro by 180 degrees and swaps the places of the first two
+# north pins, so the floorplan check must fail on it.
 lassign $argv source_def spoiled_def
 
 set in [open $source_def]
 set lines [split [read $in] "\n"]
 close $in
+
+# Die size
+set grown 0
+set index 0
+foreach line $lines {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units]} {
+    set step [expr {round(2.16 * $units)}]
+  }
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1] && [info exists step]} {
+    lset lines $index "DIEAREA ( $x0 $y0 ) ( [expr {$x1 + 2 * $step}] [expr {$y1 + $step}] ) ;"
+    set grown 1
+    break
+  }
+  incr index
+}
 
 # Macro orientation
 set turned 0
@@ -35,8 +51,8 @@ foreach line $lines {
   }
   incr index
 }
-if {!$turned || [dict size $where] != 2} {
-  error "spoil: $source_def lacks a macro or the pins $wanted"
+if {!$grown || !$turned || [dict size $where] != 2} {
+  error "spoil: $source_def lacks a die area, a macro or the pins $wanted"
 }
 lassign [dict get $where lp0_req_valid] first_line first_place
 lassign [dict get $where {lp0_req_id[0]}] second_line second_place
