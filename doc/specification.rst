@@ -913,9 +913,9 @@ mix) give 17,000 um2, and
 
    ``area = (17,000 + 46,700) / 0.62 = 102,700 um2``
 
-which is about 455 um by 227 um. This figure is an estimate. The outline is
-recomputed with the same formula from the cell area of the trial netlist and
-frozen at RTL freeze.
+which is about 455 um by 227 um. This figure is an estimate. The outline was
+recomputed with the same formula from the cell area of the trial netlist
+until RTL freeze.
 
 At RTL freeze (the RTL of commit 362db81, ``SQ_DEPTH`` 17), synthesis gives
 136,907 cells with 19,105 um2 of cell area, and
@@ -925,6 +925,12 @@ At RTL freeze (the RTL of commit 362db81, ``SQ_DEPTH`` 17), synthesis gives
 Rounded up to whole placement rows and to the M4 track grid, the frozen
 outline is 462.24 um wide and 231.12 um high, 106,833 um2, at 61.8% starting
 utilization (run 12).
+
+The flow's settings hold the frozen outline, and the floorplan takes it
+from there, not from the netlist. A change of the cell area therefore moves the
+starting utilization and leaves the die and the pins where they are. The
+floorplan check fails a die of any other size or origin, and a starting
+utilization outside 61% to 63%.
 
 11.2 Macros
 -----------
