@@ -207,11 +207,11 @@ The minor findings of the first round are listed below.
      - A stage budget of 690 ps left out the scan flip-flop, clock OCV and the
        early macro clock.
      - minor
-     - 635 ps a register stage and 560 ps into a macro, derived in the
+     - 635 ps a register stage and 569 ps into a macro, derived in the
        Vallenar-LSU Specification, section 5.
      - placed timing at SS in the flow; sign-off setup
    * - M7
-     - The early macro clock shrinks from about 50 ps at SS to about 28 ps at
+     - The early macro clock shrinks from about 40 ps at SS to about 28 ps at
        FF, while the macro hold time does not.
      - minor
      - Delay cells on the macro inputs at every corner, counted in every run.

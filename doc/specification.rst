@@ -119,7 +119,8 @@ and different rows conflict.
 
 Each macro is clocked through a clock gate of its own in its wrapper
 ``lsu_sram_64x256`` (instance ``u_gate``, an ``ICGx1_ASAP7_75t_L`` named
-``u_icg``). The gate's enable is the wrapper's chip enable, the same net as
+``u_icg``, which the clock tree stage moves to ``ICGx1_ASAP7_75t_SL`` as it
+does every clock gate, section 10.2). The gate's enable is the wrapper's chip enable, the same net as
 the macro's chip enable pin, and its test enable is ``scan_en``, as at every
 other clock gate. A macro therefore sees a clock edge only in a cycle whose
 chip enable is high, or in mode ``shift``, and an idle macro draws its idle
@@ -135,6 +136,7 @@ Pin       Connection
 ``ENA``   the wrapper's chip enable, also the macro's ``ce_in``
 ``SE``    ``scan_en``
 ``GCLK``  the macro's ``clk``, through the macro's clock buffer
+          (``BUFx8_ASAP7_75t_SL``)
 ========  ============================================================
 
 In the flat netlist the 30 gates are ``u_dbank<b>.u_lo.u_gate.u_icg``,
@@ -277,8 +279,8 @@ Logic and wire                                                    635.0
 5.2 Stages into a macro
 -----------------------
 
-A stage that ends at a macro pin has 560 ps. The macro clock leads the
-launching registers by 50 ps (section 10.2), and the macro's 50 ps setup,
+A stage that ends at a macro pin has 569 ps. The macro clock leads the
+launching registers by 40 ps (section 10.2), and the macro's 50 ps setup,
 from its typical-only view, is derated by 10% to 55 ps.
 
 ============================================================  =========
@@ -286,40 +288,41 @@ Item                                                          ps
 ============================================================  =========
 Clock period                                                      833.3
 Setup uncertainty                                                 -25.0
-Macro clock lead                                                  -50.0
+Macro clock lead                                                  -40.0
 Macro setup, 50 ps x 1.10                                         -55.0
 Clock OCV on unshared branches                                    -21.0
-Left for the derated launch path                                  682.3
-Divided by 1.05                                                   649.8
+Left for the derated launch path                                  692.3
+Divided by 1.05                                                   659.3
 Scan flip-flop clock-to-output (estimate)                         -90.0
-Logic and wire                                                    559.8
+Logic and wire                                                    569.3
 ============================================================  =========
 
 The macro's chip enable also drives the enable of its clock gate, which is
 captured at the gate's clock pin. That pin is clocked ahead of the macro's
 clock pin by the gate's delay and the macro's clock buffer, so a stage into
-the gate enable has 480 ps. The gate's figures come from the SS Liberty
-view of ``ICGx1_ASAP7_75t_L``. From ``CLK`` to ``GCLK`` it takes 29 to 31 ps
-into the macro's clock buffer and its wire (2.9 fF, 20 to 40 ps clock
-slew), and its enable needs 45 to 57 ps of setup at 20 to 80 ps enable slew
-and 20 to 40 ps clock slew. The buffer (``BUFx8_ASAP7_75t_L``) drives the macro's
-25 fF clock pin in 49 to 51 ps. Driving that pin directly, the gate would
-take about 157 ps with a 325 ps output slew, above the macro's 227 ps
-limit, so the buffer is kept behind the gate.
+the gate enable has 516 ps. The gate's figures come from the SS Liberty
+view of ``ICGx1_ASAP7_75t_SL``, the gate's cell after the clock tree stage.
+From ``CLK`` to ``GCLK`` it takes 24 to 25 ps into the macro's clock buffer
+and its wire (2.9 fF, 20 to 40 ps clock slew), and its enable needs 31 to
+45 ps of setup at 20 to 80 ps enable slew and 20 to 40 ps clock slew, over
+both edges. The buffer (``BUFx8_ASAP7_75t_SL``) drives the macro's 25 fF
+clock pin in 39 to 41 ps. Driving that pin and 3 fF of wire directly, the
+gate would take about 132 ps with a 281 ps output slew, above the macro's
+227 ps limit, so the buffer is kept behind the gate.
 
 ============================================================  =========
 Item                                                          ps
 ============================================================  =========
 Clock period                                                      833.3
 Setup uncertainty                                                 -25.0
-Macro clock lead                                                  -50.0
-Gate and macro clock buffer, 31 + 51                              -82.0
-Gate enable setup at 80 ps enable slew                            -57.2
+Macro clock lead                                                  -40.0
+Gate and macro clock buffer, 25 + 41                              -66.0
+Gate enable setup at 80 ps enable slew                            -45.1
 Clock OCV on unshared branches                                    -21.0
-Left for the derated launch path                                  598.1
-Divided by 1.05                                                   569.6
+Left for the derated launch path                                  636.2
+Divided by 1.05                                                   605.9
 Scan flip-flop clock-to-output (estimate)                         -90.0
-Logic and wire                                                    479.6
+Logic and wire                                                    515.9
 ============================================================  =========
 
 5.3 Stage checks
@@ -331,22 +334,22 @@ derated by 10%, which is 240 ps. All figures are planned estimates until
 placed timing replaces them.
 
 * Request crossbar (cycle 2, into a macro). About 530 um to the farthest
-  bank costs 265 to 318 ps of wire, which leaves at least 240 ps of the
-  560 ps for the request multiplexer and drivers.
+  bank costs 265 to 318 ps of wire, which leaves at least 250 ps of the
+  569 ps for the request multiplexer and drivers.
 * Gate enable (cycle 2, into the macro's clock gate). The enable is the
   request crossbar's command ORed in the bank with the pending write half,
-  so it crosses the block with the macro's other inputs and has 80 ps less
+  so it crosses the block with the macro's other inputs and has 53 ps less
   than they do. At ``u_mbank7``, the farthest bank, the stage into the
   macro had 201.3 ps of setup slack on run 18 (Vallenar-LSU Integration
-  Notes, section 7.3), which leaves about 121 ps for the gate enable if the
+  Notes, section 7.3), which leaves about 148 ps for the gate enable if the
   gate stands beside its macro. The bank-path report gives the enable's
   slack at every gate.
-* Tag compare (cycle 2). The tag macro is clocked 50 ps early, so its data is
-  valid 190 ps after the nominal edge. Of the 761 ps left after uncertainty,
-  setup and clock OCV, 571 ps remain, which is 544 ps of logic after the
+* Tag compare (cycle 2). The tag macro is clocked 40 ps early, so its data is
+  valid 200 ps after the nominal edge. Of the 761 ps left after uncertainty,
+  setup and clock OCV, 561 ps remain, which is 535 ps of logic after the
   derate, for eight 28-bit compares and the hit-way encode.
 * Way select (cycle 3). The hit way crosses the block beside the macro
-  access, about 290 ps of wire against 190 ps of macro data, and the 8:1
+  access, about 290 ps of wire against 200 ps of macro data, and the 8:1
   select follows within 635 ps.
 * Return crossbar (cycle 4). The same 265 to 318 ps of wire and a 16:1
   select fit in 635 ps.
@@ -874,25 +877,64 @@ gates are instantiated through ``lsu_clock_gate`` and synchronizers through
 ---------------
 
 The ``clk`` tree is built from its north-edge pin, between the store pipe and
-the L2 request pins. The macros are clocked about 50 ps ahead of the
+the L2 request pins. The macros are clocked about 40 ps ahead of the
 registers that launch into them at SS, so that their read data, 240 ps after
 their clock, leaves more of cycles 2 and 3 for the compare and the select.
-The lead costs the 50 ps of section 5.2 on the stages into the macros. The
-early net clocks each macro's clock gate, and the macro stays behind its
-gate and its own clock buffer, so the gate's clock pin leads the macro's by
-their delays (section 5.2).
+The lead costs the 40 ps of section 5.2 on the stages into the macros. It
+is kept at 40 ps because the request crossbar to the far banks, one of
+those stages, is the longest wire of cycle 2. The clock tree stage sets
+each macro's lead from the mean clock arrival of its launch registers and
+pads a lead that comes out more than 8 ps over 40 ps with delay buffers, so
+no macro leads by more than 48 ps. A macro at that bound has 8 ps less than
+the budgets of section 5.2, and a smaller lead gives its stages more and
+its read data less. The early net clocks
+each macro's clock gate, and the macro stays behind its gate and its own
+clock buffer, so the gate's clock pin leads the macro's by their delays
+(section 5.2).
 
 At FF the lead shrinks to about 28 ps, while the macro's 50 ps hold time
 (55 ps derated) does not. The hold margin at a macro input is the launch
 register's clock-to-output plus the path delay plus the lead, less the
 derated hold and the 8 ps hold uncertainty. Delay cells on the macro inputs
 make up what is missing at every corner, and the hold cells are counted in
-every run. Clock buffers and clock gates are LVT. Flip-flops are mapped
-LVT, and repair may move a flip-flop to RVT where its paths have slack,
-which lowers its leakage and lengthens its clock-to-output on the hold side,
-or to SLVT where timing needs it. In the finished layout of run 11,
-20,170 of 24,566 flip-flops ended RVT or SLVT. SLVT is used only where
-timing needs it and stays at most 28% of cells.
+every run. At the clock tree stage of commit 195a80b, with estimated wires,
+the mean macro clock led the mean register clock by 41.8 ps at SS and
+28.3 ps at FF.
+
+The tree is built of SLVT cells, for a shorter insertion delay that changes
+less between corners, since SLVT cells slow down less than LVT cells at SS
+and 0.63 V. From their Liberty views, at 40 ps input slew and 11.5 fF, a
+``BUFx8`` takes 33.0 ps at SS and 20.9 ps at FF as SLVT, against 39.8 and
+24.1 ps as LVT. A shorter tree also carries less on-chip variation on its
+unshared branches. The SLVT tree and gates took the latest register at the
+clock tree stage from 408 to 354 ps (run 22). They are a small part of the
+cells, so the SLVT share stays far under the 28% limit (16.1% on layout
+22g). The clock cells are the following.
+
+==========================  ==================================================
+Role                        Cells
+==========================  ==================================================
+Tree buffers                ``BUFx4_ASAP7_75t_SL``, ``BUFx8_ASAP7_75t_SL``,
+                            ``BUFx12_ASAP7_75t_SL``, ``BUFx16f_ASAP7_75t_SL``
+Clock gates                 every gate of the netlist moved from ``_L`` to
+                            ``_SL`` at the clock tree stage, the 30 macro
+                            gates (``ICGx1_ASAP7_75t_SL``) included
+Gates of registers          ``ICGx4_ASAP7_75t_SL``, the gate and a copy for
+                            each further cluster of at most 24 of its
+                            registers spanning at most 40 um (width plus
+                            height)
+Macro clock buffer          ``BUFx8_ASAP7_75t_SL``, one beside each macro
+Macro clock tap             ``BUFx4_ASAP7_75t_SL``, or ``BUFx12_ASAP7_75t_SL``
+                            where its tree net lies more than 60 um from
+                            the macro
+Macro clock delay           ``BUFx2_ASAP7_75t_L``, kept LVT for its delay
+==========================  ==================================================
+
+Flip-flops are mapped LVT, and repair may move a flip-flop to RVT where its
+paths have slack, which lowers its leakage and lengthens its clock-to-output
+on the hold side, or to SLVT where timing needs it. In the finished layout
+of run 11, 20,170 of 24,566 flip-flops ended RVT or SLVT. SLVT is used only
+where timing needs it and stays at most 28% of cells.
 
 11 Floorplan
 ============
