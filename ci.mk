@@ -7,7 +7,7 @@ CI_DIR      := $(B)/ci
 SIGNOFF_CFG ?= signoff/$(BLOCK).toml
 
 .PHONY: signoff-level signoff-preflight ci ci-function ci-depth ci-early check-floorplan check-floorplan-spoiled \
-        check-route check-route-spoiled xcheck targets bank-paths check-bank-paths-spoiled scan-shift signoff \
+        check-route check-route-spoiled xcheck targets targets-spoiled bank-paths check-bank-paths-spoiled scan-shift signoff \
         check-lef check-lef-spoiled check-lef-release check-lef-release-spoiled check-liberty check-liberty-spoiled \
         checksums equivalence-release equivalence-release-spoiled scan-shift-spoiled
 
@@ -121,6 +121,19 @@ xcheck:
 # Targets that sign-off does not measure, on the last stage built.
 targets:
 	tools/targets.sh $(B) $(B)/targets
+
+# The targets must fail on a copy of the last stage built with the root
+# buffer of clk moved from SLVT to RVT.
+targets-spoiled:
+	@mkdir -p $(B)/targets_spoiled
+	SPOIL_BUILD=$(B) SPOIL_OUT=$(B)/targets_spoiled/build \
+	  $(call layout_check,scripts/targets/spoil_tree.tcl,$(B)/targets_spoiled/spoil.log)
+	@grep "^spoil:" $(B)/targets_spoiled/spoil.log
+	@if tools/targets.sh $(B)/targets_spoiled/build $(B)/targets_spoiled/out > $(B)/targets_spoiled/targets.out 2>&1; then \
+	  cat $(B)/targets_spoiled/targets.out; echo "targets passed a spoiled layout"; exit 1; fi
+	@grep -E "MISS|^TARGETS" $(B)/targets_spoiled/targets.out
+	@grep -qE "^targets_clock_flavour +clock tree cells off SLVT +- +1 +0 +MISS" $(B)/targets_spoiled/targets.out && \
+	 echo "targets failed the spoiled layout on the clk root buffer off SLVT, as it must"
 
 # ----------------------------------------------------------------------------
 # Timing of the final layout as sign-off reads it

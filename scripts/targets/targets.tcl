@@ -25,7 +25,8 @@ set sdc_file  [file join $sdc_dir vallenar_lsu_$part.sdc]
 set target(start_utilization) 0.62
 set target(util_tolerance)    0.01
 set target(slvt_share)        0.28
-set target(clock_flavour)     L
+set target(clock_flavour)     SL
+set target(clock_delay_cell)  BUFx2_ASAP7_75t_L
 
 set misses 0
 set rows [open $rows_file a]
@@ -117,7 +118,7 @@ if {$part eq "func"} {
     }
 
     # Flip-flops take the flavour that repair gives them; the clock tree
-    # cells below are held to LVT.
+    # cells below are held to SLVT.
     if {[string match DFF* $name] || [string match SDF* $name]} {
       dict incr flop_flavours $flavour
     }
@@ -325,14 +326,30 @@ foreach {clock port} $clock_ports {
   }
 }
 
+# Tree buffers, clock gates and the SRAM clock buffers are SLVT. The delay
+# buffers that take up what remains of an SRAM's lead (sram_clock_delay_*)
+# are one LVT cell, kept for its delay.
 if {$part eq "func"} {
-  set wrong_cells 0
+  set wrong_cells {}
+  set delay_cells 0
+  set masters [dict create]
   dict for {name master} $tree_cells {
-    if {![string match *_ASAP7_75t_$target(clock_flavour) $master]} {
-      incr wrong_cells
+    dict incr masters $master
+    if {[string match sram_clock_delay_* $name]} {
+      incr delay_cells
+      set ok [expr {$master eq $target(clock_delay_cell)}]
+    } else {
+      set ok [string match *_ASAP7_75t_$target(clock_flavour) $master]
+    }
+    if {!$ok} {
+      lappend wrong_cells "$name $master"
     }
   }
-  row targets_clock_flavour "clock tree cells not LVT" "-" $wrong_cells 0 [expr {$wrong_cells == 0 ? "ok" : "MISS"}]
+  puts "targets: clock tree cells by master: [lsort -stride 2 $masters]"
+  puts "targets: clock tree cells off their flavour: [lrange $wrong_cells 0 9]"
+  row - "SRAM clock delay cells" "-" $delay_cells "-" info
+  row targets_clock_flavour "clock tree cells off SLVT" "-" [llength $wrong_cells] 0 \
+    [expr {[llength $wrong_cells] == 0 ? "ok" : "MISS"}]
 }
 
 finish
