@@ -3,8 +3,9 @@
 # ============================================================================
 # Misses of the router's DRC count and of the setup and hold slack may stand
 # in the pending list under the keys route_drc, route_setup_slack and
-# route_hold_slack, with their figure. Every other miss fails, and so does a
-# report that is missing or holds a line that is not understood.
+# route_hold_slack, with their figure. Such a miss passes as open while it is
+# no worse than that figure. Every other miss fails, and so does a report
+# that is missing or holds a line that is not understood.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 foreach library [lsort [glob [file join $flow_dir lib *.tcl]]] {
   source $library
@@ -59,9 +60,27 @@ if {[catch {open $pending_file} handle]} {
   close $handle
 }
 
-# One item: a pass, a miss that the pending list holds, or a failure. A row
-# for an item that passes must go, so it fails too.
-proc judge {key ok text} {
+# The reason of a listed row opens with its figure. For route_drc it is the
+# violation count (33 router violations ...). For route_setup_slack and
+# route_hold_slack it is the worst slack in ps, negative for a miss and
+# followed by its unit (-12.5 ps ...). Returns the empty string when the row
+# does not open so.
+proc listed_figure {key row} {
+  if {$key eq "route_drc"} {
+    if {[regexp {^([0-9]{1,3}(?:,[0-9]{3})+|[0-9]+)\s} $row -> count]} {
+      return [string map {, ""} $count]
+    }
+  } elseif {[regexp {^([-+]?[0-9]+(?:\.[0-9]+)?) ps\M} $row -> slack]} {
+    return $slack
+  }
+  return ""
+}
+
+# One item: a pass, a miss that the pending list holds at a figure no
+# better than the measured one, or a failure. A count is worse when it is
+# higher, a slack when it is lower. A row for an item that passes must go,
+# so it fails too.
+proc judge {key ok text {measured ""}} {
   set row [expr {[dict exists $::pending $key] ? [dict get $::pending $key] : ""}]
   if {$ok} {
     puts "pass  $text"
@@ -69,8 +88,13 @@ proc judge {key ok text} {
       fail "pending row $key is left over: $row"
     }
   } elseif {$row ne "" && $key in $::listable} {
-    if {![regexp {[0-9]} $row]} {
-      fail "$text; pending row $key gives no figure"
+    set listed [listed_figure $key $row]
+    if {$listed eq ""} {
+      fail "$text; pending row $key opens with no figure: $row"
+    } elseif {![string is double -strict $measured]} {
+      fail "$text; no measured figure to hold against pending row $key"
+    } elseif {$key eq "route_drc" ? $measured > $listed : $measured < $listed} {
+      fail "$text; worse than the $listed of pending row $key"
     } else {
       puts "open  $text; pending: $row"
       incr ::listed
@@ -126,7 +150,7 @@ foreach {key item} {setup_wns_ps route_setup_slack hold_wns_ps route_hold_slack}
     continue
   }
   set slack [dict get $summary $key]
-  judge $item [expr {$slack >= 0.0}] "$key $slack ps after detailed routing"
+  judge $item [expr {$slack >= 0.0}] "$key $slack ps after detailed routing" $slack
 }
 
 # ----------------------------------------------------------------------------
@@ -156,7 +180,7 @@ if {![llength $drc_reports]} {
     }
   }
   judge route_drc [expr {$violations == 0}] \
-    "$violations router DRC violations in [file tail $drc_report] $kinds"
+    "$violations router DRC violations in [file tail $drc_report] $kinds" $violations
 }
 
 # ----------------------------------------------------------------------------
