@@ -88,18 +88,20 @@ check-route: route
 
 # The check must fail on a copy of the routed stage with a macro turned, a
 # net stripped, a flip-flop off its clock, a cell off its supply, a
-# constraint warning, one more router violation and a negative slack, judged
-# without the pending rows of the route.
+# constraint warning, one more router violation and a negative setup and
+# hold slack. The pending rows of the route are replaced by the spoil's own,
+# which list the router violations and the hold slack at figures better
+# than the copy's, and leave the setup slack unlisted.
 check-route-spoiled: route
 	@mkdir -p $(CI_DIR)
 	CHECK_BUILD=$(B) SPOIL_OUT=$(CI_DIR)/spoiled_route \
 	  $(call layout_check,scripts/spoil_route.tcl,$(CI_DIR)/spoil_route.log)
-	grep -v '^route_' signoff/pending > $(CI_DIR)/spoiled_pending
+	{ grep -v '^route_' signoff/pending; cat $(CI_DIR)/spoiled_route/pending; } > $(CI_DIR)/spoiled_pending
 	@if $(call route_check,$(CI_DIR)/spoiled_route,$(CI_DIR)/spoiled_pending,$(CI_DIR)/route_check_spoiled,$(CI_DIR)/route_check_spoiled.log); then \
 	  echo "route check passed a spoiled layout"; exit 1; fi
 	@grep -E "^(FAIL|CHECK)" $(CI_DIR)/route_check_spoiled.log
-	@for item in "constraint warnings" "router DRC" "setup_wns_ps" "without a clock" "macros on grid" \
-	             "supply pins off" "unrouted nets"; do \
+	@for item in "constraint warnings" "router DRC .* worse than" "setup_wns_ps" "hold_wns_ps .* worse than" \
+	             "without a clock" "macros on grid" "supply pins off" "unrouted nets"; do \
 	  grep -q "^FAIL  .*$$item" $(CI_DIR)/route_check_spoiled.log || \
 	    { echo "route check missed the spoiled item: $$item"; exit 1; }; \
 	done; echo "route check failed the spoiled layout on every spoiled item, as it must"
