@@ -53,9 +53,9 @@ check-floorplan: cts
 	  grep -E "^(FAIL|CHECK)" $(CI_DIR)/floorplan_$$stage.log || { echo "floorplan check of $$stage gave no verdict"; status=1; }; \
 	done; exit $$status
 
-# The check must fail on a copy with the die one row step taller and twice
-# that wider, one macro turned, two pins swapped and one chain listed a
-# flip-flop longer than it is stitched.
+# The check must fail on a copy with the die 2.16 um taller and 4.32 um
+# wider, one macro turned, two pins swapped and one chain listed a flip-flop
+# longer than it is stitched.
 check-floorplan-spoiled: cts
 	@mkdir -p $(CI_DIR)
 	tclsh scripts/spoil_floorplan.tcl $(B)/cts/$(BLOCK).def $(CI_DIR)/spoiled.def
