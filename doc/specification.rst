@@ -876,30 +876,31 @@ gates are instantiated through ``lsu_clock_gate`` and synchronizers through
 10.2 Clock tree
 ---------------
 
-The ``clk`` tree is built from its north-edge pin, between the store pipe and
-the L2 request pins. The macros are clocked about 40 ps ahead of the
+The ``clk`` tree is built from its north-edge pin, between the store pipe
+and the L2 request pins. The macros are clocked about 40 ps ahead of the
 registers that launch into them at SS, so that their read data, 240 ps after
 their clock, leaves more of cycles 2 and 3 for the compare and the select.
-The lead costs the 40 ps of section 5.2 on the stages into the macros. It
-is kept at 40 ps because the request crossbar to the far banks, one of
-those stages, is the longest wire of cycle 2. The clock tree stage sets
-each macro's lead from the mean clock arrival of its launch registers and
-pads a lead that comes out more than 8 ps over 40 ps with delay buffers, so
-no macro leads by more than 48 ps. A macro at that bound has 8 ps less than
-the budgets of section 5.2, and a smaller lead gives its stages more and
-its read data less. The early net clocks
-each macro's clock gate, and the macro stays behind its gate and its own
-clock buffer, so the gate's clock pin leads the macro's by their delays
-(section 5.2).
+The lead costs the 40 ps of section 5.2 on the stages into the macros. It is
+kept at 40 ps because the request crossbar to the far banks, one of those
+stages, is the longest wire of cycle 2. The clock tree stage aims each
+macro's lead at 40 ps over the mean clock arrival of its launch registers,
+and pads a lead that comes out more than 8 ps over that with delay buffers.
+The leads still move after they are set, and the stage's SRAM clock report
+gives each one as the stage leaves it. A macro that leads by more than 40 ps
+has that much less than the budgets of section 5.2, and a smaller lead gives
+its stages more and its read data less. The early net clocks each macro's
+clock gate, and the macro stays behind its gate and its own clock buffer, so
+the gate's clock pin leads the macro's by their delays (section 5.2).
 
-At FF the lead shrinks to about 28 ps, while the macro's 50 ps hold time
-(55 ps derated) does not. The hold margin at a macro input is the launch
+At FF the lead shrinks to about 28 ps, while the macro's 50 ps hold time (55
+ps derated) does not. The hold margin at a macro input is the launch
 register's clock-to-output plus the path delay plus the lead, less the
 derated hold and the 8 ps hold uncertainty. Delay cells on the macro inputs
 make up what is missing at every corner, and the hold cells are counted in
 every run. At the clock tree stage of commit 195a80b, with estimated wires,
-the mean macro clock led the mean register clock by 41.8 ps at SS and
-28.3 ps at FF.
+the mean macro clock led the mean register clock by 41.8 ps at SS and 28.3
+ps at FF, and the SRAM clock report gave leads of 15.9 to 61.5 ps at SS, 9
+of the 30 over 48 ps.
 
 The tree is built of SLVT cells, for a shorter insertion delay that changes
 less between corners, since SLVT cells slow down less than LVT cells at SS
