@@ -7,7 +7,7 @@ CI_DIR      := $(B)/ci
 SIGNOFF_CFG ?= signoff/$(BLOCK).toml
 
 .PHONY: signoff-level signoff-preflight ci ci-function ci-depth ci-early check-floorplan check-floorplan-spoiled \
-        check-route check-route-spoiled xcheck targets bank-paths check-bank-paths-spoiled scan-shift signoff \
+        check-route check-route-spoiled xcheck targets targets-spoiled bank-paths check-bank-paths-spoiled scan-shift signoff \
         check-lef check-lef-spoiled check-lef-release check-lef-release-spoiled check-liberty check-liberty-spoiled \
         checksums equivalence-release equivalence-release-spoiled scan-shift-spoiled
 
@@ -53,8 +53,9 @@ check-floorplan: cts
 	  grep -E "^(FAIL|CHECK)" $(CI_DIR)/floorplan_$$stage.log || { echo "floorplan check of $$stage gave no verdict"; status=1; }; \
 	done; exit $$status
 
-# The check must fail on a copy with one macro turned, two pins swapped and
-# one chain listed a flip-flop longer than it is stitched.
+# The check must fail on a copy with the die 2.16 um taller and 4.32 um
+# wider, one macro turned, two pins swapped and one chain listed a flip-flop
+# longer than it is stitched.
 check-floorplan-spoiled: cts
 	@mkdir -p $(CI_DIR)
 	tclsh scripts/spoil_floorplan.tcl $(B)/cts/$(BLOCK).def $(CI_DIR)/spoiled.def
@@ -62,10 +63,12 @@ check-floorplan-spoiled: cts
 	  > $(CI_DIR)/spoiled_chains.tsv
 	@if $(call floorplan_check,$(CI_DIR)/spoiled.def,cts,$(CI_DIR)/floorplan_spoiled.log,$(CI_DIR)/spoiled_chains.tsv); then \
 	  echo "floorplan check passed a spoiled layout"; exit 1; fi
-	@grep -q "^FAIL  macro .* orientation R180" $(CI_DIR)/floorplan_spoiled.log && \
+	@grep -E "^(FAIL|CHECK)" $(CI_DIR)/floorplan_spoiled.log | cut -c1-160
+	@grep -q "^FAIL  outline .* frozen at" $(CI_DIR)/floorplan_spoiled.log && \
+	 grep -q "^FAIL  macro .* orientation R180" $(CI_DIR)/floorplan_spoiled.log && \
 	 grep -q "^FAIL  pin order on the north edge" $(CI_DIR)/floorplan_spoiled.log && \
 	 grep -q "^FAIL  chain 3 traced" $(CI_DIR)/floorplan_spoiled.log && \
-	 echo "floorplan check failed the spoiled layout on orientation, pin order and chain length, as it must"
+	 echo "floorplan check failed the spoiled layout on outline, orientation, pin order and chain length, as it must"
 
 # ----------------------------------------------------------------------------
 # Route targets
@@ -85,18 +88,20 @@ check-route: route
 
 # The check must fail on a copy of the routed stage with a macro turned, a
 # net stripped, a flip-flop off its clock, a cell off its supply, a
-# constraint warning, one more router violation and a negative slack, judged
-# without the pending rows of the route.
+# constraint warning, one more router violation and a negative setup and
+# hold slack. The pending rows of the route are replaced by the spoil's own,
+# which list the router violations and the hold slack at figures better
+# than the copy's, and leave the setup slack unlisted.
 check-route-spoiled: route
 	@mkdir -p $(CI_DIR)
 	CHECK_BUILD=$(B) SPOIL_OUT=$(CI_DIR)/spoiled_route \
 	  $(call layout_check,scripts/spoil_route.tcl,$(CI_DIR)/spoil_route.log)
-	grep -v '^route_' signoff/pending > $(CI_DIR)/spoiled_pending
+	{ grep -v '^route_' signoff/pending; cat $(CI_DIR)/spoiled_route/pending; } > $(CI_DIR)/spoiled_pending
 	@if $(call route_check,$(CI_DIR)/spoiled_route,$(CI_DIR)/spoiled_pending,$(CI_DIR)/route_check_spoiled,$(CI_DIR)/route_check_spoiled.log); then \
 	  echo "route check passed a spoiled layout"; exit 1; fi
 	@grep -E "^(FAIL|CHECK)" $(CI_DIR)/route_check_spoiled.log
-	@for item in "constraint warnings" "router DRC" "setup_wns_ps" "without a clock" "macros on grid" \
-	             "supply pins off" "unrouted nets"; do \
+	@for item in "constraint warnings" "router DRC .* worse than" "setup_wns_ps" "hold_wns_ps .* worse than" \
+	             "without a clock" "macros on grid" "supply pins off" "unrouted nets"; do \
 	  grep -q "^FAIL  .*$$item" $(CI_DIR)/route_check_spoiled.log || \
 	    { echo "route check missed the spoiled item: $$item"; exit 1; }; \
 	done; echo "route check failed the spoiled layout on every spoiled item, as it must"
@@ -118,6 +123,19 @@ xcheck:
 # Targets that sign-off does not measure, on the last stage built.
 targets:
 	tools/targets.sh $(B) $(B)/targets
+
+# The targets must fail on a copy of the last stage built with the root
+# buffer of clk moved from SLVT to RVT.
+targets-spoiled:
+	@mkdir -p $(B)/targets_spoiled
+	SPOIL_BUILD=$(B) SPOIL_OUT=$(B)/targets_spoiled/build \
+	  $(call layout_check,scripts/targets/spoil_tree.tcl,$(B)/targets_spoiled/spoil.log)
+	@grep "^spoil:" $(B)/targets_spoiled/spoil.log
+	@if tools/targets.sh $(B)/targets_spoiled/build $(B)/targets_spoiled/out > $(B)/targets_spoiled/targets.out 2>&1; then \
+	  cat $(B)/targets_spoiled/targets.out; echo "targets passed a spoiled layout"; exit 1; fi
+	@grep -E "MISS|^TARGETS" $(B)/targets_spoiled/targets.out
+	@grep -qE "^targets_clock_flavour +clock tree cells off SLVT +- +1 +0 +MISS" $(B)/targets_spoiled/targets.out && \
+	 echo "targets failed the spoiled layout on the clk root buffer off SLVT, as it must"
 
 # ----------------------------------------------------------------------------
 # Timing of the final layout as sign-off reads it
