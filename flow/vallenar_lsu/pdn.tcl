@@ -402,6 +402,66 @@ foreach net {VDD VSS} {
 puts "pdn: $thinned stacks thinned out"
 
 # ----------------------------------------------------------------------------
+# SRAM stacks at the read data pins
+# ----------------------------------------------------------------------------
+# The read data pins take every M4 track of the lowest part of the pin edge,
+# and their wires climb to M5 and M6 within a few microns of it. An SRAM
+# stack that stands there blocks those layers where they are fullest: in
+# run 22 the router's shorts lay between the pin edge and the SRAM's own
+# stack column 2.25 um inside it. Those stacks are removed over the height
+# of the channel mouth; each SRAM keeps every other stack of both nets.
+set mouth_height [expr {round($flow(channel_mouth_height) * $dbu)}]
+set mouths {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set bbox [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$bbox xMax] : [$bbox xMin]}]
+    lappend mouths [list [$bbox xMin] [$bbox xMax] $edge [$bbox yMin] [expr {[$bbox yMin] + $mouth_height}]]
+  }
+}
+set sram_removed 0
+foreach net {VDD VSS} {
+  set stacks [dict create]
+  set lowest [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set key [stack_key $box]
+      if {![$box isVia]} {
+        if {[$box getWireShapeType] eq "DRCFILL"} {
+          dict lappend stacks $key $box
+        }
+        continue
+      }
+      set bottom [lindex [via_layers $box] 0]
+      if {$bottom eq "M1"} {
+        continue
+      }
+      dict lappend stacks $key $box
+      if {![dict exists $lowest $key] || $bottom < [dict get $lowest $key]} {
+        dict set lowest $key $bottom
+      }
+    }
+  }
+  dict for {key bottom} $lowest {
+    if {$bottom ne "M4"} {
+      continue
+    }
+    lassign [split $key ,] x y
+    foreach mouth $mouths {
+      lassign $mouth x_min x_max edge y_min y_max
+      if {$x > $x_min && $x < $x_max && abs($x - $edge) < $pin_reach && $y >= $y_min && $y <= $y_max} {
+        foreach box [dict get $stacks $key] {
+          odb::dbSBox_destroy $box
+        }
+        incr sram_removed
+        break
+      }
+    }
+  }
+}
+puts "pdn: $sram_removed SRAM stacks removed at the read data pins"
+
+# ----------------------------------------------------------------------------
 # Rail jumpers
 # ----------------------------------------------------------------------------
 # A rail under a band of the other net cannot reach M9. Where its stacks
