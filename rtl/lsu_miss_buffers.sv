@@ -527,6 +527,12 @@ module lsu_miss_buffers
           && (entry_meta[e] == decide_meta) && (entry_set[e] == decide_set)) begin
         decide_pending[entry_way[e]] <= 1'b1;
       end
+      // A copy dropped for the other cache keeps its way until it has been
+      // copied, for the same reason as a probed line below.
+      if (((entry_state[e] == ENTRY_DROP) || (entry_state[e] == ENTRY_COPY)) && entry_drop_alias[e]
+          && (entry_drop_meta[e] == decide_meta) && (entry_set[e] == decide_set)) begin
+        decide_pending[entry_drop_way[e]] <= 1'b1;
+      end
     end
     // A probed line's way stays taken until its answer has copied it, since
     // a fill installed there first would be sent in its place.
