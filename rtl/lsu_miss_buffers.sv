@@ -506,6 +506,8 @@ module lsu_miss_buffers
   logic [2:0]           decide_own_way;
   logic                 decide_alias_hit;
   logic [2:0]           decide_alias_way;
+  logic                 decide_foreign_hit;
+  logic [2:0]           decide_foreign_way;
   logic                 decide_victim_found;
   logic [2:0]           decide_victim_way;
   logic                 decide_victim_valid;
@@ -554,6 +556,19 @@ module lsu_miss_buffers
     decide_alias_way    = '0;
     decide_victim_found = 1'b0;
     decide_victim_way   = '0;
+    decide_foreign_hit  = 1'b0;
+    decide_foreign_way  = '0;
+
+    // Metadata lines of other asid values may hold the line under a base
+    // that is no longer known, so either kind of miss drops them, one a tag
+    // read. They are clean, since a commit writes every dirty metadata line
+    // back before it changes asid.
+    for (int w = META_WAYS - 1; w >= 0; w--) begin
+      if (row_meta_valid[w] && (row_meta_tag[w][43:28] != cfg_asid)) begin
+        decide_foreign_hit = 1'b1;
+        decide_foreign_way = 3'(w);
+      end
+    end
 
     if (!decide_meta) begin
       for (int w = 0; w < DATA_WAYS; w++) begin
@@ -636,6 +651,9 @@ module lsu_miss_buffers
       if (decide_alias_hit) begin
         entry_evict      = 1'b1;
         entry_evict_meta = !decide_meta;
+      end else if (decide_foreign_hit) begin
+        entry_evict      = 1'b1;
+        entry_evict_meta = 1'b1;
       end else if (decide_victim_found && decide_victim_valid) begin
         entry_evict      = 1'b1;
         entry_evict_meta = decide_meta;
@@ -936,6 +954,9 @@ module lsu_miss_buffers
                 entry_drop_alias[e]    <= 1'b1;
                 entry_delay[e]         <= 2'(DIRTY_DELAY - 1);
                 entry_state[e]         <= ENTRY_DROP;
+              end else if (decide_foreign_hit) begin
+                // dropped with no copy, then the tags are read again
+                entry_state[e] <= ENTRY_TAG;
               end else if (decide_victim_found) begin
                 entry_way[e]           <= decide_victim_way;
                 entry_drop_meta[e]     <= decide_meta;
@@ -1044,7 +1065,9 @@ module lsu_miss_buffers
       evict_load      = 1'b1;
       evict_next_meta = entry_evict_meta;
       evict_next_set  = decide_set;
-      evict_next_way  = decide_alias_hit ? decide_alias_way : decide_victim_way;
+      evict_next_way  = decide_alias_hit   ? decide_alias_way
+                      : decide_foreign_hit ? decide_foreign_way
+                                           : decide_victim_way;
     end else if (binv_evict_request) begin
       evict_load         = 1'b1;
       evict_next_meta    = binv_evict_meta;
