@@ -766,12 +766,16 @@ ordinary stores while checking is disabled. One copy is then lost when both
 are written back.
 
 *Rule.* Before requesting a line, a miss probes the other cache for the same
-physical line, writes back or drops that copy, and waits for the credit of
-its last beat. A data miss looks for a metadata line with that physical
-address under the current ``asid`` and, like a back-invalidate, drops the
-clean lines of other ``asid`` values in that set, whose physical address is
-unknown. A metadata miss looks for the data line. Misses from both caches to
-one physical line are serialized.
+physical line, writes back or drops that copy, and waits for the credit of its
+last beat. Until a dirty copy has been taken into a write-back line, its way
+counts as fill-pending, so no other miss can install a line there first. A
+data miss looks for a metadata line with that physical address under the
+current ``asid``, and a metadata miss looks for the data line. Like a
+back-invalidate, either miss also drops every line of another ``asid`` value
+in that set of the metadata cache, because the physical address of such a line
+is unknown and may equal its own. These lines are clean (section 7.5), so they
+are dropped without a write-back. Misses from both caches to one physical line
+are serialized.
 
 8.5 S5, livelock of two readers
 -------------------------------
