@@ -93,6 +93,9 @@ package lsu_tb_pkg;
     bit            wb_credits_held;
     int            binv_answer_limit;
     int            fill_credit_delay;
+    int            request_room;
+    longint        wb_hold_until;
+    bit            binv_request_check;
 
     // Fill credits
     int            fill_credits;
@@ -119,6 +122,10 @@ package lsu_tb_pkg;
     int            binv_kind;
     binv_owed_t    binv_owed[line_addr_t];
     line_addr_t    binv_order[$];
+    longint        binv_due[$];
+    line_addr_t    binv_due_line[$];
+    int            binv_due_kind[$];
+    bit            binv_presented_early[line_addr_t];
 
     // Fills of a line that fail while its other fills succeed, counted per
     // request (-1 fails every request until stop_failing), and lines whose
@@ -157,6 +164,9 @@ package lsu_tb_pkg;
       wb_credits_held       = 1'b0;
       binv_answer_limit     = 3000;
       fill_credit_delay     = 0;
+      request_room          = 0;
+      wb_hold_until         = 0;
+      binv_request_check    = 1'b0;
       error                 = "";
       requests_seen         = 0;
       fill_lines            = 0;
@@ -190,6 +200,10 @@ package lsu_tb_pkg;
       binv_wanted_kind.delete();
       binv_owed.delete();
       binv_order.delete();
+      binv_due.delete();
+      binv_due_line.delete();
+      binv_due_kind.delete();
+      binv_presented_early.delete();
       wb_open               = 1'b0;
       wb_open_kind          = '0;
       wb_open_line          = '0;
@@ -271,6 +285,43 @@ package lsu_tb_pkg;
     // Requests and fills
     // ------------------------------------------------------------------------
 
+    // Ready for the edge after next. With request_room set, the L2 holds at
+    // most that many requests without both fill beats sent, and it counts
+    // the request that the ready stated now may still bring as taken.
+    function bit next_request_ready(bit stated);
+      bit ready;
+      ready = rng.chance(request_ready_percent);
+      if (request_room > 0 && requests.size() + int'(stated) + 1 > request_room) begin
+        ready = 1'b0;
+      end
+      return ready;
+    endfunction
+
+    // A line may not be asked for from the acceptance of its back-invalidate
+    // until the credit of the last beat of its answer, or of any other
+    // write-back of it, has returned. A request already presented at that
+    // acceptance is the one exception.
+    function bit line_guarded(line_addr_t line);
+      if (binv_owed.exists(line)) begin
+        return 1'b1;
+      end
+      foreach (wb_pending[i]) begin
+        if (wb_pending[i].line == line) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void request_presented(line_addr_t line, longint now);
+      if (binv_request_check && line_guarded(line) && !binv_presented_early.exists(line)) begin
+        fail({$sformatf("L2 request for line 0x%0h presented at cycle %0d, after its back-invalidate was accepted",
+                        {line, 6'h0}, now),
+              binv_owed.exists(line) ? $sformatf(" at cycle %0d", binv_owed[line].accepted) : "",
+              " and before the credit of its answer returned"});
+      end
+    endfunction
+
     function void request(logic [2:0] id, line_addr_t line, longint now);
       fill_request_t entry;
       foreach (wb_pending[i]) begin
@@ -302,6 +353,7 @@ package lsu_tb_pkg;
       entry.sent     = 2'b00;
       entry.held     = 1'b0;
       requests.push_back(entry);
+      binv_presented_early.delete(line);
       requests_seen++;
       last_request_cycle = now;
     endfunction
@@ -584,8 +636,13 @@ package lsu_tb_pkg;
         apply_beat(wb_pending[0]);
         void'(wb_pending.pop_front());
       end
-      wb_credit_in_flight = (wb_pending.size() != 0 && wb_pending[0].due <= now);
+      wb_credit_in_flight = (wb_pending.size() != 0 && wb_pending[0].due <= now && now >= wb_hold_until);
       return wb_credit_in_flight;
+    endfunction
+
+    // No write-back credit returns before cycle release_cycle.
+    function void hold_wb_credits_until(longint release_cycle);
+      wb_hold_until = release_cycle;
     endfunction
 
     function void release_wb_credits(longint now);
@@ -603,6 +660,26 @@ package lsu_tb_pkg;
     function void want_binv(line_addr_t line, int expect_kind);
       binv_wanted.push_back(line);
       binv_wanted_kind.push_back(expect_kind);
+    endfunction
+
+    // The back-invalidate joins the queue at cycle due and is presented
+    // from then on, once the ones before it are taken and rule 4 allows it.
+    function void schedule_binv(line_addr_t line, int expect_kind, longint due);
+      int index;
+      index = 0;
+      while (index < binv_due.size() && binv_due[index] <= due) begin
+        index++;
+      end
+      binv_due.insert(index, due);
+      binv_due_line.insert(index, line);
+      binv_due_kind.insert(index, expect_kind);
+    endfunction
+
+    function void release_due_binv(longint now);
+      while (binv_due.size() != 0 && binv_due[0] <= now) begin
+        want_binv(binv_due_line.pop_front(), binv_due_kind.pop_front());
+        void'(binv_due.pop_front());
+      end
     endfunction
 
     function void next_binv(output bit valid, output line_addr_t line);
@@ -633,6 +710,20 @@ package lsu_tb_pkg;
       binv_owed[binv_line] = entry;
       binv_order.push_back(binv_line);
       binv_presenting   = 1'b0;
+    endfunction
+
+    // Whether a request for the line was presented, and not taken, at the
+    // edge that accepted its back-invalidate. The block then holds no copy,
+    // so the answer must be kind 2.
+    function void binv_met_request(line_addr_t line, bit presented);
+      if (presented) begin
+        binv_presented_early[line] = 1'b1;
+        if (binv_request_check && binv_owed.exists(line)) begin
+          binv_owed[line].expect_kind = 2;
+        end
+      end else begin
+        binv_presented_early.delete(line);
+      end
     endfunction
 
     function void check_time(longint now);

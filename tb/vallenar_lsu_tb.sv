@@ -268,6 +268,7 @@ module vallenar_lsu_tb;
   int            last_latency [2];
   longint        window_requests;
   bit            order_check;
+  int            line_pass_limit;
   int            passed_max;
   longint        bus_errors_excused;
   longint        requests_by_line [line_addr_t];
@@ -578,7 +579,7 @@ module vallenar_lsu_tb;
             if (inflight[p][id].passed > passed_max) begin
               passed_max = inflight[p][id].passed;
             end
-            if (inflight[p][id].passed > LINE_PASS_BOUND) begin
+            if (inflight[p][id].passed > line_pass_limit) begin
               fail($sformatf("load pipe %0d id %0d (va 0x%0h) waits for its line behind %0d requests for other lines",
                              p, id, inflight[p][id].va, inflight[p][id].passed));
             end
@@ -660,6 +661,9 @@ module vallenar_lsu_tb;
       end
     end
 
+    if (l2_req_valid && !$isunknown(l2_req_addr)) begin
+      link.request_presented(l2_req_addr, cycle);
+    end
     if (request_waiting && (!l2_req_valid || l2_req_id != request_waiting_id
                             || l2_req_addr != request_waiting_addr)) begin
       fail("an L2 request changed or was withdrawn before it was accepted");
@@ -701,6 +705,7 @@ module vallenar_lsu_tb;
     if (l2_binv_valid && l2_binv_ready) begin
       trace($sformatf("back-invalidate taken line 0x%0h", {l2_binv_addr, 6'h0}));
       link.binv_accepted(cycle);
+      link.binv_met_request(l2_binv_addr, request_waiting && request_waiting_addr == l2_binv_addr);
       if (change_pending) begin
         binv_taken_in_change++;
       end
@@ -711,7 +716,7 @@ module vallenar_lsu_tb;
     end
 
     request_ready_stated = l2_req_ready;
-    l2_req_ready <= link.rng.chance(link.request_ready_percent);
+    l2_req_ready <= link.next_request_ready(request_ready_stated);
     link.next_fill(cycle, fill_valid, fill_id, fill_beat, fill_error, fill_data);
     if (fill_valid) begin
       trace($sformatf("fill id %0d beat %0d error %0d data 0x%0h", fill_id, fill_beat, fill_error, fill_data));
@@ -722,6 +727,7 @@ module vallenar_lsu_tb;
     l2_fill_error <= fill_error;
     l2_fill_data  <= fill_data;
     l2_wb_credit  <= link.next_wb_credit(cycle);
+    link.release_due_binv(cycle);
     link.next_binv(binv_valid, binv_line);
     l2_binv_valid <= binv_valid;
     l2_binv_addr  <= binv_line;
@@ -936,6 +942,26 @@ module vallenar_lsu_tb;
   task automatic ring_cycles(int count);
     repeat (count) @(negedge ring_clk);
   endtask
+
+  // Returns at the falling edge before the rising edge that counts cycle
+  // target, so that an operation pushed then is driven at that edge.
+  task automatic wait_for_cycle(longint target);
+    if (cycle >= target) begin
+      fail($sformatf("bench asked to wait for cycle %0d at cycle %0d", target, cycle));
+    end
+    while (cycle < target - 1) begin
+      cycles(1);
+    end
+  endtask
+
+  // Sets a byte in memory before the block has fetched its line.
+  function automatic void preload_byte(logic [39:0] pa, logic [7:0] value);
+    if (link.request_outstanding(pa[39:6]) || link.granted(pa[39:6])) begin
+      fail($sformatf("bench preloaded byte 0x%0h while the block may hold its line", pa));
+    end
+    model.preset_byte(pa, value);
+    link.image.write_byte(pa, value);
+  endfunction
 
   function automatic logic [39:0] pa_of(logic [47:0] va);
     return {4'h1, va[35:0]};
@@ -1576,6 +1602,7 @@ module vallenar_lsu_tb;
     latency_max          = 0;
     window_requests      = 0;
     order_check          = 1'b0;
+    line_pass_limit      = LINE_PASS_BOUND;
     passed_max           = 0;
     bus_errors_excused   = 0;
     ring_request         = 1'b0;
