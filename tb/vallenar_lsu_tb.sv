@@ -1676,6 +1676,7 @@ module vallenar_lsu_tb;
       "refetch_retry_all": run_refetch_retry_all();
       "refetch_reset":     run_refetch_reset();
       "meta_alias":        run_meta_alias();
+      "binv_request":      run_binv_request();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -81,3 +81,98 @@
     end
     finish_test();
   endtask
+
+  // ==========================================================================
+  // binv_request
+  // ==========================================================================
+
+  // A store or load miss to a line that the block does not hold, driven at
+  // cycle start, and a back-invalidate of that line presented spacing cycles
+  // later. With the engine busy, a back-invalidate of a dirty held line is
+  // presented one cycle ahead of it. The L2 model fails any request for the
+  // line presented after the acceptance and before the answer's credit.
+  task automatic binv_meets_miss(logic [47:0] va, bit store_miss, bit engine_busy, logic [47:0] busy_va,
+                                 int spacing);
+    line_addr_t line;
+    longint     start;
+    longint     previous;
+
+    line = pa_of(va) >> 6;
+    note($sformatf("binv_request: %s miss to line 0x%0h, back-invalidate %0d cycles after it, engine %s",
+                   store_miss ? "store" : "load", {line, 6'h0}, spacing, engine_busy ? "busy" : "idle"));
+    if (engine_busy) begin
+      push_store(busy_va + 48'd8, 2'd3, random_word());
+      wait_until_quiet(5000);
+      wait_link_idle(5000);
+    end
+    cycles(10);
+    start    = cycle + 12;
+    previous = link.binv_data_answers + link.binv_empty_answers;
+    if (engine_busy) begin
+      link.schedule_binv(pa_of(busy_va) >> 6, 0, start + spacing - 1);
+    end
+    link.schedule_binv(line, 0, start + spacing);
+    wait_for_cycle(start);
+    if (store_miss) begin
+      push_store(va + 48'd8, 2'd3, random_word());
+    end else begin
+      push_load(0, va, 2'd3, 1'b0);
+    end
+    wait_until_quiet(5000);
+    while (link.binv_due.size() != 0) begin
+      cycles(1);
+    end
+    wait_binv_answered(line, 2000);
+    wait_link_idle(5000);
+    if (link.binv_data_answers + link.binv_empty_answers != previous + 1 + int'(engine_busy)) begin
+      fail($sformatf("binv_request: %0d back-invalidates answered in the case of line 0x%0h, expected %0d",
+                     link.binv_data_answers + link.binv_empty_answers - previous, {line, 6'h0},
+                     1 + int'(engine_busy)));
+    end
+  endtask
+
+  localparam int SPACING_NONE = 1000;
+
+  task automatic run_binv_request();
+    config_t     unchecked;
+    logic [47:0] busy_va;
+    int          part;
+    int          only_spacing;
+    int          cases;
+
+    part         = 0;
+    only_spacing = SPACING_NONE;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("spacing=%d", only_spacing));
+    recover_from_reset();
+    unchecked = '{check_enable: 1'b0, base: BASE_A, asid: 16'h0011};
+    commit(unchecked);
+    link.binv_request_check    = 1'b1;
+    link.fill_delay_min        = 30;
+    link.fill_delay_max        = 40;
+    link.request_ready_percent = 100;
+    busy_va                    = va_at(7, 15, 63, 0);
+
+    cases = 0;
+    for (int busy = 0; busy < 2; busy++) begin
+      if (part != 0 && part != busy + 1) begin
+        continue;
+      end
+      for (int spacing = -6; spacing <= 20; spacing++) begin
+        if (only_spacing != SPACING_NONE && spacing != only_spacing) begin
+          continue;
+        end
+        for (int kind = 0; kind < 2; kind++) begin
+          binv_meets_miss(va_at(cases % 8, 8 + cases / 64, (cases / 8) % 64, 0), kind == 0, busy == 1, busy_va,
+                          spacing);
+          cases++;
+        end
+      end
+    end
+    note($sformatf("binv_request: %0d cases of a miss meeting a back-invalidate of its line", cases));
+
+    link.fill_delay_min        = 2;
+    link.fill_delay_max        = 24;
+    link.request_ready_percent = 75;
+    finish_test();
+  endtask
