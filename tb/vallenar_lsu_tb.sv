@@ -1677,6 +1677,7 @@ module vallenar_lsu_tb;
       "refetch_reset":     run_refetch_reset();
       "meta_alias":        run_meta_alias();
       "binv_request":      run_binv_request();
+      "request_bound":     run_request_bound();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -176,3 +176,69 @@
     link.request_ready_percent = 75;
     finish_test();
   endtask
+
+  // ==========================================================================
+  // request_bound
+  // ==========================================================================
+
+  // Loads alone to distinct missing data lines, their metadata lines
+  // cached, so that every L2 request is a waiting load's. Each region of
+  // 1 KB shares one metadata line, which a load of its first line brings
+  // in, and the loads go to its other 15 lines.
+  task automatic loads_behind_room(int room, int count, logic [47:0] region, int pass_limit);
+    logic [47:0] warm[$];
+    int          regions;
+
+    regions = (count + 14) / 15;
+    for (int r = 0; r < regions; r++) begin
+      warm.push_back(region + 48'(1024 * r));
+    end
+    link.request_room          = 0;
+    link.fill_delay_min        = 2;
+    link.fill_delay_max        = 24;
+    link.request_ready_percent = 100;
+    foreach (warm[i]) begin
+      push_load(i % 2, warm[i], 2'd3, 1'b0);
+    end
+    wait_until_quiet(5000);
+    wait_link_idle(5000);
+
+    link.request_room   = room;
+    link.fill_delay_min = 120;
+    link.fill_delay_max = 300;
+    line_pass_limit     = pass_limit;
+    passed_max          = 0;
+    order_check         = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      push_load(i % 2, region + 48'(1024 * (i / 15) + 64 * (1 + i % 15) + 8 * (i % 8)), 2'd3, 1'b0);
+    end
+    wait_until_quiet(LOAD_LIMIT + 5000);
+    order_check     = 1'b0;
+    line_pass_limit = LINE_PASS_BOUND;
+    note($sformatf("request_bound: L2 room %0d, %0d loads, at most %0d requests for other lines ahead of a %s",
+                   room, count, passed_max, $sformatf("load's own, longest load %0d cycles", latency_max)));
+    wait_link_idle(5000);
+  endtask
+
+  task automatic run_request_bound();
+    int part;
+
+    part = 0;
+    void'($value$plusargs("part=%d", part));
+    start_run();
+    cycle_limit = cycle + 100000;
+
+    if (part == 0 || part == 1) begin
+      loads_behind_room(2, 200, 48'h0000_4000_0000, LINE_PASS_BOUND);
+    end
+    if (part == 0 || part == 2) begin
+      latency_max = 0;
+      loads_behind_room(1, 200, 48'h0000_5000_0000, 1000);
+    end
+
+    link.request_room          = 0;
+    link.fill_delay_min        = 2;
+    link.fill_delay_max        = 24;
+    link.request_ready_percent = 75;
+    finish_test();
+  endtask
