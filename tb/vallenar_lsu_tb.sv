@@ -1678,6 +1678,7 @@ module vallenar_lsu_tb;
       "meta_alias":        run_meta_alias();
       "binv_request":      run_binv_request();
       "request_bound":     run_request_bound();
+      "alias_drop":        run_alias_drop();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -242,3 +242,85 @@
     link.request_ready_percent = 75;
     finish_test();
   endtask
+
+  // ==========================================================================
+  // alias_drop
+  // ==========================================================================
+
+  // A dirty data copy of a line that a checked load needs as metadata is
+  // dropped and waits for a write-back line, while a data miss to the same
+  // set lands. The write-back must carry the copy's own bytes.
+  task automatic run_alias_drop();
+    config_t     unchecked;
+    config_t     checked;
+    logic [39:0] meta_pa;
+    logic [47:0] granule_va;
+    logic [47:0] dirty_vas[$];
+    line_addr_t  alias_line;
+    logic [39:0] miss_pa;
+    longint      alias_requests;
+
+    recover_from_reset();
+    unchecked  = '{check_enable: 1'b0, base: BASE_A, asid: 16'h0011};
+    checked    = '{check_enable: 1'b1, base: BASE_A, asid: 16'h0011};
+    meta_pa    = 40'hff_89f7_958c;
+    granule_va = {4'h0, 40'(meta_pa - {BASE_A, 12'h000}), 4'h0};
+    alias_line = meta_pa[39:6];
+    miss_pa    = 40'h2_5cdb_9590;
+    if (shadow_address(granule_va, checked.base) != meta_pa || miss_pa[11:6] != meta_pa[11:6]) begin
+      fail("alias_drop: the addresses of the case do not meet");
+    end
+
+    // Checking off: the metadata byte of the granule is stored as data
+    commit(unchecked);
+    push_store_op(OP_STORE, {8'h0, meta_pa}, meta_pa, 2'd0, 64'h10);
+    wait_until_quiet(5000);
+
+    // Checking on, four more lines in the set, two dirty lines elsewhere
+    commit(checked);
+    for (int k = 1; k < 5; k++) begin
+      push_load(k % 2, va_at(k, 0, int'(meta_pa[11:6]), 0), 2'd3, 1'b0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      dirty_vas.push_back(va_at(k, 1, 40, 0));
+      push_load(k, dirty_vas[k], 2'd3, 1'b0);
+    end
+    wait_until_quiet(5000);
+    foreach (dirty_vas[k]) begin
+      push_store(dirty_vas[k] + 48'd8, 2'd3, random_word());
+    end
+    wait_until_quiet(5000);
+    wait_link_idle(5000);
+    cycles(50);
+
+    // Both answers take the four write-back credits, which the L2 then holds
+    link.hold_wb_credits_until(cycle + 400);
+    foreach (dirty_vas[k]) begin
+      link.want_binv(pa_of(dirty_vas[k]) >> 6, 1);
+    end
+    wait_binv_answered(pa_of(dirty_vas[1]) >> 6, 200);
+    cycles(20);
+    if (link.wb_credits != 0) begin
+      fail($sformatf("alias_drop: %0d write-back credits left after both answers, the case needs none",
+                     link.wb_credits));
+    end
+
+    // The checked load needs the line as metadata, the data miss fills the set
+    alias_requests = request_count(alias_line);
+    if (model.store_outcome(OP_STORE, granule_va, pa_of(granule_va), 2'd3, checked) != FAULT_UNADDR) begin
+      fail("alias_drop: the stored byte does not make the granule unaddressable");
+    end
+    push_load_pa(1, granule_va, pa_of(granule_va), 2'd3, 1'b0);
+    push_load_gap(0, 2);
+    push_load_pa(0, miss_pa, miss_pa, 2'd3, 1'b0);
+    wait_until_quiet(5000);
+    wait_link_idle(5000);
+    if (!model.written.exists(alias_line) || model.written[alias_line] == 0) begin
+      fail($sformatf("alias_drop: line 0x%0h was not written back with its stored byte", {alias_line, 6'h0}));
+    end
+    if (request_count(alias_line) == alias_requests) begin
+      fail($sformatf("alias_drop: line 0x%0h was not requested as metadata after its write-back", {alias_line, 6'h0}));
+    end
+
+    finish_test();
+  endtask
