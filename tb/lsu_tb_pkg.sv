@@ -147,6 +147,7 @@ package lsu_tb_pkg;
     longint        wb_victims;
     longint        binv_data_answers;
     longint        binv_empty_answers;
+    longint        binv_early_requests;
     longint        last_request_cycle;
 
     string         error;
@@ -173,6 +174,7 @@ package lsu_tb_pkg;
       wb_victims            = 0;
       binv_data_answers     = 0;
       binv_empty_answers    = 0;
+      binv_early_requests   = 0;
       last_request_cycle    = -1;
       reset();
     endfunction
@@ -718,6 +720,7 @@ package lsu_tb_pkg;
     function void binv_met_request(line_addr_t line, bit presented);
       if (presented) begin
         binv_presented_early[line] = 1'b1;
+        binv_early_requests++;
         if (binv_request_check && binv_owed.exists(line)) begin
           binv_owed[line].expect_kind = 2;
         end

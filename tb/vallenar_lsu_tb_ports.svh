@@ -89,27 +89,33 @@
   // A store or load miss to a line that the block does not hold, driven at
   // cycle start, and a back-invalidate of that line presented spacing cycles
   // later. With the engine busy, a back-invalidate of a dirty held line is
-  // presented one cycle ahead of it. The L2 model fails any request for the
+  // presented one cycle ahead of it, and its answer must carry the line. The L2 model fails any request for the
   // line presented after the acceptance and before the answer's credit.
   task automatic binv_meets_miss(logic [47:0] va, bit store_miss, bit engine_busy, logic [47:0] busy_va,
                                  int spacing);
     line_addr_t line;
+    line_addr_t busy_line;
     longint     start;
     longint     previous;
+    longint     requested;
 
-    line = pa_of(va) >> 6;
+    line      = pa_of(va) >> 6;
+    busy_line = pa_of(busy_va) >> 6;
     note($sformatf("binv_request: %s miss to line 0x%0h, back-invalidate %0d cycles after it, engine %s",
                    store_miss ? "store" : "load", {line, 6'h0}, spacing, engine_busy ? "busy" : "idle"));
     if (engine_busy) begin
+      requested = request_count(busy_line);
       push_store(busy_va + 48'd8, 2'd3, random_word());
-      wait_until_quiet(5000);
+      wait_request_seen(busy_line, requested, 2000);
       wait_link_idle(5000);
+      cycles(30);
     end
     cycles(10);
-    start    = cycle + 12;
-    previous = link.binv_data_answers + link.binv_empty_answers;
+    start     = cycle + 12;
+    previous  = link.binv_data_answers + link.binv_empty_answers;
+    requested = request_count(line);
     if (engine_busy) begin
-      link.schedule_binv(pa_of(busy_va) >> 6, 0, start + spacing - 1);
+      link.schedule_binv(busy_line, 1, start + spacing - 1);
     end
     link.schedule_binv(line, 0, start + spacing);
     wait_for_cycle(start);
@@ -123,6 +129,9 @@
       cycles(1);
     end
     wait_binv_answered(line, 2000);
+    wait_request_seen(line, requested, 2000);
+    wait_link_idle(5000);
+    cycles(30);
     wait_link_idle(5000);
     if (link.binv_data_answers + link.binv_empty_answers != previous + 1 + int'(engine_busy)) begin
       fail($sformatf("binv_request: %0d back-invalidates answered in the case of line 0x%0h, expected %0d",
@@ -150,26 +159,31 @@
     link.binv_request_check    = 1'b1;
     link.fill_delay_min        = 30;
     link.fill_delay_max        = 40;
-    link.request_ready_percent = 100;
     busy_va                    = va_at(7, 15, 63, 0);
 
+    // With ready low now and then, a request can stand at the pins when
+    // the back-invalidate of its line is taken.
     cases = 0;
     for (int busy = 0; busy < 2; busy++) begin
       if (part != 0 && part != busy + 1) begin
         continue;
       end
-      for (int spacing = -6; spacing <= 20; spacing++) begin
-        if (only_spacing != SPACING_NONE && spacing != only_spacing) begin
-          continue;
-        end
-        for (int kind = 0; kind < 2; kind++) begin
-          binv_meets_miss(va_at(cases % 8, 8 + cases / 64, (cases / 8) % 64, 0), kind == 0, busy == 1, busy_va,
-                          spacing);
-          cases++;
+      for (int ready = 0; ready < 2; ready++) begin
+        link.request_ready_percent = ready == 0 ? 100 : 40;
+        for (int spacing = -6; spacing <= 20; spacing++) begin
+          if (only_spacing != SPACING_NONE && spacing != only_spacing) begin
+            continue;
+          end
+          for (int kind = 0; kind < 2; kind++) begin
+            binv_meets_miss(va_at(cases % 8, 8 + cases / 64, (cases / 8) % 64, 0), kind == 0, busy == 1,
+                            busy_va, spacing);
+            cases++;
+          end
         end
       end
     end
-    note($sformatf("binv_request: %0d cases of a miss meeting a back-invalidate of its line", cases));
+    note($sformatf("binv_request: %0d cases of a miss meeting a back-invalidate of its line, %0d with its request %s",
+                   cases, link.binv_early_requests, "already presented at the acceptance"));
 
     link.fill_delay_min        = 2;
     link.fill_delay_max        = 24;
