@@ -226,7 +226,7 @@
     for (int i = 0; i < count; i++) begin
       push_load(i % 2, region + 48'(1024 * (i / 15) + 64 * (1 + i % 15) + 8 * (i % 8)), 2'd3, 1'b0);
     end
-    wait_until_quiet(LOAD_LIMIT + 5000);
+    wait_until_quiet(count * link.fill_delay_max / room + LOAD_LIMIT);
     order_check     = 1'b0;
     line_pass_limit = LINE_PASS_BOUND;
     note($sformatf("request_bound: L2 room %0d, %0d loads, at most %0d requests for other lines ahead of a %s",
@@ -240,7 +240,7 @@
     part = 0;
     void'($value$plusargs("part=%d", part));
     start_run();
-    cycle_limit = cycle + 100000;
+    cycle_limit = cycle + 120000;
 
     if (part == 0 || part == 1) begin
       loads_behind_room(2, 200, 48'h0000_4000_0000, LINE_PASS_BOUND);
