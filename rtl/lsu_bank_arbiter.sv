@@ -86,6 +86,82 @@ module lsu_bank_arbiter
   end
 
   // ==========================================================================
+  // Pipe ages
+  // ==========================================================================
+  // A lost load or store check returns as a replay at a fixed spacing, which
+  // a stream on another pipe can meet every time. A loss therefore starts a
+  // run that lasts while each further loss follows within PIPE_AGE cycles,
+  // and PIPE_AGE cycles after the run's first loss the pipe turns urgent and
+  // goes ahead of pipes that are not. The run belongs to the pipe, so its
+  // other requests winning in between do not end it. Grants are registered
+  // before they are counted, to keep the count off the grant path, so the
+  // age starts at 2 when the first loss is seen.
+  logic [2:0]      granted_last;
+  logic [2:0]      requested_last;
+  logic [2:0]      pipe_lost;
+  logic [2:0]      pipe_aging;
+  logic [2:0]      pipe_urgent;
+  logic [2:0][4:0] pipe_age;
+  logic [2:0][4:0] pipe_gap;
+  logic [2:0]      run_end;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_last   <= '0;
+      requested_last <= '0;
+    end else begin
+      granted_last   <= pipe_granted;
+      requested_last <= pipe_data_request | pipe_meta_request;
+    end
+  end
+
+  always_comb begin
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      pipe_lost[pipe] = requested_last[pipe] & ~granted_last[pipe];
+      run_end[pipe]   = pipe_aging[pipe] & ~pipe_lost[pipe] & (pipe_gap[pipe] == 5'(PIPE_AGE - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      if (reset || run_end[pipe]) begin
+        pipe_aging[pipe]  <= 1'b0;
+        pipe_urgent[pipe] <= 1'b0;
+        pipe_age[pipe]    <= '0;
+        pipe_gap[pipe]    <= '0;
+      end else if (!pipe_aging[pipe]) begin
+        if (pipe_lost[pipe]) begin
+          pipe_aging[pipe] <= 1'b1;
+          pipe_age[pipe]   <= 5'd2;
+          pipe_gap[pipe]   <= '0;
+        end
+      end else begin
+        pipe_urgent[pipe] <= pipe_urgent[pipe] | (pipe_age[pipe] == 5'(PIPE_AGE - 1));
+        pipe_age[pipe]    <= pipe_urgent[pipe] ? pipe_age[pipe] : pipe_age[pipe] + 5'd1;
+        pipe_gap[pipe]    <= pipe_lost[pipe] ? 5'd0 : pipe_gap[pipe] + 5'd1;
+      end
+    end
+  end
+
+  // Order among the pipes: urgent pipes first, then lp0, lp1, store pipe.
+  // pipe_ahead[q][p] is high when pipe q goes before pipe p.
+  logic [2:0][2:0] pipe_ahead;
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) begin
+      for (int p = 0; p < 3; p++) begin
+        if (q == p) begin
+          pipe_ahead[q][p] = 1'b0;
+        end else if (q < p) begin
+          pipe_ahead[q][p] = pipe_urgent[q] | ~pipe_urgent[p];
+        end else begin
+          pipe_ahead[q][p] = pipe_urgent[q] & ~pipe_urgent[p];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Macros in the write half of a read-modify-write
   // ==========================================================================
   // A macro returns the old row in its write cycle, so pipe loads of that
@@ -165,9 +241,10 @@ module lsu_bank_arbiter
   // Data macros
   // ==========================================================================
   // A macro that is writing, or that the miss buffers take, serves nobody
-  // else. Otherwise an aged drain, then lp0, lp1 and the store pipe pick the
-  // row in that order, and every requester of the same row shares the read.
+  // else. Otherwise an aged drain picks the row, or else the first pipe in
+  // the pipe order, and every requester of the same row shares the read.
   logic [DATA_MACROS-1:0][2:0] data_pipe_wants;
+  logic [DATA_MACROS-1:0][2:0] data_pipe_first;
   logic [DATA_MACROS-1:0][2:0] data_pipe_won;
   logic [DATA_MACROS-1:0]      data_drain_wants;
   logic [DATA_MACROS-1:0]      data_drain_won;
@@ -185,6 +262,17 @@ module lsu_bank_arbiter
     end
   end
 
+  always_comb begin
+    for (int macro = 0; macro < DATA_MACROS; macro++) begin
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        data_pipe_first[macro][pipe] = data_pipe_wants[macro][pipe]
+                                     & ~((pipe_ahead[0][pipe] & data_pipe_wants[macro][0])
+                                         | (pipe_ahead[1][pipe] & data_pipe_wants[macro][1])
+                                         | (pipe_ahead[2][pipe] & data_pipe_wants[macro][2]));
+      end
+    end
+  end
+
   logic [DATA_MACROS-1:0][2:0] data_pipe_shares;
 
   always_comb begin
@@ -199,20 +287,25 @@ module lsu_bank_arbiter
     for (int macro = 0; macro < DATA_MACROS; macro++) begin
       data_pipe_won[macro][0] = data_pipe_shares[macro][0]
                               | (data_pipe_wants[macro][0] & ~data_blocked[macro]
-                                 & (~data_urgent[macro] | data_row_drain[0]));
+                                 & (data_urgent[macro] ? data_row_drain[0]
+                                    : (data_pipe_first[macro][0]
+                                       | (data_pipe_first[macro][1] & data_row_01)
+                                       | (data_pipe_first[macro][2] & data_row_02))));
       data_pipe_won[macro][1] = data_pipe_shares[macro][1]
                               | (data_pipe_wants[macro][1] & ~data_blocked[macro]
-                                 & (data_urgent[macro] ? data_row_drain[1] : (~data_pipe_wants[macro][0] | data_row_01)));
+                                 & (data_urgent[macro] ? data_row_drain[1]
+                                    : ((data_pipe_first[macro][0] & data_row_01)
+                                       | data_pipe_first[macro][1]
+                                       | (data_pipe_first[macro][2] & data_row_12))));
       data_pipe_won[macro][2] = data_pipe_shares[macro][2]
                               | (data_pipe_wants[macro][2] & ~data_blocked[macro]
                                  & (data_urgent[macro] ? data_row_drain[2]
-                                    : data_pipe_wants[macro][0] ? data_row_02
-                                    : (~data_pipe_wants[macro][1] | data_row_12)));
+                                    : ((data_pipe_first[macro][0] & data_row_02)
+                                       | (data_pipe_first[macro][1] & data_row_12)
+                                       | data_pipe_first[macro][2])));
       data_drain_won[macro]   = data_drain_wants[macro] & ~data_blocked[macro]
-                              & (data_urgent[macro]
-                                 | (data_pipe_wants[macro][0] ? data_row_drain[0]
-                                    : data_pipe_wants[macro][1] ? data_row_drain[1]
-                                    : (~data_pipe_wants[macro][2] | data_row_drain[2])));
+                              & (data_urgent[macro] | ~|data_pipe_wants[macro]
+                                 | |(data_pipe_first[macro] & data_row_drain));
     end
   end
 
@@ -230,12 +323,10 @@ module lsu_bank_arbiter
         data_row[macro] = mb_row;
       end else if (data_urgent[macro]) begin
         data_row[macro] = drain_row;
-      end else if (data_pipe_wants[macro][0]) begin
-        data_row[macro] = pipe_data_row[0];
-      end else if (data_pipe_wants[macro][1]) begin
-        data_row[macro] = pipe_data_row[1];
-      end else if (data_pipe_wants[macro][2]) begin
-        data_row[macro] = pipe_data_row[2];
+      end else if (|data_pipe_wants[macro]) begin
+        data_row[macro] = ({6{data_pipe_first[macro][0]}} & pipe_data_row[0])
+                        | ({6{data_pipe_first[macro][1]}} & pipe_data_row[1])
+                        | ({6{data_pipe_first[macro][2]}} & pipe_data_row[2]);
       end else begin
         data_row[macro] = drain_row;
       end
@@ -246,6 +337,7 @@ module lsu_bank_arbiter
   // Metadata macros
   // ==========================================================================
   logic [BANKS-1:0][2:0] meta_pipe_wants;
+  logic [BANKS-1:0][2:0] meta_pipe_first;
   logic [BANKS-1:0][2:0] meta_pipe_won;
   logic [BANKS-1:0]      meta_drain_wants;
   logic [BANKS-1:0]      meta_drain_won;
@@ -263,6 +355,17 @@ module lsu_bank_arbiter
     end
   end
 
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        meta_pipe_first[bank][pipe] = meta_pipe_wants[bank][pipe]
+                                    & ~((pipe_ahead[0][pipe] & meta_pipe_wants[bank][0])
+                                        | (pipe_ahead[1][pipe] & meta_pipe_wants[bank][1])
+                                        | (pipe_ahead[2][pipe] & meta_pipe_wants[bank][2]));
+      end
+    end
+  end
+
   logic [BANKS-1:0][2:0] meta_pipe_shares;
 
   always_comb begin
@@ -277,20 +380,25 @@ module lsu_bank_arbiter
     for (int bank = 0; bank < BANKS; bank++) begin
       meta_pipe_won[bank][0] = meta_pipe_shares[bank][0]
                              | (meta_pipe_wants[bank][0] & ~meta_blocked[bank]
-                                & (~meta_urgent[bank] | meta_row_drain[0]));
+                                & (meta_urgent[bank] ? meta_row_drain[0]
+                                   : (meta_pipe_first[bank][0]
+                                      | (meta_pipe_first[bank][1] & meta_row_01)
+                                      | (meta_pipe_first[bank][2] & meta_row_02))));
       meta_pipe_won[bank][1] = meta_pipe_shares[bank][1]
                              | (meta_pipe_wants[bank][1] & ~meta_blocked[bank]
-                                & (meta_urgent[bank] ? meta_row_drain[1] : (~meta_pipe_wants[bank][0] | meta_row_01)));
+                                & (meta_urgent[bank] ? meta_row_drain[1]
+                                   : ((meta_pipe_first[bank][0] & meta_row_01)
+                                      | meta_pipe_first[bank][1]
+                                      | (meta_pipe_first[bank][2] & meta_row_12))));
       meta_pipe_won[bank][2] = meta_pipe_shares[bank][2]
                              | (meta_pipe_wants[bank][2] & ~meta_blocked[bank]
                                 & (meta_urgent[bank] ? meta_row_drain[2]
-                                   : meta_pipe_wants[bank][0] ? meta_row_02
-                                   : (~meta_pipe_wants[bank][1] | meta_row_12)));
+                                   : ((meta_pipe_first[bank][0] & meta_row_02)
+                                      | (meta_pipe_first[bank][1] & meta_row_12)
+                                      | meta_pipe_first[bank][2])));
       meta_drain_won[bank]   = meta_drain_wants[bank] & ~meta_blocked[bank]
-                             & (meta_urgent[bank]
-                                | (meta_pipe_wants[bank][0] ? meta_row_drain[0]
-                                   : meta_pipe_wants[bank][1] ? meta_row_drain[1]
-                                   : (~meta_pipe_wants[bank][2] | meta_row_drain[2])));
+                             & (meta_urgent[bank] | ~|meta_pipe_wants[bank]
+                                | |(meta_pipe_first[bank] & meta_row_drain));
     end
   end
 
@@ -306,12 +414,10 @@ module lsu_bank_arbiter
         meta_row[bank] = mb_row;
       end else if (meta_urgent[bank]) begin
         meta_row[bank] = drain_row;
-      end else if (meta_pipe_wants[bank][0]) begin
-        meta_row[bank] = pipe_meta_row[0];
-      end else if (meta_pipe_wants[bank][1]) begin
-        meta_row[bank] = pipe_meta_row[1];
-      end else if (meta_pipe_wants[bank][2]) begin
-        meta_row[bank] = pipe_meta_row[2];
+      end else if (|meta_pipe_wants[bank]) begin
+        meta_row[bank] = ({6{meta_pipe_first[bank][0]}} & pipe_meta_row[0])
+                       | ({6{meta_pipe_first[bank][1]}} & pipe_meta_row[1])
+                       | ({6{meta_pipe_first[bank][2]}} & pipe_meta_row[2]);
       end else begin
         meta_row[bank] = drain_row;
       end

@@ -21,6 +21,7 @@ package lsu_pkg;
   localparam int SLOT_BITS    = 4;
   localparam int MISS_ENTRIES = 8;
   localparam int DRAIN_AGE    = 16;
+  localparam int PIPE_AGE     = 16;
 
   // ---------------------------------------------------------------------------
   // Fault codes
