@@ -2795,12 +2795,16 @@ module lsu_miss_buffers
     end
   end
 
+  // A load that waits leaves its pipe at the edge that writes its slot, so
+  // idle, being registered, also counts the waits offered in this cycle.
+  // Otherwise the load would be seen neither as busy in the pipes nor here
+  // in the cycle after it moves.
   always_ff @(posedge clk) begin
     if (reset) begin
       idle <= 1'b0;
     end else begin
       idle <= (entry_busy == '0) && (slot_valid == '0) && (fill_count == 3'd0)
-           && !victim_in_write_back && !stage_valid;
+           && !victim_in_write_back && !stage_valid && (load_wait_valid == '0);
     end
   end
 
