@@ -37,7 +37,8 @@
     "plusargs": ["+test=workload", "+test=random", "+test=resets",
                  "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+5", "+test=credits_zero",
                  "+test=full_queues", "+test=faults", "+test=ring_traffic", "+test=conflicts",
-                 "+test=miss_order", "+test=binv", "+test=commit"]
+                 "+test=miss_order", "+test=binv", "+test=commit",
+                 "+test=bank_fairness"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsu_ref_pkg.sv",

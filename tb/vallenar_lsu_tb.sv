@@ -1519,6 +1519,7 @@ module vallenar_lsu_tb;
 
   `include "vallenar_lsu_tb_runs.svh"
   `include "vallenar_lsu_tb_refetch.svh"
+  `include "vallenar_lsu_tb_ports.svh"
 
   // ==========================================================================
   // Main
@@ -1647,6 +1648,7 @@ module vallenar_lsu_tb;
       "refetch_shadow":    run_refetch_shadow();
       "refetch_retry_all": run_refetch_retry_all();
       "refetch_reset":     run_refetch_reset();
+      "bank_fairness":     run_bank_fairness();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
