@@ -38,7 +38,7 @@
                  "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+5", "+test=credits_zero",
                  "+test=full_queues", "+test=faults", "+test=ring_traffic", "+test=conflicts",
                  "+test=miss_order", "+test=binv", "+test=commit",
-                 "+test=bank_fairness"]
+                 "+test=bank_fairness", "+test=quiesce_drain"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsu_ref_pkg.sv",

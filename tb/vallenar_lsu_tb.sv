@@ -1649,6 +1649,7 @@ module vallenar_lsu_tb;
       "refetch_retry_all": run_refetch_retry_all();
       "refetch_reset":     run_refetch_reset();
       "bank_fairness":     run_bank_fairness();
+      "quiesce_drain":     run_quiesce_drain();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -224,3 +224,227 @@
     replay_sweep();
     finish_test();
   endtask
+
+  // ==========================================================================
+  // quiesce_drain
+  // ==========================================================================
+
+  localparam int DRAIN_LEADS = 5;   // last cycles before the readies fall that a load is accepted in
+
+  typedef struct {
+    int          pipe;
+    int          id;
+    longint      accepted;
+    logic [47:0] va;
+    logic [63:0] data_old;
+    logic [2:0]  fault_old;
+    logic [63:0] data_new;
+    logic [2:0]  fault_new;
+    bit          returned;
+  } drain_load_t;
+
+  int drain_fall_delay;                     // clk edges from the COMMIT or FLUSH packet to the fall
+  bit drain_lead_seen [3][1:DRAIN_LEADS];
+
+  function automatic string drain_kind_name(int kind);
+    return kind == 0 ? "commit" : kind == 1 ? "metadata flush" : "flush with data";
+  endfunction
+
+  // Two loads whose data lines are not held. Each granule's metadata byte
+  // is 0x10 (valid 0), so the loads fault with checking on and return data
+  // with it off.
+  function automatic logic [47:0] drain_va(int trial, int pipe);
+    return va_at(4 + pipe, 9, trial % 64, 8 * (trial % 8));
+  endfunction
+
+  // One commit or flush that turns checking around. With lead > 0 a load is
+  // presented on each pipe so as to be accepted lead cycles before the
+  // readies fall, and with lead 0 the trial only times the fall.
+  task automatic drain_trial(int kind, int trial, int lead);
+    config_t     next;
+    drain_load_t loads [$];
+    logic [7:0]  address;
+    logic [31:0] command;
+    bit          done;
+    bit          pushed;
+    longint      sent_at;
+    longint      fall_at;
+    longint      rise_at;
+    longint      switch_at;
+
+    wait_until_quiet(5000);
+    wait_link_idle(5000);
+    next              = model.active;
+    next.check_enable = !next.check_enable;
+    address           = (kind == 0) ? REG_COMMIT : REG_FLUSH;
+    command           = (kind == 0) ? 32'd1 : {30'd0, kind == 2, 1'b1};
+    stage_config(next);
+    open_change(next);
+
+    done      = 1'b0;
+    pushed    = 1'b0;
+    sent_at   = -1;
+    fall_at   = -1;
+    rise_at   = -1;
+    switch_at = -1;
+    fork
+      begin
+        ring_write(address, command);
+        poll_clear(address, 32'd1, 400, drain_kind_name(kind));
+        wait_configured(50);
+        done = 1'b1;
+      end
+      begin
+        while (!done || !pipes_idle() || !loads_done()) begin
+          cycles(1);
+
+          // Values seen now are sampled by the kernel at edge cycle + 1.
+          if (sent_at < 0 && ring_sent && ring_req_write && ring_req_addr == address) begin
+            sent_at = cycle;
+          end
+          if (lead > 0 && !pushed && sent_at >= 0 && cycle >= sent_at + drain_fall_delay - lead - 2) begin
+            push_load(0, drain_va(trial, 0), 2'd3, 1'b0);
+            push_load(1, drain_va(trial, 1), 2'd3, 1'b0);
+            pushed = 1'b1;
+          end
+          for (int p = 0; p < 2; p++) begin
+            int id;
+            bit known;
+            if (inflight[p].first(id)) begin
+              known = 1'b0;
+              foreach (loads[i]) begin
+                known |= loads[i].pipe == p && loads[i].id == id;
+              end
+              if (!known) begin
+                drain_load_t entry;
+                entry.pipe      = p;
+                entry.id        = id;
+                entry.accepted  = inflight[p][id].accepted;
+                entry.va        = inflight[p][id].va;
+                entry.data_old  = inflight[p][id].data;
+                entry.fault_old = inflight[p][id].fault;
+                entry.data_new  = inflight[p][id].data_new;
+                entry.fault_new = inflight[p][id].fault_new;
+                entry.returned  = 1'b0;
+                loads.push_back(entry);
+              end
+            end
+          end
+          if (sent_at >= 0 && fall_at < 0 && !lp_req_ready[0] && !lp_req_ready[1] && !sp_req_ready) begin
+            fall_at = cycle + 1;
+          end
+          if (fall_at >= 0 && rise_at < 0 && lp_req_ready[0] && lp_req_ready[1] && sp_req_ready) begin
+            rise_at = cycle + 1;
+          end
+
+          // The switch cycle is the one cycle of the change in which
+          // l2_binv_ready is low with no answer owed and credits in hand.
+          if (fall_at >= 0 && switch_at < 0 && l2_binv_ready === 1'b0 && link.binv_owed.size() == 0
+              && link.wb_credits >= 2 && !link.wb_open) begin
+            switch_at = cycle + 1;
+            foreach (loads[i]) begin
+              if (!loads[i].returned && loads[i].accepted < fall_at) begin
+                fail($sformatf({"%s: configuration switched at cycle %0d (l2_binv_ready low) while load pipe %0d ",
+                                "id %0d (va 0x%0h), accepted at cycle %0d, %0d cycles before the readies fell at ",
+                                "cycle %0d, had not returned"},
+                               drain_kind_name(kind), switch_at, loads[i].pipe, loads[i].id, loads[i].va,
+                               loads[i].accepted, fall_at - loads[i].accepted, fall_at));
+              end
+            end
+          end
+
+          foreach (loads[i]) begin
+            int p;
+            p = loads[i].pipe;
+            if (!loads[i].returned && lp_resp_valid[p] === 1'b1 && int'(lp_resp_id[p]) == loads[i].id) begin
+              loads[i].returned = 1'b1;
+              if ((fall_at < 0 || loads[i].accepted < fall_at)
+                  && (lp_resp_data[p] != loads[i].data_old || lp_resp_fault[p] != loads[i].fault_old)) begin
+                fail($sformatf({"%s: load pipe %0d id %0d (va 0x%0h), accepted at cycle %0d before the readies fell, ",
+                                "returned data 0x%016h fault %0d at cycle %0d, not the old configuration's data ",
+                                "0x%016h fault %0d"},
+                               drain_kind_name(kind), p, loads[i].id, loads[i].va, loads[i].accepted,
+                               lp_resp_data[p], lp_resp_fault[p], cycle + 1, loads[i].data_old,
+                               loads[i].fault_old));
+              end
+              if (rise_at >= 0 && loads[i].accepted >= rise_at
+                  && (lp_resp_data[p] != loads[i].data_new || lp_resp_fault[p] != loads[i].fault_new)) begin
+                fail($sformatf({"%s: load pipe %0d id %0d (va 0x%0h), accepted at cycle %0d after the readies rose, ",
+                                "returned data 0x%016h fault %0d, not the new configuration's data 0x%016h fault %0d"},
+                               drain_kind_name(kind), p, loads[i].id, loads[i].va, loads[i].accepted,
+                               lp_resp_data[p], lp_resp_fault[p], loads[i].data_new, loads[i].fault_new));
+              end
+            end
+          end
+        end
+      end
+    join
+    close_change();
+    check_active_registers();
+
+    if (fall_at < 0 || rise_at < 0 || switch_at < 0) begin
+      fail($sformatf("%s: readies fell at cycle %0d, rose at %0d, switch at %0d: one of them was not seen",
+                     drain_kind_name(kind), fall_at, rise_at, switch_at));
+    end
+    if (switch_at >= rise_at) begin
+      fail($sformatf("%s: readies rose at cycle %0d, not after the switch at cycle %0d", drain_kind_name(kind),
+                     rise_at, switch_at));
+    end
+    drain_fall_delay = int'(fall_at - sent_at);
+    note($sformatf({"%s: packet at cycle %0d, readies fell at %0d, switch at %0d, readies rose at %0d, ",
+                    "loads accepted at %0d"}, drain_kind_name(kind), sent_at, fall_at, switch_at, rise_at,
+                   loads.size() != 0 ? loads[0].accepted : -1));
+    foreach (loads[i]) begin
+      if (loads[i].accepted < fall_at && fall_at - loads[i].accepted <= DRAIN_LEADS) begin
+        drain_lead_seen[kind][fall_at - loads[i].accepted] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic run_quiesce_drain();
+    int trial;
+
+    start_run();
+    cycle_limit = cycle + 60000;
+    link.fill_delay_min = 120;
+    link.fill_delay_max = 120;
+
+    // Metadata bytes 0x10 for every granule that the trials load
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        external_write(meta_line(drain_va(16 * quarter, pipe), model.active.base), {64{8'h10}});
+      end
+    end
+
+    foreach (drain_lead_seen[kind, lead]) begin
+      drain_lead_seen[kind][lead] = 1'b0;
+    end
+    trial = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      drain_trial(kind, trial++, 0);
+      for (int lead = 1; lead <= DRAIN_LEADS; lead++) begin
+        drain_trial(kind, trial++, lead);
+      end
+
+      // The fall moves by a cycle against the packet, so leads missed are
+      // tried again.
+      for (int retry = 0; retry < 2 * DRAIN_LEADS; retry++) begin
+        for (int lead = 1; lead <= DRAIN_LEADS; lead++) begin
+          if (!drain_lead_seen[kind][lead]) begin
+            drain_trial(kind, trial++, lead);
+            break;
+          end
+        end
+      end
+      for (int lead = 1; lead <= DRAIN_LEADS; lead++) begin
+        if (!drain_lead_seen[kind][lead]) begin
+          fail($sformatf("%s: no trial accepted a load %0d cycles before the readies fell", drain_kind_name(kind),
+                         lead));
+        end
+      end
+    end
+
+    link.fill_delay_min = 2;
+    link.fill_delay_max = 24;
+    finish_test();
+  endtask
