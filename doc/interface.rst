@@ -40,6 +40,8 @@ Name                   Value      Meaning
 ``LATENCY_BOUND``      7          largest hit latency allowed, for every bank
 ``DRAIN_AGE``          16         cycles after which a waiting store drain
                                   wins over loads
+``PIPE_AGE``           16         cycles after which a pipe that keeps losing
+                                  banks wins over the other pipes
 ``RESET_MIN``          60 ns      shortest low time of ``rst_n`` and of
                                   ``ring_rst_n``
 ``SYNC_STAGES``        3          flip-flops in every synchronizer
@@ -674,10 +676,23 @@ and they follow program order (section 4.7).
        every hit among them completes in ``HIT_LATENCY`` cycles.
    * - Requests in one cycle to the same bank and different rows
      - One wins and the others replay later. Among the pipes, ``lp0`` wins
-       over ``lp1`` over the store pipe. Where the store drain and fill writes
-       stand in that order is free, except that a drain that has waited
-       ``DRAIN_AGE`` cycles wins over loads. The order of completion is free,
-       and the results follow program order.
+       over ``lp1`` over the store pipe, except after a run of losses. A
+       pipe's run starts when it loses a bank and goes on while each further
+       loss comes within ``PIPE_AGE`` cycles of the one before. From
+       ``PIPE_AGE`` cycles after the first loss of its run until
+       ``PIPE_AGE`` + 1 cycles after the last, the pipe wins over every pipe
+       that is not in the same state, and among pipes in that state the
+       order above holds. A request that loses its bank and returns within
+       ``PIPE_AGE`` cycles of each loss is therefore granted at its first
+       return at least ``PIPE_AGE`` cycles after its first loss, unless the
+       miss buffers, a macro's write cycle, a drain that has waited
+       ``DRAIN_AGE`` cycles or a pipe ahead of it in that state takes the
+       bank. A load that loses its bank to other pipes' requests on other
+       rows, with nothing else in its way, replays 12 cycles after each loss
+       and so completes within 30 cycles of its acceptance. Where the store
+       drain and fill writes stand in that order is free, except that a
+       drain that has waited ``DRAIN_AGE`` cycles wins over loads. The order
+       of completion is free, and the results follow program order.
    * - Load after an older store or shadow write to its bytes or granule, in
        any later cycle including the next
      - The load takes each byte from the youngest older store and its

@@ -181,7 +181,15 @@ Wrappers                        ``lsu_sram_64x256``,      macro with its clock g
 The five bank requesters are the three pipes, the store drain and the miss
 buffers. Among the pipes the order is load pipe 0, load pipe 1, store pipe. A
 store drain that has waited 16 cycles wins over the loads, so alternating
-loads cannot starve it.
+loads cannot starve it. A lost load or store check returns as a replay at a
+fixed spacing, which a stream on another pipe could otherwise meet every
+time. A pipe that loses a bank therefore starts a run of losses, which goes
+on while each further loss comes within 16 cycles of the one before. From 16
+cycles after the run's first loss until 17 cycles after its last, the pipe
+goes ahead of the pipes that are not in that state, and the order above
+holds among those that are. The arbiter counts the losses from registered
+grants and keeps the state in registers, so the grant decision gains only a
+priority select on registered flags.
 
 3.4 Cell budget
 ---------------
