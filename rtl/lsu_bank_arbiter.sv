@@ -105,14 +105,11 @@ module lsu_bank_arbiter
   logic [2:0][4:0] pipe_gap;
   logic [2:0]      run_end;
 
+  // No reset, so that the grant reaches its copy through no gate. The pipes
+  // request nothing in reset, and the run state is reset on its own.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      granted_last   <= '0;
-      requested_last <= '0;
-    end else begin
-      granted_last   <= pipe_granted;
-      requested_last <= pipe_data_request | pipe_meta_request;
-    end
+    granted_last   <= pipe_granted;
+    requested_last <= pipe_data_request | pipe_meta_request;
   end
 
   always_comb begin
