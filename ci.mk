@@ -6,7 +6,7 @@ include tools/checks.mk
 CI_DIR      := $(B)/ci
 SIGNOFF_CFG ?= signoff/$(BLOCK).toml
 
-.PHONY: signoff-level signoff-preflight ci ci-function ci-depth ci-early check-floorplan check-floorplan-spoiled \
+.PHONY: signoff-level signoff-preflight ci ci-function bench-ports ci-depth ci-early check-floorplan check-floorplan-spoiled \
         check-route check-route-spoiled xcheck targets targets-spoiled bank-paths check-bank-paths-spoiled scan-shift signoff \
         check-lef check-lef-spoiled check-lef-release check-lef-release-spoiled check-liberty check-liberty-spoiled \
         checksums equivalence-release equivalence-release-spoiled scan-shift-spoiled
@@ -34,6 +34,14 @@ CI_WRAP_DEPTHS := 15 16 18 31 32 40
 ci-depth:
 	$(MAKE) --no-print-directory bench-depths BENCH_DEPTHS=$(CI_DEPTH) BENCH_TESTS="$(CI_DEPTH_TESTS)" \
 	  BENCH_SIM_DIR=$(CI_DIR)/depth WRAP_DEPTHS="$(CI_WRAP_DEPTHS)"
+
+# The port runs, listed as the second bench of the sign-off configuration,
+# in the simulator at the design's own depth.
+PORT_TESTS := $(shell python3 -c 'import tomllib; print(" ".join(arg.split("=", 1)[1] for bench in tomllib.load(open("$(SIGNOFF_CFG)", "rb"))["extra_bench"] for arg in bench["plusargs"]))')
+
+bench-ports:
+	@test -n "$(PORT_TESTS)" || { echo "bench-ports: no port runs in $(SIGNOFF_CFG)"; exit 1; }
+	$(MAKE) --no-print-directory bench-sim BENCH_TESTS="$(PORT_TESTS)" BENCH_SIM_DIR=$(CI_DIR)/ports
 
 # ----------------------------------------------------------------------------
 # Floorplan targets
@@ -428,7 +436,7 @@ signoff: signoff-preflight
 # The release tree's checks come first, since they take seconds and fail
 # on every root change whose patch was not regenerated. The equivalence
 # proof takes the netlist of the route stage, the last that CI builds.
-ci: release-tree release-tree-spoiled release-source-spoiled eco-bench-release ci-function ci-depth xcheck \
+ci: release-tree release-tree-spoiled release-source-spoiled eco-bench-release ci-function bench-ports ci-depth xcheck \
     place check-floorplan check-floorplan-spoiled ci-early route check-route check-route-spoiled equivalence \
     equivalence-copies-spoiled
 	@echo "ci: all steps passed"

@@ -37,8 +37,7 @@
     "plusargs": ["+test=workload", "+test=random", "+test=resets",
                  "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+5", "+test=credits_zero",
                  "+test=full_queues", "+test=faults", "+test=ring_traffic", "+test=conflicts",
-                 "+test=miss_order", "+test=binv", "+test=commit",
-                 "+test=meta_alias", "+test=binv_request", "+test=request_bound", "+test=alias_drop"]
+                 "+test=miss_order", "+test=binv", "+test=commit"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsu_ref_pkg.sv",

@@ -1679,6 +1679,8 @@ module vallenar_lsu_tb;
       "binv_request":      run_binv_request();
       "request_bound":     run_request_bound();
       "alias_drop":        run_alias_drop();
+      "bank_fairness":     run_bank_fairness();
+      "quiesce_drain":     run_quiesce_drain();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
