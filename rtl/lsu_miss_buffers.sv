@@ -1134,14 +1134,33 @@ module lsu_miss_buffers
     req_ready_in <= l2_req_ready;
   end
 
+  // Entries are sent in turn from the one after the one sent last, so an
+  // entry that is ready waits for at most ENTRIES - 1 others, however few
+  // requests the L2 holds.
+  logic [ENTRIES-1:0] request_after;
+  logic [ENTRIES-1:0] request_select;
+
   always_comb begin
-    l2_request_load = 1'b0;
+    logic [ENTRIES-1:0] candidates;
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] lower;
+    logic [ENTRIES-1:0] lower_upper;
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidates[e] = (entry_state[e] == ENTRY_REQUEST) && !(l2_request_valid && (l2_request_id == 3'(e)));
+    end
+    upper       = candidates & request_after;
+    lower       = '0;
+    lower_upper = '0;
+    for (int e = 1; e < ENTRIES; e++) begin
+      lower[e]       = lower[e-1] | candidates[e-1];
+      lower_upper[e] = lower_upper[e-1] | upper[e-1];
+    end
+    request_select  = (upper != '0) ? (upper & ~lower_upper) : (candidates & ~lower);
+    l2_request_load = candidates != '0;
     l2_request_pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if ((entry_state[e] == ENTRY_REQUEST)
-          && !(l2_request_valid && (l2_request_id == 3'(e)))) begin
-        l2_request_load = 1'b1;
-        l2_request_pick = 3'(e);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (request_select[e]) begin
+        l2_request_pick = l2_request_pick | 3'(e);
       end
     end
   end
@@ -1150,9 +1169,13 @@ module lsu_miss_buffers
     if (reset) begin
       l2_request_valid <= 1'b0;
       l2_request_id    <= '0;
+      request_after    <= '1;
     end else if (!l2_request_valid || req_ready_in) begin
       l2_request_valid <= l2_request_load;
       l2_request_id    <= l2_request_pick;
+      if (l2_request_load) begin
+        request_after <= ~((request_select << 1) - ENTRIES'(1));
+      end
     end
   end
 
