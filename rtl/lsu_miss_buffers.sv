@@ -355,6 +355,10 @@ module lsu_miss_buffers
   logic                 binv_wants_answer;
   logic                 binv_blocked;
   logic                 binv_data_found_keep;
+  logic                 binv_in_valid;
+  logic [39:6]          binv_in_addr;
+  logic                 binv_in_taken;
+  logic                 binv_waiting;
 
   // ==========================================================================
   // Flush engine
@@ -804,14 +808,24 @@ module lsu_miss_buffers
     end
   end
 
+  // A back-invalidate of the entry's line, from the edge after its
+  // acceptance until its answer stands in a write-back line
+  logic [ENTRIES-1:0] line_probed;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      line_probed[e] = (binv_waiting && (binv_in_addr == entry_physical[e]))
+                    || ((binv_state != BINV_IDLE) && (binv_addr == entry_physical[e]));
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       drop_pending[e] = ((entry_state[e] == ENTRY_DROP) || (entry_state[e] == ENTRY_COPY))
                      && entry_drop_valid[e];
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      line_blocked[e] = line_in_write_back(entry_physical[e]) || write_back_reading
-                     || ((binv_state != BINV_IDLE) && (binv_addr == entry_physical[e]))
+      line_blocked[e] = line_in_write_back(entry_physical[e]) || write_back_reading || line_probed[e]
                      || ((drop_pending & drop_match[e] & ~settling_columns) != '0)
                      || (settle_valid && drop_pending[settle_entry] && settle_set_match[e]
                          && (entry_physical[e][39:12] == settle_physical[39:12]))
@@ -977,10 +991,14 @@ module lsu_miss_buffers
             end
           end
 
+          // A back-invalidate of the line taken before the request is
+          // presented sends the entry back to wait for its answer.
           ENTRY_REQUEST: begin
             if (l2_request_valid && req_ready_in && (l2_request_id == 3'(e))) begin
               entry_error[e] <= 1'b0;
               entry_state[e] <= ENTRY_FILL;
+            end else if (line_probed[e] && !(l2_request_valid && (l2_request_id == 3'(e)))) begin
+              entry_state[e] <= ENTRY_LINE_WAIT;
             end
           end
 
@@ -1136,7 +1154,8 @@ module lsu_miss_buffers
 
   // Entries are sent in turn from the one after the one sent last, so an
   // entry that is ready waits for at most ENTRIES - 1 others, however few
-  // requests the L2 holds.
+  // requests the L2 holds. In the cycle after a back-invalidate is taken no
+  // request is loaded, since the entries see its line only from then on.
   logic [ENTRIES-1:0] request_after;
   logic [ENTRIES-1:0] request_select;
 
@@ -1156,7 +1175,7 @@ module lsu_miss_buffers
       lower_upper[e] = lower_upper[e-1] | upper[e-1];
     end
     request_select  = (upper != '0) ? (upper & ~lower_upper) : (candidates & ~lower);
-    l2_request_load = candidates != '0;
+    l2_request_load = (candidates != '0) && !(binv_in_taken && binv_in_valid);
     l2_request_pick = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (request_select[e]) begin
@@ -2423,11 +2442,7 @@ module lsu_miss_buffers
   // drives the pin alone.
   logic        binv_ready;
   logic        binv_in_clk;
-  logic        binv_in_valid;
-  logic [39:6] binv_in_addr;
-  logic        binv_in_taken;
   logic        binv_held;
-  logic        binv_waiting;
   logic        binv_take;
 
   lsu_clock_gate u_binv_in_gate (
