@@ -1466,6 +1466,30 @@ module lsu_miss_buffers
 
   assign install_request = (fill_head_state == FILL_HEAD_INSTALL) && !head_error;
 
+  // Entries read their tags in turn from the one after the entry read last,
+  // so one that waits is passed by at most ENTRIES - 1 others, however fast
+  // the fills free and refill the lower entries.
+  logic [ENTRIES-1:0] tag_after;
+  logic [ENTRIES-1:0] tag_select;
+
+  always_comb begin
+    logic [ENTRIES-1:0] candidates;
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] lower;
+    logic [ENTRIES-1:0] lower_upper;
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidates[e] = (entry_state[e] == ENTRY_TAG) && !entry_behind[e];
+    end
+    upper       = candidates & tag_after;
+    lower       = '0;
+    lower_upper = '0;
+    for (int e = 1; e < ENTRIES; e++) begin
+      lower[e]       = lower[e-1] | candidates[e-1];
+      lower_upper[e] = lower_upper[e-1] | upper[e-1];
+    end
+    tag_select = (upper != '0) ? (upper & ~lower_upper) : (candidates & ~lower);
+  end
+
   always_comb begin
     tag_pick_valid = 1'b0;
     tag_pick_owner = OWNER_ENTRY;
@@ -1482,12 +1506,20 @@ module lsu_miss_buffers
       tag_pick_valid = 1'b1;
       tag_pick_owner = OWNER_FLUSH;
     end else begin
-      for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if ((entry_state[e] == ENTRY_TAG) && !entry_behind[e]) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (tag_select[e]) begin
           tag_pick_valid = 1'b1;
-          tag_pick_entry = 3'(e);
+          tag_pick_entry = tag_pick_entry | 3'(e);
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_after <= '1;
+    end else if (!tag_done && !tag_busy && tag_pick_valid && (tag_pick_owner == OWNER_ENTRY) && !tag_pick_write) begin
+      tag_after <= ~((tag_select << 1) - ENTRIES'(1));
     end
   end
 
