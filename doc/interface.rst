@@ -506,10 +506,19 @@ and checks the block's side.
 
 From rule 4, a back-invalidate for a line whose miss is outstanding with no
 beat received means that the L2 served another core first. The block answers
-it at once with kind 2, and the fill follows later. The block never waits for
-a fill before it answers, and it requests a line only after its dirty victim
-has been copied into a write-back line, so a fill never waits for a
-write-back credit.
+it at once with kind 2, and the fill follows later.
+
+From the edge after it accepts a back-invalidate, the block presents no
+request for that line until the credit of the answer's last beat has
+returned. A request whose ``l2_req_valid`` rose at the edge of the acceptance
+or earlier counts as presented at the acceptance, because the block registers
+``l2_binv_valid`` and ``l2_binv_addr`` before it uses them. Such a request is
+not withdrawn, the back-invalidate is answered with kind 2, and the fill
+follows.
+
+The block never waits for a fill before it answers, and it requests a line
+only after its dirty victim has been copied into a write-back line, so a fill
+never waits for a write-back credit.
 
 6 Register ring
 ===============
@@ -694,9 +703,11 @@ and they follow program order (section 4.7).
    * - Two misses to one line, or from both caches to one physical line
      - The block sends one request at a time for a physical line. The second
        miss merges or waits.
-   * - Miss to a line still in a write-back or in a back-invalidate answer
+   * - Miss to a line still in a write-back, or whose back-invalidate has
+       been accepted
      - The request waits until the credit of that line's last beat has
-       returned.
+       returned, except a request presented at the acceptance
+       (section 5.5).
    * - Misses that need a victim in one set
      - Each victim way is reserved once picked. A miss to a set whose ways
        are all reserved waits. A store queued for a victim line is applied

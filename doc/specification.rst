@@ -602,9 +602,14 @@ The entry then takes the following steps:
    credit of the last beat.
 #. It replays its waiting requests.
 
-A new miss to a line that is still in a write-back line, or in a pending
-back-invalidate answer, waits until the credit of that line's last beat has
-returned. Every fill grants the line exclusively. Clean lines are dropped on
+A new miss to a line that is still in a write-back line waits until the
+credit of that line's last beat has returned. So does a miss to a line whose
+back-invalidate has been accepted, from the edge after the acceptance, when
+the line stands in the input registers, through the probe and until the
+credit of the answer's last beat. An entry that is ready to send goes back to
+that wait if its request is not yet at the pins, and no request is loaded in
+the cycle after an acceptance, before the entries have compared the new line.
+Every fill grants the line exclusively. Clean lines are dropped on
 eviction without a write-back.
 
 A register of the miss buffers that is read only while a valid bit marks its
@@ -667,17 +672,20 @@ in which it needs a line and its own. A load that needs both lines is staged
 once for each. Before the rotation, the lowest slot went first, and slot 11
 waited about 2,240 cycles in the testbench run ring_traffic.
 
-The testbench checks the bound at the ports in the run full_queues, where
-loads alone miss on distinct data lines with their metadata lines cached,
-so that every L2 request is a slot's. Between a load's acceptance and the
-request for its line, at most 30 requests for other lines may be sent: 8
-already held by the miss entries, one a cycle for the 6 cycles before the
-load holds a slot, the one staged, and the 15 stagings of the rotation. The
-miss entries send their requests lowest entry first, so the count assumes
-that no entry is freed, allocated and sent again while another waits to
-send, which holds there because a fill takes at least 120 cycles. The most
-seen at ``SQ_DEPTH`` 17 is 15, and the lowest-first order failed the check
-at 31.
+Where loads alone miss, on distinct data lines with their metadata lines
+cached, every L2 request is a slot's. Between a load's acceptance and the
+request for its line, at most 44 requests for other lines may then be sent,
+whatever the L2's room and fill times. Of these, 30 are for lines that take
+a miss entry ahead of the load's own, and each is requested once: 8 already
+held by the entries, one a cycle for the 6 cycles before the load holds a
+slot, the one staged, and the 15 stagings of the rotation. The other 14 are
+for lines that take an entry after it. The tag port and the L2 request
+registers serve waiting entries in turn, from the entry after the one served
+last, so while the load's entry waits at either of them, each of the other 7
+entries goes ahead of it at most once. The testbench runs full_queues and
+request_bound (an L2 with room for two requests, then for one, and fills 120
+to 300 cycles after the request) count these requests at the ports. The
+most seen at commit f3d9ca0 is 15 in both.
 
 7.4 Load-ready rule
 -------------------
