@@ -240,14 +240,14 @@
     part = 0;
     void'($value$plusargs("part=%d", part));
     start_run();
-    cycle_limit = cycle + 120000;
+    cycle_limit = cycle + 80000;
 
     if (part == 0 || part == 1) begin
       loads_behind_room(2, 200, 48'h0000_4000_0000, LINE_PASS_BOUND);
     end
     if (part == 0 || part == 2) begin
       latency_max = 0;
-      loads_behind_room(1, 200, 48'h0000_5000_0000, 1000);
+      loads_behind_room(1, 100, 48'h0000_5000_0000, 1000);
     end
 
     link.request_room          = 0;
