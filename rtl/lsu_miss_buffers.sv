@@ -355,6 +355,10 @@ module lsu_miss_buffers
   logic                 binv_wants_answer;
   logic                 binv_blocked;
   logic                 binv_data_found_keep;
+  logic                 binv_in_valid;
+  logic [39:6]          binv_in_addr;
+  logic                 binv_in_taken;
+  logic                 binv_waiting;
 
   // ==========================================================================
   // Flush engine
@@ -828,14 +832,24 @@ module lsu_miss_buffers
     end
   end
 
+  // A back-invalidate of the entry's line, from the edge after its
+  // acceptance until its answer stands in a write-back line
+  logic [ENTRIES-1:0] line_probed;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      line_probed[e] = (binv_waiting && (binv_in_addr == entry_physical[e]))
+                    || ((binv_state != BINV_IDLE) && (binv_addr == entry_physical[e]));
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       drop_pending[e] = ((entry_state[e] == ENTRY_DROP) || (entry_state[e] == ENTRY_COPY))
                      && entry_drop_valid[e];
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      line_blocked[e] = line_in_write_back(entry_physical[e]) || write_back_reading
-                     || ((binv_state != BINV_IDLE) && (binv_addr == entry_physical[e]))
+      line_blocked[e] = line_in_write_back(entry_physical[e]) || write_back_reading || line_probed[e]
                      || ((drop_pending & drop_match[e] & ~settling_columns) != '0)
                      || (settle_valid && drop_pending[settle_entry] && settle_set_match[e]
                          && (entry_physical[e][39:12] == settle_physical[39:12]))
@@ -1004,10 +1018,14 @@ module lsu_miss_buffers
             end
           end
 
+          // A back-invalidate of the line taken before the request is
+          // presented sends the entry back to wait for its answer.
           ENTRY_REQUEST: begin
             if (l2_request_valid && req_ready_in && (l2_request_id == 3'(e))) begin
               entry_error[e] <= 1'b0;
               entry_state[e] <= ENTRY_FILL;
+            end else if (line_probed[e] && !(l2_request_valid && (l2_request_id == 3'(e)))) begin
+              entry_state[e] <= ENTRY_LINE_WAIT;
             end
           end
 
@@ -1163,14 +1181,34 @@ module lsu_miss_buffers
     req_ready_in <= l2_req_ready;
   end
 
+  // Entries are sent in turn from the one after the one sent last, so an
+  // entry that is ready waits for at most ENTRIES - 1 others, however few
+  // requests the L2 holds. In the cycle after a back-invalidate is taken no
+  // request is loaded, since the entries see its line only from then on.
+  logic [ENTRIES-1:0] request_after;
+  logic [ENTRIES-1:0] request_select;
+
   always_comb begin
-    l2_request_load = 1'b0;
+    logic [ENTRIES-1:0] candidates;
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] lower;
+    logic [ENTRIES-1:0] lower_upper;
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidates[e] = (entry_state[e] == ENTRY_REQUEST) && !(l2_request_valid && (l2_request_id == 3'(e)));
+    end
+    upper       = candidates & request_after;
+    lower       = '0;
+    lower_upper = '0;
+    for (int e = 1; e < ENTRIES; e++) begin
+      lower[e]       = lower[e-1] | candidates[e-1];
+      lower_upper[e] = lower_upper[e-1] | upper[e-1];
+    end
+    request_select  = (upper != '0) ? (upper & ~lower_upper) : (candidates & ~lower);
+    l2_request_load = (candidates != '0) && !(binv_in_taken && binv_in_valid);
     l2_request_pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if ((entry_state[e] == ENTRY_REQUEST)
-          && !(l2_request_valid && (l2_request_id == 3'(e)))) begin
-        l2_request_load = 1'b1;
-        l2_request_pick = 3'(e);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (request_select[e]) begin
+        l2_request_pick = l2_request_pick | 3'(e);
       end
     end
   end
@@ -1179,9 +1217,13 @@ module lsu_miss_buffers
     if (reset) begin
       l2_request_valid <= 1'b0;
       l2_request_id    <= '0;
+      request_after    <= '1;
     end else if (!l2_request_valid || req_ready_in) begin
       l2_request_valid <= l2_request_load;
       l2_request_id    <= l2_request_pick;
+      if (l2_request_load) begin
+        request_after <= ~((request_select << 1) - ENTRIES'(1));
+      end
     end
   end
 
@@ -1453,6 +1495,30 @@ module lsu_miss_buffers
 
   assign install_request = (fill_head_state == FILL_HEAD_INSTALL) && !head_error;
 
+  // Entries read their tags in turn from the one after the entry read last,
+  // so one that waits is passed by at most ENTRIES - 1 others, however fast
+  // the fills free and refill the lower entries.
+  logic [ENTRIES-1:0] tag_after;
+  logic [ENTRIES-1:0] tag_select;
+
+  always_comb begin
+    logic [ENTRIES-1:0] candidates;
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] lower;
+    logic [ENTRIES-1:0] lower_upper;
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidates[e] = (entry_state[e] == ENTRY_TAG) && !entry_behind[e];
+    end
+    upper       = candidates & tag_after;
+    lower       = '0;
+    lower_upper = '0;
+    for (int e = 1; e < ENTRIES; e++) begin
+      lower[e]       = lower[e-1] | candidates[e-1];
+      lower_upper[e] = lower_upper[e-1] | upper[e-1];
+    end
+    tag_select = (upper != '0) ? (upper & ~lower_upper) : (candidates & ~lower);
+  end
+
   always_comb begin
     tag_pick_valid = 1'b0;
     tag_pick_owner = OWNER_ENTRY;
@@ -1469,12 +1535,20 @@ module lsu_miss_buffers
       tag_pick_valid = 1'b1;
       tag_pick_owner = OWNER_FLUSH;
     end else begin
-      for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if ((entry_state[e] == ENTRY_TAG) && !entry_behind[e]) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (tag_select[e]) begin
           tag_pick_valid = 1'b1;
-          tag_pick_entry = 3'(e);
+          tag_pick_entry = tag_pick_entry | 3'(e);
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_after <= '1;
+    end else if (!tag_done && !tag_busy && tag_pick_valid && (tag_pick_owner == OWNER_ENTRY) && !tag_pick_write) begin
+      tag_after <= ~((tag_select << 1) - ENTRIES'(1));
     end
   end
 
@@ -2429,11 +2503,7 @@ module lsu_miss_buffers
   // drives the pin alone.
   logic        binv_ready;
   logic        binv_in_clk;
-  logic        binv_in_valid;
-  logic [39:6] binv_in_addr;
-  logic        binv_in_taken;
   logic        binv_held;
-  logic        binv_waiting;
   logic        binv_take;
 
   lsu_clock_gate u_binv_in_gate (
