@@ -359,6 +359,7 @@ module lsu_miss_buffers
   logic [39:6]          binv_in_addr;
   logic                 binv_in_taken;
   logic                 binv_waiting;
+  logic                 binv_ready;
 
   // ==========================================================================
   // Flush engine
@@ -733,6 +734,7 @@ module lsu_miss_buffers
   logic        l2_request_valid;
   logic [2:0]  l2_request_id;
   logic        l2_request_load;
+  logic        l2_request_due;
   logic [2:0]  l2_request_pick;
   logic        fill_done_load;
   logic        fill_done_next_meta;
@@ -1185,6 +1187,8 @@ module lsu_miss_buffers
   // entry that is ready waits for at most ENTRIES - 1 others, however few
   // requests the L2 holds. In the cycle after a back-invalidate is taken no
   // request is loaded, since the entries see its line only from then on.
+  // A request is loaded only at an edge where binv_ready is low, because an
+  // acceptance at that same edge cannot be seen before the pins change.
   logic [ENTRIES-1:0] request_after;
   logic [ENTRIES-1:0] request_select;
 
@@ -1204,7 +1208,8 @@ module lsu_miss_buffers
       lower_upper[e] = lower_upper[e-1] | upper[e-1];
     end
     request_select  = (upper != '0) ? (upper & ~lower_upper) : (candidates & ~lower);
-    l2_request_load = (candidates != '0) && !(binv_in_taken && binv_in_valid);
+    l2_request_due  = (candidates != '0) && (!l2_request_valid || req_ready_in);
+    l2_request_load = (candidates != '0) && !binv_ready && !(binv_in_taken && binv_in_valid);
     l2_request_pick = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (request_select[e]) begin
@@ -2500,8 +2505,10 @@ module lsu_miss_buffers
   // first. It then waits in these registers, whose gate stays shut, and
   // ready stays low until the engine has taken it. binv_ready is an equal
   // copy of l2_binv_ready for the logic here, so that the pin's register
-  // drives the pin alone.
-  logic        binv_ready;
+  // drives the pin alone. A request that waits for the request pins lowers
+  // ready for one cycle, since a request is loaded only at an edge where no
+  // back-invalidate can be accepted. The request term never holds ready low
+  // in two cycles in a row, so an L2 that waits for an acceptance is served.
   logic        binv_in_clk;
   logic        binv_held;
   logic        binv_take;
@@ -2608,8 +2615,10 @@ module lsu_miss_buffers
       l2_binv_ready     <= 1'b0;
       binv_held         <= 1'b0;
     end else begin
-      binv_ready    <= binv_enable && (binv_state == BINV_IDLE) && !binv_waiting;
-      l2_binv_ready <= binv_enable && (binv_state == BINV_IDLE) && !binv_waiting;
+      binv_ready    <= binv_enable && (binv_state == BINV_IDLE) && !binv_waiting
+                       && !(l2_request_due && binv_ready);
+      l2_binv_ready <= binv_enable && (binv_state == BINV_IDLE) && !binv_waiting
+                       && !(l2_request_due && binv_ready);
       binv_held     <= binv_waiting && !binv_take;
 
       case (binv_state)
