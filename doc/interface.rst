@@ -490,8 +490,13 @@ are accepted whose answers have not yet left. It is also 0 while the ``clk``
 domain is in reset, until its first configuration has landed after ``rst_n``
 (section 7), and in the one cycle of a commit or flush that switches the
 configuration (section 6.3). It may also be 0 while earlier answers wait for
-write-back credits. It is never held low to wait for a fill, a request or a
-pipe.
+write-back credits.
+
+``l2_binv_ready`` is also 0 in the cycle before the block loads a new request
+onto the request pins, so that no back-invalidate is accepted at the edge at
+which a request appears. While requests wait, this holds ready low in at most
+every other cycle, and ready is never held low for longer to wait for a
+request. It is never held low to wait for a fill or a pipe.
 
 5.5 Link rules
 --------------
@@ -517,13 +522,11 @@ From rule 4, a back-invalidate for a line whose miss is outstanding with no
 beat received means that the L2 served another core first. The block answers
 it at once with kind 2, and the fill follows later.
 
-From the edge after it accepts a back-invalidate, the block presents no
-request for that line until the credit of the answer's last beat has
-returned. A request whose ``l2_req_valid`` rose at the edge of the acceptance
-or earlier counts as presented at the acceptance, because the block registers
-``l2_binv_valid`` and ``l2_binv_addr`` before it uses them. Such a request is
-not withdrawn, the back-invalidate is answered with kind 2, and the fill
-follows.
+From the edge at which it accepts a back-invalidate, the block presents no
+new request for that line until the credit of the answer's last beat has
+returned. A request that is already on the pins in the cycle before the
+acceptance is not withdrawn, the back-invalidate is answered with kind 2, and
+the fill follows.
 
 The block never waits for a fill before it answers, and it requests a line
 only after its dirty victim has been copied into a write-back line, so a fill
@@ -733,8 +736,8 @@ and they follow program order (section 4.7).
    * - Miss to a line still in a write-back, or whose back-invalidate has
        been accepted
      - The request waits until the credit of that line's last beat has
-       returned, except a request presented at the acceptance
-       (section 5.5).
+       returned, except a request already on the pins before the
+       acceptance (section 5.5).
    * - Misses that need a victim in one set
      - Each victim way is reserved once picked. A miss to a set whose ways
        are all reserved waits. A store queued for a victim line is applied

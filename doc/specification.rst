@@ -620,6 +620,11 @@ the line stands in the input registers, through the probe and until the
 credit of the answer's last beat. An entry that is ready to send goes back to
 that wait if its request is not yet at the pins, and no request is loaded in
 the cycle after an acceptance, before the entries have compared the new line.
+The request pin registers load a new request only at an edge where
+``l2_binv_ready`` was 0 in the cycle before, because the block cannot see an
+acceptance at the edge at which it happens. When an entry is ready to send and
+the request registers are free while ready is 1, ready is 0 in the next cycle
+(Vallenar-LSU Interface Specification, section 5.4).
 Every fill grants the line exclusively. Clean lines are dropped on
 eviction without a write-back.
 
