@@ -234,6 +234,8 @@ module vallenar_lsu_tb;
   int            change_windows;
   int            binv_taken_in_change;
   int            binv_low_allowance;
+  bit            binv_low_unexplained;
+  bit            binv_low_for_request;
   bit            binv_configured;
   bit            exact_latency;
   int            latency_misses;
@@ -599,10 +601,12 @@ module vallenar_lsu_tb;
   endfunction
 
   function automatic void enter_core_reset();
-    core_in_reset   = 1'b1;
-    ready_seen      = '{1'b0, 1'b0, 1'b0};
-    binv_configured = 1'b0;
-    request_waiting = 1'b0;
+    core_in_reset        = 1'b1;
+    ready_seen           = '{1'b0, 1'b0, 1'b0};
+    binv_configured      = 1'b0;
+    binv_low_unexplained = 1'b0;
+    binv_low_for_request = 1'b0;
+    request_waiting      = 1'b0;
     link.reset();
     model.rebase(link.image);
     model.active = model.staged;
@@ -643,22 +647,38 @@ module vallenar_lsu_tb;
     line_addr_t   binv_line;
 
     // l2_binv_ready may be low only before the first configuration lands,
-    // in the switch cycle of a configuration change, or while answers wait
-    // for write-back credits. The ready sampled now was set a cycle ago, so
-    // it is judged before this edge's beats are taken.
+    // in the switch cycle of a configuration change, while answers wait for
+    // write-back credits, or in the cycle before a new request appears on
+    // the request pins, though never in two cycles in a row for a request.
+    // The ready sampled now was set a cycle ago, so it is judged before this
+    // edge's beats are taken. A low ready with none of the other reasons is
+    // judged one cycle later, when the pins show whether a request was
+    // loaded at its edge.
     if (trace_from >= 0 && cycle >= trace_from) begin
       trace($sformatf("ready lp0 %0d lp1 %0d sp %0d binv %0d, credits fill %0d wb %0d, change %0d",
                       lp_req_ready[0], lp_req_ready[1], sp_req_ready, l2_binv_ready, link.fill_credits,
                       link.wb_credits, change_pending));
     end
+    if (binv_low_unexplained) begin
+      if (l2_req_valid && !request_waiting && !binv_low_for_request) begin
+        binv_low_for_request = 1'b1;
+      end else if (binv_low_allowance > 0) begin
+        binv_low_allowance--;
+        binv_low_for_request = 1'b0;
+      end else if (l2_req_valid && !request_waiting) begin
+        fail("l2_binv_ready is low for a new request in two cycles in a row");
+      end else begin
+        fail({"l2_binv_ready is low with no answer waiting, outside the switch cycle of a change",
+              " and with no new request at its edge"});
+      end
+    end else begin
+      binv_low_for_request = 1'b0;
+    end
+    binv_low_unexplained = 1'b0;
     if (l2_binv_ready) begin
       binv_configured = 1'b1;
     end else if (binv_configured && link.binv_owed.size() == 0 && link.wb_credits >= 2 && !link.wb_open) begin
-      if (binv_low_allowance > 0) begin
-        binv_low_allowance--;
-      end else begin
-        fail("l2_binv_ready is low with no answer waiting and outside the switch cycle of a change");
-      end
+      binv_low_unexplained = 1'b1;
     end
 
     if (l2_req_valid && !$isunknown(l2_req_addr)) begin
@@ -1575,6 +1595,8 @@ module vallenar_lsu_tb;
     change_windows       = 0;
     binv_taken_in_change = 0;
     binv_low_allowance   = 1;
+    binv_low_unexplained = 1'b0;
+    binv_low_for_request = 1'b0;
     binv_configured      = 1'b0;
     exact_latency        = 1'b0;
     latency_misses       = 0;
