@@ -118,9 +118,11 @@
         while (request_count(req_line) == requests_before) begin
           cycles(1);
           if (cycle - accepted_at > BANK_WAIT_BOUND) begin
-            fail($sformatf({"store to REQ (va 0x%0h) accepted at cycle %0d: its line 0x%0h not requested within %0d ",
-                            "cycles while lp0 loads GRANT (va 0x%0h), in the same metadata bank, in every cycle"},
-                           req_va, accepted_at, {req_line, 6'h0}, BANK_WAIT_BOUND, grant_va));
+            fail({$sformatf("store to REQ (va 0x%0h) accepted at cycle %0d: its line 0x%0h not requested ", req_va,
+                            accepted_at, {req_line, 6'h0}),
+                  $sformatf("within %0d cycles while lp0 loads GRANT (va 0x%0h), in the same metadata bank, ",
+                            BANK_WAIT_BOUND, grant_va),
+                  "in every cycle"});
           end
         end
         note($sformatf("REQ line requested %0d cycles after the store's acceptance", cycle - accepted_at));
@@ -198,10 +200,11 @@
             void'(inflight[1].first(id));
             while (inflight[1].exists(id)) begin
               if (cycle - inflight[1][id].accepted > BANK_WAIT_BOUND) begin
-                fail($sformatf({"lp1 load of va 0x%0h (data bank %0d, row %0d) accepted at cycle %0d not returned ",
-                                "after %0d cycles while lp0 loads row %0d of that bank every %0d cycles (phase %0d)"},
-                               other_va, other_va[5:3], other_va[11:6], inflight[1][id].accepted,
-                               BANK_WAIT_BOUND, row_va[11:6], spacing, phase));
+                fail({$sformatf("lp1 load of va 0x%0h (data bank %0d, row %0d) accepted at cycle %0d ", other_va,
+                                other_va[5:3], other_va[11:6], inflight[1][id].accepted),
+                      $sformatf("not returned after %0d cycles while lp0 loads row %0d of that bank ",
+                                BANK_WAIT_BOUND, row_va[11:6]),
+                      $sformatf("every %0d cycles (phase %0d)", spacing, phase)});
               end
               cycles(1);
             end
@@ -344,11 +347,11 @@
             switch_at = cycle + 1;
             foreach (loads[i]) begin
               if (!loads[i].returned && loads[i].accepted < fall_at) begin
-                fail($sformatf({"%s: configuration switched at cycle %0d (l2_binv_ready low) while load pipe %0d ",
-                                "id %0d (va 0x%0h), accepted at cycle %0d, %0d cycles before the readies fell at ",
-                                "cycle %0d, had not returned"},
-                               drain_kind_name(kind), switch_at, loads[i].pipe, loads[i].id, loads[i].va,
-                               loads[i].accepted, fall_at - loads[i].accepted, fall_at));
+                fail({$sformatf("%s: configuration switched at cycle %0d (l2_binv_ready low) while load pipe %0d ",
+                                drain_kind_name(kind), switch_at, loads[i].pipe),
+                      $sformatf("id %0d (va 0x%0h), accepted at cycle %0d, %0d cycles before the readies fell at ",
+                                loads[i].id, loads[i].va, loads[i].accepted, fall_at - loads[i].accepted),
+                      $sformatf("cycle %0d, had not returned", fall_at)});
               end
             end
           end
@@ -360,19 +363,20 @@
               loads[i].returned = 1'b1;
               if ((fall_at < 0 || loads[i].accepted < fall_at)
                   && (lp_resp_data[p] != loads[i].data_old || lp_resp_fault[p] != loads[i].fault_old)) begin
-                fail($sformatf({"%s: load pipe %0d id %0d (va 0x%0h), accepted at cycle %0d before the readies fell, ",
-                                "returned data 0x%016h fault %0d at cycle %0d, not the old configuration's data ",
-                                "0x%016h fault %0d"},
-                               drain_kind_name(kind), p, loads[i].id, loads[i].va, loads[i].accepted,
-                               lp_resp_data[p], lp_resp_fault[p], cycle + 1, loads[i].data_old,
-                               loads[i].fault_old));
+                fail({$sformatf("%s: load pipe %0d id %0d (va 0x%0h), accepted at cycle %0d before the readies fell, ",
+                                drain_kind_name(kind), p, loads[i].id, loads[i].va, loads[i].accepted),
+                      $sformatf("returned data 0x%016h fault %0d at cycle %0d, ", lp_resp_data[p], lp_resp_fault[p],
+                                cycle + 1),
+                      $sformatf("not the old configuration's data 0x%016h fault %0d", loads[i].data_old,
+                                loads[i].fault_old)});
               end
               if (rise_at >= 0 && loads[i].accepted >= rise_at
                   && (lp_resp_data[p] != loads[i].data_new || lp_resp_fault[p] != loads[i].fault_new)) begin
-                fail($sformatf({"%s: load pipe %0d id %0d (va 0x%0h), accepted at cycle %0d after the readies rose, ",
-                                "returned data 0x%016h fault %0d, not the new configuration's data 0x%016h fault %0d"},
-                               drain_kind_name(kind), p, loads[i].id, loads[i].va, loads[i].accepted,
-                               lp_resp_data[p], lp_resp_fault[p], loads[i].data_new, loads[i].fault_new));
+                fail({$sformatf("%s: load pipe %0d id %0d (va 0x%0h), accepted at cycle %0d after the readies rose, ",
+                                drain_kind_name(kind), p, loads[i].id, loads[i].va, loads[i].accepted),
+                      $sformatf("returned data 0x%016h fault %0d, ", lp_resp_data[p], lp_resp_fault[p]),
+                      $sformatf("not the new configuration's data 0x%016h fault %0d", loads[i].data_new,
+                                loads[i].fault_new)});
               end
             end
           end
@@ -391,9 +395,10 @@
                      rise_at, switch_at));
     end
     drain_fall_delay = int'(fall_at - sent_at);
-    note($sformatf({"%s: packet at cycle %0d, readies fell at %0d, switch at %0d, readies rose at %0d, ",
-                    "loads accepted at %0d"}, drain_kind_name(kind), sent_at, fall_at, switch_at, rise_at,
-                   loads.size() != 0 ? loads[0].accepted : -1));
+    note({$sformatf("%s: packet at cycle %0d, readies fell at %0d, switch at %0d, ", drain_kind_name(kind),
+                    sent_at, fall_at, switch_at),
+          $sformatf("readies rose at %0d, loads accepted at %0d", rise_at,
+                    loads.size() != 0 ? loads[0].accepted : -1)});
     foreach (loads[i]) begin
       if (loads[i].accepted < fall_at && fall_at - loads[i].accepted <= DRAIN_LEADS) begin
         drain_lead_seen[kind][fall_at - loads[i].accepted] = 1'b1;
