@@ -345,6 +345,7 @@
   // ==========================================================================
 
   localparam int BANK_WAIT_BOUND = 100;   // cycles a requester that lost its bank may wait
+  localparam int LOST_LOAD_BOUND = 30;    // cycles from acceptance to response of a load that lost its bank (Interface 8)
 
   bit          spin_run;
   int          spin_spacing;
@@ -537,11 +538,11 @@
             end
             void'(inflight[1].first(id));
             while (inflight[1].exists(id)) begin
-              if (cycle - inflight[1][id].accepted > BANK_WAIT_BOUND) begin
+              if (cycle - inflight[1][id].accepted > LOST_LOAD_BOUND) begin
                 fail({$sformatf("lp1 load of va 0x%0h (data bank %0d, row %0d) accepted at cycle %0d ", other_va,
                                 other_va[5:3], other_va[11:6], inflight[1][id].accepted),
                       $sformatf("not returned after %0d cycles while lp0 loads row %0d of that bank ",
-                                BANK_WAIT_BOUND, row_va[11:6]),
+                                LOST_LOAD_BOUND, row_va[11:6]),
                       $sformatf("every %0d cycles (phase %0d)", spacing, phase)});
               end
               cycles(1);
@@ -612,6 +613,11 @@
     longint      fall_at;
     longint      rise_at;
     longint      switch_at;
+    longint      switch_maybe = -1;
+    bit          request_new;
+    bit          valid_before = 1'b0;
+    bit          ready_last = 1'b0;
+    bit          ready_before_last = 1'b0;
 
     wait_until_quiet(5000);
     wait_link_idle(5000);
@@ -680,9 +686,19 @@
 
           // The switch cycle is the one cycle of the change in which
           // l2_binv_ready is low with no answer owed and credits in hand.
-          if (fall_at >= 0 && switch_at < 0 && l2_binv_ready === 1'b0 && link.binv_owed.size() == 0
-              && link.wb_credits >= 2 && !link.wb_open) begin
-            switch_at = cycle + 1;
+          // A low ready that a new request follows at its edge is the
+          // request rule of Interface Specification 5.4, so it is judged
+          // one cycle later.
+          request_new = l2_req_valid === 1'b1 && !(valid_before && !ready_before_last);
+          if (switch_maybe >= 0 && request_new) begin
+            switch_maybe = -1;
+          end
+          ready_before_last = ready_last;
+          ready_last        = l2_req_ready === 1'b1;
+          valid_before      = l2_req_valid === 1'b1;
+          if (fall_at >= 0 && switch_at < 0 && switch_maybe >= 0) begin
+            switch_at    = switch_maybe;
+            switch_maybe = -1;
             foreach (loads[i]) begin
               if (!loads[i].returned && loads[i].accepted < fall_at) begin
                 fail({$sformatf("%s: configuration switched at cycle %0d (l2_binv_ready low) while load pipe %0d ",
@@ -692,6 +708,11 @@
                       $sformatf("cycle %0d, had not returned", fall_at)});
               end
             end
+          end
+
+          if (fall_at >= 0 && switch_at < 0 && switch_maybe < 0 && l2_binv_ready === 1'b0
+              && link.binv_owed.size() == 0 && link.wb_credits >= 2 && !link.wb_open) begin
+            switch_maybe = cycle + 1;
           end
 
           foreach (loads[i]) begin
