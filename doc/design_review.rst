@@ -535,3 +535,99 @@ The findings are listed below.
        check (commit 0d08e5d, and again at 48f0eb1, where the check finds
        the cycle after the last access from the clock period, so that the
        sign-off macros check reads the model on its own)
+
+7 Faults at the ports and two flow settings
+===========================================
+
+Six faults were found by driving the block at its ports against the
+Vallenar-LSU Specification and the Vallenar-LSU Interface Specification,
+each with input that those documents allow, and two flow settings did not
+hold what the documents state. Each fault has a run of the top-level
+testbench that fails on the RTL of commit 7c09883 and passes on the mended
+RTL (``make bench-ports``). The mends changed the arbitration and the link
+rules, so they are listed here as a review of that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F1
+     - A data miss compared its line only with metadata lines of the
+       current ``asid``, and a metadata miss only with the data cache, so
+       another ``asid``'s clean copy of the same physical line stayed and
+       served a later check with a stale byte.
+     - serious (wrong fault code)
+     - Either kind of miss drops every metadata line of another ``asid`` in
+       its set before it picks a victim (Specification, section 8.4).
+     - Run ``meta_alias``, cases with a data miss and with a metadata miss
+       (commit 9f77202)
+   * - F2
+     - A request left for a line whose back-invalidate was waiting in the
+       input registers, or accepted at the edge at which the request was
+       loaded onto the pins.
+     - serious (coherence)
+     - Entries compare their line with the back-invalidate in the input
+       registers and the engine, and a request is loaded onto the pins
+       only at an edge at which ``l2_binv_ready`` was low; ready is low for
+       that one cycle at most every other cycle while requests wait
+       (Interface Specification, sections 5.4 and 5.5).
+     - Run ``binv_request``, spacings of -6 to +20 cycles with the engine
+       idle and busy (commits af5e7f0, 1f5884b)
+   * - F3
+     - The L2 request registers took the lowest waiting entry, so with an
+       L2 of little room an entry waited without bound.
+     - serious (lost response)
+     - The request registers and the tag port take waiting entries in
+       turn; the bound of section 7.3 of the Specification holds for every
+       L2.
+     - Run ``request_bound``, an L2 with room for two requests and for one
+       (commits cb168cc, f3d9ca0)
+   * - F4
+     - A way dropped for the other cache was not counted as fill-pending,
+       so another miss filled it before its dirty copy was read, and the
+       write-back carried the fill's bytes.
+     - serious (lost store)
+     - The dropped way counts as fill-pending until its copy is taken, for
+       both kinds of miss.
+     - Run ``alias_drop`` (commit 5b7fa91)
+   * - F5
+     - Bank arbitration in fixed order let a stream on one pipe keep a
+       replayed load or a store's check from its bank for as long as the
+       stream lasted.
+     - serious (hang)
+     - A pipe that keeps losing a bank goes ahead of the others after
+       ``PIPE_AGE`` cycles, from registered state (Interface
+       Specification, section 8).
+     - Run ``bank_fairness``, a lock hand-off and loads every 1, 2, 3 and
+       6 cycles (commit e94ebdb)
+   * - F6
+     - The miss buffers' registered idle read 1 in the cycle after a load
+       left the pipes for a waiting slot, so a commit or flush could
+       switch with that load outstanding.
+     - serious (wrong configuration)
+     - Idle also counts a load that moves into a waiting slot in that
+       cycle.
+     - Run ``quiesce_drain``, loads accepted one and two cycles before the
+       readies fall, at commits and both flushes (commit 68e93d0)
+   * - F7
+     - The floorplan sized the die from the netlist's cell area, so about
+       450 um2 more cells moved the outline and every pin, and the
+       floorplan check held only the aspect and utilization.
+     - serious (frozen pins)
+     - The outline is a setting of the flow, and the floorplan check
+       compares the die with it.
+     - ``make check-floorplan-spoiled`` on a die of 466.56 x 233.28 um
+       (commits 195a80b, 6e4ce25)
+   * - F8
+     - The Specification and the targets check asked for an LVT clock tree,
+       while the flow builds an SLVT one with a 40 ps macro clock lead.
+     - minor
+     - The Specification states the SLVT tree and the 40 ps lead with the
+       budgets of section 5.2 redone, and the targets check holds SLVT.
+     - ``make targets`` and ``make targets-spoiled`` with the root buffer
+       moved to RVT (commits 104d9ac, 1920f12)
