@@ -166,9 +166,21 @@ proc feed_sram {entry} {
     set source [lindex [pick_tree_net $buffers $x $y $target $offset] 0]
     $input disconnect
     $input connect [[$source findITerm Y] getNet]
-    $tap setLocation {*}[$source getLocation]
+    $tap setLocation {*}[tap_point $source $x $y]
     size_tap $tap $source $x $y
   }
+}
+
+# Several SRAMs often take the same early tree net, and taps placed on its
+# buffer piled up: eleven BUFx12 taps, each driving an ungated wire to its
+# SRAM in every cycle, stood within 5 um and broke the VSS drop limit there
+# (3.34% on the layout of the SRAM stack change). Each tap therefore stands
+# part of the way from its tree buffer towards its SRAM.
+proc tap_point {source x y} {
+  lassign [$source getLocation] source_x source_y
+  set share $::flow(sram_clock_tap_share)
+  return [list [expr {round($source_x + $share * ($x - $source_x))}] \
+               [expr {round($source_y + $share * ($y - $source_y))}]]
 }
 
 # A tap beyond reach of its SRAM drives the long wire with a stronger
@@ -208,10 +220,10 @@ foreach {inst iterm net} $sram_clocks {
   } else {
     set front $iterm
   }
-  lassign [$source getLocation] source_x source_y
+  lassign [tap_point $source $x $y] tap_x tap_y
   insert_buffer -buffer_cell $flow(sram_clock_tap_buffer) \
     -load_pins [get_pins [[$front getInst] getName]/[[$front getMTerm] getName]] \
-    -location [list [expr {double($source_x) / $dbu}] [expr {double($source_y) / $dbu}]] \
+    -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
     -buffer_name sram_clock_tap_$index -net_name sram_clock_tap_$index
   set tap [net_driver [$front getNet]]
   size_tap $tap $source $x $y

@@ -70,7 +70,8 @@ set flow(clock_max_slew)    55.0
 
 # SRAM clock lead over its launch registers at SS, the first estimate of
 # its own buffer's delay and of the clock wire from the tree to it, the
-# longest wire of a small tap buffer, and the cell that delays an SRAM
+# longest wire of a small tap buffer, the share of the way from the tree
+# towards the SRAM at which a tap stands, and the cell that delays an SRAM
 # clocked too early
 set flow(sram_clock_buffer)         BUFx8_ASAP7_75t_SL
 set flow(sram_clock_tap_buffer)     BUFx4_ASAP7_75t_SL
@@ -80,6 +81,7 @@ set flow(sram_clock_lead_tolerance) 8.0
 set flow(sram_clock_buffer_delay)   60.0
 set flow(sram_clock_wire_delay)     0.1
 set flow(sram_clock_reach)          60.0
+set flow(sram_clock_tap_share)      0.3
 set flow(sram_clock_delay_cell)     BUFx2_ASAP7_75t_L
 set flow(hold_cells)    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
