@@ -45,13 +45,17 @@ $(EQUIVALENCE_INPUTS)/stage.v: $(B)/synth/$(BLOCK).v
 	@mkdir -p $(EQUIVALENCE_INPUTS)
 	cp $< $@
 else ifeq ($(EQUIVALENCE_STAGE),release)
-$(EQUIVALENCE_INPUTS)/stage.v: $(EQUIVALENCE_RELEASE_NETLIST) scripts/equivalence/remove_physical.tcl
+$(EQUIVALENCE_INPUTS)/stage.v: $(EQUIVALENCE_RELEASE_NETLIST) scripts/equivalence/remove_physical.tcl \
+                               scripts/equivalence/write_netlist.tcl
 	@mkdir -p $(EQUIVALENCE_INPUTS)
-	tclsh scripts/equivalence/remove_physical.tcl $< $@
+	tclsh scripts/equivalence/remove_physical.tcl $< $(EQUIVALENCE_INPUTS)/released.v
+	EQUIVALENCE_VERILOG=$(EQUIVALENCE_INPUTS)/released.v EQUIVALENCE_LEFS="$(GDS_LEFS)" \
+	  EQUIVALENCE_LIBERTY="$(equivalence_liberty)" EQUIVALENCE_NETLIST=$@ \
+	  laypnr -threads 1 -no_splash -exit -log $(EQUIVALENCE_DIR)/write_netlist.log scripts/equivalence/write_netlist.tcl
 else
 $(EQUIVALENCE_INPUTS)/stage.v: $(B)/$(EQUIVALENCE_STAGE)/$(BLOCK).odb scripts/equivalence/write_netlist.tcl
 	@mkdir -p $(EQUIVALENCE_INPUTS)
-	EQUIVALENCE_DB=$< EQUIVALENCE_NETLIST=$@ laypnr -threads 1 -no_splash -exit \
+	EQUIVALENCE_DB=$< EQUIVALENCE_LIBERTY="$(equivalence_liberty)" EQUIVALENCE_NETLIST=$@ laypnr -threads 1 -no_splash -exit \
 	  -log $(EQUIVALENCE_DIR)/write_netlist.log scripts/equivalence/write_netlist.tcl
 endif
 
@@ -62,7 +66,8 @@ equivalence-copies-spoiled: $(B)/route/$(BLOCK).odb scripts/equivalence/write_ne
 	@mkdir -p $(EQUIVALENCE_DIR)/spoiled
 	EQUIVALENCE_DB=$< EQUIVALENCE_SPOILED_DB=$(EQUIVALENCE_DIR)/spoiled/$(BLOCK).odb laypnr -threads 1 -no_splash -exit \
 	  -log $(EQUIVALENCE_DIR)/spoiled/spoil.log scripts/equivalence/spoil_copy.tcl > /dev/null
-	@if EQUIVALENCE_DB=$(EQUIVALENCE_DIR)/spoiled/$(BLOCK).odb EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/spoiled/stage.v \
+	@if EQUIVALENCE_DB=$(EQUIVALENCE_DIR)/spoiled/$(BLOCK).odb EQUIVALENCE_LIBERTY="$(equivalence_liberty)" \
+	  EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/spoiled/stage.v \
 	  laypnr -threads 1 -no_splash -exit -log $(EQUIVALENCE_DIR)/spoiled/write_netlist.log \
 	  scripts/equivalence/write_netlist.tcl > /dev/null 2>&1; then \
 	  echo "equivalence: the fold took a gate copy on a wrong enable"; exit 1; fi
