@@ -1703,6 +1703,7 @@ module vallenar_lsu_tb;
       "alias_drop":        run_alias_drop();
       "bank_fairness":     run_bank_fairness();
       "quiesce_drain":     run_quiesce_drain();
+      "younger_hold":      run_younger_hold();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -812,3 +812,96 @@
     link.fill_delay_max = 24;
     finish_test();
   endtask
+
+  // ==========================================================================
+  // younger_hold
+  // ==========================================================================
+
+  // lp1 loses its data bank to lp0 on another row and waits in a slot,
+  // while a store or shadow write to its bytes or granule, younger by
+  // delay cycles, passes its check on a held line. The younger entry must
+  // stay queued until the load has replayed, or the replay reads its bytes
+  // from the bank. Delays 0 to 2 put the entry's bank write ahead of the
+  // replay's read, and the later ones cross it.
+  task automatic younger_behind_loser(bit shadow, int delay, logic [47:0] winner_va, logic [47:0] loser_va);
+    logic [1:0]  size;
+    logic [1:0]  kind;
+    logic [63:0] data;
+    logic [63:0] loaded;
+    logic [2:0]  fault;
+    longint      accepted_before;
+
+    // a shadow write turns the granule's valid bit around
+    size = shadow ? 2'd0 : 2'd3;
+    kind = shadow ? OP_SHADOW : OP_STORE;
+    data = random_word();
+    if (shadow) begin
+      model.load_result(loser_va, pa_of(loser_va), 2'd3, 1'b0, model.active, loaded, fault);
+      data = (fault == FAULT_UNADDR) ? 64'h90 : 64'h10;
+    end
+    if (model.store_outcome(kind, loser_va, pa_of(loser_va), size, model.active) != FAULT_NONE) begin
+      fail($sformatf("younger_hold: the %s to va 0x%0h would not pass its check", shadow ? "shadow write" : "store",
+                     loser_va));
+    end
+
+    accepted_before = loads_accepted;
+    push_load(0, winner_va, 2'd3, 1'b0);
+    push_load(1, loser_va, 2'd3, 1'b0);
+    if (delay > 0) begin
+      push_store_gap(delay);
+    end
+    push_store_op(kind, loser_va, pa_of(loser_va), size, data);
+    wait_until_quiet(5000);
+    if (loads_accepted != accepted_before + 2) begin
+      fail("younger_hold: the two loads of a case were not both accepted");
+    end
+    if (last_latency[0] != HIT_LATENCY || last_latency[1] <= HIT_LATENCY) begin
+      fail($sformatf("younger_hold: the loads took %0d and %0d cycles, the case needs lp1 to lose its bank",
+                     last_latency[0], last_latency[1]));
+    end
+    note($sformatf("younger_hold: %s %0d cycles after the loads, loser returned after %0d cycles",
+                   shadow ? "shadow write" : "store", delay, last_latency[1]));
+
+    // the younger entry applied after the load
+    push_load(1, loser_va, 2'd3, 1'b0);
+    wait_until_quiet(5000);
+    cycles(20);
+  endtask
+
+  task automatic run_younger_hold();
+    logic [47:0] winner_row [2];
+    logic [47:0] loser_row [2];
+    int          part;
+    int          only_delay;
+
+    part       = 0;
+    only_delay = -1;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("delay=%d", only_delay));
+    start_run();
+    cycle_limit = cycle + 20000;
+
+    // one data bank, two rows, for stores and for shadow writes
+    winner_row = '{va_at(2, 0, 20, 0), va_at(2, 0, 22, 0)};
+    loser_row  = '{va_at(3, 0, 21, 0), va_at(3, 0, 23, 0)};
+    for (int i = 0; i < 2; i++) begin
+      external_write(meta_line(winner_row[i], model.active.base), {64{8'h90}});
+      external_write(meta_line(loser_row[i], model.active.base), {64{8'h90}});
+    end
+    warm_lines('{winner_row[0], loser_row[0], winner_row[1], loser_row[1]});
+    cycles(20);
+
+    for (int shadow = 0; shadow < 2; shadow++) begin
+      if (part != 0 && part != shadow + 1) begin
+        continue;
+      end
+      for (int delay = 0; delay < 8; delay++) begin
+        if (only_delay >= 0 && delay != only_delay) begin
+          continue;
+        end
+        younger_behind_loser(shadow == 1, delay, winner_row[shadow] + 48'(8 * delay),
+                             loser_row[shadow] + 48'(8 * delay));
+      end
+    end
+    finish_test();
+  endtask
