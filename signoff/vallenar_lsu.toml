@@ -41,14 +41,14 @@ figure = "power_mw"
 max    = 125.0
 
 # The port runs of the top-level testbench. The bench takes twelve runs at
-# most, so these six count for coverage and mutants as a second list of the
+# most, so these seven count for coverage and mutants as a second list of the
 # same bench, and CI runs them in the simulator (make bench-ports).
 [[extra_bench]]
 top      = "vallenar_lsu_tb"
 files    = ["model/lsu_ref_pkg.sv", "tb/lsu_tb_pkg.sv", "tb/vallenar_lsu_tb.sv"]
 inc      = ["tb"]
 plusargs = ["+test=meta_alias", "+test=binv_request", "+test=request_bound", "+test=alias_drop",
-            "+test=bank_fairness", "+test=quiesce_drain"]
+            "+test=bank_fairness", "+test=quiesce_drain", "+test=younger_hold"]
 
 [[macro]]
 name  = "fakeram7_64x256"
