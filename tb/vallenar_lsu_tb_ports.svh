@@ -824,6 +824,7 @@
   // from the bank. Delays 0 to 2 put the entry's bank write ahead of the
   // replay's read, and the later ones cross it.
   task automatic younger_behind_loser(bit shadow, int delay, logic [47:0] winner_va, logic [47:0] loser_va);
+    string       what;
     logic [1:0]  size;
     logic [1:0]  kind;
     logic [63:0] data;
@@ -831,17 +832,21 @@
     logic [2:0]  fault;
     longint      accepted_before;
 
-    // a shadow write turns the granule's valid bit around
-    size = shadow ? 2'd0 : 2'd3;
-    kind = shadow ? OP_SHADOW : OP_STORE;
+    what = "store";
+    size = 2'd3;
+    kind = OP_STORE;
     data = random_word();
     if (shadow) begin
+      what = "shadow write";
+      size = 2'd0;
+      kind = OP_SHADOW;
+
+      // turn the granule's valid bit around
       model.load_result(loser_va, pa_of(loser_va), 2'd3, 1'b0, model.active, loaded, fault);
       data = (fault == FAULT_UNADDR) ? 64'h90 : 64'h10;
     end
     if (model.store_outcome(kind, loser_va, pa_of(loser_va), size, model.active) != FAULT_NONE) begin
-      fail($sformatf("younger_hold: the %s to va 0x%0h would not pass its check", shadow ? "shadow write" : "store",
-                     loser_va));
+      fail($sformatf("younger_hold: the %s to va 0x%0h would not pass its check", what, loser_va));
     end
 
     accepted_before = loads_accepted;
@@ -859,8 +864,8 @@
       fail($sformatf("younger_hold: the loads took %0d and %0d cycles, the case needs lp1 to lose its bank",
                      last_latency[0], last_latency[1]));
     end
-    note($sformatf("younger_hold: %s %0d cycles after the loads, loser returned after %0d cycles",
-                   shadow ? "shadow write" : "store", delay, last_latency[1]));
+    note($sformatf("younger_hold: %s %0d cycles after the loads, loser returned after %0d cycles", what, delay,
+                   last_latency[1]));
 
     // the younger entry applied after the load
     push_load(1, loser_va, 2'd3, 1'b0);
@@ -868,11 +873,15 @@
     cycles(20);
   endtask
 
+  // lp0 and lp1 share data bank va[5:3] on rows 20 and 21 for stores, and
+  // on rows 22 and 23 for shadow writes.
+  function automatic logic [47:0] hold_va(int pipe, bit shadow, int word);
+    return va_at(2 + pipe, 0, 20 + 2 * int'(shadow) + pipe, 8 * word);
+  endfunction
+
   task automatic run_younger_hold();
-    logic [47:0] winner_row [2];
-    logic [47:0] loser_row [2];
-    int          part;
-    int          only_delay;
+    int part;
+    int only_delay;
 
     part       = 0;
     only_delay = -1;
@@ -881,14 +890,12 @@
     start_run();
     cycle_limit = cycle + 20000;
 
-    // one data bank, two rows, for stores and for shadow writes
-    winner_row = '{va_at(2, 0, 20, 0), va_at(2, 0, 22, 0)};
-    loser_row  = '{va_at(3, 0, 21, 0), va_at(3, 0, 23, 0)};
-    for (int i = 0; i < 2; i++) begin
-      external_write(meta_line(winner_row[i], model.active.base), {64{8'h90}});
-      external_write(meta_line(loser_row[i], model.active.base), {64{8'h90}});
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int shadow = 0; shadow < 2; shadow++) begin
+        external_write(meta_line(hold_va(pipe, shadow == 1, 0), model.active.base), {64{8'h90}});
+      end
     end
-    warm_lines('{winner_row[0], loser_row[0], winner_row[1], loser_row[1]});
+    warm_lines('{hold_va(0, 1'b0, 0), hold_va(1, 1'b0, 0), hold_va(0, 1'b1, 0), hold_va(1, 1'b1, 0)});
     cycles(20);
 
     for (int shadow = 0; shadow < 2; shadow++) begin
@@ -899,8 +906,7 @@
         if (only_delay >= 0 && delay != only_delay) begin
           continue;
         end
-        younger_behind_loser(shadow == 1, delay, winner_row[shadow] + 48'(8 * delay),
-                             loser_row[shadow] + 48'(8 * delay));
+        younger_behind_loser(shadow == 1, delay, hold_va(0, shadow == 1, delay), hold_va(1, shadow == 1, delay));
       end
     end
     finish_test();
