@@ -873,6 +873,47 @@
     cycles(20);
   endtask
 
+  // The same hazard at each position of a combined run. A store to a line
+  // whose fill is held stands at the head, held loads of that line take the
+  // lowest slots, and position stores to other bytes of the loser's word
+  // queue behind it. The loser (byte 7) then waits in the next slot, the
+  // store to its byte joins the run at that position, and the fill comes
+  // fill_at cycles from the loads, so that the run forms while the loser
+  // waits.
+  task automatic younger_in_run(int position, int held, int fill_at, logic [47:0] head_va,
+                                logic [47:0] winner_va, logic [47:0] loser_va);
+    line_addr_t head_line;
+    longint     requested;
+    longint     start;
+
+    head_line = pa_of(head_va) >> 6;
+    requested = request_count(head_line);
+    push_store(head_va, 2'd3, random_word());
+    wait_request_seen(head_line, requested, 2000);
+    set_fill_time(head_line, FILL_NEVER);
+    for (int i = 0; i < held; i++) begin
+      push_load(0, head_va + 48'(8 * (1 + i % 7)), 2'd3, 1'b0);
+    end
+    for (int k = 0; k < position; k++) begin
+      push_store(loser_va + 48'(k), 2'd0, random_word());
+    end
+    while (!pipes_idle()) begin
+      cycles(1);
+    end
+    cycles(12);
+
+    start = cycle + 20;
+    set_fill_time(head_line, start + fill_at);
+    wait_for_cycle(start);
+    push_load(0, winner_va, 2'd3, 1'b0);
+    push_load(1, loser_va + 48'd7, 2'd0, 1'b0);
+    push_store(loser_va + 48'd7, 2'd0, random_word());
+    wait_until_quiet(5000);
+    note($sformatf("younger_hold: run position %0d, %0d slots held, fill at %0d, loser returned after %0d cycles",
+                   position, held, fill_at, last_latency[1]));
+    cycles(20);
+  endtask
+
   // lp0 and lp1 share data bank va[5:3] on rows 20 and 21 for stores, and
   // on rows 22 and 23 for shadow writes.
   function automatic logic [47:0] hold_va(int pipe, bit shadow, int word);
@@ -882,11 +923,14 @@
   task automatic run_younger_hold();
     int part;
     int only_delay;
+    int only_position;
 
-    part       = 0;
-    only_delay = -1;
+    part          = 0;
+    only_delay    = -1;
+    only_position = -1;
     void'($value$plusargs("part=%d", part));
     void'($value$plusargs("delay=%d", only_delay));
+    void'($value$plusargs("position=%d", only_position));
     start_run();
     cycle_limit = cycle + 20000;
 
@@ -907,6 +951,20 @@
           continue;
         end
         younger_behind_loser(shadow == 1, delay, hold_va(0, shadow == 1, delay), hold_va(1, shadow == 1, delay));
+      end
+    end
+
+    // The fill times span the cycles in which the run can form around the
+    // loser's wait.
+    if (part == 0 || part == 3) begin
+      for (int position = 0; position < 8; position++) begin
+        for (int fill_at = -10; fill_at <= -4; fill_at++) begin
+          if (only_position >= 0 && position != only_position) begin
+            continue;
+          end
+          younger_in_run(position, 4, fill_at, va_at(5, 1, 8 * position + fill_at + 10, 0), hold_va(0, 1'b0, 3),
+                         hold_va(1, 1'b0, 3));
+        end
       end
     end
     finish_test();
