@@ -568,3 +568,54 @@ of the copy must equal a committed list of release 1.0's sums, or the build
 stops. The netlists that synthesis gives from the copy and from the root
 are the same files as those of the release runs before the sources were
 moved (run 20).
+
+10 Release 1.2
+==============
+
+Release 1.2 is a new layout of the root design, run 23, and is not signed
+off. Its pins, their order and shapes and the outline are those of release
+1.1, which the sign-off command's frozen check holds. The port behaviour
+changes where the six errata of releases 1.0 and 1.1 are mended (Vallenar-LSU
+Release Notes, section 3). Three rules at the ports are new, each stated in
+the Vallenar-LSU Interface Specification:
+
+* ``l2_binv_ready`` is also 0 in the cycle before the block loads a new
+  request onto the L2 request pins, at most every other cycle while
+  requests wait (section 5.4), and from a back-invalidate's acceptance no
+  request for its line leaves until the credit of its answer has returned
+  (section 5.5).
+* A pipe that keeps losing a bank goes ahead of the other pipes after
+  ``PIPE_AGE`` cycles, and a load that loses its bank to other pipes'
+  requests completes within 30 cycles of its acceptance (section 8).
+* A miss drops the metadata lines of other ``asid`` values in its set, as a
+  back-invalidate does (Vallenar-LSU Specification, section 8.4).
+
+An L2 that relied on ``l2_binv_ready`` staying high with no answer waiting
+must accept the one-cycle fall. The table below gives what an integrator
+takes again.
+
+==========================  ======================  =====================================
+View                        Release 1.2             Reason
+==========================  ======================  =====================================
+GDS                         take again              a new layout
+Netlist, scan inserted      take again              new RTL, 16 chains of 25,246 flops
+Liberty at SS, TT, FF       take again              the new layout's arcs and clock tree
+SPEF at SS, TT, FF          take again              a new layout
+SDC of each mode            take again              the same budgets on the new tree
+LEF abstract                unchanged               the same file as release 1.0's
+Pin order, shapes, outline  unchanged               held by the frozen check
+==========================  ======================  =====================================
+
+The clock tree is built of SLVT cells, and the models give a shorter path
+from each clock pin to the registers. The table gives the clock pin's
+minimum and maximum tree path for a rising edge with a 0 ps slew, from the
+models of run 23 (views/1.2/), with release 1.1's in brackets.
+
+==============  ========================  ========================  ========================
+Clock           SS                        TT                        FF
+==============  ========================  ========================  ========================
+``clk``         193.0 to 276.0 ps         151.1 to 223.4 ps         129.0 to 196.9 ps
+                (265.9 to 359.9)          (205.3 to 278.6)          (169.0 to 231.8)
+``ring_clk``    89.5 to 107.6 ps          72.3 to 88.2 ps           63.1 to 77.6 ps
+                (91.1 to 114.1)           (70.5 to 90.7)            (58.9 to 77.7)
+==============  ========================  ========================  ========================

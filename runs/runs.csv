@@ -66,3 +66,7 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 22d,release 1.2 with the spare groups kept off the SRAM pin edges,finished (extracted),36.8,0.0,2.0,,123,23779.9,162048,,,22_release_1.2_first_layouts.rst
 22f,release 1.2 with one more router pass after the repair rounds,routed (extracted),7.8,0.0,8.0,,34,,162299,,,22_release_1.2_first_layouts.rst
 22g,release 1.2 with hold repaired to 10 ps on the routed wires (6bad241),finished (extracted),7.7,0.0,10.1,,33,23726.0,162394,66.2,16.1,22_release_1.2_first_layouts.rst
+23a,main's RTL (8b2da59) with the SRAM stacks at the read data pins removed (72b721f),finished (extracted),14.3,0.0,5.7,,0,23769.7,162261,66.2,16.0,23_release_1.2_port_fixes.rst
+23b,the port fixes before the back-invalidate ready rule (bb93223),finished (extracted),16.9,0.0,10.1,,0,,167389,,18.1,23_release_1.2_port_fixes.rst
+23c,the port fixes (21786fa),routed (extracted),17.1,0.0,10.1,,0,24036.2,165159,,,23_release_1.2_port_fixes.rst
+23,the port fixes with the SRAM clock taps spread (f324a9d),finished (extracted),3.4,0.0,10.1,,0,23922.5,163457,66.3,15.1,23_release_1.2_port_fixes.rst
