@@ -37,37 +37,47 @@ Run 20 signed both releases off in one run: a clean checkout of commit 466ee21 w
 
 Closed: the specification and interface, the protocol models, including their liveness pass at two ways and two waiting slots, the full RTL with its testbench, coverage and mutants, the floorplan designed from the data flow, the clock trees, the power grid, the route to GDS without router violations, setup and hold at sign-off in both modes at every corner, slew, the static drop, the design rule check, the record of the sign-off figures, the bank paths, the hand-off views with their own checks, release 1.0, the refetch erratum with its tests, model and review, release 1.1 with its own sign-off configuration, one whole `make signoff` of both releases that fits this machine without swap, and CI through detailed routing, the ECO stage and both equivalence proofs.
 
-Open and listed in signoff/pending or the release notes: the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it);. The `FAULT_BUS` count of failed refetches, which wrapped from a store-queue depth of 18 in releases 1.0 and 1.1, is fixed in the root design for release 1.2. Release 1.0 keeps its refetch erratum, which release 1.1 fixes.
+Open and listed in signoff/pending or the release notes: the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it);. The `FAULT_BUS` count of failed refetches, which wrapped from a store-queue depth of 18 in releases 1.0 and 1.1, is fixed in the root design for release 1.2. Release 1.0 keeps its refetch erratum, which release 1.1 fixes. Releases 1.0 and 1.1 both keep six errata at the ports, which the release notes list in section 3 with the rule that each breaks and which the root design mends.
 
-### Release 1.2, in progress
+### Release 1.2, not signed off
 
-The root design is now release 1.2's: each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and the layout has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, and hold repaired at the fast corner twice: with no margin after the clock tree, and with a 10 ps margin on the routed wires, but not on global routes. Release 1.2 is not signed off. Its layout of run 22g (commit 6bad241) was judged by eleven of the sign-off command's checks, some of them on the first layout of run 22a (commit 6ddedea), which differs from it only in its routed hold repair, and no whole sign-off run of it has been made. The table gives its figures against the targets of the release.
+The root design is release 1.2's. Each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and six faults seen at the ports in releases 1.0 and 1.1 are mended (doc/design_review.rst, section 7; doc/release_notes.rst, section 3): a miss drops the metadata lines of other `asid` values in its set, no request leaves for a line whose back-invalidate is accepted and not yet answered, the L2 request registers and the tag port take waiting entries in turn, a way dropped for the other cache stays fill-pending until its copy is taken, a pipe that keeps losing a bank goes ahead of the others after `PIPE_AGE` cycles, and a commit or flush waits for a load that has just left the pipes. Each fault has a run of the top-level testbench in tb/vallenar_lsu_tb_ports.svh that fails on the RTL of 7c09883 and passes on the root design. The layout keeps the frozen outline of 462.24 x 231.12 um from the flow's settings, has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, hold repaired at the fast corner with no margin after the clock tree and with a 10 ps margin on the routed wires, and no SRAM supply stacks within 2.5 um of the read data pins.
 
-| Figure | Target | Release 1.1 | Release 1.2, run 22a | Source |
+Run 23 is the layout of commit f324a9d, and one whole `make signoff SIGNOFF_ARGS=--record` on it, in main's build with the stages already built, took 187.3 minutes and gave `SIGNOFF PASS vallenar_lsu: 30 passed; not applicable: antenna, levels, faults, record`, and every own check passed: the views, the scan shift of 16 chains and 25,246 flip-flops, the four-state reset check, the targets, the bank paths, the LEF abstract and its comparison with release 1.0's, the Liberty models and the equivalence of the handed-over netlist to the RTL (runs/23_release_1.2_port_fixes.rst). The table gives its figures against the targets of the release.
+
+| Figure | Target | Release 1.1 | Release 1.2, run 23 | Source |
 |---|---|---|---|---|
-| Power at TT on the workload | at most 125.0 mW | 150.2 mW | 75.9 mW (SRAMs 40.4 mW) | sign-off power check, run 22g |
-| `clk` latest register, SS | at most 341.8 ps | 427.3 ps | 323.2 ps | `make clock-measure`, runs 21 and 22a (22g has the same tree) |
-| `clk` register spread, SS | at most 35.3 ps | 53.0 ps | 50.2 ps, missed | `make clock-measure`, runs 21 and 22a |
-| Hold cells, finished | at most 4,000 | 8,105 | 1,154 | flow report, run 22g |
-| Setup slack, sign-off | at least +13.1 ps | +13.1 ps | func +20.6 ps SS, +179.7 ps TT, +229.8 ps FF; shift +333.4 ps SS | sign-off slack check, run 22g |
-| Hold slack, sign-off | at least 0 | +22.1, +13.2, +8.0 ps | +20.2, +7.4, +1.5 ps at SS, TT, FF | sign-off slack check, run 22g |
-| Slew, capacitance | within limits | pass | one pin at 0.355 ns against 0.32 ns at SS, missed | sign-off electrical check, run 22g |
-| Sign-off clocks check | pass | pass | pass, 16 of 16, clock slew at most 39.5 ps, port skew 23.1 ps | sign-off clocks check, run 22a |
-| Equivalence | proved | proved | routed netlist equal to the RTL with the gate copies folded into their gates; final netlist equal to the synthesized one | `make equivalence` and the sign-off equiv check, run 22a |
-| Pins, order, outline | as release 1.1 | - | pass, 3 of 3 | sign-off frozen check against release 1.1's DEF, run 22g |
-| SRAM model and read data check | readable, pins agree | - | pass, 7 of 7 | sign-off macros check, commit 48f0eb1 |
-| Router violations | none | 0 | 33, missed | `make check-route`, run 22g |
-| Spare cells | within about 40 um of every point | none | 49 groups, 588 cells (0.36%), worst 39.0 um | place stage, run 22g |
-| SLVT share | at most 28% | 16.1% | 16.1% | flow report, run 22g |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable | whole `make signoff SIGNOFF_ARGS=--record`, run 23 |
+| Port runs | each fails before its fix and passes after | - | 6 of 6 fail on the RTL of 7c09883, 7 of 7 pass on the root design | `make bench-ports`, commit 079f4c9 and later |
+| Setup slack, sign-off | at least +13.1 ps | +13.1 ps | func +22.6 ps SS, +137.0 ps TT, +184.6 ps FF; shift +507.8 ps SS | sign-off slack check, run 23 |
+| Hold slack, sign-off | at least 0 | +22.1, +13.2, +8.0 ps | +11.8, +9.0, +2.9 ps at SS, TT, FF | sign-off slack check, run 23 |
+| Slew, capacitance | within limits | pass | pass, 13 of 13 | sign-off electrical check, run 23 |
+| Power at TT on the workload | at most 125.0 mW | 150.2 mW | 76.8 mW (SRAMs 40.4 mW, clock 16.3 mW) | sign-off power check, run 23 |
+| Static drop | at most 3% a rail | 1.92%, 1.69% | 1.48% at the worst rail | sign-off drop check, run 23 |
+| `clk` latest register, SS | at most 341.8 ps | 427.3 ps | 340.7 ps | `make clock-measure`, run 23 |
+| `clk` register spread, SS | at most 35.3 ps | 53.0 ps | 48.8 ps, missed | `make clock-measure`, run 23 |
+| Sign-off clocks check | pass | pass | pass, 16 of 16; clock slew 41.7 ps, port skew 27.2 ps | sign-off clocks check, run 23 |
+| Hold cells, finished | at most 4,000 | 8,105 | 1,087 | flow report, run 23 |
+| Router violations | none | 0 | 0 | `make check-route` and the sign-off routing check, run 23 |
+| Kit DRC | no judged marker | 0 in 226 windows | 0 in 226 windows | sign-off drc check, run 23 |
+| Pins, order, outline | as release 1.1 | - | pass, 3 of 3; the LEF abstract is release 1.0's file | sign-off frozen check, run 23 |
+| Equivalence | proved | proved | final netlist equal to the synthesized one; routed and handed-over netlists equal to the RTL with the 2,100 clock gate copies folded | sign-off equiv check, `make equivalence`, `equivalence-release`, run 23 |
+| Coverage | 90% of lines and branches | 99.27%, 98.82% | 99.26%, 98.63% | sign-off coverage check, run 23 |
+| Mutants | 85% of all, 70% of control | 96.7%, 100% | 93.3%, 100% in the whole run; 96.7%, 100% with the port run `younger_hold` | sign-off mutant check, run 23 and 4ff6679 |
+| Spare cells | within about 40 um of every point | none | 49 groups, worst 39.0 um | place stage, run 23 |
+| SLVT share | at most 28% | 16.1% | 15.1% | flow report, run 23 |
+| Synthesized cells | about 85,000 planned | 136,604 | 138,240 | sign-off size check, run 23 |
 | E3 count wrap | every depth from 8 to 40 | fails from 18 | passes at all 33 depths | `make bench-depths`, e03b1f7 |
 
-Open for release 1.2, each in signoff/pending: the router violations in front of one SRAM's read data pins, one pin over its slew limit, the register spread, the whole sign-off run with its record figures, and the configuration crossing's unit testbench at seeds 4 and 11. The handed-over netlist's own proof (`equivalence-release`) does not yet fold the gate copies, as the proof of the layout netlist does. The targets script does not yet measure the release 1.2 clock, hold-cell and spare-cell targets, and the bank-path report with the SRAM gate enables, the scan shift and the release 1.2 views have not been run on the new layout (runs/22_release_1.2_first_layouts.rst).
+Open for release 1.2, each in signoff/pending: the register spread, 48.8 ps against 35.3 ps; the release run itself, since run 23 was made in main's build and not from a clean checkout with `--release`, so the release notes give release 1.2 no checksums; the configuration crossing's unit testbench at seeds 4 and 11; and the sign-off bench check, which takes twelve runs at most, so the seven port runs are a second bench that its coverage and mutant checks run and its bench and gatesim checks do not, and `make bench-ports` runs them in CI in their stead (a pending row whose reason starts with 'tool:').
 
-The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2 and run 22 the clock tree rework and the first release 1.2 layouts.
+Release 1.1's ECO (flow/vallenar_lsu/eco.tcl, with the patch eco/refetch_retry.patch of the release tree) is not part of release 1.2's build or CI. It runs at commit 466ee21, in the release tree that `make release-1.1-layout` derives.
+
+The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2, run 22 the clock tree rework and the first release 1.2 layouts, and run 23 the layout of the port fixes and its whole sign-off run.
 
 ## Building and testing
 
-The root design builds release 1.2. The test command is `make ci`. It first derives the release tree, checks it against its list and on a spoiled copy, and inside the tree checks release 1.0's derived sources on a spoiled copy and runs release 1.1's refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`). It then runs the sign-off command's lock, design, testbench, coverage and mutant checks on the root design, the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40 and then the count-wrap run), the four-state reset check, and the root design's flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against the figures that signoff/pending lists, where a listed count may not rise and a listed slack may not fall; a `route_drc` row opens with the violation count and a `route_setup_slack` or `route_hold_slack` row with the slack in ps, such as `-12.5 ps`), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail, the floorplan check among others on a die 2.16 um taller and 4.32 um wider than the frozen outline and the route check on a router violation count and a hold slack each worse than its listed figure. A clean clone of commit 43a80b0 with an empty HOME passed every step of `.ci/run` in 29.8 minutes on this machine, with eight layout threads (commit 8126424 in 30.6 minutes, beside a sign-off run). Its route check found the 33 router violations that signoff/pending lists, and the equivalence proof passed with the 1,992 clock gate copies folded into their gates.
+The root design builds release 1.2. The test command is `make ci`. It first derives the release tree, checks it against its list and on a spoiled copy, and inside the tree checks release 1.0's derived sources on a spoiled copy and runs release 1.1's refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`). It then runs the sign-off command's lock, design, testbench, coverage and mutant checks on the root design, the port runs of the testbench in the simulator (`make bench-ports`), the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40 and then the count-wrap run), the four-state reset check, and the root design's flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against the figures that signoff/pending lists, where a listed count may not rise and a listed slack may not fall; a `route_drc` row opens with the violation count and a `route_setup_slack` or `route_hold_slack` row with the slack in ps, such as `-12.5 ps`), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail, the floorplan check among others on a die 2.16 um taller and 4.32 um wider than the frozen outline and the route check on a router violation count and a hold slack each worse than its listed figure. A clean clone of commit 0a8d73e with an empty HOME passed every step of `.ci/run` in 32.9 minutes on this machine, with eight layout threads, beside the whole sign-off run of run 23. Its route check found no router violation, and the equivalence proof passed with the 2,100 clock gate copies folded into their gates.
 
 `make signoff` signs off release 1.2 alone. Before its first stage it checks that the build folder's file system has 70 GB free and that 40 GB of memory is available, and stops with both figures when either is short (`SIGNOFF_NEED_DISK_GB`, `SIGNOFF_NEED_MEMORY_GB`). These are the needs of run 20, which signed off two configurations, and a run of release 1.2 alone has not yet measured its own. It then rebuilds release 1.1's layout in the release tree (`make release-1.1-layout`), since the frozen check starts from its finished DEF, and stops unless both of the tree's GDS files equal the release notes' sums. It builds the root to the GDS and views and runs the whole sign-off command on `signoff/vallenar_lsu.toml`, release 1.2's configuration, with `SIGNOFF_ARGS`. That configuration holds the root design to the locked limits, bounds the workload's power at TT to 125.0 mW, and keeps the pins, their order and the outline of release 1.1. The project's own checks follow: the scan shift simulation, the four-state reset check, the targets that the command does not measure, the bank-path report, the checks of the LEF abstract, its comparison with release 1.0's (`check-lef-release`), the check of the Liberty models and the equivalence of the released netlist to the RTL. The run samples itself into build/signoff_run. The hand-off views (GDS, scan-inserted netlist, LEF abstract, Liberty models at SS, TT and FF, SPEF at each corner and the SDC of each mode) are built by `make gds` and `make signoff`, which builds the models from a run of the sign-off command's parasitics check ahead of its whole run, whose parasitics they use. The small ones are committed in views/ (release 1.0, whose LEF releases 1.1 and 1.2 keep), views/1.1/ and, with release 1.2, views/1.2/. `make check-lef`, `check-lef-release`, `check-liberty`, `equivalence-release`, `scan-shift` and `bank-paths` check them, each with a `-spoiled` target that must fail, as must `make targets-spoiled`, which moves the clk root buffer off SLVT, and `make checksums` prints their sums for the release notes (doc/release_notes.rst).
 
