@@ -180,3 +180,25 @@ catches it: it passes on the RTL and fails on the mutated copy. With it,
 ``signoff --only coverage,mutants`` on commit 4ff6679 passed with 29 of 30
 mutants caught (96.7%) and 20 of 20 in control logic, the coverage
 unchanged, and ``u_mb.fill_expected`` the one survivor.
+
+Not checked
+===========
+
+* The protocol model of the link (``protocol/link.m``) does not state the
+  back-invalidate rule of fault 2: its miss waits only while its line is in
+  a write-back line, and its L2 grants only an idle line, so it never shows
+  the fault. It was not changed or run again.
+* The testbench's check of a low ``l2_binv_ready`` was seen to fail on three
+  altered copies of the RTL, each time for a low ready that no new request
+  followed. Its branch for two such low cycles in a row has not been seen
+  to fail.
+* The run ``quiesce_drain`` covers commits and both flushes, not the apply
+  that follows a ring reset.
+* Part 3 of the run ``younger_hold`` forms its combined run by fill timing
+  tuned to the present pipeline, and nothing at the ports confirms the
+  position it reached.
+* The sign-off bench and gatesim checks do not run the seven port runs
+  (signoff/pending, ``port_runs_bench_limit``), and no check runs them on
+  the netlists.
+* Run 23's whole sign-off run was made in main's build, not from a clean
+  checkout with ``--release``.
