@@ -1277,6 +1277,16 @@ testbench:
    bytes or granule is queued,
 #. the cases S1 to S6 of section 8.
 
+The message model's L2 fails a request that is presented for a line whose
+back-invalidate it has handed over and whose answer it has not yet received.
+On the block's side a request is picked in the cycle before the edge that
+loads it onto the pins, with ``l2_binv_ready`` low in that cycle, so that no
+back-invalidate is accepted at the loading edge. No request is picked for a
+line while a back-invalidate of it is accepted and not answered, or while
+its answer stands in a write-back line. A request already presented when the
+back-invalidate of its line is accepted stays on the pins (Interface
+Specification, sections 5.4 and 5.5).
+
 Both models pass at the sizes below (``make model``, 4 threads, at commit
 651bfa1, with sign-off runs on the machine beside it). Each rule that a
 model states as a constant is also turned off in a copy, which must fail,
@@ -1337,6 +1347,12 @@ link_request_ready alone, with one clock edge as one step of the request
 channel. The other link runs give the L2 room for every request, so that
 their ready is always high, because the ready registers took link_two_lines
 past five minutes.
+The message model accepts a back-invalidate at any step except between a
+request's pick and its loading edge, so it leaves out the other reasons for
+which ``l2_binv_ready`` is low, among them the limit on accepted
+back-invalidates whose answers have not yet left, and the bound of
+Interface Specification, section 5.4, on how often waiting requests hold
+ready low.
 
 Writing and running them settled six rules. The block returns the credit of
 a line's last fill beat before it sends a write-back of that line, and the L2

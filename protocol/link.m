@@ -27,6 +27,8 @@ const
   FILL_CREDITS_IN_ORDER    : true;
   WB_SENT_IN_ORDER         : true;
   REQUEST_READY_AHEAD      : true;
+  MISS_WAITS_FOR_BINV      : true;
+  REQUEST_LOADS_AT_BINV_READY_LOW : true;
 
 type
   line_t       : 0..LINES-1;
@@ -36,7 +38,7 @@ type
   beat_count_t : 0..2;
 
   miss_state_t : enum { MISS_IDLE, MISS_PROBE, MISS_WAIT_WB, MISS_REQUEST,
-                        MISS_SENT, MISS_BEAT0 };
+                        MISS_PICKED, MISS_PRESENTED, MISS_SENT, MISS_BEAT0 };
   access_t     : enum { ACCESS_LOAD, ACCESS_STORE };
   wb_kind_t    : enum { WB_VICTIM, WB_ANSWER_DATA, WB_ANSWER_EMPTY };
   owner_t      : enum { OWNER_NONE, OWNER_BLOCK, OWNER_OTHER };
@@ -120,8 +122,11 @@ var
   request_count    : request_count_t;
   l2_req_ready     : boolean;
   req_ready_in     : boolean;
+  -- back-invalidates presented by the L2, oldest first; the first
+  -- binv_accepted of them have been accepted by the block and not yet answered
   binv_queue       : array [request_index_t] of line_t;
   binv_count       : binv_count_t;
+  binv_accepted    : binv_count_t;
   fill_queue       : array [fill_index_t] of fill_beat_t;
   fill_count       : fill_count_t;
   fill_credit_queue: array [fill_index_t] of fill_beat_t;
@@ -169,6 +174,56 @@ begin
     end;
   end;
   return false;
+end;
+
+-- A back-invalidate of the line that the block has accepted and not yet
+-- answered, and one that the L2 presents and the block has not yet accepted.
+function line_binv_accepted(l : line_t) : boolean;
+begin
+  for i : request_index_t do
+    if i < binv_accepted & binv_queue[i] = l then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function line_binv_presented(l : line_t) : boolean;
+begin
+  for i : request_index_t do
+    if i >= binv_accepted & i < binv_count & binv_queue[i] = l then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- An answer to a back-invalidate of the line in a write-back line, from its
+-- forming until the credit of its last beat has returned.
+function line_answer_in_wb(l : line_t) : boolean;
+begin
+  for i : wb_line_index_t do
+    if i < wb_line_count & wb_line[i].line = l & wb_line[i].kind != WB_VICTIM then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- The request pins hold one request at a time, from the edge that loads it
+-- until the L2 takes it.
+function request_pins_busy() : boolean;
+begin
+  return exists c : cache_t do exists l : line_t do
+    miss[c][l].state = MISS_PICKED | miss[c][l].state = MISS_PRESENTED
+  end end;
+end;
+
+function request_picked() : boolean;
+begin
+  return exists c : cache_t do exists l : line_t do
+    miss[c][l].state = MISS_PICKED
+  end end;
 end;
 
 procedure clear_miss(c : cache_t; l : line_t);
@@ -278,6 +333,7 @@ begin
   l2_req_ready := true;
   undefine binv_queue;
   binv_count := 0;
+  binv_accepted := 0;
   undefine fill_queue;
   fill_count := 0;
   undefine fill_credit_queue;
@@ -380,10 +436,39 @@ ruleset c : cache_t; l : line_t do
     miss[c][l].state := MISS_REQUEST;
   end;
 
+  -- From the acceptance of a back-invalidate of its line until the credit of
+  -- the answer's last beat has returned, a miss loads no request onto the
+  -- pins. The pick stands for the cycle before the loading edge: it sees
+  -- every acceptance up to the edge before, and the block holds
+  -- l2_binv_ready low in that cycle, so that nothing is accepted at the
+  -- loading edge itself, which the pick could not see.
+  rule "miss picks its request"
+    miss[c][l].state = MISS_REQUEST & !request_pins_busy() &
+    (!MISS_WAITS_FOR_BINV | (!line_binv_accepted(l) & !line_answer_in_wb(l)))
+  ==>
+  begin
+    miss[c][l].state := MISS_PICKED;
+  end;
+
+  -- The edge that loads the request onto the pins. The L2 sees it presented
+  -- and holds it against the back-invalidates that it has handed over: one
+  -- of that line accepted by the block and not yet answered forbids it. A
+  -- request already presented when its line's back-invalidate is accepted
+  -- stays on the pins.
+  rule "request is loaded onto the pins"
+    miss[c][l].state = MISS_PICKED
+  ==>
+  begin
+    if directory[l].state = L2_RECALL & !line_binv_presented(l) then
+      error "request presented for a line whose back-invalidate is not answered";
+    end;
+    miss[c][l].state := MISS_PRESENTED;
+  end;
+
   -- A request is taken at an edge where the block's registered ready is
   -- high, one cycle after the L2 drove it.
-  rule "miss sends its request"
-    miss[c][l].state = MISS_REQUEST & req_ready_in
+  rule "L2 takes the request on the pins"
+    miss[c][l].state = MISS_PRESENTED & req_ready_in
   ==>
   begin
     if request_count >= L2_REQUEST_ROOM then
@@ -493,11 +578,23 @@ end;
 -- ----------------------------------------------------------------------------
 -- Block: back-invalidates
 -- ----------------------------------------------------------------------------
--- Both caches are probed. The answer takes a write-back line, so the request
--- is not taken while both are busy.
+-- The block accepts back-invalidates in the order presented, at edges where
+-- l2_binv_ready was high, which it is not in the cycle in which a request
+-- is picked for the pins.
+
+rule "block accepts a back-invalidate"
+  binv_accepted < binv_count &
+  !(REQUEST_LOADS_AT_BINV_READY_LOW & request_picked())
+==>
+begin
+  binv_accepted := binv_accepted + 1;
+end;
+
+-- Both caches are probed. The answer takes a write-back line, so an
+-- accepted back-invalidate waits while both are busy.
 
 rule "block answers a back-invalidate"
-  binv_count > 0 & wb_line_count < WB_LINES
+  binv_accepted > 0 & wb_line_count < WB_LINES
 ==>
 var l : line_t;
     answered : boolean;
@@ -509,6 +606,7 @@ begin
     end;
   end;
   binv_count := binv_count - 1;
+  binv_accepted := binv_accepted - 1;
   undefine binv_queue[binv_count];
 
   answered := false;

@@ -6,6 +6,8 @@
 # the error named here, so that the checks are seen to catch a broken rule.
 # The search runs on several threads, so where a broken rule leads to more
 # than one error, each of them is named, since either may be found first.
+# The copies whose traces are runs of the testbench search on one thread,
+# so that the trace, the shortest one, is the same in every run.
 
 MODEL_DIR     ?= build/protocol
 MODEL_CHECK   := protocol/check_model.sh
@@ -42,6 +44,12 @@ model-link:
 	$(MODEL_CHECK) protocol/link.m link_ready_same_cycle $(MODEL_DIR) \
 	  "request taken while the L2 has no room" \
 	  META_LINES=0 OTHER_LINES=0 FILL_CREDITS=2 READY_LAG=true L2_REQUEST_ROOM=1 REQUEST_READY_AHEAD=false
+	MODEL_THREADS=1 $(MODEL_CHECK) protocol/link.m link_no_binv_wait $(MODEL_DIR) \
+	  "request presented for a line whose back-invalidate is not answered" \
+	  LINES=1 MISS_WAITS_FOR_BINV=false
+	MODEL_THREADS=1 $(MODEL_CHECK) protocol/link.m link_binv_load_edge $(MODEL_DIR) \
+	  "request presented for a line whose back-invalidate is not answered" \
+	  LINES=1 REQUEST_LOADS_AT_BINV_READY_LOW=false
 
 # ----------------------------------------------------------------------------
 # Store queue, waiting slot and miss entries by cycle
