@@ -48,7 +48,8 @@ top      = "vallenar_lsu_tb"
 files    = ["model/lsu_ref_pkg.sv", "tb/lsu_tb_pkg.sv", "tb/vallenar_lsu_tb.sv"]
 inc      = ["tb"]
 plusargs = ["+test=meta_alias", "+test=binv_request", "+test=request_bound", "+test=alias_drop",
-            "+test=bank_fairness", "+test=quiesce_drain", "+test=younger_hold"]
+            "+test=bank_fairness", "+test=quiesce_drain", "+test=younger_hold", "+test=binv_victim_wait",
+            "+test=binv_load_edge"]
 
 [[macro]]
 name  = "fakeram7_64x256"

@@ -324,10 +324,12 @@ package lsu_tb_pkg;
       end
     endfunction
 
+    // The answer to a back-invalidate taken while the request stood on the
+    // pins may still wait for its credit when the L2 takes the request.
     function void request(logic [2:0] id, line_addr_t line, longint now);
       fill_request_t entry;
       foreach (wb_pending[i]) begin
-        if (wb_pending[i].line == line) begin
+        if (wb_pending[i].line == line && (wb_pending[i].kind == WB_VICTIM || !binv_presented_early.exists(line))) begin
           fail($sformatf("L2 request for line 0x%0h before the credit of its write-back beat returned",
                          {line, 6'h0}));
         end

@@ -1699,6 +1699,8 @@ module vallenar_lsu_tb;
       "refetch_reset":     run_refetch_reset();
       "meta_alias":        run_meta_alias();
       "binv_request":      run_binv_request();
+      "binv_victim_wait":  run_binv_victim_wait();
+      "binv_load_edge":    run_binv_load_edge();
       "request_bound":     run_request_bound();
       "alias_drop":        run_alias_drop();
       "bank_fairness":     run_bank_fairness();

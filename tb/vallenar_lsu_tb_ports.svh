@@ -192,6 +192,373 @@
   endtask
 
   // ==========================================================================
+  // binv_victim_wait and binv_load_edge
+  // ==========================================================================
+
+  // Each case has its own line in shadow memory, the metadata line of
+  // alias_granule, which is also read as data. The data view is touched only
+  // at word 7 and the metadata view only at byte 0, so the free order between
+  // the two views decides no result. Other accesses use the page of
+  // alias_va, whose metadata and data lines are cached first, and keep the
+  // page offset of their pa, since the data cache is indexed by va[11:6].
+  logic [47:0] alias_va;
+
+  // a page a case, in sets below 48 that no other line uses
+  function automatic logic [39:0] alias_line_pa(int index);
+    int j;
+    j = index % 45;
+    return {28'h025_a000 + 28'(index), 6'(1 + j + j / 15), 6'h00};
+  endfunction
+
+  function automatic logic [47:0] alias_page_va(logic [39:0] pa);
+    return {alias_va[47:12], pa[11:0]};
+  endfunction
+
+  function automatic logic [39:0] alias_page_pa(logic [47:0] va);
+    return {pa_of(alias_va) >> 12, va[11:0]};
+  endfunction
+
+  function automatic logic [47:0] alias_granule(int index);
+    return {4'h0, 40'(alias_line_pa(index) - {model.active.base, 12'h000}), 4'h0};
+  endfunction
+
+  function automatic bit victim_listed(line_addr_t line);
+    foreach (link.wb_pending[i]) begin
+      if (link.wb_pending[i].line == line && link.wb_pending[i].kind == WB_VICTIM) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  typedef struct {
+    bit window;
+    bit held;
+  } alias_seen_t;
+
+  // The line is put in one cache, dirty or clean, and the other cache misses
+  // on it at cycle start. Its back-invalidate is presented spacing cycles
+  // later and, with the engine busy, one of a dirty held line a cycle ahead.
+  // A blocker of 0 or more is a miss to another line that many cycles later.
+  //
+  // The window is seen when the victim's last credit came after the
+  // acceptance and the answer was formed later than one edge after that
+  // credit, when the victim's line is free. An answer with no beat in the two
+  // edges before its own and a credit in hand was formed two edges before its
+  // beat. Held means that the back-invalidate stood with l2_binv_ready low at
+  // the edge that loaded the line's request.
+  task automatic alias_meets_binv(string what, int index, bit data_miss, bit dirty, bit engine_busy, int spacing,
+                                  int blocker, output alias_seen_t seen);
+    logic [39:0] line_pa;
+    logic [47:0] granule_va;
+    logic [39:0] blocker_pa;
+    logic [47:0] busy_va;
+    line_addr_t  line;
+    line_addr_t  busy_line;
+    longint      requested;
+    longint      start;
+    longint      answers;
+    longint      returned;
+    longint      accepted;
+    longint      credited;
+    longint      answered;
+    longint      loaded;
+    longint      victim_last;
+    int          victim_beats;
+    int          waited;
+    bit          answer_prompt;
+    bit          beat_last [2];
+    int          credits_last [2];
+    bit          request_last;
+    bit          binv_standing;
+
+    line_pa    = alias_line_pa(index);
+    granule_va = alias_granule(index);
+    line       = line_pa[39:6];
+    busy_va    = va_at(7, 15, 63, 0);
+    busy_line  = pa_of(busy_va) >> 6;
+    if (meta_line(granule_va, model.active.base) != line) begin
+      fail($sformatf("%s: granule va 0x%0h does not have line 0x%0h as its metadata line", what, granule_va,
+                     line_pa));
+    end
+    note($sformatf("%s: %s miss over a %s %s copy of line 0x%0h, back-invalidate %0d cycles after it, %s%s", what,
+                   data_miss ? "data" : "metadata", dirty ? "dirty" : "clean", data_miss ? "metadata" : "data",
+                   line_pa, spacing, engine_busy ? "engine busy" : "engine idle",
+                   blocker >= 0 ? $sformatf(", blocker at %0d, ready %0d%%", blocker, link.request_ready_percent)
+                                : ""));
+
+    // A dirty held line for the busy engine
+    if (engine_busy) begin
+      requested = request_count(busy_line);
+      push_store(busy_va + 48'd8, 2'd3, random_word());
+      wait_request_seen(busy_line, requested, 2000);
+    end
+
+    // The line into the other cache
+    requested = request_count(line);
+    case ({data_miss, dirty})
+      2'b11:   push_shadow(granule_va, 2'd0, 64'h8F);
+      2'b10:   push_load_pa(1, granule_va, alias_page_pa(granule_va), 2'd3, 1'b0);
+      2'b01:   push_store_op(OP_STORE, alias_page_va(line_pa + 40'h38), line_pa + 40'h38, 2'd3, random_word());
+      default: push_load_pa(1, alias_page_va(line_pa + 40'h38), line_pa + 40'h38, 2'd3, 1'b0);
+    endcase
+    wait_until_quiet(5000);
+    wait_request_seen(line, requested, 2000);
+    wait_link_idle(5000);
+    cycles(10);
+
+    // The miss, its back-invalidate and the blocker
+    start     = cycle + 12;
+    answers   = link.binv_data_answers + link.binv_empty_answers;
+    returned  = loads_returned;
+    requested = request_count(line);
+    if (engine_busy) begin
+      link.schedule_binv(busy_line, 1, start + spacing - 1);
+    end
+    link.schedule_binv(line, 1, start + spacing);
+    wait_for_cycle(start);
+    if (data_miss) begin
+      push_load_pa(0, alias_page_va(line_pa + 40'h38), line_pa + 40'h38, 2'd3, 1'b0);
+    end else begin
+      push_load_pa(0, granule_va, alias_page_pa(granule_va), 2'd3, 1'b0);
+    end
+    if (blocker >= 0) begin
+      blocker_pa = pa_of(va_at(index % 8, (index / 8) % 16, 56 + (index / 128) % 7, 0));
+      if (blocker > 0) begin
+        push_load_gap(1, blocker);
+      end
+      push_load_pa(1, alias_page_va(blocker_pa), blocker_pa, 2'd3, 1'b0);
+    end
+
+    // Each falling edge shows what the rising edge cycle + 1 samples.
+    accepted      = -1;
+    credited      = -1;
+    answered      = -1;
+    loaded        = -1;
+    victim_last   = -1;
+    victim_beats  = 0;
+    answer_prompt = 1'b0;
+    beat_last     = '{1'b0, 1'b0};
+    credits_last  = '{0, 0};
+    request_last  = 1'b0;
+    binv_standing = 1'b0;
+    seen          = '{window: 1'b0, held: 1'b0};
+    waited        = 0;
+    while (!(pipes_idle() && loads_done() && link.binv_due.size() == 0 && link.idle())) begin
+      cycles(1);
+      waited++;
+      if (waited > 8000) begin
+        fail($sformatf("%s: case of line 0x%0h still open after 8000 cycles", what, line_pa));
+      end
+      if (l2_req_valid === 1'b1 && l2_req_addr == line && !request_last && loaded < 0) begin
+        loaded    = cycle;
+        seen.held = binv_standing;
+      end
+      request_last  = l2_req_valid === 1'b1 && l2_req_addr == line;
+      binv_standing = l2_binv_valid === 1'b1 && l2_binv_addr == line && l2_binv_ready !== 1'b1;
+      if (l2_binv_valid === 1'b1 && l2_binv_ready === 1'b1 && l2_binv_addr == line && accepted < 0) begin
+        accepted = cycle + 1;
+      end
+      if (l2_wb_valid === 1'b1 && l2_wb_addr == line) begin
+        if (l2_wb_kind == WB_VICTIM) begin
+          victim_beats++;
+          victim_last = cycle + 1;
+        end else if (answered < 0) begin
+          answered      = cycle + 1;
+          answer_prompt = !beat_last[0] && !beat_last[1] && credits_last[1] > 0;
+        end
+      end
+      beat_last    = '{l2_wb_valid === 1'b1, beat_last[0]};
+      credits_last = '{link.wb_credits, credits_last[0]};
+      if (victim_beats == 2 && credited < 0 && cycle > victim_last && !victim_listed(line)) begin
+        credited = cycle;
+      end
+    end
+    seen.window = accepted >= 0 && credited > accepted && answer_prompt && answered - 2 > credited + 1;
+    trace($sformatf("%s: line 0x%0h from cycle %0d: accepted %0d, victim credited %0d, answered %0d, loaded %0d",
+                    what, line_pa, start, accepted, credited, answered, loaded));
+
+    cycles(10);
+    wait_link_idle(5000);
+    if (link.binv_data_answers + link.binv_empty_answers != answers + 1 + int'(engine_busy)) begin
+      fail($sformatf("%s: %0d back-invalidates answered in the case of line 0x%0h, expected %0d", what,
+                     link.binv_data_answers + link.binv_empty_answers - answers, line_pa, 1 + int'(engine_busy)));
+    end
+    if (loads_returned != returned + 1 + int'(blocker >= 0)) begin
+      fail($sformatf("%s: %0d loads returned in the case of line 0x%0h", what, loads_returned - returned, line_pa));
+    end
+    if (request_count(line) == requested) begin
+      fail($sformatf("%s: line 0x%0h was not requested by its miss", what, line_pa));
+    end
+    if (dirty && victim_beats != 2) begin
+      fail($sformatf("%s: the miss did not copy line 0x%0h into a victim write-back, which the case needs", what,
+                     line_pa));
+    end
+  endtask
+
+  task automatic alias_start();
+    start_run();
+    cycle_limit = cycle + 200000;
+    link.binv_request_check = 1'b1;
+    link.fill_delay_min     = 10;
+    link.fill_delay_max     = 20;
+
+    alias_va = va_at(0, 13, 0, 0);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      push_load(quarter % 2, alias_va + 48'(1024 * quarter), 2'd3, 1'b0);
+    end
+    wait_until_quiet(5000);
+    wait_link_idle(5000);
+  endtask
+
+  task automatic alias_finish();
+    link.fill_delay_min        = 2;
+    link.fill_delay_max        = 24;
+    link.wb_credit_delay_min   = 1;
+    link.wb_credit_delay_max   = 12;
+    link.request_ready_percent = 75;
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // binv_victim_wait
+  // ==========================================================================
+
+  // The miss copies the dirty copy into a victim write-back and waits for its
+  // last credit, while the back-invalidate of the line is accepted. The
+  // credit delays put that credit before or after the answer is formed. The
+  // spacings start after the miss has read its tags, so that the probe never
+  // drops the copy first. Part 1 is the data miss, part 2 the metadata miss.
+  localparam int VICTIM_SPACING_LOW  = 8;
+  localparam int VICTIM_SPACING_HIGH = 40;
+
+  task automatic run_binv_victim_wait();
+    int          part;
+    int          only_spacing;
+    int          only_delay;
+    int          index;
+    int          windows [2][2];
+    int          delays  [3];
+    alias_seen_t seen;
+
+    part         = 0;
+    only_spacing = SPACING_NONE;
+    only_delay   = -1;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("spacing=%d", only_spacing));
+    void'($value$plusargs("delay=%d", only_delay));
+    alias_start();
+    link.request_ready_percent = 100;
+    delays  = '{1, 6, 14};
+    windows = '{'{0, 0}, '{0, 0}};
+
+    index = 0;
+    for (int direction = 0; direction < 2; direction++) begin
+      if (part != 0 && part != direction + 1) begin
+        continue;
+      end
+      for (int busy = 0; busy < 2; busy++) begin
+        foreach (delays[d]) begin
+          if (only_delay >= 0 && delays[d] != only_delay) begin
+            continue;
+          end
+          link.wb_credit_delay_min = delays[d];
+          link.wb_credit_delay_max = delays[d];
+          for (int spacing = VICTIM_SPACING_LOW; spacing <= VICTIM_SPACING_HIGH; spacing++) begin
+            if (only_spacing != SPACING_NONE && spacing != only_spacing) begin
+              continue;
+            end
+            alias_meets_binv("binv_victim_wait", index, direction == 0, 1'b1, busy == 1, spacing, -1, seen);
+            windows[direction][busy] += int'(seen.window);
+            index++;
+          end
+        end
+      end
+    end
+    note({$sformatf("binv_victim_wait: %0d cases, victim credit between acceptance and answer in ", index),
+          $sformatf("%0d/%0d (data miss, engine idle/busy) and %0d/%0d (metadata miss)", windows[0][0],
+                    windows[0][1], windows[1][0], windows[1][1])});
+    if (only_spacing == SPACING_NONE && only_delay < 0) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        if ((part == 0 || part == direction + 1) && windows[direction][0] + windows[direction][1] == 0) begin
+          fail($sformatf("binv_victim_wait: no %s miss case had the victim's credit between acceptance and answer",
+                         direction == 0 ? "data" : "metadata"));
+        end
+      end
+    end
+    alias_finish();
+  endtask
+
+  // ==========================================================================
+  // binv_load_edge
+  // ==========================================================================
+
+  // The miss drops a clean copy without a message and requests the line, and
+  // the back-invalidate is presented at each cycle around the edge that loads
+  // the request. Patterns 1 and 2 add a miss to another line 8 or 10 cycles
+  // after the start, with ready at 40% or 20%, so that one of the two
+  // requests stands on the pins while the other falls due. The load edge then
+  // moves with the ready draws, so each of their spacings is tried three
+  // times. Part 1 is the metadata miss, part 2 the data miss.
+  localparam int EDGE_SPACING_LOW  = 12;
+  localparam int EDGE_SPACING_HIGH = 40;
+  localparam int EDGE_SPACING_DRAW = 20;
+
+  task automatic run_binv_load_edge();
+    int          part;
+    int          only_spacing;
+    int          index;
+    int          held [2][3];
+    int          ready [3];
+    int          blocker [3];
+    alias_seen_t seen;
+
+    part         = 0;
+    only_spacing = SPACING_NONE;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("spacing=%d", only_spacing));
+    alias_start();
+    ready   = '{100, 40, 20};
+    blocker = '{-1, 8, 10};
+    held    = '{'{0, 0, 0}, '{0, 0, 0}};
+
+    index = 0;
+    for (int direction = 0; direction < 2; direction++) begin
+      if (part != 0 && part != direction + 1) begin
+        continue;
+      end
+      foreach (ready[pattern]) begin
+        link.request_ready_percent = ready[pattern];
+        for (int trial = 0; trial < (pattern == 0 ? 1 : 3); trial++) begin
+          for (int spacing = pattern == 0 ? EDGE_SPACING_LOW : EDGE_SPACING_DRAW; spacing <= EDGE_SPACING_HIGH;
+               spacing++) begin
+            if (only_spacing != SPACING_NONE && spacing != only_spacing) begin
+              continue;
+            end
+            alias_meets_binv("binv_load_edge", index, direction == 1, 1'b0, 1'b0, spacing, blocker[pattern],
+                             seen);
+            held[direction][pattern] += int'(seen.held);
+            index++;
+          end
+        end
+      end
+    end
+    note({$sformatf("binv_load_edge: %0d cases, back-invalidate standing at the load edge in ", index),
+          $sformatf("%0d/%0d/%0d (metadata miss, patterns 0/1/2) and %0d/%0d/%0d (data miss), ", held[0][0],
+                    held[0][1], held[0][2], held[1][0], held[1][1], held[1][2]),
+          $sformatf("taken with the request on the pins in %0d", link.binv_early_requests)});
+    if (only_spacing == SPACING_NONE) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        if ((part == 0 || part == direction + 1) && held[direction].sum() == 0) begin
+          fail($sformatf("binv_load_edge: no %s miss case had the back-invalidate standing at the load edge",
+                         direction == 0 ? "metadata" : "data"));
+        end
+      end
+    end
+    alias_finish();
+  endtask
+
+  // ==========================================================================
   // request_bound
   // ==========================================================================
 
