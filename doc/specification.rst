@@ -1288,24 +1288,28 @@ back-invalidate of its line is accepted stays on the pins (Interface
 Specification, sections 5.4 and 5.5).
 
 Both models pass at the sizes below (``make model``, 4 threads, at commit
-651bfa1, with sign-off runs on the machine beside it). Each rule that a
+b0d69e2, with a sign-off run on the machine beside it). Each rule that a
 model states as a constant is also turned off in a copy, which must fail,
-and all fourteen copies do. The copy that drops a failed refetch, as release
+and all sixteen copies do. The copies without the wait for a back-invalidate
+(link_no_binv_wait) and without the low ready before a load
+(link_binv_load_edge) search on one thread, so that each gives the same
+shortest trace in every run; their traces are the testbench runs
+``binv_load_edge`` and ``binv_victim_wait``. The copy that drops a failed refetch, as release
 1.0 does (pipeline_refetch_drop), breaks the check that every store a load
 has seen reaches the cache, within 16 cycles.
 
 ==================  ============================================  ===========  ========
 Run                 Size                                          States       Time (s)
 ==================  ============================================  ===========  ========
-link_one_line       1 line, data and metadata, other core         51,432       1
-link_two_lines      2 lines, data only                            4,669,908    114
-link_request_ready  2 lines, data only, no other core, 2 fill     2,525,916    62
+link_one_line       1 line, data and metadata, other core         59,186       1
+link_two_lines      2 lines, data only                            6,126,384    190
+link_request_ready  2 lines, data only, no other core, 2 fill     3,108,444    103
                     credits, room for 1 request in the L2
-pipeline_two_ways   2 lines, 2 ways, 2 queue entries, 1 slot,     1,184,430    126
+pipeline_two_ways   2 lines, 2 ways, 2 queue entries, 1 slot,     1,184,430    145
                     fill errors, no liveness pass
-pipeline_one_way    2 lines, 1 way, 2 queue entries, 1 slot,      500,794      184
+pipeline_one_way    2 lines, 1 way, 2 queue entries, 1 slot,      500,794      240
                     fill errors
-pipeline_two_slots  2 lines, 1 way, 2 queue entries, 2 slots,     1,056,435    79
+pipeline_two_slots  2 lines, 1 way, 2 queue entries, 2 slots,     1,056,435    92
                     fill errors, no shadow writes, no liveness
                     pass
 ==================  ============================================  ===========  ========
