@@ -577,7 +577,12 @@ rules, so they are listed here as a review of that change.
        that one cycle at most every other cycle while requests wait
        (Interface Specification, sections 5.4 and 5.5).
      - Run ``binv_request``, spacings of -6 to +20 cycles with the engine
-       idle and busy (commits af5e7f0, 1f5884b)
+       idle and busy (commits af5e7f0, 1f5884b); message model
+       link_one_line and link_two_lines, whose copies without the wait
+       (link_no_binv_wait) and without the low ready
+       (link_binv_load_edge) fail; their counterexamples are the runs
+       ``binv_victim_wait`` and ``binv_load_edge``, with the line's copy in
+       the other cache dirty and clean
    * - F3
      - The L2 request registers took the lowest waiting entry, so with an
        L2 of little room an entry waited without bound.

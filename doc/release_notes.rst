@@ -283,35 +283,35 @@ documents allow. The root design mends each at its cause for release 1.2,
 and each has a run of the top-level testbench, named in the table, that
 fails on the RTL of releases 1.0 and 1.1 and passes on the root design's.
 
-===  ===============================  ===============================  =================
-No.  Erratum                          Rule broken                      Testbench run
-===  ===============================  ===============================  =================
-1    A data or metadata miss leaves   Spec 8.4, the drop of the clean  ``meta_alias``
-     the clean metadata line of       lines of other asid values at a
-     another asid with the same       miss; Interface 5.1, one copy of
-     physical line in the cache, so   a physical line in either cache;
-     a check after a switch back to   Interface 4.7, the metadata byte
-     that asid reads a stale byte     that a load is checked against
-2    A miss presents its request for  Spec 7.1 and Interface 8, a miss  ``binv_request``
-     a line whose back-invalidate has to a line in a back-invalidate
-     been accepted and not yet        answer waits for the credit of
-     answered                         its last beat
-3    With an L2 that holds few        Interface 4.1, every accepted     ``request_bound``
-     requests, a miss entry can wait  load returns; Spec 7.3, the
-     without bound while lower        bound on requests sent ahead of
-     entries are sent again           a load's own
-4    A fill can land in the way of a  Spec 8.4, a copy in the other     ``alias_drop``
-     dirty copy that a miss of the    cache is written back before the
-     other cache is dropping, and the line is requested; Interface 5.3,
-     write-back then carries the      a write-back carries its line
+===  =================================  =================================  =====================
+No.  Erratum                            Rule broken                        Testbench run
+===  =================================  =================================  =====================
+1    A data or metadata miss leaves     Spec 8.4, the drop of the clean    ``meta_alias``
+     the clean metadata line of         lines of other asid values at a
+     another asid with the same         miss; Interface 5.1, one copy of
+     physical line in the cache, so     a physical line in either cache;
+     a check after a switch back to     Interface 4.7, the metadata byte
+     that asid reads a stale byte       that a load is checked against
+2    A miss presents its request for    Spec 7.1 and Interface 8, a miss   ``binv_request``,
+     a line whose back-invalidate       to a line in a back-invalidate     ``binv_victim_wait``,
+     has been accepted and not yet      answer waits for the credit of     ``binv_load_edge``
+     answered                           its last beat
+3    With an L2 that holds few          Interface 4.1, every accepted      ``request_bound``
+     requests, a miss entry can wait    load returns; Spec 7.3, the
+     without bound while lower          bound on requests sent ahead of
+     entries are sent again             a load's own
+4    A fill can land in the way of a    Spec 8.4, a copy in the other      ``alias_drop``
+     dirty copy that a miss of the      cache is written back before the
+     other cache is dropping, and the   line is requested; Interface 5.3,
+     write-back then carries the        a write-back carries its line
      fill's bytes
-5    A pipe request that loses its    Interface 4.1, every accepted     ``bank_fairness``
-     bank can lose it while another   load returns and no store-pipe
-     pipe keeps reading another row,  operation is dropped; Interface
-     so a replay or a store's check   8, the order of the pipes at a
-     can wait without bound           bank
-6    A commit or flush can switch     Interface 6.3, accepted loads     ``quiesce_drain``
-     while a load accepted one or two complete under the old values
-     cycles before the readies fell   before the switch
+5    A pipe request that loses its      Interface 4.1, every accepted      ``bank_fairness``
+     bank can lose it while another     load returns and no store-pipe
+     pipe keeps reading another row,    operation is dropped; Interface
+     so a replay or a store's check     8, the order of the pipes at a
+     can wait without bound             bank
+6    A commit or flush can switch       Interface 6.3, accepted loads      ``quiesce_drain``
+     while a load accepted one or two   complete under the old values
+     cycles before the readies fell     before the switch
      is outstanding
-===  ===============================  ===============================  =================
+===  =================================  =================================  =====================
