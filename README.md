@@ -41,14 +41,15 @@ Open and listed in signoff/pending or the release notes: the cell count against 
 
 ### Release 1.2, not signed off
 
-The root design is release 1.2's. Each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and six faults seen at the ports in releases 1.0 and 1.1 are mended (doc/design_review.rst, section 7; doc/release_notes.rst, section 3): a miss drops the metadata lines of other `asid` values in its set, no request leaves for a line whose back-invalidate is accepted and not yet answered, the L2 request registers and the tag port take waiting entries in turn, a way dropped for the other cache stays fill-pending until its copy is taken, a pipe that keeps losing a bank goes ahead of the others after `PIPE_AGE` cycles, and a commit or flush waits for a load that has just left the pipes. Each fault has a run of the top-level testbench in tb/vallenar_lsu_tb_ports.svh that fails on the RTL of 7c09883 and passes on the root design. The layout keeps the frozen outline of 462.24 x 231.12 um from the flow's settings, has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, hold repaired at the fast corner with no margin after the clock tree and with a 10 ps margin on the routed wires, and no SRAM supply stacks within 2.5 um of the read data pins.
+The root design is release 1.2's. Each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and six faults seen at the ports in releases 1.0 and 1.1 are mended (doc/design_review.rst, section 7; doc/release_notes.rst, section 3): a miss drops the metadata lines of other `asid` values in its set, no request leaves for a line whose back-invalidate is accepted and not yet answered, the L2 request registers and the tag port take waiting entries in turn, a way dropped for the other cache stays fill-pending until its copy is taken, a pipe that keeps losing a bank goes ahead of the others after `PIPE_AGE` cycles, and a commit or flush waits for a load that has just left the pipes. Each fault has a run of the top-level testbench in tb/vallenar_lsu_tb_ports.svh that fails on the RTL of 7c09883 and passes on the root design. The link's protocol model states the back-invalidate request rule of the second mend, and the two counterexamples of its copies without the block's side of that rule are the port runs `binv_load_edge` and `binv_victim_wait` (runs/25_link_model_back_invalidate.rst). The layout keeps the frozen outline of 462.24 x 231.12 um from the flow's settings, has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, hold repaired at the fast corner with no margin after the clock tree and with a 10 ps margin on the routed wires, and no SRAM supply stacks within 2.5 um of the read data pins.
 
 Run 23 is the layout of commit f324a9d, and one whole `make signoff SIGNOFF_ARGS=--record` on it, in main's build with the stages already built, took 187.3 minutes and gave `SIGNOFF PASS vallenar_lsu: 30 passed; not applicable: antenna, levels, faults, record`, and every own check passed: the views, the scan shift of 16 chains and 25,246 flip-flops, the four-state reset check, the targets, the bank paths, the LEF abstract and its comparison with release 1.0's, the Liberty models and the equivalence of the handed-over netlist to the RTL (runs/23_release_1.2_port_fixes.rst). The table gives its figures against the targets of the release.
 
 | Figure | Target | Release 1.1 | Release 1.2, run 23 | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable | whole `make signoff SIGNOFF_ARGS=--record`, run 23 |
-| Port runs | each fails before its fix and passes after | - | 6 of 6 fail on the RTL of 7c09883, 7 of 7 pass on the root design | `make bench-ports`, commit 079f4c9 and later |
+| Port runs | each fails before its fix and passes after | - | 8 of 8 fault runs fail on the RTL of 7c09883, 9 of 9 pass on the root design | `make bench-ports`, commits 079f4c9 and a7d3159 |
+| Protocol models | pass, and each rule-off copy fails | all pass | all pass with the back-invalidate request rule; 16 of 16 copies fail | `make model` at b0d69e2 |
 | Setup slack, sign-off | at least +13.1 ps | +13.1 ps | func +22.6 ps SS, +137.0 ps TT, +184.6 ps FF; shift +507.8 ps SS | sign-off slack check, run 23 |
 | Hold slack, sign-off | at least 0 | +22.1, +13.2, +8.0 ps | +11.8, +9.0, +2.9 ps at SS, TT, FF | sign-off slack check, run 23 |
 | Slew, capacitance | within limits | pass | pass, 13 of 13 | sign-off electrical check, run 23 |
@@ -69,11 +70,11 @@ Run 23 is the layout of commit f324a9d, and one whole `make signoff SIGNOFF_ARGS
 | Synthesized cells | about 85,000 planned | 136,604 | 138,240 | sign-off size check, run 23 |
 | E3 count wrap | every depth from 8 to 40 | fails from 18 | passes at all 33 depths | `make bench-depths`, e03b1f7 |
 
-Open for release 1.2, each in signoff/pending: the register spread, 48.8 ps against 35.3 ps; the release run itself, since run 23 was made in main's build and not from a clean checkout with `--release`, so the release notes give release 1.2 no checksums; the configuration crossing's unit testbench at seeds 4 and 11; and the sign-off bench check, which takes twelve runs at most, so the seven port runs are a second bench that its coverage and mutant checks run and its bench and gatesim checks do not, and `make bench-ports` runs them in CI in their stead (a pending row whose reason starts with 'tool:').
+Open for release 1.2, each in signoff/pending: the register spread, 48.8 ps against 35.3 ps; the release run itself, since run 23 was made in main's build and not from a clean checkout with `--release`, so the release notes give release 1.2 no checksums; the configuration crossing's unit testbench at seeds 4 and 11; and the sign-off bench check, which takes twelve runs at most, so the nine port runs are a second bench that its coverage and mutant checks run and its bench and gatesim checks do not, and `make bench-ports` runs them in CI in their stead (a pending row whose reason starts with 'tool:').
 
 Release 1.1's ECO (flow/vallenar_lsu/eco.tcl, with the patch eco/refetch_retry.patch of the release tree) is not part of release 1.2's build or CI. It runs at commit 466ee21, in the release tree that `make release-1.1-layout` derives.
 
-The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2, run 22 the clock tree rework and the first release 1.2 layouts, and run 23 the layout of the port fixes and its whole sign-off run.
+The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2, run 22 the clock tree rework and the first release 1.2 layouts, run 23 the layout of the port fixes and its whole sign-off run, and run 25 the link model's back-invalidate request rule with the testbench runs made from its counterexamples.
 
 ## Building and testing
 
