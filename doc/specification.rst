@@ -1293,8 +1293,10 @@ model states as a constant is also turned off in a copy, which must fail,
 and all sixteen copies do. The copies without the wait for a back-invalidate
 (link_no_binv_wait) and without the low ready before a load
 (link_binv_load_edge) search on one thread, so that each gives the same
-shortest trace in every run; their traces are the testbench runs
-``binv_load_edge`` and ``binv_victim_wait``. The copy that drops a failed refetch, as release
+shortest trace in every run. Both shortest traces, through a clean copy in
+the other cache, are cases of the testbench run ``binv_load_edge``, and a
+longer trace of link_no_binv_wait, through a dirty copy's victim
+write-back, is the run ``binv_victim_wait``. The copy that drops a failed refetch, as release
 1.0 does (pipeline_refetch_drop), breaks the check that every store a load
 has seen reaches the cache, within 16 cycles.
 
