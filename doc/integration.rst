@@ -572,8 +572,8 @@ moved (run 20).
 10 Release 1.2
 ==============
 
-Release 1.2 is a new layout of the root design, run 23, and is not signed
-off. Its pins, their order and shapes and the outline are those of release
+Release 1.2 is a new layout of the root design, run 23, signed off by its
+release run, run 24 (Vallenar-LSU Release Notes, section 4). Its pins, their order and shapes and the outline are those of release
 1.1, which the sign-off command's frozen check holds. The port behaviour
 changes where the six errata of releases 1.0 and 1.1 are mended (Vallenar-LSU
 Release Notes, section 3). Three rules at the ports are new, each stated in

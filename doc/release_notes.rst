@@ -315,3 +315,98 @@ No.  Erratum                            Rule broken                        Testb
      cycles before the readies fell     before the switch
      is outstanding
 ===  =================================  =================================  =====================
+
+4 Release 1.2
+=============
+
+Release 1.2 is a new layout of the root design, run 23, built from commit
+f324a9d's flow inputs. It gates each SRAM's clock on its own chip enable,
+passes every ``FAULT_BUS`` count of a cycle at once, and mends the six
+errata of section 3. Its pins, their order and the outline are those of
+release 1.1. Release 1.2 is signed off by its release run, run 24, which
+rebuilt run 23's GDS and netlist byte for byte.
+
+=========================  =====================================================
+Field                      Value
+=========================  =====================================================
+Layout                     run 23 (runs/23_release_1.2_port_fixes.rst)
+Release run                run 24 (runs/24_release_1.2_release_run.rst): a
+                           clean clone of commit 73c9daa, an empty build
+                           folder, no swap, ``make signoff
+                           SIGNOFF_ARGS=--release``, one run, 3 hours 51
+                           minutes
+Configuration              SIGNOFF PASS vallenar_lsu: 31 passed; not
+                           applicable: antenna, levels, faults
+Project checks             all pass: views, scan shift, four-state reset
+                           check, targets, bank paths, LEF, LEF against
+                           release 1.0, Liberty, equivalence of the released
+                           netlist
+Views                      the checksums below
+=========================  =====================================================
+
+4.1 Main figures
+----------------
+
+The figures of run 24 against release 1.1 (run 20) and the targets of
+release 1.2.
+
+=====================================  ====================  ====================  ====================
+Figure                                 Target                Release 1.1           Release 1.2
+=====================================  ====================  ====================  ====================
+Setup slack at SS, func                at least +13.1 ps     +13.1 ps              +22.6 ps
+Setup slack at FF, func                at least +13.1 ps     +205.2 ps             +184.6 ps
+Hold slack at SS, TT, FF               at least 0            +22.1, +13.2, +8.0    +11.8, +9.0, +2.9
+                                                             ps                    ps
+Power at TT (workload, estimate)       at most 125.0 mW      150.2 mW              76.8 mW
+Static drop, worst rail                at most 3%            1.92%                 1.48%
+``clk`` latest register, SS            at most 341.8 ps      427.3 ps              340.7 ps
+``clk`` register spread, SS            at most 35.3 ps       53.0 ps               48.8 ps, missed
+Hold cells, finished                   at most 4,000         8,105                 1,087
+Kit DRC, judged markers                none                  0 in 226 windows      0 in 226 windows
+Mutants caught, all and control        85%, 70%              96.7%, 100%           93.3%, 100%
+Coverage, lines and branches           90%, 90%              99.27%, 98.82%        99.07%, 98.40%
+SLVT share                             at most 28%           16.1%                 15.1%
+=====================================  ====================  ====================  ====================
+
+The register figures are from ``make clock-measure`` on run 23, whose GDS
+run 24 rebuilt. The mutant and coverage figures are those of the release
+run, which does not run the port runs; with them, the CI run of 338a7b2
+gave 96.7% and 100%, and 99.40% and 98.86%.
+
+4.2 Views
+---------
+
+An integrator takes the GDS, the netlist, the Liberty models, the SPEF and
+the SDC again. The LEF abstract is the same file as releases 1.0 and 1.1
+use (Vallenar-LSU Integration Notes, section 10). The small views are
+committed in views/1.2/. The checksums are those of the release build of
+run 24.
+
+==========================  ===================================================================
+View                        SHA-256
+==========================  ===================================================================
+GDS                         ``a64de70f43f45cbf16163c0b97c92135a03d7567fdd88e81fc5d69809edebba3``
+Netlist, scan inserted      ``d507a4e60098cb4c58dee08c3b3c515c1d4dac1973868f5cd283543d23ecf6aa``
+LEF abstract                ``4165454ead652b8bbe5b70c958d3a6c6eec441a8d7a8f93054c6c081f3c330b7``
+Liberty, SS                 ``8edc7a3d1c269e7a263227ca8a781a3d25b23b53c6709318ddffccbcfe196451``
+Liberty, TT                 ``b4ad65c3642d45c2d90d45d0571ce799241da7558753f4761d436dc490808073``
+Liberty, FF                 ``e62dae57115aaff83ae2605a1ebfd3b07ccd2be2bf5c58ef9f69a804aaa62709``
+SDC, func                   ``3e5fb10b6e003a7f3145c1f16bf399880bda19ed5b31fe35eb0485124f6c8058``
+SDC, shift                  ``c1d9b9fc621518c12028fef9d553069746fe470dc9eb4b794d2f5e0bfc7e0092``
+==========================  ===================================================================
+
+4.3 Open in release 1.2
+-----------------------
+
+* The ``clk`` register spread, 48.8 ps against its target of 35.3 ps.
+* The mutant ``u_mb.fill_expected`` stuck at 1 survives, as in release
+  1.1; at a release the mutant check does not run the port runs, so
+  ``u_sq.position_blocked``, which the port run ``younger_hold`` catches,
+  survives there too.
+* The sign-off command takes twelve bench runs at most, so its bench and
+  gatesim checks do not run the nine port runs; ``make bench-ports`` runs
+  them on the RTL in CI, and no check runs them on the netlists.
+* The configuration crossing's unit testbench fails at seeds 4 and 11,
+  outside its default seeds, not yet diagnosed.
+* The cell count against the plan and the throughput runs at depths below
+  17, as in releases 1.0 and 1.1.
