@@ -2,9 +2,11 @@
 
 Vallenar-LSU is the bounds-checking load/store unit of a memory-safe application processor core: two load pipes and one store pipe, a 32 KB 8-way data cache and a 16 KB 4-way metadata cache in 30 `fakeram7_64x256` macros, a store and metadata-update queue with forwarding, miss buffers on a credited L2 link, and a register ring on its own clock. It is one flat ASAP7 level, `vallenar_lsu`, targeted at 1.2 GHz. The specification is in doc/specification.rst, the port-level behaviour in doc/interface.rst, the review of the plan in doc/design_review.rst and the integration notes in doc/integration.rst.
 
-![finished layout of run 18, which release 1.1 keeps](doc/layout_routed.png)
+![finished layout of run 23, release 1.2](doc/layout_run23.png)
 
 ## Status
+
+Release 1.2 is signed off by its release run, run 24, from a clean clone of commit 73c9daa (section "Release 1.2, signed off by run 24" below; doc/release_notes.rst, section 4). Its register spread misses the release target, 48.8 ps against 35.3 ps, and stays open. The layout of release 1.1 and 1.0, run 18, is doc/layout_routed.png.
 
 Release 1.1 is signed off. It is the layout of run 19: release 1.0's routed layout with a functional ECO that fixes release 1.0's refetch erratum. A passed store that had given its bytes to a younger load was dropped when the refetch of its lost line failed, so a still younger load could read the memory's older value. Release 1.1 keeps such a store, counts the failure and asks for the line again (doc/specification.rst, section 6.1; doc/design_review.rst, section 5). The ECO is a scripted stage on release 1.0's finished database that adds 102 gates and reroutes 277 nets, with no register, pin, clock tree cell or released cell placement changed (the added cells: doc/eco_cells_run19.png). Releases 1.0 and 1.1 are rebuilt inside a tree of commit 466ee21's build files that is derived from the root and checked file for file against their sums (releases/releases.mk).
 
@@ -39,15 +41,18 @@ Closed: the specification and interface, the protocol models, including their li
 
 Open and listed in signoff/pending or the release notes: the cell count against the plan; the throughput runs at store-queue depths below 17; the mutant `u_mb.fill_expected`, which no port stimulus tells apart (the miss-buffer unit testbench catches it);. The `FAULT_BUS` count of failed refetches, which wrapped from a store-queue depth of 18 in releases 1.0 and 1.1, is fixed in the root design for release 1.2. Release 1.0 keeps its refetch erratum, which release 1.1 fixes. Releases 1.0 and 1.1 both keep six errata at the ports, which the release notes list in section 3 with the rule that each breaks and which the root design mends.
 
-### Release 1.2, not signed off
+### Release 1.2, signed off by run 24
 
 The root design is release 1.2's. Each SRAM's clock is gated on its own chip enable, the store queue passes every `FAULT_BUS` count of a cycle at once, so no depth from 8 to 40 loses one (`make bench-depths` at e03b1f7), and six faults seen at the ports in releases 1.0 and 1.1 are mended (doc/design_review.rst, section 7; doc/release_notes.rst, section 3): a miss drops the metadata lines of other `asid` values in its set, no request leaves for a line whose back-invalidate is accepted and not yet answered, the L2 request registers and the tag port take waiting entries in turn, a way dropped for the other cache stays fill-pending until its copy is taken, a pipe that keeps losing a bank goes ahead of the others after `PIPE_AGE` cycles, and a commit or flush waits for a load that has just left the pipes. Each fault has a run of the top-level testbench in tb/vallenar_lsu_tb_ports.svh that fails on the RTL of 7c09883 and passes on the root design. The link's protocol model states the back-invalidate request rule of the second mend, and the two counterexamples of its copies without the block's side of that rule are the port runs `binv_load_edge` and `binv_victim_wait` (runs/25_link_model_back_invalidate.rst). The layout keeps the frozen outline of 462.24 x 231.12 um from the flow's settings, has 49 groups of spare cells within 40 um of every point of the rows, a tree of SLVT cells with a copy of each clock gate at every cluster of its registers, hold repaired at the fast corner with no margin after the clock tree and with a 10 ps margin on the routed wires, and no SRAM supply stacks within 2.5 um of the read data pins.
 
-Run 23 is the layout of commit f324a9d, and one whole `make signoff SIGNOFF_ARGS=--record` on it, in main's build with the stages already built, took 187.3 minutes and gave `SIGNOFF PASS vallenar_lsu: 30 passed; not applicable: antenna, levels, faults, record`, and every own check passed: the views, the scan shift of 16 chains and 25,246 flip-flops, the four-state reset check, the targets, the bank paths, the LEF abstract and its comparison with release 1.0's, the Liberty models and the equivalence of the handed-over netlist to the RTL (runs/23_release_1.2_port_fixes.rst). The table gives its figures against the targets of the release.
+Run 24 signed release 1.2 off: a clean clone of commit 73c9daa with an empty build folder and an empty HOME ran `make signoff SIGNOFF_ARGS=--release` once, in 231.1 minutes, rebuilt release 1.1's layout for the frozen check and run 23's GDS and netlist byte for byte, and gave `SIGNOFF PASS vallenar_lsu: 31 passed; not applicable: antenna, levels, faults`, with every own check passing (runs/24_release_1.2_release_run.rst; checksums in doc/release_notes.rst, section 4). Its peak memory was 39.6 GB on the machine with a CI run beside it, 23.0 GB in the command's own process. The commits after 73c9daa change the protocol model, the testbench, documents and the pending list, not the RTL, constraints or flow.
+
+Run 23 is the layout of commit f324a9d, and one whole `make signoff SIGNOFF_ARGS=--record` on it, in main's build with the stages already built, took 187.3 minutes and gave `SIGNOFF PASS vallenar_lsu: 30 passed; not applicable: antenna, levels, faults, record`, and every own check passed: the views, the scan shift of 16 chains and 25,246 flip-flops, the four-state reset check, the targets, the bank paths, the LEF abstract and its comparison with release 1.0's, the Liberty models and the equivalence of the handed-over netlist to the RTL (runs/23_release_1.2_port_fixes.rst). The table gives its figures against the targets of the release; run 24 gave the same sign-off figures, except the mutant and coverage figures, since a release run leaves out the port runs.
 
 | Figure | Target | Release 1.1 | Release 1.2, run 23 | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable | whole `make signoff SIGNOFF_ARGS=--record`, run 23 |
+| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed; antenna, levels and faults not applicable; every own check passes | `make signoff SIGNOFF_ARGS=--release`, clean clone of 73c9daa, run 24 |
 | Port runs | each fails before its fix and passes after | - | 8 of 8 fault runs fail on the RTL of 7c09883, 9 of 9 pass on the root design | `make bench-ports`, commits 079f4c9 and a7d3159 |
 | Protocol models | pass, and each rule-off copy fails | all pass | all pass with the back-invalidate request rule; 16 of 16 copies fail | `make model` at b0d69e2 |
 | Setup slack, sign-off | at least +13.1 ps | +13.1 ps | func +22.6 ps SS, +137.0 ps TT, +184.6 ps FF; shift +507.8 ps SS | sign-off slack check, run 23 |
@@ -64,17 +69,17 @@ Run 23 is the layout of commit f324a9d, and one whole `make signoff SIGNOFF_ARGS
 | Pins, order, outline | as release 1.1 | - | pass, 3 of 3; the LEF abstract is release 1.0's file | sign-off frozen check, run 23 |
 | Equivalence | proved | proved | final netlist equal to the synthesized one; routed and handed-over netlists equal to the RTL with the 2,100 clock gate copies folded | sign-off equiv check, `make equivalence`, `equivalence-release`, run 23 |
 | Coverage | 90% of lines and branches | 99.27%, 98.82% | 99.26%, 98.63% | sign-off coverage check, run 23 |
-| Mutants | 85% of all, 70% of control | 96.7%, 100% | 93.3%, 100% in the whole run; 96.7%, 100% with the port run `younger_hold` | sign-off mutant check, run 23 and 4ff6679 |
+| Mutants | 85% of all, 70% of control | 96.7%, 100% | 93.3%, 100% in the whole run and in the release run; 96.7%, 100% with the port runs | sign-off mutant check, runs 23 and 24, and the CI run of 338a7b2 |
 | Spare cells | within about 40 um of every point | none | 49 groups, worst 39.0 um | place stage, run 23 |
 | SLVT share | at most 28% | 16.1% | 15.1% | flow report, run 23 |
 | Synthesized cells | about 85,000 planned | 136,604 | 138,240 | sign-off size check, run 23 |
 | E3 count wrap | every depth from 8 to 40 | fails from 18 | passes at all 33 depths | `make bench-depths`, e03b1f7 |
 
-Open for release 1.2, each in signoff/pending: the register spread, 48.8 ps against 35.3 ps; the release run itself, since run 23 was made in main's build and not from a clean checkout with `--release`, so the release notes give release 1.2 no checksums; the configuration crossing's unit testbench at seeds 4 and 11; and the sign-off bench check, which takes twelve runs at most, so the nine port runs are a second bench that its coverage and mutant checks run and its bench and gatesim checks do not, and `make bench-ports` runs them in CI in their stead (a pending row whose reason starts with 'tool:').
+Open for release 1.2, each in signoff/pending: the register spread, 48.8 ps against 35.3 ps; the configuration crossing's unit testbench at seeds 4 and 11; and the sign-off bench check, which takes twelve runs at most, so the nine port runs are a second bench that its coverage and mutant checks run and its bench and gatesim checks do not, and `make bench-ports` runs them in CI in their stead (a pending row whose reason starts with 'tool:').
 
 Release 1.1's ECO (flow/vallenar_lsu/eco.tcl, with the patch eco/refetch_retry.patch of the release tree) is not part of release 1.2's build or CI. It runs at commit 466ee21, in the release tree that `make release-1.1-layout` derives.
 
-The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2, run 22 the clock tree rework and the first release 1.2 layouts, run 23 the layout of the port fixes and its whole sign-off run, and run 25 the link model's back-invalidate request rule with the testbench runs made from its counterexamples.
+The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of timing, run 15 rebuilt the power grid, runs 16 and 17 were the closure layouts, run 18 is the layout of release 1.0, run 19 the ECO of release 1.1, run 20 the release run of both, run 21 the analysis of release 1.0's layout for release 1.2, run 22 the clock tree rework and the first release 1.2 layouts, run 23 the layout of the port fixes and its whole sign-off run, run 24 the release run of release 1.2, and run 25 the link model's back-invalidate request rule with the testbench runs made from its counterexamples.
 
 ## Building and testing
 
