@@ -70,3 +70,4 @@ run,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_
 23b,the port fixes before the back-invalidate ready rule (bb93223),finished (extracted),16.9,0.0,10.1,,0,,167389,,18.1,23_release_1.2_port_fixes.rst
 23c,the port fixes (21786fa),routed (extracted),17.1,0.0,10.1,,0,24036.2,165159,,,23_release_1.2_port_fixes.rst
 23,the port fixes with the SRAM clock taps spread (f324a9d),finished (extracted),3.4,0.0,10.1,,0,23922.5,163457,66.3,15.1,23_release_1.2_port_fixes.rst
+24,release run of 73c9daa; layout 23 rebuilt byte for byte,finished (extracted),3.4,0.0,10.1,,0,23922.5,163457,66.3,15.1,24_release_1.2_release_run.rst
