@@ -83,7 +83,7 @@ The runs are recorded in runs/: run 14 set the flow's timer to sign-off's way of
 
 ## Building and testing
 
-The root design builds release 1.2. The test command is `make ci`. It first derives the release tree, checks it against its list and on a spoiled copy, and inside the tree checks release 1.0's derived sources on a spoiled copy and runs release 1.1's refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`). It then runs the sign-off command's lock, design, testbench, coverage and mutant checks on the root design, the port runs of the testbench in the simulator (`make bench-ports`), the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40 and then the count-wrap run), the four-state reset check, and the root design's flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against the figures that signoff/pending lists, where a listed count may not rise and a listed slack may not fall; a `route_drc` row opens with the violation count and a `route_setup_slack` or `route_hold_slack` row with the slack in ps, such as `-12.5 ps`), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail, the floorplan check among others on a die 2.16 um taller and 4.32 um wider than the frozen outline and the route check on a router violation count and a hold slack each worse than its listed figure. A clean clone of commit 338a7b2 with an empty HOME passed every step of `.ci/run` in 32.7 minutes on this machine, with eight layout threads, beside the release run of run 24 (commit 47a81e2 in 26.2 minutes alone). Its function checks gave coverage of 99.40% of lines and 98.86% of branches with the nine port runs, and 96.7% of all mutants and 100% of control mutants caught, `u_mb.fill_expected` the one survivor. Its flow gave layout 23's figures again (setup +3.6 ps and hold +10.1 ps at the route stage, 1,087 hold cells), its route check found no router violation, and the equivalence proof passed with the 2,100 clock gate copies folded into their gates.
+The root design builds release 1.2. The test command is `make ci`. It first derives the release tree, checks it against its list and on a spoiled copy, and inside the tree checks release 1.0's derived sources on a spoiled copy and runs release 1.1's refetch cases on release 1.0's RTL, where each must fail (`make eco-bench-release`). It then runs the sign-off command's lock, design, testbench, coverage and mutant checks on the root design, the port runs of the testbench in the simulator (`make bench-ports`), the testbench at a store-queue depth of 8 in the simulator (`make ci-depth`; `make bench-depths` runs every depth from 8 to 40 and then the count-wrap run), the four-state reset check, and the root design's flow at full size through detailed routing, with the floorplan and scan check on the floorplan, placed and clock-tree layouts, the early sign-off on the placed DEF, the route check (unconstrained endpoints, constraints that match nothing, macros, supply connections, unrouted nets, router violations and slack against the figures that signoff/pending lists, where a listed count may not rise and a listed slack may not fall; a `route_drc` row opens with the violation count and a `route_setup_slack` or `route_hold_slack` row with the slack in ps, such as `-12.5 ps`), and the equivalence proof of the routed netlist against the RTL. The floorplan and route checks are each also run on a spoiled copy, on which they must fail, the floorplan check among others on a die 2.16 um taller and 4.32 um wider than the frozen outline and the route check on a router violation count and a hold slack each worse than its listed figure. A clean clone of commit f2a4910 with an empty HOME passed every step of `.ci/run` in 32.3 minutes on this machine, with eight layout threads (commit 338a7b2 in 32.7 minutes beside the release run of run 24). Its function checks gave coverage of 99.40% of lines and 98.86% of branches with the nine port runs, and 96.7% of all mutants and 100% of control mutants caught, `u_mb.fill_expected` the one survivor. Its flow gave layout 23's figures again (setup +3.6 ps and hold +10.1 ps at the route stage, 1,087 hold cells), its route check found no router violation, and the equivalence proof passed with the 2,100 clock gate copies folded into their gates.
 
 `make signoff` signs off release 1.2 alone. Before its first stage it checks that the build folder's file system has 70 GB free and that 40 GB of memory is available, and stops with both figures when either is short (`SIGNOFF_NEED_DISK_GB`, `SIGNOFF_NEED_MEMORY_GB`). These are the needs of run 20, which signed off two configurations, and a run of release 1.2 alone has not yet measured its own. It then rebuilds release 1.1's layout in the release tree (`make release-1.1-layout`), since the frozen check starts from its finished DEF, and stops unless both of the tree's GDS files equal the release notes' sums. It builds the root to the GDS and views and runs the whole sign-off command on `signoff/vallenar_lsu.toml`, release 1.2's configuration, with `SIGNOFF_ARGS`. That configuration holds the root design to the locked limits, bounds the workload's power at TT to 125.0 mW, and keeps the pins, their order and the outline of release 1.1. The project's own checks follow: the scan shift simulation, the four-state reset check, the targets that the command does not measure, the bank-path report, the checks of the LEF abstract, its comparison with release 1.0's (`check-lef-release`), the check of the Liberty models and the equivalence of the released netlist to the RTL. The run samples itself into build/signoff_run. The hand-off views (GDS, scan-inserted netlist, LEF abstract, Liberty models at SS, TT and FF, SPEF at each corner and the SDC of each mode) are built by `make gds` and `make signoff`, which builds the models from a run of the sign-off command's parasitics check ahead of its whole run, whose parasitics they use. The small ones are committed in views/ (release 1.0, whose LEF releases 1.1 and 1.2 keep), views/1.1/ and, with release 1.2, views/1.2/. `make check-lef`, `check-lef-release`, `check-liberty`, `equivalence-release`, `scan-shift` and `bank-paths` check them, each with a `-spoiled` target that must fail, as must `make targets-spoiled`, which moves the clk root buffer off SLVT, and `make checksums` prints their sums for the release notes (doc/release_notes.rst).
 
